@@ -1,0 +1,24 @@
+kind = "block"
+kit = "sky130hd"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+# Functional clock
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+# Scan shift
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.4]
