@@ -1,0 +1,299 @@
+Gustine-DR interface
+====================
+
+Gustine-DR takes the track words of four sectors, removes duplicate tracks in
+each sector and sends the kept tracks out on one stream with a sector tag and
+an event number. This document gives what you see at the ports and in the
+registers, in enough detail to write a testbench or a reference model from
+it. The plan with its floorplan and clocking is in *Gustine-DR specification*.
+
+Clocks
+------
+
+======================  ===============  ===================================================
+Clock                   Period           Source
+======================  ===============  ===================================================
+``core_clk``            13.333 ns        Port ``clk``
+``reg_clk``             26.666 ns        Every other ``core_clk`` cycle, through a clock gate
+``reg_clk_out``         26.666 ns        ``reg_clk`` forwarded to its port
+======================  ===============  ===================================================
+
+``reg_clk`` is ``core_clk`` passed in every other cycle. It rises with a
+rising edge of ``core_clk`` and falls with the following falling edge, so each
+high phase lasts exactly half a core period (6.667 ns) and every rising edge
+of ``reg_clk`` is a rising edge of ``core_clk``. The two clocks are synchronous, and
+values cross between them without synchronizers. In test mode
+(``test_mode`` = 1) the gate is held open and ``reg_clk`` equals
+``core_clk``.
+
+Top ports
+---------
+
+=============================  ====  =========  ==============================================
+Port                           Dir   Clock      Function
+=============================  ====  =========  ==============================================
+``clk``                        in               Core clock, also the scan shift clock
+``rst_n``                      in    async      Core reset, active low
+``s_axi_aresetn``              in    async      Register reset, active low
+``reg_clk_out``                out              Register clock for the AXI4-Lite master
+``s_axi_*``                    \     reg_clk    AXI4-Lite slave, 8-bit address, 32-bit data
+``fitK_data[63:0]``            in    core_clk   Track word of sector K (K = 0 to 3)
+``fitK_valid``                 in    core_clk   ``fitK_data`` holds a track word
+``fitK_eoe``                   in    core_clk   End of event of sector K
+``out_data[63:0]``             out   core_clk   Kept track word
+``out_sector[1:0]``            out   core_clk   Sector of the kept track
+``out_event[7:0]``             out   core_clk   Event number of the kept track in its sector
+``out_last``                   out   core_clk   Last kept track of the sector's event
+``out_valid``                  out   core_clk   Output word valid
+``out_ready``                  in    core_clk   Receiver takes the word
+``scan_en``                    in    core_clk   Scan shift enable
+``test_mode``                  in    static     Test mode: opens the register clock gate, holds resets off
+``scan_in[7:0]``               in    core_clk   Scan chain inputs
+``scan_out[7:0]``              out   core_clk   Scan chain outputs
+=============================  ====  =========  ==============================================
+
+The AXI4-Lite ports are ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``,
+``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[7:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``,
+``s_axi_rvalid`` and ``s_axi_rready``. The master samples and drives them on
+the rising edge of ``reg_clk_out``.
+
+Track word
+----------
+
+=======  ========================================================
+Bits     Field
+=======  ========================================================
+4:0      Stub ID on layer 0, zero for no stub
+9:5      Stub ID on layer 1
+14:10    Stub ID on layer 2
+19:15    Stub ID on layer 3
+24:20    Stub ID on layer 4
+29:25    Stub ID on layer 5
+33:30    Chi-square bin, lower is better
+63:34    Packed track parameters, carried unchanged
+=======  ========================================================
+
+Two tracks match on a layer when both stub IDs on that layer are equal and
+nonzero. A track is a duplicate of another when they match on at least
+*threshold* layers.
+
+Fitter streams
+--------------
+
+A fitter sends at most one word a cycle, with ``fitK_valid`` high, and
+cannot be held off. ``fitK_eoe`` closes the current event. It may come with
+the event's last word (``fitK_valid`` = 1, and that word belongs to the
+event) or alone in a later cycle (``fitK_valid`` = 0). A lone end-of-event
+with no word since the previous one is an empty event. Words that arrive
+while no event is open start a new one.
+
+Every end-of-event is counted as a received event in EVENT_COUNT K and
+advances the sector's event number, except the first one after a core reset
+(see `Core reset`_). This holds for admitted, dropped, truncated and empty
+events alike.
+
+Admission
+~~~~~~~~~
+
+A sector decides at an event's first word whether it admits the event. It
+admits it when all of these hold at that cycle:
+
+* the sector's bit in SECTOR_ENABLE is 1,
+* no register reset is pending or in progress,
+* the sector's event buffer has at least 128 free entries of its 256,
+* the sector's queue of buffered events (four entries) has a free entry,
+* the sector is not resynchronizing after a core reset.
+
+Otherwise every word of the event is dropped and counted in
+OVERFLOW_COUNT K. The words after the 128th of an admitted event are dropped
+and counted, and the event's end-of-event still closes it. An empty event
+takes no buffer space and produces no output.
+
+An event's buffer entries are freed as its words enter the chain, and its
+queue entry when its end-of-event does.
+
+Duplicate removal
+~~~~~~~~~~~~~~~~~
+
+Each sector has a chain of D stages (D = CHAIN_DEPTH, 32 in this release),
+each able to keep one track. The tracks of an admitted event are processed
+in arrival order with the threshold that was copied when the event's replay
+started. For each track, the stages are visited in order 0 to D - 1:
+
+1. If the stage keeps a track and the new track is a duplicate of it, the
+   stage keeps whichever has the lower chi-square bin, and the other is
+   dropped. On equal bins the kept track stays. The new track goes no
+   further.
+2. Otherwise, if the stage keeps no track, it takes the new track.
+3. Otherwise the track moves to the next stage.
+
+A track that passes all D stages is lost and counted in OVERFLOW_COUNT K.
+Duplicates are dropped silently and are not counted. Because every stage is
+resolved before the next track reaches it, this sequential description is
+exact.
+
+When the event ends, the kept tracks leave in stage order (stage 0 first),
+so an event gives at most D kept tracks, and the last of them carries
+``out_last``. An event whose every word was dropped, and an empty event, give
+no output.
+
+Output stream
+-------------
+
+Kept tracks leave on ``out_data`` with ``out_sector`` set to the sector,
+``out_event`` to the event number and ``out_last`` on the last kept track of
+the sector's event. A word is transferred in a cycle in which ``out_valid``
+and ``out_ready`` are both high at the rising edge. While ``out_valid`` is
+high and ``out_ready`` low, every output holds. ``out_valid`` may rise in the
+cycle after a transfer, so one word a cycle is possible.
+
+Each sector has an eight-entry FIFO ahead of the merger. The merger takes one
+word at a time from the sector FIFOs in round-robin order: after it takes a
+word of sector K, sector K + 1 (modulo 4) is served first if it has one. The
+kept tracks of one sector's event leave in stage order and the events of one
+sector leave in arrival order, but the words of different sectors
+interleave, and you must regroup them by ``out_sector``. When a sector's FIFO
+fills, its chain stops until the receiver takes words, so holding
+``out_ready`` low never loses a kept track. It can make the event buffer
+fill, and events that arrive then are dropped by the admission rule.
+
+The event number is eight bits a sector and wraps. It starts at 0 after a
+core reset and counts every counted end-of-event, so a gap in ``out_event``
+of one sector shows how many of its events produced no output (empty,
+dropped or disabled events). Events with the same number in different
+sectors came from the same fitter event, as long as the fitters send their
+events in step.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Count the rising edge of ``clk`` that samples an event's last word together
+with ``fitK_eoe`` as edge 0. With the chain idle, the sector FIFO empty and
+no other sector waiting, the event's first kept track is on the output pins
+with ``out_valid`` high after edge D + 8 (40 at D = 32). When the end-of-event
+comes alone, count from the edge that samples it. An event occupies its chain
+for 128 + D + 2 cycles at most, plus the cycles in which its FIFO stops it,
+and the next event of the sector enters the chain D + 1 cycles after the end
+of the previous one. With all four sectors carrying 128-track events that keep
+16 tracks each, every sector completes an event at least every 225 cycles.
+
+Registers
+---------
+
+The AXI4-Lite slave runs on ``reg_clk`` and handles one write and one read at
+a time. AW and W may come in either order or together. The write response
+comes after both, and the read response after AR. Responses are OKAY (0) or
+SLVERR (2). Only the low eight address bits exist. Unused bits read 0.
+
+=======  ================  ======  ======  ====================================================
+Offset   Register          Access  Reset   Contents
+=======  ================  ======  ======  ====================================================
+0x00     THRESHOLD         RW      3       Bits 2:0, duplicate threshold in layers, 2 to 4
+0x04     SECTOR_ENABLE     RW      0xF     Bit K enables sector K
+0x08     CHAIN_DEPTH       RO      D       Number of chain stages
+0x0C     COUNTER_CLEAR     WO      \       Writing 1 to bit K clears both counters of sector K
+0x10+4K  EVENT_COUNT K     RO      0       Events received by sector K, 32 bits, wrapping
+0x20+4K  OVERFLOW_COUNT K  RO      0       Tracks of sector K lost to overflow, 32 bits, wrapping
+=======  ================  ======  ======  ====================================================
+
+Register rules:
+
+* A write to THRESHOLD whose ``wstrb[0]`` is 1 and whose bits 2:0 are outside
+  2 to 4 returns SLVERR and changes nothing.
+* THRESHOLD and SECTOR_ENABLE are held in byte 0. A write with ``wstrb[0]``
+  = 0 changes nothing and returns OKAY.
+* A read of COUNTER_CLEAR returns 0 with OKAY.
+* A write to a read-only register, and any access to an offset that is not
+  listed, returns SLVERR and changes nothing.
+* EVENT_COUNT and OVERFLOW_COUNT are reset by the core reset only. THRESHOLD
+  and SECTOR_ENABLE are reset by the register reset only.
+
+OVERFLOW_COUNT K counts, one for each word or track:
+
+* words of an event that was not admitted,
+* words after the 128th of an event,
+* words dropped while resynchronizing after a core reset,
+* tracks that passed every stage of the chain.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+====================================================  ========================================================
+Case                                                  Outcome
+====================================================  ========================================================
+Write and read of one register accepted at one edge   The read returns the value from before the write
+Write to THRESHOLD or SECTOR_ENABLE                   Takes effect at the ``reg_clk`` edge that accepts the
+                                                      write. The sectors see it from the next ``core_clk``
+                                                      edge on
+THRESHOLD written while an event is being processed   The event keeps the threshold copied when its replay
+                                                      started. The next event takes the new value
+SECTOR_ENABLE written during an event                 The enable is sampled at an event's first word only.
+                                                      An event in progress is not affected
+COUNTER_CLEAR and an increment in the same cycle      The clear takes effect at exactly one ``core_clk``
+                                                      edge. An increment in that cycle is lost and later
+                                                      ones count from 0
+COUNTER_CLEAR and a read of the counter at one edge   The read returns the value from before the clear
+Counter read and increment at one edge                The read returns the value from before the increment
+Two sectors' FIFOs ready in one cycle                 Round-robin order, see `Output stream`_
+Fitter word and its buffer's last free entry          Decided at the event's first word only. An admitted
+                                                      event always fits
+====================================================  ========================================================
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Each of them
+alone leaves the other domain running.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is sampled by a two-flop synchronizer on ``core_clk``, so it takes
+effect two to three core cycles after it falls and ends two to three cycles
+after it rises. It must stay low for at least **4 core cycles** with
+``clk`` running. While it is in effect:
+
+* fitter words are ignored and are not counted,
+* the chains, buffers, FIFOs, merger and counters are cleared, and
+  ``out_valid`` is 0,
+* the event numbers return to 0,
+* the register clock stops after completing its current cycle, so
+  THRESHOLD, SECTOR_ENABLE and the AXI4-Lite slave keep their state. A
+  transfer in progress on the AXI4-Lite ports waits until the clock returns.
+
+After the core reset ends, each sector drops every word up to and including
+the next end-of-event and counts the dropped words as overflow. That
+end-of-event is not counted as an event and does not advance the event
+number, because the head of that event was lost. The next event is handled
+normally.
+
+Register reset
+~~~~~~~~~~~~~~
+
+A low level on ``s_axi_aresetn`` is captured at once in a pending flag. At
+the next two ``reg_clk`` edges the register domain enters reset, which
+returns THRESHOLD to 3 and SECTOR_ENABLE to 0xF and clears any transfer in
+progress. The reset ends two ``reg_clk`` edges after ``s_axi_aresetn`` rises.
+It must stay low for at least **2 register cycles** (4 core cycles) while the
+register clock runs. When it is given while the register clock is stopped
+(during a core reset, or at power-up with both resets low), the pending flag
+keeps it, and it takes effect two register cycles after the clock restarts.
+
+While the flag is set or the register domain is in reset, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0, so no transfer is accepted, and no sector admits an event. A transfer
+may start in the first ``reg_clk`` cycle after the reset ends. Register
+values change only at ``reg_clk`` edges, never at the moment the reset
+input falls. The core domain keeps running through a register reset, and an
+event that starts after it uses the reset values.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` = 1 both synchronized resets are held inactive and the
+register clock gate is open. ``scan_en`` = 1 shifts the eight scan chains
+from ``scan_in`` to ``scan_out`` at up to 25 MHz. In functional use
+``test_mode`` and ``scan_en`` must be 0.
