@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time later from the same material.
+Each row gives the failing case that was shown, its severity, what the design
+does about it and the test or run that covers it. Rows R1 to R9 come from
+the first review, S1 to S5 from the second, and A1 from the review of the
+one architecture change made since (the event number on the output).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An event of two tracks A and B with the end-of-event on B. Stage 0
+       takes A, and the flag leaves stage 0 while B is still in stage 1's
+       slot, so A and B both leave with ``last``.
+     - Serious
+     - The replay sends the end-of-event as a slot of its own, one cycle
+       after the last word, so every take lands before an upstream stage
+       decides ``last``. Latency becomes D + 8.
+     - Bench run ``test=last`` (1, 2, 3 and D kept tracks, one ``out_last``
+       each)
+   * - R2
+     - ``out_ready`` held low while short events keep arriving. The
+       128-free-entries rule alone admits more events than a small queue of
+       end addresses holds, and two events merge.
+     - Serious
+     - The queue holds four end addresses, and an event is admitted only
+       when the queue has a free entry as well. Otherwise the whole event is
+       dropped and counted.
+     - Bench run ``test=overflow``
+   * - R3
+     - A divider flop cleared by the raw core reset cuts the register clock
+       to a runt pulse. The old divider and mux also put the register flops
+       over the 6.0 ns insertion limit.
+     - Serious
+     - ``reg_clk`` is a branch of the core tree through an sdlclkp gate
+       enabled every other cycle by a toggle flop. The gate's latch holds
+       its enable through the high phase.
+     - Bench run ``test=resets`` (high phase of ``reg_clk_out``), flat clock
+       report
+   * - R4
+     - The raw register reset changes THRESHOLD from 4 to 3 at any time, so
+       a sector's copy taken in that instant can be 0 or 7.
+     - Serious
+     - The register reset is synchronized on ``reg_clk`` for assertion and
+       release. Register values change only at ``reg_clk`` edges.
+     - Bench run ``test=resets``
+   * - R5
+     - At D = 40 the partition is taller than the first outline's north band
+       and the row wider than the die.
+     - Serious
+     - Every outline figure is derived from D in the specification, and the
+       outline is fixed at RTL freeze.
+     - Floorplan check in CI
+   * - R6
+     - The macros have pins on all four edges, and stacked columns had no
+       room for the wires beside the lower macro.
+     - Serious
+     - Each column has a 60 um corridor on each side. Macros are never
+       rotated, so their met4 pins stay reachable.
+     - Global route of the top, recorded in runs/
+   * - R7
+     - A core reset in mid-event. After release the tail of the event is
+       admitted and sent as a whole event.
+     - Moderate
+     - After a core reset each sector drops every word up to and including
+       the next end-of-event and counts them as overflow.
+     - Bench run ``test=resets``
+   * - R8
+     - A boundary register on ``scan_en`` makes the partition capture one
+       edge after the top.
+     - Moderate
+     - ``scan_en`` and ``rst_n`` are not registered at the partition
+       boundary. They go through buffer trees.
+     - Scan shift and capture simulation
+   * - R9
+     - The locked cell counts are twice the estimates.
+     - Not adopted
+     - The locked figure is a ceiling against a runaway netlist. The depth is
+       set from the first synthesis to come nearest 16,000 cells.
+     - Cell counts in runs/
+   * - S1
+     - Both resets low at power-up. The register clock is stopped, so a
+       register reset synchronized on it is never seen, and THRESHOLD can
+       power up at 0.
+     - Serious
+     - A pending flag is set at once by ``s_axi_aresetn`` and cleared only
+       after the register reset has been applied. No sector admits an event
+       while it is set.
+     - Bench run ``test=resets`` (power-up case)
+   * - S2
+     - The raw core reset clears the toggle flop just before a clock edge,
+       inside the gate latch's setup window, and the register clock gets a
+       runt pulse.
+     - Serious
+     - The core reset is synchronized on ``core_clk`` for assertion as well
+       as release, so the toggle flop changes only at clock edges.
+     - Bench run ``test=resets``, timing of the gate enable
+   * - S3
+     - A dropped or empty event leaves no trace at the output, and the
+       receiver joins later tracks to the wrong event.
+     - Serious
+     - Each kept track carries an eight-bit event number on ``out_event``,
+       which counts every end-of-event of the sector (row A1).
+     - Bench runs ``test=last``, ``test=enable``, ``test=overflow``
+   * - S4
+     - The encoding of the fitter's end-of-event was not defined, and an
+       empty event could not be signalled.
+     - Moderate
+     - ``fitK_eoe`` closes the event with the last word or alone after it. A
+       lone one with no words is an empty event.
+     - Bench runs ``test=last``, ``test=latency``
+   * - S5
+     - The raw register reset clears the AXI handshake and cuts a THRESHOLD
+       write short, so some bits load and others do not.
+     - Serious
+     - The raw reset only masks the AXI ready and valid outputs. Handshake
+       flops and write enables are cleared by the synchronized reset.
+     - Bench run ``test=resets``
+   * - A1
+     - The event number is added to the output. Case checked: a sector
+       whose output lags the others by 256 events would alias. It cannot
+       happen, because a sector holds at most its four queued events, the
+       one in its chain and its FIFO, and drops (but still numbers) every
+       event beyond that, so the sectors' numbers at the output differ by
+       at most six.
+     - None found
+     - Eight bits suffice for alignment. The port is ``out_event[7:0]`` on
+       the south edge with the output stream.
+     - Bench runs ``test=random``, ``test=enable``

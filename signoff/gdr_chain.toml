@@ -1,0 +1,40 @@
+# Chain partition sign-off
+include = "signoff/gdr_chain.limits.toml"
+design = "designs/gdr_chain.json"
+
+[files]
+synth = "build/gdr_chain/synth.v"
+def = "build/gdr_chain/final.def"
+gds = "build/gdr_chain/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gdr_chain_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gdr_chain_shift.sdc"]
+
+# Port budgets, first version: half the period on each side of the boundary
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
