@@ -1,0 +1,325 @@
+Gustine-DR specification
+========================
+
+Gustine-DR removes duplicate tracks from four sectors of the Level-1 track
+trigger. Each sector's fitter streams 64-bit track words into the block. The
+top stores each sector's words in an event buffer of two SRAMs and replays
+them into that sector's copy of the chain partition, a systolic array that
+keeps one track per stage and drops tracks that share enough stubs with a
+kept track. At the end of an event the kept tracks drain through an
+eight-entry FIFO per sector into a round-robin merger and leave on one
+valid/ready stream with a sector tag and an event number. An AXI4-Lite slave
+holds the threshold, the sector enables and the counters.
+
+The process is sky130 with the sky130hd cells, and the core clock is 75 MHz.
+What you see at the ports and registers is given in *Gustine-DR interface*.
+This document gives the design behind it: units, timing, memories,
+floorplan, clocking, power and budgets.
+
+Levels
+------
+
+=====================  =============================================================
+Item                   Name
+=====================  =============================================================
+Top level              ``gdr_top``
+Partition              ``gdr_chain``, hardened once and placed four times
+Partition instances    ``u_chain0`` to ``u_chain3``, one per sector
+Sector paths           ``u_sector0`` to ``u_sector3`` (``gdr_sector``)
+Modes                  ``func`` and ``shift``
+Memory                 ``sky130_sram_1kbyte_1rw1r_32x256_8``, two per sector
+=====================  =============================================================
+
+The chain depth D is the package constant ``CHAIN_DEPTH``. It is set once,
+within 24 to 40, from the first synthesis, so that a partition comes nearest
+16,000 cells. No parameter overrides it at instantiation.
+
+Data flow
+---------
+
+**Sector input.** An input register samples the fitter port every cycle.
+The end-of-event rules, admission, truncation and the resynchronization after
+a core reset are those of *Gustine-DR interface*, section "Fitter streams".
+The sector also keeps the event number and raises the per-cycle event and
+overflow increments for the counters.
+
+**Event buffer.** Two macros side by side give 256 entries of 64 bits. Port 0
+writes and port 1 reads, and a word is read no earlier than the cycle after
+it was written, so the two ports never meet on one address. Each buffered
+event's last address and event number are kept in a queue of four entries.
+
+**Replay.** The replay reads each word one cycle after it is written while
+the chain is free, so an event streams through as it arrives. It sends the
+end-of-event as a slot of its own, with ``in_valid`` low, in the cycle after
+the event's last word, and holds the next event until D + 1 unstalled cycles
+after that end-of-event entered the chain. It copies the threshold when an
+event's first word enters the replay register. It keeps a copy of the
+partition's registered stall, stops while the chain is frozen, and keeps the
+read data that is still in flight in a two-entry skid register.
+
+**Chain.** Stage i holds an input slot and one kept track. In each cycle the
+stage compares its slot with its kept track. A duplicate is resolved in that
+cycle and the slot leaves the stage empty. A track that matched nothing is
+taken by the stage if it is empty, and otherwise passes on. This
+compare-and-replace is a one-cycle loop, because the next track must see the
+updated kept track. The occupied stages are always a prefix of the chain.
+When the end-of-event leaves stage i, the stage enters drain mode. In the
+first cycle its slot is empty it emits its own kept track and clears it. The
+kept tracks then follow the end-of-event as one unbroken train in stage
+order. A stage sets ``last`` on the track it emits when the next stage holds
+none. Because the end-of-event comes one slot behind the last track, every
+take has landed before an upstream stage decides ``last``. A valid track
+that leaves the last stage found no free stage and raises ``overflow``.
+
+**Drain FIFO and merger.** Each sector has an eight-entry
+first-word-fall-through FIFO, written straight from the partition's output
+register. It raises ``stall`` to its partition while its fill, plus the
+words still in flight, could exceed eight. The merger serves non-empty FIFOs
+one word at a time in round-robin order into the output register.
+
+**Registers and counters.** The AXI4-Lite slave runs on ``reg_clk``. The
+counters count in the core domain and are read directly, because ``reg_clk``
+is derived from ``core_clk`` and synchronous with it.
+
+Partition boundary
+------------------
+
+==========================  ====  ===========================================================
+Port                        Dir   Function
+==========================  ====  ===========================================================
+``clk``                     in    Core clock
+``rst_n``                   in    Core reset, synchronized at the top
+``in_data[63:0]``           in    Replayed track word
+``in_valid``, ``in_eoe``    in    Slot valid, end-of-event (always alone, ``in_valid`` low)
+``threshold[2:0]``          in    Threshold of the current event, stable during it
+``stall``                   in    Freezes the chain, registered inside
+``kept_data[63:0]``         out   Drained kept track
+``kept_valid``              out   One cycle per kept track
+``kept_last``               out   Last kept track of the event
+``overflow``                out   One-cycle pulse per lost track
+``scan_en``                 in    Scan enable, to every scan flop and clock gate
+``scan_in[1:0]``            in    Scan chain inputs
+``scan_out[1:0]``           out   Scan chain outputs
+==========================  ====  ===========================================================
+
+Every data input enters a boundary register and every output leaves one, so
+each top-to-partition data path runs flop to flop. Stage 0's slot is the
+input boundary register. ``stall`` is registered as ``stall_q``, and a cycle
+with ``stall_q`` high is frozen: no chain state changes at its closing edge,
+the input is not taken, and the output register loads no valid word. So a
+stall raised by the top after edge s freezes edge s + 2 onward, and the top
+still receives what the output register loads at edges s and s + 1. The FIFO
+allows for those two words and the one already on the wires.
+
+``rst_n`` and ``scan_en`` are the exceptions. They go through buffer trees
+straight to their loads, because a register would delay the reset and would
+put the partition's capture one edge behind the top's.
+
+Latency and throughput
+----------------------
+
+Counting from the clock edge that samples the last word of an event, with
+the chain idle and no contention:
+
+=======  =============================================================
+Edge     Where the data is
+=======  =============================================================
+0        Sector input register
+1        Written to the buffer
+2        Read address applied, read data after the falling edge
+3        Replay register at the top
+4 + i    Last track in the slot of stage i, i = 0 to D - 1
+5 + D    End-of-event in the partition output register
+6 + D    First kept track in the partition output register
+7 + D    Drain FIFO
+8 + D    Output register, ``out_valid`` at the pins
+=======  =============================================================
+
+The latency is D + 8 cycles against the limit of D + 10. An event occupies
+its chain for 128 + 1 + D + 1 cycles plus stalls, which is 162 cycles at
+D = 32. With all four sectors in step and 16 kept tracks each, the merger
+needs 64 cycles and each chain stalls for about 45, so an event takes about
+207 cycles of the 225-cycle slot. At D = 40 this is about 215. The workload
+run of the testbench measures the figure at every landing.
+
+Memories
+--------
+
+Each sector uses two ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.5 um),
+bits 31:0 in ``u_low`` and bits 63:32 in ``u_high`` of the event RAM wrapper,
+with shared address and control. Both ports are clocked by ``core_clk``.
+
+==========  ===================================================================
+Edge (R0)   Pins
+==========  ===================================================================
+South       ``din0``, ``wmask0``, ``addr0[0]``, ``clk0``, ``addr1[7:4]``, ``dout0``
+West        ``addr0[7:1]``, ``csb0``, ``web0``
+East        ``addr1[3:1]``, ``csb1``
+North       ``dout1``, ``addr1[0]``, ``clk1``
+==========  ===================================================================
+
+The macro blocks met1 to met4 over its whole area, and met5 runs east and
+west, so no top wire crosses a macro north to south. Read data launches after
+the falling edge, so the read register at the macro edge has half a period,
+less the macro's clock-to-output, the uncertainty and a 10% derate. The data
+pins allow 27.6 fF, so the read register or a buffer sits at the macro edge.
+The kit gives only a typical Liberty view of the macro, so every figure that
+rests on it is an estimate. Its 0.04 ns slew limit on address and mask pins
+is met by no cell. It is listed as a macro pin limit in the sign-off
+configuration, and the flow uses a run-time copy of the view without it.
+Macros are placed R0, MX, MY or R180 and never rotated, which keeps their
+met4 pins reachable along met4's own direction.
+
+Clocks and resets
+-----------------
+
+``reg_clk`` is a gated branch of the core tree. A toggle flop in the core
+domain enables a ``sky130_fd_sc_hd__sdlclkp`` gate on every other cycle, and
+``test_mode`` on the gate's test enable opens it fully, which bypasses the
+divider in shift. ``reg_clk`` is created on the gate's output with edges 1, 2
+and 5 of ``core_clk``, and ``reg_clk_out`` is buffered from the same point to
+its west-edge pin. The register flops are ordinary leaves of the balanced
+tree, and the gate's latch keeps every change of its enable away from the
+clock's high phase.
+
+The core reset is synchronized on ``core_clk`` for assertion and release, so
+every core flop, the toggle flop included, changes only at a clock edge and
+the register clock is never cut short. A core reset clears the toggle flop,
+so the register clock stops after a full cycle, and the register values
+survive.
+
+The register reset sets a pending flag at once. A two-flop chain on
+``reg_clk`` turns the flag into the register domain's reset, which therefore
+asserts and releases at ``reg_clk`` edges. The flag clears only after that
+reset has been applied, so a register reset given while the register clock
+is stopped takes effect when it restarts. The raw reset only masks the AXI
+ready and valid outputs, so no transfer is accepted in reset, and no
+register value ever changes at the moment the reset input falls. The
+minimum lengths and what each reset does alone are given in *Gustine-DR
+interface*, section "Resets".
+
+Clock gates and scan
+--------------------
+
+Registers that hold values are gated with ``sky130_fd_sc_hd__sdlclkp`` behind
+a wrapper, with ``scan_en`` on the test enable. In the chain each stage gates
+its kept track and its slot, and ``stall_q`` gates them all. Every flop is a
+scan flop, swapped in after the floorplan. The partition has two chains and
+the top eight. Chains 2K and 2K + 1 pass through partition K's two chains
+after a top segment, so that all eight are about equal in length. The chains
+are stitched by location after the first global placement.
+
+Floorplan
+---------
+
+The outline figures below are derived from the chain depth and fixed at RTL
+freeze.
+
+Partition
+~~~~~~~~~
+
+The partition is 1 wide to 3 tall at 50% utilization, routed on met1 to
+met4, with met4 supply stripes as its power pins. The cell area is about
+5,000 um2 a stage plus about 10,000 um2 of boundary and control logic, scan
+flops, clock gates and repair buffers included. At D = 32 that is about
+170,000 um2, so a core of 337 x 1,010 um at 50%. All signal and clock pins
+are on the south edge. The chain is folded in a U: stages 0 to D/2 - 1 run
+north in the west half and the rest return south in the east half. The input
+bus sits at the west end of the south edge, the output bus at the east end,
+and the clock pin in the middle.
+
+Top
+~~~
+
+The top is about 1.5 wide to 1 tall, routed on met1 to met5.
+
+==========================  ===========================================================
+Region                      Contents
+==========================  ===========================================================
+South strip, about 70 um    Pins, sector input registers, write control
+South macro row             Sector 1 and sector 2 pairs, 60 um between macros
+Band, about 200 um          Replay registers, drain FIFOs, clock trunk, registers and
+                            counters at the west end
+North, west column          Sector 0 pair, stacked, with a 60 um corridor on each side
+North, middle               ``u_chain0`` to ``u_chain3`` from west to east, 25 um
+                            channels, pins facing the band
+North, east column          Sector 3 pair, stacked, with a 60 um corridor on each side
+South-east corner           Merger and output register, beside the output pins
+==========================  ===========================================================
+
+The width is the two columns with their corridors (2 x 600 um), the four
+partitions and three channels, and the die margins. The height is the strip,
+the macro row, the band, the partition and a margin. At D = 32 that gives
+about 2,660 x 1,710 um. The band's height is the free figure that brings the
+outline to 1.5 to 1. Each column's corridors carry the upper macro's pins and
+the lower macro's far-side bus, about 120 wires, which at the usable vertical
+track density of met2 and met4 needs about 46 um, so 60 um leaves a quarter
+spare. Nothing crosses a partition or the channels between them. The placer
+is kept out of the channels between macros by soft blockages.
+
+Pins
+~~~~
+
+The south edge holds, from west to east, ``fit0`` to ``fit3`` and then the
+output stream, each bus with bit 0 westmost, followed by its valid,
+end-of-event or control bits. The AXI4-Lite ports, clock, resets, the
+forwarded clock and the test ports are on the west edge. The order is kept
+in one generated file, ``doc/pin_order.csv``, which is handed to
+integration.
+
+Power
+-----
+
+The top has met4 and met5 stripes, with met5 crossing the partitions and the
+macros and joining their met4 pins in macro grids. The 3% static drop limit
+is shared as 2.0% for the top and 1.0% for the partition, with 5 mW for each
+SRAM, because the drops of the two levels add.
+
+Clock tree
+----------
+
+The clock pin is on the west edge at the height of the band. A buffered trunk
+runs east along the band and taps off to the four partition clock pins, the
+sixteen macro clock pins, the register clock gate and the top's own register
+clusters. The partition's own tree is built in the partition, and its
+insertion delay comes from the partition's timing view. The top tree reaches
+each partition pin that much earlier than the top's registers. Insertion is
+at most 6.0 ns from ``clk`` to any flop or macro clock pin, with 4.5 ns as the
+target. Flat skew is at most 0.7 ns, with 0.4 ns as the target at each
+corner.
+
+Budgets
+-------
+
+====================  ==============================================================
+Item                  First budget
+====================  ==============================================================
+Partition inputs      50% of the period outside the partition, min 0 ns, from the
+                      mean clock arrival. Revised once from flat timing
+Partition outputs     50% of the period outside the partition, min 0 ns. Revised
+                      once from flat timing
+Macro read data       Half a period less clock-to-output, uncertainty and 10% derate
+Hold buffers          Under 8% of standard-cell area, flat
+Cells                 16,000 a partition, 10,000 at the top, 74,000 in all
+====================  ==============================================================
+
+Targets
+-------
+
+=====================================  ======================================
+Target                                 Value
+=====================================  ======================================
+Core clock                             75 MHz at ss, 1.60 V, 100 C with OCV
+Setup and hold uncertainty             0.4 ns and 50 ps
+Register clock                         37.5 MHz, divided, synchronous
+Scan shift                             25 MHz on ``clk``, divider bypassed
+Fitter input delay                     5.3 ns
+Kept-track output delay                6.7 ns
+AXI4-Lite delay                        12 ns each way on ``reg_clk_out``
+Clock insertion                        At most 6.0 ns
+Flat clock skew                        At most 0.7 ns
+Hold buffers                           Under 8% of standard-cell area, flat
+Static IR drop                         At most 3% per rail (2% top, 1% partition)
+Latency, last word to first kept       At most D + 10 cycles
+Event period per sector                At most 225 cycles
+=====================================  ======================================
