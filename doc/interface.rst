@@ -205,9 +205,14 @@ Register rules:
   2 to 4 returns SLVERR and changes nothing.
 * THRESHOLD and SECTOR_ENABLE are held in byte 0. A write with ``wstrb[0]``
   = 0 changes nothing and returns OKAY.
-* A read of COUNTER_CLEAR returns 0 with OKAY.
-* A write to a read-only register, and any access to an offset that is not
-  listed, returns SLVERR and changes nothing.
+* COUNTER_CLEAR is also held in byte 0, so a clear needs ``wstrb[0]`` = 1.
+  A read of COUNTER_CLEAR returns 0 with OKAY.
+* A write to a read-only register, whatever its strobes, and any access to
+  an address that is not listed returns SLVERR and changes nothing. The
+  address is decoded in full, so an offset that is not a multiple of four
+  is not listed. A read that returns SLVERR returns 0 as data.
+* Bits of THRESHOLD above bit 2 and of SECTOR_ENABLE above bit 3 are ignored
+  on writes and read as 0.
 * EVENT_COUNT and OVERFLOW_COUNT are reset by the core reset only. THRESHOLD
   and SECTOR_ENABLE are reset by the register reset only.
 
@@ -268,7 +273,9 @@ After the core reset ends, each sector drops every word up to and including
 the next end-of-event and counts the dropped words as overflow. That
 end-of-event is not counted as an event and does not advance the event
 number, because the head of that event was lost. The next event is handled
-normally.
+normally. This holds after power-up too, so a fitter that starts cleanly
+after a reset should send a lone end-of-event first: it ends the
+resynchronization without losing an event.
 
 Register reset
 ~~~~~~~~~~~~~~
