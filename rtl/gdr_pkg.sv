@@ -3,7 +3,7 @@
 package gdr_pkg;
 
   // chain size
-  localparam int CHAIN_DEPTH = 32;
+  localparam int CHAIN_DEPTH = 40;
 
   // track word
   localparam int WORD_WIDTH = 64;
