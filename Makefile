@@ -116,3 +116,8 @@ chain-tests: chain-test-checks chain-test-floorplan
 chain-early: $(CHAIN_BUILD)/place.odb
 	signoff run signoff/gdr_chain.toml -j $(THREADS) --early $(CHAIN_BUILD)/place.def --out build/signoff_early_chain \
 	  2>&1 | tee $(CHAIN_LOGS)/signoff_early.log | tail -n 30
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci:
+	python3 scripts/run_ci.py

@@ -173,8 +173,11 @@ Latency and throughput
 Count the rising edge of ``clk`` that samples an event's last word together
 with ``fitK_eoe`` as edge 0. With the chain idle, the sector FIFO empty and
 no other sector waiting, the event's first kept track is on the output pins
-with ``out_valid`` high after edge D + 8 (40 at D = 32). When the end-of-event
-comes alone, count from the edge that samples it. An event occupies its chain
+with ``out_valid`` high after edge D + 8 (48 at D = 40). When the end-of-event
+comes alone, count from the edge that samples it. The first kept track is
+then on the pins after edge D + 7 if the end-of-event follows the last word
+by one cycle, and after edge D + 6 if it comes later, because the last word
+has already entered the chain. An event occupies its chain
 for 128 + D + 2 cycles at most, plus the cycles in which its FIFO stops it,
 and the next event of the sector enters the chain D + 1 cycles after the end
 of the previous one. With all four sectors carrying 128-track events that keep
@@ -184,8 +187,11 @@ Registers
 ---------
 
 The AXI4-Lite slave runs on ``reg_clk`` and handles one write and one read at
-a time. AW and W may come in either order or together. The write response
-comes after both, and the read response after AR. Responses are OKAY (0) or
+a time. AW and W may come in either order or together. A write is accepted at the
+``reg_clk`` edge that accepts the later of its AW and W. It commits one
+register cycle later, at the edge that raises ``s_axi_bvalid``, because its
+write enable is built from registered state only. A read is accepted at the
+edge that accepts AR, and its data are the register's value at that edge. Responses are OKAY (0) or
 SLVERR (2). Only the low eight address bits exist. Unused bits read 0.
 
 =======  ================  ======  ======  ====================================================
@@ -216,7 +222,10 @@ Register rules:
 * EVENT_COUNT and OVERFLOW_COUNT are reset by the core reset only. THRESHOLD
   and SECTOR_ENABLE are reset by the register reset only.
 
-OVERFLOW_COUNT K counts, one for each word or track:
+A counter counts a fitter word or end-of-event two core cycles after the edge
+that samples it at the port, and a track lost in the chain is counted before
+the event's end-of-event leaves the chain. A read returns the count as it stands at the edge that
+accepts the read. OVERFLOW_COUNT K counts, one for each word or track:
 
 * words of an event that was not admitted,
 * words after the 128th of an event,
@@ -230,16 +239,18 @@ Where requests meet
 Case                                                  Outcome
 ====================================================  ========================================================
 Write and read of one register accepted at one edge   The read returns the value from before the write
-Write to THRESHOLD or SECTOR_ENABLE                   Takes effect at the ``reg_clk`` edge that accepts the
-                                                      write. The sectors see it from the next ``core_clk``
+Write to THRESHOLD or SECTOR_ENABLE                   Takes effect at the commit edge, one register cycle
+                                                      after the write is accepted. A read accepted at the
+                                                      commit edge or earlier returns the old value. The
+                                                      sectors see the new value from the next ``core_clk``
                                                       edge on
 THRESHOLD written while an event is being processed   The event keeps the threshold copied when its replay
                                                       started. The next event takes the new value
 SECTOR_ENABLE written during an event                 The enable is sampled at an event's first word only.
                                                       An event in progress is not affected
 COUNTER_CLEAR and an increment in the same cycle      The clear takes effect at exactly one ``core_clk``
-                                                      edge. An increment in that cycle is lost and later
-                                                      ones count from 0
+                                                      edge, the commit edge of its write. An increment in
+                                                      that cycle is lost and later ones count from 0
 COUNTER_CLEAR and a read of the counter at one edge   The read returns the value from before the clear
 Counter read and increment at one edge                The read returns the value from before the increment
 Two sectors' FIFOs ready in one cycle                 Round-robin order, see `Output stream`_
@@ -291,8 +302,14 @@ keeps it, and it takes effect two register cycles after the clock restarts.
 
 While the flag is set or the register domain is in reset, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are 0, so no transfer is accepted, and no sector admits an event. A transfer
-may start in the first ``reg_clk`` cycle after the reset ends. Register
+are 0, so no transfer is accepted. The flag reaches the sectors through a
+two-flop synchronizer on ``core_clk``, so admission closes within three core
+cycles after ``s_axi_aresetn`` falls. An event whose first word comes in those
+cycles is admitted with the old register values, which stay valid until the
+register domain enters reset two register cycles later. Admission reopens at
+the ``reg_clk`` edge at which the register reset ends, and a first word that
+the sector input samples from the following core cycle on can be admitted.
+A transfer may start in the first ``reg_clk`` cycle after the reset ends. Register
 values change only at ``reg_clk`` edges, never at the moment the reset
 input falls. The core domain keeps running through a register reset, and an
 event that starts after it uses the reset values.

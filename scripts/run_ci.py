@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+"""Continuous integration steps"""
+
+import subprocess
+import sys
+import time
+
+# Each step is a name and a shell command, run from the repository root.
+STEPS = [
+    ("model", "python3 -m pytest -q tests/test_model.py"),
+    ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench --out build/ci/signoff_top_function"),
+    ("chain-place", "make chain-place"),
+    ("chain-tests", "make chain-tests"),
+    ("chain-check-floorplan", "make chain-check-floorplan"),
+    ("chain-equivalence", "make chain-equivalence"),
+    ("chain-early", "make chain-early"),
+    ("top-synth", "make top-synth"),
+    ("top-early", "signoff run signoff/gdr_top.toml --early build/gdr_top/synth.v --out build/ci/signoff_top_early"),
+]
+
+
+def main():
+    passed = 0
+    failed = []
+    for name, command in STEPS:
+        print(f"[ci] {name}: {command}", flush=True)
+        start = time.time()
+        result = subprocess.run(command, shell=True)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"[ci] {name}: passed in {seconds:.0f} s", flush=True)
+        else:
+            failed.append(name)
+            print(f"[ci] {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
+    if failed:
+        print("[ci] failed steps: " + ", ".join(failed))
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
