@@ -19,22 +19,65 @@
     "rtl/gdr_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gdr_tb",
-    "files": ["tb/gdr_tb_pkg.sv", "tb/gdr_tb.sv"],
+    "files": [
+      "tb/gdr_tb_pkg.sv",
+      "tb/gdr_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=random +seed=1", "+test=workload", "+test=latency", "+test=overflow", "+test=last", "+test=resets", "+test=axi", "+test=enable"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=latency",
+      "+test=overflow",
+      "+test=last",
+      "+test=resets",
+      "+test=axi",
+      "+test=enable"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gdr_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "gdr_chain"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "gdr_chain"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gdr_top_func.sdc"]},
-  "goal": {"figure": "bench_event_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gdr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_event_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

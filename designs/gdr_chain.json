@@ -7,8 +7,18 @@
     "rtl/gdr_chain.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gdr_tb",
     "files": [
@@ -30,14 +40,35 @@
     "instance": "dut.u_chain0",
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=random +seed=1", "+test=workload", "+test=latency", "+test=overflow", "+test=last", "+test=resets", "+test=axi", "+test=enable"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=latency",
+      "+test=overflow",
+      "+test=last",
+      "+test=resets",
+      "+test=axi",
+      "+test=enable"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gdr_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/gdr_chain_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gdr_chain_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

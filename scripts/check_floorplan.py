@@ -55,6 +55,7 @@ class Def:
             self.nets[name] = members
             for member in members:
                 self.net_of[member] = name
+        self.soft_blockages = len(re.findall(r"PLACEMENT \+ SOFT", self.section(text, "BLOCKAGES")))
         self.wire_layers = set(re.findall(r"(?:ROUTED|NEW|LAYER) (\w+)", self.section(text, "NETS")))
         self.wire_layers |= set(re.findall(r"(?:ROUTED|NEW) (\w+)", self.section(text, "SPECIALNETS")))
 
@@ -98,6 +99,16 @@ def read_cell_sizes(lef_paths):
         for name, width, height in re.findall(
                 r"^MACRO (\S+).*?^\s+SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S):
             sizes[name] = float(width) * float(height)
+    return sizes
+
+
+def read_macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        text = pathlib.Path(path).read_text()
+        for name, width, height in re.findall(
+                r"^MACRO (\S+).*?^\s+SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S):
+            sizes[name] = (float(width), float(height))
     return sizes
 
 
@@ -225,6 +236,232 @@ def chain_scan_chains(context):
                f"{100 * spread:.2f}% (2% allowed)"
 
 
+# Top rules
+
+SRAM_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+PARTITION_MASTER = "gdr_chain"
+UNROTATED = {"N", "S", "FN", "FS"}
+LATCH = re.compile(r"^sky130_fd_sc_hd__dl\w+$")
+# Repair also drives long nets through inverting buffers (bufinv).
+TOP_INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv|bufinv|clkinvlp)_\d+$")
+
+
+def macro_boxes(context, master):
+    """Boxes (x0, y0, x1, y1) of the placed instances of a macro master, by name."""
+    width, height = context.macro_sizes[master]
+    boxes = {}
+    for name, component in context.placed.components.items():
+        if component["master"] == master and component["location"] is not None:
+            x, y = component["location"]
+            boxes[name] = (x, y, x + width, y + height)
+    return boxes
+
+
+def gap(first, second):
+    """The horizontal and vertical space between two boxes, negative where they overlap."""
+    horizontal = max(first[0], second[0]) - min(first[2], second[2])
+    vertical = max(first[1], second[1]) - min(first[3], second[3])
+    return horizontal, vertical
+
+
+@rule("gdr_top", "aspect")
+def top_aspect(context):
+    x0, y0, x1, y1 = context.placed.die
+    ratio = (x1 - x0) / (y1 - y0)
+    target = context.settings["aspect"]
+    error = abs(ratio / target - 1)
+    return error <= 0.02, f"width over height {ratio:.3f} ({x1 - x0:.2f} x {y1 - y0:.2f} um), " \
+                          f"target {target:.1f} within 2% ({100 * error:.2f}%)"
+
+
+@rule("gdr_top", "macro orientation")
+def top_orientation(context):
+    wrong = []
+    for name, component in context.placed.components.items():
+        allowed = {SRAM_MASTER: UNROTATED, PARTITION_MASTER: {"N", "FN"}}.get(component["master"])
+        if allowed is not None and component["orient"] not in allowed:
+            wrong.append(f"{name} {component['orient']}")
+    counts = {master: len(macro_boxes(context, master)) for master in (SRAM_MASTER, PARTITION_MASTER)}
+    ok = not wrong and counts[SRAM_MASTER] == 8 and counts[PARTITION_MASTER] == 4
+    return ok, f"{counts[SRAM_MASTER]} SRAMs unrotated, {counts[PARTITION_MASTER]} partitions R0 or MY" + (
+        f"; wrong: {', '.join(wrong)}" if wrong else "")
+
+
+@rule("gdr_top", "partition channels")
+def top_partition_channels(context):
+    boxes = sorted(macro_boxes(context, PARTITION_MASTER).values())
+    limit = context.settings["chain_channel"]
+    channels = [second[0] - first[2] for first, second in zip(boxes, boxes[1:])]
+    level = len({round(box[1], 3) for box in boxes}) == 1
+    ok = len(boxes) == 4 and level and all(0 <= channel <= limit + 0.01 for channel in channels)
+    return ok, f"channels {[round(channel, 2) for channel in channels]} um, at most {limit:.0f}, " \
+               f"south edges {'level' if level else 'not level'}"
+
+
+@rule("gdr_top", "SRAM corridors")
+def top_sram_corridors(context):
+    srams = macro_boxes(context, SRAM_MASTER)
+    others = {**srams, **macro_boxes(context, PARTITION_MASTER)}
+    corridor = context.settings["sram_corridor"]
+    rows = context.placed.rows
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + 2.72)
+    narrow = []
+    for name, box in srams.items():
+        edges = (box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
+        if min(edges) < corridor - 0.01:
+            narrow.append(f"{name} to the core edge {min(edges):.2f} um")
+        for other, other_box in others.items():
+            if other == name:
+                continue
+            horizontal, vertical = gap(box, other_box)
+            space = horizontal if vertical < 0 else vertical if horizontal < 0 else None
+            if space is not None and space < corridor - 0.01:
+                narrow.append(f"{name} to {other} {space:.2f} um")
+    return not narrow, f"every SRAM at least {corridor:.0f} um from its neighbours and the core edge" + (
+        f"; narrow: {', '.join(sorted(set(narrow))[:4])}" if narrow else "")
+
+
+@rule("gdr_top", "SRAM top edges on the grid")
+def top_sram_grid(context):
+    grid = context.settings["sram_grid"]
+    offset = context.settings["sram_grid_offset"]
+    misses = {}
+    for name, box in macro_boxes(context, SRAM_MASTER).items():
+        residue = (box[3] - offset) % grid
+        misses[name] = min(residue, grid - residue)
+    worst = max(misses.values())
+    return worst <= 0.2, f"top edges {offset} um above a multiple of {grid} um, worst miss {worst:.2f} um (0.2 allowed)"
+
+
+@rule("gdr_top", "pin sides and order")
+def top_pin_order(context):
+    order = {}
+    with open(context.pin_order) as handle:
+        next(handle)
+        for line in handle:
+            edge, index, port, bit = line.strip().split(",")
+            name = f"{port}[{bit}]" if bit else port
+            order.setdefault(edge, []).append((int(index), name))
+    x0, y0, x1, y1 = context.placed.die
+    faults = []
+    for edge, entries in order.items():
+        entries.sort()
+        along = 0 if edge == "south" else 1
+        previous = None
+        for _, name in entries:
+            pin = context.placed.pins.get(name.replace("[", "\\[").replace("]", "\\]")) or \
+                context.placed.pins.get(name)
+            if pin is None or pin["location"] is None:
+                faults.append(f"{name} unplaced")
+                continue
+            x, y = pin["location"]
+            if (edge == "south" and abs(y - y0) > 1.0) or (edge == "west" and abs(x - x0) > 1.0):
+                faults.append(f"{name} off the {edge} edge")
+            if previous is not None and pin["location"][along] <= previous:
+                faults.append(f"{name} out of order")
+            previous = pin["location"][along]
+    listed = sum(len(entries) for entries in order.values())
+    return not faults, f"{listed} pins on their edges in the order of {context.pin_order}" + (
+        f"; faults: {', '.join(faults[:5])}" if faults else "")
+
+
+@rule("gdr_top", "clock pin at the band")
+def top_clock_pin(context):
+    srams = macro_boxes(context, SRAM_MASTER).values()
+    partitions = macro_boxes(context, PARTITION_MASTER).values()
+    band_bottom = max(box[3] for box in srams if box[1] < min(p[1] for p in partitions))
+    band_top = min(box[1] for box in partitions)
+    y = context.placed.pins["clk"]["location"][1]
+    return band_bottom <= y <= band_top, f"clk at y {y:.2f}, band from {band_bottom:.2f} to {band_top:.2f}"
+
+
+@rule("gdr_top", "soft blockages in the channels")
+def top_blockages(context):
+    count = context.placed.soft_blockages
+    return count >= 8, f"{count} soft placement blockages (3 between south SRAMs, 3 between partitions, 2 corridors)"
+
+
+@rule("gdr_top", "routing layers")
+def top_layers(context):
+    return chain_layers(context)
+
+
+@rule("gdr_top", "every flop a scan flop")
+def top_scan_flops(context):
+    return chain_scan_flops(context)
+
+
+@rule("gdr_top", "scan chains")
+def top_scan_chains(context):
+    count = int(context.settings["scan_chains"])
+    lengths = []
+    faults = []
+    for chain in range(count):
+        flops, latches, end = trace_top_chain(context.placed, f"scan_in[{chain}]")
+        target = (f"u_chain{chain // 2}", f"scan_in[{chain % 2}]")
+        if end != target:
+            faults.append(f"chain {chain} ends at {end}")
+        if flops and "first" in flops[-1]:
+            faults.append(f"chain {chain} ends on {flops[-1]}")
+        lengths.append(len(flops))
+    total = sum(1 for component in context.placed.components.values() if SCAN_FLOP.match(component["master"]))
+    spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
+    ok = not faults and sum(lengths) == total and spread <= 0.02
+    return ok, f"{count} top segments of {lengths} flops ({total} scan flops), within {100 * spread:.2f}% " \
+               f"(2% allowed), each into its partition's scan_in" + (f"; faults: {', '.join(faults[:4])}" if faults else "")
+
+
+def trace_top_chain(design, port):
+    """Follow a top segment from its port through scan flops and lockup latches to the
+    partition pin that it ends on. Returns the flops, the latch count and the end."""
+    flops = []
+    latches = 0
+    net = design.net_of.get(("PIN", port))
+    visited = set()
+    while net is not None:
+        step = next_in_top_chain(design, net, visited)
+        if step is None:
+            return flops, latches, "nowhere"
+        kind, instance, pin = step
+        if kind == "partition":
+            return flops, latches, (instance, pin)
+        if kind == "flop":
+            flops.append(instance)
+        else:
+            latches += 1
+        net = design.net_of.get((instance, "Q"))
+    return flops, latches, "nowhere"
+
+
+def next_in_top_chain(design, net, visited):
+    """The scan flop, lockup latch or partition scan input that a net reaches through
+    buffers and pairs of inverters, breadth first."""
+    queue = [(net, False)]
+    while queue:
+        current, inverted = queue.pop(0)
+        if (current, inverted) in visited:
+            continue
+        visited.add((current, inverted))
+        for instance, pin in design.nets[current]:
+            if inverted:
+                break
+            master = design.components.get(instance, {}).get("master", "")
+            if pin == "SCD" and SCAN_FLOP.match(master):
+                return "flop", instance, pin
+            if pin == "D" and LATCH.match(master):
+                return "latch", instance, pin
+            if master == PARTITION_MASTER and pin.replace("\\", "").startswith("scan_in["):
+                return "partition", instance, pin.replace("\\", "")
+        for instance, pin in design.nets[current]:
+            master = design.components.get(instance, {}).get("master", "")
+            if pin == "A" and (BUFFER.match(master) or TOP_INVERTER.match(master)):
+                following = design.net_of.get((instance, "X" if BUFFER.match(master) else "Y"))
+                if following is not None:
+                    queue.append((following, inverted != bool(TOP_INVERTER.match(master))))
+    return None
+
+
 def trace_chain(design, port):
     """Follow a chain from its input port through buffer trees and scan flops to an output port."""
     length = 0
@@ -298,6 +535,13 @@ def main():
             return 1
     context = Context(Def(placed_path), Def(floorplan_path), read_settings(settings_path),
                       read_cell_sizes([kit / "sky130_fd_sc_hd.lef", kit / "sky130_ef_sc_hd.lef"]))
+
+    if level == "gdr_top":
+        context.pin_order = "doc/pin_order.csv"
+        context.macro_sizes = read_macro_sizes([
+            kit.parent.parent / "sky130_sram_macros/lef" / f"{SRAM_MASTER}.lef",
+            next(path for path in ("build/gdr_chain/views/gdr_chain.lef", "build/gdr_top/standin/gdr_chain.lef")
+                 if pathlib.Path(path).is_file())])
 
     passed = failed = 0
     for name, check in RULES[level]:

@@ -1,0 +1,59 @@
+# gdr_top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_top_stage scan
+read_constraints $func_sdc
+
+# The SRAMs and partitions stay where the floorplan put them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Put a buffer on every switching port, so the outside sees one known driver and load.
+# The test controls are under case analysis, which buffer_ports passes over, so
+# they get their buffers by hand and their trees from repair_design.
+buffer_ports -inputs -outputs -buffer_cell $::port_buffer
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $::port_buffer -net [[$block findBTerm $port] getNet] \
+    -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+# Padding keeps conb_1 off the cells that break npc.2 beside it.
+set_placement_padding -masters $::tie_cell -left 1 -right 1
+
+# Place for timing, from the places that the scan stitch was made on.
+global_placement -timing_driven -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+
+detailed_placement
+improve_placement
+
+# Repair again on the legal places, since legalizing and swapping stretch some nets past their slew limit.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10 -case_ports
+detailed_placement
+check_placement -verbose
+
+save_stage place 1
+
+# timing at the slow corner
+estimate_parasitics -placement
+set slow [lindex $::corners 0]
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -scenes $slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > [report_path place_setup.rpt]
+report_checks -path_delay max -scenes $slow -group_path_count 100 -format end -digits 3 \
+  > [report_path place_setup_ends.rpt]
+report_failing_paths -format tsv -max_count 200 -scene $slow -file [report_path place_failing.tsv]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path place_electrical.rpt]
+report_design_area
+
+# congestion estimate from a trial global route
+check_routability -report_file [report_path place_congestion.rpt]
