@@ -10,13 +10,17 @@ SYNTH = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
-# Equivalence: $(EQUIV) JOB.yaml
+# Equivalence of a netlist with its RTL: $(EQUIV) reads the EQUIV_* variables from the
+# environment, and exits 0 if equal, 1 if not, 2 without an answer.
 EQUIV_TOOL := eqcheck
-EQUIV = $(EQUIV_TOOL) --config
+EQUIV = python3 $(TOOLS_DIR)/equivalence.py
 
 # Simulation: $(SIM) -f FILES.f --top BENCH --seed N
 SIM_TOOL := poppy
 SIM = $(SIM_TOOL) sim
+
+# Gate-level netlists with the kit's functional cell models: $(SIM_GATES) -f FILES.f --top BENCH --seed N
+SIM_GATES = $(SIM) --threads $(THREADS) --build-threads $(THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY=
 
 # Equivalence reference: $(SYNTH_REF) --top TOP --lib LIB -o REF.v FILES
 SYNTH_REF = $(SYNTH_TOOL) ref --threads $(THREADS)
