@@ -38,3 +38,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The testbench runs the partition inside the top, whose event buffers are these macros
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"

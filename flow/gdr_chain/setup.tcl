@@ -43,3 +43,23 @@ set scan_band_rows 10
 
 # Placement
 set place_density 0.60
+
+# Corners of repair
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set clock_max_skew 0.10
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.12
+
+# Routing
+set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+set diode_cell sky130_fd_sc_hd__diode_2
