@@ -8,12 +8,15 @@ include tools/tools.mk
 include flow/lib/kit.mk
 include flow/gdr_chain/config.mk
 -include flow/gdr_top/top.mk
+include flow/checks.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)
 
 .PHONY: chain-synth chain-floorplan chain-pdn chain-scan chain-place chain-checks \
-        chain-check-floorplan chain-early chain-test-checks chain-test-floorplan chain-tests
+        chain-check-floorplan chain-early chain-test-checks chain-test-floorplan chain-tests \
+        chain-cts chain-route chain-eco chain-gds chain-views chain-picture \
+        chain-equivalence chain-test-equivalence
 
 # Run one layout stage of the partition: $(call chain_stage,NAME)
 define chain_stage
@@ -110,7 +113,115 @@ chain-test-floorplan: $(CHAIN_BUILD)/place.odb scripts/check_floorplan.py tests/
 	  echo "FAIL wrong_pin_side: failed, but not on the pin side"; echo "0 passed, 1 failed"; exit 1; \
 	fi
 
-chain-tests: chain-test-checks chain-test-floorplan
+chain-tests: chain-test-checks chain-test-floorplan chain-test-equivalence
+
+# Clock tree and routing
+chain-cts: $(CHAIN_BUILD)/cts.odb
+chain-route: $(CHAIN_BUILD)/route.odb
+
+$(CHAIN_BUILD)/cts.odb: $(CHAIN_BUILD)/place.odb $(CHAIN_FLOW)/cts.tcl $(CHAIN_SETUP) $(CHAIN_SDC_FUNC)
+	$(call chain_stage,cts)
+
+# The route stage also writes the final database, which an ECO round may replace.
+$(CHAIN_BUILD)/route.odb $(CHAIN_BUILD)/final.odb $(CHAIN_BUILD)/final.def &: \
+  $(CHAIN_BUILD)/cts.odb $(CHAIN_FLOW)/route.tcl $(CHAIN_SETUP)
+	$(call chain_stage,route)
+
+# ECO round on sign-off's parasitics
+# It repairs what sign-off's timing would fail and then replaces final.odb and final.def,
+# or leaves them as they are. The parasitics must be newer than the final DEF.
+CHAIN_SIGNOFF_LAYOUT := build/signoff_chain_layout
+CHAIN_SPEF_DIR := $(CHAIN_SIGNOFF_LAYOUT)/parasitics
+
+chain-eco: $(CHAIN_BUILD)/final.odb $(CHAIN_FLOW)/eco.tcl $(CHAIN_SETUP)
+	@for spef in $(CHAIN_SPEF_DIR)/ss_100C_1v60.spef $(CHAIN_SPEF_DIR)/ff_n40C_1v95.spef; do \
+	  test -f $$spef || { echo "no $$spef: run the timing sign-off into $(CHAIN_SIGNOFF_LAYOUT) first"; exit 1; }; \
+	  test $$spef -nt $(CHAIN_BUILD)/final.def || { echo "$$spef is older than the final DEF"; exit 1; }; \
+	done
+	@mkdir -p $(CHAIN_LOGS)
+	@echo "== gdr_chain eco"
+	@start=$$(date +%s); \
+	ECO_SPEF_DIR=$(CHAIN_SPEF_DIR) $(PNR) -log $(CHAIN_LOGS)/eco.log $(CHAIN_FLOW)/eco.tcl > /dev/null \
+	  || { tail -n 40 $(CHAIN_LOGS)/eco.log; echo "gdr_chain eco failed"; exit 1; }; \
+	grep "^eco:" $(CHAIN_LOGS)/eco.log; \
+	echo "gdr_chain eco took $$(( $$(date +%s) - start )) s" | tee -a $(CHAIN_LOGS)/runtimes.txt
+
+# GDS, with the kit's cell layouts and the flow's layer map
+CHAIN_CELL_LEFS := $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+CHAIN_CELL_GDS := $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYER_MAP_LYT := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+chain-gds: $(CHAIN_BUILD)/final.gds
+
+$(CHAIN_BUILD)/final.gds: $(CHAIN_BUILD)/final.def scripts/stream_gds.py
+	@mkdir -p $(CHAIN_LOGS)
+	@echo "== gdr_chain gds"
+	@test -f $(LAYER_MAP_LYT) || { echo "no $(LAYER_MAP_LYT): set FLOW_HOME"; exit 1; }
+	@start=$$(date +%s); \
+	klayout -zz -r scripts/stream_gds.py -rd def=$< -rd lyt=$(LAYER_MAP_LYT) \
+	  -rd lefs="$(TECH_LEF) $(CHAIN_CELL_LEFS)" -rd cell_gds="$(CHAIN_CELL_GDS)" -rd out=$@ \
+	  > $(CHAIN_LOGS)/gds.log 2>&1 || { tail -n 20 $(CHAIN_LOGS)/gds.log; rm -f $@; exit 1; }; \
+	grep "^stream_gds" $(CHAIN_LOGS)/gds.log; \
+	echo "gdr_chain gds took $$(( $$(date +%s) - start )) s" | tee -a $(CHAIN_LOGS)/runtimes.txt
+
+# Views for the top, one session for each corner
+CHAIN_VIEWS := $(CHAIN_BUILD)/views
+CHAIN_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+chain-views: $(CHAIN_VIEWS)/views.done
+
+$(CHAIN_VIEWS)/views.done: $(CHAIN_BUILD)/final.odb $(CHAIN_BUILD)/final.def $(CHAIN_FLOW)/views.tcl \
+  $(CHAIN_SETUP) $(CHAIN_SDC_FUNC) scripts/lef_antenna.py
+	@mkdir -p $(CHAIN_LOGS) $(CHAIN_VIEWS)
+	@rm -f $@
+	@for corner in $(CHAIN_CORNERS); do \
+	  echo "== gdr_chain views, $$corner"; \
+	  VIEW_CORNER=$$corner $(PNR) -log $(CHAIN_LOGS)/views_$$corner.log $(CHAIN_FLOW)/views.tcl > /dev/null \
+	    || { tail -n 40 $(CHAIN_LOGS)/views_$$corner.log; echo "gdr_chain views failed at $$corner"; exit 1; }; \
+	done
+	python3 scripts/lef_antenna.py --lef $(CHAIN_VIEWS)/gdr_chain.lef --def $(CHAIN_BUILD)/final.def \
+	  --cell-lef $(CHAIN_CELL_LEFS)
+	@touch $@
+
+# Pictures of the routed partition, full size and small for the README
+chain-picture: $(CHAIN_BUILD)/pictures/final.png
+
+$(CHAIN_BUILD)/pictures/final.png: $(CHAIN_BUILD)/final.def scripts/routed_picture.tcl
+	@mkdir -p $(CHAIN_BUILD)/pictures $(CHAIN_LOGS) doc/images
+	PICTURE_LEFS="$(TECH_LEF) $(CHAIN_CELL_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_PNGS="$@ 1600 $(CHAIN_BUILD)/pictures/small.png 360" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl \
+	  > $(CHAIN_LOGS)/picture.log 2>&1 || { tail -n 20 $(CHAIN_LOGS)/picture.log; exit 1; }
+	klayout -zz -r scripts/png_palette.py -rd source=$(CHAIN_BUILD)/pictures/small.png -rd target=doc/images/gdr_chain.png
+	@test $$(stat -c %s doc/images/gdr_chain.png) -lt 300000 || { echo "doc/images/gdr_chain.png is over 300 kB"; exit 1; }
+
+# Equivalence of the placed, scan-stitched netlist with the RTL, scan_en held low
+CHAIN_EQUIV_DIR := $(CHAIN_BUILD)/equivalence
+CHAIN_EQUIV_SETTINGS = EQUIV_TOP=$(CHAIN_TOP) EQUIV_SOURCES="$(CHAIN_RTL)" EQUIV_LIBS="$(SLOW_LIB)" \
+  EQUIV_STAGES=$(CHAIN_BUILD)/synth_stages EQUIV_CLOCKS=clk EQUIV_CONSTANTS="scan_en=0" \
+  EQUIV_REMOVE_PORTS=scan_out EQUIV_BUDGET_S=1200 THREADS=$(THREADS)
+
+$(CHAIN_EQUIV_DIR)/place.v: $(CHAIN_BUILD)/place.odb $(CHAIN_FLOW)/netlist.tcl $(CHAIN_SETUP)
+	@mkdir -p $(CHAIN_LOGS) $(CHAIN_EQUIV_DIR)
+	NETLIST_OUT=$@ $(PNR) -log $(CHAIN_LOGS)/netlist.log $(CHAIN_FLOW)/netlist.tcl > /dev/null \
+	  || { tail -n 20 $(CHAIN_LOGS)/netlist.log; exit 1; }
+
+chain-equivalence: $(CHAIN_EQUIV_DIR)/place.v
+	@echo "== gdr_chain equivalence, placed netlist against the RTL"
+	$(CHAIN_EQUIV_SETTINGS) EQUIV_NETLIST=$< EQUIV_WORK=$(CHAIN_EQUIV_DIR)/placed $(EQUIV)
+
+# The check must fail on a netlist with one gate changed
+chain-test-equivalence: $(CHAIN_EQUIV_DIR)/place.v tests/cases/broken_gate.sed
+	@echo "== gdr_chain equivalence, one gate changed"
+	@sed -f tests/cases/broken_gate.sed $< > $(CHAIN_EQUIV_DIR)/broken_gate.v
+	@if cmp -s $< $(CHAIN_EQUIV_DIR)/broken_gate.v; then echo "FAIL broken_gate: the edit changed nothing"; exit 1; fi
+	@status=0; $(CHAIN_EQUIV_SETTINGS) EQUIV_NETLIST=$(CHAIN_EQUIV_DIR)/broken_gate.v \
+	  EQUIV_WORK=$(CHAIN_EQUIV_DIR)/broken_gate $(EQUIV) > $(CHAIN_LOGS)/test_broken_gate.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "ok   broken_gate: $$(grep -m1 'equivalence: FAIL' $(CHAIN_LOGS)/test_broken_gate.log)"; echo "1 passed, 0 failed"; \
+	else \
+	  echo "FAIL broken_gate: exit $$status, expected 1 (see $(CHAIN_LOGS)/test_broken_gate.log)"; echo "0 passed, 1 failed"; exit 1; \
+	fi
 
 # Constraints and taps of the placed partition, before routing
 chain-early: $(CHAIN_BUILD)/place.odb

@@ -1,0 +1,130 @@
+# Project checks across both levels
+
+CHECKS_BUILD := build/checks
+CHECKS_TESTS := $(CHECKS_BUILD)/tests
+FLAT_INPUTS := $(CHECKS_BUILD)/inputs
+FLAT_RUNS := $(CHECKS_BUILD)/flat
+
+.PHONY: flat-inputs flat-sessions flat-timing flat-clocks hold-buffers ir-sum scan-sim checks \
+        test-flat-timing test-flat-clocks test-hold-buffers test-ir-sum test-scan-sim checks-tests signoff
+
+# One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
+define flat_session
+	@rm -rf $(3); mkdir -p $(3)
+	@echo "== flat timing, $(1) at $(2)"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$(3) $(if $(4),FLAT_EXTRA_SDC=$(4)) \
+	  $(PNR) -log $(3)/session.log scripts/flat_timing.tcl > /dev/null \
+	  || { tail -n 20 $(3)/session.log; echo "flat timing session $(1) $(2) stopped"; }
+endef
+
+# Netlists and parasitics of both levels, routed where the final database exists
+flat-inputs:
+	@mkdir -p $(FLAT_INPUTS)
+	PNR="$(PNR)" python3 scripts/flat_inputs.py --out $(FLAT_INPUTS)
+
+# One session for each mode and corner
+flat-sessions: flat-inputs
+	$(call flat_session,func,ss_100C_1v60,$(FLAT_RUNS)/func_ss_100C_1v60)
+	$(call flat_session,func,ff_n40C_1v95,$(FLAT_RUNS)/func_ff_n40C_1v95)
+	$(call flat_session,shift,ss_100C_1v60,$(FLAT_RUNS)/shift_ss_100C_1v60)
+	$(call flat_session,shift,ff_n40C_1v95,$(FLAT_RUNS)/shift_ff_n40C_1v95)
+
+flat-timing: flat-sessions
+	python3 scripts/flat_timing.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --report $(CHECKS_BUILD)/flat_timing.txt
+
+flat-clocks: flat-sessions
+	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --report $(CHECKS_BUILD)/clock_report.txt \
+	  --excerpt $(CHECKS_BUILD)/clock_report.rst
+
+hold-buffers:
+	python3 scripts/check_hold_buffers.py --report $(CHECKS_BUILD)/hold_buffers.txt
+
+ir-sum:
+	python3 scripts/check_ir_sum.py --report $(CHECKS_BUILD)/ir_sum.txt
+
+scan-sim: flat-inputs
+	SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v \
+	  --top-netlist $(FLAT_INPUTS)/gdr_top/netlist.v --work $(CHECKS_BUILD)/scan 2>&1 | tee $(CHECKS_BUILD)/scan_sim.txt
+
+# Every check, each run even when one before it fails
+CHECK_TARGETS := flat-timing flat-clocks hold-buffers ir-sum scan-sim
+
+checks:
+	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS) || { echo "checks: FAIL, see each check's verdict above"; exit 1; }
+	@echo "checks: PASS"
+
+# Bad inputs: $(call expect_failure,NAME,COMMAND,EXPECTED)
+# The test passes when the command fails, for the reason given.
+define expect_failure
+	@mkdir -p $(CHECKS_TESTS)
+	@if $(2) > $(CHECKS_TESTS)/$(1).log 2>&1; then \
+	  echo "FAIL $(1): the check passed on a bad input"; exit 1; \
+	elif grep -Eq "$(3)" $(CHECKS_TESTS)/$(1).log; then \
+	  echo "ok   $(1): $$(grep -Em1 "$(3)" $(CHECKS_TESTS)/$(1).log | cut -c1-110)"; \
+	else \
+	  echo "FAIL $(1): failed, but not on '$(3)' (see $(CHECKS_TESTS)/$(1).log)"; exit 1; \
+	fi
+endef
+
+test-flat-timing: flat-inputs tests/cases/flat_negative_slack.sdc
+	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/negative_slack/func_ss_100C_1v60,tests/cases/flat_negative_slack.sdc)
+	$(call expect_failure,negative_slack,python3 scripts/flat_timing.py --runs $(CHECKS_TESTS)/negative_slack \
+	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/negative_slack.txt,^FAIL func ss_100C_1v60: setup slack)
+
+test-flat-clocks: flat-inputs tests/cases/flat_late_clock.sdc
+	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/late_clock/func_ss_100C_1v60,tests/cases/flat_late_clock.sdc)
+	$(call expect_failure,late_clock,python3 scripts/flat_clocks.py --runs $(CHECKS_TESTS)/late_clock \
+	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/late_clock.txt --excerpt $(CHECKS_TESTS)/late_clock.rst,^FAIL func ss_100C_1v60: insertion)
+
+HOLD_TEST_DEF := $(CHECKS_TESTS)/delay_cells.def
+
+test-hold-buffers: tests/cases/hold_buffers_delay_cells.sed
+	@mkdir -p $(CHECKS_TESTS)
+	@chain_def=build/gdr_chain/final.def; test -f $$chain_def || chain_def=build/gdr_chain/place.def; \
+	sed -f tests/cases/hold_buffers_delay_cells.sed $$chain_def > $(HOLD_TEST_DEF)
+	$(call expect_failure,delay_cells,python3 scripts/check_hold_buffers.py --def gdr_chain=$(HOLD_TEST_DEF) \
+	  --report $(CHECKS_TESTS)/delay_cells.txt,^FAIL hold-buffer share)
+
+test-ir-sum: tests/cases/ir_sum_chain.json tests/cases/ir_sum_top.json
+	$(call expect_failure,ir_over_limit,python3 scripts/check_ir_sum.py --report-json gdr_chain=tests/cases/ir_sum_chain.json \
+	  --report-json gdr_top=tests/cases/ir_sum_top.json --report $(CHECKS_TESTS)/ir_over_limit.txt,^FAIL rail VPWR)
+
+BROKEN_SCAN_NETLIST := $(CHECKS_TESTS)/broken_scan_link.v
+
+test-scan-sim: flat-inputs tests/cases/broken_scan_link.sed
+	@mkdir -p $(CHECKS_TESTS)
+	@sed -f tests/cases/broken_scan_link.sed $(FLAT_INPUTS)/gdr_top/netlist.v > $(BROKEN_SCAN_NETLIST)
+	@if cmp -s $(FLAT_INPUTS)/gdr_top/netlist.v $(BROKEN_SCAN_NETLIST); then echo "FAIL broken_scan_link: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,broken_scan_link,SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py \
+	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(BROKEN_SCAN_NETLIST) \
+	  --work $(CHECKS_TESTS)/broken_scan_link,^FAIL chain [0-7]: the flushed stream never arrived)
+
+TEST_TARGETS := test-flat-timing test-flat-clocks test-hold-buffers test-ir-sum test-scan-sim
+
+checks-tests:
+	@passed=0; failed=0; \
+	for target in $(TEST_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Both levels from RTL to sign-off, then the checks
+# The partition goes first, through its ECO round on sign-off's parasitics and its views,
+# and the top is made in a later make call, so that it reads those views. A stage target
+# that the top's flow does not have yet stops this target with make's own error.
+SIGNOFF_CHAIN_TARGETS := chain-place chain-cts chain-route
+SIGNOFF_CHAIN_FINISH := chain-eco chain-gds chain-views
+SIGNOFF_TOP_TARGETS := top-synth top-place top-cts top-route top-gds
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_TARGETS)
+	signoff run signoff/gdr_chain.toml -j $(THREADS) --only timing --out $(CHAIN_SIGNOFF_LAYOUT)
+	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_FINISH)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS)
+	@failed=""; \
+	signoff run signoff/gdr_chain.toml -j $(THREADS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
+	signoff run signoff/gdr_top.toml -j $(THREADS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
+	echo "signoff passed"

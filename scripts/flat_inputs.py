@@ -1,0 +1,113 @@
+#!/usr/bin/env python3
+"""Flat timing inputs"""
+
+import argparse
+import glob
+import hashlib
+import json
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+
+LEVELS = ("gdr_chain", "gdr_top")
+CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signoff_runs(level, def_path, def_sha):
+    """Sign-off out folders of this level that were run on this very DEF, newest first."""
+    found = []
+    for report in glob.glob("build/*/report.json") + glob.glob("build/signoff/*/report.json"):
+        folder = os.path.dirname(report)
+        try:
+            with open(report) as stream:
+                data = json.load(stream)
+        except (OSError, ValueError):
+            continue
+        if data.get("name") != level or data.get("inputs", {}).get(def_path) != def_sha:
+            continue
+        files = [os.path.join(folder, "layout", "final.v")]
+        files += [os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS]
+        if all(os.path.isfile(path) for path in files):
+            found.append((os.path.getmtime(report), folder))
+    return [folder for _, folder in sorted(found, reverse=True)]
+
+
+def copy(source, target):
+    if os.path.lexists(target):
+        os.remove(target)
+    shutil.copyfile(source, target)
+
+
+def prepare(level, out_dir, pnr):
+    final_db = f"build/{level}/final.odb"
+    stage = "routed" if os.path.isfile(final_db) else "placed"
+    database = final_db if stage == "routed" else f"build/{level}/place.odb"
+    def_path = database[:-len("odb")] + "def"
+    for path in (database, def_path):
+        if not os.path.isfile(path):
+            sys.exit(f"flat_inputs: FAIL {level}: no {path}")
+    level_dir = os.path.join(out_dir, level)
+    os.makedirs(level_dir, exist_ok=True)
+    entry = {"stage": stage, "database": database, "def": def_path, "def_sha256": sha256(def_path)}
+
+    # Take sign-off's own parasitics where a run matches the layout
+    # They are copied, because a new run empties its folder first.
+    runs = signoff_runs(level, def_path, entry["def_sha256"]) if stage == "routed" else []
+    if runs:
+        folder = runs[0]
+        copy(os.path.join(folder, "layout", "final.v"), os.path.join(level_dir, "netlist.v"))
+        for corner in CORNERS:
+            copy(os.path.join(folder, "parasitics", corner + ".spef"), os.path.join(level_dir, corner + ".spef"))
+        entry["parasitics"] = f"sign-off's extraction in {folder}"
+        print(f"flat_inputs: {level} {stage}, parasitics and netlist from {folder}")
+        return entry
+
+    # Otherwise extract or estimate them here
+    for name in ["netlist.v"] + [corner + ".spef" for corner in CORNERS]:
+        if os.path.lexists(os.path.join(level_dir, name)):
+            os.remove(os.path.join(level_dir, name))
+    log = os.path.join(level_dir, "extract.log")
+    environment = dict(os.environ, FLAT_LEVEL=level, FLAT_DB=database, FLAT_OUT=level_dir, FLAT_STAGE=stage)
+    print(f"flat_inputs: {level} {stage}, writing the netlist and parasitics from {database}")
+    command = shlex.split(pnr) + ["-log", log, "scripts/flat_extract.tcl"]
+    if subprocess.run(command, env=environment, stdout=subprocess.DEVNULL).returncode != 0:
+        sys.exit(f"flat_inputs: FAIL {level}: extraction stopped, see {log}")
+    if stage == "routed":
+        entry["parasitics"] = "extracted here with the kit's calibre rules (max for ss, min for ff)"
+    else:
+        entry["parasitics"] = "estimated from the placement with the kit's calibre rules (max for ss, min for ff)"
+    return entry
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="build/checks/inputs")
+    parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
+    args = parser.parse_args()
+    if not args.pnr:
+        sys.exit("flat_inputs: FAIL no router command (PNR)")
+
+    sources = {level: prepare(level, args.out, args.pnr) for level in LEVELS}
+    for level, entry in sources.items():
+        for name in ["netlist.v"] + [corner + ".spef" for corner in CORNERS]:
+            if not os.path.isfile(os.path.join(args.out, level, name)):
+                sys.exit(f"flat_inputs: FAIL {level}: no {name}")
+    with open(os.path.join(args.out, "sources.json"), "w") as stream:
+        json.dump(sources, stream, indent=2)
+    for level, entry in sources.items():
+        print(f"flat_inputs: {level}: {entry['stage']} ({entry['database']}), parasitics {entry['parasitics']}")
+    print("flat_inputs: PASS")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,105 @@
+# Flat timing of both levels
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set inputs $::env(FLAT_INPUTS)
+set out_dir $::env(FLAT_OUT)
+file mkdir $out_dir
+puts "flat_timing: $mode at $corner"
+
+# Read the kit, the SRAM view and both netlists
+set ::block checks
+source flow/lib/setup.tcl
+read_liberty [cell_liberty $corner]
+read_liberty [file join $::sram_dir lib ${::sram_name}_TT_1p8V_25C.lib]
+read_lef $::tech_lef
+foreach lef $::cell_lefs {
+  read_lef $lef
+}
+read_lef $::sram_lef
+read_verilog [file join $inputs gdr_chain netlist.v]
+read_verilog [file join $inputs gdr_top netlist.v]
+
+# Link with the hierarchy kept, which read_spef -path needs
+link_design -hier gdr_top
+set partitions [lsort [lmap cell [get_cells -filter "ref_name =~ gdr_chain*" u_chain?] {get_full_name $cell}]]
+if {$partitions ne {u_chain0 u_chain1 u_chain2 u_chain3}} {
+  error "flat_timing: expected the partitions u_chain0 to u_chain3, found '$partitions'"
+}
+
+# Read each level's parasitics
+read_spef [file join $inputs gdr_top $corner.spef]
+foreach partition $partitions {
+  read_spef -path $partition [file join $inputs gdr_chain $corner.spef]
+}
+report_parasitic_annotation > [file join $out_dir annotation.rpt]
+
+# Read the top's constraints on the built tree
+# The port budgets then count from the mean register arrival, partitions' flops included.
+set ::clock_tree_built 1
+read_sdc [file join constraints gdr_top_$mode.sdc]
+if {[info exists ::env(FLAT_EXTRA_SDC)]} {
+  read_sdc $::env(FLAT_EXTRA_SDC)
+  puts "flat_timing: read $::env(FLAT_EXTRA_SDC) as well"
+}
+set_propagated_clock [all_clocks]
+
+# Worst slack and total negative slack
+set summary [open [file join $out_dir summary.txt] w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "setup_wns [sta::worst_slack -max]"
+puts $summary "setup_tns [sta::total_negative_slack -max]"
+puts $summary "hold_wns [sta::worst_slack -min]"
+puts $summary "hold_tns [sta::total_negative_slack -min]"
+close $summary
+
+# Worst paths overall
+report_checks -path_delay max -group_path_count 10 -format end -digits 3 > [file join $out_dir setup_ends.rpt]
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > [file join $out_dir hold_ends.rpt]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > [file join $out_dir setup_paths.rpt]
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > [file join $out_dir hold_paths.rpt]
+
+# Worst paths across each partition's boundary, in and out
+foreach partition $partitions {
+  foreach direction {input output} {
+    set pins [get_pins -filter "direction == $direction" $partition/*]
+    foreach {check delay} {setup max hold min} {
+      report_checks -path_delay $delay -through $pins -format full_clock_expanded -digits 3 \
+        > [file join $out_dir boundary_${partition}_${direction}_$check.rpt]
+    }
+  }
+}
+
+# Clock sinks: every flop and macro clock pin
+# Clock gates and the scan lockup latch are no leaves of the tree and are left out.
+# The macros' clock pins are added by name, in case their view has no register.
+set sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach macro [get_cells -hierarchical -filter "ref_name == $::sram_name" *] {
+  foreach pin [get_pins [get_full_name $macro]/clk*] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+
+# Write each sink's early and late rising arrival
+set arrivals [open [file join $out_dir arrivals.tsv] w]
+puts $arrivals "pin\tcell\tclocks\tearly_ns\tlate_ns"
+dict for {name pin} $sinks {
+  set cell [get_property [get_property $pin instance] ref_name]
+  set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+  if {[llength $clocks]} {
+    set times [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  } else {
+    set clocks {-}
+    set times {- -}
+  }
+  puts $arrivals [join [list $name $cell [join $clocks ,] {*}$times] "\t"]
+}
+close $arrivals
+
+puts "flat_timing: wrote $out_dir"

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of both levels"""
+
+import argparse
+import os
+import random
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+CHAINS = 8
+PARTITION_CHAINS = 2
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
+SCAN_FLOP = re.compile(r"__sdf\w+_\d+$")
+LOCKUP = re.compile(r"__dlxtn_\d+$")
+MARGIN = 64
+
+
+# Netlist reading
+
+def identifier(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def split_expression(text):
+    """Nets of a connection, most significant first: a net, a constant or a {concatenation}."""
+    text = text.strip()
+    if text.startswith("{"):
+        parts, current, escaped = [], "", False
+        for char in text[1:-1]:
+            if escaped:
+                current += char
+                escaped = not char.isspace()
+            elif char == "\\":
+                current += char
+                escaped = True
+            elif char == ",":
+                parts.append(current)
+                current = ""
+            else:
+                current += char
+        parts.append(current)
+        return [identifier(part) for part in parts]
+    return [identifier(text)]
+
+
+def connections(body):
+    """{pin: connection text} of one instance's port list."""
+    pins = {}
+    index = 0
+    while True:
+        start = body.find(".", index)
+        if start < 0:
+            return pins
+        open_at = body.index("(", start)
+        pin = body[start + 1:open_at].strip()
+        depth, escaped, end = 0, False, open_at
+        for end in range(open_at, len(body)):
+            char = body[end]
+            if escaped:
+                escaped = not char.isspace()
+            elif char == "\\":
+                escaped = True
+            elif char == "(":
+                depth += 1
+            elif char == ")":
+                depth -= 1
+                if depth == 0:
+                    break
+        pins[pin] = body[open_at + 1:end]
+        index = end + 1
+
+
+def read_netlist(path):
+    """{module: {"ports": {name: width}, "buses": {name: (msb, lsb)}, "cells": [(master, name, {pin: [nets]})]}}"""
+    with open(path) as stream:
+        text = re.sub(r"//[^\n]*", "", stream.read())
+    modules = {}
+    for found in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
+        name, body = found.group(1), found.group(3)
+        module = {"buses": {}, "cells": [], "assigns": []}
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = re.match(r"^(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+            if declaration:
+                if declaration.group(2):
+                    for net in declaration.group(5).split(","):
+                        module["buses"][identifier(net)] = (int(declaration.group(3)), int(declaration.group(4)))
+                continue
+            assign = re.match(r"^assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
+            if assign:
+                module["assigns"].append((split_expression(assign.group(1)), split_expression(assign.group(2))))
+                continue
+            instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                raise ValueError(f"{path}: unparsed statement in {name}: '{statement[:80]}'")
+            pins = {pin: split_expression(value) for pin, value in connections(instance.group(3)).items()}
+            module["cells"].append((instance.group(1), identifier(instance.group(2)), pins))
+        modules[name] = module
+    return modules
+
+
+def expand(module, nets):
+    """Bit nets of a connection, least significant last, with whole buses spread."""
+    bits = []
+    for net in nets:
+        if net in module["buses"]:
+            msb, lsb = module["buses"][net]
+            step = -1 if msb >= lsb else 1
+            bits += [f"{net}[{index}]" for index in range(msb, lsb + step, step)]
+        else:
+            bits.append(net)
+    return bits
+
+
+# Chain tracing
+
+class Graph:
+    def __init__(self, module):
+        self.loads = {}
+        self.pins = {}
+        self.masters = {}
+        alias = {}
+        for left, right in module["assigns"]:
+            for target, source in zip(expand(module, left), expand(module, right)):
+                alias[target] = source
+        self.alias = alias
+        for master, name, pins in module["cells"]:
+            self.masters[name] = master
+            bits = {}
+            for pin, nets in pins.items():
+                nets = [self.resolve(net) for net in expand(module, nets)]
+                if len(nets) == 1:
+                    bits[pin] = nets[0]
+                else:
+                    for index, net in enumerate(reversed(nets)):
+                        bits[f"{pin}[{index}]"] = net
+            self.pins[name] = bits
+            for pin, net in bits.items():
+                self.loads.setdefault(net, []).append((name, pin))
+        self.outputs = {source: target for target, source in alias.items()}
+
+    def resolve(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def next_stop(self, net, port_prefix):
+        """Follow buffers and inverters from a net to the single scan input it feeds."""
+        stops, seen, queue = [], set(), [(net, 0)]
+        while queue:
+            net, parity = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net.startswith(port_prefix + "[") or self.outputs.get(net, "").startswith(port_prefix + "["):
+                stops.append(("port", net if net.startswith(port_prefix) else self.outputs[net], None, parity))
+            for name, pin in self.loads.get(net, []):
+                master = self.masters[name]
+                if pin == "A" and BUFFER.search(master):
+                    if "X" in self.pins[name]:
+                        queue.append((self.pins[name]["X"], parity))
+                elif pin == "A" and INVERTER.search(master):
+                    if "Y" in self.pins[name]:
+                        queue.append((self.pins[name]["Y"], parity ^ 1))
+                elif pin == "SCD" and SCAN_FLOP.search(master):
+                    stops.append(("flop", name, "Q", parity))
+                elif pin == "D" and LOCKUP.search(master):
+                    stops.append(("lockup", name, "Q", parity))
+                elif master.startswith("gdr_chain") and pin.startswith("scan_in["):
+                    stops.append(("partition", name, pin, parity))
+        return stops
+
+
+def trace(graph, start, port_prefix, partition_chains=None):
+    """Flops, inversion and end port of the chain from a net; partitions count their own chains."""
+    flops, parity, net, path = 0, 0, start, []
+    while True:
+        stops = graph.next_stop(net, port_prefix)
+        if len(stops) != 1:
+            where = path[-1] if path else start
+            found = ", ".join(f"{kind} {name}" for kind, name, _, _ in stops) or "nothing"
+            raise ValueError(f"the chain after {where} reaches {found}")
+        kind, name, pin, step = stops[0]
+        parity ^= step
+        if kind == "port":
+            return flops, parity, name, path
+        path.append(name)
+        if kind in ("flop", "lockup"):
+            flops += kind == "flop"
+            net = graph.pins[name].get("Q")
+            if net is None:
+                raise ValueError(f"{name} has no Q connection")
+        else:
+            index = int(pin[len("scan_in["):-1])
+            inner_flops, inner_parity = partition_chains[index]
+            flops += inner_flops
+            parity ^= inner_parity
+            net = graph.pins[name].get(f"scan_out[{index}]")
+            if net is None:
+                raise ValueError(f"{name} has no scan_out[{index}] connection")
+            path.append(f"{name}/scan_out[{index}]")
+
+
+def stitched_chains(chain_netlist, top_netlist):
+    chain_module = read_netlist(chain_netlist)["gdr_chain"]
+    chain_graph = Graph(chain_module)
+    inner = {}
+    for index in range(PARTITION_CHAINS):
+        flops, parity, port, _ = trace(chain_graph, f"scan_in[{index}]", "scan_out")
+        if port != f"scan_out[{index}]":
+            raise ValueError(f"gdr_chain scan_in[{index}] ends at {port}")
+        inner[index] = (flops, parity)
+        print(f"scan_sim: gdr_chain chain {index}: {flops} flops{', inverted' if parity else ''}")
+
+    top_module = read_netlist(top_netlist)["gdr_top"]
+    top_graph = Graph(top_module)
+    chains = {}
+    for chain in range(CHAINS):
+        try:
+            flops, parity, port, path = trace(top_graph, f"scan_in[{chain}]", "scan_out", inner)
+            expected = f"u_chain{chain // 2}/scan_out[{chain % 2}]"
+            if port != f"scan_out[{chain}]" or expected not in path:
+                raise ValueError(f"it ends at {port} by way of {[step for step in path if '/scan_out' in step]}")
+            chains[chain] = (flops, parity)
+            print(f"scan_sim: gdr_top chain {chain}: {flops} flops through {expected}{', inverted' if parity else ''}")
+        except ValueError as error:
+            chains[chain] = None
+            print(f"scan_sim: gdr_top chain {chain}: not traced, {error}")
+    flop_count = sum(1 for master in top_graph.masters.values() if SCAN_FLOP.search(master))
+    flop_count += 4 * sum(1 for master in chain_graph.masters.values() if SCAN_FLOP.search(master))
+    return chains, flop_count
+
+
+# Stimulus and trace
+
+def delay_of(inputs, outputs):
+    """Smallest shift delay at which the outputs repeat the inputs, plain or inverted, or None."""
+    for delay in range(0, len(inputs) - MARGIN):
+        sent, seen = inputs[:len(inputs) - delay], outputs[delay:len(inputs)]
+        if seen == sent:
+            return delay, 0
+        if seen == sent.translate(str.maketrans("01", "10")):
+            return delay, 1
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--chain-netlist", default="build/checks/inputs/gdr_chain/netlist.v")
+    parser.add_argument("--top-netlist", default="build/checks/inputs/gdr_top/netlist.v")
+    parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--sim", default=os.environ.get("SIM_GATES", ""), help="the simulator's command line")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    if not args.sim:
+        sys.exit("scan_sim: FAIL no simulator command (SIM_GATES)")
+    os.makedirs(args.work, exist_ok=True)
+    failures = []
+
+    # Stitched lengths, from the netlists themselves
+    try:
+        chains, flop_count = stitched_chains(args.chain_netlist, args.top_netlist)
+    except (OSError, ValueError) as error:
+        sys.exit(f"scan_sim: FAIL reading the netlists: {error}")
+    traced = [entry[0] for entry in chains.values() if entry]
+    longest = max(traced) if traced else flop_count
+    for chain, entry in chains.items():
+        if entry is None:
+            failures.append(f"chain {chain} could not be traced in the netlist")
+    if len(traced) == CHAINS and sum(traced) != flop_count:
+        failures.append(f"the chains hold {sum(traced)} flops of {flop_count}")
+
+    # Flush a random stream, capture once, then unload under a second stream
+    rng = random.Random(args.seed)
+    load = 2 * (longest + MARGIN)
+    unload = longest + 2 * MARGIN
+    streams = [[rng.randint(0, 1) for _ in range(load + 1 + unload)] for _ in range(CHAINS)]
+    enable = [1] * load + [0] + [1] * unload
+    cycles = len(enable)
+    stimulus = os.path.join(args.work, "stimulus.txt")
+    with open(stimulus, "w") as stream:
+        for cycle in range(cycles):
+            bits = "".join(str(streams[chain][cycle]) for chain in reversed(range(CHAINS)))
+            stream.write(f"{enable[cycle]}{bits}\n")
+
+    # Simulate with the kit's cell models and a quiet copy of the SRAM model
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+    sram_model = os.path.join(args.work, f"{SRAM}.v")
+    with open(os.path.join(kit, "sky130_sram_macros", "verilog", f"{SRAM}.v")) as source:
+        text = re.sub(r"parameter VERBOSE = 1", "parameter VERBOSE = 0", source.read())
+    with open(sram_model, "w") as target:
+        target.write("`timescale 1ns / 1ps\n" + text)
+    files = [os.path.join(kit, "sky130_fd_sc_hd", "verilog", "primitives.v"),
+             os.path.join(kit, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v"),
+             sram_model, args.chain_netlist, args.top_netlist, "tests/scan/scan_tb.sv"]
+    file_list = os.path.join(args.work, "files.f")
+    with open(file_list, "w") as stream:
+        stream.write("\n".join(os.path.abspath(path) for path in files) + "\n")
+    trace_file = os.path.join(args.work, "trace.txt")
+    if os.path.exists(trace_file):
+        os.remove(trace_file)
+    command = shlex.split(args.sim) + ["-f", file_list, "--top", "scan_tb", "--seed", str(args.seed),
+                                       f"+stimulus={stimulus}", f"+trace={trace_file}", f"+cycles={cycles}"]
+    log = os.path.join(args.work, "sim.log")
+    print(f"scan_sim: simulating {cycles} shift cycles, log in {log}")
+    started = time.time()
+    with open(log, "w") as stream:
+        status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT).returncode
+    print(f"scan_sim: the simulation took {time.time() - started:.0f} s")
+    if status != 0 or not os.path.isfile(trace_file):
+        sys.exit(f"scan_sim: FAIL the simulation stopped (exit {status}), see {log}")
+    with open(trace_file) as stream:
+        lines = [line.strip() for line in stream]
+    if len(lines) != cycles:
+        sys.exit(f"scan_sim: FAIL {trace_file} has {len(lines)} lines of {cycles}")
+    outputs = {chain: "".join(line[CHAINS - 1 - chain] for line in lines) for chain in range(CHAINS)}
+
+    # Judge each chain: flush, capture and the stream behind it
+    print(f"scan_sim: {'chain':5} {'stitched':>8} {'measured':>8} {'captured':>8} {'changed':>7} {'unknown':>7}")
+    for chain in range(CHAINS):
+        sent = "".join(map(str, streams[chain]))
+        found = delay_of(sent[:load], outputs[chain][:load])
+        stitched = chains[chain][0] if chains[chain] else None
+        if found is None:
+            failures.append(f"chain {chain}: the flushed stream never arrived at scan_out[{chain}]")
+            print(f"scan_sim: {chain:5} {str(stitched):>8} {'none':>8}")
+            continue
+        length, parity = found
+        if length != stitched:
+            failures.append(f"chain {chain}: measured {length} flops, stitched {stitched}")
+        flip = str.maketrans("01", "10") if parity else str.maketrans("", "")
+        before = sent[load - length:load].translate(flip)
+        captured = outputs[chain][load + 1:load + 1 + length]
+        changed = sum(1 for old, new in zip(before, captured) if new in "01" and old != new)
+        unknown = sum(1 for new in captured if new not in "01")
+        after = outputs[chain][load + 1 + length:]
+        expected = sent[load + 1:load + 1 + len(after)].translate(flip)
+        print(f"scan_sim: {chain:5} {str(stitched):>8} {length:8d} {len(captured):8d} {changed:7d} {unknown:7d}")
+        if after != expected:
+            failures.append(f"chain {chain}: the stream behind the capture did not follow it after {length} cycles")
+        if changed == 0:
+            failures.append(f"chain {chain}: the capture changed no flop")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("scan sim: " + ("FAIL" if failures else "PASS"))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
