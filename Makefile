@@ -4,6 +4,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# Give every source the date of its last content change, so that make reruns a
+# stage when its inputs' content changes and not merely their dates
+CONTENT_DATES := $(shell python3 scripts/content_dates.py)
+
 include tools/tools.mk
 include flow/lib/kit.mk
 include flow/gdr_chain/config.mk
