@@ -56,7 +56,8 @@
       "+test=last",
       "+test=resets",
       "+test=axi",
-      "+test=enable"
+      "+test=enable",
+      "+test=edges"
     ]
   },
   "spec": "doc/spec.rst",

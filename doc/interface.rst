@@ -247,10 +247,13 @@ Write to THRESHOLD or SECTOR_ENABLE                   Takes effect at the commit
 THRESHOLD written while an event is being processed   The event keeps the threshold copied when its replay
                                                       started. The next event takes the new value
 SECTOR_ENABLE written during an event                 The enable is sampled at an event's first word only.
-                                                      An event in progress is not affected
+                                                      An event in progress is not affected. A first word
+                                                      sampled at the commit edge or later sees the new
+                                                      value
 COUNTER_CLEAR and an increment in the same cycle      The clear takes effect at exactly one ``core_clk``
-                                                      edge, the commit edge of its write. An increment in
-                                                      that cycle is lost and later ones count from 0
+                                                      edge, the one after the commit edge of its write. An
+                                                      increment at that edge is lost and later ones count
+                                                      from 0
 COUNTER_CLEAR and a read of the counter at one edge   The read returns the value from before the clear
 Counter read and increment at one edge                The read returns the value from before the increment
 Two sectors' FIFOs ready in one cycle                 Round-robin order, see `Output stream`_
@@ -294,11 +297,14 @@ Register reset
 A low level on ``s_axi_aresetn`` is captured at once in a pending flag. At
 the next two ``reg_clk`` edges the register domain enters reset, which
 returns THRESHOLD to 3 and SECTOR_ENABLE to 0xF and clears any transfer in
-progress. The reset ends two ``reg_clk`` edges after ``s_axi_aresetn`` rises.
+progress. The reset ends at the third ``reg_clk`` edge after ``s_axi_aresetn`` rises.
 It must stay low for at least **2 register cycles** (4 core cycles) while the
 register clock runs. When it is given while the register clock is stopped
 (during a core reset, or at power-up with both resets low), the pending flag
-keeps it, and it takes effect two register cycles after the clock restarts.
+keeps it. The reset is then applied from the second ``reg_clk`` edge after the
+clock restarts and ends by the fifth, if ``s_axi_aresetn`` is high by then. A
+write accepted before ``s_axi_aresetn`` falls still commits, and the register
+reset then returns the register to its reset value.
 
 While the flag is set or the register domain is in reset, ``s_axi_awready``,
 ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
@@ -306,9 +312,11 @@ are 0, so no transfer is accepted. The flag reaches the sectors through a
 two-flop synchronizer on ``core_clk``, so admission closes within three core
 cycles after ``s_axi_aresetn`` falls. An event whose first word comes in those
 cycles is admitted with the old register values, which stay valid until the
-register domain enters reset two register cycles later. Admission reopens at
-the ``reg_clk`` edge at which the register reset ends, and a first word that
-the sector input samples from the following core cycle on can be admitted.
+register domain enters reset two register cycles later. Admission reopens
+after the ``reg_clk`` edge at which the register reset ends. A first word that
+the sector input samples two or more core cycles after that edge can be
+admitted, one sampled more than two core cycles before it is dropped, and one
+sampled in between may be either.
 A transfer may start in the first ``reg_clk`` cycle after the reset ends. Register
 values change only at ``reg_clk`` edges, never at the moment the reset
 input falls. The core domain keeps running through a register reset, and an

@@ -26,7 +26,7 @@ XPROP_CASE := tests/cases/xprop_forced_x.sv
 
 PERIOD := +period_ns=13.333
 
-RUNS := random random2 workload latency overflow last resets axi enable
+RUNS := random random2 workload latency overflow last resets axi enable edges
 RUN_random := +test=random +seed=1
 RUN_random2 := +test=random +seed=2
 RUN_workload := +test=workload
@@ -36,6 +36,7 @@ RUN_last := +test=last
 RUN_resets := +test=resets
 RUN_axi := +test=axi
 RUN_enable := +test=enable
+RUN_edges := +test=edges
 
 # Seed of the simulator's own random state, the same for every run
 SEED ?= 1

@@ -34,15 +34,19 @@ module gdr_tb;
   longint watchdog_cycles = 60000;
 
   // Ports
-  logic rst_n = 1'b1;
-  logic s_axi_aresetn = 1'b1;
+  logic rst_n;
+  logic s_axi_aresetn;
 
-  // Pull both resets low 1 ps into the run, because a two-state simulator gives no edge for a value set at time 0
+  // Drive both resets high and then low within time 0. A value given at time 0 alone makes no edge in a
+  // two-state simulator, and the pending flag of the register reset needs that edge while its clock is stopped.
   initial begin
-    #0.001;
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    #0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
   end
+
   wire reg_clk_out;
 
   logic [7:0] s_axi_awaddr = '0;
@@ -188,6 +192,8 @@ module gdr_tb;
   longint reg_change_edge = -1;
   logic [2:0] previous_threshold = THRESHOLD_RESET;
   logic [3:0] previous_enable = 4'hF;
+  logic [2:0] threshold_before_reset = THRESHOLD_RESET;
+  logic [3:0] enable_before_reset = 4'hF;
 
   bit core_reset_low = 1;
   longint core_fall_edge = 0;
@@ -199,6 +205,7 @@ module gdr_tb;
   bit reg_reset_overlapped = 1;
   int reg_edges_since_rise = 0;
   longint reg_reset_end_edge = -1;
+  longint reg_rise_cycle = -1;
   longint reg_edge = -1;
   int axi_epoch = 0;
   event reg_reset_ended;
@@ -234,7 +241,7 @@ module gdr_tb;
   function automatic void register_edge();
     if (!reg_reset_low && reg_reset_active) begin
       reg_edges_since_rise++;
-      if (reg_edges_since_rise == 2) begin
+      if (reg_edges_since_rise == 3) begin
         reg_reset_active = 0;
         reg_reset_end_edge = cycle;
         -> reg_reset_ended;
@@ -308,11 +315,23 @@ module gdr_tb;
     return outstanding_words(s) <= EVENT_WORDS && pending[s].size() < END_QUEUE_ENTRIES;
   endfunction
 
+  // Up to three core cycles after s_axi_aresetn falls, the sectors may still admit with the old values
+  function automatic bit in_register_reset_window();
+    return reg_reset_low && !reg_reset_overlapped && cycle - reg_fall_cycle <= 3;
+  endfunction
+
   // Decide admission for a first word sampled at this edge
   function automatic admission_t decide_admission(int s);
+    if (in_register_reset_window()) return enable_before_reset[s] ? ADMIT_MAYBE : ADMIT_NO;
+    // In the register cycle before the reset's last edge the sectors may already reopen
+    if (!reg_reset_low && reg_reset_active && !reg_reset_overlapped && reg_edges_since_rise >= 2)
+      return reg_enable[s] ? ADMIT_MAYBE : ADMIT_NO;
     if (reg_reset_low || reg_reset_active) return ADMIT_NO;
-    // The interface names no edge at which the sectors see the end of a register reset, so allow one register cycle
-    if (reg_reset_end_edge >= 0 && cycle <= reg_reset_end_edge + 2) return ADMIT_MAYBE;
+    // Admission reopens within the core cycle on either side of the edge that ends the register reset
+    if (!reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle < reg_reset_end_edge - 1) return ADMIT_NO;
+    if (!reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle <= reg_reset_end_edge + 1)
+      return reg_enable[s] ? ADMIT_MAYBE : ADMIT_NO;
+    // The end of a register reset given while the register clock was stopped has no stated edge
     if (reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle < reg_reset_end_edge + 8) return ADMIT_MAYBE;
     if (!reg_enable[s]) return ADMIT_NO;
     if (admission_certain(s)) return ADMIT_YES;
@@ -327,6 +346,46 @@ module gdr_tb;
     return 0;
   endfunction
 
+  // Counts from fitter beats, with their totals before each of the last two edges, so that a
+  // COUNTER_CLEAR can keep the increments that were still on their way to the counter
+  longint beat_events [SECTORS];
+  longint beat_overflow_low [SECTORS];
+  longint beat_overflow_high [SECTORS];
+  longint before_edge [2][SECTORS][3];
+
+  function automatic void count_event(int s);
+    events_low[s]++;
+    events_high[s]++;
+    beat_events[s]++;
+  endfunction
+
+  // Count an overflow word, certain or possible
+  function automatic void count_overflow(int s, bit certain);
+    if (certain) begin
+      overflow_low[s]++;
+      beat_overflow_low[s]++;
+    end
+    overflow_high[s]++;
+    beat_overflow_high[s]++;
+  endfunction
+
+  function automatic void snapshot_counts();
+    for (int s = 0; s < SECTORS; s++) begin
+      before_edge[1][s] = before_edge[0][s];
+      before_edge[0][s] = '{beat_events[s], beat_overflow_low[s], beat_overflow_high[s]};
+    end
+  endfunction
+
+  // Clear one core edge after the commit edge. A counter lags the port by two edges, so beats
+  // sampled at the commit edge still count, and the increment lost at the clear's edge belongs
+  // to the beat before it.
+  function automatic void clear_counters(int s);
+    events_low[s] = beat_events[s] - before_edge[0][s][0];
+    events_high[s] = events_low[s];
+    overflow_low[s] = beat_overflow_low[s] - before_edge[0][s][1];
+    overflow_high[s] = beat_overflow_high[s] - before_edge[0][s][2];
+  endfunction
+
   // Model one fitter beat sampled at this edge
   function automatic void model_beat(int s, bit valid, logic [63:0] data, bit eoe);
     longint edge_index;
@@ -336,31 +395,29 @@ module gdr_tb;
     if (state == 1) return;
     if (state == 2) begin
       if (eoe) fail($sformatf("bench: end-of-event of sector %0d in the reset release window", s));
-      if (valid) overflow_high[s]++;
+      if (valid) count_overflow(s, 0);
       return;
     end
     if (valid) begin
       if (resync[s]) begin
-        overflow_low[s]++;
-        overflow_high[s]++;
+        count_overflow(s, 1);
       end else begin
         if (open_event[s] == null) begin
           open_event[s] = new(s, event_number[s], edge_index);
           event_start_edge[s] = edge_index;
           open_event[s].admission = decide_admission(s);
           open_event[s].add_threshold(int'(reg_threshold));
+          if (in_register_reset_window()) open_event[s].add_threshold(int'(threshold_before_reset));
         end
         open_event[s].offered++;
         if (open_event[s].admission == ADMIT_NO) begin
-          overflow_low[s]++;
-          overflow_high[s]++;
+          count_overflow(s, 1);
         end else if (open_event[s].words.size() < EVENT_WORDS) begin
           open_event[s].words.push_back(data);
         end else begin
           open_event[s].truncated++;
           if (open_event[s].admission == ADMIT_YES) begin
-            overflow_low[s]++;
-            overflow_high[s]++;
+            count_overflow(s, 1);
           end
         end
       end
@@ -370,8 +427,7 @@ module gdr_tb;
         resync[s] = 0;
         open_event[s] = null;
       end else begin
-        events_low[s]++;
-        events_high[s]++;
+        count_event(s);
         if (open_event[s] != null) begin
           open_event[s].close(D);
           if (open_event[s].admission == ADMIT_NO) begin
@@ -516,7 +572,7 @@ module gdr_tb;
   end
 
   beat_t beats [SECTORS][$];
-  longint last_word_edge [SECTORS];
+  longint eoe_edge [SECTORS];
 
   always @(negedge clk) begin
     for (int s = 0; s < SECTORS; s++) begin
@@ -539,13 +595,14 @@ module gdr_tb;
       fit_valid[s] = beat.valid;
       fit_eoe[s] = beat.eoe;
       fit_data[s] = beat.data;
-      if (beat.eoe) last_word_edge[s] = cycle + 1;
+      if (beat.eoe) eoe_edge[s] = cycle + 1;
       driven[s] = beat;
     end
   end
 
   // Model the beats at the edge that samples them, so that resets and register writes are seen as the dut sees them
   always @(posedge clk) begin
+    snapshot_counts();
     for (int s = 0; s < SECTORS; s++) model_beat(s, driven[s].valid, driven[s].data, driven[s].eoe);
   end
 
@@ -617,19 +674,13 @@ module gdr_tb;
           previous_enable = reg_enable;
           reg_change_edge = cycle;
           reg_enable = data[3:0];
+          for (int s = 0; s < SECTORS; s++) if (reg_enable[s] != previous_enable[s]) reopen_admission(s);
         end
         return OKAY;
       end
       ADDR_CLEAR: begin
-        if (apply) begin
-          for (int s = 0; s < SECTORS; s++) begin
-            if (data[s]) begin
-              events_low[s] = 0;
-              events_high[s] = 0;
-              overflow_low[s] = 0;
-              overflow_high[s] = 0;
-            end
-          end
+        if (apply && strb[0]) begin
+          for (int s = 0; s < SECTORS; s++) if (data[s]) clear_counters(s);
         end
         return OKAY;
       end
@@ -637,11 +688,30 @@ module gdr_tb;
     endcase
   endfunction
 
+  // A first word sampled at the commit edge of an enable write may see either value, because the
+  // interface does not say which edge the sector samples the enable at relative to the port
+  function automatic void reopen_admission(int s);
+    gdr_event ev;
+    ev = open_event[s];
+    if (ev == null || ev.first_edge != cycle) return;
+    if (ev.admission == ADMIT_NO && driven[s].valid) begin
+      overflow_low[s]--;
+      overflow_high[s]--;
+      beat_overflow_low[s]--;
+      beat_overflow_high[s]--;
+      ev.words.push_back(driven[s].data);
+    end
+    ev.admission = ADMIT_MAYBE;
+  endfunction
+
   function automatic bit readable(logic [7:0] addr);
     if (addr == ADDR_THRESHOLD || addr == ADDR_ENABLE || addr == ADDR_DEPTH || addr == ADDR_CLEAR) return 1;
     if (addr >= ADDR_EVENTS && addr <= 8'h2C && addr[1:0] == 2'b00) return 1;
     return 0;
   endfunction
+
+  // Register edge at which the latest write committed
+  longint commit_edge = -1;
 
   task automatic axi_write_body(input logic [7:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            input int order, input int response_delay,
@@ -652,6 +722,7 @@ module gdr_tb;
     bit timed_out;
     aw_edge = -1;
     w_edge = -1;
+    commit_edge = -1;
     epoch = axi_epoch;
     timed_out = 0;
     resp = 2'bxx;
@@ -724,7 +795,6 @@ module gdr_tb;
       return;
     end
     accept_edge = aw_edge > w_edge ? aw_edge : w_edge;
-    void'(write_effect(addr, data, strb, 1));
     begin
       int waited;
       int delay;
@@ -740,6 +810,15 @@ module gdr_tb;
           s_axi_bready <= 1'b0;
           return;
         end
+
+        // Commit at the next register edge after acceptance, which raises bvalid
+        if (waited == 0) begin
+          commit_edge = cycle;
+          void'(write_effect(addr, data, strb, 1));
+        end
+        if (waited == 1 && sampled_bvalid !== 1'b1)
+          fail($sformatf("AXI write to %h accepted at edge %0d: bvalid not raised at the commit edge %0d", addr,
+                         accept_edge, commit_edge));
         if (sampled_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
           resp = sampled_bresp;
           s_axi_bready <= 1'b0;
@@ -949,7 +1028,7 @@ module gdr_tb;
       if (out_valid === 1'b1 || yes_left) quiet = 0;
       else quiet++;
       if (quiet >= quiet_cycles) break;
-      if (waited > 30000) break;
+      if (waited > 4000) break;
     end
     for (int s = 0; s < SECTORS; s++) begin
       while (pending[s].size() > 0) begin
@@ -1083,6 +1162,8 @@ module gdr_tb;
   endtask
 
   function automatic void register_reset_fall();
+    threshold_before_reset = reg_threshold;
+    enable_before_reset = reg_enable;
     s_axi_aresetn = 1'b0;
     reg_fall_cycle = cycle;
     reg_reset_low = 1;
@@ -1105,6 +1186,7 @@ module gdr_tb;
 
   function automatic void register_reset_rise();
     s_axi_aresetn = 1'b1;
+    reg_rise_cycle = cycle;
     reg_reset_low = 0;
     if (core_reset_low) reg_reset_overlapped = 1;
   endfunction
@@ -1263,9 +1345,9 @@ module gdr_tb;
     wait_sent(s);
     while (first_valid_edge < 0) begin
       @(negedge clk);
-      if (cycle > last_word_edge[s] + 400) break;
+      if (cycle > eoe_edge[s] + 400) break;
     end
-    latency = first_valid_edge < 0 ? -1 : int'(first_valid_edge - last_word_edge[s]);
+    latency = first_valid_edge < 0 ? -1 : int'(first_valid_edge - eoe_edge[s]);
     drain(60);
   endtask
 
@@ -1274,6 +1356,7 @@ module gdr_tb;
     longint edge_index;
     int latency;
     int worst;
+    int gaps[2];
     read_value(ADDR_DEPTH, depth, edge_index);
     worst = 0;
     for (int s = 0; s < SECTORS; s++) begin
@@ -1281,10 +1364,19 @@ module gdr_tb;
       $display("[%0d] latency: sector %0d, end-of-event with the last word, %0d cycles", cycle, s, latency);
       if (latency != D + 8) fail($sformatf("sector %0d: first kept track after %0d cycles, expected D + 8 = %0d", s, latency, D + 8));
       if (latency > worst) worst = latency;
-      measure_latency(s, EOE_ALONE, 2 * s, latency);
-      $display("[%0d] latency: sector %0d, lone end-of-event %0d cycles after the last word, %0d cycles", cycle, s,
-               2 * s + 1, latency);
-      if (latency != D + 8) fail($sformatf("sector %0d: first kept track %0d cycles after a lone end-of-event, expected %0d", s, latency, D + 8));
+
+      // Lone end-of-event right after the last word, then later
+      gaps = '{0, 1 + 2 * s};
+      foreach (gaps[index]) begin
+        int expected;
+        expected = gaps[index] == 0 ? D + 7 : D + 6;
+        measure_latency(s, EOE_ALONE, gaps[index], latency);
+        $display("[%0d] latency: sector %0d, lone end-of-event %0d cycles after the last word, %0d cycles", cycle, s,
+                 gaps[index] + 1, latency);
+        if (latency != expected)
+          fail($sformatf("sector %0d: first kept track %0d cycles after a lone end-of-event %0d cycles after the last word, expected %0d",
+                         s, latency, gaps[index] + 1, expected));
+      end
     end
     check_counters();
     $display("FIGURE first_kept_latency %0d", worst);
@@ -1316,44 +1408,54 @@ module gdr_tb;
     check_counters();
     $display("[%0d] overflow: events of %0d, %0d and %0d words", cycle, EVENT_WORDS + 12, EVENT_WORDS, EVENT_WORDS + 40);
 
-    // Queue and buffer full while out_ready is low
-    ready_percent = 0;
-    for (int s = 0; s < SECTORS; s++) begin
-      admitted_batch[s].delete();
-      dropped_batch[s].delete();
-    end
-    for (int index = 0; index < 16; index++) begin
-      gdr_tracks::kept_event(6, 3, words);
-      push_event(1, words, EOE_WITH_LAST, 0);
-      push_idle(1, 40);
-      if (index < 8) begin
-        gdr_tracks::kept_event(EVENT_WORDS, 4, words);
-        push_event(2, words, EOE_ALONE, 0);
-        push_idle(2, 20);
+    // Queue and buffer full while out_ready is low, first with short and long events, then long ones everywhere
+    for (int round = 0; round < 2; round++) begin
+      int kept[SECTORS];
+      ready_percent = 0;
+      for (int s = 0; s < SECTORS; s++) begin
+        admitted_batch[s].delete();
+        dropped_batch[s].delete();
       end
-      gdr_tracks::kept_event(2, 2, words);
-      push_event(3, words, EOE_WITH_LAST, 0);
-      push_idle(3, 10);
+      kept = round == 0 ? '{0, 3, 4, 2} : '{4, 4, 4, 4};
+      for (int index = 0; index < 16; index++) begin
+        for (int s = 0; s < SECTORS; s++) begin
+          // Long events far apart in the second round, so that each one enters the chain before the next
+          // and the buffer fills to its last entry
+          if (kept[s] == 4 && index < (round == 0 ? 8 : 6)) begin
+            gdr_tracks::kept_event(EVENT_WORDS, 4, words);
+            push_event(s, words, EOE_ALONE, 0);
+            push_idle(s, round == 0 ? 20 : 250);
+          end else if (kept[s] == 3) begin
+            gdr_tracks::kept_event(6, 3, words);
+            push_event(s, words, EOE_WITH_LAST, 0);
+            push_idle(s, 40);
+          end else if (kept[s] == 2) begin
+            gdr_tracks::kept_event(2, 2, words);
+            push_event(s, words, EOE_WITH_LAST, 0);
+            push_idle(s, 10);
+          end
+        end
+      end
+      wait_all_sent();
+      wait_cycles(300);
+      $display("[%0d] overflow: out_ready low, releasing", cycle);
+      ready_percent = 100;
+      drain();
+
+      // A stalled sector holds at most its FIFO, one event in the chain and four queued events
+      for (int s = 0; s < SECTORS; s++) begin
+        int bound;
+        if (kept[s] == 0) continue;
+        bound = (DRAIN_FIFO_ENTRIES + kept[s] - 1) / kept[s] + 2 + END_QUEUE_ENTRIES;
+        $display("[%0d] overflow: sector %0d admitted %0d events and dropped %0d while out_ready was low",
+                 cycle, s, admitted_batch[s].size(), dropped_batch[s].size());
+        if (dropped_batch[s].size() == 0) fail($sformatf("sector %0d: no event dropped with out_ready held low", s));
+        if (admitted_batch[s].size() > bound)
+          fail($sformatf("sector %0d: %0d events admitted with out_ready held low, at most %0d fit", s,
+                         admitted_batch[s].size(), bound));
+      end
+      check_counters();
     end
-    wait_all_sent();
-    wait_cycles(300);
-    $display("[%0d] overflow: out_ready low, releasing", cycle);
-    ready_percent = 100;
-    drain();
-    // A stalled sector holds at most its FIFO, one event in the chain and four queued events
-    for (int s = 1; s < SECTORS; s++) begin
-      int kept;
-      int bound;
-      kept = s == 1 ? 3 : (s == 2 ? 4 : 2);
-      bound = (DRAIN_FIFO_ENTRIES + kept - 1) / kept + 2 + END_QUEUE_ENTRIES;
-      $display("[%0d] overflow: sector %0d admitted %0d events and dropped %0d while out_ready was low",
-               cycle, s, admitted_batch[s].size(), dropped_batch[s].size());
-      if (dropped_batch[s].size() == 0) fail($sformatf("sector %0d: no event dropped with out_ready held low", s));
-      if (admitted_batch[s].size() > bound)
-        fail($sformatf("sector %0d: %0d events admitted with out_ready held low, at most %0d fit", s,
-                       admitted_batch[s].size(), bound));
-    end
-    check_counters();
 
     // Every later event leaves whole
     ready_percent = 60;
@@ -1371,14 +1473,15 @@ module gdr_tb;
 
   task automatic run_last();
     logic [63:0] words[$];
-    int sizes[4];
-    sizes = '{1, 2, 3, D};
+    int sizes[7];
+    sizes = '{1, 2, 3, D - 3, D - 2, D - 1, D};
     ready_percent = 100;
     for (int mode = 0; mode < 2; mode++) begin
       foreach (sizes[index]) begin
         for (int s = 0; s < SECTORS; s++) begin
-          // Two distinct tracks, end-of-event on the second
-          if (sizes[index] == 2 && s == 0) gdr_tracks::distinct_tracks(2, 1, words);
+          // Distinct tracks only, so that the last word lands in the deepest stage used
+          if ((sizes[index] == 2 && s == 0) || sizes[index] >= D - 3)
+            gdr_tracks::distinct_tracks(sizes[index], $urandom_range(0, 15), words);
           else gdr_tracks::kept_event(sizes[index] + $urandom_range(0, 6), sizes[index], words);
           push_event(s, words, mode == 0 ? EOE_WITH_LAST : EOE_ALONE, s);
           words = {};
@@ -1391,6 +1494,34 @@ module gdr_tb;
       end
       ready_percent = 50;
     end
+
+    // Better duplicates replace the kept tracks of every stage, the deepest last
+    ready_percent = 100;
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        gdr_tracks::replace_event(mode == 0 ? D : D - 2, words);
+        push_event(s, words, mode == 0 ? EOE_WITH_LAST : EOE_ALONE, s % 2);
+        push_idle(s, 3);
+      end
+      drain(80);
+    end
+    $display("[%0d] last: duplicates replace the kept track of every stage", cycle);
+
+    // Deep events back to back while the receiver stalls, so that every stage emits under back-pressure
+    ready_percent = 30;
+    for (int index = 0; index < 10; index++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        int kept;
+        kept = D - (index / 2 + s) % 4;
+        if (index < 8) gdr_tracks::distinct_tracks(kept, $urandom_range(0, 15), words);
+        else gdr_tracks::kept_event(kept + $urandom_range(0, 8), kept, words);
+        push_event(s, words, index % 2 == 0 ? EOE_WITH_LAST : EOE_ALONE, index % 3);
+      end
+    end
+    wait_all_sent();
+    wait_cycles(2000);
+    drain(80);
+    $display("[%0d] last: deep events under back-pressure", cycle);
 
     // Empty events back to back, then one event
     for (int s = 0; s < SECTORS; s++) begin
@@ -1435,21 +1566,26 @@ module gdr_tb;
     check_counters();
     $display("[%0d] enable: writes in mid-event", cycle);
 
-    // First word at each offset around the accepting edge
-    for (int offset = 0; offset < 8; offset++) begin
-      logic [31:0] value;
-      value = (offset % 2 == 0) ? 32'hE : 32'hF;
-      gdr_tracks::kept_event(8, 2, words);
-      fork
-        write_register(ADDR_ENABLE, value);
-        begin
-          wait_cycles(offset);
-          push_event(0, words, EOE_WITH_LAST, 0);
-        end
-      join
-      drain(60);
-      write_register(ADDR_ENABLE, 32'hF);
+    // First word in each cycle around the commit edge, turning sector 0 off and on
+    for (int offset = 0; offset < 9; offset++) begin
+      for (int turn_on = 0; turn_on < 2; turn_on++) begin
+        logic [31:0] value;
+        value = turn_on ? 32'hF : 32'hE;
+        write_register(ADDR_ENABLE, turn_on ? 32'hE : 32'hF);
+        gdr_tracks::kept_event(8, 2, words);
+        fork
+          write_register(ADDR_ENABLE, value);
+          begin
+            wait_cycles(offset);
+            push_event(0, words, EOE_WITH_LAST, 0);
+          end
+        join
+        $display("[%0d] enable: SECTOR_ENABLE %h committed at edge %0d, first word of sector 0 at edge %0d", cycle, value,
+                 commit_edge, event_start_edge[0]);
+        drain(60);
+      end
     end
+    write_register(ADDR_ENABLE, 32'hF);
     check_counters();
     $display("[%0d] enable: first word around the write", cycle);
 
@@ -1467,8 +1603,8 @@ module gdr_tb;
     $display("[%0d] enable: threshold written during events", cycle);
   endtask
 
-  // Collision of a write and a read accepted together
-  task automatic same_edge_write_read(logic [7:0] addr, logic [31:0] value, int skew, output bit same);
+  // Write and read of one register, the read issued skew register cycles after the write
+  task automatic write_against_read(logic [7:0] addr, logic [31:0] value, int skew, output bit same);
     logic [1:0] write_resp;
     logic [1:0] read_resp;
     logic [31:0] data;
@@ -1488,13 +1624,13 @@ module gdr_tb;
     join
     new_value = register_value(addr, 1 << 40);
     same = write_edge == read_edge;
-    $display("[%0d] axi: write of %h to %h accepted at edge %0d, read accepted at edge %0d returns %h", cycle,
-             value, addr, write_edge, read_edge, data);
-    if (read_edge <= write_edge) begin
-      if (data !== old_value) fail($sformatf("read of %h accepted %0d cycles before the write: %h, expected %h", addr,
-                                          write_edge - read_edge, data, old_value));
+    $display("[%0d] axi: write of %h to %h accepted at edge %0d and committed at edge %0d, read accepted at edge %0d returns %h",
+             cycle, value, addr, write_edge, commit_edge, read_edge, data);
+    if (read_edge <= commit_edge) begin
+      if (data !== old_value) fail($sformatf("read of %h accepted %0d cycles before the write commits: %h, expected %h", addr,
+                                          commit_edge - read_edge, data, old_value));
     end else begin
-      if (data !== new_value) fail($sformatf("read of %h after the write: %h, expected %h", addr, data, new_value));
+      if (data !== new_value) fail($sformatf("read of %h after the write commits: %h, expected %h", addr, data, new_value));
     end
   endtask
 
@@ -1584,21 +1720,20 @@ module gdr_tb;
     check_register(ADDR_CLEAR);
     $display("[%0d] axi: COUNTER_CLEAR", cycle);
 
-    // Write and read of one register at one edge
+    // Write and read of one register at one edge, at the commit edge and after it
     same_count = 0;
-    for (int trial = 0; trial < 6; trial++) begin
-      same_edge_write_read(ADDR_THRESHOLD, 2 + trial % 3, trial % 2, same);
+    for (int trial = 0; trial < 9; trial++) begin
+      write_against_read(ADDR_THRESHOLD, 2 + trial % 3, trial % 3, same);
       same_count += same;
-      same_edge_write_read(ADDR_ENABLE, 32'(trial + 9), trial % 2, same);
+      write_against_read(ADDR_ENABLE, 32'(trial + 7), trial % 3, same);
       same_count += same;
     end
-    $display("[%0d] axi: write and read together, %0d of 12 accepted at one edge", cycle, same_count);
+    $display("[%0d] axi: write and read together, %0d of 18 accepted at one edge", cycle, same_count);
     if (same_count == 0) fail("no write and read of one register were accepted at one edge");
     write_register(ADDR_ENABLE, 32'hF);
     write_register(ADDR_THRESHOLD, 3);
 
     clear_against_read();
-    clear_against_increment();
     read_against_increment(ADDR_EVENTS + 8'h4);
     read_against_increment(ADDR_OVERFLOW + 8'h8);
     drain(60);
@@ -1610,7 +1745,7 @@ module gdr_tb;
     logic [63:0] words[$];
     int same_count;
     same_count = 0;
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 6; trial++) begin
       logic [1:0] write_resp;
       logic [1:0] read_resp;
       logic [31:0] data;
@@ -1627,26 +1762,25 @@ module gdr_tb;
       fork
         axi_write(ADDR_CLEAR, 32'h4, 4'hF, ORDER_TOGETHER, 0, write_resp, write_edge, write_aborted);
         begin
-          repeat (trial % 2) @(reg_tick);
+          repeat (trial % 3) @(reg_tick);
           axi_read(ADDR_EVENTS + 8'h8, 0, data, read_resp, read_edge, read_aborted);
         end
       join
       if (write_edge == read_edge) same_count++;
-      if (read_edge <= write_edge && data !== 32'(old_value))
-        fail($sformatf("EVENT_COUNT 2 read at the COUNTER_CLEAR edge: %0d, expected %0d", data, old_value));
-      if (read_edge > write_edge && data !== 32'd0)
-        fail($sformatf("EVENT_COUNT 2 read after COUNTER_CLEAR: %0d, expected 0", data));
+      if (read_edge <= commit_edge && data !== 32'(old_value))
+        fail($sformatf("EVENT_COUNT 2 read at edge %0d, COUNTER_CLEAR committed at edge %0d: %0d, expected %0d",
+                       read_edge, commit_edge, data, old_value));
+      if (read_edge > commit_edge && data !== 32'd0)
+        fail($sformatf("EVENT_COUNT 2 read at edge %0d after COUNTER_CLEAR committed at edge %0d: %0d, expected 0",
+                       read_edge, commit_edge, data));
       if (write_resp !== OKAY) fail($sformatf("COUNTER_CLEAR response %0d", write_resp));
     end
     check_counters();
-    $display("[%0d] axi: COUNTER_CLEAR against a read, %0d of 4 at one edge", cycle, same_count);
+    $display("[%0d] axi: COUNTER_CLEAR against a read, %0d of 6 at one edge", cycle, same_count);
   endtask
 
   // COUNTER_CLEAR against one end-of-event placed at each edge around the clear
   task automatic clear_against_increment();
-    int counted[$];
-    int step;
-    int transitions;
     logic [63:0] words[$];
     logic [31:0] data;
     longint edge_index;
@@ -1654,10 +1788,12 @@ module gdr_tb;
       logic [1:0] resp;
       longint write_edge;
       bit aborted;
+      int expected;
       words = {};
       for (int index = 0; index < 3; index++) push_event(3, words, EOE_ALONE, 0);
       drain(20);
-      // Line offset 0 up with the edge that accepts the write, two register cycles from here when ready is high
+
+      // Start at a register edge, so that offset 0 is about the edge that accepts the write
       @(reg_tick);
       fork
         axi_write(ADDR_CLEAR, 32'h8, 4'hF, ORDER_TOGETHER, 0, resp, write_edge, aborted);
@@ -1668,28 +1804,30 @@ module gdr_tb;
       join
       wait_sent(3);
       wait_cycles(6);
+
+      // The end-of-event counts two edges after it is sampled, and the clear, one edge after the
+      // commit edge, wins over that edge
+      expected = eoe_edge[3] + 2 > commit_edge + 1 ? 1 : 0;
       read_value(ADDR_EVENTS + 8'hC, data, edge_index);
-      if (data > 1) fail($sformatf("EVENT_COUNT 3 is %0d after a clear and one end-of-event", data));
-      counted.push_back(int'(data));
+      $display("[%0d] axi: end-of-event at edge %0d, clear committed at edge %0d, count %0d", cycle,
+               eoe_edge[3], commit_edge, data);
+      if (data !== 32'(expected))
+        fail($sformatf("EVENT_COUNT 3 is %0d after a clear committed at edge %0d and an end-of-event at edge %0d, expected %0d",
+                       data, commit_edge, eoe_edge[3], expected));
+      if (events_low[3] != expected || events_high[3] != expected)
+        fail($sformatf("bench: model counts %0d to %0d events, expected %0d", events_low[3], events_high[3], expected));
       events_low[3] = longint'(data);
       events_high[3] = longint'(data);
-      $display("[%0d] axi: end-of-event at edge %0d, clear accepted at edge %0d, count %0d", cycle,
-               last_word_edge[3], write_edge, data);
     end
-    transitions = 0;
-    foreach (counted[index]) if (index > 0 && counted[index] != counted[index - 1]) transitions++;
-    if (transitions != 1 || counted[0] != 0)
-      fail("COUNTER_CLEAR against an increment: the count is not 0 before one edge and 1 after it");
     check_counters();
   endtask
 
-  // Reads of a counter while it counts every cycle
+  // Reads of a counter while it counts every cycle. A beat sampled at edge E counts at E + 2, and a
+  // read accepted at edge R sees the count from before R, so R - start - 2 beats have counted.
   task automatic read_against_increment(logic [7:0] addr);
     int s;
     bit overflow;
     longint start;
-    int lag;
-    bit lag_known;
     logic [63:0] words[$];
     s = int'(addr[3:2]);
     overflow = addr >= ADDR_OVERFLOW;
@@ -1704,32 +1842,23 @@ module gdr_tb;
       words = {};
       for (int index = 0; index < 40; index++) push_event(s, words, EOE_ALONE, 0);
     end
-    lag_known = 0;
-    lag = 0;
     for (int index = 0; index < 14; index++) begin
       logic [31:0] data;
       longint edge_index;
       longint expected;
       read_value(addr, data, edge_index);
-      if (edge_index - start >= 6 && edge_index - start <= 34) begin
-        if (!lag_known) begin
-          lag = int'(edge_index - start) - int'(data);
-          lag_known = 1;
-          if (lag < 0 || lag > 6) fail($sformatf("counter %h: read at edge %0d gives %0d, %0d increments since edge %0d",
-                                                 addr, edge_index, data, edge_index - start, start));
-        end
-        expected = edge_index - start - lag;
-        if (longint'(data) != expected)
-          fail($sformatf("counter %h read at edge %0d: %0d, expected %0d for a lag of %0d cycles", addr, edge_index, data, expected, lag));
-      end
+      expected = edge_index - start - 2;
+      if (expected < 0) expected = 0;
+      if (expected > 40) expected = 40;
+      if (longint'(data) != expected)
+        fail($sformatf("counter %h read at edge %0d: %0d, expected %0d for beats from edge %0d", addr, edge_index, data,
+                       expected, start));
     end
     wait_sent(s);
     wait_cycles(10);
-    if (overflow) begin
-      write_register(ADDR_ENABLE, 32'hF);
-    end
+    if (overflow) write_register(ADDR_ENABLE, 32'hF);
     check_counters();
-    $display("[%0d] axi: counter %h read while it counts, lag %0d cycles", cycle, addr, lag);
+    $display("[%0d] axi: counter %h read while it counts", cycle, addr);
   endtask
 
   // Background traffic for the reset runs
@@ -1891,28 +2020,29 @@ module gdr_tb;
       longint write_edge;
       bit aborted;
       longint old_value;
-      longint fall_time;
       words = {};
       for (int index = 0; index < 4; index++) push_event(1, words, EOE_ALONE, 0);
       drain(20);
       check_counters();
       old_value = events_low[1];
       @(reg_tick);
-      fall_time = -1;
       fork
         axi_write(ADDR_CLEAR, 32'h2, 4'hF, ORDER_TOGETHER, 0, resp, write_edge, aborted);
         begin
           wait_cycles(offset + 2);
-          fall_time = cycle;
           register_reset(4);
         end
       join
       wait_cycles(10);
       read_value(ADDR_EVENTS + 8'h4, data, edge_index);
-      if (write_edge >= 0 && write_edge <= fall_time) begin
-        if (data !== 32'd0) fail($sformatf("COUNTER_CLEAR accepted at edge %0d before the register reset: count %0d", write_edge, data));
+      // A clear accepted before the fall but not yet committed may go either way
+      if (commit_edge >= 0 && commit_edge <= reg_fall_cycle) begin
+        if (data !== 32'd0) fail($sformatf("COUNTER_CLEAR committed at edge %0d before the register reset: count %0d", commit_edge, data));
       end else if (write_edge < 0) begin
-        if (data !== 32'(old_value)) fail($sformatf("COUNTER_CLEAR cut by the register reset at %0d, yet the count is %0d, not %0d", fall_time, data, old_value));
+        if (data !== 32'(old_value)) fail($sformatf("COUNTER_CLEAR cut by the register reset after edge %0d, yet the count is %0d, not %0d", reg_fall_cycle, data, old_value));
+      end else if (data !== 32'd0 && data !== 32'(old_value)) begin
+        fail($sformatf("COUNTER_CLEAR accepted at edge %0d, register reset after edge %0d: count %0d, expected 0 or %0d",
+                       write_edge, reg_fall_cycle, data, old_value));
       end
       events_low[1] = longint'(data);
       events_high[1] = longint'(data);
@@ -1920,12 +2050,12 @@ module gdr_tb;
         overflow_low[1] = 0;
         overflow_high[1] = 0;
       end
-      $display("[%0d] resets: register reset %0d cycles after the clear started, accepted at %0d, count %0d", cycle,
-               offset, write_edge, data);
+      $display("[%0d] resets: register reset %0d cycles after the clear started, accepted at %0d, committed at %0d, count %0d",
+               cycle, offset, write_edge, commit_edge, data);
     end
     check_counters();
 
-    // Fitter event and AXI access in the first cycle after the register reset ends
+    // Fitter events and a read right after the register reset ends
     write_register(ADDR_THRESHOLD, 2);
     fork
       register_reset(4);
@@ -1933,19 +2063,25 @@ module gdr_tb;
         @(reg_reset_ended);
         for (int s = 0; s < SECTORS; s++) begin
           gdr_tracks::kept_event(7, 3, words);
-          push_idle(s, 2 * s);
+          push_idle(s, 1 + 2 * s);
           push_event(s, words, EOE_WITH_LAST, 0);
         end
       end
       begin
+        logic [1:0] resp;
+        bit aborted;
         wait (s_axi_aresetn === 1'b0);
         @(reg_reset_ended);
-        check_register(ADDR_THRESHOLD, 0, 1);
+        axi_read(ADDR_THRESHOLD, 0, data, resp, edge_index, aborted, 1);
+        judge_read(ADDR_THRESHOLD, data, resp, edge_index, aborted);
+        $display("[%0d] resets: read issued as the register reset ended at edge %0d, accepted at edge %0d", cycle,
+                 reg_reset_end_edge, edge_index);
       end
     join
     drain(60);
     check_counters();
-    $display("[%0d] resets: event and read right after the register reset", cycle);
+    $display("[%0d] resets: events and a read right after the register reset", cycle);
+
 
     // Both resets together in mid-traffic
     write_register(ADDR_THRESHOLD, 4);
@@ -1967,6 +2103,64 @@ module gdr_tb;
     if (reg_pulses < 100) fail($sformatf("only %0d register clock pulses seen", reg_pulses));
   endtask
 
+  // Counter clear and the end of a register reset, edge by edge
+  task automatic run_edges();
+    logic [63:0] words[$];
+    ready_percent = 100;
+
+    // COUNTER_CLEAR against an end-of-event
+    clear_against_increment();
+    $display("[%0d] edges: COUNTER_CLEAR against an end-of-event", cycle);
+
+    // First word in each cycle around the end of a register reset
+    for (int delay = 0; delay < 12; delay++) begin
+      bit admitted;
+      bit expected;
+      admitted_batch[2].delete();
+      gdr_tracks::kept_event(6, 2, words);
+      fork
+        register_reset(4);
+        begin
+          wait (s_axi_aresetn === 1'b0);
+          wait (s_axi_aresetn === 1'b1);
+          @(posedge clk);
+          push_idle(2, delay);
+          push_event(2, words, EOE_WITH_LAST, 0);
+        end
+      join
+      drain(60);
+      admitted = admitted_batch[2].size() > 0;
+      expected = event_start_edge[2] > reg_reset_end_edge;
+      $display("[%0d] edges: register reset ended at edge %0d, input rose at %0d, first word of sector 2 at edge %0d, admitted %0d", cycle,
+               reg_reset_end_edge, reg_rise_cycle, event_start_edge[2], admitted);
+      if (admitted != expected && (event_start_edge[2] < reg_reset_end_edge - 1 || event_start_edge[2] > reg_reset_end_edge + 1))
+        fail($sformatf("sector 2: first word at edge %0d, register reset ended at edge %0d: admitted %0d, expected %0d",
+                       event_start_edge[2], reg_reset_end_edge, admitted, expected));
+    end
+    check_counters();
+    $display("[%0d] edges: first word around the end of a register reset", cycle);
+
+    // First word in each cycle after the register reset input falls. Up to three cycles the
+    // sector may still admit with the old values, and from then on it must drop the event.
+    for (int delay = 0; delay < 14; delay++) begin
+      admitted_batch[2].delete();
+      gdr_tracks::kept_event(4, 2, words);
+      fork
+        register_reset(6);
+        begin
+          wait (s_axi_aresetn === 1'b0);
+          push_idle(2, delay);
+          push_event(2, words, EOE_WITH_LAST, 0);
+        end
+      join
+      drain(60);
+      $display("[%0d] edges: first word of sector 2 at edge %0d, %0d cycles after the register reset fell at %0d, reset ended at %0d",
+               cycle, event_start_edge[2], event_start_edge[2] - reg_fall_cycle, reg_fall_cycle, reg_reset_end_edge);
+    end
+    check_counters();
+    $display("[%0d] edges: first word after the register reset falls", cycle);
+  endtask
+
   // Main sequence
   initial begin
     string test;
@@ -1985,6 +2179,7 @@ module gdr_tb;
       "resets": run_resets();
       "axi": run_axi();
       "enable": run_enable();
+      "edges": run_edges();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(100);

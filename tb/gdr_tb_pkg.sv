@@ -233,6 +233,35 @@ package gdr_tb_pkg;
       end
     endfunction
 
+    // Event of kept distinct tracks at poor chi-square, then better duplicates of each in random order,
+    // the last of them a duplicate of the deepest track
+    static function void replace_event(int kept, output logic [63:0] words[$]);
+      logic [63:0] bases[$];
+      int order[$];
+      words = {};
+      distinct_tracks(kept, 0, bases);
+      foreach (bases[index]) begin
+        bases[index][33:30] = 4'($urandom_range(10, 15));
+        words.push_back(bases[index]);
+      end
+      for (int index = 0; index < kept - 1; index++) order.push_back(index);
+      order.shuffle();
+      order.push_back(kept - 1);
+      foreach (order[position]) begin
+        logic [29:0] stubs;
+        int pick;
+        bit clean;
+        pick = order[position];
+        do begin
+          stubs = variant_stubs(bases[pick][29:0], $urandom_range(4, 6));
+          clean = 1;
+          foreach (bases[index])
+            if (index != pick && matching_layers({34'd0, stubs}, bases[index]) >= THRESHOLD_MIN) clean = 0;
+        end while (!clean);
+        words.push_back(make_word(stubs, $urandom_range(0, int'(bases[pick][33:30]) - 1)));
+      end
+    endfunction
+
     // Shuffle all but the first track
     static function void shuffle_tail(ref logic [63:0] words[$]);
       for (int index = words.size() - 1; index > 1; index--) begin
