@@ -281,7 +281,7 @@ Sign-off function checks
 
 The function checks were run from the working tree above with
 ``signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants``,
-and their reports are in ``build/signoff_function_top``. Lock, design, bench,
+and their reports are in ``build/signoff_function_top2`` (commit 3d41302). Lock, design, bench,
 coverage and mutants all pass.
 
 ============================  ==========  ==========
@@ -305,13 +305,13 @@ Mutant   Change                                         Answer
 4        ``test_mode`` stuck at 0 in the register       Acts only with ``test_mode`` = 1, which
          reset of ``gdr_clock_reset``                   the interface keeps at 0 in functional
                                                         use. A scan-mode bench would catch it
-11       Pending-flag synchronizer output stuck at 0    Moves the closing of admission within the
-                                                        three core cycles that the interface
-                                                        allows (words four and five cycles after
-                                                        the fall are still dropped), and the
-                                                        reopening towards edge E + 1 that the
-                                                        interface states. No passing run can
-                                                        catch it until miss 2 is settled
+11       Pending-flag synchronizer output stuck at 0    Not caught. The ``edges`` run places a
+                                                        first word in each of the 14 cycles after
+                                                        the register reset input falls, and the
+                                                        register domain's own reset still closes
+                                                        admission in time, so the flag's earlier
+                                                        closing does not show at the ports in
+                                                        these runs
 12       Write enable of sector 1's event RAM stuck     Not caught. Events of 128 words with
          in ``~write_enable``                           ``out_ready`` low now fill every sector's
                                                         buffer to its last entry, with idle
