@@ -8,7 +8,9 @@ import time
 # Each step is a name and a shell command, run from the repository root.
 STEPS = [
     ("model", "python3 -m pytest -q tests/test_model.py"),
-    ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench --out build/ci/signoff_top_function"),
+    ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function"),
+    ("signoff-chain-design", "signoff run signoff/gdr_chain.toml --only lock,design --out build/ci/signoff_chain_design"),
+    ("bench-xprop", "make -f tb/bench.mk xprop xprop-bad"),
     ("chain-place", "make chain-place"),
     ("chain-tests", "make chain-tests"),
     ("chain-check-floorplan", "make chain-check-floorplan"),
