@@ -30,9 +30,11 @@ Modes                  ``func`` and ``shift``
 Memory                 ``sky130_sram_1kbyte_1rw1r_32x256_8``, two per sector
 =====================  =============================================================
 
-The chain depth D is the package constant ``CHAIN_DEPTH``. It is set once,
+The chain depth D is the package constant ``CHAIN_DEPTH``. It was set once,
 within 24 to 40, from the first synthesis, so that a partition comes nearest
-16,000 cells. No parameter overrides it at instantiation.
+16,000 cells. A stage synthesizes to about 290 cells (9,313 cells at 32
+stages), so 16,000 cells would need about 55 stages, and the largest allowed
+depth, D = 40, is the nearest. No parameter overrides it at instantiation.
 
 Data flow
 ---------
@@ -212,17 +214,18 @@ are stitched by location after the first global placement.
 Floorplan
 ---------
 
-The outline figures below are derived from the chain depth and fixed at RTL
-freeze.
+The outline figures below are derived from the chain depth, D = 40.
 
 Partition
 ~~~~~~~~~
 
 The partition is 1 wide to 3 tall at 50% utilization, routed on met1 to
-met4, with met4 supply stripes as its power pins. The cell area is about
-5,000 um2 a stage plus about 10,000 um2 of boundary and control logic, scan
-flops, clock gates and repair buffers included. At D = 32 that is about
-170,000 um2, so a core of 337 x 1,010 um at 50%. All signal and clock pins
+met4, with met4 supply stripes as its power pins. The floorplan script sizes
+it from the synthesized cell area (161,969 um2 at D = 40), the area that the
+scan swap adds (33,976 um2) and a 10% margin for clock, port and repair
+buffers (16,197 um2), 212,142 um2 in all. At 50% that gives a die of
+383.64 x 1,150.56 um (a core of 372.60 x 1,139.68 um). The routed partition
+holds 208,236 um2 of cells, 50.7% of its core. All signal and clock pins
 are on the south edge. The chain is folded in a U: stages 0 to D/2 - 1 run
 north in the west half and the rest return south in the east half. The input
 bus sits at the west end of the south edge, the output bus at the east end,
@@ -247,11 +250,15 @@ North, east column          Sector 3 pair, stacked, with a 60 um corridor on eac
 South-east corner           Merger and output register, beside the output pins
 ==========================  ===========================================================
 
-The width is the two columns with their corridors (2 x 600 um), the four
-partitions and three channels, and the die margins. The height is the strip,
-the macro row, the band, the partition and a margin. At D = 32 that gives
-about 2,660 x 1,710 um. The band's height is the free figure that brings the
-outline to 1.5 to 1. Each column's corridors carry the upper macro's pins and
+The width is the two columns with their corridors, 2 x (60 + 479.78 + 60) um,
+the four partitions and three channels, 4 x 383.64 + 3 x 25 um, and the die
+margins, which gives a die of 2,849.70 um (a core of 2,809.22 um). The height
+is the width over 1.5, snapped to whole rows: 1,898.56 um (core 1,860.48 um).
+From the south, the core holds a strip of 74.16 um, the macro row, a band of
+238.26 um and the partitions, which sit flush with the top of the core. The
+band's height is the free figure that brings the outline to 1.5 to 1. Every
+SRAM's top edge sits 0.8 um above a multiple of 6.9 um, which lets the router
+reach its pins on met4. Each column's corridors carry the upper macro's pins and
 the lower macro's far-side bus, about 120 wires, which at the usable vertical
 track density of met2 and met4 needs about 46 um, so 60 um leaves a quarter
 spare. Nothing crosses a partition or the channels between them. The placer
