@@ -11,8 +11,9 @@ CONTENT_DATES := $(shell python3 scripts/content_dates.py)
 include tools/tools.mk
 include flow/lib/kit.mk
 include flow/gdr_chain/config.mk
--include flow/gdr_top/top.mk
+include flow/gdr_top/top.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)

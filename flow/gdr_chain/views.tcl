@@ -37,7 +37,9 @@ report_clock_latency -digits 3
 write_timing_model -corner $corner -library_name gdr_chain_$corner -cell_name gdr_chain \
   [file join $views_dir gdr_chain_$corner.lib]
 
-# Write the abstract once, in the slow corner's session
+# Write the abstract and the netlist once, in the slow corner's session
 if {$corner eq $slow_corner} {
   write_abstract_lef [file join $views_dir gdr_chain.lef]
+  write_verilog [file join $views_dir gdr_chain.v]
 }
+write_spef [file join $views_dir gdr_chain_$corner.spef]
