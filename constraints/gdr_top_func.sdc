@@ -78,7 +78,9 @@ set_input_delay {*}$axi_reference -max 12.0 [get_ports s_axi_aresetn]
 set_input_delay {*}$axi_reference -min 0.0 [get_ports s_axi_aresetn]
 
 # s_axi_aresetn is asynchronous. It sets the pending flop and masks the AXI
-# ready and valid outputs at once, so it gets no hold check and is bounded to
-# one register period, which keeps the masking within one AXI cycle.
-set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] [expr {2 * $core_period}]
+# ready and valid outputs at once, so it gets no hold check. The port keeps the
+# AXI input delay, which the bound counts in from the forwarded clock's
+# reference pin, so the bound is that budget plus one register period: the mask
+# reaches the master within one AXI cycle of the reset reaching the pin.
+set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] [expr {12.0 + 2 * $core_period}]
 set_false_path -hold -from [get_ports s_axi_aresetn]

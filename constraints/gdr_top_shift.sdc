@@ -30,6 +30,7 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] $shift_period
 set_false_path -hold -from [get_ports rst_n]
 
 # s_axi_aresetn is asynchronous and masks the AXI outputs at once, so it gets
-# no hold check and is bounded to one shift period.
-set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] $shift_period
+# no hold check. The bound is its port budget plus one shift period, because
+# the port keeps its input delay, which counts from the mean register arrival.
+set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] [expr {$port_budget + $shift_period}]
 set_false_path -hold -from [get_ports s_axi_aresetn]

@@ -6,3 +6,21 @@ chain-logic-1,2026-12-25,174d3bb+,gdr_chain,route,,,,,,,"rtl fails on sync/rst_n
 chain-logic-2,2026-12-25,174d3bb+,gdr_chain,route,,,,,,,"all logic checks pass with rst_n described as asynchronous"
 chain-layout-3,2026-12-25,174d3bb+,gdr_chain,route,4.040,0.000,0.083,0,0,208236,"timing and layout pass on the rebuilt flow, whose DEF is the same byte for byte"
 chain-decks-2,2026-12-25,174d3bb+,gdr_chain,route,,,,0,0,208236,"drc and lvs pass on the GDS written without time stamps"
+top-layout-1,2026-12-25,3dca7eb+,gdr_top,route,,,,320,0,214790,"global route over by about 320 tracks in the band with the partition's layer cuts; timing and power stop: a delay cell named after an escaped instance name breaks the parasitics file, and one name serves a cell and a net"
+top-layout-2,2026-12-25,3dca7eb+,gdr_top,route,-2.312,-11.380,-1.446,3,0,225550,"register reset bound counts the AXI input delay, reg_clk_out early in shift, scan_en slew at the merger; see top_forwarded_clock.rst"
+top-layout-3,2026-12-25,3dca7eb+,gdr_top,route,1.020,0.000,-0.157,0,0,229630,"AXI inputs miss hold in shift, scan_en slew 0.90 ns; flat skew 0.62 ns at ss before the clock trim"
+top-layout-4,2026-12-25,3dca7eb+,gdr_top,trim,0.053,0.000,-0.008,1,0,231100,"shift mode in repair and the clock trim after routing; one antenna into an SRAM pin, slew 0.752 ns; see top_clock_trim.rst"
+top-layout-5,2026-12-25,3dca7eb+,gdr_top,trim,0.039,0.000,-0.010,0,0,230140,"antenna into u_sector2.u_ram.u_high/addr0[5] at 5248 of 3130, which the router read as 637; see top_diode_antenna.rst"
+top-layout-6,2026-12-25,3dca7eb+,gdr_top,trim,0.027,0.000,-0.007,0,0,230710,"antenna passes with the diode read as diffusion; hold misses by 0.007 ns on fit1_eoe"
+top-eco-1,2026-12-25,3dca7eb+,gdr_top,eco,0.050,0.000,-0.008,0,0,230730,"ECO on top-layout-6's parasitics: 4 hold buffers and 28 nets routed again, after margins of 0.12 and 0.03 ns had padded 4882 and 1382 ends"
+top-layout-7,2026-12-25,3dca7eb+,gdr_top,eco,0.027,0.000,0.031,0,0,230730,"timing and layout pass; flat skew 0.34 ns at ss, insertion 5.72 ns"
+top-logic-1,2026-12-25,3dca7eb+,gdr_top,eco,,,,,,230730,"crossings pass with the register reset listed as other; structure fails on 31 unread AXI data bits and strobes and 2 constant response bits; levels fails, the partition's decks run says PARTIAL"
+top-logic-2,2026-12-25,3dca7eb+,gdr_top,eco,,,,,,230730,"structure and crossings pass with the unread AXI inputs and constant response bits listed"
+top-decks-1,2026-12-25,3dca7eb+,gdr_top,eco,,,,0,1,230730,"lvs passes; drc fails once on npc.2 where an o21ai_0 abuts an and2_0 at (1071.42, 640.76); density not checked"
+top-layout-8,2026-12-25,3dca7eb+,gdr_top,trim,-0.178,-0.236,0.003,0,0,227690,"o21ai_0 padded against npc.2; 123 pins over the slew limit behind setup repair's new buffers, and the register reset's shift bound misses by 0.18 ns"
+top-layout-9,2026-12-25,3dca7eb+,gdr_top,trim,1.736,0.000,-0.009,0,0,228400,"shift bound is now its port budget plus one period; still 147 pins over the slew limit on the test controls' trees, which the repair passes over while they are constant"
+top-layout-10,2026-12-25,3dca7eb+,gdr_top,trim,1.686,0.000,-0.007,0,0,228900,"slew passes with the case analysis lifted for repair; two input registers miss hold by 0.007 ns"
+top-eco-2,2026-12-25,3dca7eb+,gdr_top,eco,1.825,0.000,-0.058,0,0,229135,"ECO on top-layout-10's parasitics: 41 hold buffers, 94 nets routed again, no antenna left"
+top-layout-11,2026-12-25,3dca7eb+,gdr_top,eco,1.686,0.000,0.032,0,0,229135,"timing and layout pass; flat skew 0.38 ns at ss, insertion 5.74 ns"
+top-logic-3,2026-12-25,3dca7eb+,gdr_top,eco,,,,,,229135,"structure and crossings pass on the final netlist; levels fails because the partition's latest run (its decks) says PARTIAL, and no whole run of the partition exists"
+top-decks-2,2026-12-25,3dca7eb+,gdr_top,eco,,,,0,0,229135,"drc and lvs pass with o21ai_0 padded; the partition and the SRAMs are black boxes, density not checked"

@@ -540,8 +540,7 @@ def main():
         context.pin_order = "doc/pin_order.csv"
         context.macro_sizes = read_macro_sizes([
             kit.parent.parent / "sky130_sram_macros/lef" / f"{SRAM_MASTER}.lef",
-            next(path for path in ("build/gdr_chain/views/gdr_chain.lef", "build/gdr_top/standin/gdr_chain.lef")
-                 if pathlib.Path(path).is_file())])
+            pathlib.Path("build/gdr_chain/views/gdr_chain.lef")])
 
     passed = failed = 0
     for name, check in RULES[level]:

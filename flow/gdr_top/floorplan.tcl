@@ -104,11 +104,16 @@ proc place_block {name x y orientation} {
 }
 
 # Partitions along the north edge, pins down to the band. u_chainK lines up
-# with sector K, west to east.
+# with sector K, west to east. Their x origins sit on the met2 track pitch.
+# The partition's pins lie on its own met2 tracks, so they then line up with
+# the top's, and no wire has to jog into a pin beside the partition's
+# obstruction.
 set chain_y [expr {$core_y1 - $chain_height}]
+set chain_x0 [expr {ceil(($core_x0 + $column_width) / $chain_pin_grid) * $chain_pin_grid}]
+set chain_pitch [expr {$chain_width + floor($chain_channel / $chain_pin_grid + 1e-6) * $chain_pin_grid}]
 for {set sector 0} {$sector < 4} {incr sector} {
   set name [lsearch -inline -regexp $chains "u_chain$sector\$"]
-  set x [expr {$core_x0 + $column_width + $sector * ($chain_width + $chain_channel)}]
+  set x [expr {$chain_x0 + $sector * $chain_pitch}]
   place_block $name $x $chain_y R0
 }
 

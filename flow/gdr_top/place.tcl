@@ -22,8 +22,8 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
-# Padding keeps conb_1 off the cells that break npc.2 beside it.
-set_placement_padding -masters $::tie_cell -left 1 -right 1
+# Padding keeps the cells that break npc.2 beside some neighbours apart.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # Place for timing, from the places that the scan stitch was made on.
 global_placement -timing_driven -skip_initial_place -density $place_density -pad_left 1 -pad_right 1

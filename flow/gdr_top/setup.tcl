@@ -16,6 +16,7 @@ set sram_master $::sram_name
 set aspect 1.5
 set sram_corridor 60.0
 set chain_channel 25.0
+set chain_pin_grid 0.46
 set die_margin 20.0
 set south_strip 70.0
 set sram_grid 6.9
@@ -40,25 +41,108 @@ set met5_offset 13.6
 set scan_chains 8
 
 # Placement
+# Cells whose npc shapes break npc.2 beside some neighbours get a site of padding
+# on each side at every legalization: conb_1, and o21ai_0, which broke it
+# against an and2_0 in the top's GDS.
+set npc_padded_cells [list $::tie_cell sky130_fd_sc_hd__o21ai_0]
 set scan_place_density 0.60
 set place_density 0.55
+
+# Corners of repair
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+
+# Clock tree
+# The trunk follows the band's middle line and splits in a balanced tree down to
+# four leaves, each with taps for its registers, its clock gates and the partitions
+# beside it. Delay cells then set each tap's arrival.
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set clock_trim_cell sky130_fd_sc_hd__clkbuf_4
+set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
+set clock_trunk_span 1500.0
+set clock_trunk_levels 2
+set clock_cluster_size 24
+set clock_cluster_diameter 60
+set clock_max_skew 0.10
+set clock_balance_tolerance 0.08
+set clock_balance_rounds 5
+set clock_trim_step 0.2
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.12
+
+# Routing
+# The band carries the sectors' buses east and west and fans them out under
+# the partitions' pins. With the partition's cuts (0.6 on met1, 0.45 on met2) it
+# overflowed there by about 320 tracks, with 0.4 on both by 3, and with 0.3 on
+# both by 1, at the west end of u_chain0's input pins.
+set layer_adjustments {met1 0.25 met2 0.3 met3 0.05 met4 0.1 met5 0.05}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
 
 # constraints by mode
 set func_sdc [file join $root constraints gdr_top_func.sdc]
 set shift_sdc [file join $root constraints gdr_top_shift.sdc]
 
-# Partition views. Until the partition has been placed, the stand-in from its
-# planned outline takes its place, with pins but no timing arcs.
+# partition views from its routed database
 set chain_views [file join $root build gdr_chain views]
 set chain_lef [file join $chain_views gdr_chain.lef]
 set chain_libs {}
 foreach corner $::corners {
   lappend chain_libs $corner [file join $chain_views gdr_chain_$corner.lib]
 }
-if {![file exists $chain_lef]} {
-  set chain_lef [file join $build_dir standin gdr_chain.lef]
-  set chain_libs {}
-  puts "setup: no partition views yet, using the stand-in $chain_lef"
+foreach view [concat $chain_lef [dict values $chain_libs]] {
+  if {![file exists $view]} {
+    error "setup: no partition view $view; run make chain-views first"
+  }
+}
+
+# Add the shift mode beside the functional one, at each loaded corner, so that
+# repair sees scan and shift-mode port paths too. With parasitics files given
+# by corner, each shift scene reads its corner's file.
+proc add_shift_mode {{spef_files {}}} {
+  global shift_sdc chain_libs
+  set_mode shift
+  read_constraints $shift_sdc
+  foreach corner $::corners {
+    set libraries [list [cell_liberty $corner] [sram_liberty] [dict get $chain_libs $corner]]
+    if {[dict exists $spef_files $corner]} {
+      read_spef -name shift_$corner [dict get $spef_files $corner]
+      define_scene shift_$corner -mode shift -liberty $libraries -spef shift_$corner
+    } else {
+      define_scene shift_$corner -mode shift -liberty $libraries
+    }
+  }
+  set_corner_rc
+  set_mode func
+}
+
+# Repair the slew and load limits on every net, the test controls' trees too.
+# Those nets are constant under case analysis in every mode, so the estimate
+# gives them no wire and the repair passes them over. The case analysis is
+# lifted while the repair runs and then set again: modes gives each loaded
+# mode with the value of test_mode and scan_en in it.
+proc repair_limits {modes {estimate 1}} {
+  set test_ports [get_ports {test_mode scan_en}]
+  foreach {mode value} $modes {
+    set_mode $mode
+    unset_case_analysis $test_ports
+  }
+  set_mode func
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  repair_design -slew_margin 10 -cap_margin 10 -case_ports
+  foreach {mode value} $modes {
+    set_mode $mode
+    set_case_analysis $value $test_ports
+  }
+  set_mode func
 }
 
 # Read the libraries with the partition's timing views, then a saved stage.
@@ -66,9 +150,29 @@ proc open_top_stage {previous} {
   global chain_libs
   read_libraries 1
   foreach {corner lib} $chain_libs {
-    read_liberty -corner $corner $lib
+    if {$corner in $::corners} {
+      read_liberty -corner $corner $lib
+    }
   }
   read_db [stage_path $previous]
   set_corner_rc
   puts "[clock format [clock seconds] -format %T] opened [stage_path $previous]"
+}
+
+# Route in detail, then repair antennas and route again until none is left
+# The detailed wires break the rule on about 500 nets that the global routes
+# did not show. Two rounds of repair and routing clear them. The first round
+# always runs, because the repair keeps a margin that the check does not, and
+# sign-off's check failed a net into an SRAM pin by 1% that passed here.
+proc route_in_detail {drc_report antenna_report} {
+  global min_routing_layer max_routing_layer antenna_rounds antenna_margin diode_cell
+  detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    if {$round > 1 && ![check_antennas]} break
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+  }
+  check_antennas -report_file $antenna_report
 }

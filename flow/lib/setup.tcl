@@ -22,6 +22,7 @@ set ::cell_lefs [list \
 
 set ::sram_name sky130_sram_1kbyte_1rw1r_32x256_8
 set ::sram_lef [file join $::sram_dir lef $::sram_name.lef]
+set ::sram_pin_gate_area 0.06
 
 set ::site unithd
 set ::tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -88,14 +89,61 @@ proc layer_rc_from_rules {rc} {
   return $values
 }
 
-# Read the kit: LEFs, then each corner's Liberty and wire values.
+# Copy the SRAM's LEF with a gate area on every input pin. The kit's LEF has no
+# antenna values, so without them the router's checks pass long wires into the
+# pins that break the rule in the GDS.
+proc sram_lef_with_antennas {} {
+  set copy [file join $::build_dir kit $::sram_name.lef]
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $::sram_lef]} {
+    file mkdir [file dirname $copy]
+    set in [open $::sram_lef]
+    set text [read $in]
+    close $in
+    regsub -all -line {^(\s*)DIRECTION INPUT ;$} $text "&\n\\1ANTENNAGATEAREA $::sram_pin_gate_area ;" text
+    set out [open $copy.tmp w]
+    puts -nonewline $out $text
+    close $out
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
+}
+
+# Copy the cells' LEF with no gate area on the diode's pin. The kit's LEF gives
+# sky130_fd_sc_hd__diode_2 a gate area besides its diffusion, so the router's
+# antenna check counts each diode as a gate too and passes nets into small
+# gates (an SRAM pin) that sign-off, which reads the diode as diffusion only,
+# fails by up to eight times the ratio.
+proc cell_lefs_with_plain_diodes {} {
+  set lefs {}
+  foreach lef $::cell_lefs {
+    set copy [file join $::build_dir kit [file tail $lef]]
+    if {![file exists $copy] || [file mtime $copy] < [file mtime $lef]} {
+      file mkdir [file dirname $copy]
+      set in [open $lef]
+      set text [read $in]
+      close $in
+      regsub {(MACRO sky130_fd_sc_hd__diode_2\n.*?)\n\s*ANTENNAGATEAREA [0-9.]+ ;} $text {\1} text
+      set out [open $copy.tmp w]
+      puts -nonewline $out $text
+      close $out
+      file rename -force $copy.tmp $copy
+    }
+    lappend lefs $copy
+  }
+  return $lefs
+}
+
+# Read the kit: LEFs, then each corner's Liberty and wire values. A level
+# with SRAMs reads their LEF and the cells' with the antenna values that
+# sign-off uses.
 proc read_kit {{with_sram 0}} {
   read_lef $::tech_lef
-  foreach lef $::cell_lefs {
+  set lefs [expr {$with_sram ? [cell_lefs_with_plain_diodes] : $::cell_lefs}]
+  foreach lef $lefs {
     read_lef $lef
   }
   if {$with_sram} {
-    read_lef $::sram_lef
+    read_lef [sram_lef_with_antennas]
   }
   read_libraries $with_sram
 }

@@ -1,0 +1,403 @@
+# gdr_top clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir clock.tcl]
+
+set ::corners [list $slow_corner $fast_corner]
+open_top_stage place
+read_constraints $func_sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set chain_slow_lib [dict get $chain_libs $slow_corner]
+
+# Find the band between the south SRAM row and the partitions
+set band_y1 $core_y1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gdr_chain"} {
+    set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set band_y0 $core_y0
+foreach inst [$block getInsts] {
+  set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  if {[[$inst getMaster] getName] eq $sram_master && $top < $band_y1} {
+    set band_y0 [expr {max($band_y0, $top)}]
+  }
+}
+set trunk_y [expr {($band_y0 + $band_y1) / 2}]
+puts [format "cts: band from y %.2f to %.2f, trunk at y %.2f" $band_y0 $band_y1 $trunk_y]
+
+# Snap a point to a row and its site grid, and take that row's orientation.
+proc row_place {x y width} {
+  global block dbu
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x * $dbu || [$box xMax] < $x * $dbu} continue
+    set distance [expr {abs([$box yMin] - $y * $dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no row at ($x, $y)"
+  }
+  set site [[$best getSite] getWidth]
+  set origin [[$best getBBox] xMin]
+  set left [expr {$origin + round(($x * $dbu - $width / 2 - $origin) / double($site)) * $site}]
+  list $left [[$best getBBox] yMin] [$best getOrient]
+}
+
+set clock_cells {}
+
+# Place a clock buffer from an input net to an output net.
+proc place_clock_buffer {name master x y input output} {
+  global block db clock_cells
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  lassign [row_place $x $y [[$inst getMaster] getWidth]] left bottom orientation
+  $inst setOrient $orientation
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  lappend clock_cells $inst
+  return $inst
+}
+
+# Drive a net along the trunk line from x0 to x1, with a repeater every span and
+# a buffer at x1. Returns the net that the last buffer drives.
+proc trunk_run {net x0 x1 name} {
+  global block clock_trunk_span clock_trunk_buffer trunk_y
+  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $clock_trunk_span)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set output [odb::dbNet_create $block ${name}_${step}_out]
+    $output setSigType CLOCK
+    place_clock_buffer ${name}_$step $clock_trunk_buffer $x $trunk_y $net $output
+    set net $output
+  }
+  return $net
+}
+
+# Sort the clock pin's loads into leaves by x, then by kind
+set leaves [expr {1 << $clock_trunk_levels}]
+set leaf_width [expr {($core_x1 - $core_x0) / $leaves}]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set taps {}
+foreach iterm [$clock_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  set leaf [expr {min($leaves - 1, max(0, int(($x / double($dbu) - $core_x0) / $leaf_width)))}]
+  if {[is_partition_pin $iterm]} {
+    set kind chain
+  } elseif {[string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
+    set kind gate
+    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+      if {![$load isOutputSignal] && [string match $clock_gate_cells [[[$load getInst] getMaster] getName]]} {
+        set kind nested
+      }
+    }
+  } else {
+    set kind register
+  }
+  dict lappend taps [list $leaf $kind] $iterm
+  $iterm disconnect
+}
+
+# Build the trunk: a root buffer at the pin, a run to the middle of the band,
+# then a balanced split down to the leaves
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set root_net [odb::dbNet_create $block clock_trunk_root_out]
+$root_net setSigType CLOCK
+place_clock_buffer clock_trunk_root $clock_trunk_buffer [expr {$core_x0 + 5}] $trunk_y $clock_net $root_net
+set middle_x [expr {($core_x0 + $core_x1) / 2}]
+set nodes [list [list $middle_x [trunk_run $root_net [expr {$core_x0 + 5}] $middle_x clock_trunk_run]]]
+set level_nodes [list $nodes]
+for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
+  set offset [expr {($core_x1 - $core_x0) / pow(2, $level + 1)}]
+  set next {}
+  foreach node $nodes {
+    lassign $node x net
+    foreach side {-1 1} {
+      set to [expr {$x + $side * $offset}]
+      lappend next [list $to [trunk_run $net $x $to clock_trunk_l${level}_[llength $next]]]
+    }
+  }
+  set nodes $next
+  lappend level_nodes $nodes
+}
+puts "cts: trunk of [llength $clock_cells] buffers to $leaves leaves"
+
+# Tap each leaf: one buffer for its registers and SRAM pins, one for its clock
+# gates, and one for a gate that feeds other gates, whose branches are the
+# deepest. Each partition's buffer sits at its pin and hangs from the nearest
+# node one level up, which spares it a stage of the trunk.
+set tap_nets {}
+for {set leaf 0} {$leaf < $leaves} {incr leaf} {
+  lassign [lindex $nodes $leaf] x leaf_net
+  set row 1
+  foreach kind {register gate nested} {
+    if {![dict exists $taps [list $leaf $kind]]} continue
+    set pins [dict get $taps [list $leaf $kind]]
+    set tap [odb::dbNet_create $block clock_tap_${kind}_${leaf}_out]
+    $tap setSigType CLOCK
+    set buffer [place_clock_buffer clock_tap_${kind}_$leaf $clock_tap_buffer $x [expr {$trunk_y + $row * 2.72}] \
+      $leaf_net $tap]
+    foreach iterm $pins {
+      $iterm connect $tap
+    }
+    dict set tap_nets $tap [list $kind $leaf $buffer]
+    puts "cts: leaf $leaf, [llength $pins] $kind pins"
+    incr row
+  }
+  if {![dict exists $taps [list $leaf chain]]} continue
+  foreach iterm [dict get $taps [list $leaf chain]] {
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set parent [lindex [lsort -real -index 0 [lmap node [lindex $level_nodes end-1] {
+      list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1]
+    }]] 0 1]
+    set tap [odb::dbNet_create $block clock_tap_${name}_out]
+    $tap setSigType CLOCK
+    set buffer [place_clock_buffer clock_tap_$name $clock_tap_buffer $x [expr {$band_y1 - 4 * 2.72}] $parent $tap]
+    $iterm connect $tap
+    dict set tap_nets $tap [list chain $leaf $buffer]
+    puts "cts: $name from the trunk node [$parent getName]"
+  }
+}
+
+# Legalize the trunk and taps, and keep them where they are
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# Build the trees below the taps and behind every clock gate
+# Gate outputs must be listed, because the builder leaves unlisted nets behind gates alone.
+set tree_nets {}
+dict for {tap info} $tap_nets {
+  if {[lindex $info 0] ne "chain"} {
+    lappend tree_nets [$tap getName]
+  }
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+
+# Hang the registers of a gated clock that also feeds other gates (the register
+# clock) on a branch of their own, so that delay cells can line them up with
+# the gated branches and the forwarded clock's port buffer beside them.
+set nested {}
+set forwarded {}
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set inner_gates {}
+  set registers {}
+  set port_buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[string match $clock_gate_cells [$master getName]]} {
+      lappend inner_gates $load
+    } elseif {![is_clock_path_cell $master]} {
+      lappend registers [sta_pin $iterm]
+    } elseif {[llength [[[$load findITerm X] getNet] getBTerms]]} {
+      lappend port_buffers $load
+    }
+  }
+  if {![llength $inner_gates] || ![llength $registers]} continue
+  lappend forwarded {*}$port_buffers
+  set branch [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_tap_buffer -load_pins $registers \
+    -buffer_name [plain_name [$inst getName]]_registers -net_name [plain_name [$net getName]]_registers]]
+  lappend clock_cells $branch
+  lappend tree_nets [[[$branch findITerm X] getNet] getName]
+  dict set nested $inst [concat $inner_gates $branch $port_buffers]
+  puts "cts: [llength $registers] registers behind [$inst getName] on a branch beside [llength $inner_gates] gates"
+}
+
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -apply_ndr none
+report_cts -out_file [report_path cts.rpt]
+
+# Give every gated branch a tree
+# The builder may leave a clock gate with ten sinks or fewer unbuffered, which sign-off
+# counts as a missing tree, so such a net gets one buffer of its own.
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_path_cell [[$iterm getInst] getMaster]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
+      -buffer_name [plain_name [$inst getName]]_leaf -net_name [plain_name [$net getName]]_leaf
+    puts "cts: buffered gated clock [$net getName] ([expr {[llength [$net getITerms]] - 1}] sinks)"
+  }
+}
+detailed_placement
+
+# Time the ports from the built tree, in a mode of its own beside which shift
+# is added for repair
+set ::clock_tree_built 1
+set_mode func
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# Estimate the wires from a trial global route. Placement estimates put the
+# routed clock up to 0.3 ns away from where they were balanced.
+proc routed_estimate {} {
+  global layer_adjustments min_routing_layer max_routing_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Delay the cells until each one's mean arrival is within the tolerance of the
+# latest at the start. Each round adds whole delay cells, or short buffers for
+# the rest, and learns each cell's delay from what the last round moved.
+proc balance {label cells {target ""}} {
+  global clock_delay_cell clock_trim_cell clock_balance_tolerance clock_balance_rounds
+  set step [dict create $clock_delay_cell 0.9 $clock_trim_cell 0.25]
+  set padded {}
+  for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    routed_estimate
+    set arrivals [dict create]
+    foreach inst $cells {
+      dict set arrivals $inst [cell_arrival $inst]
+    }
+    set moved {}
+    dict for {inst record} $padded {
+      lassign $record cell count before
+      dict lappend moved $cell [expr {([dict get $arrivals $inst] - $before) / $count}]
+    }
+    dict for {cell delays} $moved {
+      dict set step $cell [mean $delays]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
+    set padded {}
+    dict for {inst arrival} $arrivals {
+      set short [expr {$target - $arrival}]
+      if {$short <= $clock_balance_tolerance} continue
+      set cell $clock_delay_cell
+      set count [expr {int(floor(($short + $clock_balance_tolerance) / [dict get $step $cell]))}]
+      if {$count == 0} {
+        set cell $clock_trim_cell
+        set count [expr {int(floor(($short + $clock_balance_tolerance) / [dict get $step $cell]))}]
+      }
+      if {$count == 0} continue
+      pad_cell $inst $cell $count
+      dict set padded $inst [list $cell $count $arrival]
+    }
+    set arrival_list [dict values $arrivals]
+    puts [format "cts: %s round %d, target %.3f ns, from %.3f to %.3f ns, %d cells delayed, steps %s" $label \
+      $round $target [tcl::mathfunc::min {*}$arrival_list] [tcl::mathfunc::max {*}$arrival_list] \
+      [dict size $padded] [join [lmap {cell delay} $step { format "%.3f" $delay }] /]]
+    if {![dict size $padded]} break
+    detailed_placement
+  }
+}
+
+# Even out the branches behind gates that feed gates, then the gated branches of each leaf
+dict for {inst cells} $nested {
+  balance "branches of [$inst getName]," $cells
+}
+
+dict for {tap info} $tap_nets {
+  if {[lindex $info 0] ni {gate nested}} continue
+  balance "gates of leaf [lindex $info 1]," [lmap iterm [clock_sinks $tap 0] { $iterm getInst }]
+}
+
+# Bring every tap to one arrival. The partition taps count their own tree, so they
+# arrive that much earlier at the pin.
+balance taps [lmap {tap info} $tap_nets { lindex $info 2 }]
+
+# Bring the early ends of the trees up to the taps' arrival
+routed_estimate
+set taps_arrival [tcl::mathfunc::max {*}[lmap {tap info} $tap_nets { cell_arrival [lindex $info 2] }]]
+balance "tree ends" [tree_ends] $taps_arrival
+
+# Keep the whole tree as balanced
+# Timing repair otherwise resizes and moves tree buffers, which undoes the balance.
+set tree_cells [clock_tree_cells]
+foreach inst $tree_cells {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+set_dont_touch [lmap inst $tree_cells { $inst getName }]
+puts "cts: [llength $tree_cells] cells of the tree kept as they are"
+
+detailed_placement
+
+# Repair setup at the slow corner and hold at the fast one, in both modes
+add_shift_mode
+estimate_parasitics -placement
+
+# Delay the forwarded clock until its port meets hold in shift with the margin
+# In shift the port is timed as data against the mean register arrival, which
+# hold repair cannot mend on a clock net. The AXI outputs' hold against it in
+# functional mode is left to the repair below.
+set_mode shift
+foreach inst $forwarded {
+  set port [get_ports -of_objects [sta::db_to_sta_net [[$inst findITerm X] getNet]]]
+  unset_dont_touch [$inst getName]
+  for {set count 0} {$count < 10 && [get_property $port slack_min] < $hold_margin} {incr count} {
+    pad_cell $inst $clock_trim_cell 1
+    estimate_parasitics -placement
+  }
+  set_dont_touch [$inst getName]
+  puts [format "cts: %d buffers in front of %s, shift hold %.3f ns at the port" $count [$inst getName] \
+    [get_property $port slack_min]]
+}
+set_mode func
+set_dont_touch [lmap inst $clock_cells { $inst getName }]
+detailed_placement
+repair_limits {func 0 shift 1}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Repair the limits again on the legal places, since setup repair leaves some
+# of its new buffers driving long wires
+repair_limits {func 0 shift 1}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Report
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 3 > [report_path cts_setup.rpt]
+report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 3 > [report_path cts_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path cts_electrical.rpt]
+
+save_stage cts

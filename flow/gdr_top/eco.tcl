@@ -1,0 +1,107 @@
+# gdr_top ECO round
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::corners [list $slow_corner $fast_corner]
+open_top_stage final
+set ::clock_tree_built 1
+set_mode func
+read_constraints $func_sdc
+
+# Time both modes on sign-off's parasitics
+set spef_files {}
+foreach corner $::corners {
+  dict set spef_files $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+  read_spef -corner $corner [dict get $spef_files $corner]
+}
+add_shift_mode $spef_files
+
+# Count what sign-off would fail
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+  + [sta::max_fanout_violation_count]}]
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, load or fanout misses" $setup_slack $hold_slack $limit_misses]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_misses == 0} {
+  puts "eco: nothing to mend, final.odb stays as it is"
+  exit
+}
+
+# Note every cell's master and place
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+remove_fillers
+set before [cell_places]
+
+# Repair on sign-off's wires, only what fails
+# Hold repair mends only the ends that miss the ECO's own small margin. Timed
+# on sign-off's parasitics the round needs little in hand, and with the clock
+# tree stage's margin it padded some 4,900 ends that already passed.
+set eco_hold_margin 0.03
+global_route -start_incremental
+if {$limit_misses} {
+  repair_limits {func 0 shift 1} 0
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+}
+
+# Legalize only new and resized cells
+# The others are locked for the moment, so that their wires stay valid.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Unroute the nets of every cell that is new, resized or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the changes
+global_route -end_incremental
+route_in_detail [report_path eco_drc.rpt] [report_path eco_antenna.rpt]
+
+# Fill the rows
+filler_placement $::fill_cells
+global_connect
+check_placement
+
+save_stage eco 1
+write_db [stage_path final]
+write_def [stage_path final def]
+puts "eco: saved [stage_path final]"

@@ -1,0 +1,64 @@
+# gdr_top clock trim after routing
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir clock.tcl]
+
+set ::corners [list $slow_corner $fast_corner]
+open_top_stage detail
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Put the planned buffers in front of the early tree ends
+set clock_cells {}
+global_route -start_incremental
+set in [open [report_path clock_trim.txt]]
+set plan [read $in]
+close $in
+foreach entry [split [string trim $plan] "\n"] {
+  lassign $entry name count
+  set end [$block findInst $name]
+  unset_dont_touch $name
+  pad_cell $end $clock_trim_cell $count
+  set_dont_touch $name
+}
+set_dont_touch [lmap inst $clock_cells { $inst getName }]
+puts "trim: [llength $clock_cells] buffers in front of [llength [split [string trim $plan] "\n"]] tree ends"
+
+# Legalize the new buffers alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $clock_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the changed nets again
+foreach inst $clock_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+route_in_detail [report_path route_drc.rpt] [report_path antenna.rpt]
+
+# Fill the rows
+filler_placement $::fill_cells
+global_connect
+check_placement
+
+# Save before any extraction, which drops the router's patches
+save_stage route 1
+write_db [stage_path final]
+write_def [stage_path final def]
+puts "saved [stage_path final]"
