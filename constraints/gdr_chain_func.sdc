@@ -23,24 +23,31 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Port budgets
-# Half the period is spent outside the partition, counted from the mean clock arrival at the registers.
+# Revised once from flat timing of both routed levels (see the run record chain_budget_revision).
+# The top's flops sit next to the partition pins, so the stream and scan ports get a quarter of the
+# period outside. The reset tree and the FIFO's stall logic behind kept_valid, kept_last and overflow
+# keep more. The inputs' minimum is below zero because the top's clock reaches its launch flops up
+# to 0.02 ns before the partition's mean arrival at ff.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set stream_inputs [get_ports {in_data[*] in_valid in_eoe threshold[*] stall}]
-set stream_outputs [get_ports {kept_data[*] kept_valid kept_last overflow}]
+set data_outputs [get_ports {kept_data[*]}]
+set control_outputs [get_ports {kept_valid kept_last overflow}]
 
-set_input_delay {*}$outside -max 6.667 $stream_inputs
-set_input_delay {*}$outside -min 0.0 $stream_inputs
-set_output_delay {*}$outside -max 6.667 $stream_outputs
-set_output_delay {*}$outside -min 0.0 $stream_outputs
+set_input_delay {*}$outside -max 3.333 $stream_inputs
+set_input_delay {*}$outside -min -0.1 $stream_inputs
+set_output_delay {*}$outside -max 3.333 $data_outputs
+set_output_delay {*}$outside -min 0.0 $data_outputs
+set_output_delay {*}$outside -max 5.333 $control_outputs
+set_output_delay {*}$outside -min 0.0 $control_outputs
 
 # Reset
 # rst_n is released in step with core_clk at the top, so it is timed as an input, with recovery and removal at the flops.
-set_input_delay {*}$outside -max 6.667 [get_ports rst_n]
+set_input_delay {*}$outside -max 6.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan ports
-set_input_delay {*}$outside -max 6.667 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 6.667 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 3.333 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.1 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 3.333 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

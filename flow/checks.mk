@@ -113,18 +113,22 @@ checks-tests:
 # The partition goes first, through its ECO round on sign-off's parasitics and its views,
 # and the top is made in a later make call, so that it reads those views. A stage target
 # that the top's flow does not have yet stops this target with make's own error.
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the whole runs.
 SIGNOFF_CHAIN_TARGETS := chain-place chain-cts chain-route
 SIGNOFF_CHAIN_FINISH := chain-eco chain-gds chain-views
-SIGNOFF_TOP_TARGETS := top-synth top-place top-cts top-route top-gds
+SIGNOFF_TOP_TARGETS := top-synth top-place top-cts top-route
+SIGNOFF_TOP_FINISH := top-eco top-gds
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_TARGETS)
 	signoff run signoff/gdr_chain.toml -j $(THREADS) --only timing --out $(CHAIN_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_FINISH)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS)
+	signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
+	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINISH)
 	@failed=""; \
-	signoff run signoff/gdr_chain.toml -j $(THREADS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
-	signoff run signoff/gdr_top.toml -j $(THREADS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
+	signoff run signoff/gdr_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
+	signoff run signoff/gdr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"

@@ -15,12 +15,41 @@ sdc = ["constraints/gdr_chain_func.sdc"]
 name = "shift"
 sdc = ["constraints/gdr_chain_shift.sdc"]
 
-# Port budgets, first version: half the period on each side of the boundary
+# Port budgets, revised once from flat timing (the first version gave half the
+# period to each side of the boundary)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct = [-0.75, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "kept_valid"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "kept_last"
+modes = ["func"]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "overflow"
+modes = ["func"]
+output_pct = [0.0, 40.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
