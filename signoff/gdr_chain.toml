@@ -16,15 +16,8 @@ name = "shift"
 sdc = ["constraints/gdr_chain_shift.sdc"]
 
 # Port budgets, revised once from flat timing (the first version gave half the
-# period to each side of the boundary)
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_pct = [-0.75, 25.0]
-output_pct = [0.0, 25.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 20
-
+# period to each side of the boundary). The named ports come before "*", since
+# the first entry that matches a port binds it.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
@@ -50,6 +43,14 @@ load_ff = 20
 name = "overflow"
 modes = ["func"]
 output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [-0.75, 25.0]
+output_pct = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
