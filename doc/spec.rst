@@ -298,13 +298,22 @@ corner.
 Budgets
 -------
 
+The partition's port budgets were derived from the first flat timing of both
+routed levels, as the run record *Partition port budgets revised from flat
+timing* shows. The stream ports' registers sit at the partition pins on both
+sides, so they use less than 2 ns of the period outside.
+
 ====================  ==============================================================
 Item                  First budget
 ====================  ==============================================================
-Partition inputs      50% of the period outside the partition, min 0 ns, from the
-                      mean clock arrival. Revised once from flat timing
-Partition outputs     50% of the period outside the partition, min 0 ns. Revised
-                      once from flat timing
+Partition inputs      First 50% of the period outside the partition, min 0 ns,
+                      from the mean clock arrival. Revised once from flat timing to
+                      25% (3.333 ns) with a minimum of -0.1 ns for the stream and
+                      scan inputs, and 6.0 ns for ``rst_n``
+Partition outputs     First 50% of the period outside the partition, min 0 ns.
+                      Revised once from flat timing to 25% for ``kept_data`` and the
+                      scan outputs, and 40% (5.333 ns) for ``kept_valid``,
+                      ``kept_last`` and ``overflow``
 Macro read data       Half a period less clock-to-output, uncertainty and 10% derate
 Hold buffers          Under 8% of standard-cell area, flat
 Cells                 16,000 a partition, 10,000 at the top, 74,000 in all
