@@ -82,12 +82,24 @@ module gdr_drain_fifo (
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the bounds only once a reset has cleared the counts, because a
+  // netlist simulation may start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the FIFO bounds
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert final (!(kept_valid && !pop && fill == FILL_WIDTH'(ENTRIES))) else $error("drain FIFO overflow");
       assert final (!(pop && !head_valid)) else $error("drain FIFO pop while empty");
     end
   end
+`endif
 
 endmodule

@@ -84,13 +84,25 @@ module gdr_event_buffer (
   assign end_limit = limit_word[end_read];
   assign end_event = event_word[end_read];
 
+`ifndef SYNTHESIS
+  // Judge the bounds only once a reset has cleared the counts, because a
+  // netlist simulation may start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the queue bounds
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert final (!(event_close && end_full)) else $error("end-address queue overflow");
       assert final (!(end_pop && !end_valid)) else $error("end-address queue underflow");
       assert final (!(write_enable && free_count == 9'd0)) else $error("event buffer overrun");
     end
   end
+`endif
 
 endmodule

@@ -248,12 +248,24 @@ module gdr_replay (
 
   assign head_event = tag_word[tag_read];
 
+`ifndef SYNTHESIS
+  // Judge the bounds only once a reset has cleared the counts, because a
+  // netlist simulation may start from any state.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the skid and tag bounds
   always_comb begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert final (!(skid_push && !skid_pop && skid_count == 2'd2)) else $error("skid register overflow");
       assert final (!(tag_pop && tag_count == '0)) else $error("tag queue underflow");
     end
   end
+`endif
 
 endmodule
