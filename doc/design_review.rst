@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time later from the same material.
 Each row gives the failing case that was shown, its severity, what the design
 does about it and the test or run that covers it. Rows R1 to R9 come from
-the first review, S1 to S5 from the second, and A1 from the review of the
-one architecture change made since (the event number on the output).
+the first review, S1 to S5 from the second, and A1 and A2 from the reviews of
+the two architecture changes made since (the event number on the output, and
+the order of the scan segments).
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,16 @@ one architecture change made since (the event number on the output).
      - Eight bits suffice for alignment. The port is ``out_event[7:0]`` on
        the south edge with the output stream.
      - Bench runs ``test=random``, ``test=enable``
+   * - A2
+     - With each top scan segment ahead of its partition, the partition's
+       scan inputs are driven by top flops in the layout and by the top's
+       scan input ports in the RTL, so the equivalence of the final netlist
+       with the RTL fails on eight partition pins. Case checked for the
+       change: chain 0's register-clock run and its lockup latch now close
+       the chain, and the latch is still followed by no synchronizer stage.
+     - Moderate
+     - The top segment now follows the partition: ``scan_in`` enters the
+       partition as the RTL wires it, and the segment runs from the
+       partition's ``scan_out`` to the port.
+     - Equivalence and RTL checks of the top, scan simulation, floorplan
+       check

@@ -207,8 +207,11 @@ Registers that hold values are gated with ``sky130_fd_sc_hd__sdlclkp`` behind
 a wrapper, with ``scan_en`` on the test enable. In the chain each stage gates
 its kept track and its slot, and ``stall_q`` gates them all. Every flop is a
 scan flop, swapped in after the floorplan. The partition has two chains and
-the top eight. Chains 2K and 2K + 1 pass through partition K's two chains
-after a top segment, so that all eight are about equal in length. The chains
+the top eight. Chains 2K and 2K + 1 enter partition K's two chains straight
+from their scan inputs, as the RTL wires them, and then pass through a top
+segment to their scan outputs, so that all eight are about equal in length.
+The partition's scan inputs thus keep their RTL drivers, which the
+equivalence check compares. The chains
 are stitched by location after the first global placement.
 
 Floorplan

@@ -113,6 +113,7 @@ checks-tests:
 # The partition goes first, through its ECO round on sign-off's parasitics and its views,
 # and the top is made in a later make call, so that it reads those views. A stage target
 # that the top's flow does not have yet stops this target with make's own error.
+# The timing runs before each ECO round only give it parasitics, so their verdict does not stop make.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the whole runs.
 SIGNOFF_CHAIN_TARGETS := chain-place chain-cts chain-route
 SIGNOFF_CHAIN_FINISH := chain-eco chain-gds chain-views
@@ -121,10 +122,10 @@ SIGNOFF_TOP_FINISH := top-eco top-gds
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_TARGETS)
-	signoff run signoff/gdr_chain.toml -j $(THREADS) --only timing --out $(CHAIN_SIGNOFF_LAYOUT)
+	-signoff run signoff/gdr_chain.toml -j $(THREADS) --only timing --out $(CHAIN_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_FINISH)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS)
-	signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
+	-signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINISH)
 	@failed=""; \
 	signoff run signoff/gdr_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \

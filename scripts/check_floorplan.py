@@ -398,9 +398,12 @@ def top_scan_chains(context):
     lengths = []
     faults = []
     for chain in range(count):
-        flops, latches, end = trace_top_chain(context.placed, f"scan_in[{chain}]")
-        target = (f"u_chain{chain // 2}", f"scan_in[{chain % 2}]")
-        if end != target:
+        partition = f"u_chain{chain // 2}"
+        entry_flops, _, entry = trace_top_chain(context.placed, ("PIN", f"scan_in[{chain}]"))
+        if entry_flops or entry != (partition, f"scan_in[{chain % 2}]"):
+            faults.append(f"scan_in[{chain}] reaches {entry} after {len(entry_flops)} flops")
+        flops, latches, end = trace_top_chain(context.placed, (partition, f"scan_out[{chain % 2}]"))
+        if end != ("PIN", f"scan_out[{chain}]"):
             faults.append(f"chain {chain} ends at {end}")
         if flops and "first" in flops[-1]:
             faults.append(f"chain {chain} ends on {flops[-1]}")
@@ -409,22 +412,26 @@ def top_scan_chains(context):
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     ok = not faults and sum(lengths) == total and spread <= 0.02
     return ok, f"{count} top segments of {lengths} flops ({total} scan flops), within {100 * spread:.2f}% " \
-               f"(2% allowed), each into its partition's scan_in" + (f"; faults: {', '.join(faults[:4])}" if faults else "")
+               f"(2% allowed), each after its partition's scan_out" + (f"; faults: {', '.join(faults[:4])}" if faults else "")
 
 
-def trace_top_chain(design, port):
-    """Follow a top segment from its port through scan flops and lockup latches to the
-    partition pin that it ends on. Returns the flops, the latch count and the end."""
+def trace_top_chain(design, start):
+    """Follow a top segment from a port or pin through scan flops and lockup latches to the
+    partition input or scan output port that it ends on. Returns the flops, the latch count
+    and the end."""
     flops = []
     latches = 0
-    net = design.net_of.get(("PIN", port))
+    instance, pin = start
+    net = design.net_of.get(start)
+    if net is None:
+        net = design.net_of.get((instance, pin.replace("[", "\\[").replace("]", "\\]")))
     visited = set()
     while net is not None:
         step = next_in_top_chain(design, net, visited)
         if step is None:
             return flops, latches, "nowhere"
         kind, instance, pin = step
-        if kind == "partition":
+        if kind in ("partition", "port"):
             return flops, latches, (instance, pin)
         if kind == "flop":
             flops.append(instance)
@@ -453,6 +460,8 @@ def next_in_top_chain(design, net, visited):
                 return "latch", instance, pin
             if master == PARTITION_MASTER and pin.replace("\\", "").startswith("scan_in["):
                 return "partition", instance, pin.replace("\\", "")
+            if instance == "PIN" and pin.startswith("scan_out["):
+                return "port", instance, pin
         for instance, pin in design.nets[current]:
             master = design.components.get(instance, {}).get("master", "")
             if pin == "A" and (BUFFER.match(master) or TOP_INVERTER.match(master)):

@@ -81,15 +81,17 @@ dict for {name entry} $flops {
   lappend units [list $stages [lindex $entry 1] [lindex $entry 2]]
 }
 
-# Chain 2K+j runs from scan_in[2K+j] through the top's flops to u_chainK's
-# scan_in[j]. The partition's two chains are taken as equal, so the top
-# segments are made equal too.
+# Chain 2K+j runs from scan_in[2K+j] straight into u_chainK's scan_in[j], as
+# the RTL wires it, and from u_chainK's scan_out[j] through the top's flops to
+# scan_out[2K+j]. The partition's pins then keep their RTL drivers, which the
+# equivalence check compares. The partition's two chains are taken as equal,
+# so the top segments are made equal too.
 set capacity [expr {int(ceil([dict size $flops] / double($scan_chains)))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set sector [expr {$chain / 2}]
-  set start($chain) [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
-  set partition_pin($chain) [[$block findInst u_chain$sector] findITerm "scan_in\[[expr {$chain % 2}]\]"]
-  set finish($chain) [centre [$partition_pin($chain) getBBox]]
+  set partition_pin($chain) [[$block findInst u_chain$sector] findITerm "scan_out\[[expr {$chain % 2}]\]"]
+  set start($chain) [centre [$partition_pin($chain) getBBox]]
+  set finish($chain) [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
   set members($chain) {}
   set length($chain) 0
 }
@@ -178,10 +180,17 @@ proc stitch {name previous} {
   return $net
 }
 
-# Stitch each chain, nearest flop next, from its port to the partition's pin.
+# Stitch each chain, nearest flop next, from the partition's pin to its port.
+# The register-clock run with its lockup latch closes chain 0.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [$partition_pin($chain) getNet]
+  set port [$block findBTerm "scan_out\[$chain\]"]
   set here $start($chain)
+
+  lassign [nearest_order $members($chain) $here] order here
+  foreach name $order {
+    set previous [stitch $name $previous]
+  }
 
   if {$chain == 0 && [llength $register_units]} {
     lassign [nearest_order $register_units $here] order here
@@ -199,13 +208,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan: lockup latch after [lindex $order end]"
   }
 
-  lassign [nearest_order $members($chain) $here] order here
-  foreach name $order {
-    set previous [stitch $name $previous]
-  }
-  $partition_pin($chain) disconnect
-  $partition_pin($chain) connect $previous
-  puts "scan: chain $chain has $length($chain) top flops before u_chain[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]"
+  $port disconnect
+  $port connect $previous
+  puts "scan: chain $chain has $length($chain) top flops after u_chain[expr {$chain / 2}]/scan_out\[[expr {$chain % 2}]\]"
 }
 global_connect
 
