@@ -37,12 +37,14 @@ module gdr_tb;
   logic rst_n;
   logic s_axi_aresetn;
 
-  // Drive both resets high and then low within time 0. A value given at time 0 alone makes no edge in a
-  // two-state simulator, and the pending flag of the register reset needs that edge while its clock is stopped.
+  // Drive both resets high at time 0 and low 1 ps later, before the first clock edge. A two-state
+  // simulator sees no edge from a value given at time 0, and the pending flag of the register reset
+  // needs that edge while its clock is stopped. A fall within time 0 was missed from some random
+  // start states of the gate-level runs, because the flag's process was not yet waiting.
   initial begin
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
-    #0;
+    #1ps;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
   end

@@ -210,6 +210,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   $port disconnect
   $port connect $previous
+
+  # Rename the partition's net, which still carries the port's name, so that
+  # the netlist does not join it to the port again.
+  set partition_net [$partition_pin($chain) getNet]
+  if {[$partition_net getName] eq [$port getName]} {
+    $partition_net rename "scan_u_chain[expr {$chain / 2}]_out[expr {$chain % 2}]"
+  }
   puts "scan: chain $chain has $length($chain) top flops after u_chain[expr {$chain / 2}]/scan_out\[[expr {$chain % 2}]\]"
 }
 global_connect
