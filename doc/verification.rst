@@ -244,12 +244,12 @@ last            PASS         1.1       PASS        0.6
 resets          PASS         0.8       PASS        0.6
 axi             PASS         0.4       PASS        0.3
 enable          PASS         0.5       PASS        0.4
-edges           \            \         PASS        0.2
+edges           PASS         0.3       PASS        0.2
 xprop           PASS                                         xprop-bad fails as it must
 ==============  ===========  ========  ==========  ========  ===============================
 
-The simulator's column was run before the ``edges`` run was corrected, and
-``edges`` has not been run in it since. The two simulators draw different
+The last runs were made at commit de09cc8, where the resets fall 1 ps
+after time 0. The two simulators draw different
 random streams, so the workload figure differs slightly between them.
 
 Resolved disagreements

@@ -24,3 +24,9 @@ top-eco-2,2026-12-25,3dca7eb+,gdr_top,eco,1.825,0.000,-0.058,0,0,229135,"ECO on 
 top-layout-11,2026-12-25,3dca7eb+,gdr_top,eco,1.686,0.000,0.032,0,0,229135,"timing and layout pass; flat skew 0.38 ns at ss, insertion 5.74 ns"
 top-logic-3,2026-12-25,3dca7eb+,gdr_top,eco,,,,,,229135,"structure and crossings pass on the final netlist; levels fails because the partition's latest run (its decks) says PARTIAL, and no whole run of the partition exists"
 top-decks-2,2026-12-25,3dca7eb+,gdr_top,eco,,,,0,0,229135,"drc and lvs pass with o21ai_0 padded; the partition and the SRAMs are black boxes, density not checked"
+flat-1,2026-12-25,29a6b29+,both,route,1.685,0.000,-1.479,0,0,,"own flat timing: func passes at ss and ff; shift hold fails on reg_clk_out; feeds the budget revision"
+chain-budget-1,2026-12-25,6dafcd7,gdr_chain,route,4.610,0.000,0.081,0,0,,"timing run on the revised budgets fails sdc: the default entry bound rst_n's minimum; named entries moved ahead of it"
+chain-whole-1,2026-12-25,60c5104,gdr_chain,eco,4.610,0.000,0.079,0,0,,"first whole run: 26 checks pass, gatesim fails on the sector path's bound assertions before reset"
+top-whole-1,2026-12-25,60c5104,gdr_top,eco,,,,0,,,"whole run stopped early: equiv and rtl fail on the partitions' scan inputs, which the top segments drove"
+chain-whole-2,2026-12-25,a73d195,gdr_chain,eco,4.610,0.000,0.079,0,0,,"gatesim fails from two start states: the register reset's fall within time 0 was missed"
+top-whole-2,2026-12-25,a73d195,gdr_top,eco,,,,0,,,"stopped early: equiv, rtl, bench pass; structure fails on two drivers of each scan_out port"
