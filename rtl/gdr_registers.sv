@@ -68,8 +68,10 @@ module gdr_registers
   logic                      threshold_select;
   logic                      threshold_in_range;
   logic                      threshold_write;
+  logic                      threshold_load;
   logic                      threshold_clk;
   logic                      sector_enable_write;
+  logic                      sector_enable_load;
   logic                      sector_enable_clk;
   logic                      counter_clear_write;
   logic                      commit_error;
@@ -171,10 +173,16 @@ module gdr_registers
     endcase
   end
 
+  // Open the gates while the register reset is asserted, so that the reset also lands at a
+  // clock edge. A reset that is already asserted when simulation starts gives no edge of
+  // its own, and the register would keep its start value in a two-state simulator.
+  assign threshold_load = threshold_write || !rst_n;
+  assign sector_enable_load = sector_enable_write || !rst_n;
+
   // threshold register
   gdr_clock_gate u_threshold_gate (
     .clk        (clk),
-    .enable     (threshold_write),
+    .enable     (threshold_load),
     .test_enable(scan_en),
     .gated_clk  (threshold_clk)
   );
@@ -190,7 +198,7 @@ module gdr_registers
   // sector enable register
   gdr_clock_gate u_sector_enable_gate (
     .clk        (clk),
-    .enable     (sector_enable_write),
+    .enable     (sector_enable_load),
     .test_enable(scan_en),
     .gated_clk  (sector_enable_clk)
   );
