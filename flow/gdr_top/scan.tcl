@@ -181,16 +181,13 @@ proc stitch {name previous} {
 }
 
 # Stitch each chain, nearest flop next, from the partition's pin to its port.
-# The register-clock run with its lockup latch closes chain 0.
+# Chain 0 takes the register-clock run and its lockup latch first, so that it
+# still ends on a core flop, which the port budgets time against the mean
+# core clock arrival.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [$partition_pin($chain) getNet]
   set port [$block findBTerm "scan_out\[$chain\]"]
   set here $start($chain)
-
-  lassign [nearest_order $members($chain) $here] order here
-  foreach name $order {
-    set previous [stitch $name $previous]
-  }
 
   if {$chain == 0 && [llength $register_units]} {
     lassign [nearest_order $register_units $here] order here
@@ -206,6 +203,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $lockup setLocation {*}[$last getLocation]
     $lockup setPlacementStatus PLACED
     puts "scan: lockup latch after [lindex $order end]"
+  }
+
+  lassign [nearest_order $members($chain) $here] order here
+  foreach name $order {
+    set previous [stitch $name $previous]
   }
 
   $port disconnect
