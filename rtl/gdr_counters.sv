@@ -37,7 +37,8 @@ module gdr_counters
     logic        overflow_clk;
 
     // event counter
-    assign event_load = event_seen[sector] || clear_now[sector];
+    // Keep the gates open in reset, so that the reset also lands at a clock edge.
+    assign event_load = event_seen[sector] || clear_now[sector] || !rst_n;
 
     gdr_clock_gate u_event_gate (
       .clk        (clk),
@@ -59,7 +60,7 @@ module gdr_counters
     assign event_count[sector] = events;
 
     // overflow counter
-    assign overflow_load = |overflow_add[sector] || clear_now[sector];
+    assign overflow_load = |overflow_add[sector] || clear_now[sector] || !rst_n;
 
     gdr_clock_gate u_overflow_gate (
       .clk        (clk),

@@ -25,6 +25,7 @@ module gdr_merger
   logic       grant_valid;
   logic       output_open;
   logic       output_load;
+  logic       output_gate_open;
   logic       output_clk;
 
   // pick the first head from the search start
@@ -65,9 +66,12 @@ module gdr_merger
   end
 
   // output register
+  // Keep the gate open in reset, so that the reset also lands at a clock edge.
+  assign output_gate_open = output_load || !rst_n;
+
   gdr_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_gate_open),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );

@@ -78,6 +78,7 @@ module gdr_registers
 
   logic                      read_response_valid;
   logic                      read_load;
+  logic                      read_gate_open;
   logic                      read_clk;
   logic [AXI_DATA_WIDTH-1:0] read_value;
   logic                      read_error;
@@ -264,9 +265,11 @@ module gdr_registers
   // response output is unknown after reset.
   assign read_load = s_axi_arvalid && !read_response_valid;
 
+  assign read_gate_open = read_load || !rst_n;
+
   gdr_clock_gate u_read_gate (
     .clk        (clk),
-    .enable     (read_load),
+    .enable     (read_gate_open),
     .test_enable(scan_en),
     .gated_clk  (read_clk)
   );
