@@ -30,3 +30,7 @@ chain-whole-1,2026-12-25,60c5104,gdr_chain,eco,4.610,0.000,0.079,0,0,,"first who
 top-whole-1,2026-12-25,60c5104,gdr_top,eco,,,,0,,,"whole run stopped early: equiv and rtl fail on the partitions' scan inputs, which the top segments drove"
 chain-whole-2,2026-12-25,a73d195,gdr_chain,eco,4.610,0.000,0.079,0,0,,"gatesim fails from two start states: the register reset's fall within time 0 was missed"
 top-whole-2,2026-12-25,a73d195,gdr_top,eco,,,,0,,,"stopped early: equiv, rtl, bench pass; structure fails on two drivers of each scan_out port"
+chain-whole-3,2026-12-25,a73d195,gdr_chain,eco,4.610,0.000,0.081,0,0,207928,"gatesim fails from one start state: counters behind closed gates kept their start values under a reset asserted from time 0"
+chain-whole-4,2026-12-25,00feb22,gdr_chain,eco,4.610,0.000,0.081,0,0,207928,"SIGNOFF PASS, 27 checks; recorded in runs/signoff.csv"
+top-whole-4,2026-12-25,00feb22,gdr_top,eco,1.654,0.000,0.021,0,0,229595,"SIGNOFF PASS, 30 checks, levels passes on chain-whole-4; recorded in runs/signoff.csv"
+checks-1,2026-12-25,00feb22,both,eco,1.529,0.000,-0.039,0,0,,"flat clocks 5.85 ns insertion and 0.43 ns skew at ss, hold buffers 0.79%, IR sum 0.048%, scan passes; flat shift hold fails on reg_clk_out"
