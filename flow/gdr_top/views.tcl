@@ -19,6 +19,8 @@ file mkdir $views_dir
 set in [open $func_sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $in] "\n"] {^\s*set_driving_cell\s}]
 close $in
+# The mode's file sources the common part from its own folder, so copy that beside it.
+file copy -force [file join $root constraints gdr_top_common.sdc] $views_dir
 set view_sdc [file join $views_dir gdr_top_func_$corner.sdc]
 set out [open $view_sdc w]
 puts $out [join $lines "\n"]
