@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
+
+# Outline at 50% utilization, 1:3 (383.64 x 1150.56 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 446000

@@ -82,3 +82,8 @@ max = 225
 figure = "first_kept_latency_over_depth"
 value = "bench_max_first_kept_latency - bench_chain_depth"
 max = 10
+
+# Outline about 1.5:1 around the SRAM columns, partitions and channels (2849.70 x 1898.56 um at RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 5465000
