@@ -1,6 +1,7 @@
 # gdr_chain clock tree
 
 source flow/gdr_chain/setup.tcl
+source flow/lib/clock.tcl
 
 # Load the slow and fast corners alone
 set ::corners [list $slow_corner $fast_corner]
@@ -26,36 +27,71 @@ puts "pulled $moved port buffers to their pins"
 detailed_placement
 estimate_parasitics -placement
 
-# Build the tree from the south-edge clk pin
-# The bound on skew keeps the tree balanced. Without it the builder trades skew for slack,
-# and the top, which reaches this pin one insertion delay early, would see it as skew.
-set_placement_padding -masters $::tie_cell -left 1 -right 1
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
-report_cts -out_file [report_path cts.rpt]
+# Sort the clock's loads into bands along the spine
+# Every clock gate and every free-running register hangs from the band of the chain that
+# holds it. The south strip's registers join the first band.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set center [expr {([$core xMin] + [$core xMax]) / 2}]
+set floor [expr {[$core yMin] + int($fold_south_strip * $dbu)}]
+set band_height [expr {([$core yMax] - $floor) / double($clock_spine_bands)}]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lassign [$iterm getAvgXY] found x y
+  set band [expr {max(0, min($clock_spine_bands - 1, int(floor(($y - $floor) / $band_height))))}]
+  set kind [expr {[string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+  dict lappend sinks [list $band $kind] $iterm
+  $iterm disconnect
+}
 
-# Give every gated branch a tree
-# The builder may leave a clock gate with ten sinks or fewer unbuffered, which sign-off
-# counts as a missing tree, so such a net gets one buffer of its own.
-foreach inst [$block getInsts] {
-  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} continue
-  set loads [llength [$net getITerms]]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {[regexp {__(clkbuf|buf|clkinv|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-      set buffered 1
+set ::clock_cells {}
+
+# Drive the spine from a root buffer at the pin
+# One net runs up the fold's middle, on met4 by its direction, and reaches every band's
+# buffer within a few picoseconds, so the bands need no balancing among themselves.
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set spine [clock_net clock_spine]
+add_clock_buffer clock_spine_root $clock_root_buffer $pin_x [expr {[$core yMin] + $dbu}] $clock_net $spine
+
+# Tap each band, and give its free-running registers a buffer in place of a gate, so
+# that they arrive with the registers behind the band's gates
+for {set band 0} {$band < $clock_spine_bands} {incr band} {
+  set band_net [clock_net clock_band_$band]
+  set band_y [expr {$floor + ($band + 0.5) * $band_height}]
+  add_clock_buffer clock_band_$band $clock_band_buffer $center $band_y $spine $band_net
+  if {[dict exists $sinks [list $band gate]]} {
+    foreach iterm [dict get $sinks [list $band gate]] {
+      $iterm connect $band_net
     }
   }
-  if {!$buffered} {
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
-      -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
-    puts "buffered gated clock [$net getName] ([expr {$loads - 1}] sinks)"
+  if {![dict exists $sinks [list $band register]]} continue
+  set registers [dict get $sinks [list $band register]]
+  set free [clock_net clock_free_$band]
+  add_clock_buffer clock_free_$band $clock_free_delay_buffer $center $band_y $band_net $free
+  split_leaves $free $registers $clock_free_leaf_size $clock_leaf_span $clock_leaf_buffer clock_free_$band
+  puts [format "cts: band %d, %d gates, %d free registers" $band \
+    [llength [expr {[dict exists $sinks [list $band gate]] ? [dict get $sinks [list $band gate]] : {}}]] [llength $registers]]
+}
+
+# Split each gate's registers west and east between buffers
+# Two leaves of 32 registers each and a short gate output save about 0.3 ns at ss on a
+# single buffer across the stage.
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    gate_leaves $inst $clock_leaf_size $clock_leaf_span $clock_gate_cell $clock_leaf_buffer
   }
 }
+puts "cts: [llength $clock_cells] clock buffers"
+
+# Legalize the tree's cells and keep them there
+set_placement_padding -masters $::tie_cell -left 1 -right 1
 detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [lmap inst $clock_cells { $inst getName }]
 
 # Time the ports from the built tree
 set ::clock_tree_built 1

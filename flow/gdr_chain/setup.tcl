@@ -49,12 +49,18 @@ set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 
 # Clock tree
+# A root buffer drives a spine up the fold's middle, and a buffer on it clocks each band
+# of stages. Below it every register sits behind a gate or a delay buffer and one leaf.
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_band_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_free_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set clock_cluster_size 24
-set clock_cluster_diameter 60
-set clock_max_skew 0.10
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_spine_bands 10
+set clock_leaf_size 32
+set clock_free_leaf_size 16
+set clock_leaf_span 400
 
 # Timing repair
 set setup_margin 0.05
