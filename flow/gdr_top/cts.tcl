@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir clock.tcl]
+source [file join $flow_dir .. lib clock.tcl]
 
 set ::corners [list $slow_corner $fast_corner]
 open_top_stage place
@@ -72,30 +73,14 @@ proc place_clock_buffer {name master x y input output} {
   return $inst
 }
 
-# Drive a net along the trunk line from x0 to x1, with a repeater every span and
-# a buffer at x1. Returns the net that the last buffer drives.
-proc trunk_run {net x0 x1 name} {
-  global block clock_trunk_span clock_trunk_buffer trunk_y
-  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / $clock_trunk_span)))}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
-    set output [odb::dbNet_create $block ${name}_${step}_out]
-    $output setSigType CLOCK
-    place_clock_buffer ${name}_$step $clock_trunk_buffer $x $trunk_y $net $output
-    set net $output
-  }
-  return $net
-}
-
 # Sort the clock pin's loads into leaves by x, then by kind
-set leaves [expr {1 << $clock_trunk_levels}]
-set leaf_width [expr {($core_x1 - $core_x0) / $leaves}]
+set leaf_width [expr {($core_x1 - $core_x0) / $clock_leaves}]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set taps {}
 foreach iterm [$clock_net getITerms] {
   lassign [$iterm getAvgXY] found x y
-  set leaf [expr {min($leaves - 1, max(0, int(($x / double($dbu) - $core_x0) / $leaf_width)))}]
+  set leaf [expr {min($clock_leaves - 1, max(0, int(($x / double($dbu) - $core_x0) / $leaf_width)))}]
   if {[is_partition_pin $iterm]} {
     set kind chain
   } elseif {[string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
@@ -112,45 +97,45 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Build the trunk: a root buffer at the pin, a run to the middle of the band,
-# then a balanced split down to the leaves
+# Build the trunk: a root buffer at the pin drives one net east along the band's
+# middle line, and a few drivers on it each drive their own stretch of the band,
+# where the taps hang from them
+# Two buffers stand between the pin and every tap, in place of a run of repeaters and a
+# split at short spans, each of which cost about 0.6 ns at ss.
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set root_net [odb::dbNet_create $block clock_trunk_root_out]
 $root_net setSigType CLOCK
 place_clock_buffer clock_trunk_root $clock_trunk_buffer [expr {$core_x0 + 5}] $trunk_y $clock_net $root_net
-set middle_x [expr {($core_x0 + $core_x1) / 2}]
-set nodes [list [list $middle_x [trunk_run $root_net [expr {$core_x0 + 5}] $middle_x clock_trunk_run]]]
-set level_nodes [list $nodes]
-for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
-  set offset [expr {($core_x1 - $core_x0) / pow(2, $level + 1)}]
-  set next {}
-  foreach node $nodes {
-    lassign $node x net
-    foreach side {-1 1} {
-      set to [expr {$x + $side * $offset}]
-      lappend next [list $to [trunk_run $net $x $to clock_trunk_l${level}_[llength $next]]]
-    }
-  }
-  set nodes $next
-  lappend level_nodes $nodes
+set stretch [expr {($core_x1 - $core_x0) / $clock_trunk_drivers}]
+set drivers {}
+for {set index 0} {$index < $clock_trunk_drivers} {incr index} {
+  set x [expr {$core_x0 + ($index + 0.5) * $stretch}]
+  set net [odb::dbNet_create $block clock_trunk_${index}_out]
+  $net setSigType CLOCK
+  place_clock_buffer clock_trunk_$index $clock_trunk_buffer $x $trunk_y $root_net $net
+  lappend drivers [list $x $net]
 }
-puts "cts: trunk of [llength $clock_cells] buffers to $leaves leaves"
+
+# The trunk driver whose stretch holds a point
+proc trunk_driver {x} {
+  global drivers core_x0 stretch
+  lindex $drivers [expr {min([llength $drivers] - 1, max(0, int(($x - $core_x0) / $stretch)))}] 1
+}
 
 # Tap each leaf: one buffer for its registers and SRAM pins, one for its clock
-# gates, and one for a gate that feeds other gates, whose branches are the
-# deepest. Each partition's buffer sits at its pin and hangs from the nearest
-# node one level up, which spares it a stage of the trunk.
+# gates, and one for a gate that feeds other gates (the register clock). Each
+# partition's tap sits at its pin.
 set tap_nets {}
-for {set leaf 0} {$leaf < $leaves} {incr leaf} {
-  lassign [lindex $nodes $leaf] x leaf_net
+for {set leaf 0} {$leaf < $clock_leaves} {incr leaf} {
+  set x [expr {$core_x0 + ($leaf + 0.5) * $leaf_width}]
   set row 1
   foreach kind {register gate nested} {
     if {![dict exists $taps [list $leaf $kind]]} continue
     set pins [dict get $taps [list $leaf $kind]]
+    set parent [trunk_driver $x]
     set tap [odb::dbNet_create $block clock_tap_${kind}_${leaf}_out]
     $tap setSigType CLOCK
-    set buffer [place_clock_buffer clock_tap_${kind}_$leaf $clock_tap_buffer $x [expr {$trunk_y + $row * 2.72}] \
-      $leaf_net $tap]
+    set buffer [place_clock_buffer clock_tap_${kind}_$leaf $clock_tap_buffer $x [expr {$trunk_y + $row * 2.72}] $parent $tap]
     foreach iterm $pins {
       $iterm connect $tap
     }
@@ -161,17 +146,31 @@ for {set leaf 0} {$leaf < $leaves} {incr leaf} {
   if {![dict exists $taps [list $leaf chain]]} continue
   foreach iterm [dict get $taps [list $leaf chain]] {
     set name [[$iterm getInst] getName]
-    lassign [$iterm getAvgXY] found x y
-    set x [expr {$x / double($dbu)}]
-    set parent [lindex [lsort -real -index 0 [lmap node [lindex $level_nodes end-1] {
-      list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1]
-    }]] 0 1]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set parent [trunk_driver $pin_x]
     set tap [odb::dbNet_create $block clock_tap_${name}_out]
     $tap setSigType CLOCK
-    set buffer [place_clock_buffer clock_tap_$name $clock_tap_buffer $x [expr {$band_y1 - 4 * 2.72}] $parent $tap]
+    set buffer [place_clock_buffer clock_tap_$name $clock_tap_buffer $pin_x [expr {$band_y1 - 4 * 2.72}] $parent $tap]
     $iterm connect $tap
     dict set tap_nets $tap [list chain $leaf $buffer]
-    puts "cts: $name from the trunk node [$parent getName]"
+    puts "cts: $name from the trunk driver [$parent getName]"
+  }
+}
+
+# Give every gate that clocks registers alone leaves of its own
+# The builder's trees behind a gate took three or four levels at ss, and a gate at its
+# strongest size beside leaves of 32 registers takes two.
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} continue
+  set plain 1
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [is_clock_path_cell [[$iterm getInst] getMaster]]} {
+      set plain 0
+    }
+  }
+  if {$plain} {
+    gate_leaves $inst $clock_leaf_size $clock_leaf_span $clock_gate_cell $clock_leaf_buffer
   }
 }
 
@@ -182,19 +181,24 @@ foreach inst $clock_cells {
   $inst setPlacementStatus FIRM
 }
 
-# Build the trees below the taps and behind every clock gate
-# Gate outputs must be listed, because the builder leaves unlisted nets behind gates alone.
+# Build the trees below the register taps
+# The builder leaves nets behind gates alone unless they are listed, which keeps the
+# gates' own leaves above.
 set tree_nets {}
 dict for {tap info} $tap_nets {
-  if {[lindex $info 0] ne "chain"} {
+  if {[lindex $info 0] eq "register"} {
     lappend tree_nets [$tap getName]
   }
 }
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -max_skew $clock_max_skew -apply_ndr none
+report_cts -out_file [report_path cts.rpt]
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
     lappend gates $inst
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
@@ -225,33 +229,11 @@ foreach inst $gates {
   set branch [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_tap_buffer -load_pins $registers \
     -buffer_name [plain_name [$inst getName]]_registers -net_name [plain_name [$net getName]]_registers]]
   lappend clock_cells $branch
-  lappend tree_nets [[[$branch findITerm X] getNet] getName]
+  $inst swapMaster [$db findMaster $clock_gate_cell]
   dict set nested $inst [concat $inner_gates $branch $port_buffers]
   puts "cts: [llength $registers] registers behind [$inst getName] on a branch beside [llength $inner_gates] gates"
 }
 
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_skew $clock_max_skew -apply_ndr none
-report_cts -out_file [report_path cts.rpt]
-
-# Give every gated branch a tree
-# The builder may leave a clock gate with ten sinks or fewer unbuffered, which sign-off
-# counts as a missing tree, so such a net gets one buffer of its own.
-foreach inst $gates {
-  set net [[$inst findITerm GCLK] getNet]
-  set buffered 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [is_clock_path_cell [[$iterm getInst] getMaster]]} {
-      set buffered 1
-    }
-  }
-  if {!$buffered} {
-    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
-      -buffer_name [plain_name [$inst getName]]_leaf -net_name [plain_name [$net getName]]_leaf
-    puts "cts: buffered gated clock [$net getName] ([expr {[llength [$net getITerms]] - 1}] sinks)"
-  }
-}
 detailed_placement
 
 # Time the ports from the built tree, in a mode of its own beside which shift

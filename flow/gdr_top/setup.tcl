@@ -53,20 +53,26 @@ set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
 
 # Clock tree
-# The trunk follows the band's middle line and splits in a balanced tree down to
-# four leaves, each with taps for its registers, its clock gates and the partitions
-# beside it. Delay cells then set each tap's arrival.
+# A root buffer at the pin drives a trunk along the band's middle line, and two
+# drivers on it each drive half the band. Eight leaves across the band each tap
+# their registers and their clock gates, and each partition has a tap at its pin.
+# The builder makes the trees below the register taps, and every gate drives
+# leaves of at most 32 registers. Delay cells then set each tap's arrival.
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_tap_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock_trim_cell sky130_fd_sc_hd__clkbuf_4
 set clock_gate_cells sky130_fd_sc_hd__sdlclkp_*
-set clock_trunk_span 1500.0
-set clock_trunk_levels 2
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_trunk_drivers 2
+set clock_leaves 8
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_cluster_size 24
 set clock_cluster_diameter 60
 set clock_max_skew 0.10
+set clock_leaf_size 32
+set clock_leaf_span 100
 set clock_balance_tolerance 0.08
 set clock_balance_rounds 5
 set clock_trim_step 0.2
