@@ -76,6 +76,10 @@ set clock_leaf_span 100
 set clock_balance_tolerance 0.08
 set clock_balance_rounds 5
 set clock_trim_step 0.2
+# A trim buffer's delay at ff, and the forwarded clock's hold margin at its port
+# in shift beyond the constraints' own uncertainty
+set clock_trim_step_fast 0.065
+set forwarded_hold_margin 0.05
 
 # Timing repair
 set setup_margin 0.05

@@ -95,13 +95,22 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clo
 top-route: $(TOP_BUILD)/route.odb
 
 # The clock trim after detailed routing goes by extracted wires, and so runs
-# in a session of its own from the routed database.
+# in a session of its own from the routed database. The forwarded clock's share
+# of it is planned at ff in a session of its own before.
 $(TOP_BUILD)/route.odb $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def &: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl \
-  $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/clock.tcl $(TOP_SETUP)
+  $(TOP_FLOW)/forwarded.tcl $(TOP_FLOW)/trim.tcl $(TOP_FLOW)/clock.tcl $(TOP_SETUP)
 	$(call top_stage,route)
 	@grep -E "GRT-9010|GRT-9011|^worst|^tns|^route:" $(TOP_LOGS)/route.log
 	$(call top_stage,trim)
 	@grep -E "^trim:|DRT-9910|ANT-0002" $(TOP_LOGS)/trim.log | tail -n 3
+	$(call top_stage,forwarded)
+	@grep -E "^forwarded:" $(TOP_LOGS)/forwarded.log
+	@if [ -s $(TOP_REPORTS)/forwarded_trim.txt ]; then \
+	  cp $(TOP_LOGS)/trim.log $(TOP_LOGS)/trim_1.log; \
+	  TRIM_PASS=2 $(PNR) -log $(TOP_LOGS)/trim.log $(TOP_FLOW)/trim.tcl > /dev/null \
+	    || { tail -n 40 $(TOP_LOGS)/trim.log; echo "gdr_top trim of the forwarded clock failed"; exit 1; }; \
+	  grep -E "^trim:|DRT-9910|ANT-0002" $(TOP_LOGS)/trim.log | tail -n 3; \
+	fi
 
 # ECO round on sign-off's parasitics. It mends what sign-off's timing would
 # fail and then replaces final.odb and final.def, or leaves them as they are.

@@ -3,17 +3,24 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir clock.tcl]
 
+# The first pass applies the route stage's plan to the detailed routes, and the
+# second the forwarded clock's plan to the trimmed database.
+set pass [expr {[info exists ::env(TRIM_PASS)] ? $::env(TRIM_PASS) : 1}]
 set ::corners [list $slow_corner $fast_corner]
-open_top_stage detail
+open_top_stage [dict get {1 detail 2 final} $pass]
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put the planned buffers in front of the early tree ends
+# Put the planned buffers in front of the early tree ends, with the rows of a
+# filled database emptied first
+if {$pass == 2} {
+  remove_fillers
+}
 set clock_cells {}
 global_route -start_incremental
-set in [open [report_path clock_trim.txt]]
+set in [open [report_path [dict get {1 clock_trim.txt 2 forwarded_trim.txt} $pass]]]
 set plan [read $in]
 close $in
 foreach entry [split [string trim $plan] "\n"] {
@@ -58,7 +65,9 @@ global_connect
 check_placement
 
 # Save before any extraction, which drops the router's patches
-save_stage route 1
+if {$pass == 1} {
+  save_stage route 1
+}
 write_db [stage_path final]
 write_def [stage_path final def]
 puts "saved [stage_path final]"
