@@ -5,8 +5,9 @@ CHECKS_TESTS := $(CHECKS_BUILD)/tests
 FLAT_INPUTS := $(CHECKS_BUILD)/inputs
 FLAT_RUNS := $(CHECKS_BUILD)/flat
 
-.PHONY: flat-inputs flat-sessions flat-timing flat-clocks hold-buffers ir-sum scan-sim checks \
-        test-flat-timing test-flat-clocks test-hold-buffers test-ir-sum test-scan-sim checks-tests signoff
+.PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
+        checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim \
+        checks-tests signoff
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -32,9 +33,34 @@ flat-sessions: flat-inputs
 flat-timing: flat-sessions
 	python3 scripts/flat_timing.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --report $(CHECKS_BUILD)/flat_timing.txt
 
-flat-clocks: flat-sessions
-	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --report $(CHECKS_BUILD)/clock_report.txt \
-	  --excerpt $(CHECKS_BUILD)/clock_report.rst
+# Each level's routed cells with their clock roles: $(call cell_session,LEVEL,OUT,EDIT)
+CELL_RUNS := $(CHECKS_BUILD)/cells
+
+define cell_session
+	@rm -rf $(2); mkdir -p $(2)
+	@echo "== cells of $(1)"
+	@CELLS_LEVEL=$(1) CELLS_DB=build/$(1)/final.odb CELLS_OUT=$(2) $(if $(3),CELLS_EDIT=$(3)) \
+	  $(PNR) -log $(2)/session.log scripts/cell_kinds.tcl > /dev/null \
+	  || { tail -n 20 $(2)/session.log; echo "cell session $(1) stopped"; }
+endef
+
+cell-sessions:
+	$(call cell_session,gdr_chain,$(CELL_RUNS)/gdr_chain)
+	$(call cell_session,gdr_top,$(CELL_RUNS)/gdr_top)
+
+# Generated documents name the run and the commit, + marking uncommitted changes.
+# Each is written only when its check passes.
+RUN ?= local
+COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --porcelain)" || echo +)
+
+flat-clocks: flat-sessions cell-sessions
+	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
+	  --report $(CHECKS_BUILD)/clock_report.txt --excerpt $(CHECKS_BUILD)/clock_report.rst \
+	  --doc doc/clock_report.rst --run $(RUN) --commit "$(COMMIT)"
+
+cell-kinds: cell-sessions
+	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --report $(CHECKS_BUILD)/cell_kinds.txt \
+	  --doc doc/cell_counts.rst --run $(RUN) --commit "$(COMMIT)"
 
 hold-buffers:
 	python3 scripts/check_hold_buffers.py --report $(CHECKS_BUILD)/hold_buffers.txt
@@ -47,7 +73,7 @@ scan-sim: flat-inputs
 	  --top-netlist $(FLAT_INPUTS)/gdr_top/netlist.v --work $(CHECKS_BUILD)/scan 2>&1 | tee $(CHECKS_BUILD)/scan_sim.txt
 
 # Every check, each run even when one before it fails
-CHECK_TARGETS := flat-timing flat-clocks hold-buffers ir-sum scan-sim
+CHECK_TARGETS := flat-timing flat-clocks cell-kinds hold-buffers ir-sum scan-sim
 
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS) || { echo "checks: FAIL, see each check's verdict above"; exit 1; }
@@ -71,10 +97,17 @@ test-flat-timing: flat-inputs tests/cases/flat_negative_slack.sdc
 	$(call expect_failure,negative_slack,python3 scripts/flat_timing.py --runs $(CHECKS_TESTS)/negative_slack \
 	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/negative_slack.txt,^FAIL func ss_100C_1v60: setup slack)
 
-test-flat-clocks: flat-inputs tests/cases/flat_late_clock.sdc
+test-flat-clocks: flat-inputs cell-sessions tests/cases/flat_late_clock.sdc
 	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/late_clock/func_ss_100C_1v60,tests/cases/flat_late_clock.sdc)
 	$(call expect_failure,late_clock,python3 scripts/flat_clocks.py --runs $(CHECKS_TESTS)/late_clock \
-	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/late_clock.txt --excerpt $(CHECKS_TESTS)/late_clock.rst,^FAIL func ss_100C_1v60: insertion)
+	  --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) --report $(CHECKS_TESTS)/late_clock.txt \
+	  --excerpt $(CHECKS_TESTS)/late_clock.rst,^FAIL func ss_100C_1v60: insertion)
+
+test-cell-kinds: tests/cases/stray_flop.tcl
+	$(call cell_session,gdr_chain,$(CHECKS_TESTS)/stray_flop/gdr_chain,tests/cases/stray_flop.tcl)
+	$(call cell_session,gdr_top,$(CHECKS_TESTS)/stray_flop/gdr_top)
+	$(call expect_failure,stray_flop,python3 scripts/cell_kinds.py --cells $(CHECKS_TESTS)/stray_flop \
+	  --report $(CHECKS_TESTS)/stray_flop.txt,^FAIL gdr_chain: stray_flop .* fits no kind)
 
 HOLD_TEST_DEF := $(CHECKS_TESTS)/delay_cells.def
 
@@ -99,7 +132,7 @@ test-scan-sim: flat-inputs tests/cases/broken_scan_link.sed
 	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(BROKEN_SCAN_NETLIST) \
 	  --work $(CHECKS_TESTS)/broken_scan_link,^FAIL chain [0-7]: the flushed stream never arrived)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-hold-buffers test-ir-sum test-scan-sim
+TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim
 
 checks-tests:
 	@passed=0; failed=0; \

@@ -5,16 +5,36 @@ import argparse
 import csv
 import json
 import os
+import re
+import subprocess
 import sys
+import textwrap
 
 MODES = ("func", "shift")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 PARTITIONS = ("u_chain0", "u_chain1", "u_chain2", "u_chain3")
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 GROUPS = ("top flops", "reg_clk flops", "SRAM clk0", "SRAM clk1") + tuple(f"{name} flops" for name in PARTITIONS)
+ENDS = ("latest", "earliest")
 CORE_CLOCKS = {"core_clk", "reg_clk"}
 MAX_INSERTION_NS = 6.0
 MAX_SKEW_NS = 0.7
+
+# Clock roles from the cell sessions, and the stage each one is reported as
+STAGES = {"root": "root", "trunk": "trunk", "padding": "padding", "tap": "tap", "tree": "leaf tree",
+          "gate": "clock gate", "branch": "register clock branch"}
+STAGE_ORDER = ("source latency", "root", "trunk", "padding", "tap", "leaf tree", "clock gate",
+               "register clock branch", "partition pin", "partition tree")
+
+# Lines of a path report with the fields input_pin, net, fanout, capacitance and slew
+NUMBER = r"(-?\d+\.\d+)"
+HEADING = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")
+RULE = re.compile(r"^-+$")
+CLOCK_EDGE = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+clock (\S+) \(rise edge\)$")
+SOURCE_LATENCY = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+clock source latency$")
+DRIVER = re.compile(rf"^\s*(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)$")
+LOAD = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)$")
+NET = re.compile(r"^\s+(\S+) \(net\)$")
 
 
 def read_arrivals(path):
@@ -48,17 +68,271 @@ def table(rows, headings):
     return lines + [rule]
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_cells(folder, level):
+    """Clock cells of a level {instance: row} and routed clock wires {net: {layer: um}}."""
+    cells = {}
+    with open(os.path.join(folder, level, "instances.tsv"), newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if None in row.values() or len(row) != 14:
+                raise ValueError(f"{level} instances.tsv: unparsed line for {row.get('instance')}")
+            if row["clock_role"] != "-":
+                cells[plain(row["instance"])] = row
+    if not cells:
+        raise ValueError(f"{level} instances.tsv: no clock cells")
+    wires = {}
+    with open(os.path.join(folder, level, "clock_wires.tsv"), newline="") as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if None in row.values() or len(row) != 4:
+                raise ValueError(f"{level} clock_wires.tsv: unparsed line for {row.get('net')}")
+            layers = wires.setdefault(plain(row["net"]), {})
+            if row["layer"] != "-":
+                layers[row["layer"]] = layers.get(row["layer"], 0.0) + float(row["length_um"])
+    return cells, wires
+
+
+def parse_report(lines, where):
+    """Rows of one path report: clock, latency, driver (output pin or port), load (input pin), net."""
+    if len(lines) < 3 or not HEADING.match(lines[0]) or not RULE.match(lines[1]):
+        raise ValueError(f"{where}: no path report")
+    rows = []
+    for line in lines[2:]:
+        if not line.strip():
+            continue
+        if found := CLOCK_EDGE.match(line):
+            rows.append({"kind": "clock", "delay": float(found[1]), "time": float(found[2]), "pin": found[3]})
+        elif found := SOURCE_LATENCY.match(line):
+            rows.append({"kind": "latency", "delay": float(found[1]), "time": float(found[2])})
+        elif found := DRIVER.match(line):
+            rows.append({"kind": "driver", "fanout": int(found[1]), "cap": float(found[2]), "slew": float(found[3]),
+                         "delay": float(found[4]), "time": float(found[5]), "edge": found[6], "pin": found[7],
+                         "master": found[8]})
+        elif found := LOAD.match(line):
+            rows.append({"kind": "load", "slew": float(found[1]), "delay": float(found[2]), "time": float(found[3]),
+                         "edge": found[4], "pin": found[5], "master": found[6]})
+        elif found := NET.match(line):
+            rows.append({"kind": "net", "pin": found[1]})
+        else:
+            raise ValueError(f"{where}: unparsed line '{line.strip()}'")
+    if not rows or rows[-1]["kind"] != "load":
+        raise ValueError(f"{where}: the path does not end at a pin")
+    return rows
+
+
+def read_paths(path):
+    """{(group, end): (pin, arrival, rows)} from a session's clock_paths.rpt."""
+    blocks = []
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if line.startswith("clock path\t"):
+                blocks.append((line.split("\t"), []))
+            elif blocks:
+                blocks[-1][1].append(line)
+            elif line.strip():
+                raise ValueError(f"{path}: unparsed line '{line.strip()}'")
+    paths = {}
+    for words, lines in blocks:
+        where = f"{path}, {' '.join(words)}"
+        if len(words) != 5 or words[2] not in ENDS:
+            raise ValueError(f"{where}: unparsed heading")
+        _, group, end, pin, arrival = words
+
+        # A generated clock's block starts with the path to its source cell
+        source = None
+        if lines and lines[0].startswith("clock source\t"):
+            heading = lines[0].split("\t")
+            starts = [index for index, line in enumerate(lines) if HEADING.match(line)]
+            if len(heading) != 3 or len(starts) != 2:
+                raise ValueError(f"{where}: unparsed source path")
+            source = (heading[1], parse_report(lines[1:starts[1]], where))
+            lines = lines[starts[1]:]
+        rows = parse_report(lines, where)
+        if rows[0]["kind"] != "clock":
+            raise ValueError(f"{where}: no clock edge")
+        if rows[0]["pin"] != "core_clk":
+            rows = splice(source, rows[0]["pin"], rows, where)
+        if rows[-1]["pin"] != pin:
+            raise ValueError(f"{where}: the path ends at {rows[-1]['pin']}")
+        paths[group, end] = (pin, float(arrival), rows)
+    return paths
+
+
+def splice(source, clock, rows, where):
+    """Join a generated clock's path to the path to its source cell's clock input."""
+    if source is None or source[0] != clock:
+        raise ValueError(f"{where}: no path to the source of {clock}")
+    head = source[1]
+    body = [row for row in rows if row["kind"] not in ("clock", "latency")]
+    first = body[0]
+    if first["kind"] != "driver" or first["pin"].rsplit("/", 1)[0] != head[-1]["pin"].rsplit("/", 1)[0]:
+        raise ValueError(f"{where}: {clock} does not start at the cell of {head[-1]['pin']}")
+    body[0] = dict(first, delay=first["time"] - head[-1]["time"])
+    return head + body
+
+
+def cell_steps(rows, where):
+    """The port row, the cells of a path in order as [instance, master, input row, output row, net], and the sink row."""
+    body = [row for row in rows if row["kind"] not in ("clock", "latency")]
+    if not body or body[0]["kind"] != "driver" or "/" in body[0]["pin"]:
+        raise ValueError(f"{where}: the path does not start at a port")
+    steps = []
+    pending = None
+    for row in body[1:]:
+        if row["kind"] == "net":
+            if pending is None and steps and steps[-1][4] is None:
+                steps[-1][4] = row["pin"]
+        elif row["kind"] == "load":
+            if pending is not None:
+                raise ValueError(f"{where}: {pending['pin']} has no output pin")
+            pending = row
+        else:
+            instance = row["pin"].rsplit("/", 1)[0]
+            if pending is None or pending["pin"].rsplit("/", 1)[0] != instance:
+                raise ValueError(f"{where}: {row['pin']} follows no input pin of its cell")
+            steps.append([instance, row["master"], pending, row, None])
+            pending = None
+    if pending is None:
+        raise ValueError(f"{where}: the path does not end at a pin")
+    return body[0], steps, pending
+
+
+def layers_text(layers):
+    shown = sorted(((length, layer) for layer, length in layers.items() if length >= 0.5), reverse=True)
+    return ", ".join(f"{length:,.0f} {layer}" for length, layer in shown) or "-"
+
+
+def add_layers(total, layers):
+    for layer, length in layers.items():
+        total[layer] = total.get(layer, 0.0) + length
+
+
+class Breakdown:
+    """A clock path cut into stages, each cell with its role, delay and routed wire."""
+
+    def __init__(self, rows, top, chain, where):
+        top_cells, top_wires = top
+        chain_cells, chain_wires = chain
+        start, steps, sink = cell_steps(rows, where)
+        self.sink = sink
+        self.arrival = sink["time"]
+        self.cells = []
+        time = start["time"]
+        if time > 0:
+            self.cells.append({"stage": "source latency", "instance": "-", "master": "-", "delay": time,
+                               "wire": {}, "place": None, "row": start})
+        entered = False
+        for number, (instance, master, load, output, net) in enumerate(steps):
+            partition = re.match(r"^(u_chain\d+)/(.+)$", instance)
+            if partition:
+                cells, wires, name = chain_cells, chain_wires, plain(partition[2])
+            else:
+                cells, wires, name = top_cells, top_wires, plain(instance)
+            if name not in cells:
+                raise ValueError(f"{where}: {instance} is not a clock cell of the routed database")
+            cell = cells[name]
+            if plain(cell["master"]) != master:
+                raise ValueError(f"{where}: {instance} is {master} here and {cell['master']} in the database")
+            net_name = plain(net.split("/", 1)[1] if partition and net else (net or ""))
+            if net_name != plain(cell["output_net"]):
+                raise ValueError(f"{where}: {instance} drives {net} here and {cell['output_net']} in the database")
+            if partition and not entered:
+                entered = True
+                self.cells.append({"stage": "partition pin", "instance": "-", "master": "-",
+                                   "delay": load["time"] - time, "wire": wires.get("clk", {}), "place": None,
+                                   "row": load})
+                time = load["time"]
+            end = sink["time"] if number == len(steps) - 1 else output["time"]
+            wire = dict(wires.get(net_name, {}))
+            if cell["clock_role"] == "root" and not partition:
+                add_layers(wire, top_wires.get("clk", {}))
+            self.cells.append({"stage": "partition tree" if partition else STAGES[cell["clock_role"]],
+                               "instance": instance, "master": master.replace("sky130_fd_sc_hd__", ""),
+                               "delay": end - time, "wire": wire, "row": output,
+                               "place": None if partition else (float(cell["x_um"]), float(cell["y_um"]))})
+            time = end
+        if abs(time - self.arrival) > 1e-6:
+            raise ValueError(f"{where}: stages add up to {time:.3f} ns, not {self.arrival:.3f} ns")
+
+    def stages(self):
+        """{stage: [cells, delay, wire]} in path order."""
+        totals = {}
+        for cell in self.cells:
+            entry = totals.setdefault(cell["stage"], [0, 0.0, {}])
+            entry[0] += cell["instance"] != "-"
+            entry[1] += cell["delay"]
+            add_layers(entry[2], cell["wire"])
+        return totals
+
+
+def breakdown_table(latest, earliest):
+    late = latest.stages()
+    early = earliest.stages()
+    names = list(late) + [name for name in STAGE_ORDER if name in early and name not in late]
+    rows = []
+    for name in names:
+        late_cells, late_delay, wire = late.get(name, [0, None, {}])
+        early_cells, early_delay, _ = early.get(name, [0, None, {}])
+        rows.append([name, late_cells or "-", "-" if late_delay is None else f"{late_delay:.3f}",
+                     early_cells or "-", "-" if early_delay is None else f"{early_delay:.3f}", layers_text(wire)])
+    rows.append(["total", sum(entry[0] for entry in late.values()), f"{latest.arrival:.3f}",
+                 sum(entry[0] for entry in early.values()), f"{earliest.arrival:.3f}",
+                 layers_text(merged_layers(late))])
+    return table(rows, ["Stage", "Latest cells", "Latest (ns)", "Earliest cells", "Earliest (ns)", "Wire, latest (um)"])
+
+
+def merged_layers(stages):
+    total = {}
+    for _, _, wire in stages.values():
+        add_layers(total, wire)
+    return total
+
+
+def cell_lines(path):
+    """One line a cell, for the text report."""
+    lines = []
+    for cell in path.cells:
+        row = cell["row"]
+        place = "" if cell["place"] is None else f"({cell['place'][0]:.1f}, {cell['place'][1]:.1f})"
+        load = f"{row['cap']:.3f}" if "cap" in row else "-"
+        fanout = row.get("fanout", "-")
+        lines.append(f"  {cell['stage']:22} {cell['instance']:58} {cell['master']:17} {place:20} "
+                     f"{row['time']:7.3f} {cell['delay']:6.3f} {row['slew']:6.3f} {load:>6} {fanout:>4}  "
+                     f"{layers_text(cell['wire'])}")
+    sink = path.sink
+    lines.append(f"  {'sink':22} {sink['pin']:58} {'':17} {'':20} {sink['time']:7.3f} {'':6} {sink['slew']:6.3f}")
+    return lines
+
+
+def git_commit():
+    try:
+        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
+        dirty = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return "unknown"
+    return head.stdout.strip() + ("+" if dirty.stdout.strip() else "")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--runs", default="build/checks/flat")
     parser.add_argument("--inputs", default="build/checks/inputs")
+    parser.add_argument("--cells", default="build/checks/cells", help="the cell sessions of both levels")
     parser.add_argument("--report", default="build/checks/clock_report.txt")
-    parser.add_argument("--excerpt", default="build/checks/clock_report_excerpt.rst")
+    parser.add_argument("--excerpt", default="build/checks/clock_report.rst")
+    parser.add_argument("--doc", help="document to write when the check passes (doc/clock_report.rst)")
+    parser.add_argument("--run", default="local", help="name of the run, for the document's first line")
+    parser.add_argument("--commit", help="commit of the run; by default HEAD, with + for uncommitted changes")
     args = parser.parse_args()
+    commit = args.commit or git_commit()
 
     failures = []
     lines = []
     results = {}
+    breakdowns = {}
 
     def say(text=""):
         print(text)
@@ -88,8 +362,25 @@ def main():
         stages = ", ".join(f"{level} {entry['stage']}" for level, entry in sources.items())
     except (OSError, ValueError, KeyError) as error:
         failures.append(f"inputs: {error}")
+        sources = {}
         stages = "unknown"
+
+    # Read the clock cells of the databases that the flat inputs came from
+    levels = {}
+    for level in ("gdr_top", "gdr_chain"):
+        try:
+            with open(os.path.join(args.cells, level, "source.txt")) as stream:
+                database = stream.read().strip()
+            if sources and database != sources[level]["database"]:
+                raise ValueError(f"the cell session read {database}, the flat inputs came from "
+                                 f"{sources[level]['database']}")
+            levels[level] = read_cells(args.cells, level)
+            print(f"flat clocks: {len(levels[level][0])} clock cells of {level} from {database}")
+        except (OSError, ValueError, KeyError) as error:
+            failures.append(f"cells {level}: {error}")
+
     say(f"Flat clock arrival from the clk port, late rising edge, in ns ({stages})")
+    say(f"Run {args.run} at commit {commit}")
 
     for (mode, corner), rows in sessions.items():
         groups = {name: [] for name in GROUPS}
@@ -121,8 +412,62 @@ def main():
         if skew > MAX_SKEW_NS:
             failures.append(f"{mode} {corner}: skew {skew:.3f} ns over {MAX_SKEW_NS} ns")
 
+        # Break the latest and earliest path of each group into stages
+        if mode != "func" or len(levels) != 2:
+            continue
+        path_file = os.path.join(args.runs, f"{mode}_{corner}", "clock_paths.rpt")
+        try:
+            paths = read_paths(path_file)
+        except (OSError, ValueError) as error:
+            failures.append(f"{mode} {corner}: {error}")
+            continue
+        for name, times in groups.items():
+            for end, expected in (("latest", max(times, default=None)), ("earliest", min(times, default=None))):
+                where = f"{mode} {corner} {name} {end}"
+                if (name, end) not in paths:
+                    failures.append(f"{where}: no clock path in {path_file}")
+                    continue
+                pin, arrival, rows = paths[name, end]
+                if expected is None or abs(arrival - expected) > 1e-6:
+                    failures.append(f"{where}: {pin} at {arrival:.6f} ns is not the group's {end} sink")
+                    continue
+                try:
+                    path = Breakdown(rows, levels["gdr_top"], levels["gdr_chain"], where)
+                except ValueError as error:
+                    failures.append(str(error))
+                    continue
+                if abs(path.arrival - arrival) > 0.0015:
+                    failures.append(f"{where}: the path reaches {pin} at {path.arrival:.3f} ns, not {arrival:.3f} ns")
+                    continue
+                breakdowns[corner, name, end] = (pin, path)
+
+        say()
+        say(f"Stages of each group's latest and earliest clock path at {corner}, in ns")
+        for name in GROUPS:
+            if (corner, name, "latest") not in breakdowns or (corner, name, "earliest") not in breakdowns:
+                continue
+            late_pin, latest = breakdowns[corner, name, "latest"]
+            early_pin, earliest = breakdowns[corner, name, "earliest"]
+            say()
+            say(f"{name}: latest {late_pin} at {latest.arrival:.3f}, earliest {early_pin} at {earliest.arrival:.3f}")
+            for line in breakdown_table(latest, earliest):
+                say(line)
+        for name in GROUPS:
+            for end in ENDS:
+                if (corner, name, end) not in breakdowns:
+                    continue
+                pin, path = breakdowns[corner, name, end]
+                say()
+                say(f"{name}, {end} sink at {corner}: {pin}")
+                say(f"  {'stage':22} {'instance':58} {'cell':17} {'place (um)':20} {'arrival':>7} {'delay':>6} "
+                    f"{'slew':>6} {'load':>6} {'fan':>4}  wire (um)")
+                for line in cell_lines(path):
+                    say(line)
+
     say()
     say("Skew counts every flop and macro clock pin of the core tree, the gated reg_clk branch included.")
+    say("A stage's delay runs from the end of the stage before it to its own last output, so it holds")
+    say("the wire into each of its cells. Wire is the routed length of the nets that its cells drive.")
     for failure in failures:
         say(f"FAIL {failure}")
     say("flat clocks: " + ("FAIL" if failures else "PASS"))
@@ -130,16 +475,53 @@ def main():
     os.makedirs(os.path.dirname(args.report), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    write_excerpt(args.excerpt, results, stages)
+    text = document(results, breakdowns, stages, failures, args.run, commit)
+    write(args.excerpt, text)
+    if args.doc and not failures:
+        write(args.doc, text)
+    elif args.doc:
+        print(f"flat clocks: {args.doc} left as it was, because the check failed")
     sys.exit(1 if failures else 0)
 
 
-def write_excerpt(path, results, stages):
-    text = ["Gustine-DR clock report", "=======================", "",
-            "The core clock enters at ``clk`` and reaches every flop and SRAM clock pin through the top's",
-            "trunk and each partition's own tree. The figures below are flat arrival times of the late",
-            f"rising edge, measured from ``clk`` in functional mode ({stages}).", ""]
-    text += [f"Insertion must be at most {MAX_INSERTION_NS} ns and the skew over all sinks at most {MAX_SKEW_NS} ns.", ""]
+def write(path, text):
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write(text)
+    print(f"flat clocks: wrote {path}")
+
+
+STAGE_ROWS = [
+    ("root", "the first cell after ``clk``"),
+    ("trunk", "cells that carry the clock across the top to other clock cells"),
+    ("padding", "delay cells, and buffers whose one load is another clock cell within 40 um"),
+    ("tap", "the single-load buffer in front of a partition clock pin, of a leaf tree or of a gate"),
+    ("leaf tree", "the top's trees behind the taps and behind each clock gate"),
+    ("clock gate", "an integrated clock gate"),
+    ("register clock branch", "the register clock gate, the gates that it feeds and the cells between them"),
+    ("partition pin", "the wire from the tap through the partition clock pin to the partition's first buffer"),
+    ("partition tree", "the partition's own tree, from its first buffer to the flop"),
+]
+
+
+TITLES = {"top flops": "Top flops", "reg_clk flops": "Flops on reg_clk", "SRAM clk0": "SRAM clk0 pins",
+          "SRAM clk1": "SRAM clk1 pins"}
+
+
+def paragraph(text):
+    return textwrap.wrap(text, width=96) + [""]
+
+
+def document(results, breakdowns, stages, failures, run, commit):
+    text = [f".. Generated by scripts/flat_clocks.py (make flat-clocks) from run {run} at commit {commit}.", "",
+            "Gustine-DR clock report", "=======================", ""]
+    text += paragraph("The core clock enters at ``clk`` and reaches every flop and SRAM clock pin through the "
+                      "top's trunk and each partition's own tree. The figures below are flat arrival times of the "
+                      f"late rising edge, measured from ``clk`` in functional mode ({stages}).")
+    verdict = "This run meets both limits at every corner." if not failures else \
+        "This run fails the check, for the reasons listed at the end."
+    text += paragraph(f"Insertion must be at most {MAX_INSERTION_NS} ns and the skew over all sinks at most "
+                      f"{MAX_SKEW_NS} ns. {verdict}")
     summary = [[corner, f"{results[mode, corner][1]:.3f}", f"{results[mode, corner][2]:.3f}"]
                for mode, corner in results if mode == "func"]
     if summary:
@@ -151,10 +533,60 @@ def write_excerpt(path, results, stages):
         text += [heading, "-" * len(heading), ""]
         rows = [[name, len(times), f"{min(times):.3f}", f"{max(times):.3f}"] for name, times in groups.items() if times]
         text += table(rows, ["Group", "Sinks", "Min (ns)", "Max (ns)"]) + [""]
-    os.makedirs(os.path.dirname(path), exist_ok=True)
-    with open(path, "w") as stream:
-        stream.write("\n".join(text))
-    print(f"flat clocks: wrote {path}")
+
+    if breakdowns:
+        text += ["Where the insertion goes", "------------------------", ""]
+        text += paragraph("Each clock cell on a path is given a stage by tracing the clock network of the routed "
+                          "databases from ``clk``, by these rules.")
+        text += table([list(row) for row in STAGE_ROWS], ["Stage", "Cells"]) + [""]
+        text += paragraph("The tables give, for each group, the path to its latest and to its earliest sink, both "
+                          "ranked by the late arrival. A stage's delay runs from the end of the stage before it to "
+                          "the output of its own last cell, so the wire into each cell counts with that cell. The "
+                          "wire column gives the routed length of the nets that the stage's cells drive on the "
+                          "latest path, taken from the routed top and the routed partition.")
+    for corner in CORNERS:
+        names = [name for name in GROUPS if (corner, name, "latest") in breakdowns
+                 and (corner, name, "earliest") in breakdowns]
+        if not names:
+            continue
+        heading = f"Stages at {corner}"
+        text += [heading, "-" * len(heading), ""]
+        for name in names:
+            late_pin, latest = breakdowns[corner, name, "latest"]
+            early_pin, earliest = breakdowns[corner, name, "earliest"]
+            title = TITLES.get(name, f"Flops in {name.split()[0]}") + f" at {corner}"
+            text += [title, "~" * len(title), ""]
+            text += paragraph(f"The latest sink is ``{late_pin}`` at {latest.arrival:.3f} ns, and the earliest "
+                              f"``{early_pin}`` at {earliest.arrival:.3f} ns.")
+            text += breakdown_table(latest, earliest) + [""]
+
+    insertion = [(path.arrival, name, pin, path) for (corner, name, end), (pin, path) in breakdowns.items()
+                 if corner == CORNERS[0] and end == "latest"]
+    if insertion:
+        arrival, name, pin, path = max(insertion, key=lambda entry: entry[0])
+        heading = f"Latest path at {CORNERS[0]}"
+        text += [heading, "-" * len(heading), ""]
+        text += paragraph(f"The latest sink of all is ``{pin}``, at {arrival:.3f} ns. The table lists its top "
+                          "cells one by one, with their place in the top, and the partition's tree as one stage.")
+        rows = []
+        inside = [cell for cell in path.cells if cell["stage"] == "partition tree"]
+        for cell in path.cells:
+            if cell["stage"] == "partition tree":
+                continue
+            place = "" if cell["place"] is None else f"({cell['place'][0]:.0f}, {cell['place'][1]:.0f})"
+            rows.append([cell["stage"], cell["instance"].strip("-"), cell["master"].strip("-"), place,
+                         f"{cell['delay']:.3f}", layers_text(cell["wire"])])
+        if inside:
+            wire = {}
+            for cell in inside:
+                add_layers(wire, cell["wire"])
+            rows.append(["partition tree", f"{len(inside)} cells", "", "", f"{sum(cell['delay'] for cell in inside):.3f}",
+                         layers_text(wire)])
+        text += table(rows, ["Stage", "Instance", "Cell", "Place (um)", "Delay (ns)", "Wire (um)"]) + [""]
+
+    if failures:
+        text += ["Failures", "--------", ""] + [f"* {failure}" for failure in failures] + [""]
+    return "\n".join(text)
 
 
 if __name__ == "__main__":

@@ -102,4 +102,53 @@ dict for {name pin} $sinks {
 }
 close $arrivals
 
+# Write the clock path of each group's latest and earliest sink
+# Both ends are ranked and reported by their late rising arrival, as in arrivals.tsv.
+if {$mode eq "func"} {
+  set groups [dict create]
+  dict for {name pin} $sinks {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {![llength $clocks]} continue
+    set cell [get_property $pin instance]
+    if {[get_property $cell ref_name] eq $::sram_name} {
+      set group "SRAM [get_property $pin lib_pin_name]"
+    } elseif {[regexp {^(u_chain\d+)/} $name -> partition]} {
+      set group "$partition flops"
+    } elseif {"reg_clk" in $clocks} {
+      set group "reg_clk flops"
+    } else {
+      set group "top flops"
+    }
+    dict lappend groups $group [list [get_property $pin arrival_max_rise] $name $pin]
+  }
+  set paths [file join $out_dir clock_paths.rpt]
+  set path_options {-max -format full_clock_expanded -fields {input_pin net fanout capacitance slew} -no_line_splits
+    -digits 3}
+  close [open $paths w]
+  foreach group [lsort [dict keys $groups]] {
+    set ranked [lsort -real -index 0 [dict get $groups $group]]
+    foreach {end entry} [list latest [lindex $ranked end] earliest [lindex $ranked 0]] {
+      lassign $entry arrival name pin
+      set stream [open $paths a]
+      puts $stream [join [list "clock path" $group $end $name $arrival] "\t"]
+      close $stream
+
+      # A generated clock's path starts at its source with the latency in one step, so
+      # the path to the clock input of the source's cell goes first.
+      set clock [lindex [get_property $pin clocks] 0]
+      if {[get_property $clock is_generated]} {
+        set source_cell [get_cells -of_objects [lindex [get_property $clock sources] 0]]
+        foreach input [get_pins -of_objects $source_cell -filter "direction == input"] {
+          if {![llength [get_property $input clocks]]} continue
+          set stream [open $paths a]
+          puts $stream [join [list "clock source" [get_name $clock] [get_full_name $input]] "\t"]
+          close $stream
+          report_path {*}$path_options $input rise >> $paths
+        }
+      }
+      report_path {*}$path_options $pin rise >> $paths
+    }
+  }
+}
+
 puts "flat_timing: wrote $out_dir"

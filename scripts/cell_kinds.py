@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Placed cells by kind"""
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+from check_hold_buffers import DELAY_MASTER, HOLD_NAME
+from flat_clocks import git_commit, paragraph, table
+
+LEVELS = ("gdr_chain", "gdr_top")
+COPIES = {"gdr_chain": 4, "gdr_top": 1}
+PLACED = {"PLACED", "FIRM", "LOCKED", "COVER"}
+KINDS = (
+    ("logic", "cells of the synthesized netlist by instance name, scan flops included, since they keep the names"),
+    ("rebuilt logic", "other combinational cells with every input connected, which timing repair rebuilt"),
+    ("scan", "latches that synthesis did not make on a path into a scan input (the lockup latch)"),
+    ("clock tree", "buffers that carry the clock (root, trunk, taps and trees)"),
+    ("clock gates", "integrated clock gates on the clock network"),
+    ("clock padding", "delay cells on the clock network, and its buffers whose one load is a clock cell within 40 um"),
+    ("hold buffers", "buffers named holdN by hold repair, and delay cells off the clock network"),
+    ("repair buffers", "other buffers and inverters that synthesis did not make, port buffers included"),
+    ("tie cells", "tie cells that synthesis did not make, one per load"),
+    ("tap cells", "well taps"),
+    ("antenna diodes", "antenna diodes"),
+    ("macros", "SRAMs"),
+    ("partitions", "instances of the partition"),
+)
+EXCLUDED = (("fill", "fill cells"), ("decap", "decoupling capacitors"))
+
+
+def read_synthesis(path):
+    """Instance names of a synthesized netlist."""
+    names = set()
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"^\s*(sky130_\w+|gdr_chain)\s+(\\?\S+)\s*\(", line)
+            if found:
+                names.add(found[2].replace("\\", ""))
+    if not names:
+        raise ValueError(f"{path}: no cells")
+    return names
+
+
+def kind_of(row, synthesized):
+    """The kind of one instance, or None where it fits no kind."""
+    name = row["instance"].replace("\\", "")
+    function = row["function"]
+    if row["class"] == "CORE_SPACER":
+        return "decap" if "decap" in row["master"] else "fill"
+    if row["class"] == "CORE_WELLTAP":
+        return "tap cells"
+    if row["class"] == "CORE_ANTENNACELL":
+        return "antenna diodes"
+    if function == "macro":
+        return "macros"
+    if function == "partition":
+        return "partitions"
+    if row["clock_role"] != "-":
+        if function == "gate":
+            return "clock gates"
+        return "clock padding" if row["clock_role"] == "padding" else "clock tree"
+    if name in synthesized:
+        return "logic"
+    if function == "logic" and row["open_inputs"] == "0":
+        return "rebuilt logic"
+    if function == "latch" and row["scan_path"] == "1":
+        return "scan"
+    if function in ("buffer", "inverter", "delay") and (HOLD_NAME.search(name) or DELAY_MASTER.search(row["master"])):
+        return "hold buffers"
+    if function in ("buffer", "inverter"):
+        return "repair buffers"
+    if function == "tie":
+        return "tie cells"
+    return None
+
+
+def count_level(level, folder, synthesized, failures):
+    """{kind: [count, area]} of a level, with the number of synthesized cells still placed."""
+    counts = {}
+    kept = set()
+    ports = 0
+    flops = 0
+    path = os.path.join(folder, level, "instances.tsv")
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(stream, delimiter="\t"))
+    if not rows:
+        raise ValueError(f"{path}: no instances")
+    for row in rows:
+        if None in row.values() or len(row) != 14:
+            raise ValueError(f"{path}: unparsed line for {row.get('instance')}")
+        if row["status"] not in PLACED:
+            failures.append(f"{level}: {row['instance']} ({row['master']}) is not placed")
+            continue
+        kind = kind_of(row, synthesized)
+        if kind is None:
+            failures.append(f"{level}: {row['instance']} ({row['master']}, {row['function']}) fits no kind")
+            continue
+        entry = counts.setdefault(kind, [0, 0.0])
+        entry[0] += 1
+        entry[1] += float(row["area_um2"])
+        name = row["instance"].replace("\\", "")
+        if name in synthesized:
+            kept.add(name)
+        ports += kind == "repair buffers" and row["port"] == "1"
+        flops += kind == "logic" and row["function"] == "flop"
+    return counts, len(kept), ports, flops
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cells", default="build/checks/cells", help="the cell sessions of both levels")
+    parser.add_argument("--synth", action="append", metavar="LEVEL=NETLIST",
+                        help="a level's synthesized netlist; default build/LEVEL/synth.v")
+    parser.add_argument("--report", default="build/checks/cell_kinds.txt")
+    parser.add_argument("--doc", help="document to write when the check passes (doc/cell_counts.rst)")
+    parser.add_argument("--run", default="local", help="name of the run, for the document's first line")
+    parser.add_argument("--commit", help="commit of the run; by default HEAD, with + for uncommitted changes")
+    args = parser.parse_args()
+    commit = args.commit or git_commit()
+    netlists = dict(item.split("=", 1) for item in args.synth or [])
+
+    lines = []
+    failures = []
+    results = {}
+
+    def say(text=""):
+        print(text)
+        lines.append(text)
+
+    # Count each level
+    for level in LEVELS:
+        try:
+            with open(os.path.join(args.cells, level, "source.txt")) as stream:
+                database = stream.read().strip()
+            netlist = netlists.get(level, f"build/{level}/synth.v")
+            synthesized = read_synthesis(netlist)
+            counts, kept, ports, flops = count_level(level, args.cells, synthesized, failures)
+        except (OSError, ValueError) as error:
+            failures.append(f"{level}: {error}")
+            continue
+        results[level] = (database, netlist, counts, len(synthesized), kept, ports, flops)
+        print(f"cell kinds: {level} from {database}, {sum(entry[0] for entry in counts.values())} instances")
+
+    say(f"Placed cells by kind, run {args.run} at commit {commit}")
+    for level, (database, netlist, counts, synthesized, kept, ports, flops) in results.items():
+        say()
+        say(f"{level} ({database}; synthesis {netlist})")
+        rows = [[kind, counts.get(kind, [0])[0], f"{counts.get(kind, [0, 0.0])[1]:,.1f}"] for kind, _ in KINDS]
+        rows.append(["total", sum(row[1] for row in rows), f"{sum(counts.get(kind, [0, 0.0])[1] for kind, _ in KINDS):,.1f}"])
+        rows += [[kind, counts.get(kind, [0])[0], f"{counts.get(kind, [0, 0.0])[1]:,.1f}"] for kind, _ in EXCLUDED]
+        for line in table(rows, ["Kind", "Cells", "Area (um2)"]):
+            say(line)
+        say(f"synthesis made {synthesized} instances, of which {kept} are placed and {synthesized - kept} were "
+            f"removed by repair")
+        say(f"logic holds {flops} flops, and {ports} of the repair buffers are port buffers")
+
+    if len(results) == len(LEVELS):
+        say()
+        say("flat, the top and four copies of the partition:")
+        for kind, _ in KINDS:
+            if kind == "partitions":
+                continue
+            count = sum(COPIES[level] * results[level][2].get(kind, [0])[0] for level in LEVELS)
+            area = sum(COPIES[level] * results[level][2].get(kind, [0, 0.0])[1] for level in LEVELS)
+            say(f"  {kind:16} {count:8d} {area:14,.1f} um2")
+
+    for failure in failures:
+        say(f"FAIL {failure}")
+    say("cell kinds: " + ("FAIL" if failures else "PASS"))
+    os.makedirs(os.path.dirname(args.report) or ".", exist_ok=True)
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+    if args.doc and not failures:
+        with open(args.doc, "w") as stream:
+            stream.write(document(results, args.run, commit))
+        print(f"cell kinds: wrote {args.doc}")
+    elif args.doc:
+        print(f"cell kinds: {args.doc} left as it was, because the check failed")
+    sys.exit(1 if failures else 0)
+
+
+def document(results, run, commit):
+    text = [f".. Generated by scripts/cell_kinds.py (make cell-kinds) from run {run} at commit {commit}.", "",
+            "Gustine-DR cell counts", "======================", ""]
+    text += paragraph("The partition gdr_chain is placed four times in gdr_top. The tables count the placed "
+                      "instances of each level's routed database by kind. Fill cells and decoupling "
+                      "capacitors are counted apart and left out of the total, and the flat column counts the "
+                      "top once and the partition four times.")
+    rows = []
+    for kind, _ in KINDS + EXCLUDED:
+        if kind == "fill":
+            rows.append(["total"] + [f"{sum(results[level][2].get(name, [0])[0] for name, _ in KINDS):,}"
+                                     for level in LEVELS] + [""])
+        counts = [results[level][2].get(kind, [0])[0] for level in LEVELS]
+        flat = "" if kind == "partitions" else f"{sum(COPIES[level] * count for level, count in zip(LEVELS, counts)):,}"
+        rows.append([kind] + [f"{count:,}" for count in counts] + [flat])
+    totals = [sum(results[level][2].get(name, [0])[0] for name, _ in KINDS if name != "partitions") for level in LEVELS]
+    rows[len(KINDS)][-1] = f"{sum(COPIES[level] * total for level, total in zip(LEVELS, totals)):,}"
+    text += ["Counts", "------", ""] + table(rows, ["Kind", "gdr_chain", "gdr_top", "Flat"]) + [""]
+
+    rows = []
+    for kind, _ in KINDS + EXCLUDED:
+        if kind == "fill":
+            areas = [sum(results[level][2].get(name, [0, 0.0])[1] for name, _ in KINDS) for level in LEVELS]
+            flat = sum(COPIES[level] * results[level][2].get(name, [0, 0.0])[1] for level in LEVELS
+                       for name, _ in KINDS if name != "partitions")
+            rows.append(["total"] + [f"{area:,.0f}" for area in areas] + [f"{flat:,.0f}"])
+        areas = [results[level][2].get(kind, [0, 0.0])[1] for level in LEVELS]
+        flat = "" if kind == "partitions" else f"{sum(COPIES[level] * area for level, area in zip(LEVELS, areas)):,.0f}"
+        rows.append([kind] + [f"{area:,.0f}" for area in areas] + [flat])
+    text += ["Area", "----", ""]
+    text += paragraph("Areas are the cells' footprints in um2. The flat column leaves out the partitions' "
+                      "footprint at the top, since their cells are counted in the partition.")
+    text += table(rows, ["Kind", "gdr_chain", "gdr_top", "Flat"]) + [""]
+
+    text += ["Synthesis", "---------", ""]
+    rows = []
+    for level in LEVELS:
+        _, netlist, counts, synthesized, kept, ports, flops = results[level]
+        rows.append([level, f"{synthesized:,}", f"{kept:,}", f"{synthesized - kept:,}", f"{flops:,}", f"{ports:,}"])
+    text += paragraph("Synthesis counts the instances of each level's synthesized netlist, macros and "
+                      "partitions included. The cells that timing repair rebuilt replace the removed ones.")
+    text += table(rows, ["Level", "Synthesized", "Placed", "Removed", "Flops", "Port buffers"]) + [""]
+
+    text += ["How cells are sorted", "--------------------", ""]
+    text += paragraph("Fill, decoupling, tap and antenna cells, macros and partitions are known by their cell. "
+                      "The clock network is traced next, from the ``clk`` port through buffers, inverters, "
+                      "delay cells and clock gates, so a clock gate counts as a clock gate although synthesis "
+                      "made it. The other kinds follow in the order of the table. An instance that fits no "
+                      "kind fails the check.")
+    text += table([[kind, rule] for kind, rule in KINDS], ["Kind", "Rule"]) + [""]
+    return "\n".join(text)
+
+
+if __name__ == "__main__":
+    main()
