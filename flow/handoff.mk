@@ -1,9 +1,11 @@
 # Hand-off views of both levels
 
 HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
 TOP_VIEWS := $(TOP_BUILD)/views
+VIEWS_PYTHON := $(or $(PYTHON_EXE),python3)
 
-.PHONY: top-views-handoff handoff
+.PHONY: top-views-handoff handoff handoff-package check-views test-check-views
 
 # Top views, one session for each corner
 top-views-handoff: $(TOP_VIEWS)/views.done
@@ -18,16 +20,85 @@ $(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SETU
 	done
 	@touch $@
 
-# Collect GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the pin order
+# Build both levels and their views, then package and check them
 handoff: chain-views chain-gds top-gds top-views-handoff
+	@$(MAKE) --no-print-directory handoff-package
+	@$(MAKE) --no-print-directory check-views
+
+# Package what the last build left, building nothing
+# The constraints call a procedure of the sign-off installation for the mean clock
+# arrival, so each level and mode is also written out resolved on its final layout.
+# Views at tt go along where they exist.
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+HANDOFF_FILES = $(TOP_BUILD)/final.gds $(CHAIN_BUILD)/final.gds \
+  $(TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/gdr_chain_$(corner).lib $(CHAIN_VIEWS)/gdr_chain_$(corner).spef \
+    $(TOP_VIEWS)/gdr_top_$(corner).lib $(TOP_VIEWS)/gdr_top_$(corner).spef) \
+  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(TOP_SDC) doc/pin_order.csv
+
+handoff-package:
+	@for file in $(HANDOFF_FILES) $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.odb; do \
+	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
+	  $(HANDOFF)/sdc/source $(HANDOFF_WORK)/logs
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/gds/gdr_top.gds
 	cp $(CHAIN_BUILD)/final.gds $(HANDOFF)/gds/gdr_chain.gds
 	cp $(TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF)/lef/
 	cp $(TOP_VIEWS)/gdr_top_*.lib $(CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
 	cp $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
 	cp $(TOP_VIEWS)/gdr_top_*.spef $(CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
-	cp constraints/gdr_top_*.sdc constraints/gdr_chain_*.sdc $(HANDOFF)/sdc/
+	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(TOP_SDC) $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
-	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF)"
+	@for level in gdr_chain gdr_top; do \
+	  for mode in func shift; do \
+	    echo "== $$level constraints, $$mode"; \
+	    SDC_LEVEL=$$level SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/sdc/$${level}_$$mode.sdc \
+	      $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl > /dev/null \
+	      || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log; echo "handoff: $$level $$mode constraints failed"; exit 1; }; \
+	  done; \
+	done
+
+	@# List every file with its size and checksum
+	@commit=$$(git rev-parse --short HEAD); \
+	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
+	{ echo "Gustine-DR hand-off, written by make handoff at commit $$commit"; \
+	  echo "sha256 bytes file"; \
+	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+	    echo "$$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") $$file"; \
+	  done; } > $(HANDOFF_WORK)/MANIFEST
+	@mv $(HANDOFF_WORK)/MANIFEST $(HANDOFF)/MANIFEST
+	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 2)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+# The views against the layout and the routed timing
+check-views:
+	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/check_views \
+	  --report $(HANDOFF_WORK)/check_views.txt
+
+# Each bad view must stop the check, for the reason given
+VIEWS_TESTS := $(HANDOFF_WORK)/tests
+VIEWS_BAD_CASES := \
+  moved_pin:tests/cases/moved_pin.sed:lef/gdr_chain.lef:--chain-lef=:^FAIL.gdr_chain.LEF.pin.in_data.0. \
+  fast_from_slow:tests/cases/fast_from_slow.sed:lib/gdr_chain_ss_100C_1v60.lib:--chain-lib=ff_n40C_1v95=:^FAIL.gdr_chain.*not.faster
+
+test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed
+	@mkdir -p $(VIEWS_TESTS)
+	@passed=0; failed=0; \
+	for case in $(VIEWS_BAD_CASES); do \
+	  IFS=: read name edit file option expected <<< "$$case"; \
+	  bad=$(VIEWS_TESTS)/$$name.$${file##*.}; log=$(VIEWS_TESTS)/$$name.log; \
+	  test -f $(HANDOFF)/$$file || { echo "FAIL $$name: no $(HANDOFF)/$$file, run make handoff first"; failed=$$((failed + 1)); continue; }; \
+	  sed -f $$edit $(HANDOFF)/$$file > $$bad; \
+	  if cmp -s $(HANDOFF)/$$file $$bad; then echo "FAIL $$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(VIEWS_TESTS)/$$name \
+	      --report $(VIEWS_TESTS)/$$name.txt "$$option$$bad" > $$log 2>&1; then \
+	    echo "FAIL $$name: the check passed on a bad input"; failed=$$((failed + 1)); \
+	  elif grep -Eq "$$expected" $$log; then \
+	    echo "ok   $$name: stopped with '$$(grep -Em1 "$$expected" $$log | cut -c1-110)'"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$name: stopped, but not on '$$expected' (see $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
