@@ -288,15 +288,39 @@ SRAM, because the drops of the two levels add.
 Clock tree
 ----------
 
-The clock pin is on the west edge at the height of the band. A buffered trunk
-runs east along the band and taps off to the four partition clock pins, the
-sixteen macro clock pins, the register clock gate and the top's own register
-clusters. The partition's own tree is built in the partition, and its
-insertion delay comes from the partition's timing view. The top tree reaches
-each partition pin that much earlier than the top's registers. Insertion is
-at most 6.0 ns from ``clk`` to any flop or macro clock pin, with 4.5 ns as the
-target. Flat skew is at most 0.7 ns, with 0.4 ns as the target at each
-corner.
+The clock pin is on the west edge at the height of the band. Every sink sits
+behind as few cells as the floorplan allows, because at ss each clock buffer
+costs 0.3 to 0.6 ns and the insertion sets the OCV penalty on every path
+between the top and the partitions.
+
+*Top.* A root buffer at the pin drives one net along the band's middle line
+to two drivers, each of which drives its half of the band. Eight leaves
+across the band each have a tap for their registers and SRAM clock pins, a
+tap for their clock gates and, at the west end, a tap for the register clock
+gate. Each partition's tap sits at its clock pin. The tree builder makes the
+trees below the register taps. Every gate that clocks only registers is sized
+to ``sdlclkp_4``, placed between its leaves, and drives leaves of at most 32
+registers. The register clock gate drives its five register gates, the branch
+of its own registers and the forwarded clock's port buffer directly.
+
+*Partition.* A root buffer at the south-edge pin drives one net up the
+fold's middle. A buffer on it clocks each of ten bands of stages, and every
+register then sits behind a gate and one leaf buffer, or, if it is free
+running, behind a delay buffer and one leaf buffer. The bands reach the spine
+within a few picoseconds of each other, so they need no balancing.
+
+*Balance.* Delay cells then bring the branches behind the register clock
+gate, the gates of each leaf and all taps to one arrival, with the
+partitions' taps early by the partition's own insertion from its timing view.
+After detailed routing the flow extracts the wires at ss, lists every early
+end of the tree, and adds short buffers in front of it. The forwarded clock
+is then checked in shift at ff in a session of its own, against the later of
+the top's and the partitions' mean register arrival, and gets the short
+buffers that its hold needs.
+
+Insertion is at most 6.0 ns from ``clk`` to any flop or macro clock pin,
+with 4.5 ns as the target. Flat skew is at most 0.7 ns, with 0.4 ns as the
+target at each corner. The measured figures are in the flat clock report.
 
 Budgets
 -------

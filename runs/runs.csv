@@ -35,3 +35,4 @@ chain-whole-4,2026-12-25,00feb22,gdr_chain,eco,4.610,0.000,0.081,0,0,207928,"SIG
 top-whole-4,2026-12-25,00feb22,gdr_top,eco,1.654,0.000,0.021,0,0,229595,"SIGNOFF PASS, 30 checks, levels passes on chain-whole-4; recorded in runs/signoff.csv"
 checks-1,2026-12-25,00feb22,both,eco,1.529,0.000,-0.039,0,0,,"flat clocks 5.85 ns insertion and 0.43 ns skew at ss, hold buffers 0.79%, IR sum 0.048%, scan passes; flat shift hold fails on reg_clk_out"
 top-timing-lockup,2026-12-25,a73d195+,gdr_top,trim,,,,0,,,"timing run before the ECO: clocks fails, scan_lockup_0 ends chain 0 and is a port register 0.82 ns from the mean arrival (0.80 allowed); the register-clock run now starts chain 0"
+clock-1,2026-12-25,dfa453b,both,route,1.711,0.000,0.066,0,,,"flat timing passes in both modes (shift ff hold +0.066 ns), flat clocks 4.20 ns insertion and 0.39 ns skew at ss, 915 padding cells; one router spacing marker at u_chain2/overflow, as before; runs/clock_tree_rebuild.rst"
