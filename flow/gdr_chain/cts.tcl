@@ -58,7 +58,7 @@ add_clock_buffer clock_spine_root $clock_root_buffer $pin_x [expr {[$core yMin] 
 # Tap each band, and give its free-running registers a buffer in place of a gate, so
 # that they arrive with the registers behind the band's gates
 for {set band 0} {$band < $clock_spine_bands} {incr band} {
-  set band_net [clock_net clock_band_$band]
+  set band_net [clock_net clock_band_${band}_out]
   set band_y [expr {$floor + ($band + 0.5) * $band_height}]
   add_clock_buffer clock_band_$band $clock_band_buffer $center $band_y $spine $band_net
   if {[dict exists $sinks [list $band gate]]} {
@@ -68,7 +68,7 @@ for {set band 0} {$band < $clock_spine_bands} {incr band} {
   }
   if {![dict exists $sinks [list $band register]]} continue
   set registers [dict get $sinks [list $band register]]
-  set free [clock_net clock_free_$band]
+  set free [clock_net clock_free_${band}_out]
   add_clock_buffer clock_free_$band $clock_free_delay_buffer $center $band_y $band_net $free
   split_leaves $free $registers $clock_free_leaf_size $clock_leaf_span $clock_leaf_buffer clock_free_$band
   puts [format "cts: band %d, %d gates, %d free registers" $band \

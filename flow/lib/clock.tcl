@@ -58,8 +58,11 @@ proc bisect_pins {iterms size span} {
 }
 
 # Put a driver's loads into groups of at most size pins and span um, each
-# behind a buffer at its middle. Returns the middle of the buffers.
+# behind a buffer at its middle. Returns the middle of the buffers. New names
+# lose the brackets of bus indices, which the parasitics writer mangles, and
+# nets differ from cells, which a netlist cannot hold under one name.
 proc split_leaves {driver loads size span master name} {
+  regsub -all {[][\\]+} $name _ name
   foreach iterm $loads {
     $iterm disconnect
   }
@@ -68,7 +71,7 @@ proc split_leaves {driver loads size span master name} {
   foreach group [bisect_pins $loads $size $span] {
     lassign [pins_center $group] x y
     lappend middles [list $x $y]
-    set net [clock_net ${name}_leaf$leaf]
+    set net [clock_net ${name}_leaf${leaf}_out]
     foreach iterm $group {
       $iterm connect $net
     }
