@@ -294,38 +294,73 @@ resynchronization without losing an event.
 Register reset
 ~~~~~~~~~~~~~~
 
-A low level on ``s_axi_aresetn`` is captured at once in a pending flag. At
-the next two ``reg_clk`` edges the register domain enters reset, which
-returns THRESHOLD to 3 and SECTOR_ENABLE to 0xF and clears any transfer in
-progress. The reset ends at the third ``reg_clk`` edge after ``s_axi_aresetn`` rises.
-It must stay low for at least **2 register cycles** (4 core cycles) while the
-register clock runs. When it is given while the register clock is stopped
-(during a core reset, or at power-up with both resets low), the pending flag
-keeps it. The reset is then applied from the second ``reg_clk`` edge after the
-clock restarts and ends by the fifth, if ``s_axi_aresetn`` is high by then. A
-write accepted before ``s_axi_aresetn`` falls still commits, and the register
-reset then returns the register to its reset value.
+A low level on ``s_axi_aresetn`` sets a pending flag at once. A two-flop
+chain on ``reg_clk`` turns the flag into the register domain's reset, which
+is applied at the second ``reg_clk`` edge after the flag is set. It returns
+THRESHOLD to 3 and SECTOR_ENABLE to 0xF and clears any transfer in progress.
+The flag clears at the first ``reg_clk`` edge at which ``s_axi_aresetn`` is
+high and the reset is applied, and the reset ends two ``reg_clk`` edges
+later. ``s_axi_aresetn`` must stay low for at least **2 register cycles**
+(4 core cycles) while the register clock runs, and the reset then ends at
+the third ``reg_clk`` edge after it rises.
 
-While the flag is set or the register domain is in reset, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
-are 0, so no transfer is accepted. The flag reaches the sectors through a
-two-flop synchronizer on ``core_clk``, so admission closes within three core
-cycles after ``s_axi_aresetn`` falls. An event whose first word comes in those
-cycles is admitted with the old register values, which stay valid until the
-register domain enters reset two register cycles later. Admission reopens
-after the ``reg_clk`` edge at which the register reset ends. A first word that
-the sector input samples two or more core cycles after that edge can be
-admitted, one sampled more than two core cycles before it is dropped, and one
-sampled in between may be either.
-A transfer may start in the first ``reg_clk`` cycle after the reset ends. Register
-values change only at ``reg_clk`` edges, never at the moment the reset
-input falls. The core domain keeps running through a register reset, and an
-event that starts after it uses the reset values.
+When the register clock is stopped (during a core reset, or at power-up with
+both resets low), the flag keeps the reset until the clock restarts. A pulse
+that falls and rises while the clock is stopped is applied at the second
+``reg_clk`` edge after the restart and ends at the fifth. At power-up the
+chain's start state is unknown, so the reset there ends between the third
+and the fifth edge. A write accepted before ``s_axi_aresetn`` falls still
+commits, and the register reset then returns the register to its reset
+value. Register values change only at ``reg_clk`` edges, never at the moment
+the reset input falls.
+
+While ``s_axi_aresetn`` is low, the flag is set or the register domain is in
+reset, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, so no transfer is accepted. A
+transfer that the master starts at the edge that ends the reset is accepted
+at the next ``reg_clk`` edge.
+
+The flag reaches the sectors through a two-flop synchronizer on
+``core_clk``, and a sector admits an event only while both the synchronized
+flag and the register domain's reset are clear. The outcome depends on the
+``clk`` edge that samples the event's first word at the fitter port:
+
+=================================================  ==============================================
+First word sampled at                              Outcome
+=================================================  ==============================================
+The first ``clk`` edge after ``s_axi_aresetn``     Admitted by the usual rules, with the old
+falls                                              SECTOR_ENABLE
+The second edge after the fall, up to the edge     Dropped
+before the one that ends the reset
+The ``reg_clk`` edge that ends the reset, and      Admitted by the usual rules, with the reset
+later                                              values or those written since
+=================================================  ==============================================
+
+A fall within the synchronizer's setup window of an edge can also let the
+first word of the second edge in. The core domain keeps running through a
+register reset.
 
 Test mode
 ~~~~~~~~~
 
-With ``test_mode`` = 1 both synchronized resets are held inactive and the
-register clock gate is open. ``scan_en`` = 1 shifts the eight scan chains
-from ``scan_in`` to ``scan_out`` at up to 25 MHz. In functional use
-``test_mode`` and ``scan_en`` must be 0.
+With ``test_mode`` = 1 the register clock gate is held open, so ``reg_clk``
+and ``reg_clk_out`` equal ``core_clk``, and both synchronized resets are held
+inactive. ``scan_en`` = 1 shifts the eight scan chains from ``scan_in`` to
+``scan_out`` at up to 25 MHz. In functional use ``test_mode`` and
+``scan_en`` must be 0.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 the design captures as in
+functional use, with these differences:
+
+* Every ``clk`` edge is a ``reg_clk`` edge, so the AXI4-Lite slave runs at
+  the core rate and every register timing of section `Registers`_ counts
+  core cycles. A write commits one core cycle after it is accepted.
+* ``rst_n`` has no effect. The core domain is not reset and the register
+  clock does not stop.
+* ``s_axi_aresetn`` still sets the pending flag, which masks the handshake
+  outputs and closes admission as in functional use, but THRESHOLD,
+  SECTOR_ENABLE and the AXI4-Lite slave keep their state. With
+  ``s_axi_aresetn`` low for at least two core cycles, the flag clears at the
+  first ``clk`` edge after it rises, a transfer started as it rises is
+  accepted at the second edge, and a first word sampled at the third edge or
+  later is admitted.

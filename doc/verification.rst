@@ -14,7 +14,9 @@ value seen.
 The bench is ``gdr_tb`` in ``tb/gdr_tb.sv``, with the model and the stimulus
 generators in the package ``gdr_tb_pkg`` (``tb/gdr_tb_pkg.sv``). It needs no
 file, parameter override or reference into the design, and it takes the chain
-depth D from ``CHAIN_DEPTH`` in ``gdr_pkg`` (40 in this release).
+depth D from ``CHAIN_DEPTH`` in ``gdr_pkg`` (40 in this release). The make
+targets below also bind a check of each partition's inputs into the design
+(see `Partition input rule`_).
 
 Running it
 ----------
@@ -34,6 +36,7 @@ Command                                  What it does
 ``make -f tb/bench.mk verilator-NAME``   One run in Verilator
 ``make -f tb/bench.mk xprop``            Four-state check of the control outputs after reset
 ``make -f tb/bench.mk xprop-bad``        The same check on a case that must fail
+``make -f tb/bench.mk chain-rule-bad``   The partition input rule on a case that must fail
 ``make -f tb/bench.mk bench-all``        All of the above
 =======================================  ======================================================
 
@@ -60,7 +63,22 @@ Both resets are driven high and then low within time 0, and released
 together after six cycles. A value given at time 0 makes no edge in a
 two-state simulator, and the register reset's pending flag needs that edge
 while the register clock is stopped, so both simulators now see the same
-power-up.
+power-up. After that, every change of ``rst_n`` and ``s_axi_aresetn`` comes
+a quarter of the low phase after a falling edge of ``clk``, never in the time
+step of a clock edge, and no bench process waits on either input itself.
+Processes that follow a reset wait on the bench's own events instead.
+
+The bench follows the register reset path edge by edge as section *Register
+reset* of the interface describes it: the pending flag, its two-flop chain
+on ``reg_clk`` and its two-flop synchronizer into the core domain. It sees a
+``reg_clk`` edge as ``reg_clk_out`` high an eighth of the high phase after a
+rising edge of ``clk``, and it steps the path and models the fitter beats at
+that moment. A first word is judged against the path as the sector sees it
+at the next edge, so the cycle at which admission closes and reopens is
+checked exactly, and so are the edge that ends the register reset and the
+AXI handshake outputs, which must be 0 whenever the path says so. Only a
+flop that nothing has set since power-up is left open, so admission is open
+after power-up until the chain is known, by the fifth ``reg_clk`` edge.
 
 Register timing follows section *Registers* of the interface. A write
 commits at the ``reg_clk`` edge after the one that accepts it, and the bench
@@ -84,14 +102,13 @@ settles on the one the design shows:
 * The threshold of an event may be any value that THRESHOLD held between the
   event's first word and its first kept track, because the replay start is
   not visible at the ports.
-* A first word in the three core cycles after ``s_axi_aresetn`` falls may be
-  admitted or dropped. If it is admitted, it may use the old THRESHOLD and
-  the old SECTOR_ENABLE decides whether it can be.
+* A first word admitted at the first edge after ``s_axi_aresetn`` falls may
+  use the old THRESHOLD or the reset value, because its replay may start
+  after the register reset is applied.
 * A first word sampled at the commit edge of a SECTOR_ENABLE write may see
   the old or the new enable.
-* A register reset given while the register clock is stopped (power-up, or
-  together with a core reset) leaves admission open for eight cycles after
-  the bench's end of the reset.
+* After power-up the register reset path is open until its chain is known,
+  because the start state of its flops is not defined.
 * A COUNTER_CLEAR accepted before ``s_axi_aresetn`` falls but due to commit
   after the fall may or may not clear.
 * Counters are checked as a range where a reset edge leaves a word's count
@@ -103,9 +120,9 @@ settles on the one the design shows:
 Runs
 ----
 
-The ten runs are the ``plusargs`` of ``design.json``, which sign-off
-repeats. The last, ``edges``, checks a COUNTER_CLEAR and the end of a
-register reset edge by edge.
+The eleven runs are the ``plusargs`` of ``design.json``, which sign-off
+repeats. ``edges`` checks a COUNTER_CLEAR and both ends of a register reset
+edge by edge, and ``testmode`` checks test mode with ``scan_en`` low.
 
 =========================  ================================================================
 Run                        What it checks
@@ -128,7 +145,12 @@ Run                        What it checks
                            sector until the buffer is full to its last entry. At least
                            one event per sector must be dropped and no more may be
                            admitted than the FIFO, the chain and the queue can hold.
-                           Later events must leave whole
+                           Then, with ``out_ready`` low, four one-track events fill
+                           each tag queue, a 128-word event waits in the chain for a
+                           tag, and two 128-word events fill the buffer to its last
+                           entry, followed by 100 idle cycles of random fitter data.
+                           All seven must be admitted and leave whole. Later events
+                           must leave whole
 ``+test=last``             Events that keep 1, 2, 3, D - 3, D - 2, D - 1 and D tracks, the
                            deep ones of distinct tracks only so that the last word lands
                            in the deepest stage, with the end-of-event on the last word
@@ -143,8 +165,8 @@ Run                        What it checks
                            mid-traffic, in each cycle from four before to six after an
                            event's first word and in each cycle around a COUNTER_CLEAR
                            write, events from the second cycle after a register reset and
-                           a read issued as it ends, both resets together, and the
-                           power-up case
+                           a read issued as it ends, which must be accepted at the next
+                           ``reg_clk`` edge, both resets together, and the power-up case
 ``+test=axi``              Every register read and written, reset values, SLVERR for bad
                            thresholds, read-only registers and unlisted or misaligned
                            offsets, strobes, AW first, W first and both together, delayed
@@ -153,9 +175,24 @@ Run                        What it checks
                            mid-event both ways, the first word in each cycle from five
                            before to two after the commit edge of an enable write, both
                            ways, and THRESHOLD written while events are processed
-``+test=edges``            COUNTER_CLEAR against one end-of-event at each of 14 edges,
-                           and a first word in each of eight cycles around the end of a
-                           register reset
+``+test=edges``            COUNTER_CLEAR against one end-of-event at each of 14 edges. A
+                           first word in each of 12 cycles after a register reset's input
+                           rises, admitted exactly from the edge that ends the reset on,
+                           and in each of eight cycles after the input falls, admitted
+                           exactly at the first edge. THRESHOLD and SECTOR_ENABLE written
+                           to 2 and 0x9, then a register reset pulse of four cycles inside
+                           a ten-cycle core reset, with a first word on each sector at the
+                           first edge after resynchronization and at the edges before, at
+                           and after the reset's end, a read issued as it ends, and both
+                           reset values read back
+``+test=testmode``         ``test_mode`` set after power-up with ``scan_en`` low. Every core
+                           edge must be a ``reg_clk`` edge. Register writes and reads,
+                           collisions, traffic, COUNTER_CLEAR and counter reads at the
+                           core rate. Register resets with a first word in each of eight
+                           cycles after the fall, a read issued as the input rises, which
+                           must be accepted at the second edge, and THRESHOLD and
+                           SECTOR_ENABLE, which must keep their written values. A core
+                           reset pulse in mid-event, which must change nothing
 =========================  ================================================================
 
 Every run also checks, all the time:
@@ -164,8 +201,8 @@ Every run also checks, all the time:
   model, with the events of each sector in order,
 * that every output holds while ``out_valid`` is high and ``out_ready`` low,
 * that ``out_valid`` is 0 while the core reset is in effect,
-* that the AXI ready and valid outputs are 0 while a register reset is
-  pending or in effect,
+* that the AXI ready and valid outputs are 0 while ``s_axi_aresetn`` is low,
+  the pending flag is set or the register domain is in reset,
 * that ``s_axi_bvalid`` rises at the commit edge of every write,
 * that every high phase of ``reg_clk_out`` lasts half a core period within
   1%,
@@ -209,10 +246,39 @@ both resets low for eight cycles, releases them and then fails if any of
 ``tests/cases/xprop_forced_x.sv`` forces ``out_valid`` to X after reset, and
 ``xprop-bad`` passes only when the check fails on it.
 
+Partition input rule
+--------------------
+
+The specification has the replay hold the next event until D + 1 unstalled
+cycles after an end-of-event has entered the chain. ``tests/cases/chain_input_check.sv``
+is bound into every ``gdr_chain`` in the runs of ``tb/bench.mk`` and fails
+the run when a partition takes a track or an end-of-event at an unfrozen
+edge before the (D + 1)th after an end-of-event. It counts unfrozen edges
+from the partition's ``stall`` input delayed by one edge, as ``stall_q``
+sees it. The replay keeps to the rule with no slack: in every run, the
+earliest first slot after an end-of-event comes at unfrozen edge 41, with
+D = 40.
+
+The rule is what makes the ``!slot_end`` term of a stage's emit condition
+redundant. Once the end-of-event leaves stage i, the kept tracks of stages 0
+to i - 1 pass its slot in the next i unfrozen edges and the stage emits at
+the edge after, 2i + 1 edges after the end-of-event entered the chain. The
+next end-of-event reaches stage i no earlier than D + 2 + i edges after it,
+which is later for every i < D, so a stage is never draining with an
+end-of-event in its slot.
+
+The rule stays out of the sign-off's bench, which may not reach inside the
+design and whose mutant runs see the top flattened. ``chain-rule-bad`` runs
+``tests/cases/chain_gap_forced.sv``, which forces a second end-of-event into
+``u_chain1`` five edges after the first, and passes only when the rule
+reports it.
+
 What is not checked
 -------------------
 
-* The scan chains and test mode. ``scan_en`` and ``test_mode`` are held at 0.
+* Scan shift (``scan_en`` = 1), which the scan simulation of the project's
+  checks covers. Test mode is checked with ``scan_en`` low only, and no
+  transfer is left in progress across a register reset in test mode.
 * The exact cycle at which an event is refused for lack of buffer space or of
   a queue entry, because the buffer's fill is not visible at the ports.
 * The cycle at which the threshold is copied for an event, for the same
@@ -221,36 +287,40 @@ What is not checked
 * The choices listed under `How the bench works`_, where the interface
   leaves the outcome open.
 * Gate-level simulation and timing, which sign-off runs.
+* The partition input rule in sign-off and CI, which run the bench without
+  it (see `Partition input rule`_).
 
 Results
 -------
 
-The last runs were made with the RTL of commit 3dca7eb (unchanged since
-c9f52a0) and the testbench from the working tree, with D = 40. Runtimes are
-wall-clock seconds for each run. The simulator's figure includes its
-compilation. Verilator's build took about 40 s on 4 threads, and its ten runs
-6.8 s together (5.5 s for the nine runs that sign-off repeats).
+The last runs were made with the RTL of commit bd554c1 (unchanged since
+00feb22) and the testbench from the working tree, with D = 40. Runtimes are
+wall-clock seconds for each run on a loaded machine. The simulator's figure
+includes its compilation. Verilator's build took 22 s on 4 threads, and its
+eleven runs 11.0 s together. Sign-off counts 4.8 s of simulation for the ten
+runs it repeats.
 
 ==============  ===========  ========  ==========  ========  ===============================
 Run             Simulator    Seconds   Verilator   Seconds   Figures
 ==============  ===========  ========  ==========  ========  ===============================
-random seed 1   PASS         1.2       PASS        0.6
-random seed 2   PASS         1.0       PASS        0.7
-workload        PASS         0.6       PASS        0.4       event_cycles 181.1 and 174.6
+random seed 1   PASS         1.1       PASS        0.9
+random seed 2   PASS         1.1       PASS        0.6
+workload        PASS         0.5       PASS        0.4       event_cycles 181.1 and 174.6
 latency         PASS         0.3       PASS        0.2       first_kept_latency 48,
                                                              chain_depth 40
-overflow        PASS         0.8       PASS        0.6
-last            PASS         1.1       PASS        0.6
-resets          PASS         0.8       PASS        0.6
+overflow        PASS         1.0       PASS        0.9
+last            PASS         0.9       PASS        1.1
+resets          PASS         1.0       PASS        1.2
 axi             PASS         0.4       PASS        0.3
-enable          PASS         0.5       PASS        0.4
-edges           PASS         0.3       PASS        0.2
+enable          PASS         0.7       PASS        0.7
+edges           PASS         0.4       PASS        0.4
+testmode        PASS         0.4       PASS        0.3
 xprop           PASS                                         xprop-bad fails as it must
+chain rule                                                   chain-rule-bad fails as it must
 ==============  ===========  ========  ==========  ========  ===============================
 
-The last runs were made at commit de09cc8, where the resets fall 1 ps
-after time 0. The two simulators draw different
-random streams, so the workload figure differs slightly between them.
+The two simulators draw different random streams, so the workload figure
+differs slightly between them.
 
 Resolved disagreements
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -264,14 +334,43 @@ was corrected to it:
    end-of-event sampled one edge before the commit edge was lost to the clear
    where the document had it counted.
 2. A register reset ends at the third ``reg_clk`` edge after
-   ``s_axi_aresetn`` rises, and admission reopens in a window of about one
-   register cycle around that edge. The exact cycle was seen to differ by one
-   between the simulator and Verilator for the same stimulus, so the bench
-   accepts either outcome inside the window and checks it outside. This
-   weakness is listed: the cause of the difference was not found. The document had said the second edge and the next
-   cycle. The ``edges`` run now also places a first word in each of the 14
-   cycles after the reset input falls, and from the fourth on it must be
-   dropped.
+   ``s_axi_aresetn`` rises, where the document had said the second edge and
+   the next cycle.
+
+The end of a register reset then still differed by one register cycle
+between the simulator and Verilator for the same stimulus, and the bench
+accepted a window around it. The cause was in the bench. It changed
+``s_axi_aresetn`` in the time step of a falling edge of ``clk`` while
+another of its processes waited in ``wait (s_axi_aresetn === 1'b0)``, and
+Verilator 5.046 then loses the falling edge at the pending flag's
+asynchronous set. The flag rose only at the next ``reg_clk`` edge, so the
+whole reset ran a register cycle late. A bench of one asynchronously set
+flop shows the same loss, and none without the wait or with the reset
+changed 2 ns after the edge. The bench now changes both resets a quarter of
+the low phase after the falling edge and waits on its own events. Edge by
+edge, counted from F, the last ``clk`` edge before the fall, and R, the last
+before the rise, in the first cycles of ``edges``:
+
+======================  =========  ==================  =================
+Event                   Simulator  Verilator, before   Verilator, after
+======================  =========  ==================  =================
+Pending flag set        the fall   F + 2               the fall
+Register reset applied  F + 4      F + 6               F + 4
+Pending flag cleared    R + 2      R + 4               R + 2
+Register reset ends     R + 6      R + 8               R + 6
+======================  =========  ==================  =================
+
+The RTL in both simulators and the routed top at gate level (its netlist
+and the partition's, with the kit's functional cell models, in the
+simulator) give the same edges for one stimulus in both phases of
+``reg_clk``, and a first word is admitted exactly from the edge that ends
+the reset. Static timing of the routed top meets every step of the path at
+the next edge: from ``reg_reset_active`` on ``reg_clk`` to sector 2's
+admission flop on ``core_clk``, setup slack is 8.676 ns at ss and hold slack
+0.822 ns at ff, and from the pending flag to its synchronizer 11.342 ns and
+0.051 ns. These runs are in ``build/verif3``. The bench now checks the edge
+exactly in both simulators, as given in section *Register reset* of the
+interface, and the edge at which admission closes as well.
 
 The interface now also states that a first word sampled at the commit edge
 of a SECTOR_ENABLE write sees the new value.
@@ -279,49 +378,59 @@ of a SECTOR_ENABLE write sees the new value.
 Sign-off function checks
 ------------------------
 
-The function checks were run from the working tree above with
-``signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants``,
-and their reports are in ``build/signoff_function_top2`` (commit 3d41302). Lock, design, bench,
-coverage and mutants all pass.
+The function checks were run at commit bd554c1, with the testbench changes
+described here not yet committed, by this command:
 
-============================  ==========  ==========
-Figure                        Result      Bar
-============================  ==========  ==========
-Lines covered                 100%        90%
-Branches covered              100%        90%
-Mutants caught, all           27 of 30    26 of 30
-Mutants caught, control       19 of 20    14 of 20
-Simulation time of the runs   5.1 s       40 s
-============================  ==========  ==========
+    signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants
 
-``coverage/uncovered.txt`` is empty, so no coverage exclusion is needed. The
-replacement events of ``last`` were added for mutant 99 (the replace of
-chain 2's stage 39, which no earlier run reached because every deep kept
-track had the best chi-square), and they now catch it. Four mutants survive.
+The reports are in ``build/verif3/so_2``. Lock, design, bench,
+coverage and mutants all pass. Because ``testmode`` is not yet in the
+``plusargs`` of ``design.json``, the same checks were run once more with a
+copy of ``design.json`` that lists it (``build/verif3/so_3``).
+
+============================  ===================  ===================  ==========
+Figure                        ``so_2``, ten runs   ``so_3``, 11 runs    Bar
+============================  ===================  ===================  ==========
+Lines covered                 100%                 100%                 90%
+Branches covered              100%                 100%                 90%
+Mutants caught, all           29 of 30             30 of 30             26 of 30
+Mutants caught, control       19 of 20             19 of 20             14 of 20
+Simulation time of the runs   4.8 s                5.2 s                40 s
+============================  ===================  ===================  ==========
+
+``coverage/uncovered.txt`` is empty, so no coverage exclusion is needed.
+Sign-off's gate-level check, run alone on the same tree
+(``build/verif3/so_4``), passes the ten runs on the synthesized and on the
+final netlist from three random starts and from all ones, so the exact
+register reset edges hold there as well.
+
+The earlier run of ``build/signoff/gdr_top`` left five survivors. Each was
+answered with a better test, and the design was not changed for any of
+them.
 
 =======  =============================================  ========================================
-Mutant   Change                                         Answer
+Mutant   Change                                         Outcome
 =======  =============================================  ========================================
-4        ``test_mode`` stuck at 0 in the register       Acts only with ``test_mode`` = 1, which
-         reset of ``gdr_clock_reset``                   the interface keeps at 0 in functional
-                                                        use. A scan-mode bench would catch it
-11       Pending-flag synchronizer output stuck at 0    Not caught. The ``edges`` run places a
-                                                        first word in each of the 14 cycles after
-                                                        the register reset input falls, and the
-                                                        register domain's own reset still closes
-                                                        admission in time, so the flag's earlier
-                                                        closing does not show at the ports in
-                                                        these runs
-12       Write enable of sector 1's event RAM stuck     Not caught. Events of 128 words with
-         in ``~write_enable``                           ``out_ready`` low now fill every sector's
-                                                        buffer to its last entry, with idle
-                                                        cycles of random fitter data between
-                                                        them, and the mutant still survives. It
-                                                        probably changes only the RAM's pins
-                                                        while idle, which is not shown here
-92       ``!slot_end`` of chain 3's stage 37 stuck      Not caught. Events keeping 37 to 40
-         in the emit logic                              tracks, with the last word landing in
-                                                        the deepest stage, both end-of-event
-                                                        forms and back-pressure on the output,
-                                                        now run on every sector
+4        ``test_mode`` stuck at 0 in the register       Caught by ``testmode`` in ``so_3``: a
+         reset of ``gdr_clock_reset``                   register reset resets THRESHOLD, and a
+                                                        read issued as the input rises is
+                                                        accepted two edges late. It survives in
+                                                        ``so_2``, whose runs leave ``test_mode``
+                                                        at 0
+11       Pending-flag synchronizer output stuck at 0    Caught by ``edges``. Only the register
+                                                        domain's reset then closes admission, so
+                                                        a first word at the second edge after
+                                                        the fall is admitted, and so is one right
+                                                        after a core reset that holds a register
+                                                        reset in the flag
+12       Write enable of sector 1's event RAM stuck     Caught by ``overflow``. With the buffer
+         in ``~write_enable``                           full to its last entry, the write address
+                                                        rests on the oldest buffered word, and
+                                                        the idle writes overwrite it
+29       ``slot_track && kept_valid`` stuck at 1 in     Caught by ``last``. A draining track that
+         the duplicate test of chain 2's stage 10       matches a stage's kept track replaces it
+92       ``!slot_end`` of chain 3's stage 37 stuck      Survives, as redundant under the
+         in the emit logic                              partition input rule: no stage drains
+                                                        with an end-of-event in its slot (see
+                                                        `Partition input rule`_)
 =======  =============================================  ========================================

@@ -24,9 +24,14 @@ BENCH_FILES := tb/gdr_tb_pkg.sv tb/gdr_tb.sv
 XPROP_FILES := tests/xprop_tb.sv
 XPROP_CASE := tests/cases/xprop_forced_x.sv
 
+# The partition input rule binds into gdr_chain, so it stays out of the sign-off's bench, whose
+# mutant runs see a flattened top
+RULE_FILES := tests/cases/chain_input_check.sv
+RULE_CASE := tests/cases/chain_gap_forced.sv
+
 PERIOD := +period_ns=13.333
 
-RUNS := random random2 workload latency overflow last resets axi enable edges
+RUNS := random random2 workload latency overflow last resets axi enable edges testmode
 RUN_random := +test=random +seed=1
 RUN_random2 := +test=random +seed=2
 RUN_workload := +test=workload
@@ -37,16 +42,17 @@ RUN_resets := +test=resets
 RUN_axi := +test=axi
 RUN_enable := +test=enable
 RUN_edges := +test=edges
+RUN_testmode := +test=testmode
 
 # Seed of the simulator's own random state, the same for every run
 SEED ?= 1
 
-.PHONY: bench bench-verilator bench-all xprop xprop-bad $(addprefix bench-,$(RUNS)) $(addprefix verilator-,$(RUNS))
+.PHONY: bench bench-verilator bench-all xprop xprop-bad chain-rule-bad $(addprefix bench-,$(RUNS)) $(addprefix verilator-,$(RUNS))
 
 # File lists
-$(BENCH_BUILD)/files.f: $(RTL_FILES) $(BENCH_FILES) tb/bench.mk design.json
+$(BENCH_BUILD)/files.f: $(RTL_FILES) $(BENCH_FILES) $(RULE_FILES) tb/bench.mk design.json
 	@mkdir -p $(BENCH_BUILD)
-	@printf '%s\n' $(MODEL_DEFINES) $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(KIT_MODELS)) > $@
+	@printf '%s\n' $(MODEL_DEFINES) $(RTL_FILES) $(BENCH_FILES) $(RULE_FILES) $(addprefix -v ,$(KIT_MODELS)) > $@
 
 $(BENCH_BUILD)/xprop.f: $(RTL_FILES) $(XPROP_FILES) tb/bench.mk design.json
 	@mkdir -p $(BENCH_BUILD)
@@ -70,11 +76,11 @@ $(addprefix bench-,$(RUNS)): bench-%: $(BENCH_BUILD)/files.f
 	$(call judge,$(BENCH_BUILD)/$*.log,bench $*)
 
 # Verilator runs, one build for all
-$(VERILATOR_BUILD)/obj/Vgdr_tb: $(RTL_FILES) $(BENCH_FILES) tb/bench.mk
+$(VERILATOR_BUILD)/obj/Vgdr_tb: $(RTL_FILES) $(BENCH_FILES) $(RULE_FILES) tb/bench.mk
 	@mkdir -p $(VERILATOR_BUILD)
 	@echo "== verilator build"
 	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $(MODEL_DEFINES) -j $(THREADS) \
-	  --top-module gdr_tb -Mdir $(VERILATOR_BUILD)/obj $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(KIT_MODELS)) \
+	  --top-module gdr_tb -Mdir $(VERILATOR_BUILD)/obj $(RTL_FILES) $(BENCH_FILES) $(RULE_FILES) $(addprefix -v ,$(KIT_MODELS)) \
 	  > $(VERILATOR_BUILD)/build.log 2>&1 || { tail -n 30 $(VERILATOR_BUILD)/build.log; exit 1; }
 
 $(addprefix verilator-,$(RUNS)): verilator-%: $(VERILATOR_BUILD)/obj/Vgdr_tb
@@ -102,6 +108,7 @@ bench-all:
 	$(MAKE) -s -f tb/bench.mk bench-verilator || failed=1; \
 	$(MAKE) -s -f tb/bench.mk xprop || failed=1; \
 	$(MAKE) -s -f tb/bench.mk xprop-bad || failed=1; \
+	$(MAKE) -s -f tb/bench.mk chain-rule-bad || failed=1; \
 	[ $$failed -eq 0 ]
 
 # Four-state check after reset
@@ -118,3 +125,12 @@ xprop-bad: $(BENCH_BUILD)/xprop.f
 	grep '^XPROP' $(BENCH_BUILD)/xprop_bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^XPROP FAIL' $(BENCH_BUILD)/xprop_bad.log; then echo "xprop-bad: failed as it must"; \
 	else echo "xprop-bad: the forced X went unseen"; exit 1; fi
+
+# The partition input rule must fail when a second end-of-event follows the first too closely
+chain-rule-bad: $(BENCH_BUILD)/files.f
+	@echo "== chain-rule-bad: $(RULE_CASE) must fail"
+	@$(SIM_BENCH) -f $(BENCH_BUILD)/files.f $(RULE_CASE) --top chain_gap_forced --seed $(SEED) +test=latency $(PERIOD) \
+	  > $(BENCH_BUILD)/chain_rule_bad.log 2>&1; \
+	grep -m 2 'chain gap case\|BENCH FAIL.*u_input_check' $(BENCH_BUILD)/chain_rule_bad.log; \
+	if grep -q 'BENCH FAIL.*u_chain1.u_input_check' $(BENCH_BUILD)/chain_rule_bad.log; then echo "chain-rule-bad: failed as it must"; \
+	else echo "chain-rule-bad: the forced end-of-event went unseen"; exit 1; fi

@@ -200,17 +200,28 @@ module gdr_tb;
   bit core_reset_low = 1;
   longint core_fall_edge = 0;
   longint core_rise_edge = 1 << 40;
+  event core_reset_fell;
+  event core_reset_rose;
 
   bit reg_reset_low = 1;
   longint reg_fall_cycle = 0;
-  bit reg_reset_active = 1;
-  bit reg_reset_overlapped = 1;
-  int reg_edges_since_rise = 0;
   longint reg_reset_end_edge = -1;
   longint reg_rise_cycle = -1;
   longint reg_edge = -1;
+  longint test_mode_edge = -1;
   int axi_epoch = 0;
+  event reg_reset_fell;
+  event reg_reset_rose;
   event reg_reset_ended;
+
+  // Register reset path: the pending flag, its two-flop chain on reg_clk and its synchronizer into
+  // the core domain. UNKNOWN marks a flop that nothing has set since power-up.
+  localparam int UNKNOWN = 2;
+  int reg_pending = 1;
+  int reg_first = UNKNOWN;
+  int reg_active = UNKNOWN;
+  int pending_sync = UNKNOWN;
+  int pending_core = UNKNOWN;
 
   // Sample the AXI outputs at every clk edge, and tell the master once reg_clk_out is seen high
   logic sampled_awready;
@@ -235,19 +246,39 @@ module gdr_tb;
     #(high_ns / 4.0);
     if (reg_clk_out === 1'b1) begin
       reg_edge = cycle;
-      register_edge();
       -> reg_tick;
     end
   end
 
-  function automatic void register_edge();
-    if (!reg_reset_low && reg_reset_active) begin
-      reg_edges_since_rise++;
-      if (reg_edges_since_rise == 3) begin
-        reg_reset_active = 0;
-        reg_reset_end_edge = cycle;
-        -> reg_reset_ended;
-      end
+  // Step the register reset path by one core edge
+  function automatic void reset_path_edge(bit register_edge);
+    int pending_before;
+    int active_before;
+    pending_before = reg_pending;
+
+    // flag synchronizer, held set while the core reset is in effect
+    if (!test_mode && cycle > core_fall_edge && cycle <= core_rise_edge + 1) begin
+      pending_sync = 1;
+      pending_core = 1;
+    end else begin
+      pending_core = pending_sync;
+      pending_sync = pending_before;
+    end
+
+    if (test_mode && test_mode_edge >= 0 && cycle >= test_mode_edge && !register_edge)
+      fail("reg_clk_out missed a core edge in test mode");
+    if (!register_edge) return;
+
+    // The flag clears at the first register edge with the input high and the reset in effect
+    active_before = reg_active;
+    if (reg_reset_low) reg_pending = 1;
+    else if (active_before == 1) reg_pending = 0;
+    else if (active_before == UNKNOWN && reg_pending != 0) reg_pending = UNKNOWN;
+    reg_active = reg_first;
+    reg_first = pending_before;
+    if (active_before != 0 && reg_active == 0) begin
+      reg_reset_end_edge = cycle;
+      -> reg_reset_ended;
     end
   endfunction
 
@@ -317,25 +348,19 @@ module gdr_tb;
     return outstanding_words(s) <= EVENT_WORDS && pending[s].size() < END_QUEUE_ENTRIES;
   endfunction
 
-  // Up to three core cycles after s_axi_aresetn falls, the sectors may still admit with the old values
-  function automatic bit in_register_reset_window();
-    return reg_reset_low && !reg_reset_overlapped && cycle - reg_fall_cycle <= 3;
+  // Until the flag reaches the sectors, the registers still hold their values from before the reset
+  function automatic bit register_values_old();
+    return reg_reset_low || reg_pending != 0;
   endfunction
 
-  // Decide admission for a first word sampled at this edge
+  // Decide admission for a first word sampled at this edge, which the sector judges at the next edge
   function automatic admission_t decide_admission(int s);
-    if (in_register_reset_window()) return enable_before_reset[s] ? ADMIT_MAYBE : ADMIT_NO;
-    // In the register cycle before the reset's last edge the sectors may already reopen
-    if (!reg_reset_low && reg_reset_active && !reg_reset_overlapped && reg_edges_since_rise >= 2)
-      return reg_enable[s] ? ADMIT_MAYBE : ADMIT_NO;
-    if (reg_reset_low || reg_reset_active) return ADMIT_NO;
-    // Admission reopens within the core cycle on either side of the edge that ends the register reset
-    if (!reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle < reg_reset_end_edge - 1) return ADMIT_NO;
-    if (!reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle <= reg_reset_end_edge + 1)
-      return reg_enable[s] ? ADMIT_MAYBE : ADMIT_NO;
-    // The end of a register reset given while the register clock was stopped has no stated edge
-    if (reg_reset_overlapped && reg_reset_end_edge >= 0 && cycle < reg_reset_end_edge + 8) return ADMIT_MAYBE;
-    if (!reg_enable[s]) return ADMIT_NO;
+    bit enabled;
+    enabled = register_values_old() ? enable_before_reset[s] : reg_enable[s];
+    if (pending_core == UNKNOWN || (!test_mode && reg_active == UNKNOWN))
+      return (enabled || reg_enable[s]) ? ADMIT_MAYBE : ADMIT_NO;
+    if (pending_core == 1 || (!test_mode && reg_active == 1)) return ADMIT_NO;
+    if (!enabled) return ADMIT_NO;
     if (admission_certain(s)) return ADMIT_YES;
     return ADMIT_MAYBE;
   endfunction
@@ -409,7 +434,7 @@ module gdr_tb;
           event_start_edge[s] = edge_index;
           open_event[s].admission = decide_admission(s);
           open_event[s].add_threshold(int'(reg_threshold));
-          if (in_register_reset_window()) open_event[s].add_threshold(int'(threshold_before_reset));
+          if (register_values_old()) open_event[s].add_threshold(int'(threshold_before_reset));
         end
         open_event[s].offered++;
         if (open_event[s].admission == ADMIT_NO) begin
@@ -602,8 +627,11 @@ module gdr_tb;
     end
   end
 
-  // Model the beats at the edge that samples them, so that resets and register writes are seen as the dut sees them
+  // Model the beats at the edge that samples them, so that resets and register writes are seen as the dut
+  // sees them. Wait until the edge's register clock pulse can be seen, because the reset path steps on it.
   always @(posedge clk) begin
+    #(high_ns / 8.0);
+    reset_path_edge(reg_clk_out === 1'b1);
     snapshot_counts();
     for (int s = 0; s < SECTORS; s++) model_beat(s, driven[s].valid, driven[s].data, driven[s].eoe);
   end
@@ -986,6 +1014,13 @@ module gdr_tb;
     end
   endfunction
 
+  // A read issued as the register reset ends is accepted at the next register edge
+  function automatic void check_first_transfer(longint accept_edge);
+    if (accept_edge != reg_reset_end_edge + 2)
+      fail($sformatf("read issued as the register reset ended at edge %0d accepted at edge %0d, expected %0d",
+                     reg_reset_end_edge, accept_edge, reg_reset_end_edge + 2));
+  endfunction
+
   task automatic check_register(logic [7:0] addr, int delay = 0, bit at_edge = 0);
     logic [31:0] data;
     logic [1:0] resp;
@@ -1135,13 +1170,22 @@ module gdr_tb;
     @(drain_finished);
   endtask
 
+  // Change the resets a quarter of the low phase after the falling edge. An asynchronous input that
+  // changes in the time step of a clock edge races that edge, and Verilator then loses the flag's
+  // asynchronous set while a bench process waits on the same input.
+  task automatic wait_reset_point();
+    @(negedge clk);
+    #(low_ns / 4.0);
+  endtask
+
   // Resets
   task automatic core_reset(int length, bit with_register = 0);
-    @(negedge clk);
+    wait_reset_point();
     rst_n = 1'b0;
     core_reset_low = 1;
     core_fall_edge = cycle + 1;
     core_rise_edge = 1 << 40;
+    -> core_reset_fell;
     if (with_register) register_reset_fall();
     for (int s = 0; s < SECTORS; s++) begin
       pending[s].delete();
@@ -1153,11 +1197,12 @@ module gdr_tb;
       overflow_low[s] = 0;
       overflow_high[s] = 0;
     end
-    if (reg_reset_low) reg_reset_overlapped = 1;
     repeat (length) @(negedge clk);
+    #(low_ns / 4.0);
     rst_n = 1'b1;
     core_reset_low = 0;
     core_rise_edge = cycle + 1;
+    -> core_reset_rose;
     if (with_register) register_reset_rise();
     if (with_register) $display("[%0d] core and register reset from edge %0d to edge %0d", cycle, core_fall_edge, core_rise_edge);
     else $display("[%0d] core reset from edge %0d to edge %0d", cycle, core_fall_edge, core_rise_edge);
@@ -1169,15 +1214,17 @@ module gdr_tb;
     s_axi_aresetn = 1'b0;
     reg_fall_cycle = cycle;
     reg_reset_low = 1;
-    reg_reset_active = 1;
-    reg_reset_overlapped = core_reset_low;
-    reg_edges_since_rise = 0;
+    reg_pending = 1;
+    -> reg_reset_fell;
     axi_epoch++;
     s_axi_awvalid <= 1'b0;
     s_axi_wvalid <= 1'b0;
     s_axi_arvalid <= 1'b0;
     s_axi_bready <= 1'b0;
     s_axi_rready <= 1'b0;
+
+    // Test mode holds the register domain's reset off, so the registers keep their values
+    if (test_mode) return;
     previous_threshold = THRESHOLD_RESET;
     previous_enable = 4'hF;
     reg_change_edge = cycle;
@@ -1190,23 +1237,26 @@ module gdr_tb;
     s_axi_aresetn = 1'b1;
     reg_rise_cycle = cycle;
     reg_reset_low = 0;
-    if (core_reset_low) reg_reset_overlapped = 1;
+    -> reg_reset_rose;
   endfunction
 
   task automatic register_reset(int length);
-    @(negedge clk);
+    wait_reset_point();
     register_reset_fall();
-    repeat (length) begin
-      @(negedge clk);
-      if (core_reset_low) reg_reset_overlapped = 1;
-    end
+    repeat (length) @(negedge clk);
+    #(low_ns / 4.0);
     register_reset_rise();
     $display("[%0d] register reset for %0d cycles", cycle, length);
   endtask
 
-  // Ready outputs must stay low while the register reset is pending or in effect
+  // Ready and valid outputs must stay low while the register reset input is low, the flag is set or
+  // the register domain is in reset
+  function automatic bit axi_closed();
+    return reg_reset_low || reg_pending == 1 || (!test_mode && reg_active == 1);
+  endfunction
+
   always @(negedge clk) begin
-    if (checking && (reg_reset_low || reg_reset_active) && cycle > reg_fall_cycle) begin
+    if (checking && axi_closed()) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0
           || s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
         fail($sformatf("AXI handshake outputs not 0 in register reset: awready %b wready %b arready %b bvalid %b rvalid %b",
@@ -1217,11 +1267,11 @@ module gdr_tb;
   // Start-up: both resets low from time 0, released together
   task automatic power_up();
     repeat (6) @(negedge clk);
+    #(low_ns / 4.0);
     rst_n = 1'b1;
     core_reset_low = 0;
     core_rise_edge = cycle + 1;
     register_reset_rise();
-    reg_reset_overlapped = 1;
     checking = 1;
     check_register(ADDR_THRESHOLD);
     check_register(ADDR_ENABLE);
@@ -1459,6 +1509,36 @@ module gdr_tb;
       check_counters();
     end
 
+    // Buffer full to its last entry. Four one-track events wait in the FIFO while out_ready is low, so
+    // the tag queue is full and a fifth event waits in the chain for a tag. Two 128-word events behind
+    // it fill the buffer, and the idle fitter data that follows must not reach the oldest buffered word.
+    ready_percent = 0;
+    for (int s = 0; s < SECTORS; s++) begin
+      admitted_batch[s].delete();
+      dropped_batch[s].delete();
+      for (int index = 0; index < 4; index++) begin
+        gdr_tracks::kept_event(2, 1, words);
+        push_event(s, words, EOE_WITH_LAST, 0);
+        push_idle(s, D + 4);
+      end
+      for (int index = 0; index < 3; index++) begin
+        gdr_tracks::kept_event(EVENT_WORDS, 4, words);
+        push_event(s, words, EOE_WITH_LAST, 0);
+        if (index == 0) push_idle(s, 10);
+      end
+      push_idle(s, 100);
+    end
+    wait_all_sent();
+    $display("[%0d] overflow: buffers full behind full tag queues, releasing", cycle);
+    ready_percent = 100;
+    drain();
+    for (int s = 0; s < SECTORS; s++) begin
+      if (admitted_batch[s].size() != 7 || dropped_batch[s].size() != 0)
+        fail($sformatf("sector %0d: %0d of 7 events admitted and %0d dropped, so the buffer did not fill", s,
+                       admitted_batch[s].size(), dropped_batch[s].size()));
+    end
+    check_counters();
+
     // Every later event leaves whole
     ready_percent = 60;
     for (int index = 0; index < 4; index++) begin
@@ -1508,6 +1588,17 @@ module gdr_tb;
       drain(80);
     end
     $display("[%0d] last: duplicates replace the kept track of every stage", cycle);
+
+    // Replacements that also match the next stage's kept track, which they pass in the train
+    for (int first = 0; first < 2; first++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        gdr_tracks::bridge_event(D, first, words);
+        push_event(s, words, s % 2 == 0 ? EOE_WITH_LAST : EOE_ALONE, s);
+        push_idle(s, 3);
+      end
+      drain(80);
+    end
+    $display("[%0d] last: replacements that match the next stage's kept track", cycle);
 
     // Deep events back to back while the receiver stalls, so that every stage emits under back-pressure
     ready_percent = 30;
@@ -1961,8 +2052,7 @@ module gdr_tb;
     fork
       core_reset(4);
       begin
-        wait (rst_n === 1'b0);
-        wait (rst_n === 1'b1);
+        @(core_reset_rose);
         @(posedge clk);
         for (int s = 0; s < SECTORS; s++) begin
           gdr_tracks::kept_event(5, 2, words);
@@ -1973,8 +2063,7 @@ module gdr_tb;
         end
       end
       begin
-        wait (rst_n === 1'b0);
-        wait (rst_n === 1'b1);
+        @(core_reset_rose);
         check_register(ADDR_THRESHOLD);
       end
     join
@@ -2072,12 +2161,13 @@ module gdr_tb;
       begin
         logic [1:0] resp;
         bit aborted;
-        wait (s_axi_aresetn === 1'b0);
+        @(reg_reset_fell);
         @(reg_reset_ended);
         axi_read(ADDR_THRESHOLD, 0, data, resp, edge_index, aborted, 1);
         judge_read(ADDR_THRESHOLD, data, resp, edge_index, aborted);
         $display("[%0d] resets: read issued as the register reset ended at edge %0d, accepted at edge %0d", cycle,
                  reg_reset_end_edge, edge_index);
+        check_first_transfer(edge_index);
       end
     join
     drain(60);
@@ -2114,7 +2204,8 @@ module gdr_tb;
     clear_against_increment();
     $display("[%0d] edges: COUNTER_CLEAR against an end-of-event", cycle);
 
-    // First word in each cycle around the end of a register reset
+    // First word in each cycle around the end of a register reset. A word sampled at the edge that
+    // ends the reset or later is admitted, one sampled before it is dropped.
     for (int delay = 0; delay < 12; delay++) begin
       bit admitted;
       bit expected;
@@ -2123,8 +2214,7 @@ module gdr_tb;
       fork
         register_reset(4);
         begin
-          wait (s_axi_aresetn === 1'b0);
-          wait (s_axi_aresetn === 1'b1);
+          @(reg_reset_rose);
           @(posedge clk);
           push_idle(2, delay);
           push_event(2, words, EOE_WITH_LAST, 0);
@@ -2132,35 +2222,196 @@ module gdr_tb;
       join
       drain(60);
       admitted = admitted_batch[2].size() > 0;
-      expected = event_start_edge[2] > reg_reset_end_edge;
-      $display("[%0d] edges: register reset ended at edge %0d, input rose at %0d, first word of sector 2 at edge %0d, admitted %0d", cycle,
-               reg_reset_end_edge, reg_rise_cycle, event_start_edge[2], admitted);
-      if (admitted != expected && (event_start_edge[2] < reg_reset_end_edge - 1 || event_start_edge[2] > reg_reset_end_edge + 1))
+      expected = event_start_edge[2] >= reg_reset_end_edge;
+      $display("[%0d] edges: register reset ended at edge %0d, input rose after edge %0d, first word of sector 2 at edge %0d, admitted %0d",
+               cycle, reg_reset_end_edge, reg_rise_cycle, event_start_edge[2], admitted);
+      if (admitted != expected)
         fail($sformatf("sector 2: first word at edge %0d, register reset ended at edge %0d: admitted %0d, expected %0d",
                        event_start_edge[2], reg_reset_end_edge, admitted, expected));
     end
     check_counters();
     $display("[%0d] edges: first word around the end of a register reset", cycle);
 
-    // First word in each cycle after the register reset input falls. Up to three cycles the
-    // sector may still admit with the old values, and from then on it must drop the event.
-    for (int delay = 0; delay < 14; delay++) begin
+    // First word in each cycle after the register reset input falls. Only a word sampled at the first
+    // edge after the fall is admitted, with the old register values.
+    for (int delay = 0; delay < 8; delay++) begin
+      bit admitted;
       admitted_batch[2].delete();
       gdr_tracks::kept_event(4, 2, words);
+      @(posedge clk);
       fork
         register_reset(6);
         begin
-          wait (s_axi_aresetn === 1'b0);
           push_idle(2, delay);
           push_event(2, words, EOE_WITH_LAST, 0);
         end
       join
       drain(60);
-      $display("[%0d] edges: first word of sector 2 at edge %0d, %0d cycles after the register reset fell at %0d, reset ended at %0d",
-               cycle, event_start_edge[2], event_start_edge[2] - reg_fall_cycle, reg_fall_cycle, reg_reset_end_edge);
+      admitted = admitted_batch[2].size() > 0;
+      $display("[%0d] edges: first word of sector 2 at edge %0d, register reset fell after edge %0d and ended at %0d, admitted %0d",
+               cycle, event_start_edge[2], reg_fall_cycle, reg_reset_end_edge, admitted);
+      if (admitted != (event_start_edge[2] == reg_fall_cycle + 1))
+        fail($sformatf("sector 2: first word at edge %0d, register reset fell after edge %0d: admitted %0d, expected %0d",
+                       event_start_edge[2], reg_fall_cycle, admitted, event_start_edge[2] == reg_fall_cycle + 1));
     end
     check_counters();
     $display("[%0d] edges: first word after the register reset falls", cycle);
+
+    reset_inside_core_reset();
+  endtask
+
+  // A register reset pulse of minimum length while a core reset has stopped the register clock. The
+  // flag holds the reset until the clock restarts, and the sectors stay closed until it ends.
+  task automatic reset_inside_core_reset();
+    logic [63:0] words[$];
+    int offsets[SECTORS] = '{0, 6, 7, 8};
+    bit read_done;
+    write_register(ADDR_THRESHOLD, 2);
+    write_register(ADDR_ENABLE, 32'h9);
+    check_register(ADDR_THRESHOLD);
+    check_register(ADDR_ENABLE);
+    for (int s = 0; s < SECTORS; s++) admitted_batch[s].delete();
+
+    // Read as the register reset ends
+    read_done = 0;
+    fork
+      begin
+        logic [31:0] data;
+        logic [1:0] resp;
+        longint edge_index;
+        bit aborted;
+        @(reg_reset_fell);
+        @(reg_reset_ended);
+        axi_read(ADDR_THRESHOLD, 0, data, resp, edge_index, aborted, 1);
+        judge_read(ADDR_THRESHOLD, data, resp, edge_index, aborted);
+        check_first_transfer(edge_index);
+        read_done = 1;
+      end
+    join_none
+
+    fork
+      core_reset(10);
+      begin
+        @(core_reset_fell);
+        repeat (2) @(negedge clk);
+        register_reset(4);
+      end
+    join
+
+    // Resynchronize every sector at the first edge allowed, then one first word a sector
+    for (int s = 0; s < SECTORS; s++) begin
+      words = {};
+      push_idle(s, 2);
+      push_event(s, words, EOE_ALONE, 0);
+      gdr_tracks::kept_event(5, 2, words);
+      push_idle(s, offsets[s]);
+      push_event(s, words, EOE_WITH_LAST, 0);
+    end
+    wait (read_done);
+    drain(60);
+    for (int s = 0; s < SECTORS; s++) begin
+      bit admitted;
+      bit expected;
+      admitted = admitted_batch[s].size() > 0;
+      expected = event_start_edge[s] >= reg_reset_end_edge;
+      $display("[%0d] edges: core reset to edge %0d, register reset ended at edge %0d, first word of sector %0d at edge %0d, admitted %0d",
+               cycle, core_rise_edge, reg_reset_end_edge, s, event_start_edge[s], admitted);
+      if (admitted != expected)
+        fail($sformatf("sector %0d: first word at edge %0d, register reset ended at edge %0d: admitted %0d, expected %0d",
+                       s, event_start_edge[s], reg_reset_end_edge, admitted, expected));
+    end
+    check_register(ADDR_THRESHOLD);
+    check_register(ADDR_ENABLE);
+    check_counters();
+    $display("[%0d] edges: register reset inside a core reset", cycle);
+  endtask
+
+  // Test mode with scan_en low: reg_clk follows every core edge, and both synchronized resets are held off
+  task automatic run_testmode();
+    logic [63:0] words[$];
+    logic [31:0] data;
+    longint edge_index;
+    bit same;
+    ready_percent = 80;
+
+    // Enter test mode while the clock is low
+    wait_reset_point();
+    test_mode = 1'b1;
+    test_mode_edge = cycle + 1;
+    wait_cycles(4);
+    $display("[%0d] testmode: test_mode high from edge %0d", cycle, test_mode_edge);
+
+    // Register access at the core rate
+    write_register(ADDR_THRESHOLD, 2);
+    check_register(ADDR_THRESHOLD);
+    write_register(ADDR_ENABLE, 32'hB);
+    check_register(ADDR_ENABLE);
+    for (int trial = 0; trial < 6; trial++) begin
+      write_against_read(trial % 2 ? ADDR_ENABLE : ADDR_THRESHOLD, trial % 2 ? 32'hB : 32'(2 + trial / 2), trial % 3, same);
+    end
+    write_register(ADDR_THRESHOLD, 4);
+    random_traffic(3, 24);
+    drain(100);
+    check_counters();
+    write_register(ADDR_CLEAR, 32'h5);
+    check_counters();
+    read_against_increment(ADDR_EVENTS + 8'h4);
+    $display("[%0d] testmode: register access and traffic", cycle);
+
+    // Register reset: the flag closes the AXI ports and the sectors, and the registers keep their values
+    for (int delay = 0; delay < 8; delay++) begin
+      bit admitted;
+      bit expected;
+      logic [1:0] resp;
+      bit aborted;
+      for (int s = 0; s < SECTORS; s++) admitted_batch[s].delete();
+      gdr_tracks::kept_event(4, 2, words);
+      @(posedge clk);
+      fork
+        register_reset(4);
+        begin
+          push_idle(0, delay);
+          push_event(0, words, EOE_WITH_LAST, 0);
+        end
+        begin
+          @(reg_reset_rose);
+          axi_read(ADDR_THRESHOLD, 0, data, resp, edge_index, aborted, 1);
+          judge_read(ADDR_THRESHOLD, data, resp, edge_index, aborted);
+          if (edge_index != reg_rise_cycle + 2)
+            fail($sformatf("test mode: read issued as s_axi_aresetn rose after edge %0d accepted at edge %0d, expected %0d",
+                           reg_rise_cycle, edge_index, reg_rise_cycle + 2));
+        end
+      join
+      gdr_tracks::kept_event(4, 2, words);
+      push_event(1, words, EOE_WITH_LAST, 0);
+      drain(60);
+      admitted = admitted_batch[0].size() > 0;
+      expected = event_start_edge[0] == reg_fall_cycle + 1 || event_start_edge[0] >= reg_rise_cycle + 3;
+      $display("[%0d] testmode: register reset after edge %0d to after edge %0d, first word of sector 0 at edge %0d, admitted %0d",
+               cycle, reg_fall_cycle, reg_rise_cycle, event_start_edge[0], admitted);
+      if (admitted != expected)
+        fail($sformatf("test mode: first word of sector 0 at edge %0d, register reset after edge %0d to after edge %0d: admitted %0d, expected %0d",
+                       event_start_edge[0], reg_fall_cycle, reg_rise_cycle, admitted, expected));
+    end
+    check_register(ADDR_THRESHOLD);
+    check_register(ADDR_ENABLE);
+    check_counters();
+    $display("[%0d] testmode: register reset keeps THRESHOLD and SECTOR_ENABLE", cycle);
+
+    // Core reset pulse in mid-event, which test mode holds off
+    for (int s = 0; s < SECTORS; s++) begin
+      gdr_tracks::kept_event(40, 6, words);
+      push_event(s, words, EOE_ALONE, 1);
+    end
+    wait_cycles(20);
+    wait_reset_point();
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    #(low_ns / 4.0);
+    rst_n = 1'b1;
+    drain();
+    check_counters();
+    $display("[%0d] testmode: core reset held off", cycle);
   endtask
 
   // Main sequence
@@ -2182,6 +2433,7 @@ module gdr_tb;
       "axi": run_axi();
       "enable": run_enable();
       "edges": run_edges();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test));
     endcase
     drain(100);

@@ -262,6 +262,22 @@ package gdr_tb_pkg;
       end
     endfunction
 
+    // Event of kept distinct tracks at poor chi-square, then for every other stage, from first on, a
+    // better track made of layers 0 to 2 of its kept track and layers 3 to 5 of the next one. At
+    // threshold 3 each replaces its own stage's track, and while draining it passes the next stage as
+    // a duplicate of the track kept there.
+    static function void bridge_event(int kept, int first, output logic [63:0] words[$]);
+      logic [63:0] bases[$];
+      words = {};
+      distinct_tracks(kept, 0, bases);
+      foreach (bases[index]) begin
+        bases[index][33:30] = 4'($urandom_range(10, 15));
+        words.push_back(bases[index]);
+      end
+      for (int index = first; index < kept - 1; index += 2)
+        words.push_back(make_word({bases[index + 1][29:15], bases[index][14:0]}, $urandom_range(0, 5)));
+    endfunction
+
     // Shuffle all but the first track
     static function void shuffle_tail(ref logic [63:0] words[$]);
       for (int index = words.size() - 1; index > 1; index--) begin
