@@ -54,11 +54,13 @@ module gdr_clock_reset (
 
   // Set the pending flag at once and keep it until the register logic has
   // seen its reset. A reset given while reg_clk is stopped is then applied
-  // when the clock restarts.
+  // when the clock restarts. Both synchronizer stages must hold the reset
+  // before the flag clears, because at power-up a stale 1 in the last stage
+  // alone would end the reset before it reached the register logic.
   always_ff @(posedge reg_clk or negedge s_axi_aresetn) begin
     if (!s_axi_aresetn) begin
       reg_reset_pending <= 1'b1;
-    end else if (reg_reset_active) begin
+    end else if (reg_reset_active && reg_reset_first) begin
       reg_reset_pending <= 1'b0;
     end
   end
