@@ -257,10 +257,14 @@ proc routed_estimate {} {
 
 # Delay the cells until each one's mean arrival is within the tolerance of the
 # latest at the start. Each round adds whole delay cells, or short buffers for
-# the rest, and learns each cell's delay from what the last round moved.
+# the rest, and learns each cell's delay from what the last round moved, never
+# below its first estimate. Padding many ends of one tap at once lightens the
+# tap's net and makes every end on it earlier, so a cell's delay reads short,
+# and one run of the tree stage overshot the target by 0.6 ns on it.
 proc balance {label cells {target ""}} {
   global clock_delay_cell clock_trim_cell clock_balance_tolerance clock_balance_rounds
-  set step [dict create $clock_delay_cell 0.9 $clock_trim_cell 0.25]
+  set first_step [dict create $clock_delay_cell 0.9 $clock_trim_cell 0.25]
+  set step $first_step
   set padded {}
   for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
     routed_estimate
@@ -274,7 +278,7 @@ proc balance {label cells {target ""}} {
       dict lappend moved $cell [expr {([dict get $arrivals $inst] - $before) / $count}]
     }
     dict for {cell delays} $moved {
-      dict set step $cell [mean $delays]
+      dict set step $cell [expr {max([mean $delays], [dict get $first_step $cell])}]
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $arrivals]]
