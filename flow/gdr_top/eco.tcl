@@ -41,8 +41,10 @@ set before [cell_places]
 # Repair on sign-off's wires, only what fails
 # Hold repair mends only the ends that miss the ECO's own small margin. Timed
 # on sign-off's parasitics the round needs little in hand, and with the clock
-# tree stage's margin it padded some 4,900 ends that already passed.
-set eco_hold_margin 0.03
+# tree stage's margin it padded some 4,900 ends that already passed. Routing
+# the mended nets again moved their hold by up to 0.04 ns, which a margin of
+# 0.03 ns did not cover.
+set eco_hold_margin 0.06
 global_route -start_incremental
 if {$limit_misses} {
   repair_limits {func 0 shift 1} 0
