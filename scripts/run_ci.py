@@ -11,6 +11,7 @@ STEPS = [
     ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function"),
     ("signoff-chain-design", "signoff run signoff/gdr_chain.toml --only lock,design --out build/ci/signoff_chain_design"),
     ("bench-xprop", "make -f tb/bench.mk xprop xprop-bad"),
+    ("bench-partition-rule", "make -f tb/bench.mk bench-verilator chain-rule-bad"),
     ("chain-place", "make chain-place"),
     ("chain-tests", "make chain-tests"),
     ("chain-check-floorplan", "make chain-check-floorplan"),
