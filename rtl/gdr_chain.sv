@@ -114,7 +114,16 @@ module gdr_chain
 
   // check one last per end-of-event
 `ifndef SYNTHESIS
+  // Judge it only once a reset has cleared the stages, because a netlist
+  // simulation of the top may start the partition from any state.
   logic end_open;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +133,7 @@ module gdr_chain
         end_open <= 1'b1;
       end
 
-      if (link_train[CHAIN_DEPTH] && link_last[CHAIN_DEPTH]) begin
+      if (link_train[CHAIN_DEPTH] && link_last[CHAIN_DEPTH] && reset_seen) begin
         assert (end_open)
         else $error("gdr_chain: second kept_last after one end-of-event");
         end_open <= 1'b0;
