@@ -48,10 +48,11 @@ cell-sessions:
 	$(call cell_session,gdr_chain,$(CELL_RUNS)/gdr_chain)
 	$(call cell_session,gdr_top,$(CELL_RUNS)/gdr_top)
 
-# Generated documents name the run and the commit, + marking uncommitted changes.
-# Each is written only when its check passes.
+# Generated documents name the run and the commit, + marking uncommitted changes
+# other than the run's own records. Each is written only when its check passes.
 RUN ?= local
-COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --porcelain)" || echo +)
+GENERATED_RECORDS := doc/clock_report.rst doc/cell_counts.rst runs/signoff.csv
+COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --porcelain -- . $(addprefix ':!',$(GENERATED_RECORDS)))" || echo +)
 
 flat-clocks: flat-sessions cell-sessions
 	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
