@@ -49,19 +49,40 @@ the same GDS.
 Clock tree
 ----------
 
-The tree is built from the ``clk`` pin in the middle of the south edge. The top's
-tree reaches each partition's ``clk`` pin earlier than its own registers by the
-partition's insertion delay, so that delay must be small and the same at every
-register. The tree is therefore built with a bound on skew of 0.10 ns, without which
-the builder would trade skew for slack. Leaf buffers drive at most 24 registers within
-60 um, from clkbuf_4 to clkbuf_16, with a clkbuf_16 at the root. Larger clusters cut
-the insertion delay by about 0.2 ns but let the clock slew at the registers reach
-0.27 ns at ss.
+The tree is built by script from the ``clk`` pin in the middle of the south edge,
+and every register sits four cells from the pin. The top's tree reaches each
+partition's ``clk`` pin earlier than its own registers by the partition's insertion
+delay, so that delay must be small and the same at every register, and each clock
+buffer costs 0.3 to 0.6 ns at ss.
 
-Every clock gate's output gets a tree of its own. The builder may leave a gate with
-ten sinks or fewer unbuffered, which sign-off counts as a missing tree, so the stage
-inserts a buffer on any gate output that has none. In the current netlist none needed
-one.
+**Spine.** A clkbuf_16 under the pin drives one net up the fold's middle, in the
+20 um spine that the stage boxes leave free. Ten clkbuf_16 on it, one at the middle
+height of each band of four stages, clock that band. The spine's wire adds only a
+few picoseconds from the first band to the last, so the bands need no balancing.
+
+**Gates.** Each clock gate is sized to sdlclkp_4, and its registers are split
+across the longer side of their box into leaves of at most 32, each behind a
+clkbuf_16 at its middle. The gate is moved between its leaves, so that its output
+wire stays short. Two leaves and a short gate output took about 0.3 ns off one
+clkbuf_16 across the stage, and the gate's own two levels of the tree builder
+before.
+
+**Free-running registers.** The registers without a gate (slot and kept flags,
+stall, threshold) hang from a clkbuf_4 on their band's buffer, in place of a gate,
+and from leaves of at most 16 registers behind it, so that they arrive with the
+gated registers.
+
+The tree's cells are then fixed and kept under ``dont_touch``. The figures of the
+routed partition at each corner, with the derates (early 0.95, late 1.05):
+
+========================  ===========  ===========  ===========
+Figure                    ss_100C      tt_025C      ff_n40C
+========================  ===========  ===========  ===========
+Insertion delay (ns)      1.41-1.73    0.79-0.96    0.54-0.65
+========================  ===========  ===========  ===========
+
+Before, the tree builder took 2.48 to 2.80 ns at ss through seven cells, as the run
+record *Clock tree rebuilt for insertion* shows.
 
 Before the tree is built, each port buffer is moved to the first row under its pin.
 The placer draws these buffers toward their loads, up to 465 um away, and a long wire
@@ -75,20 +96,21 @@ Setup is then repaired at ss with a margin of 0.05 ns and hold at ff with a marg
 0.04 ns below the flow's estimate at this stage, so the hold margin leaves about
 0.08 ns.
 
-The tree has 566 buffers on seven levels. Sign-off reads these figures in mode
-``func``, with the insertion delay as the mean arrival at the registers:
+The tree has 203 buffers and 81 gates, four cells deep from the pin. Sign-off reads
+these figures in mode ``func`` in run ``chain-whole-5``, with the insertion delay as
+the mean arrival at the registers:
 
 ========================  ===========  ===========  ===========
 Figure                    ss_100C      tt_025C      ff_n40C
 ========================  ===========  ===========  ===========
-Insertion delay (ns)      2.52         1.41         0.95
-Setup slack (ns)          4.040        4.965        5.375
-Hold slack (ns)           0.377        0.171        0.083
+Insertion delay (ns)      1.68         0.93         0.63
+Setup slack (ns)          4.932        5.945        6.274
+Hold slack (ns)           0.200        0.115        0.070
 ========================  ===========  ===========  ===========
 
-The skew is 0.14 ns, and the clock slew at the registers 94 ps at tt (limit 150 ps).
-With 2.52 ns inside the partition at ss, the top's tree has 3.48 ns from its ``clk``
-pin to each partition pin within the flat limit of 6.0 ns.
+The skew is 0.17 ns, and the clock slew at the registers 121 ps. With 1.68 ns inside
+the partition at ss, the top's tree reaches each partition pin at about 2.3 ns, where
+the old tree of 2.52 ns left it 3.1 ns.
 
 Routing
 -------
@@ -169,25 +191,27 @@ part of ``make chain-tests``.
 Sign-off results
 ----------------
 
+The results below are from the whole sign-off run ``chain-whole-5`` (commit aca670b,
+built from a clean checkout).
+
 =================================  ================================================
 Figure                             Value
 =================================  ================================================
-Setup slack, func, ss              +4.040 ns (TNS 0)
-Hold slack, func, ff               +0.083 ns (TNS 0)
-Setup slack, shift, ss             +21.374 ns
-Hold slack, shift, ff              +0.083 ns
-Cells (no fill or taps)            13,027
-Cell area                          208,236 um2
-Utilization                        50.7% of the core, taps included
-Wire length                        494,847 um
+Setup slack, func, ss              +4.932 ns (TNS 0)
+Hold slack, func, ff               +0.070 ns (TNS 0)
+Setup slack, shift, ss             +21.472 ns
+Hold slack, shift, ff              +0.074 ns
+Cells (no fill or taps)            12,683
+Cell area                          205,277 um2
+Utilization                        50.0% of the core, taps included
+Wire length                        516,367 um
 Router violations                  0
 Antenna                            no violation
 DRC, LVS                           pass
-Power, tt                          6.34 mW
-Static IR drop                     0.01%
+Power                              5.95 mW
+Static IR drop                     0.009%
 =================================  ================================================
 
-The timing, layout, decks and logic groups pass. The function checks (testbench,
-coverage, mutants and gate-level simulation) are left out, because the testbench runs
-the partition inside the top and is brought up with it. The power figure rests on that
-testbench's workload. Density was not checked.
+Every check passes. The function checks run the top's testbench, which holds the
+partition four times. The power figure rests on that testbench's workload. Density
+was not checked.

@@ -54,28 +54,33 @@ twelve.
 Clock tree
 ----------
 
-The clock enters at ``clk`` on the west edge, at the height of the band. The
-partitions' own trees take 2.24 to 2.39 ns at ss (from the ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs of their Liberty views), so the top must reach each
-partition pin that much earlier than its own registers. The tree is therefore built in
-three parts: a trunk placed by script, trees below its taps from the tree builder, and
-delay cells that set the arrival of each tap.
+The clock enters at ``clk`` on the west edge, at the height of the band. Each
+clock buffer costs 0.3 to 0.6 ns at ss whatever it drives, so the tree is built
+for few cells between the pin and every sink, in four parts: a trunk and taps
+placed by script, leaves behind every gate placed by script, trees below the
+register taps from the tree builder, and delay cells that set each branch's
+arrival. The partitions' own trees take 1.51 to 1.67 ns at ss (from the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of their Liberty views),
+so the top reaches each partition pin that much earlier than its own registers.
 
-**Trunk.** A clkbuf_16 beside the pin drives a run along the middle line of the band
-to the middle of the die. From there the trunk splits in a balanced tree of two
-levels, so that the four leaves at 1/8, 3/8, 5/8 and 7/8 of the core width are all
-the same distance from the pin. Spans of up to 1,500 um are driven by one clkbuf_16.
-With spans of 350 um the trunk took 3.5 ns to the leaves, against 2.2 ns now, because
-each clkbuf_16 costs about 0.3 ns at ss whatever it drives.
+**Trunk.** A clkbuf_16 beside the pin drives one net along the middle line of the
+band to two clkbuf_16 drivers at 1/4 and 3/4 of the core width, each of which
+drives its half of the band. Two cells stand between the pin and every tap. A
+trunk of four drivers with the partitions on the root's net was 0.1 ns faster,
+but loaded the root to 0.53 pF and a slew of 0.80 ns, over the 0.75 ns limit.
 
-**Taps.** Each leaf drives one clkbuf_8 for the registers and SRAM clock pins in its
-quarter of the die, one for the clock gates there, and one for the register clock
-gate, whose branches are the deepest. The partitions hang from the trunk one level
-higher, each from a clkbuf_8 at its own pin, which spares them a stage. The tree
-builder then builds trees on the tap nets and on every clock gate's output, which
-must be listed or it is left without a tree. The registers on ``reg_clk`` itself are
-moved to a branch of their own beside the five register gates, so that the branches
-behind that gate can be lined up.
+**Taps.** Eight leaves across the band each have a clkbuf_16 tap for their
+registers and SRAM clock pins and one for their clock gates. The register clock
+gate has a tap of its own at the west end. Each partition has a clkbuf_16 tap at
+its own pin, on the driver of its half.
+
+**Gates.** Every gate that clocks only registers is sized to sdlclkp_4 and drives
+leaves of at most 32 registers within 100 um, each a clkbuf_16 at the middle of
+its registers, with the gate moved between them. The tree builder had put three
+or four levels behind each gate. The register clock gate drives the five register
+gates, a clkbuf_16 for its own 12 registers and the forwarded clock's port buffer
+directly. The tree builder then builds trees on the register taps alone, since it
+leaves unlisted nets behind gates as they are.
 
 **Balance.** Delay cells (clkdlybuf4s50_2, and clkbuf_4 for the rest) are stacked in
 front of a cell's clock input, each driving a single pin, so that every cell of a
@@ -83,45 +88,32 @@ kind adds about the same delay. The flow balances in this order: the branches be
 the register clock gate, the gated branches of each leaf, the taps against each other
 with the partitions' own insertion added at their pins, and last every buffer that
 drives registers, against the taps' arrival. Each step measures the mean arrival
-behind a cell at ss on a trial global route, which tracks the routed clock far better
-than the placement's estimate.
+behind a cell at ss on a trial global route. A cell's delay is learned from what the
+last round moved, but never taken below its first estimate, because padding many
+ends of one tap at once lightens the tap's net and makes every end on it earlier.
+
+**Trim after routing.** The route stage extracts the detailed wires at ss and lists
+every buffer at the end of the tree that arrives more than 0.08 ns before the latest,
+with the count of clkbuf_4 (about 0.2 ns each) that it needs. Extraction drops the
+router's patches, so a second session applies the list to the saved database,
+legalizes the new cells alone and routes their nets again.
 
 **Forwarded clock.** ``reg_clk_out`` is buffered from the register clock gate's
-output. In shift, its port is timed as data against the mean register arrival, and no
-hold repair can mend a clock net, so the stage adds buffers in front of the port
-buffer until that hold check passes with the hold margin. In the current layout the
-forwarded clock leaves about 0.9 ns after the registers' clock at ss, and the AXI
-outputs' hold against it is met by the hold repair that follows.
-
-**Trim after routing.** The arrivals that the balance sees still differ from the
-extracted ones by up to 0.5 ns between branches. The route stage therefore extracts
-the detailed wires at ss, and lists every buffer at the end of the tree that arrives
-more than 0.08 ns before the latest, with the count of clkbuf_4 (about 0.2 ns each)
-that it needs. Extraction drops the router's patches, so a second session applies the
-list to the saved database, legalizes the new cells alone and routes their nets again.
-This took the flat skew at ss from 0.62 ns to between 0.34 and 0.38 ns.
+output. In shift its port is timed as data against the mean register arrival, and
+no hold repair can mend a clock net. The tree stage adds buffers in front of the port
+buffer until that hold check passes with the hold margin. After the trim a session
+at ff alone reads the trimmed database, compares the port against the later of the
+top's and the partitions' mean register arrival (chip integration sees both), and
+plans the buffers that its hold still needs with 0.05 ns beyond the uncertainty. A
+second trim pass applies them. A chain of short buffers scales by 3.3 from ff to ss
+and the tree by 2.8, so a count made at ss alone left the port early at ff.
 
 The tree is then kept as it is: its cells are fixed and under ``dont_touch``, since
 timing repair would otherwise resize and move them. ``make top-cts`` and the final
 reports give the arrivals by group, with each partition's registers at its pin
-arrival plus its own tree. The figures of the routed top, on extracted wires:
-
-==================================  ==========  ==========  ==========
-Figure (ns)                         ss_100C     tt_025C     ff_n40C
-==================================  ==========  ==========  ==========
-Top registers, first to last        5.47-5.74   2.98-3.17   1.95-2.09
-SRAM clock pins, first to last      5.49-5.69   3.02-3.13   1.99-2.07
-Register clock flops                5.50-5.74   2.97-3.10   1.93-2.03
-Partition pins                      3.12-3.27   1.71-1.79   1.12-1.17
-Partition registers                 5.37-5.66   2.96-3.11   1.95-2.06
-Flat skew                           0.38        0.21        0.16
-Insertion, latest                   5.74        3.17        2.09
-==================================  ==========  ==========  ==========
-
-The flat skew meets the target of 0.4 ns at every corner. The insertion stays under
-the limit of 6.0 ns but misses the target of 4.5 ns: 2.2 ns of trunk from the west
-edge and the partitions' 2.4 ns leave no room for it. A shorter trunk needs the clock
-pin nearer the middle of the die.
+arrival plus its own tree. The figures of the routed top are in the flat clock
+report, and the run record *Clock tree rebuilt for insertion* compares the
+structures that were tried.
 
 Repair
 ------
@@ -190,43 +182,41 @@ own pin shapes are copied there in the same way.
 Sign-off results
 ----------------
 
-The results below are from the run after the ECO round, ``top-layout-11`` in the
-runs table.
+The results below are from the whole sign-off run of the top after its ECO round,
+``top-whole-5`` in the runs table (commit aca670b, built from a clean checkout).
 
 =================================  ================================================
 Figure                             Value
 =================================  ================================================
-Setup slack, func, ss              +1.686 ns (TNS 0)
-Hold slack, func, ff               +0.032 ns (TNS 0)
-Setup slack, shift, ss             +2.919 ns (TNS 0)
-Hold slack, shift, ff              +0.033 ns (TNS 0)
-Clock latency, ss                  5.39 ns (mean at the top's registers)
-Clock slew at the registers, tt    82 ps
-Cells (no fill or taps)            19,205
-Cell area                          229,135 um2
-Hold buffers                       938 cells, 5,020 um2 (2.2% of cell area)
-Clock delay cells                  2,140 cells, 16,152 um2 (7.0% of cell area)
-Utilization                        68.0% of the core, macros and taps included
-Wire length                        1,449,172 um
+Setup slack, func, ss              +1.321 ns (TNS 0)
+Hold slack, func, ff               +0.024 ns (TNS 0)
+Setup slack, shift, ss             +3.121 ns (TNS 0)
+Hold slack, shift, ff              +0.024 ns (TNS 0)
+Clock latency, ss                  3.97 ns (mean at the top's registers)
+Clock slew at the registers        128 ps
+Cells (no fill or taps)            16,774
+Cell area                          209,019 um2
+Hold buffers                       366 cells, 2,539 um2 (1.2% of cell area)
+Clock padding                      1,134 cells, 8,598 um2 (4.1% of cell area)
+Utilization                        67.6% of the core, macros and taps included
+Wire length                        1,467,098 um
 Global route overflow              0
 Router violations                  0
 Antenna                            no violation
-Power, tt                          83.9 mW, of which 63.2 mW the SRAMs
-Static IR drop                     0.04%
+Power                              106.5 mW, of which 87.0 mW the SRAMs (estimate)
+Static IR drop                     0.039%
 DRC, LVS                           pass (partition and SRAMs as black boxes)
 =================================  ================================================
 
-The timing and layout groups pass. The register reset's bound counts the port's
-input delay, which after the tree starts at the mean register arrival, so each mode
-bounds it by its port budget plus one period of its clock.
+Every check passes. The register reset's bound counts the port's input delay, which
+after the tree starts at the mean register arrival, so each mode bounds it by its
+port budget plus one period of its clock.
 
-Sign-off's ``clock_skew_ns`` reads about 1.0 ns. It is the largest setup skew between
-joined registers, with the 5% derates on about 5.4 ns of insertion, the 0.4 ns
-uncertainty and the reconvergence credit, and not the spread of the arrivals given
-above.
+Sign-off's ``clock_skew_ns`` reads about 0.5 ns. It is the largest setup skew between
+joined registers, with the 5% derates on about 4 ns of insertion, the uncertainty and
+the reconvergence credit, and not the spread of the arrivals, which the flat clock
+report gives.
 
-The structure and crossing checks pass on the final netlist, with the lockup latch,
-the AXI data bits and strobes that no register holds and the two constant response
-bits listed in the sign-off configuration. The levels check waits for a whole
-sign-off run of the partition. The function checks and the equivalence of the top's
-final netlist were not run with this layout.
+The router reports one spacing marker on met2 where the wire of ``u_chain2``'s
+``overflow`` output enters its pin, against the partition's abstract. The DRC run on
+the merged GDS, which holds the partition's real layout, passes.

@@ -9,8 +9,9 @@ to met5. You place it in your chip as a block of its own. The port behaviour is
 given in *Gustine-DR interface* and the design in *Gustine-DR specification*.
 
 Figures that will change when the layout is rebuilt name the run they come from.
-The current ones come from the whole sign-off runs ``chain-whole-4`` and
-``top-whole-4`` and the project's checks ``checks-1``, all at commit 00feb22.
+The current ones come from run ``rc-2`` at commit aca670b, built from a clean
+checkout: the whole sign-off runs ``chain-whole-5`` and ``top-whole-5`` and the
+project's checks after them.
 
 Hand-off files
 --------------
@@ -146,29 +147,30 @@ Clocks
 ------
 
 Drive ``clk`` at 75 MHz (13.333 ns). It is the only clock input and also the scan
-shift clock. Inside, a buffered trunk runs east from the pin along the band and
-splits in a balanced tree to four leaves, which feed the top's registers, the 16
-SRAM clock pins, the register clock gate and the four partition clock pins. Each
-partition builds its own tree from its pin.
+shift clock. Inside, a root buffer at the pin drives a trunk east along the band
+to two drivers, each of which feeds its half of the band: taps for the top's
+registers and the 16 SRAM clock pins, taps for the clock gates, the register clock
+gate and the four partition clock pins. Each partition clocks its registers from a
+spine of its own, four cells deep from its pin.
 
 The register clock ``reg_clk`` is ``clk`` passed on every other cycle by a clock
 gate, and ``reg_clk_out`` forwards it to its pin. Clock your AXI4-Lite master from
 ``reg_clk_out`` and from nothing else. It has a period of 26.666 ns and a high
 phase of 6.667 ns. In the top's Liberty model, ``reg_clk_out`` follows ``clk`` by
-6.0 ns at ss and 2.1 ns at ff with no load, before derates (``top-whole-4``).
+4.5 ns at ss and 1.6 ns at ff with no load, before derates (``top-whole-5``).
 
 The flat arrivals of the clock at every flop and SRAM clock pin are given by group
-and corner in *Gustine-DR clock report*. In summary (``checks-1``):
+and corner in *Gustine-DR clock report*. In summary (``rc-2``):
 
 ==============  ===================  =================
 Corner          Insertion (ns)       Skew (ns)
 ==============  ===================  =================
-ss_100C_1v60    5.85 (limit 6.0)     0.43 (limit 0.7)
-ff_n40C_1v95    2.18                 0.22
+ss_100C_1v60    4.36 (limit 6.0)     0.38 (limit 0.7)
+ff_n40C_1v95    1.60                 0.19
 ==============  ===================  =================
 
-The insertion meets its limit but not the 4.5 ns target, because the trunk starts
-at the west edge. The block's Liberty models give its insertion as the
+The insertion meets its limit and the 4.5 ns target, and the skew the 0.4 ns
+target. The block's Liberty models give its insertion as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``, for your
 tree builder to balance against.
 
@@ -177,17 +179,17 @@ variation:
 
 ================================  ===================  ===================  ==================
 Figure                            gdr_chain            gdr_top              Flat, both levels
-                                  (``chain-whole-4``)  (``top-whole-4``)    (``checks-1``)
+                                  (``chain-whole-5``)  (``top-whole-5``)    (``rc-2``)
 ================================  ===================  ===================  ==================
-Setup slack, func, ss             +4.610 ns            +1.654 ns            +1.529 ns
-Hold slack, func, ff              +0.081 ns            +0.021 ns            +0.021 ns
-Setup slack, shift, ss            +21.186 ns           +2.791 ns            +2.525 ns
-Hold slack, shift, ff             +0.133 ns            +0.021 ns            -0.039 ns
+Setup slack, func, ss             +4.932 ns            +1.321 ns            +1.320 ns
+Hold slack, func, ff              +0.070 ns            +0.024 ns            +0.057 ns
+Setup slack, shift, ss            +21.472 ns           +3.121 ns            +2.877 ns
+Hold slack, shift, ff             +0.074 ns            +0.024 ns            +0.016 ns
 ================================  ===================  ===================  ==================
 
-The flat hold miss in shift is on the ``reg_clk_out`` port, whose output budget the
-flat run counts from the mean arrival over every flop, the partitions' included.
-It is open.
+The flat run counts every port's budget from the mean arrival over every flop, the
+partitions' included, as your chip's timing sees the block, and it passes in both
+modes at ss and ff.
 
 Resets
 ------
@@ -222,12 +224,12 @@ from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the rising edge of ``clk`` at up t
 then through a segment of top flops to their outputs.
 
 =======  =================  ===============================
-Chains   Flops (checks-1)   Route
+Chains   Flops (rc-2)       Route
 =======  =================  ===============================
 0, 1     3,255 and 3,254    ``u_chain0``, then a top segment
 2, 3     3,255 and 3,254    ``u_chain1``, then a top segment
 4, 5     3,255 and 3,254    ``u_chain2``, then a top segment
-6, 7     3,255 and 3,247    ``u_chain3``, then a top segment
+6, 7     3,248 and 3,254    ``u_chain3``, then a top segment
 =======  =================  ===============================
 
 Shift is timed by mode ``shift``. Capture, with ``test_mode`` at 1 and ``scan_en``
@@ -249,14 +251,14 @@ partition. The drops below are with ideal supplies at the met5 pins.
 
 ==============  ===================  =====================  ===================
 Rail            Top                  Partition              Sum
-                (``top-whole-4``)    (``chain-whole-4``)    (``checks-1``)
+                (``top-whole-5``)    (``chain-whole-5``)    (``rc-2``)
 ==============  ===================  =====================  ===================
-VGND            0.039%               0.009%                 0.048%
-VPWR            0.036%               0.009%                 0.045%
+VGND            0.039%               0.006%                 0.045%
+VPWR            0.036%               0.009%                 0.046%
 ==============  ===================  =====================  ===================
 
-The block draws 108.6 mW at tt on the testbench's workload, of which 6.2 mW goes to
-each partition and 63.2 mW to the eight SRAMs (``top-whole-4``).
+The block draws 106.5 mW on the testbench's workload, of which 5.9 mW goes to
+each partition and 87.0 mW to the eight SRAMs, an estimate (``top-whole-5``).
 
 What rests on the SRAM's typical view
 -------------------------------------
@@ -280,7 +282,7 @@ How the views were checked
 routed partition timed in the router, at the same corner and on the packaged SPEF.
 
 ==============================  ===================================================================
-Check                           Result on the views of ``chain-whole-4`` and ``top-whole-4``
+Check                           Result on the views of ``chain-whole-5`` and ``top-whole-5``
 ==============================  ===================================================================
 Sign-off runs                   Both SIGNOFF PASS, and every packaged layout and partition view is
                                 a file that they read
@@ -293,8 +295,8 @@ Pin order                       341 south and 120 west pins on their edges, in t
                                 ``pin_order.csv``
 Liberty pins                    Names, directions, bus widths, clock pins and supply pins equal
                                 the LEF's at ss and ff, at both levels
-Partition timing                570 arcs at each corner, largest difference 3.4 ps at ss and
-                                1.8 ps at ff
+Partition timing                570 arcs at each corner, largest difference 3.2 ps at ss and
+                                1.7 ps at ff
 Partition ff against ss         570 of 570 arcs faster at ff
 ==============================  ===================================================================
 

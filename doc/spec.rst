@@ -228,7 +228,7 @@ it from the synthesized cell area (161,969 um2 at D = 40), the area that the
 scan swap adds (33,976 um2) and a 10% margin for clock, port and repair
 buffers (16,197 um2), 212,142 um2 in all. At 50% that gives a die of
 383.64 x 1,150.56 um (a core of 372.60 x 1,139.68 um). The routed partition
-holds 208,236 um2 of cells, 50.7% of its core. All signal and clock pins
+holds 205,277 um2 of cells, 50.0% of its core. All signal and clock pins
 are on the south edge. The chain is folded in a U: stages 0 to D/2 - 1 run
 north in the west half and the rest return south in the east half. The input
 bus sits at the west end of the south edge, the output bus at the east end,
@@ -343,8 +343,42 @@ Partition outputs     First 50% of the period outside the partition, min 0 ns.
                       ``kept_last`` and ``overflow``
 Macro read data       Half a period less clock-to-output, uncertainty and 10% derate
 Hold buffers          Under 8% of standard-cell area, flat
-Cells                 16,000 a partition, 10,000 at the top, 74,000 in all
+Cells                 Planned at D = 40: about 11,700 synthesized cells a partition
+                      and 9,100 at the top, 56,000 in all. The requirements'
+                      estimates (16,000, 10,000 and 74,000) would need about 55
+                      stages, past the allowed range, which ends at 40
 ====================  ==============================================================
+
+Cell counts
+~~~~~~~~~~~
+
+The table gives each level's placed cells by kind, from run ``rc-2`` (commit
+aca670b), which ``make cell-kinds`` counts from the routed databases by tracing the
+clock network and comparing with the synthesized netlist. Fill cells are left out.
+The flat column counts the top once and the partition four times.
+
+===============================  =========  =======  =======
+Kind                             gdr_chain  gdr_top  Flat
+===============================  =========  =======  =======
+Logic from synthesis             11,470     8,855    54,735
+Logic rebuilt by timing repair   184        113      849
+Scan (lockup latch)              0          1        1
+Clock tree buffers               203        689      1,501
+Clock gates                      81         91       415
+Clock padding                    0          1,134    1,134
+Hold buffers                     69         366      642
+Repair and port buffers          676        5,459    8,163
+Tie cells                        0          39       39
+Tap cells                        5,473      24,800   46,692
+Antenna diodes                   0          27       27
+SRAMs                            0          8        8
+Total                            18,156     41,582   114,206
+===============================  =========  =======  =======
+
+Without taps, the four partitions and the top hold about 67,500 cells, against the
+requirements' estimate of 74,000. Scan flops are counted as logic, since the scan
+step swaps each flop for its scan twin. The top's 24,800 tap cells follow from its
+5.2 mm2 core at one tap each 14 um of row.
 
 Targets
 -------

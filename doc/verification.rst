@@ -378,31 +378,34 @@ of a SECTOR_ENABLE write sees the new value.
 Sign-off function checks
 ------------------------
 
-The function checks were run at commit bd554c1, with the testbench changes
-described here not yet committed, by this command:
+The function checks ran in the whole sign-off run ``top-whole-5`` (run ``rc-2``,
+commit aca670b, from a clean checkout), with the eleven runs of ``design.json``.
+Lock, design, bench, gate-level simulation, coverage and mutants all pass.
 
-    signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants
+============================  ===================  ==========
+Figure                        ``top-whole-5``      Bar
+============================  ===================  ==========
+Lines covered                 100%                 90%
+Branches covered              100%                 90%
+Mutants caught, all           30 of 30             26 of 30
+Mutants caught, control       19 of 20             14 of 20
+Simulation time of the runs   5.0 s                40 s
+============================  ===================  ==========
 
-The reports are in ``build/verif3/so_2``. Lock, design, bench,
-coverage and mutants all pass. Because ``testmode`` is not yet in the
-``plusargs`` of ``design.json``, the same checks were run once more with a
-copy of ``design.json`` that lists it (``build/verif3/so_3``).
+``coverage/uncovered.txt`` is empty, so no coverage exclusion is needed. The
+gate-level check passes the eleven runs on the synthesized and on the final
+netlist from three random starts and from all ones, so the exact register
+reset edges hold there as well. Its first run from a clean checkout
+(``rc-1``) found the partition's last-flag assertion firing before the reset
+had reached the partition, and an earlier run (``pre-1``) found the register
+reset's pending flag clearing early from one power-up state. Both were fixed,
+as the run record *Whole sign-off from a clean checkout* describes. The one
+survivor, mutant 92, is redundant under the partition input rule below.
 
-============================  ===================  ===================  ==========
-Figure                        ``so_2``, ten runs   ``so_3``, 11 runs    Bar
-============================  ===================  ===================  ==========
-Lines covered                 100%                 100%                 90%
-Branches covered              100%                 100%                 90%
-Mutants caught, all           29 of 30             30 of 30             26 of 30
-Mutants caught, control       19 of 20             19 of 20             14 of 20
-Simulation time of the runs   4.8 s                5.2 s                40 s
-============================  ===================  ===================  ==========
-
-``coverage/uncovered.txt`` is empty, so no coverage exclusion is needed.
-Sign-off's gate-level check, run alone on the same tree
-(``build/verif3/so_4``), passes the ten runs on the synthesized and on the
-final netlist from three random starts and from all ones, so the exact
-register reset edges hold there as well.
+Before ``design.json`` listed ``testmode``, the same checks were also run at
+commit bd554c1 with the testbench changes described here not yet committed
+(``build/verif3/so_2``, ten runs: 29 of 30 and 19 of 20, with mutant 4
+surviving; ``build/verif3/so_3``, with ``testmode``: 30 of 30 and 19 of 20).
 
 The earlier run of ``build/signoff/gdr_top`` left five survivors. Each was
 answered with a better test, and the design was not changed for any of

@@ -36,3 +36,9 @@ top-whole-4,2026-12-25,00feb22,gdr_top,eco,1.654,0.000,0.021,0,0,229595,"SIGNOFF
 checks-1,2026-12-25,00feb22,both,eco,1.529,0.000,-0.039,0,0,,"flat clocks 5.85 ns insertion and 0.43 ns skew at ss, hold buffers 0.79%, IR sum 0.048%, scan passes; flat shift hold fails on reg_clk_out"
 top-timing-lockup,2026-12-25,a73d195+,gdr_top,trim,,,,0,,,"timing run before the ECO: clocks fails, scan_lockup_0 ends chain 0 and is a port register 0.82 ns from the mean arrival (0.80 allowed); the register-clock run now starts chain 0"
 clock-1,2026-12-25,dfa453b,both,route,1.711,0.000,0.066,0,,,"flat timing passes in both modes (shift ff hold +0.066 ns), flat clocks 4.20 ns insertion and 0.39 ns skew at ss, 915 padding cells; one router spacing marker at u_chain2/overflow, as before; runs/clock_tree_rebuild.rst"
+pre-1,2026-12-25,4210de2,both,eco,1.856,0.000,-0.010,0,0,,"make signoff in a separate build: netlists of both levels stop on a cell and a net of one name (clock_band_0), the top's gate-level simulation fails from a random start (pending flag), five input holds miss after the ECO; runs/whole_signoff_clean.rst"
+pre-2,2026-12-25,bd554c1+,gdr_top,cts,,,,,,,"stopped by hand: the clock balance overshot by 0.6 ns (skew 0.89 ns at ss at the tree stage); learned delays now kept at their first estimates"
+rc-1,2026-12-25,8609a8a,both,eco,1.320,0.000,0.016,0,0,,"clean checkout: gdr_chain SIGNOFF PASS, gdr_top fails gatesim (partition assertion from random start 2), every own check passes"
+chain-whole-5,2026-12-26,aca670b,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"clean checkout (run rc-2): SIGNOFF PASS, 28 checks; recorded in runs/signoff.csv"
+top-whole-5,2026-12-26,aca670b,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"clean checkout (run rc-2): SIGNOFF PASS, 30 checks, levels on chain-whole-5; recorded in runs/signoff.csv"
+rc-2,2026-12-26,aca670b,both,eco,1.320,0.000,0.016,0,0,,"make signoff from a clean checkout: both levels SIGNOFF PASS; flat timing passes in both modes at ss and ff, flat clocks 4.36 ns and 0.38 ns at ss, hold buffers 0.54%, IR sum 0.046%, scan passes, cell kinds pass; make handoff and check-views pass"

@@ -14,40 +14,50 @@ enables and the counters.
 <img src="doc/images/gdr_top.png" width="420" alt="Routed top level: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom">
 
 RTL freeze was declared at commit c9f52a0 (with the depth set in 99dfd8d).
-Since then the RTL changed only where a sign-off run failed: the sector
-path's simulation-only assertion guard (26384a1), and the clock gates of the
-registers with a reset, which now open while the reset is asserted
-(189e108, 00feb22). Both levels are routed to GDS with no router, DRC or LVS
-violation. Both levels give SIGNOFF PASS in one whole run each. The design is not yet signed off as a whole, because one of the project's own checks fails: flat timing in shift mode at ff misses hold by 0.039 ns on the forwarded clock port `reg_clk_out`, whose output budget the flat run counts from the mean clock arrival over every flop including the partitions', where the top's own run uses the top's flops alone. It stands in `signoff/pending`. The clock insertion meets the 6.0 ns limit but not the 4.5 ns target.
+Since then the RTL changed only where a sign-off run or a failing test called
+for it: the sector path's simulation-only assertion guard (26384a1), the clock
+gates of the registers with a reset, which now open while the reset is
+asserted (189e108, 00feb22), the register reset's pending flag, which now
+clears only when both stages of its chain hold the reset (b3e2627), and the
+partition's simulation-only assertion guard (aca670b).
+
+The design is signed off. One `make signoff` from a clean checkout at commit
+aca670b (run `rc-2`) gave SIGNOFF PASS at both levels, and every check of the
+project's own passed: flat timing in both modes at ss and ff, the flat clock
+report, the hold-buffer share, the IR sum, the scan shift and capture through
+all eight chains and the cell counts. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs `chain-whole-4` and `top-whole-4`
-and the project's checks run after them (`checks-1`), all at commit 00feb22.
-Timing is at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with
-extracted parasitics and 5% OCV. Figures that rest on the SRAM's typical-only
-timing view are estimates.
+Figures come from run `rc-2` at commit aca670b: the whole sign-off runs
+`chain-whole-5` and `top-whole-5` and the project's checks after them. Timing is
+at ss 1.60 V 100 C for setup and ff 1.95 V -40 C for hold, with extracted
+parasitics and 5% OCV. Figures that rest on the SRAM's typical-only timing view
+are estimates.
 
 | Target | Limit | gdr_chain | gdr_top | Flat, both levels |
 |---|---|---|---|---|
-| Setup, func, 75 MHz, 0.4 ns uncertainty | slack >= 0 | +4.610 ns | +1.654 ns | +1.529 ns |
-| Hold, func, 50 ps uncertainty | slack >= 0 | +0.081 ns | +0.021 ns | +0.021 ns |
-| Setup, shift, 25 MHz | slack >= 0 | +21.186 ns | +2.791 ns | +2.525 ns |
-| Hold, shift | slack >= 0 | +0.133 ns | +0.021 ns | **-0.039 ns** (open, see below) |
-| Clock insertion, clk to any flop or macro clock pin | <= 6.0 ns (target 4.5) | 2.53 ns (own tree) | | 5.85 ns at ss, 2.18 ns at ff |
-| Clock skew over the core domain | <= 0.7 ns (target 0.4) | 0.10 ns | | 0.43 ns at ss, 0.22 ns at ff |
-| Hold buffers | < 8% of cell area | | | 0.79% |
-| Static IR drop per rail | 1% + 2%, 3% summed | 0.009% | 0.039% | 0.048% |
-| Outline | 1:3 at 50%; about 1.5:1 | 383.64 x 1150.56 um, 50.6% | 2849.70 x 1898.56 um (1.50), channels 24.84 um | |
+| Setup, func, 75 MHz, 0.4 ns uncertainty | slack >= 0 | +4.932 ns | +1.321 ns | +1.320 ns |
+| Hold, func, 50 ps uncertainty | slack >= 0 | +0.070 ns | +0.024 ns | +0.057 ns |
+| Setup, shift, 25 MHz | slack >= 0 | +21.472 ns | +3.121 ns | +2.877 ns |
+| Hold, shift | slack >= 0 | +0.074 ns | +0.024 ns | +0.016 ns |
+| Clock insertion, clk to any flop or macro clock pin | <= 6.0 ns (target 4.5) | 1.68 ns (own tree) | | 4.36 ns at ss, 1.60 ns at ff |
+| Clock skew over the core domain | <= 0.7 ns (target 0.4) | 0.17 ns | | 0.38 ns at ss, 0.19 ns at ff |
+| Hold buffers | < 8% of cell area | | | 0.54% |
+| Static IR drop per rail | 1% + 2%, 3% summed | 0.009% | 0.039% | 0.046% |
+| Outline | 1:3 at 50%; about 1.5:1 | 383.64 x 1150.56 um, 50.0% | 2849.70 x 1898.56 um (1.50), channels 24.84 um | |
 | Routing layers | met1-met4; met1-met5 | met1-met4 | met1-met5 | |
 | Latency, last word to first kept track | <= D + 10 | | 48 cycles = D + 8 | |
 | Cycles between events, slowest sector | <= 225 | | 174.6 | |
-| Cells (estimate 16,000 and 10,000) | | 11,689 synthesized, 12,922 placed | 9,136 synthesized, 19,204 placed | 55,876 synthesized |
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks) | PASS (30 checks) | |
+| Cells (estimate 16,000 and 10,000) | | 11,689 synthesized, 12,683 placed | 9,094 synthesized, 16,774 placed | 55,850 synthesized |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | all own checks pass |
 
-The clock figures are the project's flat clock report ([doc/clock_report.rst](doc/clock_report.rst)),
-measured through the partitions and SRAM clock pins; the sign-off command's own
-clock figures count only each level's registers.
+The clock figures are the project's flat clock report
+([doc/clock_report.rst](doc/clock_report.rst)), measured through the partitions and
+SRAM clock pins; the sign-off command's own clock figures count only each level's
+registers. The clock tree was rebuilt for insertion (5.85 ns before, see
+[runs/clock_tree_rebuild.rst](runs/clock_tree_rebuild.rst)). Placed cells by kind are
+in [doc/cell_counts.rst](doc/cell_counts.rst).
 
 ## Documents
 
@@ -59,7 +69,9 @@ clock figures count only each level's registers.
 | [doc/verification.rst](doc/verification.rst) | Testbench runs, coverage, mutants and what is not checked |
 | [doc/integration.rst](doc/integration.rst) | Hand-off views, pins, clocks, resets, test and power for chip integration |
 | [doc/gdr_chain_layout.rst](doc/gdr_chain_layout.rst) | The partition from placement to its views |
-| [doc/clock_report.rst](doc/clock_report.rst) | Flat clock report: insertion and skew through partitions and macros |
+| [doc/gdr_top_layout.rst](doc/gdr_top_layout.rst) | The top from floorplan to GDS |
+| [doc/clock_report.rst](doc/clock_report.rst) | Flat clock report: insertion, skew and where the insertion goes, written by `make flat-clocks` |
+| [doc/cell_counts.rst](doc/cell_counts.rst) | Placed cells of each level by kind, written by `make cell-kinds` |
 | [doc/pin_order.csv](doc/pin_order.csv) | Pin order, generated by `scripts/pin_order.py` |
 | [runs/](runs/) | Table of runs and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | The synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
@@ -77,7 +89,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's design, bench,
-coverage and mutant checks, the four-state reset check, the partition's flow
+coverage and mutant checks, the four-state reset check, the eleven testbench
+runs in Verilator with the partition input rule and its bad case, the partition's flow
 through placement with its layout checks (each seen to fail on a bad input),
 the equivalence check of the placed partition, the floorplan and scan
 target check, the top's synthesis, and the early sign-off of both levels.
@@ -88,9 +101,10 @@ Other targets:
 |---|---|
 | `make chain-route chain-gds chain-views` | The partition from RTL to GDS and its timing and abstract views |
 | `make top-route top-gds` | The top from RTL to GDS on the partition's views |
-| `make checks` | Flat timing, flat clocks, hold-buffer share, IR sum and scan simulation |
+| `make checks` | Flat timing, flat clocks, cell counts, hold-buffer share, IR sum and scan simulation |
+| `make checks-tests` | Each of those checks on a bad input, where it must fail |
 | `make signoff` | Every level from a clean checkout to GDS, both sign-off runs and the checks above |
-| `make handoff` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/` |
-| `make -f tb/bench.mk bench bench-verilator` | The ten testbench runs in the simulator and in Verilator |
+| `make handoff` | The hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/`, checked against the layout by `make check-views` |
+| `make -f tb/bench.mk bench bench-verilator` | The eleven testbench runs in the simulator and in Verilator, with the partition input rule bound in |
 
 `build/` holds every generated file and is never committed.
