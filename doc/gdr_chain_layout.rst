@@ -9,8 +9,10 @@ before placement (floorplan, power grid, scan and placement) are described in
 *Gustine-DR specification*, section "Floorplan". Which tool runs each step is given in
 *Tools*, the notes in the ``tools`` folder.
 
-.. image:: images/gdr_chain.png
+.. figure:: images/gdr_chain.png
    :width: 240
+
+   The routed gdr_chain of run ``rc-2`` (commit aca670b), drawn by ``make chain-picture``.
 
 Running the flow
 ----------------

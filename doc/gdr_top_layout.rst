@@ -9,8 +9,10 @@ scan and placement are described in *Gustine-DR specification*, section "Floorpl
 and the partition's own layout in *gdr_chain layout*. Which tool runs each step is
 given in *Tools*, the notes in the ``tools`` folder.
 
-.. image:: images/gdr_top.png
+.. figure:: images/gdr_top.png
    :width: 480
+
+   The routed gdr_top of run ``rc-2`` (commit aca670b), drawn by ``make top-final-picture``.
 
 Running the flow
 ----------------

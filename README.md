@@ -13,6 +13,8 @@ enables and the counters.
 
 <img src="doc/images/gdr_top.png" width="420" alt="Routed top level: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom">
 
+*The routed top of run `rc-2` (commit aca670b), drawn by `make top-final-picture`.*
+
 RTL freeze was declared at commit c9f52a0 (with the depth set in 99dfd8d).
 Since then the RTL changed only where a sign-off run or a failing test called
 for it: the sector path's simulation-only assertion guard (26384a1), the clock
