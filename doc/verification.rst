@@ -287,33 +287,32 @@ What is not checked
 * The choices listed under `How the bench works`_, where the interface
   leaves the outcome open.
 * Gate-level simulation and timing, which sign-off runs.
-* The partition input rule in sign-off and CI, which run the bench without
-  it (see `Partition input rule`_).
+* The partition input rule in sign-off, whose bench runs without it. CI runs
+  it with the eleven runs in Verilator (see `Partition input rule`_).
 
 Results
 -------
 
-The last runs were made with the RTL of commit bd554c1 (unchanged since
-00feb22) and the testbench from the working tree, with D = 40. Runtimes are
-wall-clock seconds for each run on a loaded machine. The simulator's figure
-includes its compilation. Verilator's build took 22 s on 4 threads, and its
-eleven runs 11.0 s together. Sign-off counts 4.8 s of simulation for the ten
-runs it repeats.
+The last runs were made at commit afdebf2, with D = 40. Runtimes are wall-clock
+seconds for each run. The simulator's figure includes its compilation. The
+eleven runs took 11 s in the simulator and 12 s in Verilator, builds
+included. Sign-off counts 5.0 s of simulation for the eleven runs it repeats
+(run ``rc-2``).
 
 ==============  ===========  ========  ==========  ========  ===============================
 Run             Simulator    Seconds   Verilator   Seconds   Figures
 ==============  ===========  ========  ==========  ========  ===============================
-random seed 1   PASS         1.1       PASS        0.9
-random seed 2   PASS         1.1       PASS        0.6
+random seed 1   PASS         1.1       PASS        1.0
+random seed 2   PASS         1.0       PASS        0.9
 workload        PASS         0.5       PASS        0.4       event_cycles 181.1 and 174.6
 latency         PASS         0.3       PASS        0.2       first_kept_latency 48,
                                                              chain_depth 40
-overflow        PASS         1.0       PASS        0.9
-last            PASS         0.9       PASS        1.1
-resets          PASS         1.0       PASS        1.2
-axi             PASS         0.4       PASS        0.3
-enable          PASS         0.7       PASS        0.7
-edges           PASS         0.4       PASS        0.4
+overflow        PASS         1.0       PASS        1.1
+last            PASS         1.0       PASS        0.9
+resets          PASS         0.8       PASS        1.0
+axi             PASS         0.5       PASS        0.3
+enable          PASS         0.7       PASS        0.6
+edges           PASS         0.5       PASS        0.2
 testmode        PASS         0.4       PASS        0.3
 xprop           PASS                                         xprop-bad fails as it must
 chain rule                                                   chain-rule-bad fails as it must
