@@ -289,6 +289,15 @@ What is not checked
 * Gate-level simulation and timing, which sign-off runs.
 * The partition input rule in sign-off, whose bench runs without it. CI runs
   it with the eleven runs in Verilator (see `Partition input rule`_).
+* The register reset's crossing into ``core_clk``, which sign-off lists under
+  scheme "other" and which rests on the ``resets`` and ``edges`` runs and the
+  gate-level runs, with no formal proof.
+* The DRC density rules, which the sign-off command leaves out.
+* Timing through the SRAMs with a view at ss or ff: the kit gives a typical
+  view only, so every figure on those paths is an estimate.
+* The hold-buffer share counts the two delay cells that pad the clock tree
+  (clkdlybuf4s50_2) as hold buffers, so the share of 0.54% is slightly
+  overstated.
 
 Results
 -------
