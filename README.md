@@ -61,6 +61,45 @@ registers. The clock tree was rebuilt for insertion (5.85 ns before, see
 [runs/clock_tree_rebuild.rst](runs/clock_tree_rebuild.rst)). Placed cells by kind are
 in [doc/cell_counts.rst](doc/cell_counts.rst).
 
+## Release 1.0
+
+Release 1.0 is the design of commit aca670b as this commit describes it. The
+commits after aca670b change documents, run records and the commit mark of
+generated documents only. It rests on these runs, all recorded in
+[runs/runs.csv](runs/runs.csv):
+
+| Run | Commit | What it gave |
+|---|---|---|
+| `rc-2` | aca670b | `make signoff` from a clean checkout: `chain-whole-5` and `top-whole-5` SIGNOFF PASS, every own check passes, `runs/signoff.csv` recorded |
+| `rc-2` hand-off | aca670b | `make handoff` packaged both levels' views, and `make check-views` passed on them |
+| `release-chain-1` | 0b07907 | `signoff run signoff/gdr_chain.toml --release`: SIGNOFF PASS, 29 checks |
+| `release-top-1` | 0b07907 | `signoff run signoff/gdr_top.toml --release`: SIGNOFF PASS, 31 checks |
+
+Closed in this release: flat hold in shift on `reg_clk_out`, the clock
+insertion target of 4.5 ns and the skew target of 0.4 ns (rebuilt tree, see
+[runs/clock_tree_rebuild.rst](runs/clock_tree_rebuild.rst)), the register
+reset edge that differed between simulators (a race in the testbench), the
+register reset cut short from one power-up state, the surviving mutants 4,
+11, 12 and 29, and the hand-off views with their check.
+
+Still open, none of which a sign-off check fails (`signoff/pending` is
+empty), each listed with its reason in [doc/verification.rst](doc/verification.rst)
+under "What is not checked" or in the layout notes:
+
+- Mutant 92 survives. It is redundant under the partition input rule, which
+  a bound check runs in every testbench run and in CI, but not in sign-off.
+- The register reset's crossing is listed under scheme "other" and rests on
+  the testbench and the gate-level runs.
+- Timing through the SRAMs rests on the kit's typical-only view (estimates).
+- The DRC density rules were not checked.
+- Capture in test mode is timed by neither constraint mode.
+- The router reports one spacing marker at a partition pin against the
+  partition's abstract; the DRC run on the merged GDS passes.
+- The hold-buffer share counts the clock tree's two delay cells as hold
+  buffers, so 0.54% is slightly overstated.
+
+A later change to the released design goes in as a new release.
+
 ## Documents
 
 | Document | Contents |
