@@ -84,7 +84,7 @@ register reset cut short from one power-up state, the surviving mutants 4,
 
 Still open, none of which a sign-off check fails (`signoff/pending` is
 empty), each listed with its reason in [doc/verification.rst](doc/verification.rst)
-under "What is not checked" or in the layout notes:
+under "What is not checked", or in the layout and integration notes:
 
 - Mutant 92 survives. It is redundant under the partition input rule, which
   a bound check runs in every testbench run and in CI, but not in sign-off.
