@@ -118,7 +118,7 @@ queue entry when its end-of-event does.
 Duplicate removal
 ~~~~~~~~~~~~~~~~~
 
-Each sector has a chain of D stages (D = CHAIN_DEPTH, 32 in this release),
+Each sector has a chain of D stages (D = CHAIN_DEPTH, 40 in this release),
 each able to keep one track. The tracks of an admitted event are processed
 in arrival order with the threshold that was copied when the event's replay
 started. For each track, the stages are visited in order 0 to D - 1:

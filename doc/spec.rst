@@ -138,11 +138,12 @@ Edge     Where the data is
 =======  =============================================================
 
 The latency is D + 8 cycles against the limit of D + 10. An event occupies
-its chain for 128 + 1 + D + 1 cycles plus stalls, which is 162 cycles at
-D = 32. With all four sectors in step and 16 kept tracks each, the merger
+its chain for 128 + 1 + D + 1 cycles plus stalls, which is 170 cycles at
+D = 40. With all four sectors in step and 16 kept tracks each, the merger
 needs 64 cycles and each chain stalls for about 45, so an event takes about
-207 cycles of the 225-cycle slot. At D = 40 this is about 215. The workload
-run of the testbench measures the figure at every landing.
+215 cycles of the 225-cycle slot in that worst alignment. The workload run of
+the testbench measures the figure at every landing (174.6 cycles in run
+``rc-2``, whose sectors do not stay in step).
 
 Memories
 --------
