@@ -143,7 +143,7 @@ D = 40. With all four sectors in step and 16 kept tracks each, the merger
 needs 64 cycles and each chain stalls for about 45, so an event takes about
 215 cycles of the 225-cycle slot in that worst alignment. The workload run of
 the testbench measures the figure at every landing (174.6 cycles in run
-``rc-2``, whose sectors do not stay in step).
+``rc-2``).
 
 Memories
 --------
