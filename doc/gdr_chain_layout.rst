@@ -215,5 +215,6 @@ Static IR drop                     0.009%
 =================================  ================================================
 
 Every check passes. The function checks run the top's testbench, which holds the
-partition four times. The power figure rests on that testbench's workload. Density
-was not checked.
+partition four times. The power figure rests on that testbench's workload. The
+kit's density rules were checked after the release runs (run ``density-1``, see the
+run record *Whole sign-off from a clean checkout*) and pass.

@@ -292,7 +292,9 @@ What is not checked
 * The register reset's crossing into ``core_clk``, which sign-off lists under
   scheme "other" and which rests on the ``resets`` and ``edges`` runs and the
   gate-level runs, with no formal proof.
-* The DRC density rules, which the sign-off command leaves out.
+* DRC density in windows and any minimum density: the kit's density deck,
+  which sign-off now runs, bounds each metal from above over the whole die
+  only.
 * Timing through the SRAMs with a view at ss or ff: the kit gives a typical
   view only, so every figure on those paths is an estimate.
 * The hold-buffer share counts the two delay cells that pad the clock tree

@@ -99,5 +99,16 @@ The top's setup slack fell from +1.654 to +1.321 ns. Its worst path now runs
 from sector 1's drain FIFO fill count to the merger's output register in the
 south-east corner, across half the die.
 
-Not run in this record: the DRC density rules, which the sign-off command
-leaves out ("density was not checked").
+The DRC density rules were left out of these runs ("density was not
+checked"). Run ``density-1`` then ran the sign-off command's DRC check alone on
+the same build with the kit's density rules added (``[decks] density = true``),
+and both levels passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 198 s      (gdr_chain)
+    PASS  drc          3 of 3 items passed, 697 s      (gdr_top)
+            note: the kit's density deck bounds each metal from above, over the whole
+            die; it has no minimum and no windows
+
+Both configurations now check density in every whole run.

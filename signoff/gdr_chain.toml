@@ -72,3 +72,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # The testbench runs the partition inside the top, whose event buffers are these macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# The kit's density rules, over the whole die
+[decks]
+density = true

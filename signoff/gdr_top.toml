@@ -76,3 +76,7 @@ reason = "every writable register is held in bits 3:0 of byte 0 (Gustine-DR inte
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only (Gustine-DR interface, section Registers), whose low response bit is 0 in both"
+
+# The kit's density rules, over the whole die
+[decks]
+density = true
