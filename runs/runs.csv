@@ -45,3 +45,5 @@ rc-2,2026-12-26,aca670b,both,eco,1.320,0.000,0.016,0,0,,"make signoff from a cle
 release-chain-1,2026-12-26,0b07907,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"signoff run --release on the build of rc-2 (design of aca670b): SIGNOFF PASS, 29 checks with the record"
 release-top-1,2026-12-26,0b07907,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signoff run --release on the build of rc-2 (design of aca670b): SIGNOFF PASS, 31 checks with the record"
 density-1,2026-12-26,a9d9498,both,eco,,,,,0,,"sign-off's drc check alone on the build of rc-2 with the kit's density rules added: both levels pass; density is now on in both configurations"
+release-chain-2,2026-12-26,b0b28ab,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"signoff run --release with the density rules on, on the build of rc-2 (design of aca670b): SIGNOFF PASS, 29 checks with the record"
+release-top-2,2026-12-26,b0b28ab,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signoff run --release with the density rules on, on the build of rc-2 (design of aca670b): SIGNOFF PASS, 31 checks with the record"

@@ -72,15 +72,16 @@ generated documents only. It rests on these runs, all recorded in
 |---|---|---|
 | `rc-2` | aca670b | `make signoff` from a clean checkout: `chain-whole-5` and `top-whole-5` SIGNOFF PASS, every own check passes, `runs/signoff.csv` recorded |
 | `rc-2` hand-off | aca670b | `make handoff` packaged both levels' views, and `make check-views` passed on them |
-| `release-chain-1` | 0b07907 | `signoff run signoff/gdr_chain.toml --release`: SIGNOFF PASS, 29 checks |
-| `release-top-1` | 0b07907 | `signoff run signoff/gdr_top.toml --release`: SIGNOFF PASS, 31 checks |
+| `release-chain-2` | b0b28ab | `signoff run signoff/gdr_chain.toml --release`, density rules on: SIGNOFF PASS, 29 checks |
+| `release-top-2` | b0b28ab | `signoff run signoff/gdr_top.toml --release`, density rules on: SIGNOFF PASS, 31 checks |
 
 Closed in this release: flat hold in shift on `reg_clk_out`, the clock
 insertion target of 4.5 ns and the skew target of 0.4 ns (rebuilt tree, see
 [runs/clock_tree_rebuild.rst](runs/clock_tree_rebuild.rst)), the register
 reset edge that differed between simulators (a race in the testbench), the
 register reset cut short from one power-up state, the surviving mutants 4,
-11, 12 and 29, and the hand-off views with their check.
+11, 12 and 29, the hand-off views with their check, and the DRC density
+rules, now on in every whole run.
 
 Still open, none of which a sign-off check fails (`signoff/pending` is
 empty), each listed with its reason in [doc/verification.rst](doc/verification.rst)
@@ -91,7 +92,8 @@ under "What is not checked", or in the layout and integration notes:
 - The register reset's crossing is listed under scheme "other" and rests on
   the testbench and the gate-level runs.
 - Timing through the SRAMs rests on the kit's typical-only view (estimates).
-- The DRC density rules were not checked.
+- DRC density is checked only as the kit's deck does, over the whole die with
+  no minimum and no windows.
 - Capture in test mode is timed by neither constraint mode.
 - The router reports one spacing marker at a partition pin against the
   partition's abstract; the DRC run on the merged GDS passes.
