@@ -64,8 +64,9 @@ in [doc/cell_counts.rst](doc/cell_counts.rst).
 ## Release 1.0
 
 Release 1.0 is the design of commit aca670b as this commit describes it. The
-commits after aca670b change documents, run records and the commit mark of
-generated documents only. It rests on these runs, all recorded in
+commits after aca670b change documents, run records, the commit mark of
+generated documents and the sign-off configurations, which now also check the
+kit's density rules; none of them changes the design or its layout. It rests on these runs, all recorded in
 [runs/runs.csv](runs/runs.csv):
 
 | Run | Commit | What it gave |
