@@ -112,3 +112,18 @@ and both levels passed:
             die; it has no minimum and no windows
 
 Both configurations now check density in every whole run.
+
+Release runs
+------------
+
+``signoff run --release`` was then run on each level on the same build:
+first at commit 0b07907 (``release-chain-1``, ``release-top-1``), and again
+at b0b28ab once the density rules were on (``release-chain-2``,
+``release-top-2``). All four passed, each with the record check:
+
+::
+
+    SIGNOFF PASS gdr_chain: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS gdr_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.0 rests on ``rc-2`` and the second pair.
