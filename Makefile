@@ -66,10 +66,10 @@ $(CHAIN_BUILD)/scan.odb: $(CHAIN_BUILD)/pdn.odb $(CHAIN_FLOW)/scan.tcl $(CHAIN_S
 $(CHAIN_BUILD)/place.odb: $(CHAIN_BUILD)/scan.odb $(CHAIN_FLOW)/place.tcl $(CHAIN_SETUP) $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT)
 	$(call chain_stage,place)
 
-# Checks on the placed layout, in both modes
+# Checks on the placed layout, in every mode
 chain-checks: $(CHAIN_BUILD)/place.odb $(CHAIN_FLOW)/checks.tcl $(CHAIN_SETUP)
 	@mkdir -p $(CHAIN_LOGS)
-	@for mode in func shift; do \
+	@for mode in func shift capture; do \
 	  echo "== gdr_chain checks, $$mode"; \
 	  CHECK_MODE=$$mode $(PNR) -log $(CHAIN_LOGS)/checks_$$mode.log $(CHAIN_FLOW)/checks.tcl > /dev/null \
 	    || { grep -E "^FAIL|Error" $(CHAIN_LOGS)/checks_$$mode.log; echo "gdr_chain checks failed in $$mode"; exit 1; }; \

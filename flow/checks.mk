@@ -29,6 +29,8 @@ flat-sessions: flat-inputs
 	$(call flat_session,func,ff_n40C_1v95,$(FLAT_RUNS)/func_ff_n40C_1v95)
 	$(call flat_session,shift,ss_100C_1v60,$(FLAT_RUNS)/shift_ss_100C_1v60)
 	$(call flat_session,shift,ff_n40C_1v95,$(FLAT_RUNS)/shift_ff_n40C_1v95)
+	$(call flat_session,capture,ss_100C_1v60,$(FLAT_RUNS)/capture_ss_100C_1v60)
+	$(call flat_session,capture,ff_n40C_1v95,$(FLAT_RUNS)/capture_ff_n40C_1v95)
 
 flat-timing: flat-sessions
 	python3 scripts/flat_timing.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --report $(CHECKS_BUILD)/flat_timing.txt

@@ -34,7 +34,7 @@ HANDOFF_FILES = $(TOP_BUILD)/final.gds $(CHAIN_BUILD)/final.gds \
   $(TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/gdr_chain_$(corner).lib $(CHAIN_VIEWS)/gdr_chain_$(corner).spef \
     $(TOP_VIEWS)/gdr_top_$(corner).lib $(TOP_VIEWS)/gdr_top_$(corner).spef) \
-  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(TOP_SDC) doc/pin_order.csv
+  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) doc/pin_order.csv
 
 handoff-package:
 	@for file in $(HANDOFF_FILES) $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.odb; do \
@@ -49,10 +49,10 @@ handoff-package:
 	cp $(TOP_VIEWS)/gdr_top_*.lib $(CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
 	cp $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
 	cp $(TOP_VIEWS)/gdr_top_*.spef $(CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
-	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(TOP_SDC) $(HANDOFF)/sdc/source/
+	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
 	@for level in gdr_chain gdr_top; do \
-	  for mode in func shift; do \
+	  for mode in func shift capture; do \
 	    echo "== $$level constraints, $$mode"; \
 	    SDC_LEVEL=$$level SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/sdc/$${level}_$$mode.sdc \
 	      $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl > /dev/null \

@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 PARTITIONS = ("u_chain0", "u_chain1", "u_chain2", "u_chain3")
 FIGURES = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
@@ -67,7 +67,7 @@ def main():
 
     # Slack and total negative slack of each session
     say()
-    say(f"{'mode':6} {'corner':13} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}")
+    say(f"{'mode':7} {'corner':13} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>11}")
     for mode in MODES:
         for corner in CORNERS:
             run = os.path.join(args.runs, f"{mode}_{corner}")
@@ -75,9 +75,9 @@ def main():
                 figures = read_summary(os.path.join(run, "summary.txt"))
             except (OSError, ValueError) as error:
                 failures.append(f"{mode} {corner}: {error}")
-                say(f"{mode:6} {corner:13} {'no result':>10}")
+                say(f"{mode:7} {corner:13} {'no result':>10}")
                 continue
-            say(f"{mode:6} {corner:13} {figures['setup_wns']:10.3f} {figures['setup_tns']:11.3f} "
+            say(f"{mode:7} {corner:13} {figures['setup_wns']:10.3f} {figures['setup_tns']:11.3f} "
                 f"{figures['hold_wns']:10.3f} {figures['hold_tns']:11.3f}")
             for check in ("setup", "hold"):
                 if figures[f"{check}_wns"] < 0:
@@ -99,10 +99,10 @@ def main():
                             failures.append(f"{mode} {corner}: {error}")
                             continue
                         if found is None:
-                            say(f"  {mode:6} {corner:13} {partition} {direction:6} {check:5} no constrained path")
+                            say(f"  {mode:7} {corner:13} {partition} {direction:6} {check:5} no constrained path")
                             continue
                         slack, start, end = found
-                        say(f"  {mode:6} {corner:13} {partition} {direction:6} {check:5} {slack:8.3f}  {start} -> {end}")
+                        say(f"  {mode:7} {corner:13} {partition} {direction:6} {check:5} {slack:8.3f}  {start} -> {end}")
 
     say()
     say(f"Paths: {args.runs}/MODE_CORNER/setup_paths.rpt, hold_paths.rpt and boundary_*.rpt")

@@ -16,10 +16,10 @@ modes = ["func"]
 period_ns = 13.333
 uncertainty_ns = [0.05, 0.4]
 
-# Scan shift
+# Scan shift and stuck-at capture
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
 

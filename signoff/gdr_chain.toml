@@ -15,6 +15,10 @@ sdc = ["constraints/gdr_chain_func.sdc"]
 name = "shift"
 sdc = ["constraints/gdr_chain_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/gdr_chain_capture.sdc"]
+
 # Port budgets, revised once from flat timing (the first version gave half the
 # period to each side of the boundary). The named ports come before "*", since
 # the first entry that matches a port binds it.
@@ -58,6 +62,15 @@ load_ff = 20
 name = "*"
 modes = ["shift"]
 input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# The inputs' minimum is below zero as in func, 0.1 ns of the 40 ns period.
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_pct = [-0.25, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20

@@ -31,10 +31,10 @@ modes = ["func"]
 period_ns = 26.666
 uncertainty_ns = [0.05, 0.4]
 
-# Scan shift on the core clock pin
+# Scan shift and stuck-at capture on the core clock pin
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.4]
 
@@ -64,10 +64,10 @@ output_ns = [0.0, 12.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# Clock, resets, test ports, and every port in shift
+# Clock, resets, test ports, and every port in shift and capture
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "sky130_fd_sc_hd__buf_4"

@@ -15,6 +15,10 @@ sdc = ["constraints/gdr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/gdr_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/gdr_top_capture.sdc"]
+
 # The layout reads a copy of the kit's LEF with a gate area on every input pin,
 # since the kit's own states no antenna values.
 [[macro]]

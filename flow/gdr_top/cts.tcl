@@ -236,8 +236,8 @@ foreach inst $gates {
 
 detailed_placement
 
-# Time the ports from the built tree, in a mode of its own beside which shift
-# is added for repair
+# Time the ports from the built tree, in a mode of its own beside which the
+# test modes are added for repair
 set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc
@@ -338,8 +338,8 @@ puts "cts: [llength $tree_cells] cells of the tree kept as they are"
 
 detailed_placement
 
-# Repair setup at the slow corner and hold at the fast one, in both modes
-add_shift_mode
+# Repair setup at the slow corner and hold at the fast one, in every mode
+add_test_modes
 estimate_parasitics -placement
 
 # Delay the forwarded clock until its port meets hold in shift with the margin
@@ -361,7 +361,7 @@ foreach inst $forwarded {
 set_mode func
 set_dont_touch [lmap inst $clock_cells { $inst getName }]
 detailed_placement
-repair_limits {func 0 shift 1}
+repair_limits
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -369,7 +369,7 @@ detailed_placement
 
 # Repair the limits again on the legal places, since setup repair leaves some
 # of its new buffers driving long wires
-repair_limits {func 0 shift 1}
+repair_limits
 detailed_placement
 global_connect
 estimate_parasitics -placement

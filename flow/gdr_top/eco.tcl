@@ -8,13 +8,13 @@ set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc
 
-# Time both modes on sign-off's parasitics
+# Time every mode on sign-off's parasitics
 set spef_files {}
 foreach corner $::corners {
   dict set spef_files $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
   read_spef -corner $corner [dict get $spef_files $corner]
 }
-add_shift_mode $spef_files
+add_test_modes $spef_files
 
 # Count what sign-off would fail
 set setup_slack [sta::worst_slack -max]
@@ -47,7 +47,7 @@ set before [cell_places]
 set eco_hold_margin 0.06
 global_route -start_incremental
 if {$limit_misses} {
-  repair_limits {func 0 shift 1} 0
+  repair_limits 0
 }
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $setup_margin

@@ -98,6 +98,7 @@ set antenna_rounds 3
 # constraints by mode
 set func_sdc [file join $root constraints gdr_top_func.sdc]
 set shift_sdc [file join $root constraints gdr_top_shift.sdc]
+set test_sdc [dict create shift $shift_sdc capture [file join $root constraints gdr_top_capture.sdc]]
 
 # partition views from its routed database
 set chain_views [file join $root build gdr_chain views]
@@ -112,45 +113,55 @@ foreach view [concat $chain_lef [dict values $chain_libs]] {
   }
 }
 
-# Add the shift mode beside the functional one, at each loaded corner, so that
-# repair sees scan and shift-mode port paths too. With parasitics files given
-# by corner, each shift scene reads its corner's file.
-proc add_shift_mode {{spef_files {}}} {
-  global shift_sdc chain_libs
-  set_mode shift
-  read_constraints $shift_sdc
-  foreach corner $::corners {
-    set libraries [list [cell_liberty $corner] [sram_liberty] [dict get $chain_libs $corner]]
-    if {[dict exists $spef_files $corner]} {
-      read_spef -name shift_$corner [dict get $spef_files $corner]
-      define_scene shift_$corner -mode shift -liberty $libraries -spef shift_$corner
-    } else {
-      define_scene shift_$corner -mode shift -liberty $libraries
+# Add the test modes beside the functional one, at each loaded corner, so that
+# repair sees scan, shift and capture paths too. With parasitics files given
+# by corner, each scene reads its corner's file.
+proc add_test_modes {{spef_files {}}} {
+  global test_sdc chain_libs
+  dict for {mode sdc} $test_sdc {
+    set_mode $mode
+    read_constraints $sdc
+    foreach corner $::corners {
+      set libraries [list [cell_liberty $corner] [sram_liberty] [dict get $chain_libs $corner]]
+      if {[dict exists $spef_files $corner]} {
+        read_spef -name ${mode}_$corner [dict get $spef_files $corner]
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef ${mode}_$corner
+      } else {
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+      }
     }
   }
   set_corner_rc
   set_mode func
 }
 
+# The test controls in each mode
+set test_controls {
+  func {test_mode 0 scan_en 0}
+  shift {test_mode 1 scan_en 1}
+  capture {test_mode 1 scan_en 0}
+}
+
 # Repair the slew and load limits on every net, the test controls' trees too.
 # Those nets are constant under case analysis in every mode, so the estimate
 # gives them no wire and the repair passes them over. The case analysis is
-# lifted while the repair runs and then set again: modes gives each loaded
-# mode with the value of test_mode and scan_en in it.
-proc repair_limits {modes {estimate 1}} {
-  set test_ports [get_ports {test_mode scan_en}]
-  foreach {mode value} $modes {
+# lifted while the repair runs and then set again in each loaded mode.
+proc repair_limits {{estimate 1}} {
+  global test_controls
+  dict for {mode controls} $test_controls {
     set_mode $mode
-    unset_case_analysis $test_ports
+    unset_case_analysis [get_ports [dict keys $controls]]
   }
   set_mode func
   if {$estimate} {
     estimate_parasitics -placement
   }
   repair_design -slew_margin 10 -cap_margin 10 -case_ports
-  foreach {mode value} $modes {
+  dict for {mode controls} $test_controls {
     set_mode $mode
-    set_case_analysis $value $test_ports
+    dict for {port value} $controls {
+      set_case_analysis $value [get_ports $port]
+    }
   }
   set_mode func
 }

@@ -7,7 +7,8 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_SDC_FUNC := constraints/gdr_top_func.sdc
 TOP_SDC_SHIFT := constraints/gdr_top_shift.sdc
-TOP_SDC := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) constraints/gdr_top_common.sdc
+TOP_SDC_CAPTURE := constraints/gdr_top_capture.sdc
+TOP_SDC := $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(TOP_SDC_CAPTURE) constraints/gdr_top_common.sdc
 
 # The partition is not synthesized at the top. Its routed views stand in for it.
 TOP_RTL := rtl/gdr_pkg.sv rtl/gdr_clock_gate.sv rtl/gdr_sync.sv rtl/gdr_event_ram.sv \
