@@ -236,6 +236,69 @@ Shift is timed by mode ``shift``. Capture, with ``test_mode`` at 1 and ``scan_en
 at 0, is timed by neither mode, and the register flops then run at the core
 clock's rate, so time it yourself before you capture at speed.
 
+Flops to mask in capture
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read ports of the eight SRAMs are the only source of unknown values in a
+capture. In the kit's SRAM model the read data is unknown after a rising edge at
+which the read port was not selected, and an entry that has not been written since
+power-up is unknown, as it is in silicon. Each sector's read data reaches three
+registers of ``gdr_replay`` and no other flop. A pattern generator must treat the
+SRAM outputs as unknown and mask these flops in capture:
+
+===============================  =====  ==========================================  =========================================
+RTL register                     Flops  Instance pattern                            Reason
+===============================  =====  ==========================================  =========================================
+``gdr_replay.chain_data``        256    ``u_sector*.u_replay.chain_data[*]``        Takes the read data when no word is parked
+``gdr_replay.g_skid[*].stored``  512    ``u_sector*.u_replay.g_skid[*].stored[*]``  Parks the read data
+===============================  =====  ==========================================  =========================================
+
+A pattern matches the flop instance names of the netlists without the suffix
+that synthesis adds (``$_DFF_P_``), and ``*`` stands for any characters. The 192
+flops of sector 0 lie on chain 0, and those of sectors 1, 2 and 3 on chains 2, 4
+and 7. ``make scan-sim`` reads this table. It fails on a flop that captures an
+unknown value and matches no row, on a row that matches no flop, and on a row
+whose count differs from the netlists.
+
+Which of these flops load read data depends on the pattern, because each register
+loads only through its own clock gate. In the capture of ``make scan-sim`` on the
+netlists of ``rc-2``, one skid word each of sectors 0, 1 and 3 took an unknown
+value (64 flops on each of chains 0, 2 and 7). Sector 2 loaded neither register,
+because the pattern held its ``read_landing`` flop low and its skid register empty.
+
+A pattern can make the read data known over three capture cycles instead of one.
+Load the ``gdr_sector_input`` state so that ``write_enable`` is high, with
+``write_pointer`` at an entry and ``word_data`` set, and load ``issue_pointer`` at
+the same entry so that a read is issued. The first capture edge writes the entry,
+the second reads it, and the third loads it into the skid or replay register.
+This needs a generator that models the SRAM as a memory and plans the clock gates
+of both registers over the three cycles. A single capture cannot be made known in
+practice, because the word it takes was read at the last shift edge, at an address
+and from an entry that the shift stream itself set.
+
+Masking costs the faults that only these flops observe. ``make scan-sim`` gives an
+estimate from the structure of both netlists. It follows every cell pin forward
+through combinational cells and clock gates to the flops, ports and SRAM pins that
+observe it, and counts a stuck-at-0 and a stuck-at-1 fault site on each pin:
+
+=============================================  =========  =====
+Cell pins (``make scan-sim``, ``rc-2``)        Count      Share
+=============================================  =========  =====
+All, with the partition counted four times     279,195    100%
+Observed only by the flops of the table        5,479      2.0%
+Reaching only SRAM inputs                      1,312      0.5%
+=============================================  =========  =====
+
+The first group is lost to masking. The second is lost to the SRAMs whether the
+flops are masked or not. No pattern generator has been run on the block, so the
+figures are an estimate. They leave out redundant faults and count a flop as
+masked in every pattern. A generator that masks a flop only in the patterns where
+it takes an unknown value loses fewer faults, because the replay register then
+observes the skid words whenever a word is parked.
+
+The production answer is a bypass in test mode that feeds each SRAM's write data
+to its read data. It is an RTL change and is not made, because the RTL is frozen.
+
 Power
 -----
 

@@ -6,7 +6,7 @@ FLAT_INPUTS := $(CHECKS_BUILD)/inputs
 FLAT_RUNS := $(CHECKS_BUILD)/flat
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
-        checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim \
+        checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim test-scan-mask \
         checks-tests signoff
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
@@ -135,7 +135,24 @@ test-scan-sim: flat-inputs tests/cases/broken_scan_link.sed
 	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(BROKEN_SCAN_NETLIST) \
 	  --work $(CHECKS_TESTS)/broken_scan_link,^FAIL chain [0-7]: the flushed stream never arrived)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim
+# Copies of the integration guide with the mask table edited: $(call scan_mask_case,NAME,EXPECTED)
+define scan_mask_case
+	@sed -f tests/cases/$(1).sed doc/integration.rst > $(CHECKS_TESTS)/$(1).rst
+	@if cmp -s doc/integration.rst $(CHECKS_TESTS)/$(1).rst; then echo "FAIL $(1): the edit changed nothing"; exit 1; fi
+	$(call expect_failure,$(1),SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py \
+	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(FLAT_INPUTS)/gdr_top/netlist.v \
+	  --doc $(CHECKS_TESTS)/$(1).rst --work $(CHECKS_TESTS)/$(1),$(2))
+endef
+
+test-scan-mask: flat-inputs tests/cases/unmasked_skid_words.sed tests/cases/stale_mask_pattern.sed \
+                tests/cases/unparsed_mask_row.sed
+	@mkdir -p $(CHECKS_TESTS)
+	$(call scan_mask_case,unmasked_skid_words,^FAIL chain [0-7] position [0-9]+: .* is not in the mask table)
+	$(call scan_mask_case,stale_mask_pattern,^FAIL mask row .* matches no flop)
+	$(call scan_mask_case,unparsed_mask_row,^FAIL the mask table in .*: line [0-9]+: unparsed row)
+
+TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim \
+                test-scan-mask
 
 checks-tests:
 	@passed=0; failed=0; \

@@ -17,7 +17,10 @@ BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 SCAN_FLOP = re.compile(r"__sdf\w+_\d+$")
 LOCKUP = re.compile(r"__dlxtn_\d+$")
+OUTPUT_PIN = re.compile(r"^(X|Y|Q|Q_N|GCLK|COUT|SUM|HI|LO)$")
 MARGIN = 64
+MASK_HEADING = "Flops to mask in capture"
+MASK_COLUMNS = ["RTL register", "Flops", "Instance pattern", "Reason"]
 
 
 # Netlist reading
@@ -83,16 +86,19 @@ def read_netlist(path):
     modules = {}
     for found in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
         name, body = found.group(1), found.group(3)
-        module = {"buses": {}, "cells": [], "assigns": []}
+        module = {"buses": {}, "cells": [], "assigns": [], "outputs": []}
         for statement in body.split(";"):
             statement = statement.strip()
             if not statement:
                 continue
             declaration = re.match(r"^(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
             if declaration:
+                names = [identifier(net) for net in declaration.group(5).split(",")]
                 if declaration.group(2):
-                    for net in declaration.group(5).split(","):
-                        module["buses"][identifier(net)] = (int(declaration.group(3)), int(declaration.group(4)))
+                    for net in names:
+                        module["buses"][net] = (int(declaration.group(3)), int(declaration.group(4)))
+                if declaration.group(1) == "output":
+                    module["outputs"] += names
                 continue
             assign = re.match(r"^assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
             if assign:
@@ -180,8 +186,8 @@ class Graph:
 
 
 def trace(graph, start, port_prefix, partition_chains=None):
-    """Flops, inversion and end port of the chain from a net; partitions count their own chains."""
-    flops, parity, net, path = 0, 0, start, []
+    """Flops, inversion, end port, path and flop names in shift order of the chain from a net."""
+    flops, parity, net, path, names = 0, 0, start, [], []
     while True:
         stops = graph.next_stop(net, port_prefix)
         if len(stops) != 1:
@@ -191,18 +197,21 @@ def trace(graph, start, port_prefix, partition_chains=None):
         kind, name, pin, step = stops[0]
         parity ^= step
         if kind == "port":
-            return flops, parity, name, path
+            return flops, parity, name, path, names
         path.append(name)
         if kind in ("flop", "lockup"):
-            flops += kind == "flop"
+            if kind == "flop":
+                flops += 1
+                names.append(name)
             net = graph.pins[name].get("Q")
             if net is None:
                 raise ValueError(f"{name} has no Q connection")
         else:
             index = int(pin[len("scan_in["):-1])
-            inner_flops, inner_parity = partition_chains[index]
+            inner_flops, inner_parity, inner_names = partition_chains[index]
             flops += inner_flops
             parity ^= inner_parity
+            names += [f"{name}/{inner}" for inner in inner_names]
             net = graph.pins[name].get(f"scan_out[{index}]")
             if net is None:
                 raise ValueError(f"{name} has no scan_out[{index}] connection")
@@ -214,10 +223,10 @@ def stitched_chains(chain_netlist, top_netlist):
     chain_graph = Graph(chain_module)
     inner = {}
     for index in range(PARTITION_CHAINS):
-        flops, parity, port, _ = trace(chain_graph, f"scan_in[{index}]", "scan_out")
+        flops, parity, port, _, names = trace(chain_graph, f"scan_in[{index}]", "scan_out")
         if port != f"scan_out[{index}]":
             raise ValueError(f"gdr_chain scan_in[{index}] ends at {port}")
-        inner[index] = (flops, parity)
+        inner[index] = (flops, parity, names)
         print(f"scan_sim: gdr_chain chain {index}: {flops} flops{', inverted' if parity else ''}")
 
     top_module = read_netlist(top_netlist)["gdr_top"]
@@ -225,18 +234,133 @@ def stitched_chains(chain_netlist, top_netlist):
     chains = {}
     for chain in range(CHAINS):
         try:
-            flops, parity, port, path = trace(top_graph, f"scan_in[{chain}]", "scan_out", inner)
+            flops, parity, port, path, names = trace(top_graph, f"scan_in[{chain}]", "scan_out", inner)
             expected = f"u_chain{chain // 2}/scan_out[{chain % 2}]"
             if port != f"scan_out[{chain}]" or expected not in path:
                 raise ValueError(f"it ends at {port} by way of {[step for step in path if '/scan_out' in step]}")
-            chains[chain] = (flops, parity)
+            chains[chain] = (flops, parity, names)
             print(f"scan_sim: gdr_top chain {chain}: {flops} flops through {expected}{', inverted' if parity else ''}")
         except ValueError as error:
             chains[chain] = None
             print(f"scan_sim: gdr_top chain {chain}: not traced, {error}")
     flop_count = sum(1 for master in top_graph.masters.values() if SCAN_FLOP.search(master))
     flop_count += 4 * sum(1 for master in chain_graph.masters.values() if SCAN_FLOP.search(master))
-    return chains, flop_count
+    return chains, flop_count, (top_module, top_graph), (chain_module, chain_graph)
+
+
+# Flops that may capture an unknown value
+
+def read_mask_table(path):
+    """Rows of the mask table under its heading: (line, register, count, pattern)."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    underline = re.compile(r"~{%d,}" % len(MASK_HEADING))
+    start = None
+    for index in range(len(lines) - 1):
+        if lines[index].strip() == MASK_HEADING and underline.fullmatch(lines[index + 1].strip()):
+            start = index + 2
+    if start is None:
+        raise ValueError(f"no heading '{MASK_HEADING}' underlined with ~")
+    borders = []
+    for index in range(start, len(lines)):
+        line = lines[index].rstrip()
+        if index + 1 < len(lines) and line and re.fullmatch(r"([-=~^])\1+", lines[index + 1].strip()) \
+                and not re.fullmatch(r"=+( +=+)+", line):
+            break
+        if re.fullmatch(r"=+( +=+)+", line):
+            borders.append(index)
+            if len(borders) == 3:
+                break
+    if len(borders) != 3:
+        raise ValueError(f"no complete simple table under '{MASK_HEADING}'")
+    spans = [found.span() for found in re.finditer(r"=+", lines[borders[0]])]
+    if [found.span() for found in re.finditer(r"=+", lines[borders[1]])] != spans \
+            or [found.span() for found in re.finditer(r"=+", lines[borders[2]])] != spans:
+        raise ValueError(f"line {borders[1] + 1}: the table's borders differ")
+
+    starts = [begin for begin, _ in spans]
+    bounds = list(zip(starts, starts[1:] + [None]))
+
+    def cells(number):
+        line = lines[number - 1].rstrip()
+        for (_, end), (next_start, _) in zip(spans, spans[1:]):
+            if line[end:next_start].strip():
+                raise ValueError(f"line {number}: text crosses a column boundary")
+        return [line[begin:end].strip() for begin, end in bounds]
+
+    header = [cells(number) for number in range(borders[0] + 2, borders[1] + 1) if lines[number - 1].strip()]
+    if header != [MASK_COLUMNS]:
+        raise ValueError(f"line {borders[0] + 2}: the columns are not {', '.join(MASK_COLUMNS)}")
+    rows = []
+    for number in range(borders[1] + 2, borders[2] + 1):
+        if not lines[number - 1].strip():
+            continue
+        register, count, pattern, reason = cells(number)
+        literal = re.fullmatch(r"``([^`\s]+)``", pattern)
+        if not register or not reason or not re.fullmatch(r"\d[\d,]*", count) or not literal:
+            raise ValueError(f"line {number}: unparsed row '{lines[number - 1].strip()[:80]}'")
+        rows.append((number, register.strip("`"), int(count.replace(",", "")), literal.group(1)))
+    if not rows:
+        raise ValueError(f"the table under '{MASK_HEADING}' has no rows")
+    return rows
+
+
+def pattern_regex(pattern):
+    """A flop pattern: * stands for any characters, everything else for itself."""
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+
+def base_name(flop):
+    """The flop's instance path without the cell suffix that synthesis adds."""
+    return re.sub(r"\$_\w+$", "", flop)
+
+
+def observation(module, graph, masked, partition_outputs):
+    """Cell pins by what observes them in capture: free, masked (only masked flops), sram (only SRAM inputs), none."""
+    outputs = set()
+    for port in module["outputs"]:
+        outputs.update(graph.resolve(bit) for bit in expand(module, [port]))
+    memo = {}
+
+    def sinks(net):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        kinds = {"free"} if net in outputs else set()
+        for name, pin in graph.loads.get(net, []):
+            master = graph.masters[name]
+            if SCAN_FLOP.search(master) or LOCKUP.search(master):
+                if not OUTPUT_PIN.match(pin):
+                    kinds.add("masked" if name in masked and pin in ("D", "CLK") else "free")
+            elif master == SRAM:
+                if not pin.startswith("dout"):
+                    kinds.add("sram")
+            elif master.startswith("gdr_chain"):
+                if pin.split("[")[0] not in partition_outputs:
+                    kinds.add("free")
+            elif not OUTPUT_PIN.match(pin):
+                for other, other_net in graph.pins[name].items():
+                    if OUTPUT_PIN.match(other):
+                        kinds |= sinks(other_net)
+        memo[net] = frozenset(kinds)
+        return memo[net]
+
+    counts = dict.fromkeys(("free", "masked", "sram", "none"), 0)
+    for name, pins in graph.pins.items():
+        master = graph.masters[name]
+        if master == SRAM or master.startswith("gdr_chain") or "__diode_" in master:
+            continue
+        sequential = SCAN_FLOP.search(master) or LOCKUP.search(master)
+        driven = [net for pin, net in pins.items() if OUTPUT_PIN.match(pin)]
+        for pin, net in pins.items():
+            if OUTPUT_PIN.match(pin):
+                kinds = sinks(net)
+            elif sequential:
+                kinds = {"masked" if name in masked and pin in ("D", "CLK") else "free"}
+            else:
+                kinds = set().union(*(sinks(out) for out in driven))
+            counts[next((kind for kind in ("free", "masked", "sram") if kind in kinds), "none")] += 1
+    return counts
 
 
 # Stimulus and trace
@@ -259,6 +383,7 @@ def main():
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--sim", default=os.environ.get("SIM_GATES", ""), help="the simulator's command line")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--doc", default="doc/integration.rst", help="the document that holds the mask table")
     args = parser.parse_args()
     if not args.sim:
         sys.exit("scan_sim: FAIL no simulator command (SIM_GATES)")
@@ -267,7 +392,7 @@ def main():
 
     # Stitched lengths, from the netlists themselves
     try:
-        chains, flop_count = stitched_chains(args.chain_netlist, args.top_netlist)
+        chains, flop_count, top, partition = stitched_chains(args.chain_netlist, args.top_netlist)
     except (OSError, ValueError) as error:
         sys.exit(f"scan_sim: FAIL reading the netlists: {error}")
     traced = [entry[0] for entry in chains.values() if entry]
@@ -277,6 +402,40 @@ def main():
             failures.append(f"chain {chain} could not be traced in the netlist")
     if len(traced) == CHAINS and sum(traced) != flop_count:
         failures.append(f"the chains hold {sum(traced)} flops of {flop_count}")
+
+    # Match the mask table against every scan flop of both levels
+    top_module, top_graph = top
+    chain_module, chain_graph = partition
+    instances = sorted(name for name, master in top_graph.masters.items() if master.startswith("gdr_chain"))
+    inner_flops = [name for name, master in chain_graph.masters.items() if SCAN_FLOP.search(master)]
+    all_flops = [name for name, master in top_graph.masters.items() if SCAN_FLOP.search(master)]
+    all_flops += [f"{instance}/{name}" for instance in instances for name in inner_flops]
+    masked, rows = {}, []
+    try:
+        rows = read_mask_table(args.doc)
+    except (OSError, ValueError) as error:
+        failures.append(f"the mask table in {args.doc}: {error}")
+    for number, register, count, pattern in rows:
+        regex = pattern_regex(pattern)
+        matched = [flop for flop in all_flops if regex.fullmatch(base_name(flop))]
+        if not matched:
+            failures.append(f"mask row {register} (line {number}): {pattern} matches no flop")
+        elif len(matched) != count:
+            failures.append(f"mask row {register} (line {number}): {pattern} matches {len(matched)} flops, "
+                            f"the table gives {count}")
+        for flop in matched:
+            masked.setdefault(flop, (number, register))
+
+    # Estimate the fault sites that only the masked flops observe
+    chain_outputs = set(chain_module["outputs"])
+    sites = observation(top_module, top_graph, {flop for flop in masked if "/" not in flop}, chain_outputs)
+    partition_sites = {}
+    for instance in instances:
+        inner_masked = frozenset(flop.split("/", 1)[1] for flop in masked if flop.startswith(instance + "/"))
+        if inner_masked not in partition_sites:
+            partition_sites[inner_masked] = observation(chain_module, chain_graph, inner_masked, set())
+        for kind, count in partition_sites[inner_masked].items():
+            sites[kind] += count
 
     # Flush a random stream, capture once, then unload under a second stream
     rng = random.Random(args.seed)
@@ -325,6 +484,7 @@ def main():
 
     # Judge each chain: flush, capture and the stream behind it
     print(f"scan_sim: {'chain':5} {'stitched':>8} {'measured':>8} {'captured':>8} {'changed':>7} {'unknown':>7}")
+    unknowns = []
     for chain in range(CHAINS):
         sent = "".join(map(str, streams[chain]))
         found = delay_of(sent[:load], outputs[chain][:load])
@@ -344,10 +504,33 @@ def main():
         after = outputs[chain][load + 1 + length:]
         expected = sent[load + 1:load + 1 + len(after)].translate(flip)
         print(f"scan_sim: {chain:5} {str(stitched):>8} {length:8d} {len(captured):8d} {changed:7d} {unknown:7d}")
+        if unknown and length != stitched:
+            failures.append(f"chain {chain}: {unknown} unknown captures not named, since the length differs")
+        elif unknown:
+            names = chains[chain][2]
+            unknowns += [(chain, length - 1 - index, names[length - 1 - index])
+                         for index, new in enumerate(captured) if new not in "01"]
         if after != expected:
             failures.append(f"chain {chain}: the stream behind the capture did not follow it after {length} cycles")
         if changed == 0:
             failures.append(f"chain {chain}: the capture changed no flop")
+
+    # Name every flop that captured an unknown value
+    print(f"scan_sim: {len(unknowns)} flops captured an unknown value, position 0 next to scan_in")
+    for chain, position, flop in sorted(unknowns):
+        row = masked.get(flop)
+        print(f"scan_sim: unknown chain {chain} position {position} {flop}" + (f", masked as {row[1]}" if row else ""))
+        if row is None:
+            failures.append(f"chain {chain} position {position}: {flop} captured an unknown value "
+                            f"and is not in the mask table")
+    for number, register, _, pattern in rows:
+        matched = sum(1 for row in masked.values() if row[0] == number)
+        caught = sum(1 for _, _, flop in unknowns if masked.get(flop, (None,))[0] == number)
+        print(f"scan_sim: mask {register}: {matched} flops match {pattern}, {caught} captured an unknown value")
+    total = sum(sites.values())
+    print(f"scan_sim: cell pins {total}, observed in capture only by masked flops {sites['masked']} "
+          f"({100 * sites['masked'] / total:.1f}%), only by SRAM inputs {sites['sram']} "
+          f"({100 * sites['sram'] / total:.1f}%), by nothing {sites['none']}")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -1,0 +1,2 @@
+# Drop the skid words from the mask table
+/^``gdr_replay\.g_skid\[\*\]\.stored``  /d
