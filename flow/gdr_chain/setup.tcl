@@ -7,6 +7,7 @@ source flow/lib/scan.tcl
 
 set sdc_func constraints/gdr_chain_func.sdc
 set sdc_shift constraints/gdr_chain_shift.sdc
+set sdc_capture constraints/gdr_chain_capture.sdc
 
 # Floorplan
 set utilization 0.50
