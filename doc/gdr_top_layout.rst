@@ -122,8 +122,9 @@ Repair
 
 After the tree, the functional constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean register arrival of the built tree.
-The shift constraints are added as a second mode, timed at the same corners, so that
-hold repair also covers the scan paths and the shift-mode port paths. Setup is
+The shift and capture constraints are added as two more modes, timed at the same
+corners, so that hold repair also covers the scan paths, the test modes' port paths
+and capture with the register clock gate held open. Setup is
 repaired at ss with a margin of 0.05 ns and hold at ff with a margin of 0.12 ns, with
 only these two corners loaded. The limits are then repaired again on the legal
 places, since setup repair leaves some of its new buffers driving long wires. The

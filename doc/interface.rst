@@ -364,3 +364,6 @@ functional use, with these differences:
   first ``clk`` edge after it rises, a transfer started as it rises is
   accepted at the second edge, and a first word sampled at the third edge or
   later is admitted.
+
+Test patterns hold ``rst_n`` and ``s_axi_aresetn`` at 1 through shift and
+capture. The capture constraints time the design so, at up to 25 MHz.

@@ -26,7 +26,7 @@ Top level              ``gdr_top``
 Partition              ``gdr_chain``, hardened once and placed four times
 Partition instances    ``u_chain0`` to ``u_chain3``, one per sector
 Sector paths           ``u_sector0`` to ``u_sector3`` (``gdr_sector``)
-Modes                  ``func`` and ``shift``
+Modes                  ``func``, ``shift`` and ``capture``
 Memory                 ``sky130_sram_1kbyte_1rw1r_32x256_8``, two per sector
 =====================  =============================================================
 
@@ -391,6 +391,7 @@ Core clock                             75 MHz at ss, 1.60 V, 100 C with OCV
 Setup and hold uncertainty             0.4 ns and 50 ps
 Register clock                         37.5 MHz, divided, synchronous
 Scan shift                             25 MHz on ``clk``, divider bypassed
+Stuck-at capture                       25 MHz on ``clk``, divider bypassed
 Fitter input delay                     5.3 ns
 Kept-track output delay                6.7 ns
 AXI4-Lite delay                        12 ns each way on ``reg_clk_out``
