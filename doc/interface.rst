@@ -201,8 +201,8 @@ Offset   Register          Access  Reset   Contents
 0x04     SECTOR_ENABLE     RW      0xF     Bit K enables sector K
 0x08     CHAIN_DEPTH       RO      D       Number of chain stages
 0x0C     COUNTER_CLEAR     WO      \       Writing 1 to bit K clears both counters of sector K
-0x10+4K  EVENT_COUNT K     RO      0       Events received by sector K, 32 bits, wrapping
-0x20+4K  OVERFLOW_COUNT K  RO      0       Tracks of sector K lost to overflow, 32 bits, wrapping
+0x10+4K  EVENT_COUNT K     RO      0       Events received by sector K, 32 bits, saturating
+0x20+4K  OVERFLOW_COUNT K  RO      0       Tracks of sector K lost to overflow, 32 bits, saturating
 =======  ================  ======  ======  ====================================================
 
 Register rules:
@@ -221,6 +221,11 @@ Register rules:
   on writes and read as 0.
 * EVENT_COUNT and OVERFLOW_COUNT are reset by the core reset only. THRESHOLD
   and SECTOR_ENABLE are reset by the register reset only.
+* EVENT_COUNT and OVERFLOW_COUNT stop at 0xFFFF_FFFF. An increment that
+  would pass all ones leaves all ones, an overflow increment of 2 or 3 in one
+  cycle included, so a run control that reads them as totals never sees a
+  wrapped count. This is the behaviour from release 1.2. Releases 1.0 and 1.1
+  wrap at 2^32.
 
 A counter counts a fitter word or end-of-event two core cycles after the edge
 that samples it at the port, and a track lost in the chain is counted before
@@ -256,6 +261,8 @@ COUNTER_CLEAR and an increment in the same cycle      The clear takes effect at 
                                                       from 0
 COUNTER_CLEAR and a read of the counter at one edge   The read returns the value from before the clear
 Counter read and increment at one edge                The read returns the value from before the increment
+Increment of a counter at all ones                    The counter stays at all ones. A COUNTER_CLEAR that
+                                                      takes effect at the same edge gives 0, as above
 Two sectors' FIFOs ready in one cycle                 Round-robin order, see `Output stream`_
 Fitter word and its buffer's last free entry          Decided at the event's first word only. An admitted
                                                       event always fits

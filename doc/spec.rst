@@ -81,7 +81,10 @@ one word at a time in round-robin order into the output register.
 
 **Registers and counters.** The AXI4-Lite slave runs on ``reg_clk``. The
 counters count in the core domain and are read directly, because ``reg_clk``
-is derived from ``core_clk`` and synchronous with it.
+is derived from ``core_clk`` and synchronous with it. From release 1.2 the
+event and overflow counters stop at all ones instead of wrapping. The change
+was made as an ECO on the routed top of release 1.1 (run record *Saturating
+counters as an ECO on the released top*).
 
 Partition boundary
 ------------------
