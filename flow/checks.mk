@@ -5,6 +5,11 @@ CHECKS_TESTS := $(CHECKS_BUILD)/tests
 FLAT_INPUTS := $(CHECKS_BUILD)/inputs
 FLAT_RUNS := $(CHECKS_BUILD)/flat
 
+# The top that the checks read: gdr_top, or an ECO's top (gdr_top_saturate)
+CHECK_TOP ?= gdr_top
+LEVEL_BUILD_gdr_chain := gdr_chain
+LEVEL_BUILD_gdr_top = $(CHECK_TOP)
+
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
         checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim test-scan-mask \
         checks-tests signoff
@@ -21,7 +26,7 @@ endef
 # Netlists and parasitics of both levels, routed where the final database exists
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
-	PNR="$(PNR)" python3 scripts/flat_inputs.py --out $(FLAT_INPUTS)
+	PNR="$(PNR)" python3 scripts/flat_inputs.py --out $(FLAT_INPUTS) --top $(CHECK_TOP)
 
 # One session for each mode and corner
 flat-sessions: flat-inputs
@@ -41,7 +46,7 @@ CELL_RUNS := $(CHECKS_BUILD)/cells
 define cell_session
 	@rm -rf $(2); mkdir -p $(2)
 	@echo "== cells of $(1)"
-	@CELLS_LEVEL=$(1) CELLS_DB=build/$(1)/final.odb CELLS_OUT=$(2) $(if $(3),CELLS_EDIT=$(3)) \
+	@CELLS_LEVEL=$(1) CELLS_DB=build/$(LEVEL_BUILD_$(1))/final.odb CELLS_OUT=$(2) $(if $(3),CELLS_EDIT=$(3)) \
 	  $(PNR) -log $(2)/session.log scripts/cell_kinds.tcl > /dev/null \
 	  || { tail -n 20 $(2)/session.log; echo "cell session $(1) stopped"; }
 endef
@@ -66,10 +71,10 @@ cell-kinds: cell-sessions
 	  --doc doc/cell_counts.rst --run $(RUN) --commit "$(COMMIT)"
 
 hold-buffers:
-	python3 scripts/check_hold_buffers.py --report $(CHECKS_BUILD)/hold_buffers.txt
+	python3 scripts/check_hold_buffers.py --def gdr_top=build/$(CHECK_TOP)/final.def --report $(CHECKS_BUILD)/hold_buffers.txt
 
 ir-sum:
-	python3 scripts/check_ir_sum.py --report $(CHECKS_BUILD)/ir_sum.txt
+	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --report $(CHECKS_BUILD)/ir_sum.txt
 
 scan-sim: flat-inputs
 	SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v \
@@ -162,16 +167,18 @@ checks-tests:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Both levels from RTL to sign-off, then the checks
+# Both levels from RTL to sign-off, then the saturating-counter ECO on the top, then the checks
 # The partition goes first, through its ECO round on sign-off's parasitics and its views,
 # and the top is made in a later make call, so that it reads those views. A stage target
 # that the top's flow does not have yet stops this target with make's own error.
 # The timing runs before each ECO round only give it parasitics, so their verdict does not stop make.
+# The checks read the ECO's top, which is the one handed off.
 # Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv from the whole runs.
 SIGNOFF_CHAIN_TARGETS := chain-place chain-cts chain-route
 SIGNOFF_CHAIN_FINISH := chain-eco chain-gds chain-views
 SIGNOFF_TOP_TARGETS := top-synth top-place top-cts top-route
 SIGNOFF_TOP_FINISH := top-eco top-gds
+SIGNOFF_SATURATE_TARGETS := eco-sources saturate
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_TARGETS)
@@ -180,9 +187,13 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_TARGETS)
 	-signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINISH)
+	$(MAKE) --no-print-directory $(SIGNOFF_SATURATE_TARGETS)
 	@failed=""; \
 	signoff run signoff/gdr_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
 	signoff run signoff/gdr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
-	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	signoff run signoff/gdr_top_saturate.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top_saturate \
+	  || failed="$$failed gdr_top_saturate"; \
+	$(MAKE) --no-print-directory eco-tests || failed="$$failed eco-tests"; \
+	$(MAKE) --no-print-directory checks CHECK_TOP=gdr_top_saturate || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"

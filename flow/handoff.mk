@@ -5,6 +5,19 @@ HANDOFF_WORK := build/handoff_work
 TOP_VIEWS := $(TOP_BUILD)/views
 VIEWS_PYTHON := $(or $(PYTHON_EXE),python3)
 
+# The top that is handed off: the saturating-counter ECO's (release 1.2), or
+# with HANDOFF_TOP=gdr_top the released top that it starts from (release 1.1).
+# The ECO's sessions run on a folder whose build/gdr_top is the ECO's build.
+HANDOFF_TOP ?= gdr_top_saturate
+HANDOFF_TOP_BUILD := build/$(HANDOFF_TOP)
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/views
+HANDOFF_ROOT_gdr_top := $(CURDIR)
+HANDOFF_ROOT_gdr_top_saturate = $(CURDIR)/$(SATURATE_ROOT)
+HANDOFF_ROOT = $(HANDOFF_ROOT_$(HANDOFF_TOP))
+HANDOFF_VIEWS_TARGET_gdr_top := top-views-handoff
+HANDOFF_VIEWS_TARGET_gdr_top_saturate := saturate-views
+HANDOFF_PREPARE_gdr_top_saturate := saturate-root
+
 .PHONY: top-views-handoff handoff handoff-package check-views test-check-views
 
 # Top views, one session for each corner
@@ -21,7 +34,7 @@ $(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SETU
 	@touch $@
 
 # Build both levels and their views, then package and check them
-handoff: chain-views chain-gds top-gds top-views-handoff
+handoff: chain-views chain-gds $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_VIEWS_TARGET_$(HANDOFF_TOP))
 	@$(MAKE) --no-print-directory handoff-package
 	@$(MAKE) --no-print-directory check-views
 
@@ -30,31 +43,33 @@ handoff: chain-views chain-gds top-gds top-views-handoff
 # arrival, so each level and mode is also written out resolved on its final layout.
 # Views at tt go along where they exist.
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
-HANDOFF_FILES = $(TOP_BUILD)/final.gds $(CHAIN_BUILD)/final.gds \
-  $(TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v \
+HANDOFF_FILES = $(HANDOFF_TOP_BUILD)/final.gds $(CHAIN_BUILD)/final.gds \
+  $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF_TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/gdr_chain_$(corner).lib $(CHAIN_VIEWS)/gdr_chain_$(corner).spef \
-    $(TOP_VIEWS)/gdr_top_$(corner).lib $(TOP_VIEWS)/gdr_top_$(corner).spef) \
+    $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).lib $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).spef) \
   $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) doc/pin_order.csv
 
 handoff-package:
-	@for file in $(HANDOFF_FILES) $(TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.odb; do \
+	$(if $(HANDOFF_PREPARE_$(HANDOFF_TOP)),@$(MAKE) --no-print-directory $(HANDOFF_PREPARE_$(HANDOFF_TOP)))
+	@for file in $(HANDOFF_FILES) $(HANDOFF_TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.odb; do \
 	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
 	  $(HANDOFF)/sdc/source $(HANDOFF_WORK)/logs
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/gds/gdr_top.gds
+	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF)/gds/gdr_top.gds
 	cp $(CHAIN_BUILD)/final.gds $(HANDOFF)/gds/gdr_chain.gds
-	cp $(TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF)/lef/
-	cp $(TOP_VIEWS)/gdr_top_*.lib $(CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
-	cp $(TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
-	cp $(TOP_VIEWS)/gdr_top_*.spef $(CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF)/lef/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.lib $(CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.spef $(CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
 	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
 	@for level in gdr_chain gdr_top; do \
 	  for mode in func shift capture; do \
 	    echo "== $$level constraints, $$mode"; \
-	    SDC_LEVEL=$$level SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/sdc/$${level}_$$mode.sdc \
+	    root=$(CURDIR); if [ $$level = gdr_top ]; then root=$(HANDOFF_ROOT); fi; \
+	    FLOW_ROOT=$$root SDC_LEVEL=$$level SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/sdc/$${level}_$$mode.sdc \
 	      $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl > /dev/null \
 	      || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log; echo "handoff: $$level $$mode constraints failed"; exit 1; }; \
 	  done; \
@@ -63,7 +78,7 @@ handoff-package:
 	@# List every file with its size and checksum
 	@commit=$$(git rev-parse --short HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
-	{ echo "Gustine-DR hand-off, written by make handoff at commit $$commit"; \
+	{ echo "Gustine-DR hand-off, written by make handoff at commit $$commit, top from $(HANDOFF_TOP_BUILD)"; \
 	  echo "sha256 bytes file"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 	    echo "$$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") $$file"; \
@@ -73,8 +88,8 @@ handoff-package:
 
 # The views against the layout and the routed timing
 check-views:
-	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_WORK)/check_views \
-	  --report $(HANDOFF_WORK)/check_views.txt
+	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
+	  --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
 
 # Each bad view must stop the check, for the reason given
 VIEWS_TESTS := $(HANDOFF_WORK)/tests
@@ -91,7 +106,7 @@ test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed
 	  test -f $(HANDOFF)/$$file || { echo "FAIL $$name: no $(HANDOFF)/$$file, run make handoff first"; failed=$$((failed + 1)); continue; }; \
 	  sed -f $$edit $(HANDOFF)/$$file > $$bad; \
 	  if cmp -s $(HANDOFF)/$$file $$bad; then echo "FAIL $$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
-	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(VIEWS_TESTS)/$$name \
+	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) --work $(VIEWS_TESTS)/$$name \
 	      --report $(VIEWS_TESTS)/$$name.txt "$$option$$bad" > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed on a bad input"; failed=$$((failed + 1)); \
 	  elif grep -Eq "$$expected" $$log; then \

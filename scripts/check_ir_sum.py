@@ -61,7 +61,10 @@ def main():
     parser.add_argument("--report-json", action="append", metavar="LEVEL=FILE",
                         help="a level's report.json; default its newest sign-off run with an ir check")
     parser.add_argument("--report", default="build/checks/ir_sum.txt")
+    parser.add_argument("--top", default="gdr_top",
+                        help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
     args = parser.parse_args()
+    builds = {"gdr_chain": "gdr_chain", "gdr_top": args.top}
 
     given = dict(item.split("=", 1) for item in args.report_json or [])
     folders = sorted(set(glob.glob("build/*/report.json") + glob.glob("build/signoff/*/report.json")))
@@ -76,9 +79,9 @@ def main():
     # Read each level's drop per rail
     for level in LEVELS:
         if level in given:
-            report, data = latest_ir_run(level, [given[level]])
+            report, data = latest_ir_run(builds[level], [given[level]])
         else:
-            report, data = latest_ir_run(level, folders)
+            report, data = latest_ir_run(builds[level], folders)
         if report is None:
             failures.append(f"{level}: no sign-off run with an ir check")
             continue
@@ -91,7 +94,7 @@ def main():
             + ", ".join(f"{net} {value:.4f}%" for net, value in sorted(drops[level].items())))
 
         # The run must be of the layout that is there now
-        final_def = f"build/{level}/final.def"
+        final_def = f"build/{builds[level]}/final.def"
         run_sha = data.get("inputs", {}).get(final_def)
         if not os.path.isfile(final_def):
             failures.append(f"{level}: no {final_def}")

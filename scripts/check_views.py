@@ -772,10 +772,10 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_signed_off(handoff, signoff_dir, fail, say):
+def check_signed_off(handoff, signoff_dir, top, fail, say):
     """The packaged layouts and partition views must be those that the sign-off runs passed."""
     packaged = {
-        "build/gdr_top/final.gds": "gds/gdr_top.gds",
+        f"build/{top}/final.gds": "gds/gdr_top.gds",
         "build/gdr_chain/final.gds": "gds/gdr_chain.gds",
         "build/gdr_chain/views/gdr_chain.lef": "lef/gdr_chain.lef",
     }
@@ -784,7 +784,7 @@ def check_signed_off(handoff, signoff_dir, fail, say):
     digests = {source: sha256(os.path.join(handoff, target)) for source, target in packaged.items()
                if os.path.isfile(os.path.join(handoff, target))}
     matched = set()
-    for level in ("gdr_chain", "gdr_top"):
+    for level in ("gdr_chain", top):
         report = os.path.join(signoff_dir, level, "report.json")
         try:
             with open(report) as stream:
@@ -827,6 +827,8 @@ def main():
     parser.add_argument("--chain-lef", help="default: the hand-off's")
     parser.add_argument("--chain-lib", action="append", metavar="CORNER=FILE", help="default: the hand-off's")
     parser.add_argument("--signoff", default="build/signoff", help="the whole sign-off runs' folders")
+    parser.add_argument("--top", default="gdr_top",
+                        help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
     parser.add_argument("--work", default="build/handoff_work/check_views")
     parser.add_argument("--report", default="build/handoff_work/check_views.txt")
     parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
@@ -876,7 +878,7 @@ def main():
         finish(args.report, lines, failures)
 
     say("== sign-off runs")
-    check_signed_off(handoff, args.signoff, fail, say)
+    check_signed_off(handoff, args.signoff, args.top, fail, say)
 
     # Partition: LEF against GDS and netlist
     signals = {}

@@ -23,8 +23,8 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signoff_runs(level, def_path, def_sha):
-    """Sign-off out folders of this level that were run on this very DEF, newest first."""
+def signoff_runs(name, def_path, def_sha):
+    """Sign-off out folders of this configuration that were run on this very DEF, newest first."""
     found = []
     for report in glob.glob("build/*/report.json") + glob.glob("build/signoff/*/report.json"):
         folder = os.path.dirname(report)
@@ -33,7 +33,7 @@ def signoff_runs(level, def_path, def_sha):
                 data = json.load(stream)
         except (OSError, ValueError):
             continue
-        if data.get("name") != level or data.get("inputs", {}).get(def_path) != def_sha:
+        if data.get("name") != name or data.get("inputs", {}).get(def_path) != def_sha:
             continue
         files = [os.path.join(folder, "layout", "final.v")]
         files += [os.path.join(folder, "parasitics", corner + ".spef") for corner in CORNERS]
@@ -48,10 +48,10 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def prepare(level, out_dir, pnr):
-    final_db = f"build/{level}/final.odb"
+def prepare(level, build, out_dir, pnr):
+    final_db = f"build/{build}/final.odb"
     stage = "routed" if os.path.isfile(final_db) else "placed"
-    database = final_db if stage == "routed" else f"build/{level}/place.odb"
+    database = final_db if stage == "routed" else f"build/{build}/place.odb"
     def_path = database[:-len("odb")] + "def"
     for path in (database, def_path):
         if not os.path.isfile(path):
@@ -62,7 +62,7 @@ def prepare(level, out_dir, pnr):
 
     # Take sign-off's own parasitics where a run matches the layout
     # They are copied, because a new run empties its folder first.
-    runs = signoff_runs(level, def_path, entry["def_sha256"]) if stage == "routed" else []
+    runs = signoff_runs(build, def_path, entry["def_sha256"]) if stage == "routed" else []
     if runs:
         folder = runs[0]
         copy(os.path.join(folder, "layout", "final.v"), os.path.join(level_dir, "netlist.v"))
@@ -93,11 +93,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="build/checks/inputs")
     parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
+    parser.add_argument("--top", default="gdr_top",
+                        help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
     args = parser.parse_args()
     if not args.pnr:
         sys.exit("flat_inputs: FAIL no router command (PNR)")
 
-    sources = {level: prepare(level, args.out, args.pnr) for level in LEVELS}
+    builds = {"gdr_chain": "gdr_chain", "gdr_top": args.top}
+    sources = {level: prepare(level, builds[level], args.out, args.pnr) for level in LEVELS}
     for level, entry in sources.items():
         for name in ["netlist.v"] + [corner + ".spef" for corner in CORNERS]:
             if not os.path.isfile(os.path.join(args.out, level, name)):
