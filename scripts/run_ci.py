@@ -19,6 +19,9 @@ STEPS = [
     ("chain-early", "make chain-early"),
     ("top-synth", "make top-synth"),
     ("top-early", "signoff run signoff/gdr_top.toml --early build/gdr_top/synth.v --out build/ci/signoff_top_early"),
+    ("eco-tests", "make eco-tests"),
+    ("signoff-saturate-function", "signoff run signoff/gdr_top_saturate.toml --only lock,design,bench,coverage,mutants "
+     "--out build/ci/signoff_saturate_function"),
 ]
 
 
