@@ -339,7 +339,10 @@ puts "cts: [llength $tree_cells] cells of the tree kept as they are"
 detailed_placement
 
 # Repair setup at the slow corner and hold at the fast one, in every mode
-add_test_modes
+# Capture is loaded after the forwarded clock's padding below. With it loaded
+# there, the padding took one buffer more, which cost shift 0.3 ns of setup at
+# its port (run rc-3).
+add_test_modes {} shift
 estimate_parasitics -placement
 
 # Delay the forwarded clock until its port meets hold in shift with the margin
@@ -359,6 +362,7 @@ foreach inst $forwarded {
     [get_property $port slack_min]]
 }
 set_mode func
+add_test_modes {} capture
 set_dont_touch [lmap inst $clock_cells { $inst getName }]
 detailed_placement
 repair_limits

@@ -116,9 +116,10 @@ foreach view [concat $chain_lef [dict values $chain_libs]] {
 # Add the test modes beside the functional one, at each loaded corner, so that
 # repair sees scan, shift and capture paths too. With parasitics files given
 # by corner, each scene reads its corner's file.
-proc add_test_modes {{spef_files {}}} {
+proc add_test_modes {{spef_files {}} {modes {shift capture}}} {
   global test_sdc chain_libs
-  dict for {mode sdc} $test_sdc {
+  foreach mode $modes {
+    set sdc [dict get $test_sdc $mode]
     set_mode $mode
     read_constraints $sdc
     foreach corner $::corners {
