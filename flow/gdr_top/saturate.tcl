@@ -44,18 +44,25 @@ proc register_net {name} {
   return [$net getNet]
 }
 
-# The pins that a net feeds outside the scan chain and the added gates
-proc logic_sinks {net} {
+# The logic pins that a net feeds, through buffers and inverters, each with the
+# number of inversions on the way. Scan inputs and the added gates are left
+# out, so the scan path keeps its own buffers and inverters.
+proc logic_sinks {net {parity 0}} {
   global added
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     if {[[$iterm getMTerm] getName] in {SCD SCE}} continue
-    if {[$iterm getInst] in $added} continue
-    lappend sinks $iterm
-  }
-  if {![llength $sinks]} {
-    error "saturate: [$net getName] feeds no logic"
+    set inst [$iterm getInst]
+    if {$inst in $added} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(buf|clkbuf)_\d+$} $master]} {
+      lappend sinks {*}[logic_sinks [[$inst findITerm X] getNet] $parity]
+    } elseif {[regexp {__(inv|clkinv)_\d+$} $master]} {
+      lappend sinks {*}[logic_sinks [[$inst findITerm Y] getNet] [expr {!$parity}]]
+    } else {
+      lappend sinks [list $iterm $parity]
+    }
   }
   return $sinks
 }
@@ -150,14 +157,24 @@ proc and_tree {name nets} {
   return [lindex $nets 0]
 }
 
-# Move a net's logic loads to a new driver
-proc move_sinks {from to} {
+# Move a net's logic loads to a new driver, the inverted loads to its inverse
+proc move_sinks {from to name} {
   global touched
-  foreach iterm [logic_sinks $from] {
-    $iterm disconnect
-    $iterm connect $to
+  set sinks [logic_sinks $from]
+  if {![llength $sinks]} {
+    error "saturate: [$from getName] feeds no logic"
   }
-  dict set touched [$from getName] $from
+  set inverse {}
+  foreach sink $sinks {
+    lassign $sink iterm parity
+    set old [$iterm getNet]
+    if {$parity && $inverse eq {}} {
+      set inverse [add_gate ${name}_inverse inv_2 [list A $to] [cells_center [list [$iterm getInst]]]]
+    }
+    $iterm disconnect
+    $iterm connect [expr {$parity ? $inverse : $to}]
+    dict set touched [$old getName] $old
+  }
 }
 
 # Runs of fill cells on each row, where the new gates go
@@ -273,10 +290,10 @@ for {set sector 0} {$sector < $sectors} {incr sector} {
 
   # event counter
   set events_full [and_tree ${prefix}_events_full $events]
-  set event_logic [cells_center [lmap iterm [logic_sinks $event_seen] { $iterm getInst }]]
+  set event_logic [cells_center [lmap sink [logic_sinks $event_seen] { [lindex $sink 0] getInst }]]
   set events_full [far_branch ${prefix}_events_full_buffer $events_full $event_logic]
   set event_count [add_gate ${prefix}_event_count and2b_2 [list A_N $events_full B $event_seen] $event_logic]
-  move_sinks $event_seen $event_count
+  move_sinks $event_seen $event_count ${prefix}_event_count
 
   # overflow counter
   set upper_full [and_tree ${prefix}_upper_full [lrange $overflows 2 end]]
