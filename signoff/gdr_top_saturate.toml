@@ -16,12 +16,12 @@ start = "build/gdr_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # The ECO's own targets, derived in the run record "Saturating counters as an
-# ECO on the released top": 59 gates a sector and 23 buffers on the long
-# branches, no start cell moved or removed, and the 661 nets that the change
+# ECO on the released top": 59 gates a sector and 29 buffers on the long
+# branches, no start cell moved or removed, and the 667 nets that the change
 # touches with some room for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 259
+max = 265
 
 [[goal]]
 figure = "cells_moved"

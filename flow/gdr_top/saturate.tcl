@@ -292,7 +292,8 @@ for {set sector 0} {$sector < $sectors} {incr sector} {
   set events_full [and_tree ${prefix}_events_full $events]
   set event_logic [cells_center [lmap sink [logic_sinks $event_seen] { [lindex $sink 0] getInst }]]
   set events_full [far_branch ${prefix}_events_full_buffer $events_full $event_logic]
-  set event_count [add_gate ${prefix}_event_count and2b_2 [list A_N $events_full B $event_seen] $event_logic]
+  set event_far [far_branch ${prefix}_event_seen_buffer $event_seen $event_logic]
+  set event_count [add_gate ${prefix}_event_count and2b_2 [list A_N $events_full B $event_far] $event_logic]
   move_sinks $event_seen $event_count ${prefix}_event_count
 
   # overflow counter
