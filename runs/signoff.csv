@@ -6,13 +6,13 @@ gdr_chain,cell_area_um2,205277
 gdr_chain,core_area_um2,424645
 gdr_chain,die_area_um2,441401
 gdr_chain,excepted_endpoints,0
-gdr_chain,exceptions,2
+gdr_chain,exceptions,4
 gdr_chain,hold_slack_ns,0.070471
 gdr_chain,period_ns,13.333
 gdr_chain,power_mw,5.94842
 gdr_chain,setup_slack_ns,4.9317
 gdr_chain,synth_cells,11689
-gdr_chain,timed_endpoints,22512
+gdr_chain,timed_endpoints,33524
 gdr_chain,wire_length_um,516367
 gdr_top,bench_chain_depth,40
 gdr_top,bench_event_cycles,174.6
@@ -21,13 +21,30 @@ gdr_top,cell_area_um2,209019
 gdr_top,core_area_um2,5.2265e+06
 gdr_top,die_area_um2,5.41033e+06
 gdr_top,excepted_endpoints,44
-gdr_top,exceptions,12
+gdr_top,exceptions,16
 gdr_top,first_kept_latency_over_depth,8
-gdr_top,hold_slack_ns,0.023964
+gdr_top,hold_slack_ns,0.023969
 gdr_top,max_delays_ns,147.999
 gdr_top,period_ns,13.333
 gdr_top,power_mw,106.464
 gdr_top,setup_slack_ns,1.32114
 gdr_top,synth_cells,9094
-gdr_top,timed_endpoints,19800
-gdr_top,wire_length_um,1.4671e+06
+gdr_top,timed_endpoints,29313
+gdr_top,wire_length_um,1.46709e+06
+gdr_top_saturate,bench_chain_depth,40
+gdr_top_saturate,bench_event_cycles,174.6
+gdr_top_saturate,bench_first_kept_latency,48
+gdr_top_saturate,cell_area_um2,210969
+gdr_top_saturate,core_area_um2,5.2265e+06
+gdr_top_saturate,die_area_um2,5.41033e+06
+gdr_top_saturate,excepted_endpoints,44
+gdr_top_saturate,exceptions,16
+gdr_top_saturate,first_kept_latency_over_depth,8
+gdr_top_saturate,hold_slack_ns,0.024248
+gdr_top_saturate,max_delays_ns,147.999
+gdr_top_saturate,period_ns,13.333
+gdr_top_saturate,power_mw,106.471
+gdr_top_saturate,setup_slack_ns,0.814046
+gdr_top_saturate,synth_cells,9105
+gdr_top_saturate,timed_endpoints,29313
+gdr_top_saturate,wire_length_um,1.48499e+06
