@@ -159,14 +159,14 @@ wires end on drawn metal.
 The views are written from the final database with parasitics extracted by the kit's
 rules for each corner:
 
-==================================  ===================================================
-File                                Contents
-==================================  ===================================================
-``views/gdr_chain.lef``             abstract, with antenna gate and diffusion areas
+====================================  =================================================
+File                                  Contents
+====================================  =================================================
+``views/gdr_chain.lef``               abstract, with antenna gate and diffusion areas
 ``views/gdr_chain_ss_100C_1v60.lib``  timing model at ss
 ``views/gdr_chain_tt_025C_1v80.lib``  timing model at tt
 ``views/gdr_chain_ff_n40C_1v95.lib``  timing model at ff
-==================================  ===================================================
+====================================  =================================================
 
 Each model is written in a session with only its corner loaded. With several corners
 loaded, every model would get the slow corner's clock-to-output, which hides hold
@@ -193,8 +193,9 @@ part of ``make chain-tests``.
 Sign-off results
 ----------------
 
-The results below are from the whole sign-off run ``chain-whole-5`` (commit aca670b,
-built from a clean checkout).
+The results below are from the whole sign-off run ``chain-whole-6`` (run ``rc-4``,
+commit 1fb1f00, built from a clean checkout). They equal those of ``chain-whole-5``
+of release 1.0, since the partition did not change.
 
 =================================  ================================================
 Figure                             Value
@@ -203,6 +204,8 @@ Setup slack, func, ss              +4.932 ns (TNS 0)
 Hold slack, func, ff               +0.070 ns (TNS 0)
 Setup slack, shift, ss             +21.472 ns
 Hold slack, shift, ff              +0.074 ns
+Setup slack, capture, ss           +21.472 ns
+Hold slack, capture, ff            +0.070 ns
 Cells (no fill or taps)            12,683
 Cell area                          205,277 um2
 Utilization                        50.0% of the core, taps included

@@ -186,15 +186,19 @@ Sign-off results
 ----------------
 
 The results below are from the whole sign-off run of the top after its ECO round,
-``top-whole-5`` in the runs table (commit aca670b, built from a clean checkout).
+``top-whole-6`` in the runs table (run ``rc-4``, commit 1fb1f00, built from a clean
+checkout). This is release 1.1's top, on which release 1.2's ECO is made (see
+`Saturating-counter ECO`_).
 
 =================================  ================================================
 Figure                             Value
 =================================  ================================================
 Setup slack, func, ss              +1.321 ns (TNS 0)
 Hold slack, func, ff               +0.024 ns (TNS 0)
-Setup slack, shift, ss             +3.121 ns (TNS 0)
+Setup slack, shift, ss             +3.118 ns (TNS 0)
 Hold slack, shift, ff              +0.024 ns (TNS 0)
+Setup slack, capture, ss           +3.118 ns (TNS 0)
+Hold slack, capture, ff            +0.024 ns (TNS 0)
 Clock latency, ss                  3.97 ns (mean at the top's registers)
 Clock slew at the registers        128 ps
 Cells (no fill or taps)            16,774
@@ -202,7 +206,7 @@ Cell area                          209,019 um2
 Hold buffers                       366 cells, 2,539 um2 (1.2% of cell area)
 Clock padding                      1,134 cells, 8,598 um2 (4.1% of cell area)
 Utilization                        67.6% of the core, macros and taps included
-Wire length                        1,467,098 um
+Wire length                        1,467,093 um
 Global route overflow              0
 Router violations                  0
 Antenna                            no violation
@@ -223,3 +227,36 @@ report gives.
 The router reports one spacing marker on met2 where the wire of ``u_chain2``'s
 ``overflow`` output enters its pin, against the partition's abstract. The DRC run on
 the merged GDS, which holds the partition's real layout, passes.
+
+Saturating-counter ECO
+----------------------
+
+Release 1.2's counters stop at all ones. The change is made by
+``flow/gdr_top/saturate.tcl`` on the routed and filled top above, as the run record
+*Saturating counters as an ECO on the released top* derives. It finds the counter,
+increment and clear registers by their RTL names and adds, for each sector, an AND
+tree that sees the event count at all ones and holds its increment off, an AND
+tree over bits 31:2 of the overflow count with the carry of its low bits and the
+clear, and an OR into each D pin of the overflow count, which loads all ones when
+the sum would carry out. Buffers at most 400 um apart carry the increments' new
+branches from their flops to the counters. Each gate goes into the run of fill
+cells nearest its anchor, with a site kept free beside the cells that placement
+pads for npc.2, and only the fill cells under it are taken out. The increment's
+loads are found through the buffers and inverters that repair added, so the scan
+path keeps its own. The touched nets are then routed again incrementally, and the
+rows are filled.
+
+=================================  ================================================
+Figure (``saturate-whole-1``)      Value
+=================================  ================================================
+Cells added, moved, removed        265, 0, 0
+Nets rerouted                      692
+Setup slack, func, ss              +0.814 ns (sector 3's overflow counter, bit 31)
+Hold slack, func, ff               +0.025 ns
+Setup slack, shift and capture     +3.116 ns
+Hold slack, shift and capture      +0.024 ns
+Cell area                          210,969 um2
+Wire length                        1,484,985 um
+Router violations                  0
+DRC, LVS                           pass
+=================================  ================================================

@@ -8,18 +8,25 @@ in sky130 with the sky130hd cells. It holds four copies of the hardened partitio
 to met5. You place it in your chip as a block of its own. The port behaviour is
 given in *Gustine-DR interface* and the design in *Gustine-DR specification*.
 
+The block handed off is release 1.2: release 1.1's routed top with the
+saturating-counter ECO (see *Gustine-DR specification*, section Units, and the
+run record *Saturating counters as an ECO on the released top*). The ECO adds
+gates only, so pins, outline, clock tree and the place of every other cell are
+those of release 1.1.
+
 Figures that will change when the layout is rebuilt name the run they come from.
-The current ones come from run ``rc-2`` at commit aca670b, built from a clean
-checkout: the whole sign-off runs ``chain-whole-5`` and ``top-whole-5`` and the
-project's checks after them.
+The current ones come from run ``rc-4`` at commit 1fb1f00, built from a clean
+checkout: the whole sign-off runs ``chain-whole-6``, ``top-whole-6`` and
+``saturate-whole-1`` and the project's checks after them, on the ECO's top.
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels where their sources have changed, collects
-the files below into ``build/handoff/`` and checks them (see `How the views were
-checked`_). ``make handoff-package`` and ``make check-views`` do the last two
-steps alone on the layouts already built.
+``make handoff`` builds both levels and the ECO where their sources have changed,
+collects the files below into ``build/handoff/`` and checks them (see `How the
+views were checked`_). ``make handoff-package`` and ``make check-views`` do the
+last two steps alone on the layouts already built. With ``HANDOFF_TOP=gdr_top``
+they package release 1.1's top instead.
 
 ==================================  ===============================================================
 File                                Use
@@ -39,10 +46,10 @@ File                                Use
 ``netlist/gdr_chain.v``             Final netlist of the partition
 ``spef/<level>_<corner>.spef``      Parasitics of each level, extracted with the kit's rules (max
                                     at ss, nominal at tt, min at ff)
-``sdc/<level>_<mode>.sdc``          Constraints of each level in modes ``func`` and ``shift``,
-                                    written out from the final layout
+``sdc/<level>_<mode>.sdc``          Constraints of each level in modes ``func``, ``shift`` and
+                                    ``capture``, written out from the final layout
 ``sdc/source/``                     The same constraints as the project keeps them, with
-                                    ``gdr_top_common.sdc``, which both top modes source
+                                    ``gdr_top_common.sdc``, which every top mode sources
 ``pin_order.csv``                   Edge and position of every pin bit
 ``MANIFEST``                        Size and sha256 of every file, and the commit that packaged them
 ==================================  ===============================================================
@@ -116,8 +123,9 @@ Clock            Max      Min      Ports
 
 The AXI4-Lite budgets count from the ``reg_clk_out`` pin itself. ``rst_n`` is
 bounded to 13.333 ns from its pin and ``s_axi_aresetn`` to 38.666 ns (its budget
-plus one register period), and neither has a hold check. In mode ``shift``, at
-40 ns, every port gets 16.0 ns with a minimum of 0. The constraints assume a
+plus one register period), and neither has a hold check. In modes ``shift`` and
+``capture``, at 40 ns, every port gets 16.0 ns with a minimum of 0, and capture
+holds both resets at 1. The constraints assume a
 ``sky130_fd_sc_hd__buf_4`` driving each input, 0.020 pF on each output and
 0.050 pF on the output stream, and hold every slew to 0.75 ns.
 
@@ -141,7 +149,9 @@ Max (ns)  Min (ns)  Partition ports
 ========  ========  ===================================================================
 
 ``scan_en`` is held at 0 in ``func`` and is not timed. In ``shift`` every
-partition port gets 16.0 ns with a minimum of 0.
+partition port gets 16.0 ns with a minimum of 0. In ``capture`` the same holds,
+except that the stream and scan inputs keep the minimum of -0.1 ns and
+``rst_n`` is held at 1, as the top drives it in test mode.
 
 Clocks
 ------
@@ -157,10 +167,12 @@ The register clock ``reg_clk`` is ``clk`` passed on every other cycle by a clock
 gate, and ``reg_clk_out`` forwards it to its pin. Clock your AXI4-Lite master from
 ``reg_clk_out`` and from nothing else. It has a period of 26.666 ns and a high
 phase of 6.667 ns. In the top's Liberty model, ``reg_clk_out`` follows ``clk`` by
-4.5 ns at ss and 1.6 ns at ff with no load, before derates (``top-whole-5``).
+4.5 ns at ss and 1.6 ns at ff with no load, before derates (the hand-off of
+``rc-4``).
 
 The flat arrivals of the clock at every flop and SRAM clock pin are given by group
-and corner in *Gustine-DR clock report*. In summary (``rc-2``):
+and corner in *Gustine-DR clock report*. In summary (``rc-4``, the same in every
+mode):
 
 ==============  ===================  =================
 Corner          Insertion (ns)       Skew (ns)
@@ -177,19 +189,23 @@ tree builder to balance against.
 The block's timing at the corners, with extracted parasitics and 5% on-chip
 variation:
 
-================================  ===================  ===================  ==================
-Figure                            gdr_chain            gdr_top              Flat, both levels
-                                  (``chain-whole-5``)  (``top-whole-5``)    (``rc-2``)
-================================  ===================  ===================  ==================
-Setup slack, func, ss             +4.932 ns            +1.321 ns            +1.320 ns
-Hold slack, func, ff              +0.070 ns            +0.024 ns            +0.057 ns
-Setup slack, shift, ss            +21.472 ns           +3.121 ns            +2.877 ns
-Hold slack, shift, ff             +0.074 ns            +0.024 ns            +0.016 ns
-================================  ===================  ===================  ==================
+================================  ===================  ======================  ==================
+Figure                            gdr_chain            gdr_top                 Flat, both levels
+                                  (``chain-whole-6``)  (``saturate-whole-1``)  (``rc-4``)
+================================  ===================  ======================  ==================
+Setup slack, func, ss             +4.932 ns            +0.814 ns               +0.813 ns
+Hold slack, func, ff              +0.070 ns            +0.025 ns               +0.057 ns
+Setup slack, shift, ss            +21.472 ns           +3.116 ns               +2.808 ns
+Hold slack, shift, ff             +0.074 ns            +0.024 ns               +0.018 ns
+Setup slack, capture, ss          +21.472 ns           +3.116 ns               +2.808 ns
+Hold slack, capture, ff           +0.070 ns            +0.024 ns               +0.018 ns
+================================  ===================  ======================  ==================
 
 The flat run counts every port's budget from the mean arrival over every flop, the
-partitions' included, as your chip's timing sees the block, and it passes in both
-modes at ss and ff.
+partitions' included, as your chip's timing sees the block, and it passes in every
+mode at ss and ff. The worst func setup path is the ECO's own, into the top bit of
+sector 3's overflow counter. Release 1.1's top, before the ECO, had +1.321 ns
+there (``top-whole-6``).
 
 Resets
 ------
@@ -224,7 +240,7 @@ from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the rising edge of ``clk`` at up t
 then through a segment of top flops to their outputs.
 
 =======  =================  ===============================
-Chains   Flops (rc-2)       Route
+Chains   Flops (rc-4)       Route
 =======  =================  ===============================
 0, 1     3,255 and 3,254    ``u_chain0``, then a top segment
 2, 3     3,255 and 3,254    ``u_chain1``, then a top segment
@@ -232,9 +248,26 @@ Chains   Flops (rc-2)       Route
 6, 7     3,248 and 3,254    ``u_chain3``, then a top segment
 =======  =================  ===============================
 
-Shift is timed by mode ``shift``. Capture, with ``test_mode`` at 1 and ``scan_en``
-at 0, is timed by neither mode, and the register flops then run at the core
-clock's rate, so time it yourself before you capture at speed.
+Shift is timed by mode ``shift`` and capture, with ``test_mode`` at 1 and
+``scan_en`` at 0, by mode ``capture``, both at 25 MHz on ``clk``. In capture the
+register clock gate is held open, so the flops on ``reg_clk`` take every ``clk``
+edge, and the constraints hold ``rst_n`` and ``s_axi_aresetn`` at 1, as your
+patterns must. Every clock sink arrives as in functional mode (*Gustine-DR
+clock report*, section "Arrival in capture mode"). Capture's figures in run
+``rc-4``, with extracted parasitics and 5% on-chip variation:
+
+==========================  ===================  ======================  ==================
+Capture                     gdr_chain            gdr_top                 Flat, both levels
+                            (``chain-whole-6``)  (``saturate-whole-1``)  (``rc-4``)
+==========================  ===================  ======================  ==================
+Setup slack at ss           +21.472 ns           +3.116 ns               +2.808 ns
+Hold slack at ff            +0.070 ns            +0.024 ns               +0.018 ns
+==========================  ===================  ======================  ==================
+
+The worst setup and hold in capture are at ``reg_clk_out``, which carries
+``clk`` through the open gate and is timed as data against the 40% port budget,
+as in shift. Capture at the core rate is not timed, so time it yourself before
+you capture at 75 MHz.
 
 Flops to mask in capture
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,7 +295,7 @@ whose count differs from the netlists.
 
 Which of these flops load read data depends on the pattern, because each register
 loads only through its own clock gate. In the capture of ``make scan-sim`` on the
-netlists of ``rc-2``, one skid word each of sectors 0, 1 and 3 took an unknown
+netlists of ``rc-4``, one skid word each of sectors 0, 1 and 3 took an unknown
 value (64 flops on each of chains 0, 2 and 7). Sector 2 loaded neither register,
 because the pattern held its ``read_landing`` flop low and its skid register empty.
 
@@ -282,9 +315,9 @@ through combinational cells and clock gates to the flops, ports and SRAM pins th
 observe it, and counts a stuck-at-0 and a stuck-at-1 fault site on each pin:
 
 =============================================  =========  =====
-Cell pins (``make scan-sim``, ``rc-2``)        Count      Share
+Cell pins (``make scan-sim``, ``rc-4``)        Count      Share
 =============================================  =========  =====
-All, with the partition counted four times     279,195    100%
+All, with the partition counted four times     280,121    100%
 Observed only by the flops of the table        5,479      2.0%
 Reaching only SRAM inputs                      1,312      0.5%
 =============================================  =========  =====
@@ -312,16 +345,16 @@ SRAMs and join their met4 supply pins (the SRAMs' ``vccd1`` and ``vssd1``).
 The static drop limit of 3% per rail is shared as 2% for the top and 1% for the
 partition. The drops below are with ideal supplies at the met5 pins.
 
-==============  ===================  =====================  ===================
-Rail            Top                  Partition              Sum
-                (``top-whole-5``)    (``chain-whole-5``)    (``rc-2``)
-==============  ===================  =====================  ===================
-VGND            0.039%               0.006%                 0.045%
-VPWR            0.036%               0.009%                 0.046%
-==============  ===================  =====================  ===================
+==============  ======================  =====================  ===================
+Rail            Top                     Partition              Sum
+                (``saturate-whole-1``)  (``chain-whole-6``)    (``rc-4``)
+==============  ======================  =====================  ===================
+VGND            0.039%                  0.006%                 0.045%
+VPWR            0.036%                  0.009%                 0.046%
+==============  ======================  =====================  ===================
 
 The block draws 106.5 mW on the testbench's workload, of which 5.9 mW goes to
-each partition and 87.0 mW to the eight SRAMs, an estimate (``top-whole-5``).
+each partition and 87.0 mW to the eight SRAMs, an estimate (``saturate-whole-1``).
 
 What rests on the SRAM's typical view
 -------------------------------------
@@ -345,10 +378,10 @@ How the views were checked
 routed partition timed in the router, at the same corner and on the packaged SPEF.
 
 ==============================  ===================================================================
-Check                           Result on the views of ``chain-whole-5`` and ``top-whole-5``
+Check                           Result on the hand-off of ``rc-4`` (``chain-whole-6``, ECO's top)
 ==============================  ===================================================================
-Sign-off runs                   Both SIGNOFF PASS, and every packaged layout and partition view is
-                                a file that they read
+Sign-off runs                   ``chain-whole-6`` and ``saturate-whole-1`` SIGNOFF PASS, and every
+                                packaged layout and partition view is a file that they read
 LEF size                        Equal to the GDS ``prBoundary`` at both levels
 LEF pins against the GDS        Every pin shape of the 146 partition pins and 463 top pins lies
                                 on a GDS pin shape of its layer, with its label inside

@@ -146,7 +146,7 @@ D = 40. With all four sectors in step and 16 kept tracks each, the merger
 needs 64 cycles and each chain stalls for about 45, so an event takes about
 215 cycles of the 225-cycle slot in that worst alignment. The workload run of
 the testbench measures the figure at every landing (174.6 cycles in run
-``rc-2``).
+``rc-4``).
 
 Memories
 --------
@@ -356,30 +356,32 @@ Cells                 Planned at D = 40: about 11,700 synthesized cells a partit
 Cell counts
 ~~~~~~~~~~~
 
-The table gives each level's placed cells by kind, from run ``rc-2`` (commit
-aca670b), which ``make cell-kinds`` counts from the routed databases by tracing the
-clock network and comparing with the synthesized netlist. Fill cells are left out.
-The flat column counts the top once and the partition four times.
+The table gives each level's placed cells by kind, from run ``rc-4`` (commit
+1fb1f00) on release 1.2's top, which ``make cell-kinds`` counts from the routed
+databases by tracing the clock network and comparing with the synthesized netlist
+(*Gustine-DR cell counts*). Fill cells are left out. The flat column counts the top
+once and the partition four times. The ECO's 265 cells are counted as rebuilt logic
+(236) and repair buffers (29), because the synthesized netlist does not hold them.
 
 ===============================  =========  =======  =======
 Kind                             gdr_chain  gdr_top  Flat
 ===============================  =========  =======  =======
 Logic from synthesis             11,470     8,855    54,735
-Logic rebuilt by timing repair   184        113      849
+Logic rebuilt by timing repair   184        349      1,085
 Scan (lockup latch)              0          1        1
 Clock tree buffers               203        689      1,501
 Clock gates                      81         91       415
 Clock padding                    0          1,134    1,134
 Hold buffers                     69         366      642
-Repair and port buffers          676        5,459    8,163
+Repair and port buffers          676        5,488    8,192
 Tie cells                        0          39       39
 Tap cells                        5,473      24,800   46,692
 Antenna diodes                   0          27       27
 SRAMs                            0          8        8
-Total                            18,156     41,582   114,206
+Total                            18,156     41,851   114,471
 ===============================  =========  =======  =======
 
-Without taps, the four partitions and the top hold about 67,500 cells, against the
+Without taps, the four partitions and the top hold about 67,800 cells, against the
 requirements' estimate of 74,000. Scan flops are counted as logic, since the scan
 step swaps each flop for its scan twin. The top's 24,800 tap cells follow from its
 5.2 mm2 core at one tap each 14 um of row.

@@ -283,7 +283,12 @@ What is not checked
   a queue entry, because the buffer's fill is not visible at the ports.
 * The cycle at which the threshold is copied for an event, for the same
   reason.
-* Counter wrap at 2^32 and event-number wrap at 256 (runs stay below both).
+* Event-number wrap at 256 and, in release 1.1, counter wrap at 2^32 (runs
+  stay below both). Release 1.2's saturation at all ones has its own bench
+  run and proof (see `Saturating counters`_), which reach inside the design
+  and so stay out of sign-off's bench, its gate-level runs and its mutants.
+* Capture in test mode at the core rate: the capture constraints time it at
+  25 MHz only.
 * The choices listed under `How the bench works`_, where the interface
   leaves the outcome open.
 * Gate-level simulation and timing, which sign-off runs.
@@ -300,6 +305,11 @@ What is not checked
 * The hold-buffer share counts the two delay cells that pad the clock tree
   (clkdlybuf4s50_2) as hold buffers, so the share of 0.54% is slightly
   overstated.
+* The reference model's own tests run at its default depth of 32, not at the
+  design's 40. The testbench's model takes D from the package.
+* The scan simulation's verdict depends on its random pattern: with seed 4
+  one chain changed no flop in the capture, which the check fails. The
+  sign-off runs use seed 1.
 
 Results
 -------
@@ -384,6 +394,42 @@ interface, and the edge at which admission closes as well.
 
 The interface now also states that a first word sampled at the commit edge
 of a SECTOR_ENABLE write sees the new value.
+
+Saturating counters
+-------------------
+
+Release 1.2 makes EVENT_COUNT and OVERFLOW_COUNT stop at all ones, as an ECO
+on release 1.1 (run record *Saturating counters as an ECO on the released
+top*). Its RTL, model and testbench changes are patches in ``eco/saturate/``,
+which ``make eco-sources`` applies to a copy under ``build/eco/saturate/src``,
+and its tests are these:
+
+=================================  ================================================================
+Command                            What it does
+=================================  ================================================================
+``make eco-model``                 The model's tests on the patched model, with the saturation cases
+``make eco-model-bad``             The saturation cases on the released model, which must fail
+``make eco-bench``                 The eleven runs on the patched RTL in both simulators, and the
+                                   saturation run in both
+``make eco-bench-saturate-bad``    The saturation run on the released RTL, which must fail
+``make eco-formal``                The counter proofs on the patched RTL (smtbmc with z3), and a
+                                   cover run that reaches every case
+``make eco-formal-bad``            The proofs on the released RTL, which must fail on saturation
+``make eco-tests``                 All of the above; CI runs it
+=================================  ================================================================
+
+The saturation run (``eco/saturate/gdr_saturate_tb.sv``) deposits every counter
+of every sector just below all ones with a force and release on the RTL
+register, then drives increments across all ones: 1 by an end-of-event, 2 by a
+word dropped after the 128th in the cycle in which a track is lost in the chain,
+and 3 by a one-cycle force on the counter block's increment input, because no
+traffic gives 3 in one cycle. It reads every counter at all ones, clears it
+there and counts again, and gives a clear and an increment at one edge at all
+ones. The proof (``eco/saturate/counters.sby``) models each clock gate as the
+enable that it is, starts the counters from any value and proves saturation,
+the clear and the exact sum below the top by k-induction. In the last runs
+(commit e5e4437) every target passed, and the released model, RTL and counter
+block failed where they must.
 
 Sign-off function checks
 ------------------------

@@ -47,3 +47,17 @@ release-top-1,2026-12-26,0b07907,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signo
 density-1,2026-12-26,a9d9498,both,eco,,,,,0,,"sign-off's drc check alone on the build of rc-2 with the kit's density rules added: both levels pass; density is now on in both configurations"
 release-chain-2,2026-12-26,b0b28ab,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"signoff run --release with the density rules on, on the build of rc-2 (design of aca670b): SIGNOFF PASS, 29 checks with the record"
 release-top-2,2026-12-26,b0b28ab,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signoff run --release with the density rules on, on the build of rc-2 (design of aca670b): SIGNOFF PASS, 31 checks with the record"
+capture-1,2026-12-26,127c7b2+,both,eco,2.877,0.000,0.016,0,0,,"mode capture's new constraints read on the routed layout of rc-2: top sign-off timing 63 of 63 items pass (capture setup +3.121 ns at ss, hold +0.024 ns at ff), flat capture +2.877 ns and +0.016 ns; nothing to fix"
+rc-3,2026-12-26,3a3e404,both,eco,1.418,0.000,0.062,0,0,,"make signoff from a clean checkout with capture in every mode loop: both levels SIGNOFF PASS (28, 30), every own check passes; the tree stage padded the forwarded clock once more with capture loaded, so flat shift setup fell from +2.877 to +2.575 ns; padding moved ahead of capture and the release runs were stopped"
+sat-1,2026-12-26,e5a255c+,gdr_top_saturate,eco,1.024,0.000,0.033,0,,,"first ECO layout, 244 gates: frozen fails on an except that matched no change (fill cells are not counted), electrical fails 142 pins on the new gates' long wires"
+sat-2,2026-12-26,e5a255c+,gdr_top_saturate,eco,,,,0,,,"stronger last gates: 10 slew misses on the increment's new branch from sectors 2 and 3"
+sat-3,2026-12-26,e5a255c+,gdr_top_saturate,eco,,,,0,,,"buffers every 400 um on the long branches, 262 cells: frozen, electrical and slack pass"
+sat-function-1,2026-12-26,e5a255c+,gdr_top_saturate,eco,,,,,,,"sign-off's design, structure, rtl, crossings, bench, coverage, gatesim and mutants on the ECO: all pass, mutants 49 of 50 (92 survives)"
+sat-scan-1,2026-12-26,e5a255c+,gdr_top_saturate,eco,,,,,,,"flat checks on the ECO's top: the scan simulation cannot trace chain 4, because the new AND took over an inverter pair that also drives a scan input; loads are now found past buffers and inverters"
+sat-full-1,2026-12-26,e5a255c+,gdr_top_saturate,eco,,,,0,0,,"whole ECO sign-off on the layout before the scan-path fix: electrical fails on sector 2's event increment flop driving 192 fF; the rest passes"
+sat-5,2026-12-26,4e5339f+,gdr_top_saturate,eco,,,,0,,,"event increment buffered to the far counter, 265 cells: frozen, electrical and slack pass"
+chain-whole-6,2026-12-26,1fb1f00,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"clean checkout (run rc-4): SIGNOFF PASS, 28 checks, capture included (setup +21.472 ns, hold +0.070 ns); recorded in runs/signoff.csv"
+top-whole-6,2026-12-26,1fb1f00,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"clean checkout (run rc-4), release 1.1's top: SIGNOFF PASS, 30 checks, capture setup +3.118 ns and hold +0.024 ns; recorded in runs/signoff.csv"
+saturate-whole-1,2026-12-26,1fb1f00,gdr_top_saturate,eco,0.814,0.000,0.025,0,0,210969,"clean checkout (run rc-4), the ECO on top-whole-6: SIGNOFF PASS, 31 checks; 265 cells added, none moved or removed, 692 nets rerouted; equivalence with the resynthesized patched RTL; mutants 49 of 50"
+rc-4,2026-12-26,1fb1f00,both,eco,0.813,0.000,0.018,0,0,,"make signoff from a clean checkout: gdr_chain, gdr_top and gdr_top_saturate SIGNOFF PASS, eco-tests 6 of 6, checks on the ECO's top pass (flat setup +0.813/+2.808/+2.808 ns in func/shift/capture at ss, hold +0.057/+0.018/+0.018 ns at ff, insertion 4.36 ns, skew 0.38 ns, hold buffers 0.53%, IR sum 0.046%, scan pass); release 1.1's top alone: +1.320/+2.875 ns and +0.057/+0.017 ns; make handoff and check-views pass"
+ci-3,2026-12-26,1fb1f00,both,,,,,,,,"CI from a fresh clone with an empty HOME: 14 passed, 0 failed, 601 s"
