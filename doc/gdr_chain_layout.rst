@@ -12,7 +12,7 @@ before placement (floorplan, power grid, scan and placement) are described in
 .. figure:: images/gdr_chain.png
    :width: 240
 
-   The routed gdr_chain of run ``rc-2`` (commit aca670b), drawn by ``make chain-picture``.
+   The routed gdr_chain of run ``rc-2`` (commit aca670b), drawn by ``make chain-picture``. Run ``rc-4`` built the same layout.
 
 Running the flow
 ----------------

@@ -12,7 +12,7 @@ given in *Tools*, the notes in the ``tools`` folder.
 .. figure:: images/gdr_top.png
    :width: 480
 
-   The routed gdr_top of run ``rc-2`` (commit aca670b), drawn by ``make top-final-picture``.
+   The routed gdr_top of run ``rc-4`` (commit 1fb1f00), release 1.1, drawn by ``make top-final-picture``.
 
 Running the flow
 ----------------
