@@ -1600,6 +1600,36 @@ module gdr_tb;
     end
     $display("[%0d] last: replacements that match the next stage's kept track", cycle);
 
+    // Copies that match their kept track on exactly the threshold of three layers, through stub IDs of
+    // one bit. Sectors 0 and 2 fill every stage, so a copy that misses its track is lost and counted.
+    // Sectors 1 and 3 leave the deepest stage free, where such a copy would be kept.
+    write_register(ADDR_THRESHOLD, 3);
+    for (int shift = 0; shift < 5; shift++) begin
+      for (int s = 0; s < SECTORS; s++) begin
+        gdr_tracks::single_bit_event(D - s % 2, shift, words);
+        push_event(s, words, (shift + s) % 2 == 0 ? EOE_WITH_LAST : EOE_ALONE, s);
+        push_idle(s, 3);
+      end
+      drain(80);
+    end
+    check_counters();
+    $display("[%0d] last: copies that match on three layers of single-bit stub IDs", cycle);
+
+    // Hold out_ready low behind seven kept tracks per sector, then send an event whose tracks are taken
+    // and replaced down to the deepest stage. With the drain FIFO this full the chain is frozen in some
+    // of the cycles in which those tracks pass.
+    ready_percent = 0;
+    for (int s = 0; s < SECTORS; s++) begin
+      gdr_tracks::distinct_tracks(7, $urandom_range(0, 15), words);
+      push_event(s, words, EOE_WITH_LAST, 0);
+      gdr_tracks::replace_event(D, words);
+      push_event(s, words, EOE_WITH_LAST, 0);
+    end
+    wait_all_sent();
+    wait_cycles(600);
+    drain(80);
+    $display("[%0d] last: deep stages take and replace tracks while the chain is frozen", cycle);
+
     // Deep events back to back while the receiver stalls, so that every stage emits under back-pressure
     ready_percent = 30;
     for (int index = 0; index < 10; index++) begin

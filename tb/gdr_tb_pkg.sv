@@ -278,6 +278,39 @@ package gdr_tb_pkg;
         words.push_back(make_word({bases[index + 1][29:15], bases[index][14:0]}, $urandom_range(0, 5)));
     endfunction
 
+    // Event of kept tracks whose stub IDs each have one bit set, then two copies of every track at an
+    // equal or poorer chi-square, one with layers 0 to 2 and one with layers 3 to 5, in random order.
+    // The bit numbers are the values of a quadratic over GF(5) at layers 0 to 4, and its leading
+    // coefficient on layer 5, so two kept tracks share at most two layers. At threshold 3 each copy is
+    // then a duplicate of its own track only, by exactly three layers. Shifts 0 to 4 give every bit of
+    // every layer at every stage.
+    static function void single_bit_event(int kept, int shift, output logic [63:0] words[$]);
+      logic [63:0] copies[$];
+      words = {};
+      copies = {};
+      for (int index = 0; index < kept; index++) begin
+        logic [29:0] stubs;
+        logic [63:0] track;
+        int chi;
+        int constant;
+        int linear;
+        int square;
+        constant = index % 5;
+        linear = (index / 5) % 5;
+        square = index / 25;
+        for (int layer = 0; layer < LAYERS - 1; layer++)
+          stubs[layer*5 +: 5] = 5'(1 << ((constant + linear * layer + square * layer * layer + shift) % 5));
+        stubs[(LAYERS - 1)*5 +: 5] = 5'(1 << ((square + shift) % 5));
+        chi = $urandom_range(0, 7);
+        track = make_word(stubs, chi);
+        words.push_back(track);
+        copies.push_back(make_word({15'd0, track[14:0]}, $urandom_range(chi, 15)));
+        copies.push_back(make_word({track[29:15], 15'd0}, $urandom_range(chi, 15)));
+      end
+      copies.shuffle();
+      foreach (copies[index]) words.push_back(copies[index]);
+    endfunction
+
     // Shuffle all but the first track
     static function void shuffle_tail(ref logic [63:0] words[$]);
       for (int index = words.size() - 1; index > 1; index--) begin
