@@ -158,7 +158,11 @@ Run                        What it checks
                            every stage, the deepest last. Deep events back to back while
                            ``out_ready`` is high 30% of the time. Empty events in between.
                            Exactly one ``out_last`` each, and ``out_event`` skips every
-                           empty event
+                           empty event. Events of stub IDs with one bit set whose copies
+                           match their kept track on exactly three layers, so that every
+                           stub bit of every layer decides a match at every stage. An
+                           event taken and replaced down to the deepest stage while a
+                           full drain FIFO freezes the chain
 ``+test=resets``           Core reset in both phases of the register clock in mid-traffic,
                            a read across a core reset, a core reset in mid-event, an event
                            and a read right after a core reset, register reset in
@@ -434,18 +438,20 @@ block failed where they must.
 Sign-off function checks
 ------------------------
 
-The function checks ran in the whole sign-off run ``top-whole-5`` (run ``rc-2``,
-commit aca670b, from a clean checkout), with the eleven runs of ``design.json``.
-Lock, design, bench, gate-level simulation, coverage and mutants all pass.
+The function checks ran in the whole sign-off run ``top-whole-6`` (run ``rc-4``,
+commit 1fb1f00, from a clean checkout), with the eleven runs of ``design.json``,
+and gave the figures of ``top-whole-5`` (run ``rc-2``) again. Lock, design,
+bench, gate-level simulation, coverage and mutants all pass. The ECO's
+configuration (``saturate-whole-1``) gave the same on the patched RTL.
 
 ============================  ===================  ==========
-Figure                        ``top-whole-5``      Bar
+Figure                        ``top-whole-6``      Bar
 ============================  ===================  ==========
 Lines covered                 100%                 90%
 Branches covered              100%                 90%
 Mutants caught, all           30 of 30             26 of 30
 Mutants caught, control       19 of 20             14 of 20
-Simulation time of the runs   5.0 s                40 s
+Simulation time of the runs   7.2 s                40 s
 ============================  ===================  ==========
 
 ``coverage/uncovered.txt`` is empty, so no coverage exclusion is needed. The
@@ -493,3 +499,31 @@ Mutant   Change                                         Outcome
                                                         with an end-of-event in its slot (see
                                                         `Partition input rule`_)
 =======  =============================================  ========================================
+
+The partition's own configuration drew two more survivors in every whole run
+up to ``rc-4``. Both were answered after that run, with the design unchanged:
+
+=======  =============================================  ========================================
+Mutant   Change                                         Outcome
+=======  =============================================  ========================================
+16       Bit 0 of layer 2's stub ID stuck at 0 in       Caught by ``last`` (``build/mutants_chain``
+         stage 14's nonzero test                        at commit eac423c): a stub ID of 1 then
+                                                        reads as no stub, and a copy that matches
+                                                        on exactly three layers slips past its
+                                                        kept track
+98       ``!stall_q`` stuck at 0 in stage 33's          Survives. During a stall the stage loads
+         kept-track load                                early the word that it would load at the
+                                                        next free edge, which differs only if the
+                                                        threshold changes within the stall, and
+                                                        the replay changes it only 41 free edges
+                                                        after an end-of-event, when no slot holds
+                                                        a track. A proof on one stage passes with
+                                                        the threshold held over a stall and fails
+                                                        without (scratch only). ``last`` now
+                                                        stalls the chain while deep stages take
+                                                        and replace tracks
+=======  =============================================  ========================================
+
+With the new stimulus the partition's configuration catches 30 of 30 (one drawn
+mutant, 7, is proved to change no output) and 19 of 20, and the top's 30 of 30
+and 19 of 20. The runs' simulation time grew from 7.2 to 8.3 s at the top.

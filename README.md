@@ -91,8 +91,8 @@ routed top and proves the netlist against the resynthesized patched RTL.
 |---|---|---|
 | `rc-4` | 1fb1f00 | `make signoff` from a clean checkout: `chain-whole-6`, `top-whole-6` and `saturate-whole-1` SIGNOFF PASS, the ECO's tests pass, every own check passes on the ECO's top, `runs/signoff.csv` recorded |
 | `rc-4` hand-off | 1fb1f00 | `make handoff` packaged the partition and the ECO's top, and `make check-views` passed on them |
-| `release-chain-3` | 91a6863 | `signoff run signoff/gdr_chain.toml --release`: RELEASE_CHAIN |
-| `release-top-3` | 91a6863 | `signoff run signoff/gdr_top.toml --release`: RELEASE_TOP |
+| `release-chain-3` | 91a6863 | `signoff run signoff/gdr_chain.toml --release`: SIGNOFF PASS, 29 checks |
+| `release-top-3` | 91a6863 | `signoff run signoff/gdr_top.toml --release`: SIGNOFF PASS, 31 checks |
 | `release-saturate-1` | 91a6863 | `signoff run signoff/gdr_top_saturate.toml --release`: RELEASE_SATURATE |
 
 Changed from 1.1: the counters saturate; the hand-off's top is the ECO's; make
@@ -134,10 +134,15 @@ under "What is not checked", or in the layout and integration notes:
 
 - Mutant 92 survives in the top's configurations. It is redundant under the
   partition input rule, which a bound check runs in every testbench run and in
-  CI, but not in sign-off. The partition's own configuration leaves mutants 16
-  and 98 surviving (a stub ID bit in stage 14's match, and the stall in stage
-  33's kept-track load), within its bars; no better test has been written for
-  them yet.
+  CI, but not in sign-off. The partition's own configuration drew two more
+  survivors up to `rc-4`: 16 is caught since commit eac423c by a better test in
+  run `last`, and 98 (a kept-track load during a stall) survives, because it
+  only loads early the word that the stage would load at the next free edge,
+  which no port can tell apart while the threshold holds. The release runs
+  predate that test, whose mutant runs are in
+  [doc/verification.rst](doc/verification.rst).
+- The partition's design file lists ten of the eleven testbench runs, without
+  `testmode`.
 - The saturation run and proof reach inside the design, so the sign-off
   command's bench, gate-level runs and mutants do not exercise saturation; no
   drawn mutant falls in the new logic.
