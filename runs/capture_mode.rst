@@ -54,7 +54,9 @@ their margins. The padding now runs with func and shift loaded alone, as in
 release 1.0, and capture is added right after it, before the repair
 (commit 7e003f4). The release runs of ``rc-3`` were stopped.
 
-Run ``rc-4`` (commit 1fb1f00) is the clean run of release 1.1. The flat
+Run ``rc-4`` (commit 1fb1f00) is the clean run of release 1.1, and
+``signoff run --release`` passed on both levels after it (``release-chain-3``
+and ``release-top-3``). The flat
 figures below are those of release 1.1's top (``make checks CHECK_TOP=gdr_top``
 on the build of ``rc-4``), before the release 1.2 ECO.
 

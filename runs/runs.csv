@@ -61,3 +61,7 @@ top-whole-6,2026-12-26,1fb1f00,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"clean c
 saturate-whole-1,2026-12-26,1fb1f00,gdr_top_saturate,eco,0.814,0.000,0.025,0,0,210969,"clean checkout (run rc-4), the ECO on top-whole-6: SIGNOFF PASS, 31 checks; 265 cells added, none moved or removed, 692 nets rerouted; equivalence with the resynthesized patched RTL; mutants 49 of 50"
 rc-4,2026-12-26,1fb1f00,both,eco,0.813,0.000,0.018,0,0,,"make signoff from a clean checkout: gdr_chain, gdr_top and gdr_top_saturate SIGNOFF PASS, eco-tests 6 of 6, checks on the ECO's top pass (flat setup +0.813/+2.808/+2.808 ns in func/shift/capture at ss, hold +0.057/+0.018/+0.018 ns at ff, insertion 4.36 ns, skew 0.38 ns, hold buffers 0.53%, IR sum 0.046%, scan pass); release 1.1's top alone: +1.320/+2.875 ns and +0.057/+0.017 ns; make handoff and check-views pass"
 ci-3,2026-12-26,1fb1f00,both,,,,,,,,"CI from a fresh clone with an empty HOME: 14 passed, 0 failed, 601 s"
+release-chain-3,2026-12-26,91a6863,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"signoff run --release on the build of rc-4 (design of 1fb1f00): SIGNOFF PASS, 29 checks with the record"
+release-top-3,2026-12-26,91a6863,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signoff run --release on the build of rc-4, release 1.1's top: SIGNOFF PASS, 31 checks with the record"
+release-saturate-1,2026-12-26,91a6863,gdr_top_saturate,eco,0.814,0.000,0.024,0,0,210969,"signoff run --release on the build of rc-4, the release 1.2 ECO: SIGNOFF PASS, 32 checks with the record and the frozen goals"
+mutants-1,2026-12-26,eac423c,both,,,,,,,,"sign-off's bench, coverage and mutant checks of both configurations with the new stimulus of run last: partition 30 of 30 and 19 of 20 (16 caught, 98 survives), top 30 of 30 and 19 of 20 (92 survives); simulation 7.6 and 8.3 s"

@@ -97,8 +97,10 @@ Results
 
 Run ``rc-4`` (commit 1fb1f00) built release 1.1 from a clean checkout, made the
 ECO on its routed top and signed off all three configurations: gdr_chain
-(28 checks), gdr_top (30) and gdr_top_saturate (31), each SIGNOFF PASS. The
-ECO's frozen figures and goals:
+(28 checks), gdr_top (30) and gdr_top_saturate (31), each SIGNOFF PASS, and
+``signoff run --release`` then passed on each (``release-chain-3``,
+``release-top-3`` and ``release-saturate-1``, 29, 31 and 32 checks). The ECO's
+frozen figures and goals:
 
 ===============  ======  =====
 Figure           rc-4    Goal

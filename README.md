@@ -93,7 +93,7 @@ routed top and proves the netlist against the resynthesized patched RTL.
 | `rc-4` hand-off | 1fb1f00 | `make handoff` packaged the partition and the ECO's top, and `make check-views` passed on them |
 | `release-chain-3` | 91a6863 | `signoff run signoff/gdr_chain.toml --release`: SIGNOFF PASS, 29 checks |
 | `release-top-3` | 91a6863 | `signoff run signoff/gdr_top.toml --release`: SIGNOFF PASS, 31 checks |
-| `release-saturate-1` | 91a6863 | `signoff run signoff/gdr_top_saturate.toml --release`: RELEASE_SATURATE |
+| `release-saturate-1` | 91a6863 | `signoff run signoff/gdr_top_saturate.toml --release`: SIGNOFF PASS, 32 checks |
 
 Changed from 1.1: the counters saturate; the hand-off's top is the ECO's; make
 signoff also builds and signs off the ECO and runs the checks and the ECO's
