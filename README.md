@@ -9,7 +9,8 @@ drops tracks sharing enough stub IDs with a kept track. The kept tracks drain
 through a FIFO per sector into a round-robin merger and leave on one
 valid/ready stream with a sector tag and an event number. An AXI4-Lite slave
 on a divided, forwarded register clock holds the threshold, the sector
-enables and the counters.
+enables and the event and overflow counters, which stop at all ones from
+release 1.2.
 
 <img src="doc/images/gdr_top.png" width="420" alt="Routed top level: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom">
 
@@ -86,6 +87,10 @@ copy under `build/`, and `make saturate` builds the ECO's netlist and GDS. Its
 own sign-off configuration, `signoff/gdr_top_saturate.toml`, freezes ports,
 pins, pin order, outline, clock tree and placement against release 1.1's
 routed top and proves the netlist against the resynthesized patched RTL.
+Releases 1.1 and 1.2 are the design of commit 1fb1f00. The commits after it
+change documents and run records, and add the stimulus of run `last` that
+catches the partition's mutant 16; none of them changes the design or its
+layout.
 
 | Run | Commit | What it gave |
 |---|---|---|
