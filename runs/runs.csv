@@ -65,3 +65,4 @@ release-chain-3,2026-12-26,91a6863,gdr_chain,eco,4.932,0.000,0.070,0,0,205277,"s
 release-top-3,2026-12-26,91a6863,gdr_top,eco,1.321,0.000,0.024,0,0,209019,"signoff run --release on the build of rc-4, release 1.1's top: SIGNOFF PASS, 31 checks with the record"
 release-saturate-1,2026-12-26,91a6863,gdr_top_saturate,eco,0.814,0.000,0.024,0,0,210969,"signoff run --release on the build of rc-4, the release 1.2 ECO: SIGNOFF PASS, 32 checks with the record and the frozen goals"
 mutants-1,2026-12-26,eac423c,both,,,,,,,,"sign-off's bench, coverage and mutant checks of both configurations with the new stimulus of run last: partition 30 of 30 and 19 of 20 (16 caught, 98 survives), top 30 of 30 and 19 of 20 (92 survives); simulation 7.6 and 8.3 s"
+ci-4,2026-12-26,5862d7d,both,,,,,,,,"CI from a fresh clone with an empty HOME, with the new stimulus of run last: 14 passed, 0 failed, 616 s"
