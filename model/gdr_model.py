@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-CHAIN_DEPTH = 32
+CHAIN_DEPTH = 40
 SECTORS = 4
 LAYERS = 6
 EVENT_WORDS = 128
