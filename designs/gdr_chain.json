@@ -51,7 +51,8 @@
       "+test=resets",
       "+test=axi",
       "+test=enable",
-      "+test=edges"
+      "+test=edges",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

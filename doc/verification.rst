@@ -309,8 +309,6 @@ What is not checked
 * The hold-buffer share counts the two delay cells that pad the clock tree
   (clkdlybuf4s50_2) as hold buffers, so the share of 0.54% is slightly
   overstated.
-* The reference model's own tests run at its default depth of 32, not at the
-  design's 40. The testbench's model takes D from the package.
 * The scan simulation's verdict depends on its random pattern: with seed 4
   one chain changed no flop in the capture, which the check fails. The
   sign-off runs use seed 1.

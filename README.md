@@ -88,9 +88,11 @@ own sign-off configuration, `signoff/gdr_top_saturate.toml`, freezes ports,
 pins, pin order, outline, clock tree and placement against release 1.1's
 routed top and proves the netlist against the resynthesized patched RTL.
 Releases 1.1 and 1.2 are the design of commit 1fb1f00. The commits after it
-change documents and run records, and add the stimulus of run `last` that
-catches the partition's mutant 16; none of them changes the design or its
-layout.
+change documents and run records, add the stimulus of run `last` that
+catches the partition's mutant 16, add run `testmode` to the partition's
+design file (which listed ten of the eleven runs), and run the reference
+model's own tests at the design's depth of 40 (they ran at 32); none of them
+changes the design or its layout.
 
 | Run | Commit | What it gave |
 |---|---|---|
@@ -146,8 +148,6 @@ under "What is not checked", or in the layout and integration notes:
   which no port can tell apart while the threshold holds. The release runs
   predate that test, whose mutant runs are in
   [doc/verification.rst](doc/verification.rst).
-- The partition's design file lists ten of the eleven testbench runs, without
-  `testmode`.
 - The saturation run and proof reach inside the design, so the sign-off
   command's bench, gate-level runs and mutants do not exercise saturation; no
   drawn mutant falls in the new logic.
@@ -166,7 +166,6 @@ under "What is not checked", or in the layout and integration notes:
   merged GDS passes.
 - The hold-buffer share counts the clock tree's two delay cells as hold
   buffers, so the share is slightly overstated.
-- The reference model's own tests run at a depth of 32, not the design's 40.
 
 ## Release 1.0
 
