@@ -67,3 +67,4 @@ release-saturate-1,2026-12-26,91a6863,gdr_top_saturate,eco,0.814,0.000,0.024,0,0
 mutants-1,2026-12-26,eac423c,both,,,,,,,,"sign-off's bench, coverage and mutant checks of both configurations with the new stimulus of run last: partition 30 of 30 and 19 of 20 (16 caught, 98 survives), top 30 of 30 and 19 of 20 (92 survives); simulation 7.6 and 8.3 s"
 ci-4,2026-12-26,5862d7d,both,,,,,,,,"CI from a fresh clone with an empty HOME, with the new stimulus of run last: 14 passed, 0 failed, 616 s"
 chain-function-2,2026-12-26,b91b139+,gdr_chain,,,,,,,,"sign-off's lock, design, bench, coverage, gatesim and mutant checks of the partition with run testmode added to its design file: all pass (bench 14 of 14 items), mutants 30 of 30 and 19 of 20 (98 survives), simulation 7.5 s"
+ci-5,2026-12-26,aa88a29,both,,,,,,,,"CI from a fresh clone with an empty HOME, after the model depth and the partition's testmode run: 14 passed, 0 failed, 629 s"
