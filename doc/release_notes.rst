@@ -1,0 +1,211 @@
+Release notes
+=============
+
+Release 1.3
+-----------
+
+Release 1.3 is a 100 MHz grade of the same block. It is being built and is
+not yet signed off, so it has no results yet.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with EVENT_COUNT and OVERFLOW_COUNT stopping at
+0xFFFF_FFFF instead of wrapping (*Gustine-DR interface*, section Registers).
+It was made as a functional ECO on release 1.1's routed top: 59 gates a sector
+and 29 buffers, placed in runs of fill cells and routed incrementally. No
+start cell was moved and the partition is untouched (run record *Saturating
+counters as an ECO on the released top*).
+
+The RTL, model and testbench changes are patches in ``eco/saturate/``.
+``make eco-sources`` applies them to a copy under ``build/``, and
+``make saturate`` builds the ECO's netlist and GDS. The ECO has its own sign-off
+configuration, ``signoff/gdr_top_saturate.toml``, which freezes ports, pins,
+pin order, outline, clock tree and placement against release 1.1's routed top
+and proves the netlist against the resynthesized patched RTL.
+
+Releases 1.1 and 1.2 are the design of commit 1fb1f00. The commits after it
+change documents and run records, add the stimulus of run ``last`` that
+catches the partition's mutant 16, add run ``testmode`` to the partition's
+design file (which listed ten of the eleven runs), and run the reference
+model's own tests at the design's depth of 40 (they ran at 32). None of them
+changes the design or its layout.
+
+Release 1.2 rests on these runs.
+
+======================  =======  ==================================================
+Run                     Commit   Result
+======================  =======  ==================================================
+``rc-4``                1fb1f00  ``make signoff`` from a clean checkout:
+                                 ``chain-whole-6``, ``top-whole-6`` and
+                                 ``saturate-whole-1`` SIGNOFF PASS, the ECO's
+                                 tests pass, every own check passes on the ECO's
+                                 top, ``runs/signoff.csv`` recorded
+``rc-4`` hand-off       1fb1f00  ``make handoff`` packaged the partition and the
+                                 ECO's top, and ``make check-views`` passed on them
+``release-chain-3``     91a6863  ``signoff run signoff/gdr_chain.toml --release``:
+                                 SIGNOFF PASS, 29 checks
+``release-top-3``       91a6863  ``signoff run signoff/gdr_top.toml --release``:
+                                 SIGNOFF PASS, 31 checks
+``release-saturate-1``  91a6863  ``signoff run signoff/gdr_top_saturate.toml
+                                 --release``: SIGNOFF PASS, 32 checks
+======================  =======  ==================================================
+
+The project's own checks that passed on the ECO's top in ``rc-4`` are flat
+timing in func, shift and capture at ss and ff, the flat clock report, the
+hold-buffer share, the IR sum, the scan shift and capture through all eight
+chains with every unknown captured flop named, the cell counts and the ECO's
+own tests.
+
+Changes from release 1.1:
+
+* The counters saturate.
+* The hand-off's top is the ECO's.
+* ``make signoff`` also builds and signs off the ECO, and runs the checks and
+  the ECO's tests on its top.
+* CI runs the ECO's tests and the sign-off command's function checks of the
+  ECO's configuration.
+
+Setup at ss in func fell from +1.321 to +0.814 ns at the top (+1.320 to
++0.813 ns flat), on the ECO's own path into the top bit of sector 3's overflow
+counter. Every other mode and corner is within 3 ps of release 1.1.
+
+Closed in releases 1.1 and 1.2: capture untimed, the unknown captured bits of
+the scan simulation without names, and counters that wrap.
+
+None of the open items below fails a sign-off check, and ``signoff/pending``
+is empty. Each is listed with its reason in *Gustine-DR verification*, section
+What is not checked, or in the layout and integration notes.
+
+* Mutant 92 survives in the top's configurations. It is redundant under the
+  partition input rule, which a bound check runs in every testbench run and
+  in CI, but not in sign-off. The partition's own configuration drew two more
+  survivors up to ``rc-4``. Mutant 16 is caught since commit eac423c by a
+  better test in run ``last``. Mutant 98 (a kept-track load during a stall)
+  survives, because it only loads early the word that the stage would load at
+  the next free edge, which no port can tell apart while the threshold holds.
+  The release runs predate that test, whose mutant runs are in *Gustine-DR
+  verification*.
+* The saturation run and proof reach inside the design, so the sign-off
+  command's bench, gate-level runs and mutants do not exercise saturation. No
+  drawn mutant falls in the new logic.
+* Capture at the core rate is not timed. The capture constraints run at
+  25 MHz.
+* A production answer to the unknown SRAM read data in capture would be a
+  test-mode SRAM bypass, an RTL change that is not made. Masking costs an
+  estimated 2.0% of cell pins.
+* Shift setup at ss is 2 ps below release 1.0's (flat +2.875 against
+  +2.877 ns).
+* The register reset's crossing is listed under scheme "other" and rests on
+  the testbench and the gate-level runs.
+* Timing through the SRAMs rests on the kit's typical-only view (estimates).
+* DRC density is checked only as the kit's deck does, over the whole die with
+  no minimum and no windows.
+* The router reports one spacing marker at a partition pin against the
+  partition's abstract, in release 1.1 and after the ECO. The DRC run on the
+  merged GDS passes.
+* The hold-buffer share counts the clock tree's two delay cells as hold
+  buffers, so the share is slightly overstated.
+
+Release 1.1
+-----------
+
+Release 1.1 is the partition and top of commit 1fb1f00 as ``make`` builds
+them before the ECO stage. It adds mode ``capture`` (stuck-at capture,
+``test_mode`` 1, ``scan_en`` 0, 25 MHz on ``clk``) at both levels. The mode is
+in both sign-off configurations, in the top's hold repair and ECO round, in
+the placement checks, in the hand-off constraints and in flat timing, with
+both resets held at 1 as test patterns hold them (run record *Capture mode at
+both levels*). Capture passed at first timing, because it times the same
+register paths as func with the register clock gate held open.
+
+The scan simulation now names every flop that captures an unknown value and
+fails on one that the integration notes do not list. The listed flops are the
+768 replay flops that take SRAM read data, which a pattern generator must
+mask (*Gustine-DR integration guide*, section Scan and test mode).
+
+Release 1.1 rests on ``rc-4`` and on the release runs ``release-chain-3`` and
+``release-top-3`` of release 1.2 above. Its own flat figures come from
+``make checks CHECK_TOP=gdr_top`` on the build of ``rc-4``.
+
+==============================  ===========================
+Figure                          Release 1.1, flat
+==============================  ===========================
+Setup, func, ss                 +1.320 ns
+Setup, shift and capture, ss    +2.875 ns
+Hold, func, ff                  +0.057 ns
+Hold, shift and capture, ff     +0.017 ns
+Clock insertion, ss             4.36 ns
+Clock skew, ss                  0.38 ns
+Hold buffers                    0.54%
+==============================  ===========================
+
+Against release 1.0, func keeps its margins exactly, and shift keeps its hold
+and loses 2 ps of flat setup at ss on the ``reg_clk_out`` port.
+
+Release 1.0
+-----------
+
+Release 1.0 is the design of commit aca670b. The commits after aca670b change
+documents, run records, the commit mark of generated documents and the
+sign-off configurations, which now also check the kit's density rules. None of them changes the design or its layout.
+
+RTL freeze was declared at commit c9f52a0, with the depth set in 99dfd8d.
+Up to release 1.0 the RTL then changed only where a sign-off run or a failing
+test called for it:
+
+* the sector path's simulation-only assertion guard (26384a1)
+* the clock gates of the registers with a reset, which now open while the
+  reset is asserted (189e108, 00feb22)
+* the register reset's pending flag, which now clears only when both stages
+  of its chain hold the reset (b3e2627)
+* the partition's simulation-only assertion guard (aca670b)
+
+Release 1.0's ``rtl/`` is locked. Later changes to the released design go in
+as new releases, such as the ECO patches of release 1.2.
+
+Release 1.0 rests on these runs, all recorded in ``runs/runs.csv``.
+
+===================  =======  ==================================================
+Run                  Commit   Result
+===================  =======  ==================================================
+``rc-2``             aca670b  ``make signoff`` from a clean checkout:
+                              ``chain-whole-5`` and ``top-whole-5`` SIGNOFF
+                              PASS, every own check passes,
+                              ``runs/signoff.csv`` recorded
+``rc-2`` hand-off    aca670b  ``make handoff`` packaged both levels' views, and
+                              ``make check-views`` passed on them
+``release-chain-2``  b0b28ab  ``signoff run signoff/gdr_chain.toml --release``,
+                              density rules on: SIGNOFF PASS, 29 checks
+``release-top-2``    b0b28ab  ``signoff run signoff/gdr_top.toml --release``,
+                              density rules on: SIGNOFF PASS, 31 checks
+===================  =======  ==================================================
+
+Closed in release 1.0:
+
+* flat hold in shift on ``reg_clk_out``
+* the clock insertion target of 4.5 ns and the skew target of 0.4 ns, with a
+  rebuilt tree (5.85 ns before, run record *Clock tree rebuilt for
+  insertion*)
+* the register reset edge that differed between simulators (a race in the
+  testbench)
+* the register reset cut short from one power-up state
+* the surviving mutants 4, 11, 12 and 29
+* the hand-off views with their check
+* the DRC density rules, now on in every whole run
+
+Open at release 1.0, since closed or carried into the list of release 1.2
+above:
+
+* Mutant 92 survives. It is redundant under the partition input rule, which
+  a bound check runs in every testbench run and in CI, but not in sign-off.
+* The register reset's crossing is listed under scheme "other" and rests on
+  the testbench and the gate-level runs.
+* Timing through the SRAMs rests on the kit's typical-only view (estimates).
+* DRC density is checked only as the kit's deck does, over the whole die with
+  no minimum and no windows.
+* Capture in test mode is timed by neither constraint mode.
+* The router reports one spacing marker at a partition pin against the
+  partition's abstract. The DRC run on the merged GDS passes.
+* The hold-buffer share counts the clock tree's two delay cells as hold
+  buffers, so 0.54% is slightly overstated.
