@@ -280,9 +280,10 @@ reports it.
 What is not checked
 -------------------
 
-* Scan shift (``scan_en`` = 1), which the scan simulation of the project's
-  checks covers. Test mode is checked with ``scan_en`` low only, and no
-  transfer is left in progress across a register reset in test mode.
+* Scan shift and capture, which the scan simulation of the project's checks
+  covers with one load, one capture cycle and one unload on all eight chains.
+  Test mode is checked with ``scan_en`` low only, and no transfer is left in
+  progress across a register reset in test mode.
 * The exact cycle at which an event is refused for lack of buffer space or of
   a queue entry, because the buffer's fill is not visible at the ports.
 * The cycle at which the threshold is copied for an event, for the same
@@ -309,9 +310,20 @@ What is not checked
 * The hold-buffer share counts the two delay cells that pad the clock tree
   (clkdlybuf4s50_2) as hold buffers, so the share of 0.54% is slightly
   overstated.
-* The scan simulation's verdict depends on its random pattern: with seed 4
-  one chain changed no flop in the capture, which the check fails. The
-  sign-off runs use seed 1.
+* A flop that takes SRAM read data in the scan simulation's capture, which is
+  checked against the mask table only. The simulation predicts the value of
+  every other flop after the capture edge from both netlists and the cell
+  library. It fails on a flop that captures another value, on a scan flop
+  whose scan enable is not low in capture, and on a chain where the capture
+  changes no flop. The pattern is random except for each partition's
+  ``stall_q``, which is loaded low. A partition loaded with ``stall_q`` high
+  holds every stage and keeps its clock gates shut. With seed 4, ``u_chain1``
+  was loaded so, and chain 3 captured exactly the bits that had been shifted
+  in. With this check, seeds 1 to 8 passed on the release 1.2 top (the
+  netlists of run ``rc-4``), with at least 520 flops changed on every chain
+  and none that differed from the prediction. The sign-off runs use seed 1. ``make test-scan-capture`` passes
+  only when the simulation fails on a bench that shifts through the capture
+  cycle and on a top whose second partition has ``scan_en`` tied high.
 
 Results
 -------

@@ -12,7 +12,7 @@ LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
         checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim test-scan-mask \
-        checks-tests signoff
+        test-scan-capture checks-tests signoff
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -156,8 +156,25 @@ test-scan-mask: flat-inputs tests/cases/unmasked_skid_words.sed tests/cases/stal
 	$(call scan_mask_case,stale_mask_pattern,^FAIL mask row .* matches no flop)
 	$(call scan_mask_case,unparsed_mask_row,^FAIL the mask table in .*: line [0-9]+: unparsed row)
 
+# A bench that shifts through the capture cycle, and a partition whose scan_en is tied high
+SKIPPED_CAPTURE_BENCH := $(CHECKS_TESTS)/scan_capture_skipped.sv
+STUCK_ENABLE_NETLIST := $(CHECKS_TESTS)/scan_enable_stuck.v
+
+test-scan-capture: flat-inputs tests/cases/scan_capture_skipped.sed tests/cases/scan_enable_stuck.sed
+	@mkdir -p $(CHECKS_TESTS)
+	@sed -f tests/cases/scan_capture_skipped.sed tests/scan/scan_tb.sv > $(SKIPPED_CAPTURE_BENCH)
+	@if cmp -s tests/scan/scan_tb.sv $(SKIPPED_CAPTURE_BENCH); then echo "FAIL scan_capture_skipped: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,scan_capture_skipped,SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py \
+	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(FLAT_INPUTS)/gdr_top/netlist.v \
+	  --bench $(SKIPPED_CAPTURE_BENCH) --work $(CHECKS_TESTS)/scan_capture_skipped,^FAIL chain [0-7]: [0-9]+ flops captured other than the netlists give)
+	@sed -f tests/cases/scan_enable_stuck.sed $(FLAT_INPUTS)/gdr_top/netlist.v > $(STUCK_ENABLE_NETLIST)
+	@if cmp -s $(FLAT_INPUTS)/gdr_top/netlist.v $(STUCK_ENABLE_NETLIST); then echo "FAIL scan_enable_stuck: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,scan_enable_stuck,SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py \
+	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(STUCK_ENABLE_NETLIST) \
+	  --work $(CHECKS_TESTS)/scan_enable_stuck,^FAIL [0-9]+ scan flops stay in shift in capture)
+
 TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim \
-                test-scan-mask
+                test-scan-mask test-scan-capture
 
 checks-tests:
 	@passed=0; failed=0; \
