@@ -1,6 +1,10 @@
 # gdr_top functional mode
 
+# The 100 MHz grade sets CORE_PERIOD_NS to 10.0. Release 1.2 runs at 13.333 ns.
 set core_period 13.333
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 
 # core clock
 create_clock -name core_clk -period $core_period [get_ports clk]
