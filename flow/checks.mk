@@ -7,6 +7,10 @@ FLAT_RUNS := $(CHECKS_BUILD)/flat
 
 # The top that the checks read: gdr_top, or an ECO's top (gdr_top_saturate)
 CHECK_TOP ?= gdr_top
+# The partition's sign-off name for the IR sum (gdr_chain_100 for the 100 MHz grade),
+# and the suffix of the generated documents of a grade's checks
+CHECK_CHAIN ?= gdr_chain
+CHECK_DOC_SUFFIX ?=
 LEVEL_BUILD_gdr_chain := gdr_chain
 LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 
@@ -58,23 +62,24 @@ cell-sessions:
 # Generated documents name the run and the commit, + marking uncommitted changes
 # other than the run's own records. Each is written only when its check passes.
 RUN ?= local
-GENERATED_RECORDS := doc/clock_report.rst doc/cell_counts.rst runs/signoff.csv
+GENERATED_RECORDS := doc/clock_report.rst doc/cell_counts.rst doc/clock_report_100.rst doc/cell_counts_100.rst \
+  runs/signoff.csv
 COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --porcelain -- . $(addprefix ':!',$(GENERATED_RECORDS)))" || echo +)
 
 flat-clocks: flat-sessions cell-sessions
 	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
 	  --report $(CHECKS_BUILD)/clock_report.txt --excerpt $(CHECKS_BUILD)/clock_report.rst \
-	  --doc doc/clock_report.rst --run $(RUN) --commit "$(COMMIT)"
+	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
 
 cell-kinds: cell-sessions
 	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --report $(CHECKS_BUILD)/cell_kinds.txt \
-	  --doc doc/cell_counts.rst --run $(RUN) --commit "$(COMMIT)"
+	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
 
 hold-buffers:
 	python3 scripts/check_hold_buffers.py --def gdr_top=build/$(CHECK_TOP)/final.def --report $(CHECKS_BUILD)/hold_buffers.txt
 
 ir-sum:
-	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --report $(CHECKS_BUILD)/ir_sum.txt
+	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --chain $(CHECK_CHAIN) --report $(CHECKS_BUILD)/ir_sum.txt
 
 scan-sim: flat-inputs
 	SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v \

@@ -17,6 +17,11 @@ HANDOFF_ROOT = $(HANDOFF_ROOT_$(HANDOFF_TOP))
 HANDOFF_VIEWS_TARGET_gdr_top := top-views-handoff
 HANDOFF_VIEWS_TARGET_gdr_top_saturate := saturate-views
 HANDOFF_PREPARE_gdr_top_saturate := saturate-root
+# The 100 MHz grade's top (make grade-handoff), on the released partition
+HANDOFF_ROOT_gdr_top_100 = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_100 := grade-views
+HANDOFF_PREPARE_gdr_top_100 := grade-root
+HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 
 .PHONY: top-views-handoff handoff handoff-package check-views test-check-views
 
@@ -89,7 +94,7 @@ handoff-package:
 # The views against the layout and the routed timing
 check-views:
 	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
-	  --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
+	  --chain-signoff $(HANDOFF_CHAIN_SIGNOFF) --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
 
 # Each bad view must stop the check, for the reason given
 VIEWS_TESTS := $(HANDOFF_WORK)/tests

@@ -63,8 +63,11 @@ def main():
     parser.add_argument("--report", default="build/checks/ir_sum.txt")
     parser.add_argument("--top", default="gdr_top",
                         help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
+    parser.add_argument("--chain", default="gdr_chain",
+                        help="sign-off name of the partition: gdr_chain, or a grade's (gdr_chain_100)")
     args = parser.parse_args()
     builds = {"gdr_chain": "gdr_chain", "gdr_top": args.top}
+    names = {"gdr_chain": args.chain, "gdr_top": args.top}
 
     given = dict(item.split("=", 1) for item in args.report_json or [])
     folders = sorted(set(glob.glob("build/*/report.json") + glob.glob("build/signoff/*/report.json")))
@@ -79,9 +82,9 @@ def main():
     # Read each level's drop per rail
     for level in LEVELS:
         if level in given:
-            report, data = latest_ir_run(builds[level], [given[level]])
+            report, data = latest_ir_run(names[level], [given[level]])
         else:
-            report, data = latest_ir_run(builds[level], folders)
+            report, data = latest_ir_run(names[level], folders)
         if report is None:
             failures.append(f"{level}: no sign-off run with an ir check")
             continue

@@ -772,7 +772,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_signed_off(handoff, signoff_dir, top, fail, say):
+def check_signed_off(handoff, signoff_dir, top, chain, fail, say):
     """The packaged layouts and partition views must be those that the sign-off runs passed."""
     packaged = {
         f"build/{top}/final.gds": "gds/gdr_top.gds",
@@ -784,7 +784,7 @@ def check_signed_off(handoff, signoff_dir, top, fail, say):
     digests = {source: sha256(os.path.join(handoff, target)) for source, target in packaged.items()
                if os.path.isfile(os.path.join(handoff, target))}
     matched = set()
-    for level in ("gdr_chain", top):
+    for level in (chain, top):
         report = os.path.join(signoff_dir, level, "report.json")
         try:
             with open(report) as stream:
@@ -827,6 +827,8 @@ def main():
     parser.add_argument("--chain-lef", help="default: the hand-off's")
     parser.add_argument("--chain-lib", action="append", metavar="CORNER=FILE", help="default: the hand-off's")
     parser.add_argument("--signoff", default="build/signoff", help="the whole sign-off runs' folders")
+    parser.add_argument("--chain-signoff", default="gdr_chain",
+                        help="the partition's sign-off name: gdr_chain, or a grade's (gdr_chain_100)")
     parser.add_argument("--top", default="gdr_top",
                         help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
     parser.add_argument("--work", default="build/handoff_work/check_views")
@@ -878,7 +880,7 @@ def main():
         finish(args.report, lines, failures)
 
     say("== sign-off runs")
-    check_signed_off(handoff, args.signoff, args.top, fail, say)
+    check_signed_off(handoff, args.signoff, args.top, args.chain_signoff, fail, say)
 
     # Partition: LEF against GDS and netlist
     signals = {}

@@ -167,20 +167,30 @@ soft_blockage [expr {$west_x + $sram_width}] $lower_y [expr {$core_x0 + $column_
 soft_blockage [expr {$core_x1 - $column_width}] $lower_y $east_x $core_y1
 
 # Keep the merger's registers in the south-east corner beside the output
-# pins. The region is inclusive, so other logic may share it.
-set merger [odb::dbRegion_create [ord::get_db_block] merger]
-$merger setRegionType INCLUSIVE
+# pins. The placer keeps other cells out of a region. Where the merger has an
+# output stage, the region is only the bottom of the corner, so that the
+# stage's registers drive the output pins and take out_ready over short wires,
+# and the arbitration can sit above it.
 set merger_x0 [expr {$row_x + $row_width + $sram_corridor / 2}]
-odb::dbBox_create $merger [to_dbu $merger_x0] [to_dbu $core_y0] [to_dbu $core_x1] [to_dbu $band_y0]
-set merger_count 0
+set merger_cells {}
+set output_stage 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match u_merger.* [$inst getName]]} {
-    $merger addInst $inst
-    incr merger_count
+    lappend merger_cells $inst
+    if {[string match u_merger.u_output_stage.* [$inst getName]]} {
+      set output_stage 1
+    }
   }
 }
+set merger_y1 [expr {$output_stage ? $core_y0 + $output_stage_height : $band_y0}]
+set merger [odb::dbRegion_create [ord::get_db_block] merger]
+$merger setRegionType INCLUSIVE
+odb::dbBox_create $merger [to_dbu $merger_x0] [to_dbu $core_y0] [to_dbu $core_x1] [to_dbu $merger_y1]
+foreach inst $merger_cells {
+  $merger addInst $inst
+}
 puts [format "floorplan: %d merger registers in x %.2f to %.2f, y %.2f to %.2f" \
-  $merger_count $merger_x0 $core_x1 $core_y0 $band_y0]
+  [llength $merger_cells] $merger_x0 $core_x1 $core_y0 $merger_y1]
 
 # Pins from the pin order file. South pins group under the logic that they
 # feed, west pins sit in the band beside the registers, clk at its middle.

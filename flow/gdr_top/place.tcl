@@ -22,6 +22,23 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# Put the output stream's port buffers into the merger's region where the
+# merger has an output stage, since the placer keeps other cells out of it.
+# Timing repair would otherwise also replace them with logic on these
+# critical ports, so they are kept as they are.
+if {[llength [get_cells -quiet u_merger.u_output_stage.*]]} {
+  set merger [$block findRegion merger]
+  set stream_buffers 0
+  foreach port [concat [get_ports {out_data[*] out_sector[*] out_event[*]}] [get_ports {out_last out_valid out_ready}]] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      $merger addInst [$iterm getInst]
+      set_dont_touch [[$iterm getInst] getName]
+      incr stream_buffers
+    }
+  }
+  puts "place: $stream_buffers output stream port buffers in the merger's region"
+}
+
 # Padding keeps the cells that break npc.2 beside some neighbours apart.
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 

@@ -22,6 +22,7 @@ set south_strip 70.0
 set sram_grid 6.9
 set sram_grid_offset 0.8
 set row_halo 2.0
+set output_stage_height 120.0
 set min_routing_layer met1
 set max_routing_layer met5
 

@@ -153,6 +153,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(CHAIN_BUILD)/final.gds scripts/
 	echo "gdr_top gds took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtimes.txt
 
 # pictures of the routed top, full size and small for the README
+TOP_PICTURE_NAME := gdr_top
+
 top-final-picture: $(TOP_BUILD)/pictures/final.png
 
 $(TOP_BUILD)/pictures/final.png: $(TOP_BUILD)/final.def scripts/routed_picture.tcl scripts/png_palette.py
@@ -161,8 +163,10 @@ $(TOP_BUILD)/pictures/final.png: $(TOP_BUILD)/final.def scripts/routed_picture.t
 	  PICTURE_PNGS="$@ 2000 $(TOP_BUILD)/pictures/small.png 480" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl \
 	  > $(TOP_LOGS)/final_picture.log 2>&1 || { tail -n 20 $(TOP_LOGS)/final_picture.log; exit 1; }
-	klayout -zz -r scripts/png_palette.py -rd source=$(TOP_BUILD)/pictures/small.png -rd target=doc/images/gdr_top.png
-	@test $$(stat -c %s doc/images/gdr_top.png) -lt 300000 || { echo "doc/images/gdr_top.png is over 300 kB"; exit 1; }
+	klayout -zz -r scripts/png_palette.py -rd source=$(TOP_BUILD)/pictures/small.png \
+	  -rd target=doc/images/$(TOP_PICTURE_NAME).png
+	@test $$(stat -c %s doc/images/$(TOP_PICTURE_NAME).png) -lt 300000 \
+	  || { echo "doc/images/$(TOP_PICTURE_NAME).png is over 300 kB"; exit 1; }
 
 # placement picture
 TOP_PICTURE_LEFS = $(TECH_LEF) $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
