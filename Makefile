@@ -16,6 +16,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/gdr_top/saturate.mk
+include grades/grades.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/clock.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)

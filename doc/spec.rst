@@ -407,3 +407,55 @@ Static IR drop                         At most 3% per rail (2% top, 1% partition
 Latency, last word to first kept       At most D + 10 cycles
 Event period per sector                At most 225 cycles
 =====================================  ======================================
+
+100 MHz grade
+-------------
+
+Release 1.3 is a grade of the same block with the core clock at 100 MHz
+(10.0 ns) and the register clock at 50 MHz (20.0 ns). Its ports, pin order,
+outline, partition, chain depth, modes and registers are those of release
+1.2, and so are the latency and throughput above. Its targets are those
+above but for the two clocks and 6.7 mW for each SRAM in the IR estimate,
+the 5 mW scaled with the access rate. The port budgets in ns do not change,
+because the neighbours' delays do not shrink with this block's clock.
+
+The grade's RTL is release 1.2's with the patches in ``grades/100``, which
+change the units below and nothing at the ports. Each patch names the path
+that called for it.
+
+===========================  ================================================
+Unit                         Change in the grade
+===========================  ================================================
+Drain FIFO                   The head flag is a register, equal to a fill
+                             above 0, so the merger's search starts from
+                             registers
+Merger                       The round-robin search keeps a mask of the
+                             sectors after the one served. The lowest
+                             waiting sector in the mask wins, or the lowest
+                             of all when the mask holds none, which is the
+                             same order. The one-hot grant selects the word
+                             and drives ``pop``
+Output stage                 A two-entry FIFO between the merger and the
+                             pins, whose ready to the merger is a register.
+                             ``out_ready`` moves only its read slot, count
+                             and ``out_valid``. A word that the merger loads
+                             into an empty stage is on the pins after that
+                             edge
+Counters                     The event counter's gate opens on every event,
+                             and a full counter holds by the test in front of
+                             its flops
+Clocks and resets            The core reset synchronizer's second stage has a
+                             copy for each partition, all released at one
+                             edge
+Event buffer, replay, FIFO   Pointers and counts form their next values from
+                             registers, and the late enable only selects
+===========================  ================================================
+
+With ``out_ready`` low the merger can load one word more than release 1.2,
+into the output stage's second entry. The order of each sector's words and
+the round-robin rule, which the merger's loads follow, do not change.
+
+The floorplan keeps the merger's region in the bottom 120 um of the
+south-east corner, beside the output pins, with the output stage and the
+output stream's port buffers in it, so that the arbitration sits above it
+between the drain FIFOs and the pins.

@@ -9,6 +9,8 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard $(ECO_DIR)/*.patch))
 ECO_COPIED := rtl model tb tests tools designs design.json
 ECO_COPIED_FILES := $(shell find rtl model tb tests tools designs -type f -not -name '*.pyc') design.json
+# A speed grade reuses these rules with its own build folder, patches and period.
+ECO_DESIGN_FLAGS :=
 
 .PHONY: eco-sources
 
@@ -25,7 +27,10 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_COPIED_FILES) eco/eco.mk scripts/ec
 	  patch -p1 --fuzz=0 --no-backup-if-mismatch --batch -d $(ECO_SRC) < $$patch \
 	    || { echo "eco $(ECO_NAME): $$patch does not apply"; exit 1; }; \
 	done
-	@python3 scripts/eco_design.py --design design.json --prefix $(ECO_SRC) --out $(ECO_BUILD)/design.json
+	@python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) \
+	  --out $(ECO_BUILD)/design.json $(ECO_DESIGN_FLAGS)
+	@python3 scripts/eco_design.py --design $(ECO_SRC)/designs/gdr_chain.json --prefix $(ECO_SRC) \
+	  --out $(ECO_BUILD)/designs/gdr_chain.json $(ECO_DESIGN_FLAGS)
 	@printf '%s\n' $(ECO_PATCHES) > $@
 	@echo "eco $(ECO_NAME): $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
@@ -137,8 +142,8 @@ eco-bench-saturate-bad: $(ECO_SIM_BUILD)/released.f
 # Released bench runs on the patched copy in both simulators, then the saturation bench in both
 eco-bench: $(ECO_SRC)/applied.txt
 	@failed=0; \
-	$(MAKE) -s -C $(ECO_SRC) -f tb/bench.mk bench || failed=$$((failed + 1)); \
-	$(MAKE) -s -C $(ECO_SRC) -f tb/bench.mk bench-verilator || failed=$$((failed + 1)); \
+	$(MAKE) -s -C $(ECO_SRC) -f tb/bench.mk bench PERIOD=$(ECO_PERIOD) || failed=$$((failed + 1)); \
+	$(MAKE) -s -C $(ECO_SRC) -f tb/bench.mk bench-verilator PERIOD=$(ECO_PERIOD) || failed=$$((failed + 1)); \
 	$(MAKE) -s eco-bench-saturate || failed=$$((failed + 1)); \
 	$(MAKE) -s eco-verilator-saturate || failed=$$((failed + 1)); \
 	echo "eco-bench: $$failed of 4 groups failed"; [ $$failed -eq 0 ]

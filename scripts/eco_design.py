@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--design", required=True, help="the released design file")
     parser.add_argument("--prefix", required=True, help="folder of the patched copy, from the project's root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", type=float,
+                        help="core clock period in ns of a speed grade, for the clocks and every bench run")
     args = parser.parse_args()
 
     with open(args.design) as stream:
@@ -33,6 +35,15 @@ def main():
         if key in bench:
             bench[key] = [moved(path) for path in bench[key]]
 
+    # Run the design and its bench at the grade's period
+    if args.period is not None:
+        for clock in design.get("clocks", []):
+            clock["period_ns"] = args.period
+            clock["target_ns"] = args.period
+        if "plusargs" in bench:
+            bench["plusargs"] = [f"{line} +period_ns={args.period}" for line in bench["plusargs"]]
+
+    os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as stream:
         json.dump(design, stream, indent=2)
         stream.write("\n")

@@ -2,13 +2,15 @@
 
 [tasks]
 saturate patched
-reach patched
+reach patched cover
 released old
 unchanged old
+grade_saturate grade
+grade_reach grade cover
 
 [options]
-~reach: mode prove
-reach: mode cover
+~cover: mode prove
+cover: mode cover
 depth 4
 
 [engines]
@@ -34,3 +36,6 @@ patched: ../../build/eco/saturate/src/rtl/gdr_counters.sv
 old: ../../rtl/gdr_pkg.sv
 old: ../../rtl/gdr_clock_gate.sv
 old: ../../rtl/gdr_counters.sv
+grade: ../../build/grade100/src/rtl/gdr_pkg.sv
+grade: ../../build/grade100/src/rtl/gdr_clock_gate.sv
+grade: ../../build/grade100/src/rtl/gdr_counters.sv
