@@ -33,10 +33,14 @@ set_load 0.020 [all_outputs]
 # period outside. The reset tree and the FIFO's stall logic behind kept_valid, kept_last and overflow
 # keep more. The inputs' minimum is below zero because the top's clock reaches its launch flops up
 # to 0.02 ns before the partition's mean arrival at ff.
-# The 100 MHz grade's budgets keep the same shares of its 10 ns period.
+# The 100 MHz grade's budgets were first the same shares of its 10 ns period
+# (2.5, 4.0 and 4.5 ns) and were revised once from the grade's flat timing
+# (see the run record of the grade): its top uses up to 4.1 ns outside the
+# output flags, and its reset reaches each partition from a synchronizer copy
+# beside it in 2.2 ns.
 set budgets {
   13.333 {stream 3.333 control 5.333 reset 6.0}
-  10.0 {stream 2.5 control 4.0 reset 4.5}
+  10.0 {stream 2.5 control 4.5 reset 3.0}
 }
 if {![dict exists $budgets $core_period]} {
   error "gdr_chain_func.sdc: no port budgets for a core period of $core_period ns"

@@ -22,34 +22,34 @@ sdc = ["constraints/gdr_chain_shift.sdc"]
 name = "capture"
 sdc = ["constraints/gdr_chain_capture.sdc"]
 
-# Port budgets, revised once from flat timing (the first version gave half the
-# period to each side of the boundary). The named ports come before "*", since
-# the first entry that matches a port binds it.
+# Port budgets of the 100 MHz grade, revised once from the grade's flat timing
+# (the first version kept release 1.2's shares). The named ports come before
+# "*", since the first entry that matches a port binds it.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_pct = [0.0, 45.0]
+input_pct = [0.0, 30.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "kept_valid"
 modes = ["func"]
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "kept_last"
 modes = ["func"]
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "overflow"
 modes = ["func"]
-output_pct = [0.0, 40.0]
+output_pct = [0.0, 45.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
