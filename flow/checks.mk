@@ -11,6 +11,8 @@ CHECK_TOP ?= gdr_top
 # and the suffix of the generated documents of a grade's checks
 CHECK_CHAIN ?= gdr_chain
 CHECK_DOC_SUFFIX ?=
+# The synthesized netlist that the top's layout was built from (an ECO's starts from the released top's)
+CHECK_TOP_SYNTH ?= build/gdr_top/synth.v
 LEVEL_BUILD_gdr_chain := gdr_chain
 LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 
@@ -72,7 +74,7 @@ flat-clocks: flat-sessions cell-sessions
 	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
 
 cell-kinds: cell-sessions
-	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --report $(CHECKS_BUILD)/cell_kinds.txt \
+	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_top=$(CHECK_TOP_SYNTH) --report $(CHECKS_BUILD)/cell_kinds.txt \
 	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
 
 hold-buffers:
