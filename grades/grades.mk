@@ -19,6 +19,7 @@ GRADE_SIGNOFF_LAYOUT := build/signoff_$(GRADE_TOP)_layout
 GRADE_CHECKS := build/checks_$(GRADE)
 include grades/formal.mk
 include grades/tests.mk
+include grades/fill.mk
 
 GRADE_ECO := ECO_BUILD=$(GRADE_BUILD) ECO_PATCHES="$(GRADE_PATCHES)" \
   ECO_DESIGN_FLAGS="--period $(GRADE_PERIOD_NS)" ECO_PERIOD=+period_ns=$(GRADE_PERIOD_NS)
@@ -58,7 +59,7 @@ $(addprefix grade-,$(GRADE_STAGES)): grade-sources grade-root
 # counters in a task of its own, beside the grade's own tests.
 GRADE_ECO_TESTS := eco-model eco-model-bad eco-bench eco-bench-saturate-bad eco-formal-bad
 GRADE_OWN_TESTS := grade-formal-counters grade-formal grade-formal-bad grade-bench-output-stage \
-  grade-bench-output-stage-bad
+  grade-bench-output-stage-bad grade-bench-fill grade-bench-fill-released grade-bench-fill-bad
 
 grade-tests: grade-sources
 	@failed=0; \
@@ -69,7 +70,7 @@ grade-tests: grade-sources
 # The project's checks on the grade's top, into a folder of their own
 grade-checks:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=gdr_chain_$(GRADE) \
-	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=_$(GRADE)
+	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=_$(GRADE) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v
 
 # Smaller delay cells on the register reset's output mask, after the ECO round
 grade-mask-outputs: grade-root

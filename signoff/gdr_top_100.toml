@@ -14,6 +14,14 @@ gds = "build/gdr_top_100/final.gds"
 start = "build/gdr_top_saturate/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# A bench outside the locked bench, which fills a sector's event buffer to its
+# last entry behind a stalled output (mutant 13 survives the locked bench in
+# the grade, because the grade's output stage holds one word more)
+[[extra_bench]]
+top = "gdr_fill_tb"
+files = ["build/grade100/src/tb/gdr_tb_pkg.sv", "grades/100/gdr_fill_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gdr_top_func.sdc"]

@@ -321,14 +321,54 @@ module gdr_fill_tb;
     end
   endtask
 
-  // Event of the given length whose first word is a kept track at stage 0, with the other kept
-  // tracks spread through it
+  // Event of the given length whose first word is a kept track, with the other kept tracks spread
+  // through it. Each copy comes after its own kept track, which it matches on four layers or more, so a
+  // copy never takes a stage of its own.
   function automatic void buffered_event(int length, output logic [63:0] words[$]);
+    logic [63:0] made[$];
+    logic [63:0] copies[$];
+    int owners[$];
     int kept;
+    int next_base;
     kept = $urandom_range(16, D);
     if (kept > length) kept = length;
-    gdr_tracks::kept_event(length, kept, words);
-    gdr_tracks::shuffle_tail(words);
+    gdr_tracks::kept_event(length, kept, made);
+
+    // owner of each copy
+    for (int index = kept; index < made.size(); index++) begin
+      for (int base = 0; base < kept; base++) begin
+        if (matching_layers(made[index], made[base]) >= 4) begin
+          copies.push_back(made[index]);
+          owners.push_back(base);
+          break;
+        end
+      end
+    end
+    if (copies.size() != length - kept) begin
+      fail($sformatf("bench: %0d of %0d copies match no kept track", length - kept - copies.size(), length - kept));
+      words = made;
+      return;
+    end
+
+    // merge, a copy only once its kept track is out
+    words = {};
+    words.push_back(made[0]);
+    next_base = 1;
+    while (words.size() < length) begin
+      int ready[$];
+      int pick;
+      foreach (owners[index]) if (owners[index] < next_base) ready.push_back(index);
+      pick = $urandom_range(0, kept - next_base + ready.size() - 1);
+      if (pick < kept - next_base) begin
+        words.push_back(made[next_base]);
+        next_base++;
+      end else begin
+        pick = ready[pick - (kept - next_base)];
+        words.push_back(copies[pick]);
+        copies.delete(pick);
+        owners.delete(pick);
+      end
+    end
   endfunction
 
   // One round on sector s with out_ready low. The fill plans leave every buffer entry holding an
@@ -338,6 +378,7 @@ module gdr_fill_tb;
     int blocker;
     int sizes[$];
     int unread;
+    string layout;
     blocker = (s + 1) % SECTORS;
     ready_percent = 0;
 
@@ -372,10 +413,12 @@ module gdr_fill_tb;
       sizes.push_back(EVENT_WORDS);
     end
     unread = 0;
+    layout = "";
     foreach (sizes[index]) begin
       buffered_event(sizes[index], words);
       send(s, words, 1);
       unread += sizes[index];
+      layout = {layout, $sformatf("%0d + ", sizes[index])};
     end
 
     if (plan == PLAN_PROBE) begin
@@ -384,6 +427,7 @@ module gdr_fill_tb;
       gdr_tracks::kept_event(1, 1, words);
       send(s, words, 1);
       unread += 1;
+      layout = {layout, "1"};
       buffered_event(EVENT_WORDS, words);
       send(s, words, 0);
     end else begin
@@ -391,13 +435,14 @@ module gdr_fill_tb;
       buffered_event(EVENT_WORDS, words);
       send(s, words, 1);
       unread += EVENT_WORDS;
+      layout = {layout, $sformatf("%0d", EVENT_WORDS)};
       gdr_tracks::kept_event(1, 1, words);
       send(s, words, 0);
     end
     push_idle(s, IDLE_CYCLES);
     wait_sent();
-    $display("[%0d] sector %0d: %0d of %0d buffer entries unread after %0d idle cycles, events of %p words", cycle,
-             s, unread, BUFFER_ENTRIES, IDLE_CYCLES, sizes);
+    $display("[%0d] sector %0d: %0d of %0d buffer entries unread (%s words) after %0d idle cycles", cycle, s, unread,
+             BUFFER_ENTRIES, layout, IDLE_CYCLES);
 
     // The other sector's tracks must still hold the output stage
     if (out_valid !== 1'b1 || out_sector !== 2'(blocker))
@@ -428,20 +473,19 @@ module gdr_fill_tb;
   endtask
 
   // Main sequence
+  string plan_names[3] = '{"probe, the 128-word event after 129 unread words must be dropped",
+                           "fill with two 128-word events", "fill with two events of 128 words together, then 128"};
+
   initial begin
     int seed;
-    int plans[3] = '{PLAN_PROBE, PLAN_ONE, PLAN_TWO};
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("gdr_fill_tb: seed %0d, period %.3f ns, chain depth %0d", seed, period_ns, D);
     power_up();
     for (int s = 0; s < SECTORS; s++) begin
-      foreach (plans[index]) begin
-        $display("[%0d] sector %0d: %s", cycle, s,
-                 plans[index] == PLAN_PROBE ? "probe, the event after 129 unread words must be dropped"
-                 : plans[index] == PLAN_ONE ? "fill with two 128-word events"
-                 : "fill with two events of 128 words together, then a 128-word event");
-        fill_round(s, plans[index]);
+      for (int plan = PLAN_PROBE; plan <= PLAN_TWO; plan++) begin
+        $display("[%0d] sector %0d: %s", cycle, s, plan_names[plan]);
+        fill_round(s, plan);
       end
     end
     $display("[%0d] %0d kept tracks checked", cycle, kept_words);
