@@ -36,8 +36,8 @@ set_load 0.020 [all_outputs]
 # The 100 MHz grade's budgets were first the same shares of its 10 ns period
 # (2.5, 4.0 and 4.5 ns) and were revised once from the grade's flat timing
 # (see the run record of the grade): its top uses up to 4.1 ns outside the
-# output flags, and its reset reaches each partition from a synchronizer copy
-# beside it in 2.2 ns.
+# output flags, and its reset reaches each partition from a register of its
+# own in 2.2 ns.
 set budgets {
   13.333 {stream 3.333 control 5.333 reset 6.0}
   10.0 {stream 2.5 control 4.5 reset 3.0}

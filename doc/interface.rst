@@ -160,6 +160,15 @@ fills, its chain stops until the receiver takes words, so holding
 ``out_ready`` low never loses a kept track. It can make the event buffer
 fill, and events that arrive then are dropped by the admission rule.
 
+In the 100 MHz grade (release 1.3) the merger loads a two-entry output stage
+beside the pins, and ``out_ready`` moves only that stage. The rules above
+hold, with "takes" meaning the load into the stage. While ``out_ready`` is
+low the merger can load one word more than in release 1.2, so it chooses
+the next sector up to one transfer before that word reaches the pins. For
+the same traffic under backpressure, the order between sectors at the pins,
+and which events the admission rule drops, can therefore differ from release
+1.2's. The order within a sector does not change.
+
 The event number is eight bits a sector and wraps. It starts at 0 after a
 core reset and counts every counted end-of-event, so a gap in ``out_event``
 of one sector shows how many of its events produced no output (empty,

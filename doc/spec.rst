@@ -118,7 +118,10 @@ allows for those two words and the one already on the wires.
 
 ``rst_n`` and ``scan_en`` are the exceptions. They go through buffer trees
 straight to their loads, because a register would delay the reset and would
-put the partition's capture one edge behind the top's.
+put the partition's capture one edge behind the top's. In the 100 MHz grade
+the top drives each partition's ``rst_n`` from a register of its own, so the
+partition's reset follows the top's by one core cycle, while ``scan_en``
+stays unregistered.
 
 Latency and throughput
 ----------------------
@@ -416,12 +419,14 @@ Release 1.3 is a grade of the same block with the core clock at 100 MHz
 outline, partition, chain depth, modes and registers are those of release
 1.2, and so are the latency and throughput above. Its targets are those
 above but for the two clocks and 6.7 mW for each SRAM in the IR estimate,
-the 5 mW scaled with the access rate. The port budgets in ns do not change,
-because the neighbours' delays do not shrink with this block's clock.
+the 5 mW scaled with the access rate. The fitter, output and AXI4-Lite
+budgets in ns do not change, because the neighbours' delays do not shrink
+with this block's clock. The test ports and ``rst_n`` keep 40% of the
+period (4.0 ns), and the resets' bounds follow the period: 10 ns from
+``rst_n`` and 32 ns from ``s_axi_aresetn``.
 
 The grade's RTL is release 1.2's with the patches in ``grades/100``, which
-change the units below and nothing at the ports. Each patch names the path
-that called for it.
+change the units below. Each patch names the path that called for it.
 
 ===========================  ================================================
 Unit                         Change in the grade
@@ -444,16 +449,21 @@ Output stage                 A two-entry FIFO between the merger and the
 Counters                     The event counter's gate opens on every event,
                              and a full counter holds by the test in front of
                              its flops
-Clocks and resets            The core reset synchronizer's second stage has a
-                             copy for each partition, all released at one
-                             edge
+Clocks and resets            Each partition takes its reset from a register
+                             of its own, loaded from the core reset
+                             synchronizer's output, so the partitions enter
+                             and leave reset one core cycle after the top
 Event buffer, replay, FIFO   Pointers and counts form their next values from
                              registers, and the late enable only selects
 ===========================  ================================================
 
 With ``out_ready`` low the merger can load one word more than release 1.2,
-into the output stage's second entry. The order of each sector's words and
-the round-robin rule, which the merger's loads follow, do not change.
+into the output stage's second entry, so it chooses the next sector up to
+one transfer before that word reaches the pins. The order of each sector's
+words and the round-robin rule, which the merger's loads follow, do not
+change, but under backpressure the order between sectors at the pins, and
+which events the admission rule drops, can differ from release 1.2's for the
+same traffic (see *Gustine-DR interface*, section Output stream).
 
 The floorplan keeps the merger's region in the bottom 120 um of the
 south-east corner, beside the output pins, with the output stage and the
