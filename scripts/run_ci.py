@@ -22,6 +22,9 @@ STEPS = [
     ("eco-tests", "make eco-tests"),
     ("signoff-saturate-function", "signoff run signoff/gdr_top_saturate.toml --only lock,design,bench,coverage,mutants "
      "--out build/ci/signoff_saturate_function"),
+    ("grade-tests", "make grade-tests"),
+    ("signoff-grade-function", "signoff run signoff/gdr_top_100.toml --only lock,design,bench,coverage,mutants "
+     "--out build/ci/signoff_grade_function"),
 ]
 
 
