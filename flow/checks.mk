@@ -11,6 +11,7 @@ CHECK_TOP ?= gdr_top
 # and the suffix of the generated documents of a grade's checks
 CHECK_CHAIN ?= gdr_chain
 CHECK_DOC_SUFFIX ?=
+CHECK_DOC_TITLE ?=
 # The synthesized netlist that the top's layout was built from (an ECO's starts from the released top's)
 CHECK_TOP_SYNTH ?= build/gdr_top/synth.v
 LEVEL_BUILD_gdr_chain := gdr_chain
@@ -71,11 +72,13 @@ COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --por
 flat-clocks: flat-sessions cell-sessions
 	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
 	  --report $(CHECKS_BUILD)/clock_report.txt --excerpt $(CHECKS_BUILD)/clock_report.rst \
-	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
+	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)" \
+	  --title "Gustine-DR clock report$(CHECK_DOC_TITLE)"
 
 cell-kinds: cell-sessions
 	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_top=$(CHECK_TOP_SYNTH) --report $(CHECKS_BUILD)/cell_kinds.txt \
-	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)"
+	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)" \
+	  --title "Gustine-DR cell counts$(CHECK_DOC_TITLE)"
 
 hold-buffers:
 	python3 scripts/check_hold_buffers.py --def gdr_top=build/$(CHECK_TOP)/final.def --report $(CHECKS_BUILD)/hold_buffers.txt

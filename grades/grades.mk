@@ -70,7 +70,8 @@ grade-tests: grade-sources
 # The project's checks on the grade's top, into a folder of their own
 grade-checks:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=gdr_chain_$(GRADE) \
-	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=_$(GRADE) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v
+	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=_$(GRADE) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v \
+	  CHECK_DOC_TITLE=", $(GRADE) MHz grade"
 
 # Smaller delay cells on the register reset's output mask, after the ECO round
 grade-mask-outputs: grade-root
