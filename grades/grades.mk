@@ -32,7 +32,7 @@ GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory -o $(TOP_CHAIN_DONE) -o $
 
 GRADE_STAGES := synth floorplan pdn scan place cts route eco gds final-picture picture check-floorplan
 
-.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-signoff grade-mask-outputs grade-handoff \
+.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-signoff grade-mask-outputs grade-holes grade-handoff \
         $(addprefix grade-,$(GRADE_STAGES))
 
 # Patched sources and design files
@@ -80,6 +80,24 @@ grade-mask-outputs: grade-root
 	  || { tail -n 40 $(GRADE_TOP_BUILD)/logs/mask_outputs.log; echo "$(GRADE_TOP) mask outputs failed"; exit 1; }
 	@grep "^mask_outputs:" $(GRADE_TOP_BUILD)/logs/mask_outputs.log
 
+# Small holes in the routing, found in the GDS and filled with their net's
+# metal in the database; the GDS is then written again
+GRADE_HOLES := $(GRADE_TOP_BUILD)/reports/holes.txt
+
+grade-holes: grade-root
+	@echo "== $(GRADE_TOP) holes"
+	@mkdir -p $(GRADE_TOP_BUILD)/reports
+	@klayout -zz -r scripts/small_holes.py -rd gds=$(GRADE_TOP_BUILD)/final.gds -rd def=$(GRADE_TOP_BUILD)/final.def \
+	  -rd out=$(GRADE_HOLES) > $(GRADE_TOP_BUILD)/logs/small_holes.log 2>&1 \
+	  || { tail -n 5 $(GRADE_TOP_BUILD)/logs/small_holes.log; echo "$(GRADE_TOP) holes: the search failed"; exit 1; }
+	@grep "^small_holes:" $(GRADE_TOP_BUILD)/logs/small_holes.log | tail -n 1
+	@if [ -s $(GRADE_HOLES) ]; then \
+	  $(GRADE_ENV) HOLES_FILE=$(GRADE_HOLES) $(PNR) -log $(GRADE_TOP_BUILD)/logs/holes.log $(TOP_FLOW)/holes.tcl > /dev/null \
+	    || { tail -n 20 $(GRADE_TOP_BUILD)/logs/holes.log; echo "$(GRADE_TOP) holes failed"; exit 1; }; \
+	  grep "^holes:" $(GRADE_TOP_BUILD)/logs/holes.log; \
+	  $(MAKE) --no-print-directory grade-gds; \
+	fi
+
 # The grade's hand-off, packaged and checked as make handoff does release 1.2's
 grade-handoff:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory handoff HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHAIN_SIGNOFF=gdr_chain_$(GRADE)
@@ -111,7 +129,7 @@ grade-partition:
 grade-signoff: grade-partition
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route
 	-signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) --only timing --out $(GRADE_SIGNOFF_LAYOUT)
-	$(MAKE) --no-print-directory grade-eco grade-mask-outputs grade-gds
+	$(MAKE) --no-print-directory grade-eco grade-mask-outputs grade-gds grade-holes
 	@failed=""; \
 	signoff run signoff/gdr_chain_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain_$(GRADE) \
 	  || failed="$$failed gdr_chain_$(GRADE)"; \
