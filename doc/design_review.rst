@@ -7,7 +7,9 @@ Each row gives the failing case that was shown, its severity, what the design
 does about it and the test or run that covers it. Rows R1 to R9 come from
 the first review, S1 to S5 from the second, and A1 and A2 from the reviews of
 the two architecture changes made since (the event number on the output, and
-the order of the scan segments).
+the order of the scan segments). G1 to G5 come from the review of the 100
+MHz grade's changes, made from the requirements, the specification and the
+grade's patches.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +152,50 @@ the order of the scan segments).
        partition's ``scan_out`` to the port.
      - Equivalence and RTL checks of the top, scan simulation, floorplan
        check
+   * - G1
+     - ``out_ready`` low while sector 0's word waits at the pins, then
+       sector 3 and later sector 1 get a word. Release 1.2 sends S0, S1, S3;
+       the grade's merger has already loaded S3 into its output stage, so it
+       sends S0, S3, S1, and under backpressure the admission rule can drop
+       other events than in release 1.2.
+     - Moderate
+     - Kept: the round-robin rule holds for the merger's loads into the
+       stage, and each sector's order is unchanged. The specification and
+       the interface now say that the order between sectors at the pins and
+       the drops under backpressure can differ from release 1.2's.
+     - Proof that the grade's search equals release 1.2's and keeps the
+       round-robin order (``make grade-formal``); unit bench of the output
+       stage
+   * - G2
+     - The documents described the first form of the reset change (copies
+       of the synchronizer's second stage) and kept release 1.2's budgets and
+       bounds for the test ports and resets.
+     - Minor
+     - The specification, the interface and the constraints' comments now
+       describe a reset register for each partition, one cycle after the top,
+       and the test ports' 4.0 ns and the resets' 10 and 32 ns bounds.
+     - Document review; sign-off's crossing check passes on the registers
+   * - G3
+     - The partitions' reset registers are placed by timing only: in run
+       ``grade-5`` the one for ``u_chain3`` sat 444 um from its partition's
+       ``rst_n``.
+     - Minor
+     - None in this release. Timing keeps 5.7 ns of slack on that path, and
+       the partition's reset budget of 3.0 ns is met flat.
+     - Flat timing of the project's checks
+   * - G4
+     - The merger's region holds only the named cells of the output stage
+       and the port buffers, so the stage's multiplexers and handshake gates
+       are placed just outside it, and ``out_ready`` leaves the region and
+       comes back.
+     - Minor
+     - None in this release. ``out_ready`` keeps 0.5 ns and ``out_data``
+       0.6 ns of slack.
+     - Sign-off's timing of the top
+   * - G5
+     - npc.2 spacing between cells that placement does not pad (a buf_1
+       beside an and2_0 in run ``grade-4``) can come back on any rebuild.
+     - Minor
+     - None in this release: the padding list is release 1.2's. Sign-off's
+       DRC judges every layout.
+     - Sign-off's DRC

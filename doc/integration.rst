@@ -409,3 +409,42 @@ path to it and compares the data path's delay instead.
 each: a partition LEF with ``in_data[0]`` moved 5 um into the block, and the ss
 view relabelled as the ff one, which stands for a view written in a session with
 several corners loaded.
+
+The 100 MHz grade
+-----------------
+
+Release 1.3 is the same block with ``clk`` at 100 MHz (10.0 ns) and
+``reg_clk_out`` at 50 MHz. It drops into release 1.2's place: the outline,
+the pins, their layers and the pin order are the same, which its sign-off
+configuration checks against release 1.2's routed top. The partition is
+release 1.2's, unchanged, signed off at 10 ns. The changes inside are listed
+in *Gustine-DR specification*, section 100 MHz grade, and the behaviour at the
+ports differs only in the order between sectors under backpressure
+(*Gustine-DR interface*, section Output stream).
+
+``make grade-signoff`` builds the grade from its sources and signs both levels
+off, and ``make grade-handoff`` packages it into ``build/handoff/`` with the
+same files as above and checks it, with the top from ``build/gdr_top_100``.
+The constraints are the same files. They take the grade's period from the
+variable ``CORE_PERIOD_NS``, which you set to 10.0 when you read the source
+SDCs; the resolved SDCs in the package are already written at 10 ns.
+
+The fitter, output and AXI4-Lite budgets are those of the table above. The
+test ports and ``rst_n`` get 4.0 ns, ``rst_n`` is bounded to 10 ns from its
+pin and ``s_axi_aresetn`` to 32 ns. The partition's budgets at 10 ns, revised
+once from the grade's flat timing (run record *The 100 MHz grade*):
+
+========  ========  ===================================================================
+Max (ns)  Min (ns)  Partition ports
+========  ========  ===================================================================
+2.5       -0.1      ``in_data``, ``in_valid``, ``in_eoe``, ``threshold``, ``stall``,
+                    ``scan_in``
+3.0       0         ``rst_n``
+2.5       0         ``kept_data``, ``scan_out``
+4.5       0         ``kept_valid``, ``kept_last``, ``overflow``
+========  ========  ===================================================================
+
+The grade's flat clock report is *Gustine-DR clock report, 100 MHz grade*,
+and its cell counts are in *Gustine-DR cell counts, 100 MHz grade*. The
+capture mask table above holds for the grade too: the flops that load SRAM
+read data are the same.

@@ -537,3 +537,51 @@ Mutant   Change                                         Outcome
 With the new stimulus the partition's configuration catches 30 of 30 (one drawn
 mutant, 7, is proved to change no output) and 19 of 20, and the top's 30 of 30
 and 19 of 20. The runs' simulation time grew from 7.2 to 8.3 s at the top.
+
+The 100 MHz grade
+-----------------
+
+Release 1.3 runs the same function at a 10 ns core clock, with the RTL
+patches in ``grades/100`` applied after the ECO's (*Gustine-DR
+specification*, section 100 MHz grade). ``make grade-sources`` writes the
+patched copy to ``build/grade100/src`` and design files whose every bench run
+takes ``+period_ns=10.0``. The locked bench is unchanged. Its tests:
+
+=======================================  ==============================================================
+Command                                  What it does
+=======================================  ==============================================================
+``make grade-tests``                     All of the below, and the ECO's model tests, released runs in
+                                         both simulators at 10 ns, saturation run and its failure on
+                                         the released RTL, on the grade's copy
+``make grade-formal-counters``           The saturation proof and its cover run on the grade's counters
+``make grade-formal``                    Proofs that the grade's round-robin search gives the same
+                                         grant and pop as release 1.2's in every cycle, and that it
+                                         keeps the order of *Gustine-DR interface*, section Output
+                                         stream, with checks that the proofs' copies of both searches
+                                         are the RTL's own lines
+``make grade-formal-bad``                The same proofs on a fixed-priority search, which must fail
+                                         on the grant and the order alone
+``make grade-bench-output-stage``        A unit bench of the output stage from its ports, seeds 1 to
+                                         3, in both simulators: no word lost, repeated or reordered,
+                                         outputs hold while stalled, a registered ``in_ready``, no
+                                         added latency, one word a cycle, reset in mid-traffic
+``make grade-bench-output-stage-bad``    The unit bench on two broken stages, which must fail
+``make grade-bench-fill``                A bench of the top that fills each sector's event buffer to
+                                         its last entry behind a stalled output, then checks every
+                                         kept track (seeds 1 to 3, both simulators)
+``make grade-bench-fill-released``       The same bench on release 1.2's RTL
+``make grade-bench-fill-bad``            The same bench with the event RAM's write enable held on,
+                                         which must fail
+=======================================  ==============================================================
+
+CI runs ``make grade-tests`` and sign-off's function checks of the grade's top
+configuration, where the fill bench counts as an extra bench. The fill bench
+answers mutant 13 (an idle write into sector 1's event RAM), which the locked
+bench's ``overflow`` run caught in release 1.2 but not in the grade: the
+grade's output stage holds one word more while ``out_ready`` is low, so that
+run no longer fills sector 1's buffer to its last entry. Mutant 11 (the carry
+out of the overflow counter's sum stuck at 0, so the counter wraps instead of
+saturating) survives the sign-off benches, as in release 1.2, because no run
+from the ports reaches 2^32 overflows. The saturation run kills it, but it
+reaches inside the design and cannot be an extra bench of sign-off's mutant
+build. Mutant 91 is release 1.2's mutant 92 under a new number.
