@@ -4,8 +4,36 @@ Release notes
 Release 1.3
 -----------
 
-Release 1.3 is a 100 MHz grade of the same block. It is being built and is
-not yet signed off, so it has no results yet.
+Release 1.3 is a 100 MHz grade of the same block: the same function, ports,
+pin order and outline, with the core clock at 10.0 ns and the register clock
+at 20.0 ns. Release 1.2 stays as it is and still builds with ``make signoff``.
+The grade's RTL is release 1.2's with the patches in ``grades/100``, each of
+which names the path in a timing report that called for it, and its top is
+rebuilt by the top's own stages on release 1.2's partition, which signs off
+at 10 ns as built (run record *The 100 MHz grade*). Its sign-off
+configurations are ``signoff/gdr_chain_100.toml`` and
+``signoff/gdr_top_100.toml``, the top's with a frozen table against release
+1.2's routed top for ports, pins, pin order and outline.
+
+======================  =======  ==================================================
+Run                     Commit   Result
+======================  =======  ==================================================
+``rc-5``                0b281e8  ``make signoff`` from a clean checkout: release 1.2
+                                 again, its final DEFs byte for byte those of
+                                 ``rc-4``; gdr_chain (28 checks), gdr_top (30) and
+                                 gdr_top_saturate (31) SIGNOFF PASS, ECO tests and
+                                 checks pass
+``rc-5``                a497005  ``make grade-signoff`` in the same checkout:
+                                 gdr_chain_100 (28 checks) and gdr_top_100 (31)
+                                 SIGNOFF PASS, the grade's 13 test targets and the
+                                 checks on the grade's top pass
+======================  =======  ==================================================
+
+Under backpressure the grade's merger can choose the next sector up to one
+transfer before the pins, so the order between sectors at the pins can differ
+from release 1.2's (*Gustine-DR interface*, section Output stream). Every
+other behaviour at the ports, the latency of D + 8 and the event period are
+those of release 1.2.
 
 Release 1.2
 -----------

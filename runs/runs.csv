@@ -68,3 +68,14 @@ mutants-1,2026-12-26,eac423c,both,,,,,,,,"sign-off's bench, coverage and mutant 
 ci-4,2026-12-26,5862d7d,both,,,,,,,,"CI from a fresh clone with an empty HOME, with the new stimulus of run last: 14 passed, 0 failed, 616 s"
 chain-function-2,2026-12-26,b91b139+,gdr_chain,,,,,,,,"sign-off's lock, design, bench, coverage, gatesim and mutant checks of the partition with run testmode added to its design file: all pass (bench 14 of 14 items), mutants 30 of 30 and 19 of 20 (98 survives), simulation 7.5 s"
 ci-5,2026-12-26,aa88a29,both,,,,,,,,"CI from a fresh clone with an empty HOME, after the model depth and the partition's testmode run: 14 passed, 0 failed, 629 s"
+first-100,2026-12-26,5aaa0de,both,eco,-2.528,-228.214,0.057,0,0,210969,"release 1.2's routed layouts of rc-4 timed at 10 ns: partition passes (+1.599 setup, +0.070 hold); ECO's top -2.519 ns at sign-off and 12 outputs at -0.865 ns; flat 199 endpoints miss in seven classes (runs/grade_100.rst)"
+grade-1,2026-12-26,5aaa0de+,gdr_top_100,route,0.012,0.000,0.031,0,2,,"patches 10 and 20 (output and skid registers behind gates), rebuilt top: top +0.096 ns; flat +0.012 ns from out_ready to the stage's gates; out_ready's port buffer turned into logic by repair (electrical fails)"
+grade-2,2026-12-26,5aaa0de+,gdr_top_100,route,-0.190,,0.067,0,2,,"+ patch 30 and an enable multiplexer on the output register: flat -0.190 ns into the event counter's gate, -0.06 ns from out_ready into 75 output bits, +0.02 ns on the reset into u_chain3"
+grade-3,2026-12-26,5aaa0de+,gdr_top_100,route,0.021,0.000,-0.006,0,2,,"+ patches 40 and 50 (synchronizer copies): flat +0.021 ns; top +0.063 ns setup, -0.006 ns hold before the ECO round; global route shows 9-bit carries at -0.58 ns"
+grade-4,2026-12-26,df6f39c+,gdr_top_100,eco,0.258,0.000,0.044,0,2,,"+ patch 60, output stage as a two-entry FIFO, delay cell swap on the reset's output mask: top and flat timing pass, clocks 4.43/0.42 ns; sign-off fails crossings (synchronizer copies) and DRC npc.2 once"
+grade-5,2026-12-26,805d77f+,gdr_top_100,eco,0.518,0.000,0.065,0,2,213734,"patch 50 as reset registers: sign-off passes but for DRC m4.7 (one met4 hole of 0.11 um2 at an SRAM pin), which the hole stage then filled (DRC and LVS pass on the route stage's layout)"
+chain-100-1,2026-12-26,0b281e8+,gdr_chain_100,eco,1.599,0.000,0.070,0,0,205277,"the released partition at 10 ns with the revised budgets: SIGNOFF PASS, 28 checks, recorded"
+ci-6,2026-12-26,0b281e8,both,,,,,,,,"CI from a fresh clone with an empty HOME, with the grade's tests and function checks: 16 passed, 0 failed, 1,198 s"
+rc-5,2026-12-26,0b281e8,both,eco,0.813,0.000,0.018,0,0,,"make signoff from a clean checkout, release 1.2: final DEFs of gdr_chain, gdr_top and gdr_top_saturate byte for byte those of rc-4; all three SIGNOFF PASS (28, 30, 31 checks, recorded), ECO tests 6 of 6, checks pass"
+grade-whole-1,2026-12-26,a497005,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"make grade-signoff in the checkout of rc-5: gdr_chain_100 (28 checks) and gdr_top_100 (31) SIGNOFF PASS, recorded; grade tests 13 of 13; flat +0.434/+0.067 func, +2.774/+0.047 shift and capture; clocks 4.08/0.35 ns at ss; hold buffers 0.51%; IR sum 0.061%; scan pass; one routing hole filled"
+grade-handoff-1,2026-12-26,a497005,both,,,,,,,,"make grade-handoff on the build of rc-5: 32 files, check-views PASS against gdr_chain_100 and gdr_top_100"

@@ -14,6 +14,21 @@ gdr_chain,setup_slack_ns,4.9317
 gdr_chain,synth_cells,11689
 gdr_chain,timed_endpoints,33524
 gdr_chain,wire_length_um,516367
+gdr_chain_100,bench_chain_depth,40
+gdr_chain_100,bench_event_cycles,174.6
+gdr_chain_100,bench_first_kept_latency,48
+gdr_chain_100,cell_area_um2,205277
+gdr_chain_100,core_area_um2,424645
+gdr_chain_100,die_area_um2,441401
+gdr_chain_100,excepted_endpoints,0
+gdr_chain_100,exceptions,4
+gdr_chain_100,hold_slack_ns,0.070471
+gdr_chain_100,period_ns,10
+gdr_chain_100,power_mw,7.93101
+gdr_chain_100,setup_slack_ns,1.5987
+gdr_chain_100,synth_cells,11689
+gdr_chain_100,timed_endpoints,33524
+gdr_chain_100,wire_length_um,516367
 gdr_top,bench_chain_depth,40
 gdr_top,bench_event_cycles,174.6
 gdr_top,bench_first_kept_latency,48
@@ -31,6 +46,23 @@ gdr_top,setup_slack_ns,1.32114
 gdr_top,synth_cells,9094
 gdr_top,timed_endpoints,29313
 gdr_top,wire_length_um,1.46709e+06
+gdr_top_100,bench_chain_depth,40
+gdr_top_100,bench_event_cycles,174.6
+gdr_top_100,bench_first_kept_latency,48
+gdr_top_100,cell_area_um2,213734
+gdr_top_100,core_area_um2,5.2265e+06
+gdr_top_100,die_area_um2,5.41033e+06
+gdr_top_100,excepted_endpoints,44
+gdr_top_100,exceptions,16
+gdr_top_100,first_kept_latency_over_depth,8
+gdr_top_100,hold_slack_ns,0.065477
+gdr_top_100,max_delays_ns,138
+gdr_top_100,period_ns,10
+gdr_top_100,power_mw,142.57
+gdr_top_100,setup_slack_ns,0.5179
+gdr_top_100,synth_cells,9721
+gdr_top_100,timed_endpoints,29935
+gdr_top_100,wire_length_um,1.48848e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48
