@@ -12,22 +12,30 @@ which names the path in a timing report that called for it, and its top is
 rebuilt by the top's own stages on release 1.2's partition, which signs off
 at 10 ns as built (run record *The 100 MHz grade*). Its sign-off
 configurations are ``signoff/gdr_chain_100.toml`` and
-``signoff/gdr_top_100.toml``, the top's with a frozen table against release
+``signoff/gdr_top_100.    ml``, the top's with a frozen table against release
 1.2's routed top for ports, pins, pin order and outline.
 
-======================  =======  ==================================================
-Run                     Commit   Result
-======================  =======  ==================================================
-``rc-5``                0b281e8  ``make signoff`` from a clean checkout: release 1.2
-                                 again, its final DEFs byte for byte those of
-                                 ``rc-4``; gdr_chain (28 checks), gdr_top (30) and
-                                 gdr_top_saturate (31) SIGNOFF PASS, ECO tests and
-                                 checks pass
-``rc-5``                a497005  ``make grade-signoff`` in the same checkout:
-                                 gdr_chain_100 (28 checks) and gdr_top_100 (31)
-                                 SIGNOFF PASS, the grade's 13 test targets and the
-                                 checks on the grade's top pass
-======================  =======  ==================================================
+========================  =======  ==================================================
+Run                       Commit   Result
+========================  =======  ==================================================
+``rc-5``                  0b281e8  ``make signoff`` from a clean checkout: release 1.2
+                                   again, its final DEFs byte for byte those of
+                                   ``rc-4``; gdr_chain (28 checks), gdr_top (30) and
+                                   gdr_top_saturate (31) SIGNOFF PASS, ECO tests and
+                                   checks pass
+``rc-5``                  a497005  ``make grade-signoff`` in the same checkout:
+                                   gdr_chain_100 (28 checks) and gdr_top_100 (31)
+                                   SIGNOFF PASS, the grade's 13 test targets and the
+                                   checks on the grade's top pass
+``release-chain-100-1``   6b7ed1a  ``signoff run --release`` on the build of
+                                   ``rc-5``: gdr_chain_100 SIGNOFF PASS, 29 checks
+``release-top-100-1``     6b7ed1a  ``signoff run --release``: gdr_top_100 SIGNOFF
+                                   PASS, 32 checks, frozen table included
+``grade-handoff-1``       a497005  ``make grade-handoff``: 32 files, check-views
+                                   PASS
+``ci-7``                  6b7ed1a  CI from a fresh clone with an empty HOME: 16
+                                   passed, 0 failed, 937 s
+========================  =======  ==================================================
 
 Under backpressure the grade's merger can choose the next sector up to one
 transfer before the pins, so the order between sectors at the pins can differ

@@ -79,3 +79,6 @@ ci-6,2026-12-26,0b281e8,both,,,,,,,,"CI from a fresh clone with an empty HOME, w
 rc-5,2026-12-26,0b281e8,both,eco,0.813,0.000,0.018,0,0,,"make signoff from a clean checkout, release 1.2: final DEFs of gdr_chain, gdr_top and gdr_top_saturate byte for byte those of rc-4; all three SIGNOFF PASS (28, 30, 31 checks, recorded), ECO tests 6 of 6, checks pass"
 grade-whole-1,2026-12-26,a497005,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"make grade-signoff in the checkout of rc-5: gdr_chain_100 (28 checks) and gdr_top_100 (31) SIGNOFF PASS, recorded; grade tests 13 of 13; flat +0.434/+0.067 func, +2.774/+0.047 shift and capture; clocks 4.08/0.35 ns at ss; hold buffers 0.51%; IR sum 0.061%; scan pass; one routing hole filled"
 grade-handoff-1,2026-12-26,a497005,both,,,,,,,,"make grade-handoff on the build of rc-5: 32 files, check-views PASS against gdr_chain_100 and gdr_top_100"
+release-chain-100-1,2026-12-26,6b7ed1a,gdr_chain_100,eco,1.599,0.000,0.070,0,0,205277,"signoff run --release on the build of rc-5, the 100 MHz grade's partition: SIGNOFF PASS, 29 checks with the record"
+release-top-100-1,2026-12-26,6b7ed1a,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"signoff run --release on the build of rc-5, the 100 MHz grade's top: SIGNOFF PASS, 32 checks with the record and the frozen table"
+ci-7,2026-12-26,6b7ed1a,both,,,,,,,,"CI from a fresh clone with an empty HOME at the release commit of 1.3: 16 passed, 0 failed, 937 s"

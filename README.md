@@ -58,8 +58,10 @@ registers for the partitions and late enables that only select), its top
 rebuilt on release 1.2's partition, which signs off at 10 ns as built. Run
 `rc-5` (`make signoff` and `make grade-signoff` from a clean checkout) gave
 SIGNOFF PASS for gdr_chain, gdr_top, gdr_top_saturate, gdr_chain_100 and
-gdr_top_100, and every own check passed on both grades. `signoff/pending` is
-empty. The run record is [runs/grade_100.rst](runs/grade_100.rst).
+gdr_top_100, and every own check passed on both grades. `signoff run
+--release` then passed on gdr_chain_100 and gdr_top_100 at 6b7ed1a, and the
+grade's hand-off passed its checks. `signoff/pending` is empty. The run record
+is [runs/grade_100.rst](runs/grade_100.rst).
 
 Open, none of which fails a sign-off check:
 
