@@ -82,3 +82,4 @@ grade-handoff-1,2026-12-26,a497005,both,,,,,,,,"make grade-handoff on the build 
 release-chain-100-1,2026-12-26,6b7ed1a,gdr_chain_100,eco,1.599,0.000,0.070,0,0,205277,"signoff run --release on the build of rc-5, the 100 MHz grade's partition: SIGNOFF PASS, 29 checks with the record"
 release-top-100-1,2026-12-26,6b7ed1a,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"signoff run --release on the build of rc-5, the 100 MHz grade's top: SIGNOFF PASS, 32 checks with the record and the frozen table"
 ci-7,2026-12-26,6b7ed1a,both,,,,,,,,"CI from a fresh clone with an empty HOME at the release commit of 1.3: 16 passed, 0 failed, 937 s"
+ci-8,2026-12-26,4707068,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing commit of release 1.3: 16 passed, 0 failed, 791 s"
