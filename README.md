@@ -22,8 +22,9 @@ enables and the event and overflow counters, which stop at all ones.
 Setup at ss 1.60 V 100 C, hold at ff 1.95 V -40 C, 0.4 ns and 50 ps
 uncertainty, extracted parasitics and 5% OCV. A cell gives the flat figure
 first, then the partition's and the top's. Release 1.2's figures are from run
-`rc-4` (commit 1fb1f00), which run `rc-5` repeated byte for byte, and the
-grade's from run `rc-5`. Paths through the SRAMs are estimates, because the
+`rc-4` (commit 1fb1f00), which run `rc-5` (commit 0b281e8) repeated byte for
+byte, and the grade's from run `rc-5` (`make grade-signoff` at commit
+a497005). Paths through the SRAMs are estimates, because the
 SRAM has a typical timing view only.
 
 | Target | Limit | 1.2, 75 MHz | 1.3, 100 MHz |
@@ -62,6 +63,11 @@ gdr_top_100, and every own check passed on both grades. `signoff run
 --release` then passed on gdr_chain_100 and gdr_top_100 at 6b7ed1a, and the
 grade's hand-off passed its checks. `signoff/pending` is empty. The run record
 is [runs/grade_100.rst](runs/grade_100.rst).
+
+Closed in release 1.3: the 100 MHz clocks at both levels and flat, with
+every target of release 1.2 kept; the scan simulation's verdict for any
+seed; the short README with release notes; worst-path excerpts in each
+release record.
 
 Open, none of which fails a sign-off check:
 
