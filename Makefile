@@ -13,10 +13,13 @@ include flow/lib/kit.mk
 include flow/gdr_chain/config.mk
 include flow/gdr_top/top.mk
 include flow/checks.mk
+include flow/npc.mk
+include flow/power.mk
 include flow/handoff.mk
 include eco/eco.mk
 include flow/gdr_top/saturate.mk
 include grades/grades.mk
+include grades/lp.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/clock.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)

@@ -7,15 +7,15 @@ GRADE_ARBITER_CASE := merger_fixed_priority
 
 .PHONY: grade-formal grade-formal-bad grade-formal-counters
 
-# Compare a copied arbitration with its merger: $(call grade_arbiter_copy,MITER,MODULE,MERGER,STOP,SKIPPED,OUT)
+# Compare a copied arbitration with its merger: $(call grade_arbiter_copy,MITER,MODULE,MERGER,STOP,SKIPPED,OUT,START)
 # The copy's declarations must be lines of the merger, and its logic the merger's lines from the
-# search comment up to the line that holds STOP, less the line that holds SKIPPED.
+# line that holds START up to the line that holds STOP, less the line that holds SKIPPED.
 define grade_arbiter_copy
 	mkdir -p $(6); \
 	awk '$$0 == "module $(2)" {inside = 1} inside && /^endmodule/ {inside = 0} inside' $(1) > $(6)/$(2).sv; \
 	grep '^  logic .*;$$' $(6)/$(2).sv > $(6)/$(2).declarations || true; \
-	awk 'index($$0, "// pick the first head") {inside = 1} inside' $(6)/$(2).sv > $(6)/$(2).copy; \
-	awk -v stop='$(4)' -v skipped='$(5)' 'index($$0, "// pick the first head") {inside = 1} \
+	awk 'index($$0, "$(7)") {inside = 1} inside' $(6)/$(2).sv > $(6)/$(2).copy; \
+	awk -v stop='$(4)' -v skipped='$(5)' 'index($$0, "$(7)") {inside = 1} \
 	  inside && index($$0, stop) {exit} inside && !(skipped != "" && index($$0, skipped))' $(3) > $(6)/$(2).merger; \
 	if [ ! -s $(6)/$(2).declarations ] || [ ! -s $(6)/$(2).copy ] || [ ! -s $(6)/$(2).merger ]; then \
 	  echo "FAIL $(2): no arbitration found in $(1) or $(3)"; exit 1; \
@@ -29,8 +29,10 @@ define grade_arbiter_copy
 endef
 
 # Each copy against its merger: $(call GRADE_RELEASED_COPY,MITER,OUT)
-GRADE_RELEASED_COPY = $(call grade_arbiter_copy,$(1),gdr_arbiter_released,rtl/gdr_merger.sv,// output register,assign output_open = !out_valid || out_ready;,$(2))
-GRADE_GRADE_COPY = $(call grade_arbiter_copy,$(1),gdr_arbiter_grade,$(GRADE_SRC)/rtl/gdr_merger.sv,// The one-hot grant selects the word,,$(2))
+# Release 1.4 words the search's first comment afresh, so its copy starts at the next line.
+GRADE_COPY_START := // pick the first head
+GRADE_RELEASED_COPY = $(call grade_arbiter_copy,$(1),gdr_arbiter_released,rtl/gdr_merger.sv,// output register,assign output_open = !out_valid || out_ready;,$(2),// pick the first head)
+GRADE_GRADE_COPY = $(call grade_arbiter_copy,$(1),gdr_arbiter_grade,$(GRADE_SRC)/rtl/gdr_merger.sv,// The one-hot grant selects the word,,$(2),$(GRADE_COPY_START))
 
 # Both proofs on the copies, after the copies are compared with both mergers
 # A task passes only on a full proof, so a time-out or an unknown result fails.

@@ -17,13 +17,17 @@ GRADE_PATCHES := $(sort $(wildcard eco/saturate/*.patch)) $(sort $(wildcard $(GR
 GRADE_TOP_RTL := $(addprefix $(GRADE_SRC)/,$(patsubst rtl/gdr_merger.sv,rtl/gdr_output_stage.sv rtl/gdr_merger.sv,$(TOP_RTL)))
 GRADE_SIGNOFF_LAYOUT := build/signoff_$(GRADE_TOP)_layout
 GRADE_CHECKS := build/checks_$(GRADE)
+GRADE_DOC_SUFFIX := _$(GRADE)
+GRADE_DOC_TITLE := , $(GRADE) MHz grade
+# Settings that a later release of the grade adds to the flow's own
+GRADE_FLOW_ENV :=
 include grades/formal.mk
 include grades/tests.mk
 include grades/fill.mk
 
 GRADE_ECO := ECO_BUILD=$(GRADE_BUILD) ECO_PATCHES="$(GRADE_PATCHES)" \
   ECO_DESIGN_FLAGS="--period $(GRADE_PERIOD_NS)" ECO_PERIOD=+period_ns=$(GRADE_PERIOD_NS)
-GRADE_ENV := FLOW_ROOT=$(CURDIR)/$(GRADE_ROOT) CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+GRADE_ENV := FLOW_ROOT=$(CURDIR)/$(GRADE_ROOT) CORE_PERIOD_NS=$(GRADE_PERIOD_NS) $(GRADE_FLOW_ENV)
 # The top's stages never rebuild the partition, which make signoff builds and
 # finishes with its ECO round.
 GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory -o $(TOP_CHAIN_DONE) -o $(CHAIN_BUILD)/final.gds \
@@ -70,8 +74,8 @@ grade-tests: grade-sources
 # The project's checks on the grade's top, into a folder of their own
 grade-checks:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=gdr_chain_$(GRADE) \
-	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=_$(GRADE) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v \
-	  CHECK_DOC_TITLE=", $(GRADE) MHz grade"
+	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=$(GRADE_DOC_SUFFIX) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v \
+	  CHECK_DOC_TITLE="$(GRADE_DOC_TITLE)"
 
 # Smaller delay cells on the register reset's output mask, after the ECO round
 grade-mask-outputs: grade-root
@@ -126,10 +130,12 @@ grade-partition:
 	fi
 
 # The grade from its sources to sign-off, on the released partition
+GRADE_FINISH := grade-eco grade-mask-outputs grade-gds grade-holes
+
 grade-signoff: grade-partition
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route
 	-signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) --only timing --out $(GRADE_SIGNOFF_LAYOUT)
-	$(MAKE) --no-print-directory grade-eco grade-mask-outputs grade-gds grade-holes
+	$(MAKE) --no-print-directory $(GRADE_FINISH)
 	@failed=""; \
 	signoff run signoff/gdr_chain_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain_$(GRADE) \
 	  || failed="$$failed gdr_chain_$(GRADE)"; \

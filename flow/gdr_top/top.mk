@@ -20,6 +20,8 @@ TOP_CHAIN_VIEWS := $(CHAIN_BUILD)/views
 TOP_CHAIN_DONE := $(TOP_CHAIN_VIEWS)/views.done
 TOP_CHAIN_SLOW_LIB := $(TOP_CHAIN_VIEWS)/gdr_chain_ss_100C_1v60.lib
 TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/clock.tcl
+# Modules whose cells keep their instance path through synthesis
+TOP_KEEP_MODULES := none
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-picture top-check-floorplan top-early top-clean \
         top-cts top-route top-eco top-gds top-final-picture
@@ -50,7 +52,7 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CHAIN_DONE) tools/synth.tcl to
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_TYPICAL_LIB) $(TOP_CHAIN_SLOW_LIB)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_REPORT=$(TOP_REPORTS)/synth.rpt \
-	THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(TOP_LOGS)/synth.log | tail -n 5; \
+	SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(TOP_LOGS)/synth.log | tail -n 5; \
 	echo "gdr_top synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtimes.txt
 
 # layout stages, each from the database of the one before
