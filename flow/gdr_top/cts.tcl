@@ -323,6 +323,17 @@ balance taps [lmap {tap info} $tap_nets { lindex $info 2 }]
 # Bring the early ends of the trees up to the taps' arrival
 routed_estimate
 set taps_arrival [tcl::mathfunc::max {*}[lmap {tap info} $tap_nets { cell_arrival [lindex $info 2] }]]
+
+# Where the settings ask for it, the ends go to the partitions' arrival, as in
+# the trim after routing, rather than to the latest tap
+if {[info exists clock_trim_to_partitions]} {
+  set partition_taps [lmap {tap info} $tap_nets { expr {[lindex $info 0] eq "chain" ? [lindex $info 2] : [continue]} }]
+  if {[llength $partition_taps] != 4} {
+    error "cts: found [llength $partition_taps] partition taps, not 4"
+  }
+  set taps_arrival [mean [lmap inst $partition_taps { cell_arrival $inst }]]
+  puts [format "cts: tree ends brought to the partitions' arrival, %.3f ns" $taps_arrival]
+}
 balance "tree ends" [tree_ends] $taps_arrival
 
 # Keep the whole tree as balanced
@@ -368,7 +379,17 @@ detailed_placement
 repair_limits
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Keep hold repair off the paths to the register reset's output mask, where
+# the settings leave them to the ECO round
+set mask_nets {}
+if {[info exists mask_outputs_hold_at_eco]} {
+  set mask_nets [reset_mask_nets 1]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[dict size $mask_nets]} {
+  unset_dont_touch [dict values $mask_nets]
+}
 detailed_placement
 
 # Repair the limits again on the legal places, since setup repair leaves some

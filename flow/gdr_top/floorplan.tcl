@@ -234,6 +234,78 @@ foreach name $names {
   set y [expr {$y + $west_pin_pitch}]
 }
 
+# Keep each sector's input registers in the south strip above its fitter
+# pins, and each partition's reset register beside its rst_n pin, where the
+# settings ask for it
+set block [ord::get_db_block]
+if {[info exists input_region_height]} {
+  for {set sector 0} {$sector < 4} {incr sector} {
+    set xs {}
+    foreach bterm [$block getBTerms] {
+      if {[string match fit${sector}_* [$bterm getName]]} {
+        lappend xs [expr {[lindex [$bterm getFirstPinLocation] 1] / double($dbu)}]
+      }
+    }
+    set x0 [expr {max($core_x0, [tcl::mathfunc::min {*}$xs] - $input_region_margin)}]
+    set x1 [expr {min($core_x1, [tcl::mathfunc::max {*}$xs] + $input_region_margin)}]
+    set y1 [expr {$core_y0 + $input_region_height}]
+    set region [odb::dbRegion_create $block input$sector]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $core_y0] [to_dbu $x1] [to_dbu $y1]
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match u_sector${sector}.u_input.* [$inst getName]]} {
+        $region addInst $inst
+        incr count
+      }
+    }
+    puts [format "floorplan: %d cells of sector %d's input in x %.2f to %.2f, y %.2f to %.2f" \
+      $count $sector $x0 $x1 $core_y0 $y1]
+  }
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_register {inst} {
+  expr {$inst ne "NULL" && [string match *df* [[$inst getMaster] getName]]}
+}
+
+if {[info exists reset_region_width]} {
+  foreach name $chains {
+    set pin [[$block findInst $name] findITerm rst_n]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    # The register drives the pin through the gate that test mode holds high.
+    set cells [list [net_driver [$pin getNet]]]
+    if {![is_register [lindex $cells 0]]} {
+      foreach iterm [[lindex $cells 0] getITerms] {
+        if {[$iterm isInputSignal] && [is_register [net_driver [$iterm getNet]]]} {
+          lappend cells [net_driver [$iterm getNet]]
+        }
+      }
+    }
+    set register [lindex $cells end]
+    if {![is_register $register]} {
+      error "floorplan: no register drives $name/rst_n"
+    }
+    set x [expr {$pin_x / double($dbu)}]
+    set y [expr {$chain_y - $reset_region_height}]
+    set region [odb::dbRegion_create $block reset_$name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [to_dbu [expr {$x - $reset_region_width / 2}]] [to_dbu $y] \
+      [to_dbu [expr {$x + $reset_region_width / 2}]] [to_dbu $chain_y]
+    foreach cell $cells {
+      $region addInst $cell
+    }
+    puts [format "floorplan: %s beside %s/rst_n at x %.2f" [$register getName] $name $x]
+  }
+}
+
 # taps
 tapcell -distance $::tap_distance -tapcell_master $::tap_cell -halo_width_x $row_halo -halo_width_y $row_halo
 

@@ -39,6 +39,20 @@ if {[llength [get_cells -quiet u_merger.u_output_stage.*]]} {
   puts "place: $stream_buffers output stream port buffers in the merger's region"
 }
 
+# Put each fitter port's buffer into its sector's input region, where there is one
+for {set sector 0} {$sector < 4} {incr sector} {
+  set region [$block findRegion input$sector]
+  if {$region eq "NULL"} continue
+  set port_buffers 0
+  foreach port [get_ports fit${sector}_*] {
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      $region addInst [$iterm getInst]
+      incr port_buffers
+    }
+  }
+  puts "place: $port_buffers fitter port buffers in sector $sector's input region"
+}
+
 # Padding keeps the cells that break npc.2 beside some neighbours apart.
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 

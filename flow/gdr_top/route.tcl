@@ -52,6 +52,37 @@ report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path grt_electrical.rpt]
 save_stage grt
 
+# Put decoupling cells into the free sites where the supply drops most, where
+# the settings ask for them. A decap may not abut a cell that placement pads
+# for npc.2, since its own npc shapes break the rule there.
+if {[info exists decap_cells]} {
+  analyze_power_grid -net VPWR -corner $slow_corner
+  insert_decap -target_cap $decap_sites -cells $decap_cells -net VPWR
+  set block [ord::get_db_block]
+  set padded_edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $npc_padded_cells} {
+      set box [$inst getBBox]
+      dict set padded_edges [list [$box yMin] [$box xMin]] 1
+      dict set padded_edges [list [$box yMin] [$box xMax]] 1
+    }
+  }
+  set decaps 0
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[dict exists $padded_edges [list [$box yMin] [$box xMin]]] || [dict exists $padded_edges [list [$box yMin] [$box xMax]]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } else {
+      incr decaps
+    }
+  }
+  global_connect
+  puts "route: $decaps decoupling cells placed, $removed beside padded cells removed"
+}
+
 # Route in detail
 route_in_detail [report_path detail_drc.rpt] [report_path detail_antenna.rpt]
 save_stage detail
@@ -71,6 +102,26 @@ foreach end [tree_ends] {
 }
 set forwarded [lmap inst [forwarded_clock_buffers] { $inst getName }]
 set target [tcl::mathfunc::max {*}[dict values [dict remove $arrivals {*}$forwarded]]]
+
+# Where the settings ask for it, bring the top's ends to the partitions' own
+# arrival rather than to the latest end, since the partitions hold most of
+# the flops and cannot be trimmed. Ends later than that stay as they are.
+if {[info exists clock_trim_to_partitions]} {
+  set partition_arrivals {}
+  foreach end [tree_ends] {
+    foreach iterm [[[$end findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [is_partition_pin $iterm]} {
+        lappend partition_arrivals [dict get $arrivals [$end getName]]
+        break
+      }
+    }
+  }
+  if {[llength $partition_arrivals] != 4} {
+    error "route: found [llength $partition_arrivals] partition taps among the tree ends, not 4"
+  }
+  puts [format "route: latest end %.3f ns, partitions at %.3f ns" $target [mean $partition_arrivals]]
+  set target [mean $partition_arrivals]
+}
 set plan [open [report_path clock_trim.txt] w]
 dict for {name arrival} $arrivals {
   set short [expr {$target - $arrival}]

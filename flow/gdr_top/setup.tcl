@@ -96,6 +96,11 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set antenna_rounds 3
 
+# Settings of a later release, which replace some of the above
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}
+
 # constraints by mode
 set func_sdc [file join $root constraints gdr_top_func.sdc]
 set shift_sdc [file join $root constraints gdr_top_shift.sdc]
@@ -166,6 +171,63 @@ proc repair_limits {{estimate 1}} {
     }
   }
   set_mode func
+}
+
+# Nets of the register reset's output mask, which the settings keep hold repair
+# off. These are the nets from s_axi_aresetn through logic to the outputs that
+# it masks, and with_registers adds every net from the registers that launch
+# those outputs, all set dont_touch. The flow's timer leaves the forwarded
+# clock's latency at its port out of s_axi_aresetn's input delay under its
+# bound, where sign-off's counts it (5.5 ns at ss in run lp-2), so a delay cell
+# on the reset's own nets costs setup that only sign-off sees.
+proc reset_mask_nets {with_registers} {
+  set block [ord::get_db_block]
+  set mask_ports {}
+  set cone {}
+  set nets [list [[$block findBTerm s_axi_aresetn] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $cone $net]} continue
+    dict set cone $net [sta::db_to_sta_net $net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend mask_ports $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set mask_nets $cone
+  if {$with_registers} {
+    set nets [lmap bterm $mask_ports { $bterm getNet }]
+    set seen {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      dict set mask_nets $net [sta::db_to_sta_net $net]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} continue
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend nets [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set_dont_touch [dict values $mask_nets]
+  puts "hold repair kept off [dict size $mask_nets] nets of the reset's mask on\
+    [join [lmap bterm $mask_ports { $bterm getName }]]"
+  return $mask_nets
 }
 
 # Read the libraries with the partition's timing views, then a saved stage.

@@ -1,0 +1,50 @@
+# gdr_top settings of release 1.4
+
+# Clock tree
+# The builder's trees take clkbuf_8 at most. With clkbuf_16 they drew most of
+# the top's 6.8 mW of clock tree on the workload (run rc-5), and the faster
+# trees left more early ends to pad. The gates' leaves of 32 registers keep
+# clkbuf_16: on clkbuf_8 their clock pins reached 243 ps of slew at tt against
+# sign-off's 150 ps (run lp-1), and they switch only when their gate opens.
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+
+# Input registers
+# Each sector's input registers sit in the south strip above its fitter pins,
+# so that the long wires to the event buffer carry the word register, which
+# only loads valid words, instead of the port.
+set input_region_height 40.0
+set input_region_margin 20.0
+
+# Partition resets
+# Each partition's reset register sits beside the partition's rst_n pin.
+set reset_region_width 20.0
+set reset_region_height 10.0
+
+# Placement padding
+# Every master whose npc shapes can break npc.2 beside an abutting cell, as
+# derived from the kit's cells by scripts/npc_cells.py
+source [file join [file dirname [info script]] .. lib npc_cells.tcl]
+set npc_padded_cells [lsort -unique [concat $::tie_cell $::npc_edge_cells]]
+
+# Hold on the register reset's output mask
+# These outputs are timed against the forwarded clock at its own port. The
+# trim after routing delays the registers that launch them, never the port, so
+# the tree stage's hold repair is kept off their paths, and the ECO round's
+# off the reset's own nets (see reset_mask_nets), which leaves it the branches
+# from the registers.
+set mask_outputs_hold_at_eco 1
+
+# Decoupling cells
+# Decaps go into the free sites where the estimated supply drop is highest,
+# which is where the clock tree and the busiest logic switch. The kit states
+# no capacitance for them, so the budget is counted in sites of decap.
+set decap_cells {sky130_fd_sc_hd__decap_12 12 sky130_fd_sc_hd__decap_8 8 sky130_fd_sc_hd__decap_6 6
+  sky130_fd_sc_hd__decap_4 4 sky130_fd_sc_hd__decap_3 3}
+set decap_sites 4000
+
+# Clock trim
+# The tree stage and the trim after routing bring the top's tree ends to the
+# partitions' arrival. Brought to the latest end instead, the trim padded 418
+# of 439 ends with 559 clkbuf_4 (run lp-1), most of them to follow a few gated
+# leaves of one sector.
+set clock_trim_to_partitions 1
