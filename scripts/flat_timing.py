@@ -104,6 +104,23 @@ def main():
                         slack, start, end = found
                         say(f"  {mode:7} {corner:13} {partition} {direction:6} {check:5} {slack:8.3f}  {start} -> {end}")
 
+    # Worst hold between the tree's branches, launching branch by row
+    for mode in MODES:
+        run = os.path.join(args.runs, f"{mode}_ff_n40C_1v95")
+        try:
+            with open(os.path.join(run, "branch_hold.tsv")) as stream:
+                rows = [line.rstrip("\n").split("\t") for line in stream][1:]
+            slacks = {(start, end): value for start, end, value in rows}
+        except (OSError, ValueError) as error:
+            failures.append(f"{mode} ff_n40C_1v95: branch hold: {error}")
+            continue
+        branches = sorted({start for start, _ in slacks} | {end for _, end in slacks})
+        say()
+        say(f"Worst hold between branches, {mode} at ff_n40C_1v95 (ns, from row to column)")
+        say(f"  {'':9}" + "".join(f"{branch:>9}" for branch in branches))
+        for start in branches:
+            say(f"  {start:9}" + "".join(f"{slacks.get((start, end), '-'):>9}" for end in branches))
+
     say()
     say(f"Paths: {args.runs}/MODE_CORNER/setup_paths.rpt, hold_paths.rpt and boundary_*.rpt")
     for failure in failures:

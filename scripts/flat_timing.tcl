@@ -102,6 +102,35 @@ dict for {name pin} $sinks {
 }
 close $arrivals
 
+# Write the worst hold slack between every pair of the tree's branches: the
+# top's flops on the core and on the register clock, the SRAMs and each
+# partition, from the launching branch to the capturing one
+set branches [dict create]
+dict for {name pin} $sinks {
+  set cell [get_property $pin instance]
+  if {[get_property $cell ref_name] eq $::sram_name} {
+    set branch SRAM
+  } elseif {[regexp {^(u_chain\d+)/} $name -> partition]} {
+    set branch $partition
+  } elseif {"reg_clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    set branch reg_clk
+  } else {
+    set branch top
+  }
+  dict lappend branches $branch $cell
+}
+set pairs [open [file join $out_dir branch_hold.tsv] w]
+puts $pairs "from\tto\thold_ns"
+foreach from [lsort [dict keys $branches]] {
+  foreach to [lsort [dict keys $branches]] {
+    set paths [find_timing_paths -path_delay min -from [lsort -unique [dict get $branches $from]] \
+      -to [lsort -unique [dict get $branches $to]] -group_path_count 1]
+    set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "-"}]
+    puts $pairs "$from\t$to\t$slack"
+  }
+}
+close $pairs
+
 # Write the clock path of each group's latest and earliest sink
 # Both ends are ranked and reported by their late rising arrival, as in arrivals.tsv.
 if {$mode eq "func"} {
