@@ -131,14 +131,19 @@ grade-partition:
 
 # The grade from its sources to sign-off, on the released partition
 GRADE_FINISH := grade-eco grade-mask-outputs grade-gds grade-holes
+# The partition's configuration, signed off with the grade; a later release
+# of the grade on the same partition leaves it out
+GRADE_CHAIN_SIGNOFF := gdr_chain_$(GRADE)
 
 grade-signoff: grade-partition
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route
 	-signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) --only timing --out $(GRADE_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(GRADE_FINISH)
 	@failed=""; \
-	signoff run signoff/gdr_chain_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain_$(GRADE) \
-	  || failed="$$failed gdr_chain_$(GRADE)"; \
+	if [ -n "$(GRADE_CHAIN_SIGNOFF)" ]; then \
+	  signoff run signoff/$(GRADE_CHAIN_SIGNOFF).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_CHAIN_SIGNOFF) \
+	    || failed="$$failed $(GRADE_CHAIN_SIGNOFF)"; \
+	fi; \
 	signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_TOP) \
 	  || failed="$$failed $(GRADE_TOP)"; \
 	$(MAKE) --no-print-directory grade-tests || failed="$$failed grade-tests"; \

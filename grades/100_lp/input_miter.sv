@@ -93,10 +93,15 @@ module gdr_input_miter (
     if (!started) assume (!rst_n);
   end
 
+  // Functional mode
+  // Hold scan_en low, because in scan mode the event number's gate is open
+  // and the count steps at every edge.
+  always_comb begin
+    assume (!scan_en);
+  end
+
   // Compare every step
   // The word registers have no reset and differ while no word is written.
-  // scan_en stays free, because a written word was valid in the cycle before,
-  // which opens the gate in either mode.
   always_comb begin
     same_write: assert (gated_write == released_write);
     same_close: assert (gated_close == released_close);
