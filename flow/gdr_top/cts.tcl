@@ -255,6 +255,23 @@ proc routed_estimate {} {
   estimate_parasitics -global_routing
 }
 
+# The buffers behind a clock gate, where the gate drives buffers alone, else none
+proc gate_buffers {inst} {
+  global clock_gate_cells
+  if {![string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set buffers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {__clkbuf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+    lappend buffers [$iterm getInst]
+  }
+  return $buffers
+}
+
 # Delay the cells until each one's mean arrival is within the tolerance of the
 # latest at the start. Each round adds whole delay cells, or short buffers for
 # the rest, and learns each cell's delay from what the last round moved, never
@@ -294,7 +311,14 @@ proc balance {label cells {target ""}} {
         set count [expr {int(floor(($short + $clock_balance_tolerance) / [dict get $step $cell]))}]
       }
       if {$count == 0} continue
-      pad_cell $inst $cell $count
+      set behind [gate_buffers $inst]
+      if {[info exists ::gate_pads_behind] && [llength $behind]} {
+        foreach buffer $behind {
+          pad_cell $buffer $cell $count
+        }
+      } else {
+        pad_cell $inst $cell $count
+      }
       dict set padded $inst [list $cell $count $arrival]
     }
     set arrival_list [dict values $arrivals]
@@ -380,15 +404,24 @@ repair_limits
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
-# Keep hold repair off the paths to the register reset's output mask, where
-# the settings leave them to the ECO round
-set mask_nets {}
+# Where the settings ask for it, leave hold on the register reset's output
+# mask to the ECO round. These outputs are timed against the forwarded clock at
+# its port, and the trim after routing delays the registers that launch them,
+# never the port, so this stage sees misses that sign-off does not. The delay
+# cells that it put there also sit on s_axi_aresetn's bound, which starts from
+# the forwarded clock's arrival at its port, 2.3 ns later once the tree is
+# finished than here, so only the routed top showed the setup that they cost.
+# The exception lives in this session only, and sign-off times hold on every
+# one of these outputs.
+set mask_ports {}
 if {[info exists mask_outputs_hold_at_eco]} {
-  set mask_nets [reset_mask_nets 1]
+  set mask_ports [reset_mask_ports]
+  set_false_path -hold -to $mask_ports
+  puts "cts: hold on [join [lmap port $mask_ports { get_full_name $port }]] left to the ECO round"
 }
 repair_timing -hold -hold_margin $hold_margin
-if {[dict size $mask_nets]} {
-  unset_dont_touch [dict values $mask_nets]
+if {[llength $mask_ports]} {
+  unset_path_exceptions -hold -to $mask_ports
 }
 detailed_placement
 

@@ -35,7 +35,7 @@ proc cell_places {} {
   }
   return $places
 }
-remove_fillers
+clear_fill
 set before [cell_places]
 
 # Repair on sign-off's wires, only what fails
@@ -53,14 +53,7 @@ if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_slack < 0} {
-  set mask_nets {}
-  if {[info exists mask_outputs_hold_at_eco]} {
-    set mask_nets [reset_mask_nets 0]
-  }
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
-  if {[dict size $mask_nets]} {
-    unset_dont_touch [dict values $mask_nets]
-  }
 }
 
 # Legalize only new and resized cells

@@ -26,12 +26,14 @@ set reset_region_height 10.0
 source [file join [file dirname [info script]] .. lib npc_cells.tcl]
 set npc_padded_cells [lsort -unique [concat $::tie_cell $::npc_edge_cells]]
 
-# Hold on the register reset's output mask
-# These outputs are timed against the forwarded clock at its own port. The
-# trim after routing delays the registers that launch them, never the port, so
-# the tree stage's hold repair is kept off their paths, and the ECO round's
-# off the reset's own nets (see reset_mask_nets), which leaves it the branches
-# from the registers.
+# Register reset's output mask
+# The tree stage's hold repair put delay cells on the paths from the register
+# reset's registers to its masked outputs, for misses that the trim after
+# routing removes. The same cells sit on s_axi_aresetn's bound, which failed
+# setup on the routed top (run lp-2, -0.39 ns). Hold on those outputs is left
+# to the ECO round, which times the finished tree on sign-off's parasitics.
+# dont_touch on their nets did not keep the tree stage's hold repair off them
+# (run lp-8).
 set mask_outputs_hold_at_eco 1
 
 # Decoupling cells
@@ -41,6 +43,12 @@ set mask_outputs_hold_at_eco 1
 set decap_cells {sky130_fd_sc_hd__decap_12 12 sky130_fd_sc_hd__decap_8 8 sky130_fd_sc_hd__decap_6 6
   sky130_fd_sc_hd__decap_4 4 sky130_fd_sc_hd__decap_3 3}
 set decap_sites 4000
+set decap_pin_clearance 20.0
+
+# Antenna repair
+# A partition input kept a violation through every round of bridges (run
+# lp-3), so a last round repairs with diodes alone.
+set antenna_diode_round 1
 
 # Clock trim
 # The tree stage and the trim after routing bring the top's tree ends to the
@@ -48,3 +56,10 @@ set decap_sites 4000
 # of 439 ends with 559 clkbuf_4 (run lp-1), most of them to follow a few gated
 # leaves of one sector.
 set clock_trim_to_partitions 1
+
+# The delay that lines a gated branch up with its leaf goes behind the gate,
+# in front of each of its leaf buffers, where it switches only while the gate
+# is open. In front of the gates, 246 delay cells switched in every cycle and
+# drew 0.79 mW (run lp-5).
+set gate_pads_behind 1
+

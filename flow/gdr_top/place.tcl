@@ -59,6 +59,22 @@ set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 # Place for timing, from the places that the scan stitch was made on.
 global_placement -timing_driven -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
 
+# Where the settings ask for it, take out the buffers that the placer's timing
+# iterations kept, which it sized on a placement not yet spread, so that the
+# repair below buffers the nets on the final places
+if {[info exists place_rebuffer]} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]] && [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      lappend kept [$inst getName]
+    }
+  }
+  if {[llength $kept]} {
+    remove_buffers {*}$kept
+  }
+  puts "place: [llength $kept] buffers that the placer kept taken out"
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -case_ports
 

@@ -67,20 +67,51 @@ if {[info exists decap_cells]} {
       dict set padded_edges [list [$box yMin] [$box xMax]] 1
     }
   }
+  # Keep the sites near the partitions' and SRAMs' pins free for the diodes
+  # that antenna repair puts there. With decaps in them, a partition input
+  # kept an antenna violation through every round (run lp-3).
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_reach [expr {round($decap_pin_clearance * $dbu)}]
+  set pin_boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        lappend pin_boxes [list [expr {[$rect xMin] - $pin_reach}] [expr {[$rect yMin] - $pin_reach}] \
+          [expr {[$rect xMax] + $pin_reach}] [expr {[$rect yMax] + $pin_reach}]]
+      }
+    }
+  }
   set decaps 0
   set removed 0
+  set near_pins 0
   foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     if {[dict exists $padded_edges [list [$box yMin] [$box xMin]]] || [dict exists $padded_edges [list [$box yMin] [$box xMax]]]} {
       odb::dbInst_destroy $inst
       incr removed
+      continue
+    }
+    set near 0
+    foreach pin $pin_boxes {
+      lassign $pin x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      odb::dbInst_destroy $inst
+      incr near_pins
     } else {
       incr decaps
     }
   }
   global_connect
-  puts "route: $decaps decoupling cells placed, $removed beside padded cells removed"
+  puts "route: $decaps decoupling cells placed, $removed beside padded cells and $near_pins near block pins removed"
 }
 
 # Route in detail

@@ -173,25 +173,20 @@ proc repair_limits {{estimate 1}} {
   set_mode func
 }
 
-# Nets of the register reset's output mask, which the settings keep hold repair
-# off. These are the nets from s_axi_aresetn through logic to the outputs that
-# it masks, and with_registers adds every net from the registers that launch
-# those outputs, all set dont_touch. The flow's timer leaves the forwarded
-# clock's latency at its port out of s_axi_aresetn's input delay under its
-# bound, where sign-off's counts it (5.5 ns at ss in run lp-2), so a delay cell
-# on the reset's own nets costs setup that only sign-off sees.
-proc reset_mask_nets {with_registers} {
+# Outputs of the register reset's mask: the output ports that s_axi_aresetn
+# reaches through logic
+proc reset_mask_ports {} {
   set block [ord::get_db_block]
-  set mask_ports {}
-  set cone {}
+  set ports {}
+  set seen {}
   set nets [list [[$block findBTerm s_axi_aresetn] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
-    if {[dict exists $cone $net]} continue
-    dict set cone $net [sta::db_to_sta_net $net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend mask_ports $bterm
+        lappend ports [$bterm getName]
       }
     }
     foreach iterm [$net getITerms] {
@@ -204,30 +199,25 @@ proc reset_mask_nets {with_registers} {
       }
     }
   }
-  set mask_nets $cone
-  if {$with_registers} {
-    set nets [lmap bterm $mask_ports { $bterm getNet }]
-    set seen {}
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
-      dict set mask_nets $net [sta::db_to_sta_net $net]
-      foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} continue
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
-            lappend nets [$input getNet]
-          }
-        }
-      }
+  return [get_ports $ports]
+}
+
+# Empty the rows of their filler cells before cells are added. Where the
+# settings place decaps, only the fill cells go, since remove_fillers would
+# take the decaps with them.
+proc clear_fill {} {
+  if {![info exists ::decap_cells]} {
+    remove_fillers
+    return
+  }
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::fill_cells} {
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
-  set_dont_touch [dict values $mask_nets]
-  puts "hold repair kept off [dict size $mask_nets] nets of the reset's mask on\
-    [join [lmap bterm $mask_ports { $bterm getName }]]"
-  return $mask_nets
+  puts "removed $removed fill cells, decaps kept"
 }
 
 # Read the libraries with the partition's timing views, then a saved stage.
@@ -256,6 +246,13 @@ proc route_in_detail {drc_report antenna_report} {
   for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {$round > 1 && ![check_antennas]} break
     repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+  }
+  # Where the settings ask for it, a net that the bridges did not mend gets
+  # diodes alone in one more round
+  if {[info exists ::antenna_diode_round] && [check_antennas]} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin -diode_only
     detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer -verbose 1
   }

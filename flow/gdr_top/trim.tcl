@@ -16,7 +16,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Put the planned buffers in front of the early tree ends, with the rows of a
 # filled database emptied first
 if {$pass == 2} {
-  remove_fillers
+  clear_fill
 }
 set clock_cells {}
 global_route -start_incremental
