@@ -25,6 +25,9 @@ STEPS = [
     ("grade-tests", "make grade-tests"),
     ("signoff-grade-function", "signoff run signoff/gdr_top_100.toml --only lock,design,bench,coverage,mutants "
      "--out build/ci/signoff_grade_function"),
+    ("lp-tests", "make lp-tests"),
+    ("signoff-lp-function", "signoff run signoff/gdr_top_100_lp.toml --only lock,design,bench,coverage,mutants "
+     "--out build/ci/signoff_lp_function"),
 ]
 
 
