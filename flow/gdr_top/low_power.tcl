@@ -8,6 +8,13 @@
 # sign-off's 150 ps (run lp-1), and they switch only when their gate opens.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 
+# Placement
+# The placer's timing iterations keep buffers sized on a placement that is
+# not yet spread (4,917 inverters and buffers in run lp-1). The buffers among
+# them are taken out after placement and the nets buffered again on the final
+# places: 0.18 mW less than run lp-10 in run lp-11, for 335 um2 more.
+set place_rebuffer 1
+
 # Input registers
 # Each sector's input registers sit in the south strip above its fitter pins,
 # so that the long wires to the event buffer carry the word register, which
