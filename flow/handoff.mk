@@ -21,6 +21,10 @@ HANDOFF_PREPARE_gdr_top_saturate := saturate-root
 HANDOFF_ROOT_gdr_top_100 = $(CURDIR)/$(GRADE_ROOT)
 HANDOFF_VIEWS_TARGET_gdr_top_100 := grade-views
 HANDOFF_PREPARE_gdr_top_100 := grade-root
+# Release 1.4 of the grade (make lp-handoff), with the grade's variables set to its own
+HANDOFF_ROOT_gdr_top_100_lp = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_100_lp := grade-views
+HANDOFF_PREPARE_gdr_top_100_lp := grade-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 
 .PHONY: top-views-handoff handoff handoff-package check-views test-check-views
