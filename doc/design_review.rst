@@ -9,7 +9,7 @@ the first review, S1 to S5 from the second, and A1 and A2 from the reviews of
 the two architecture changes made since (the event number on the output, and
 the order of the scan segments). G1 to G5 come from the review of the 100
 MHz grade's changes, made from the requirements, the specification and the
-grade's patches.
+grade's patches, and G6 and G7 from the review of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -180,22 +180,42 @@ grade's patches.
        ``grade-5`` the one for ``u_chain3`` sat 444 um from its partition's
        ``rst_n``.
      - Minor
-     - None in this release. Timing keeps 5.7 ns of slack on that path, and
-       the partition's reset budget of 3.0 ns is met flat.
-     - Flat timing of the project's checks
+     - Release 1.3: none, timing keeps 5.7 ns of slack. Release 1.4 finds
+       each register through its partition's ``rst_n`` pin and places it, with
+       the test-mode gate in front of the pin, in a region beside that pin.
+     - Flat timing of the project's checks; floorplan log of release 1.4
    * - G4
      - The merger's region holds only the named cells of the output stage
        and the port buffers, so the stage's multiplexers and handshake gates
        are placed just outside it, and ``out_ready`` leaves the region and
        comes back.
      - Minor
-     - None in this release. ``out_ready`` keeps 0.5 ns and ``out_data``
-       0.6 ns of slack.
+     - Release 1.3: none, ``out_ready`` keeps 0.5 ns of slack. In release 1.4
+       synthesis keeps the output stage's module apart, so all of its cells
+       carry its path and go into the region (416 of the merger's cells at
+       the floorplan, against 161 before).
      - Sign-off's timing of the top
    * - G5
      - npc.2 spacing between cells that placement does not pad (a buf_1
        beside an and2_0 in run ``grade-4``) can come back on any rebuild.
      - Minor
-     - None in this release: the padding list is release 1.2's. Sign-off's
-       DRC judges every layout.
-     - Sign-off's DRC
+     - Release 1.3: none. Release 1.4 pads every master whose npc shapes can
+       break npc.2 beside an abutting cell, derived from the kit's cells and
+       its DRC rule by ``scripts/npc_cells.py``: and2_0 and conb_1. The old
+       list (conb_1, o21ai_0) left 55 pairs with and2_0 unpadded.
+     - ``make test-npc-cells``; the kit's deck flags exactly the predicted
+       pairs; sign-off's DRC
+   * - G6
+     - The merger patch leaves the comment of the search that it replaced
+       above the new search.
+     - Minor
+     - Release 1.4 words the comment afresh (``grades/100_lp``).
+     - Reading; the arbiter proof's copy check starts at the next line
+   * - G7
+     - ``make grade-signoff`` of run ``rc-5`` ran in the checkout where
+       ``make signoff`` had just run.
+     - Minor
+     - Release 1.4's clean run builds release 1.2 in a clean checkout of its
+       own, and releases 1.3 and 1.4 in a second one, one after the other,
+       since release 1.4's sign-off freezes its top against release 1.3's.
+     - Run ``rc-6``

@@ -448,3 +448,15 @@ The grade's flat clock report is *Gustine-DR clock report, 100 MHz grade*,
 and its cell counts are in *Gustine-DR cell counts, 100 MHz grade*. The
 capture mask table above holds for the grade too: the flops that load SRAM
 read data are the same.
+
+Release 1.4 is the current release of the 100 MHz grade. It drops into
+release 1.3's place (outline, pins, layers and pin order, checked by its
+sign-off configuration against release 1.3's routed top), with the same
+partition, constraints, budgets and behaviour at the ports, and draws less
+power (*Gustine-DR specification*, section Release 1.4). ``make lp-signoff``
+builds it after ``make grade-signoff`` and signs it off, and ``make
+lp-handoff`` packages it into ``build/handoff/`` with the top from
+``build/gdr_top_100_lp``. Its flat clock report is *Gustine-DR clock report,
+release 1.4*, and its cell counts are in *Gustine-DR cell counts, release
+1.4*. For the power grid, plan 52.1 mW of standard cells on the workload at
+10 ns and 18.6 mW idle, with the SRAMs' 84.5 mW (an estimate) apart.

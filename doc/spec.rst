@@ -469,3 +469,49 @@ The floorplan keeps the merger's region in the bottom 120 um of the
 south-east corner, beside the output pins, with the output stage and the
 output stream's port buffers in it, so that the arbitration sits above it
 between the drain FIFOs and the pins.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the 100 MHz grade with its power and area recovered. It keeps
+release 1.3's function, ports, pins, pin order, outline, partition, chain
+depth, modes, registers, latency and targets, and adds two of its own: the
+standard-cell power of the whole block on the workload (the top's cells and
+four partitions, the SRAMs apart) at least 10% below release 1.3's, and the
+top's standard-cell area at least 10% below release 1.3's. Its RTL is release
+1.3's with the patches in ``grades/100_lp``.
+
+===========================  ================================================
+Unit                         Change in release 1.4
+===========================  ================================================
+Sector input                 The word register loads through a clock gate
+                             enabled by ``fit_valid``, and the event number
+                             through one enabled by a counted end-of-event
+Replay                       The gap count loads through a clock gate that
+                             opens while it loads or counts, and the
+                             threshold copy through one that opens at an
+                             event's first word
+===========================  ================================================
+
+Every gate has ``scan_en`` on its test enable, so the registers behind it
+shift, and each register holds between its loads exactly as before. While the
+fitter is idle the word register keeps the last valid word, which the event
+buffer does not write again, since it writes valid words only.
+
+The layout of release 1.4 differs from release 1.3's in these points, each
+set in ``flow/gdr_top/low_power.tcl``:
+
+* Each sector's input registers and fitter port buffers sit in the south
+  strip above the sector's pins, so that the long wires to the event buffer
+  carry the gated word register instead of the port.
+* Each partition's reset register sits beside the partition's ``rst_n`` pin,
+  and the merger's region holds the output stage's whole hierarchy, which
+  synthesis keeps apart.
+* The clock tree builder uses clkbuf_4 and clkbuf_8. The tree stage and the
+  trim after routing bring the top's tree ends to the partitions' arrival,
+  and the delay that lines a gated branch up with its leaf goes behind the
+  gate, where it switches only while the gate is open.
+* Decoupling cells fill free sites where the estimated supply drop is
+  highest, away from the block pins, whose sites antenna repair needs.
+* Placement pads every cell whose npc shapes can break npc.2 beside a
+  neighbour (and2_0 and conb_1), as derived from the kit's cells.

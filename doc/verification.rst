@@ -585,3 +585,38 @@ saturating) survives the sign-off benches, as in release 1.2, because no run
 from the ports reaches 2^32 overflows. The saturation run kills it, but it
 reaches inside the design and cannot be an extra bench of sign-off's mutant
 build. Mutant 91 is release 1.2's mutant 92 under a new number.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's sources are release 1.3's with the patches in ``grades/100_lp``
+(*Gustine-DR specification*, section Release 1.4), written by ``make
+lp-sources`` to ``build/grade100_lp/src``. ``make lp-tests`` runs every grade
+test above on them, and four more:
+
+=====================================  ==============================================================
+Command                                What it does
+=====================================  ==============================================================
+``make lp-formal-input``               Proofs that release 1.4's sector input gives release 1.3's
+                                       outputs in every cycle, the word wherever it is written, and
+                                       that the word register holds unless ``fit_valid`` was high
+``make lp-formal-input-bad``           The same proofs with the word gate on ``fit_eoe`` and the
+                                       event gate on every end-of-event, which must fail on the word
+                                       and the event number alone
+``make lp-formal-replay``              A k-induction proof that release 1.4's replay gives release
+                                       1.3's outputs in every cycle
+``make lp-formal-replay-bad``          The same miter with the gap gate blind to ``load_eoe`` and the
+                                       threshold gate open at every word, which must fail
+=====================================  ==============================================================
+
+Both proofs compare with release 1.3's copy of the unit, built apart by
+``make lp-released-sources``, and stop if that copy holds a release 1.4 patch.
+They run in functional mode: with ``scan_en`` high a gate is open and its
+register shifts, which the scan simulation covers. The replay proof starts
+the registers without a reset alike in both releases; with independent
+starts it did not end within 300 s.
+
+Sign-off's mutants on release 1.4's top (run ``lp-11``) are 29 of 30 and 19 of
+20, with 28 of 30 by the locked bench alone; the survivors are 11 and 91, as
+in release 1.3. The scan simulation passes through all eight chains with the
+new gates (their test enable on ``scan_en``).
