@@ -63,6 +63,23 @@ gdr_top_100,setup_slack_ns,0.5179
 gdr_top_100,synth_cells,9721
 gdr_top_100,timed_endpoints,29935
 gdr_top_100,wire_length_um,1.48848e+06
+gdr_top_100_lp,bench_chain_depth,40
+gdr_top_100_lp,bench_event_cycles,174.6
+gdr_top_100_lp,bench_first_kept_latency,48
+gdr_top_100_lp,cell_area_um2,215296
+gdr_top_100_lp,core_area_um2,5.2265e+06
+gdr_top_100_lp,die_area_um2,5.41033e+06
+gdr_top_100_lp,excepted_endpoints,44
+gdr_top_100_lp,exceptions,16
+gdr_top_100_lp,first_kept_latency_over_depth,8
+gdr_top_100_lp,hold_slack_ns,0.061879
+gdr_top_100_lp,max_delays_ns,138
+gdr_top_100_lp,period_ns,10
+gdr_top_100_lp,power_mw,136.614
+gdr_top_100_lp,setup_slack_ns,0.453597
+gdr_top_100_lp,synth_cells,9627
+gdr_top_100_lp,timed_endpoints,29983
+gdr_top_100_lp,wire_length_um,1.49211e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48
