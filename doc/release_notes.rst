@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the 100 MHz grade of release 1.3 with its power recovered: the
+same function, ports, pin order, outline, partition and targets, and the
+standard-cell power of the whole block on sign-off's workload 10.3% lower
+(58.03 to 52.07 mW), idle 21% lower (23.47 to 18.58 mW). Its RTL is release
+1.3's with the patches in ``grades/100_lp``: the sector input's word
+register, and the event number, gap count and threshold copy, load through
+clock gates (*Gustine-DR specification*, section Release 1.4). Its top is
+rebuilt by the top's stages with the settings of
+``flow/gdr_top/low_power.tcl`` on release 1.2's partition, which is kept
+because its clock tree is already leaves of 32 registers behind gates and it
+signs off at 10 ns as built (run record *Release 1.4: power and area of the
+100 MHz grade*). Its sign-off
+configuration is ``signoff/gdr_top_100_lp.toml``, with a frozen table against
+release 1.3's routed top for ports, pins, pin order and outline. The top's
+cell area (215,296 um2) did not fall by the 10% asked and is open.
+
+Releases 1.2 and 1.3 stay as they are and still build with ``make signoff``
+and ``make grade-signoff``; the flow's changes take effect only under release
+1.4's settings, and their final DEFs are byte for byte those of run ``rc-5``.
+
+========================  =======  ==================================================
+Run                       Commit   Result
+========================  =======  ==================================================
+``rc-6``, checkout A      78e91b2  ``make signoff``: release 1.2 again, its final
+                                   DEFs byte for byte those of ``rc-5``; gdr_chain
+                                   (28 checks), gdr_top (30) and gdr_top_saturate
+                                   (31) SIGNOFF PASS, ECO tests and checks pass
+``rc-6``, checkout A      78e91b2  ``make grade-signoff`` after it: release 1.3
+                                   again, its final DEF byte for byte that of
+                                   ``rc-5``; gdr_chain_100 (28) and gdr_top_100
+                                   (31) SIGNOFF PASS, tests and checks pass
+``rc-6``, checkout B      78e91b2  ``make grade-signoff`` for release 1.3's layout
+                                   (the same DEF; its sign-off fails on the frozen
+                                   table alone, with no release 1.2 top in this
+                                   checkout), then ``make lp-signoff``:
+                                   gdr_top_100_lp (31) SIGNOFF PASS, 17 test
+                                   targets, checks, power by kind and idle power
+                                   pass; final DEF 5ddbee7f, that of ``lp-11``
+``release-top-100-lp-1``  e3c472d  ``signoff run --release`` on checkout B's build:
+                                   gdr_top_100_lp SIGNOFF PASS, 32 checks, record
+                                   and frozen table included
+``lp-handoff-1``          e3c472d  ``make lp-handoff`` on checkout B's build: 32
+                                   files, check-views PASS
+``ci-9``                  78e91b2  CI from a fresh clone with an empty HOME: 18
+                                   passed, 0 failed, 1,574 s (beside the clean
+                                   runs)
+========================  =======  ==================================================
+
+Nothing changes at the ports: the word register holds the last valid word
+while the fitter is idle, which the event buffer does not write again.
+
 Release 1.3
 -----------
 
@@ -12,7 +66,7 @@ which names the path in a timing report that called for it, and its top is
 rebuilt by the top's own stages on release 1.2's partition, which signs off
 at 10 ns as built (run record *The 100 MHz grade*). Its sign-off
 configurations are ``signoff/gdr_chain_100.toml`` and
-``signoff/gdr_top_100.    ml``, the top's with a frozen table against release
+``signoff/gdr_top_100.toml``, the top's with a frozen table against release
 1.2's routed top for ports, pins, pin order and outline.
 
 ========================  =======  ==================================================

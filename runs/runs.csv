@@ -83,3 +83,18 @@ release-chain-100-1,2026-12-26,6b7ed1a,gdr_chain_100,eco,1.599,0.000,0.070,0,0,2
 release-top-100-1,2026-12-26,6b7ed1a,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"signoff run --release on the build of rc-5, the 100 MHz grade's top: SIGNOFF PASS, 32 checks with the record and the frozen table"
 ci-7,2026-12-26,6b7ed1a,both,,,,,,,,"CI from a fresh clone with an empty HOME at the release commit of 1.3: 16 passed, 0 failed, 937 s"
 ci-8,2026-12-26,4707068,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing commit of release 1.3: 16 passed, 0 failed, 791 s"
+lp-1,2026-12-26,5831f2b+,gdr_top_100_lp,route,,,,0,,,"release 1.4's first layout: word gate, input regions, clkbuf_8 trees and gate leaves, decaps, trim to the partitions; sign-off's timing fails the clock-pin slew at tt (243 ps on the gates' clkbuf_8 leaves, 1,057 pins)"
+lp-2,2026-12-26,5831f2b+,gdr_top_100_lp,eco,-0.385,-0.499,0.061,0,0,211598,"gates' leaves back on clkbuf_16; the top's workload power 26.31 -> 21.32 mW; s_axi_aresetn to s_axi_wready misses setup through a delay cell of the tree stage's hold repair"
+lp-3,2026-12-26,fc1d947+,gdr_top_100_lp,eco,,,,0,,,"tree ends to the partitions at the tree stage too: 21.37 mW, no gain; antenna violation at u_chain2/stall after the ECO's reroute (ratio 758, at most 400)"
+lp-4,2026-12-26,fc1d947+,gdr_top_100_lp,route,,,,0,,,"clock gates from synthesis for 108 bits: the taps' target 0.6 ns later and 58 clock pins over 150 ps at tt; not kept"
+lp-5,2026-12-26,fc1d947+,gdr_top_100_lp,eco,-0.287,-0.287,,0,0,212990,"clkbuf_1 trim cells: 1,212 padding cells for 1.87 mW, no gain, not kept; the decaps were lost to remove_fillers in the stages after routing"
+lp-6,2026-12-26,fc1d947+,gdr_top_100_lp,eco,-0.341,-0.697,,0,0,212504,"placement without the buffers that the placer's timing iterations kept: 21.15 mW"
+lp-8,2026-12-26,fc1d947+,gdr_top_100_lp,route,-0.059,-0.059,-0.043,0,,,"dont_touch on the reset mask's nets and cells: the tree stage's hold repair still put a delay cell on s_axi_rvalid's path; not kept"
+lp-10,2026-12-26,fc1d947+,gdr_top_100_lp,eco,0.537,0.000,0.034,0,0,214961,"count gates (patch 20), padding behind the gates, the reset mask's hold left to the ECO round: 20.53 mW, the block 52.25 mW (-9.96%); SIGNOFF FAIL on the record only"
+lp-11,2026-12-26,fc1d947+,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"lp-10 with the nets buffered again after placement (the code of 78e91b2): 20.35 mW, the block 52.07 mW (-10.3%), idle 18.58 mW; SIGNOFF FAIL on the record only"
+rc-6,2026-12-26,78e91b2,both,eco,,,,,,,"checkout A: make signoff SIGNOFF_FLAGS=--record from a clean checkout; final DEFs b3aa59f4, eb5ea528, 3bb2479d as in rc-5; gdr_chain, gdr_top, gdr_top_saturate SIGNOFF PASS, ECO tests and checks pass"
+rc-6,2026-12-26,78e91b2,gdr_top_100,eco,0.518,0.000,0.065,0,0,213734,"checkout A after make signoff: make grade-signoff; final DEF 383259bf as in rc-5; gdr_chain_100 and gdr_top_100 SIGNOFF PASS, 13 test targets and checks pass"
+rc-6,2026-12-26,78e91b2,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"checkout B: make grade-signoff for release 1.3's layout (same DEF; its sign-off fails on the frozen table only, no release 1.2 top there), then make lp-signoff: SIGNOFF PASS, 17 test targets, checks, power kinds and idle power pass; final DEF 5ddbee7f as in lp-11"
+ci-9,2026-12-26,78e91b2,both,,,,,,,,"CI from a fresh clone with an empty HOME, beside the clean runs: 18 passed, 0 failed, 1574 s"
+release-top-100-lp-1,2026-12-26,e3c472d,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"signoff run --release on checkout B's build of rc-6: SIGNOFF PASS, 32 checks with the record and the frozen table"
+lp-handoff-1,2026-12-26,e3c472d,both,,,,,,,,"make lp-handoff on checkout B's build of rc-6: 32 files, check-views PASS against gdr_chain_100 and gdr_top_100_lp"
