@@ -616,7 +616,7 @@ register shifts, which the scan simulation covers. The replay proof starts
 the registers without a reset alike in both releases; with independent
 starts it did not end within 300 s.
 
-Sign-off's mutants on release 1.4's top (run ``lp-11``) are 29 of 30 and 19 of
+Sign-off's mutants on release 1.4's top (run ``rc-6``) are 29 of 30 and 19 of
 20, with 28 of 30 by the locked bench alone; the survivors are 11 and 91, as
 in release 1.3. The scan simulation passes through all eight chains with the
 new gates (their test enable on ``scan_en``).
