@@ -215,7 +215,10 @@ grade's patches, and G6 and G7 from the review of release 1.3.
      - ``make grade-signoff`` of run ``rc-5`` ran in the checkout where
        ``make signoff`` had just run.
      - Minor
-     - Release 1.4's clean run builds release 1.2 in a clean checkout of its
-       own, and releases 1.3 and 1.4 in a second one, one after the other,
-       since release 1.4's sign-off freezes its top against release 1.3's.
+     - Kept, and said plainly: each release's sign-off freezes its top
+       against the release before it, so a release needs that release's
+       routed top in its checkout. Run ``rc-6`` signs off releases 1.2 and
+       1.3 in one clean checkout, and builds release 1.3's layout and signs
+       off release 1.4 in a second; there release 1.3's own sign-off fails on
+       its frozen table alone, for lack of release 1.2's top.
      - Run ``rc-6``
