@@ -50,6 +50,8 @@ Run                       Commit   Result
 ``ci-9``                  78e91b2  CI from a fresh clone with an empty HOME: 18
                                    passed, 0 failed, 1,574 s (beside the clean
                                    runs)
+``ci-10``                 262b75c  CI again at the landing commit: 18 passed, 0
+                                   failed, 1,412 s
 ========================  =======  ==================================================
 
 Nothing changes at the ports: the word register holds the last valid word

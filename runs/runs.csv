@@ -98,3 +98,4 @@ rc-6,2026-12-26,78e91b2,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"checkou
 ci-9,2026-12-26,78e91b2,both,,,,,,,,"CI from a fresh clone with an empty HOME, beside the clean runs: 18 passed, 0 failed, 1574 s"
 release-top-100-lp-1,2026-12-26,e3c472d,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"signoff run --release on checkout B's build of rc-6: SIGNOFF PASS, 32 checks with the record and the frozen table"
 lp-handoff-1,2026-12-26,e3c472d,both,,,,,,,,"make lp-handoff on checkout B's build of rc-6: 32 files, check-views PASS against gdr_chain_100 and gdr_top_100_lp"
+ci-10,2026-12-26,262b75c,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing commit of release 1.4: 18 passed, 0 failed, 1412 s"

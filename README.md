@@ -92,6 +92,7 @@ Open, none of which fails a sign-off check:
 - DRC density is checked over the whole die only.
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
+- CI takes about 24 minutes with release 1.4's tests and function checks, over its 20-minute aim.
 - `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench.
 
 ## Documents
