@@ -89,7 +89,9 @@ lp-3,2026-12-26,fc1d947+,gdr_top_100_lp,eco,,,,0,,,"tree ends to the partitions 
 lp-4,2026-12-26,fc1d947+,gdr_top_100_lp,route,,,,0,,,"clock gates from synthesis for 108 bits: the taps' target 0.6 ns later and 58 clock pins over 150 ps at tt; not kept"
 lp-5,2026-12-26,fc1d947+,gdr_top_100_lp,eco,-0.287,-0.287,,0,0,212990,"clkbuf_1 trim cells: 1,212 padding cells for 1.87 mW, no gain, not kept; the decaps were lost to remove_fillers in the stages after routing"
 lp-6,2026-12-26,fc1d947+,gdr_top_100_lp,eco,-0.341,-0.697,,0,0,212504,"placement without the buffers that the placer's timing iterations kept: 21.15 mW"
+lp-7,2026-12-26,fc1d947+,gdr_top_100_lp,cts,,,,,,,"stopped: the sources were rebuilt under the run, then the tree stage stopped on a check of the reset input delay, which showed that the timer already counts the forwarded clock at the tree stage; that adjustment was dropped"
 lp-8,2026-12-26,fc1d947+,gdr_top_100_lp,route,-0.059,-0.059,-0.043,0,,,"dont_touch on the reset mask's nets and cells: the tree stage's hold repair still put a delay cell on s_axi_rvalid's path; not kept"
+lp-9,2026-12-26,fc1d947+,gdr_top_100_lp,eco,,,-0.043,0,,,"stopped in the ECO round: the fill-clearing procedure had been lost from the setup in an edit; restored, and the run repeated as lp-11"
 lp-10,2026-12-26,fc1d947+,gdr_top_100_lp,eco,0.537,0.000,0.034,0,0,214961,"count gates (patch 20), padding behind the gates, the reset mask's hold left to the ECO round: 20.53 mW, the block 52.25 mW (-9.96%); SIGNOFF FAIL on the record only"
 lp-11,2026-12-26,fc1d947+,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"lp-10 with the nets buffered again after placement (the code of 78e91b2): 20.35 mW, the block 52.07 mW (-10.3%), idle 18.58 mW; SIGNOFF FAIL on the record only"
 rc-6,2026-12-26,78e91b2,both,eco,,,,,,,"checkout A: make signoff SIGNOFF_FLAGS=--record from a clean checkout; final DEFs b3aa59f4, eb5ea528, 3bb2479d as in rc-5; gdr_chain, gdr_top, gdr_top_saturate SIGNOFF PASS, ECO tests and checks pass"
