@@ -12,14 +12,20 @@ CHECK_TOP ?= gdr_top
 CHECK_CHAIN ?= gdr_chain
 CHECK_DOC_SUFFIX ?=
 CHECK_DOC_TITLE ?=
+# The partition's build folder (gdr_chain_sp for release 1.5's layout), and the sign-off
+# name whose runs give its parasitics to the flat inputs
+CHECK_CHAIN_BUILD ?= gdr_chain
+CHECK_CHAIN_PARASITICS ?= $(CHECK_CHAIN_BUILD)
 # The synthesized netlist that the top's layout was built from (an ECO's starts from the released top's)
 CHECK_TOP_SYNTH ?= build/gdr_top/synth.v
-LEVEL_BUILD_gdr_chain := gdr_chain
+LEVEL_BUILD_gdr_chain = $(CHECK_CHAIN_BUILD)
 LEVEL_BUILD_gdr_top = $(CHECK_TOP)
+# The folder that holds both levels' builds, for the cell counts of another checkout's run
+CHECK_ROOT ?= build
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
-        checks test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim test-scan-mask \
-        test-scan-capture checks-tests signoff
+        checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-hold-buffers test-ir-sum \
+        test-scan-sim test-scan-mask test-scan-capture checks-tests signoff
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -33,7 +39,8 @@ endef
 # Netlists and parasitics of both levels, routed where the final database exists
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
-	PNR="$(PNR)" python3 scripts/flat_inputs.py --out $(FLAT_INPUTS) --top $(CHECK_TOP)
+	PNR="$(PNR)" python3 scripts/flat_inputs.py --out $(FLAT_INPUTS) --top $(CHECK_TOP) \
+	  --chain-build $(CHECK_CHAIN_BUILD) --chain-signoff $(CHECK_CHAIN_PARASITICS)
 
 # One session for each mode and corner
 flat-sessions: flat-inputs
@@ -53,7 +60,7 @@ CELL_RUNS := $(CHECKS_BUILD)/cells
 define cell_session
 	@rm -rf $(2); mkdir -p $(2)
 	@echo "== cells of $(1)"
-	@CELLS_LEVEL=$(1) CELLS_DB=build/$(LEVEL_BUILD_$(1))/final.odb CELLS_OUT=$(2) $(if $(3),CELLS_EDIT=$(3)) \
+	@CELLS_LEVEL=$(1) CELLS_DB=$(CHECK_ROOT)/$(LEVEL_BUILD_$(1))/final.odb CELLS_OUT=$(2) $(if $(3),CELLS_EDIT=$(3)) \
 	  $(PNR) -log $(2)/session.log scripts/cell_kinds.tcl > /dev/null \
 	  || { tail -n 20 $(2)/session.log; echo "cell session $(1) stopped"; }
 endef
@@ -76,15 +83,18 @@ flat-clocks: flat-sessions cell-sessions
 	  --title "Gustine-DR clock report$(CHECK_DOC_TITLE)"
 
 cell-kinds: cell-sessions
-	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_top=$(CHECK_TOP_SYNTH) --report $(CHECKS_BUILD)/cell_kinds.txt \
+	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
+	  --synth gdr_top=$(CHECK_TOP_SYNTH) --report $(CHECKS_BUILD)/cell_kinds.txt \
 	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)" \
 	  --title "Gustine-DR cell counts$(CHECK_DOC_TITLE)"
 
 hold-buffers:
-	python3 scripts/check_hold_buffers.py --def gdr_top=build/$(CHECK_TOP)/final.def --report $(CHECKS_BUILD)/hold_buffers.txt
+	python3 scripts/check_hold_buffers.py --chain-build $(CHECK_CHAIN_BUILD) --def gdr_top=build/$(CHECK_TOP)/final.def \
+	  --report $(CHECKS_BUILD)/hold_buffers.txt
 
 ir-sum:
-	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --chain $(CHECK_CHAIN) --report $(CHECKS_BUILD)/ir_sum.txt
+	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --chain $(CHECK_CHAIN) --chain-build $(CHECK_CHAIN_BUILD) \
+	  --report $(CHECKS_BUILD)/ir_sum.txt
 
 scan-sim: flat-inputs
 	SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v \
@@ -125,13 +135,30 @@ test-cell-kinds: tests/cases/stray_flop.tcl
 	$(call cell_session,gdr_chain,$(CHECKS_TESTS)/stray_flop/gdr_chain,tests/cases/stray_flop.tcl)
 	$(call cell_session,gdr_top,$(CHECKS_TESTS)/stray_flop/gdr_top)
 	$(call expect_failure,stray_flop,python3 scripts/cell_kinds.py --cells $(CHECKS_TESTS)/stray_flop \
+	  --synth gdr_top=$(CHECK_TOP_SYNTH) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
 	  --report $(CHECKS_TESTS)/stray_flop.txt,^FAIL gdr_chain: stray_flop .* fits no kind)
+
+# The top's cell session with one counter flop moved to a unit that the table does not know
+UNIT_TEST_CELLS := $(CHECKS_TESTS)/unknown_unit
+
+test-cell-units: cell-sessions tests/cases/unknown_unit.sed
+	@rm -rf $(UNIT_TEST_CELLS); mkdir -p $(UNIT_TEST_CELLS)/gdr_top
+	@cp -r $(CELL_RUNS)/gdr_chain $(UNIT_TEST_CELLS)/
+	@cp $(CELL_RUNS)/gdr_top/source.txt $(UNIT_TEST_CELLS)/gdr_top/
+	@for file in instances.tsv nets.tsv; do \
+	  sed -f tests/cases/unknown_unit.sed $(CELL_RUNS)/gdr_top/$$file > $(UNIT_TEST_CELLS)/gdr_top/$$file; \
+	  if cmp -s $(CELL_RUNS)/gdr_top/$$file $(UNIT_TEST_CELLS)/gdr_top/$$file; then \
+	    echo "FAIL unknown_unit: the edit changed nothing in $$file"; exit 1; fi; \
+	done
+	$(call expect_failure,unknown_unit,python3 scripts/cell_kinds.py --cells $(UNIT_TEST_CELLS) \
+	  --synth gdr_top=$(CHECK_TOP_SYNTH) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
+	  --report $(CHECKS_TESTS)/unknown_unit.txt,^FAIL gdr_top: u_debug\.clear_seen.* no row claims)
 
 HOLD_TEST_DEF := $(CHECKS_TESTS)/delay_cells.def
 
 test-hold-buffers: tests/cases/hold_buffers_delay_cells.sed
 	@mkdir -p $(CHECKS_TESTS)
-	@chain_def=build/gdr_chain/final.def; test -f $$chain_def || chain_def=build/gdr_chain/place.def; \
+	@chain_def=build/$(CHECK_CHAIN_BUILD)/final.def; test -f $$chain_def || chain_def=build/$(CHECK_CHAIN_BUILD)/place.def; \
 	sed -f tests/cases/hold_buffers_delay_cells.sed $$chain_def > $(HOLD_TEST_DEF)
 	$(call expect_failure,delay_cells,python3 scripts/check_hold_buffers.py --def gdr_chain=$(HOLD_TEST_DEF) \
 	  --report $(CHECKS_TESTS)/delay_cells.txt,^FAIL hold-buffer share)
@@ -183,8 +210,8 @@ test-scan-capture: flat-inputs tests/cases/scan_capture_skipped.sed tests/cases/
 	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(STUCK_ENABLE_NETLIST) \
 	  --work $(CHECKS_TESTS)/scan_enable_stuck,^FAIL [0-9]+ scan flops stay in shift in capture)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-hold-buffers test-ir-sum test-scan-sim \
-                test-scan-mask test-scan-capture
+TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-hold-buffers test-ir-sum \
+                test-scan-sim test-scan-mask test-scan-capture
 
 checks-tests:
 	@passed=0; failed=0; \

@@ -26,6 +26,14 @@ HANDOFF_ROOT_gdr_top_100_lp = $(CURDIR)/$(GRADE_ROOT)
 HANDOFF_VIEWS_TARGET_gdr_top_100_lp := grade-views
 HANDOFF_PREPARE_gdr_top_100_lp := grade-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
+# The partition that is handed off, from its own build folder (gdr_chain_sp for release 1.5's
+# layout). Its constraints session opens build/gdr_chain under its root, so another folder
+# is linked there in a root of its own.
+HANDOFF_CHAIN_BUILD ?= gdr_chain
+HANDOFF_CHAIN_DIR := build/$(HANDOFF_CHAIN_BUILD)
+HANDOFF_CHAIN_VIEWS := $(HANDOFF_CHAIN_DIR)/views
+HANDOFF_CHAIN_OWN_ROOT := $(filter-out gdr_chain,$(HANDOFF_CHAIN_BUILD))
+HANDOFF_CHAIN_ROOT := $(if $(HANDOFF_CHAIN_OWN_ROOT),$(CURDIR)/$(HANDOFF_WORK)/chain_root,$(CURDIR))
 
 .PHONY: top-views-handoff handoff handoff-package check-views test-check-views
 
@@ -43,7 +51,8 @@ $(TOP_VIEWS)/views.done: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_SETU
 	@touch $@
 
 # Build both levels and their views, then package and check them
-handoff: chain-views chain-gds $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_VIEWS_TARGET_$(HANDOFF_TOP))
+handoff: $(HANDOFF_CHAIN_VIEWS)/views.done $(HANDOFF_CHAIN_DIR)/final.gds $(HANDOFF_TOP_BUILD)/final.gds \
+  $(HANDOFF_VIEWS_TARGET_$(HANDOFF_TOP))
 	@$(MAKE) --no-print-directory handoff-package
 	@$(MAKE) --no-print-directory check-views
 
@@ -52,32 +61,36 @@ handoff: chain-views chain-gds $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_VIEWS_TA
 # arrival, so each level and mode is also written out resolved on its final layout.
 # Views at tt go along where they exist.
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
-HANDOFF_FILES = $(HANDOFF_TOP_BUILD)/final.gds $(CHAIN_BUILD)/final.gds \
-  $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF_TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(CHAIN_VIEWS)/gdr_chain_$(corner).lib $(CHAIN_VIEWS)/gdr_chain_$(corner).spef \
+HANDOFF_FILES = $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_CHAIN_DIR)/final.gds \
+  $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(HANDOFF_CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF_TOP_VIEWS)/gdr_top.v \
+  $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).spef \
     $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).lib $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).spef) \
   $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) doc/pin_order.csv
 
 handoff-package:
 	$(if $(HANDOFF_PREPARE_$(HANDOFF_TOP)),@$(MAKE) --no-print-directory $(HANDOFF_PREPARE_$(HANDOFF_TOP)))
-	@for file in $(HANDOFF_FILES) $(HANDOFF_TOP_BUILD)/final.odb $(CHAIN_BUILD)/final.odb; do \
+	@for file in $(HANDOFF_FILES) $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_CHAIN_DIR)/final.odb; do \
 	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef \
 	  $(HANDOFF)/sdc/source $(HANDOFF_WORK)/logs
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF)/gds/gdr_top.gds
-	cp $(CHAIN_BUILD)/final.gds $(HANDOFF)/gds/gdr_chain.gds
-	cp $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF)/lef/
-	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.lib $(CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
-	cp $(HANDOFF_TOP_VIEWS)/gdr_top.v $(CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
-	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.spef $(CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
+	cp $(HANDOFF_CHAIN_DIR)/final.gds $(HANDOFF)/gds/gdr_chain.gds
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top.lef $(HANDOFF_CHAIN_VIEWS)/gdr_chain.lef $(HANDOFF)/lef/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top.v $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
+	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.spef $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
 	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
+	$(if $(HANDOFF_CHAIN_OWN_ROOT),@mkdir -p $(HANDOFF_CHAIN_ROOT)/build)
+	$(if $(HANDOFF_CHAIN_OWN_ROOT),@ln -sfn $(CURDIR)/constraints $(HANDOFF_CHAIN_ROOT)/constraints)
+	$(if $(HANDOFF_CHAIN_OWN_ROOT),@ln -sfn $(CURDIR)/$(HANDOFF_CHAIN_DIR) $(HANDOFF_CHAIN_ROOT)/build/gdr_chain)
 	@for level in gdr_chain gdr_top; do \
 	  for mode in func shift capture; do \
 	    echo "== $$level constraints, $$mode"; \
-	    root=$(CURDIR); if [ $$level = gdr_top ]; then root=$(HANDOFF_ROOT); fi; \
+	    root=$(HANDOFF_CHAIN_ROOT); if [ $$level = gdr_top ]; then root=$(HANDOFF_ROOT); fi; \
 	    FLOW_ROOT=$$root SDC_LEVEL=$$level SDC_MODE=$$mode SDC_OUT=$(HANDOFF)/sdc/$${level}_$$mode.sdc \
 	      $(PNR) -log $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log scripts/handoff_sdc.tcl > /dev/null \
 	      || { tail -n 20 $(HANDOFF_WORK)/logs/sdc_$${level}_$$mode.log; echo "handoff: $$level $$mode constraints failed"; exit 1; }; \
@@ -87,7 +100,7 @@ handoff-package:
 	@# List every file with its size and checksum
 	@commit=$$(git rev-parse --short HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi; \
-	{ echo "Gustine-DR hand-off, written by make handoff at commit $$commit, top from $(HANDOFF_TOP_BUILD)"; \
+	{ echo "Gustine-DR hand-off, written by make handoff at commit $$commit, top from $(HANDOFF_TOP_BUILD)$(if $(HANDOFF_CHAIN_OWN_ROOT), and partition from $(HANDOFF_CHAIN_DIR))"; \
 	  echo "sha256 bytes file"; \
 	  cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
 	    echo "$$(sha256sum "$$file" | cut -d' ' -f1) $$(stat -c %s "$$file") $$file"; \
@@ -98,7 +111,7 @@ handoff-package:
 # The views against the layout and the routed timing
 check-views:
 	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
-	  --chain-signoff $(HANDOFF_CHAIN_SIGNOFF) --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
+	  --chain-build $(HANDOFF_CHAIN_BUILD) --chain-signoff $(HANDOFF_CHAIN_SIGNOFF) --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
 
 # Each bad view must stop the check, for the reason given
 VIEWS_TESTS := $(HANDOFF_WORK)/tests
@@ -115,7 +128,8 @@ test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed
 	  test -f $(HANDOFF)/$$file || { echo "FAIL $$name: no $(HANDOFF)/$$file, run make handoff first"; failed=$$((failed + 1)); continue; }; \
 	  sed -f $$edit $(HANDOFF)/$$file > $$bad; \
 	  if cmp -s $(HANDOFF)/$$file $$bad; then echo "FAIL $$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
-	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) --work $(VIEWS_TESTS)/$$name \
+	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
+	      --chain-build $(HANDOFF_CHAIN_BUILD) --work $(VIEWS_TESTS)/$$name \
 	      --report $(VIEWS_TESTS)/$$name.txt "$$option$$bad" > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed on a bad input"; failed=$$((failed + 1)); \
 	  elif grep -Eq "$$expected" $$log; then \

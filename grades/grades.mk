@@ -19,6 +19,9 @@ GRADE_SIGNOFF_LAYOUT := build/signoff_$(GRADE_TOP)_layout
 GRADE_CHECKS := build/checks_$(GRADE)
 GRADE_DOC_SUFFIX := _$(GRADE)
 GRADE_DOC_TITLE := , $(GRADE) MHz grade
+# The partition that the checks and the hand-off read: its sign-off name and its build folder
+GRADE_CHECK_CHAIN := gdr_chain_$(GRADE)
+GRADE_CHAIN_BUILD := gdr_chain
 # Settings that a later release of the grade adds to the flow's own
 GRADE_FLOW_ENV :=
 include grades/formal.mk
@@ -73,9 +76,9 @@ grade-tests: grade-sources
 
 # The project's checks on the grade's top, into a folder of their own
 grade-checks:
-	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=gdr_chain_$(GRADE) \
-	  CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=$(GRADE_DOC_SUFFIX) CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v \
-	  CHECK_DOC_TITLE="$(GRADE_DOC_TITLE)"
+	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=$(GRADE_CHECK_CHAIN) \
+	  CHECK_CHAIN_BUILD=$(GRADE_CHAIN_BUILD) CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=$(GRADE_DOC_SUFFIX) \
+	  CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v CHECK_DOC_TITLE="$(GRADE_DOC_TITLE)"
 
 # Smaller delay cells on the register reset's output mask, after the ECO round
 grade-mask-outputs: grade-root
@@ -104,7 +107,8 @@ grade-holes: grade-root
 
 # The grade's hand-off, packaged and checked as make handoff does release 1.2's
 grade-handoff:
-	@$(GRADE_ENV) $(MAKE) --no-print-directory handoff HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHAIN_SIGNOFF=gdr_chain_$(GRADE)
+	@$(GRADE_ENV) $(MAKE) --no-print-directory handoff HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHAIN_SIGNOFF=$(GRADE_CHECK_CHAIN) \
+	  HANDOFF_CHAIN_BUILD=$(GRADE_CHAIN_BUILD)
 
 # The grade's top views, one session for each corner
 grade-views: grade-root

@@ -52,10 +52,10 @@ def read_components(path):
     raise ValueError(f"{path}: no COMPONENTS section")
 
 
-def logged_hold_buffers(level):
+def logged_hold_buffers(build):
     """Hold buffers that repair reported inserting, from the level's logs."""
     total = 0
-    for log in sorted(glob.glob(f"build/{level}/logs/*.log")):
+    for log in sorted(glob.glob(f"build/{build}/logs/*.log")):
         with open(log, errors="replace") as stream:
             for line in stream:
                 found = re.search(r"Inserted (\d+) hold buffers", line)
@@ -69,7 +69,10 @@ def main():
     parser.add_argument("--def", dest="defs", action="append", metavar="LEVEL=DEF",
                         help="a level's DEF; default the final DEF, or the placed one before routing")
     parser.add_argument("--report", default="build/checks/hold_buffers.txt")
+    parser.add_argument("--chain-build", default="gdr_chain",
+                        help="build folder of the partition: gdr_chain, or a later layout of it (gdr_chain_sp)")
     args = parser.parse_args()
+    builds = {"gdr_chain": args.chain_build, "gdr_top": "gdr_top"}
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
     given = dict(item.split("=", 1) for item in args.defs or [])
@@ -92,9 +95,9 @@ def main():
     for level, copies in COPIES.items():
         path = given.get(level)
         if path is None:
-            path = f"build/{level}/final.def"
+            path = f"build/{builds[level]}/final.def"
             if not os.path.isfile(path):
-                path = f"build/{level}/place.def"
+                path = f"build/{builds[level]}/place.def"
         try:
             components = read_components(path)
         except (OSError, ValueError) as error:
@@ -120,7 +123,7 @@ def main():
                 resized += 1
                 level_hold += cells[master]["area"]
         say(f"{level:10} {path:28} {copies:6d} {count:7d} {area:11.1f} {named:6d} {resized:6d} {level_hold:9.1f}")
-        say(f"{'':10} repair logs report {logged_hold_buffers(level)} hold buffers inserted")
+        say(f"{'':10} repair logs report {logged_hold_buffers(builds[level])} hold buffers inserted")
         total_area += copies * area
         hold_area += copies * level_hold
 

@@ -65,8 +65,10 @@ def main():
                         help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
     parser.add_argument("--chain", default="gdr_chain",
                         help="sign-off name of the partition: gdr_chain, or a grade's (gdr_chain_100)")
+    parser.add_argument("--chain-build", default="gdr_chain",
+                        help="build folder of the partition: gdr_chain, or a later layout of it (gdr_chain_sp)")
     args = parser.parse_args()
-    builds = {"gdr_chain": "gdr_chain", "gdr_top": args.top}
+    builds = {"gdr_chain": args.chain_build, "gdr_top": args.top}
     names = {"gdr_chain": args.chain, "gdr_top": args.top}
 
     given = dict(item.split("=", 1) for item in args.report_json or [])

@@ -772,15 +772,15 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_signed_off(handoff, signoff_dir, top, chain, fail, say):
+def check_signed_off(handoff, signoff_dir, top, chain, chain_build, fail, say):
     """The packaged layouts and partition views must be those that the sign-off runs passed."""
     packaged = {
         f"build/{top}/final.gds": "gds/gdr_top.gds",
-        "build/gdr_chain/final.gds": "gds/gdr_chain.gds",
-        "build/gdr_chain/views/gdr_chain.lef": "lef/gdr_chain.lef",
+        f"build/{chain_build}/final.gds": "gds/gdr_chain.gds",
+        f"build/{chain_build}/views/gdr_chain.lef": "lef/gdr_chain.lef",
     }
     for corner in ALL_CORNERS:
-        packaged[f"build/gdr_chain/views/gdr_chain_{corner}.lib"] = f"lib/gdr_chain_{corner}.lib"
+        packaged[f"build/{chain_build}/views/gdr_chain_{corner}.lib"] = f"lib/gdr_chain_{corner}.lib"
     digests = {source: sha256(os.path.join(handoff, target)) for source, target in packaged.items()
                if os.path.isfile(os.path.join(handoff, target))}
     matched = set()
@@ -821,9 +821,12 @@ def corner_files(values, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff", help="the hand-off folder to check")
-    parser.add_argument("--chain-db", default="build/gdr_chain/final.odb")
-    parser.add_argument("--chain-views", default="build/gdr_chain/views",
-                        help="where the partition's views were written, with each corner's constraints")
+    parser.add_argument("--chain-build", default="gdr_chain",
+                        help="build folder of the partition: gdr_chain, or a later layout of it (gdr_chain_sp)")
+    parser.add_argument("--chain-db", help="default: the final database in the partition's build folder")
+    parser.add_argument("--chain-views",
+                        help="where the partition's views were written, with each corner's constraints; "
+                        "default: views in the partition's build folder")
     parser.add_argument("--chain-lef", help="default: the hand-off's")
     parser.add_argument("--chain-lib", action="append", metavar="CORNER=FILE", help="default: the hand-off's")
     parser.add_argument("--signoff", default="build/signoff", help="the whole sign-off runs' folders")
@@ -835,6 +838,9 @@ def main():
     parser.add_argument("--report", default="build/handoff_work/check_views.txt")
     parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
     args = parser.parse_args()
+    chain_dir = os.path.join("build", args.chain_build)
+    args.chain_db = args.chain_db or os.path.join(chain_dir, "final.odb")
+    args.chain_views = args.chain_views or os.path.join(chain_dir, "views")
 
     lines, failures = [], []
 
@@ -880,7 +886,7 @@ def main():
         finish(args.report, lines, failures)
 
     say("== sign-off runs")
-    check_signed_off(handoff, args.signoff, args.top, args.chain_signoff, fail, say)
+    check_signed_off(handoff, args.signoff, args.top, args.chain_signoff, args.chain_build, fail, say)
 
     # Partition: LEF against GDS and netlist
     signals = {}

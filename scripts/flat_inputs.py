@@ -48,7 +48,7 @@ def copy(source, target):
     shutil.copyfile(source, target)
 
 
-def prepare(level, build, out_dir, pnr):
+def prepare(level, build, signoff_name, out_dir, pnr):
     final_db = f"build/{build}/final.odb"
     stage = "routed" if os.path.isfile(final_db) else "placed"
     database = final_db if stage == "routed" else f"build/{build}/place.odb"
@@ -62,7 +62,7 @@ def prepare(level, build, out_dir, pnr):
 
     # Take sign-off's own parasitics where a run matches the layout
     # They are copied, because a new run empties its folder first.
-    runs = signoff_runs(build, def_path, entry["def_sha256"]) if stage == "routed" else []
+    runs = signoff_runs(signoff_name, def_path, entry["def_sha256"]) if stage == "routed" else []
     if runs:
         folder = runs[0]
         copy(os.path.join(folder, "layout", "final.v"), os.path.join(level_dir, "netlist.v"))
@@ -95,12 +95,17 @@ def main():
     parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
     parser.add_argument("--top", default="gdr_top",
                         help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
+    parser.add_argument("--chain-build", default="gdr_chain",
+                        help="build folder of the partition: gdr_chain, or a later layout of it (gdr_chain_sp)")
+    parser.add_argument("--chain-signoff",
+                        help="sign-off name of the runs whose parasitics the partition takes; default its build folder")
     args = parser.parse_args()
     if not args.pnr:
         sys.exit("flat_inputs: FAIL no router command (PNR)")
 
-    builds = {"gdr_chain": "gdr_chain", "gdr_top": args.top}
-    sources = {level: prepare(level, builds[level], args.out, args.pnr) for level in LEVELS}
+    builds = {"gdr_chain": args.chain_build, "gdr_top": args.top}
+    names = {"gdr_chain": args.chain_signoff or args.chain_build, "gdr_top": args.top}
+    sources = {level: prepare(level, builds[level], names[level], args.out, args.pnr) for level in LEVELS}
     for level, entry in sources.items():
         for name in ["netlist.v"] + [corner + ".spef" for corner in CORNERS]:
             if not os.path.isfile(os.path.join(args.out, level, name)):
