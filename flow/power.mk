@@ -21,7 +21,8 @@ POWER_SDC ?= constraints/gdr_top_func.sdc
 POWER_OUT ?= $(POWER_BUILD)/$(POWER_TOP_NAME)-$(RUN)
 POWER_TESTS := $(POWER_OUT)/tests
 
-.PHONY: power-trace power-kinds idle-power test-power-kinds test-idle-power
+.PHONY: power-trace power-kinds power-kinds-chain idle-power test-power-kinds test-power-kinds-chain \
+        test-idle-power
 
 # One router session: $(call power_session,NAME,LOG,SCRIPT,SETTINGS)
 define power_session
@@ -49,15 +50,15 @@ power-kinds: power-trace
 	python3 scripts/power_kinds.py $(POWER_KINDS_ARGS) \
 	  --report $(POWER_OUT)/power_kinds.txt --excerpt $(POWER_OUT)/power_kinds.rst
 
-# Bad inputs: $(call power_failure,NAME,COMMAND,EXPECTED)
+# Bad inputs: $(call power_failure,NAME,COMMAND,EXPECTED[,FOLDER])
 define power_failure
-	@mkdir -p $(POWER_TESTS)
-	@if $(2) > $(POWER_TESTS)/$(1).log 2>&1; then \
+	@mkdir -p $(or $(4),$(POWER_TESTS))
+	@if $(2) > $(or $(4),$(POWER_TESTS))/$(1).log 2>&1; then \
 	  echo "FAIL $(1): the check passed on a bad input"; exit 1; \
-	elif grep -Eq "$(3)" $(POWER_TESTS)/$(1).log; then \
-	  echo "ok   $(1): $$(grep -Em1 "$(3)" $(POWER_TESTS)/$(1).log | cut -c1-110)"; \
+	elif grep -Eq "$(3)" $(or $(4),$(POWER_TESTS))/$(1).log; then \
+	  echo "ok   $(1): $$(grep -Em1 "$(3)" $(or $(4),$(POWER_TESTS))/$(1).log | cut -c1-110)"; \
 	else \
-	  echo "FAIL $(1): failed, but not on '$(3)' (see $(POWER_TESTS)/$(1).log)"; exit 1; \
+	  echo "FAIL $(1): failed, but not on '$(3)' (see $(or $(4),$(POWER_TESTS))/$(1).log)"; exit 1; \
 	fi
 endef
 
@@ -80,6 +81,49 @@ test-power-kinds: power-trace tests/cases/power_unclassified_cell.sed
 	  $(subst gdr_chain=$(POWER_CHAIN_SIGNOFF),gdr_chain=$(POWER_TESTS)/no_signoff,$(POWER_KINDS_ARGS)) \
 	  --report $(POWER_TESTS)/missing_power_table.txt \
 	  --excerpt $(POWER_TESTS)/missing_power_table.rst,^FAIL gdr_chain: .*No such file.*instances.tsv)
+
+# Partition power by kind and by register group
+# The partition's own cell session gives every net's driver and loads, which place each
+# cell in a register group. Give POWER_CHAIN_BUILD and POWER_CHAIN_SIGNOFF, or POWER_ROOT,
+# to measure another build.
+CHAIN_POWER_OUT ?= $(POWER_BUILD)/gdr_chain-$(RUN)
+CHAIN_POWER_CELLS := $(CHAIN_POWER_OUT)/cells
+CHAIN_POWER_TESTS := $(CHAIN_POWER_OUT)/tests
+
+power-kinds-chain:
+	$(call power_session,cells of gdr_chain,$(CHAIN_POWER_CELLS)/session.log,scripts/cell_kinds.tcl,\
+	  CELLS_LEVEL=gdr_chain CELLS_DB=$(POWER_CHAIN_BUILD)/final.odb CELLS_OUT=$(CHAIN_POWER_CELLS))
+	python3 scripts/power_chain.py --cells $(CHAIN_POWER_CELLS) --synth $(POWER_CHAIN_BUILD)/synth.v \
+	  --signoff $(POWER_CHAIN_SIGNOFF) --run $(RUN) --report $(CHAIN_POWER_OUT)/power_chain.txt \
+	  --excerpt $(CHAIN_POWER_OUT)/power_chain.rst
+
+# A register renamed out of every group in the cell session and the power table, and a
+# cell session without its nets
+CHAIN_BAD_CELLS := $(CHAIN_POWER_TESTS)/unclaimed_register
+CHAIN_BAD_SIGNOFF := $(CHAIN_POWER_TESTS)/unclaimed_register_signoff
+CHAIN_NO_NETS := $(CHAIN_POWER_TESTS)/no_nets
+
+test-power-kinds-chain: power-kinds-chain tests/cases/power_unclaimed_register.sed
+	@rm -rf $(CHAIN_BAD_CELLS) $(CHAIN_BAD_SIGNOFF) $(CHAIN_NO_NETS)
+	@mkdir -p $(CHAIN_BAD_CELLS) $(CHAIN_BAD_SIGNOFF)/power $(CHAIN_NO_NETS)
+	@cp $(CHAIN_POWER_CELLS)/source.txt $(CHAIN_POWER_CELLS)/instances.tsv $(CHAIN_NO_NETS)/
+	@cp $(CHAIN_POWER_CELLS)/source.txt $(CHAIN_BAD_CELLS)/
+	@cp $(POWER_CHAIN_SIGNOFF)/report.json $(CHAIN_BAD_SIGNOFF)/
+	@for pair in $(CHAIN_POWER_CELLS)/instances.tsv:$(CHAIN_BAD_CELLS)/instances.tsv \
+	  $(CHAIN_POWER_CELLS)/nets.tsv:$(CHAIN_BAD_CELLS)/nets.tsv $(POWER_CHAIN_BUILD)/synth.v:$(CHAIN_BAD_CELLS)/synth.v \
+	  $(POWER_CHAIN_SIGNOFF)/power/instances.tsv:$(CHAIN_BAD_SIGNOFF)/power/instances.tsv; do \
+	  source=$${pair%%:*}; copy=$${pair#*:}; \
+	  sed -f tests/cases/power_unclaimed_register.sed $$source > $$copy; \
+	  if cmp -s $$source $$copy; then echo "FAIL unclaimed_register: the edit changed nothing in $$source"; exit 1; fi; \
+	done
+	$(call power_failure,unclaimed_register,python3 scripts/power_chain.py --cells $(CHAIN_BAD_CELLS) \
+	  --synth $(CHAIN_BAD_CELLS)/synth.v --signoff $(CHAIN_BAD_SIGNOFF) --run $(RUN) \
+	  --report $(CHAIN_POWER_TESTS)/unclaimed_register.txt \
+	  --excerpt $(CHAIN_POWER_TESTS)/unclaimed_register.rst,^FAIL gdr_chain: spare_q\[0\].* no row claims,$(CHAIN_POWER_TESTS))
+	$(call power_failure,no_nets,python3 scripts/power_chain.py --cells $(CHAIN_NO_NETS) \
+	  --synth $(POWER_CHAIN_BUILD)/synth.v --signoff $(POWER_CHAIN_SIGNOFF) --run $(RUN) \
+	  --report $(CHAIN_POWER_TESTS)/no_nets.txt \
+	  --excerpt $(CHAIN_POWER_TESTS)/no_nets.rst,^FAIL gdr_chain: .*No such file.*nets.tsv,$(CHAIN_POWER_TESTS))
 
 # Idle power
 # Both netlists are written from the final databases and simulated idle after reset. The

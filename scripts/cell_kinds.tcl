@@ -299,6 +299,40 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# Write the driver and loads of every signal net
+# A port drives its net when it is an input, and loads it otherwise.
+set out [open [file join $out_dir nets.tsv] w]
+puts $out [join {net driver loads} "\t"]
+set net_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $pin
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers "port:[$bterm getName]"
+    } else {
+      lappend loads "port:[$bterm getName]"
+    }
+  }
+  if {[llength $drivers] > 1} {
+    error "cell_kinds: $level: [$net getName] has [llength $drivers] drivers"
+  }
+  set driver [expr {[llength $drivers] ? [lindex $drivers 0] : "-"}]
+  puts $out [join [list [$net getName] $driver [expr {[llength $loads] ? [join $loads " "] : "-"}]] "\t"]
+  incr net_count
+}
+close $out
+puts "cell_kinds: $net_count signal nets"
+
 # Write the routed wire of every clock net by layer
 # The decoded segments must add up to the length that the database gives.
 set out [open [file join $out_dir clock_wires.tsv] w]

@@ -136,6 +136,7 @@ sign-off function checks of the ECO and of releases 1.3 and 1.4.
 | `make grade-tests` | The grade's tests |
 | `make grade-handoff` | The grade's views in `build/handoff/`, checked |
 | `make lp-signoff` | Release 1.4 on release 1.3's build, signed off, with power by kind and idle power |
+| `make power-kinds-chain` | The partition's sign-off power by cell kind and register group (`POWER_ROOT` names another build) |
 | `make lp-tests` | Release 1.4's tests |
 | `make lp-handoff` | Release 1.4's views in `build/handoff/`, checked |
 | `make handoff` | Views in `build/handoff/`, checked by `make check-views` |
