@@ -35,6 +35,15 @@ report_checks -path_delay max -scenes $ss -group_path_count 50 -format end -digi
   > [report_path place_setup_ends.rpt]
 report_checks -path_delay max -scenes $ss -digits 3
 
+# Add spare cells where the settings ask for them, in the stage boxes that they
+# land in, before the boxes are released
+if {[info exists spare_mix]} {
+  source flow/lib/spares.tcl
+  add_spares [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+  global_connect
+  check_placement
+}
+
 # Release the stage boxes
 # The placer keeps every cell outside a box that is not in it, so clock and repair buffers
 # added later would be pushed into the spine. The U is set by now, and the cells stay put.

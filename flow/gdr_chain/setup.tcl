@@ -70,3 +70,8 @@ set hold_margin 0.12
 # Routing
 set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 set diode_cell sky130_fd_sc_hd__diode_2
+
+# Settings of a later release, which add to the above
+if {[info exists ::env(CHAIN_SETTINGS)] && $::env(CHAIN_SETTINGS) ne ""} {
+  source $::env(CHAIN_SETTINGS)
+}

@@ -192,3 +192,25 @@ proc forwarded_clock_buffers {} {
   }
   return $buffers
 }
+
+# The spare gates' enables, held at 1 while the tree is balanced and trimmed,
+# so that their branches are timed and lined up like every other gated branch.
+# Function holds them shut.
+proc spare_gate_enables {} {
+  get_pins -quiet spare_clock_*/GATE
+}
+
+proc open_spare_gates {} {
+  set pins [spare_gate_enables]
+  if {[llength $pins]} {
+    set_case_analysis 1 $pins
+    puts "clock: [llength $pins] spare gates timed as open"
+  }
+}
+
+proc shut_spare_gates {} {
+  set pins [spare_gate_enables]
+  if {[llength $pins]} {
+    unset_case_analysis $pins
+  }
+}

@@ -241,6 +241,7 @@ detailed_placement
 set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc
+open_spare_gates
 estimate_parasitics -placement
 
 # Estimate the wires from a trial global route. Placement estimates put the
@@ -359,6 +360,8 @@ if {[info exists clock_trim_to_partitions]} {
   puts [format "cts: tree ends brought to the partitions' arrival, %.3f ns" $taps_arrival]
 }
 balance "tree ends" [tree_ends] $taps_arrival
+
+shut_spare_gates
 
 # Keep the whole tree as balanced
 # Timing repair otherwise resizes and moves tree buffers, which undoes the balance.

@@ -87,6 +87,15 @@ repair_design -slew_margin 10 -cap_margin 10 -case_ports
 detailed_placement
 check_placement -verbose
 
+# Add spare cells where the settings ask for them, in the regions that they
+# land in
+if {[info exists spare_mix]} {
+  source [file join $flow_dir .. lib spares.tcl]
+  add_spares [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet]
+  global_connect
+  check_placement -verbose
+}
+
 save_stage place 1
 
 # timing at the slow corner

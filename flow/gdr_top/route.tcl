@@ -127,6 +127,7 @@ save_stage detail
 set chain_slow_lib [dict get $chain_libs $slow_corner]
 set slow_rules [file join $::rules_dir rules.openrcx.sky130A.[dict get $::corner_rc $slow_corner].calibre]
 extract_parasitics -ext_model_file $slow_rules -for_timing
+open_spare_gates
 set arrivals [dict create]
 foreach end [tree_ends] {
   dict set arrivals [$end getName] [cell_arrival $end]
@@ -165,6 +166,7 @@ dict for {name arrival} $arrivals {
   }
 }
 close $plan
+shut_spare_gates
 puts [format "route: tree ends from %.3f to %.3f ns at %s" [tcl::mathfunc::min {*}[dict values $arrivals]] $target \
   $slow_corner]
 foreach name $forwarded {

@@ -1,0 +1,16 @@
+# gdr_top settings of release 1.5
+
+# Release 1.4's settings
+source [file join [file dirname [info script]] low_power.tcl]
+
+# Spare cells
+# A cluster sits over each unit of the top with registers of its own (each
+# sector's input, event buffer and replay, the FIFOs, merger, each sector's
+# counters and the registers), four more around the counters and registers, where control
+# changes land, and more wherever a register is still over 140 um from a
+# cluster. The routed top holds every register within 150 um.
+source [file join [file dirname [info script]] .. lib spare_mix.tcl]
+set spare_cover_radius 140.0
+set spare_unit_pattern {^u_counters\.g_sector\\\[\d\\\]|^u_sector\d\.u_[a-z]+|^u_[a-z_]+}
+set spare_unit_min 16
+set spare_control {{u_registers.* u_counters.*} 4 40.0}
