@@ -10,6 +10,9 @@ SYNTH = $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl
 PNR_TOOL := laypnr
 PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 
+# Router hooks that the flow's scripts call by name, given as PNR_HOOKS
+PNR_HOOKS = $(TOOLS_DIR)/route_hooks.tcl
+
 # Equivalence of a netlist with its RTL: $(EQUIV) reads the EQUIV_* variables from the
 # environment, and exits 0 if equal, 1 if not, 2 without an answer.
 EQUIV_TOOL := eqcheck
