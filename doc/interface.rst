@@ -209,7 +209,9 @@ Offset   Register          Access  Reset   Contents
 0x00     THRESHOLD         RW      3       Bits 2:0, duplicate threshold in layers, 2 to 4
 0x04     SECTOR_ENABLE     RW      0xF     Bit K enables sector K
 0x08     CHAIN_DEPTH       RO      D       Number of chain stages
-0x0C     COUNTER_CLEAR     WO      \       Writing 1 to bit K clears both counters of sector K
+0x0C     COUNTER_CLEAR     WO, RO  0       Writing 1 to bit K clears both counters of sector K.
+                                           Reads 0 up to release 1.5. From release 1.6, bit K
+                                           reads 1 while OVERFLOW_COUNT K is not zero
 0x10+4K  EVENT_COUNT K     RO      0       Events received by sector K, 32 bits, saturating
 0x20+4K  OVERFLOW_COUNT K  RO      0       Tracks of sector K lost to overflow, 32 bits, saturating
 =======  ================  ======  ======  ====================================================
@@ -221,7 +223,11 @@ Register rules:
 * THRESHOLD and SECTOR_ENABLE are held in byte 0. A write with ``wstrb[0]``
   = 0 changes nothing and returns OKAY.
 * COUNTER_CLEAR is also held in byte 0, so a clear needs ``wstrb[0]`` = 1.
-  A read of COUNTER_CLEAR returns 0 with OKAY.
+  A read of COUNTER_CLEAR returns OKAY with the value that the table gives
+  for the release. From release 1.6 each status bit is derived from its
+  counter, so a clear, an increment, a core reset and a read at one edge act
+  on it as on the counter (see *Gustine-DR specification*, section Release
+  1.6).
 * A write to a read-only register, whatever its strobes, and any access to
   an address that is not listed returns SLVERR and changes nothing. The
   address is decoded in full, so an offset that is not a multiple of four

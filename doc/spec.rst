@@ -515,3 +515,56 @@ set in ``flow/gdr_top/low_power.tcl``:
   highest, away from the block pins, whose sites antenna repair needs.
 * Placement pads every cell whose npc shapes can break npc.2 beside a
   neighbour (and2_0 and conb_1), as derived from the kit's cells.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 is a metal-only ECO on release 1.5's routed top that changes the
+function of one register. A read of COUNTER_CLEAR returns the overflow status
+of the four sectors: bit K is 1 exactly when OVERFLOW_COUNT K is not zero,
+and the other bits read 0. Writes to COUNTER_CLEAR, the counters and every
+other register, port and timing are those of release 1.4. Releases up to 1.5
+read 0 at COUNTER_CLEAR. The RTL is release 1.4's with the patches in
+``eco/status``.
+
+===========================  ================================================
+Unit                         Change in release 1.6
+===========================  ================================================
+Counters                     Each sector has a status flop on the core clock,
+                             reset by the core reset, cleared at the edge
+                             where the sector's clear acts, and otherwise set
+                             when the counter's load enable is high, which
+                             past the reset and the clear means an overflow
+                             increment. The output
+                             ``overflow_status`` holds the four flops
+Registers                    The read multiplexer returns
+                             ``{28'd0, overflow_status}`` at COUNTER_CLEAR
+Top                          ``overflow_status`` runs from the counters to
+                             the registers
+===========================  ================================================
+
+The status flop follows its counter's clear and increment at every edge.
+Since the count stops at all ones and never wraps, the flop equals
+"OVERFLOW_COUNT K is not zero" in every reachable state. It runs on the core
+clock and not behind the overflow counter's clock gate, because the change is
+built from spare cells: scan flops with asynchronous reset, NAND2, NOR2, INV,
+MUX2 and AOI21.
+
+The status bit meets clears, increments, resets and reads as its counter does:
+
+====================================================  ========================================================
+Case                                                  Status bit
+====================================================  ========================================================
+Overflow increment while the count is 0               Rises at the edge where the count leaves 0
+COUNTER_CLEAR and an increment at the clear's edge    The clear wins, so the bit is 0 after that edge. A later
+                                                      increment sets it again
+Increment of a counter at all ones                    The count stays at all ones and the bit stays 1. A clear
+                                                      at the same edge gives 0
+Core reset                                            0 while the core reset is in effect. An increment at an
+                                                      edge in reset is lost. The register reset leaves the
+                                                      bit as it is
+Read of COUNTER_CLEAR and an increment at one edge    The read returns the bit from before the increment
+Read of COUNTER_CLEAR and a clear                     A read accepted at the commit edge of the clear or
+                                                      earlier returns the bit from before the clear, and a
+                                                      later read returns the bit after it
+====================================================  ========================================================
