@@ -5,12 +5,17 @@ module gdr_status_tb;
 
   import gdr_pkg::*;
 
+  localparam logic [7:0] ADDR_THRESHOLD = 8'h00;
   localparam logic [7:0] ADDR_ENABLE = 8'h04;
+  localparam logic [7:0] ADDR_DEPTH = 8'h08;
   localparam logic [7:0] ADDR_CLEAR = 8'h0C;
+  localparam logic [7:0] ADDR_EVENTS = 8'h10;
   localparam logic [7:0] ADDR_OVERFLOW = 8'h20;
 
   localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
   localparam int AXI_TIMEOUT = 40;
+  localparam int HOLD_EDGES = 4;
 
   // Clock and cycle count
   real period_ns = 10.0;
@@ -43,12 +48,14 @@ module gdr_status_tb;
   wire s_axi_wready;
   wire [1:0] s_axi_bresp;
   wire s_axi_bvalid;
+  logic s_axi_bready = 1'b1;
   logic [7:0] s_axi_araddr = '0;
   logic s_axi_arvalid = 1'b0;
   wire s_axi_arready;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
   wire s_axi_rvalid;
+  logic s_axi_rready = 1'b1;
 
   logic [63:0] fit_data [SECTORS];
   logic fit_valid [SECTORS];
@@ -76,14 +83,14 @@ module gdr_status_tb;
     .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(1'b1),
+    .s_axi_bready(s_axi_bready),
     .s_axi_araddr(s_axi_araddr),
     .s_axi_arvalid(s_axi_arvalid),
     .s_axi_arready(s_axi_arready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(1'b1),
+    .s_axi_rready(s_axi_rready),
     .fit0_data(fit_data[0]),
     .fit0_valid(fit_valid[0]),
     .fit0_eoe(fit_eoe[0]),
@@ -291,11 +298,13 @@ module gdr_status_tb;
     else if (sampled_bresp !== OKAY) fail($sformatf("write of %h: response %0d", addr, sampled_bresp));
   endtask
 
-  task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output longint accept_edge);
+  task automatic axi_read_response(logic [7:0] addr, output logic [31:0] data, output logic [1:0] response,
+                                   output longint accept_edge);
     int waited = 0;
     s_axi_araddr = addr;
     s_axi_arvalid = 1'b1;
     data = 'x;
+    response = 'x;
     accept_edge = -1;
     do begin
       @(reg_tick);
@@ -312,9 +321,106 @@ module gdr_status_tb;
       @(reg_tick);
       waited++;
     end while (sampled_rvalid !== 1'b1 && waited < AXI_TIMEOUT);
-    if (sampled_rvalid !== 1'b1) fail($sformatf("read of %h: no read response", addr));
-    else if (sampled_rresp !== OKAY) fail($sformatf("read of %h: response %0d", addr, sampled_rresp));
-    else data = sampled_rdata;
+    if (sampled_rvalid !== 1'b1) begin
+      fail($sformatf("read of %h: no read response", addr));
+      accept_edge = -1;
+    end else begin
+      data = sampled_rdata;
+      response = sampled_rresp;
+    end
+  endtask
+
+  task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output longint accept_edge);
+    logic [1:0] response;
+    axi_read_response(addr, data, response, accept_edge);
+    if (accept_edge >= 0 && response !== OKAY) begin
+      fail($sformatf("read of %h: response %0d", addr, response));
+      data = 'x;
+    end
+  endtask
+
+  // Read every listed offset, which must answer OKAY, and every other offset within three bytes or one
+  // address bit of it, which must answer SLVERR with data 0
+  task automatic read_decode();
+    logic [7:0] listed [$];
+    bit is_listed [logic [7:0]];
+    bit tried [logic [7:0]];
+    logic [31:0] data;
+    logic [1:0] response;
+    longint accept_edge;
+    for (int index = 0; index < 4; index++) listed.push_back(ADDR_THRESHOLD + 8'(4 * index));
+    for (int index = 0; index < 2 * SECTORS; index++) listed.push_back(ADDR_EVENTS + 8'(4 * index));
+    foreach (listed[index]) is_listed[listed[index]] = 1;
+
+    foreach (listed[index]) begin
+      logic [7:0] near [$];
+      for (int offset = 1; offset <= 3; offset++) near.push_back(listed[index] + 8'(offset));
+      for (int b = 0; b < 8; b++) near.push_back(listed[index] ^ (8'd1 << b));
+      axi_read(listed[index], data, accept_edge);
+      foreach (near[k]) begin
+        if (is_listed.exists(near[k]) || tried.exists(near[k])) continue;
+        tried[near[k]] = 1;
+        axi_read_response(near[k], data, response, accept_edge);
+        if (accept_edge >= 0 && (response !== SLVERR || data !== 32'd0))
+          fail($sformatf("read of unlisted offset %h answers response %0d with data %h, expected SLVERR with 0",
+                         near[k], response, data));
+      end
+    end
+    $display("[%0d] decode: %0d listed offsets answered OKAY and %0d unlisted ones SLVERR", cycle, listed.size(),
+             tried.num());
+  endtask
+
+  // Hold bready low after a write and offer a second write, which must wait until the response is taken
+  task automatic write_behind_response();
+    longint accept_edge;
+    @(reg_tick);
+    s_axi_bready = 1'b0;
+    axi_write(ADDR_ENABLE, 32'd0, accept_edge);
+
+    // Keep both valids up, as AXI requires, until the write is accepted
+    s_axi_awaddr = ADDR_THRESHOLD;
+    s_axi_wdata = 32'(THRESHOLD_RESET);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    repeat (HOLD_EDGES) begin
+      @(reg_tick);
+      if (sampled_bvalid !== 1'b1) fail("write response withdrawn while bready is low");
+      if (sampled_awready !== 1'b0 || sampled_wready !== 1'b0)
+        fail($sformatf("awready %b and wready %b while a write response waits for bready", sampled_awready,
+                       sampled_wready));
+    end
+
+    s_axi_bready = 1'b1;
+    axi_write(ADDR_THRESHOLD, 32'(THRESHOLD_RESET), accept_edge);
+    $display("[%0d] axi: a second write waited %0d register edges behind a write response", cycle, HOLD_EDGES);
+  endtask
+
+  // Hold rready low after a read and offer a read of another register, which must wait until the
+  // first read's data are taken
+  task automatic read_behind_response();
+    logic [31:0] data;
+    longint accept_edge;
+    @(reg_tick);
+    s_axi_rready = 1'b0;
+    axi_read(ADDR_THRESHOLD, data, accept_edge);
+    if (data !== 32'(THRESHOLD_RESET)) fail($sformatf("THRESHOLD reads %h, expected %0d", data, THRESHOLD_RESET));
+
+    s_axi_araddr = ADDR_DEPTH;
+    s_axi_arvalid = 1'b1;
+    repeat (HOLD_EDGES) begin
+      @(reg_tick);
+      if (sampled_rvalid !== 1'b1) fail("read response withdrawn while rready is low");
+      else if (sampled_rdata !== data || sampled_rresp !== OKAY)
+        fail($sformatf("read response changed to data %h response %0d while rready is low", sampled_rdata,
+                       sampled_rresp));
+      if (sampled_arready !== 1'b0) fail("arready while a read response waits for rready");
+    end
+
+    s_axi_rready = 1'b1;
+    axi_read(ADDR_DEPTH, data, accept_edge);
+    if (accept_edge >= 0 && data !== 32'(CHAIN_DEPTH))
+      fail($sformatf("CHAIN_DEPTH reads %h after a held read, expected %0d", data, CHAIN_DEPTH));
+    $display("[%0d] axi: a second read waited %0d register edges behind a read response", cycle, HOLD_EDGES);
   endtask
 
   // Read COUNTER_CLEAR and check it against the model at the accepting edge, and against the
@@ -489,6 +595,11 @@ module gdr_status_tb;
     @(reg_tick);
     check_counts("after reset", counts);
     for (int s = 0; s < SECTORS; s++) if (counts[s] != 0) fail($sformatf("sector %0d counts %0d after reset", s, counts[s]));
+
+    // Address decode and responses held by the master, with every count at 0
+    read_decode();
+    write_behind_response();
+    read_behind_response();
     model_on = 1;
 
     for (int s = 0; s < SECTORS; s++) begin

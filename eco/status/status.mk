@@ -16,14 +16,14 @@ MO_PERIOD := +period_ns=$(GRADE_PERIOD_NS)
 # Release 1.5 is release 1.4's RTL laid out again, so its RTL is release 1.4's copy
 MO_RELEASED_SRC := $(LP_BUILD)/src
 
-.PHONY: mo-sources mo-tests mo-model mo-model-bad mo-bench mo-bench-unit mo-bench-status mo-bench-bad \
-        mo-formal mo-formal-bad mo-bench-diff
+.PHONY: mo-sources mo-tests mo-model mo-model-bad mo-bench mo-bench-unit mo-bench-status mo-bench-status-bad \
+        mo-bench-bad mo-formal mo-formal-bad mo-bench-diff
 
 mo-sources:
 	@$(MAKE) --no-print-directory grade-sources $(MO_GRADE)
 
 # Every test target, then a summary that fails if any target failed
-MO_TEST_TARGETS := mo-model mo-model-bad mo-bench mo-bench-unit mo-bench-status mo-bench-bad \
+MO_TEST_TARGETS := mo-model mo-model-bad mo-bench mo-bench-unit mo-bench-status mo-bench-status-bad mo-bench-bad \
   mo-formal mo-formal-bad mo-bench-diff
 
 mo-tests: mo-sources lp-sources
@@ -112,6 +112,43 @@ endef
 mo-bench-status: mo-sources
 	$(call mo_status_files,$(MO_BUILD)/design.json,$(MO_STATUS_BUILD)/files.f)
 	@$(call mo_runs,status bench,gdr_status_tb,$(MO_STATUS_BUILD),$(MO_STATUS_SEEDS))
+
+# The status bench on a broken copy of the register file must fail with the given message
+# $(call mo_status_case,NAME,EXPECTED)
+MO_STATUS_BAD_BUILD := $(MO_BUILD)/bench_status_broken
+
+define mo_status_case
+	@mkdir -p $(MO_STATUS_BAD_BUILD)/$(1)
+	@sed -f tests/cases/$(1).sed $(MO_SRC)/rtl/gdr_registers.sv > $(MO_STATUS_BAD_BUILD)/$(1)/gdr_registers.sv
+	@if cmp -s $(MO_SRC)/rtl/gdr_registers.sv $(MO_STATUS_BAD_BUILD)/$(1)/gdr_registers.sv; then \
+	  echo "FAIL $(1): the edit changed nothing"; exit 1; fi
+	@sed 's|^$(MO_SRC)/rtl/gdr_registers.sv$$|$(MO_STATUS_BAD_BUILD)/$(1)/gdr_registers.sv|' \
+	  $(MO_STATUS_BUILD)/files.f > $(MO_STATUS_BAD_BUILD)/$(1)/files.f
+	@grep -qx '$(MO_STATUS_BAD_BUILD)/$(1)/gdr_registers.sv' $(MO_STATUS_BAD_BUILD)/$(1)/files.f \
+	  || { echo "FAIL $(1): the file list does not name the broken copy"; exit 1; }
+	@log=$(MO_STATUS_BAD_BUILD)/$(1)/bench.log; \
+	$(SIM_BENCH) -f $(MO_STATUS_BAD_BUILD)/$(1)/files.f --top gdr_status_tb --seed 1 +seed=1 $(MO_PERIOD) \
+	  > $$log 2> $${log%.log}.err; \
+	if ! grep -q 'BENCH FAIL' $$log && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
+	  echo "FAIL $(1): the bench passed on a broken register file"; exit 1; \
+	elif grep -m1 '^BENCH FAIL cycle' $$log | grep -Eq "$(2)"; then \
+	  echo "ok   $(1): $$(grep -m1 '^BENCH FAIL cycle' $$log | cut -c1-120)"; \
+	else \
+	  echo "FAIL $(1): failed, but not first on '$(2)' ($$log)"; exit 1; \
+	fi
+endef
+
+mo-bench-status-bad: mo-sources
+	@echo "== mo bench-status-bad: the status bench on broken register files must fail"
+	$(call mo_status_files,$(MO_BUILD)/design.json,$(MO_STATUS_BUILD)/files.f)
+	$(call mo_status_case,registers_unaligned_read_okay,read of unlisted offset 19 answers response 0 with data)
+	$(call mo_status_case,registers_error_read_data,read of unlisted offset [0-9a-f]+ answers response 2 with data 00000028)
+	$(call mo_status_case,registers_aw_open_with_response,awready 1 and wready 0 while a write response waits for bready)
+	$(call mo_status_case,registers_b_dropped_without_bready,write response withdrawn while bready is low)
+	$(call mo_status_case,registers_ar_open_with_response,arready while a read response waits for rready)
+	$(call mo_status_case,registers_read_data_reloaded,read response changed to data 00000028 response 0 while rready is low)
+	$(call mo_status_case,registers_r_dropped_without_rready,read response withdrawn while rready is low)
+	@echo "mo-bench-status-bad: failed as it must"
 
 # Both benches on release 1.5's RTL, whose COUNTER_CLEAR reads 0, must fail at a COUNTER_CLEAR read
 MO_BAD_BUILD := $(MO_BUILD)/bench_released
