@@ -516,6 +516,59 @@ set in ``flow/gdr_top/low_power.tcl``:
 * Placement pads every cell whose npc shapes can break npc.2 beside a
   neighbour (and2_0 and conb_1), as derived from the kit's cells.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is release 1.4 laid out again at both levels with spare cells, so
+that a later change of function can be made in metal only. Its RTL, function,
+ports, pins, pin order, outline, chain depth, modes, registers and targets are
+release 1.4's. The partition is laid out again by its own stages with spares,
+and the top by release 1.4's settings with spares, on that partition.
+
+A cluster of spares is a fixed mix, from which one or two clusters build a
+register with reset and enable, a 2:1 select and a 4-input function:
+
+=================  ======  ===================================================
+Cell               Count   Use
+=================  ======  ===================================================
+sdfrtp_1           2       A register with asynchronous reset, in the scan
+                           chains
+nand2_1, nor2_1    2 each  Small functions, a 4-input AND or OR in pairs
+inv_1              2       Inversions, and a NAND2 or NOR2 into AND or OR
+mux2_1             1       A 2:1 select, or a register's enable around a flop
+a21oi_1            1       An AND-OR-invert, which merges a clear and a hold
+buf_2, buf_6       1 each  A weak and a strong driver for a longer new net
+conb_1             2       One ties the cluster's inputs, one is free for a
+                           constant
+diode_2            3       Antenna repair of the change's nets, since a new
+                           diode would change the base layers
+=================  ======  ===================================================
+
+The spare flops have D tied low and their reset tied inactive. Up to eight
+clusters within 600 um at the top, and all clusters of the partition, share a
+spare clock gate (sdlclkp) whose enable comes through a buffer of its own
+from ``scan_en``, with its test enable on ``scan_en`` too. The flops therefore
+shift in test and draw no clock power in function, and a change opens the
+gate by moving its enable from the buffer's short net to a cluster's high
+tie. The gate hangs on a leaf of the tree like every other gate, and the tree
+stage times it as open so that its branch is lined up with the others. The
+spare flops join the scan chains in front of the nearest core-clock flop.
+Other spares have their inputs on the cluster's low tie and their outputs
+open, and keep dont_touch.
+
+Clusters are placed by query after placement and legalized alone, while
+every other cell keeps its place: one on a register near the centre of each
+unit with 16 registers or more (each sector's input, event buffer, replay and
+FIFO, the merger, each sector's counters and the registers), four more
+around the counters and registers, where control changes land, and more on
+the farthest register until every register lies within 140 um at the top
+and 135 um in the partition. A cluster joins its anchor's region or stage
+box, unless the region is too small for it (a partition's reset register).
+The routed layout must hold every register within 150 um of a cluster, and
+eight free spare flops and forty free gates within 150 um of the counters
+and registers (``make sp-spares``). Release 1.6's change is mapped onto the
+placed spares before release 1.5 is signed off (``make mo-map``).
+
 Release 1.6
 ~~~~~~~~~~~
 

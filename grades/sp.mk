@@ -30,8 +30,9 @@ sp-chain-%: sp-chain-root
 	@$(SP_CHAIN_MAKE) chain-$*
 
 # The partition to its views: its stages, a timing run for the ECO round's
-# parasitics, whose verdict does not stop make, then the ECO round, GDS and views
-sp-partition: sp-chain-root
+# parasitics, whose verdict does not stop make, then the ECO round, GDS and
+# views. Its sign-off reads release 1.4's sources for the bench.
+sp-partition: sp-chain-root lp-sources
 	@$(SP_CHAIN_MAKE) chain-place chain-cts chain-route
 	-signoff run signoff/$(SP_CHAIN).toml -j $(THREADS) --only timing --out $(SP_CHAIN_SIGNOFF_LAYOUT)
 	@$(SP_CHAIN_MAKE) chain-eco chain-gds chain-views
@@ -46,7 +47,8 @@ SP_GRADE := GRADE_BUILD=$(SP_BUILD) GRADE_TOP=$(SP_TOP) GRADE_PATCHES="$(LP_PATC
   GRADE_COPY_START="// The search mask holds the sectors after the last one served." \
   GRADE_OWN_TESTS="$(GRADE_OWN_TESTS) lp-formal-input lp-formal-input-bad lp-formal-replay lp-formal-replay-bad" \
   GRADE_FINISH="grade-eco grade-gds grade-holes" GRADE_CHAIN_SIGNOFF=$(SP_CHAIN) \
-  CHAIN_BUILD=$(SP_CHAIN_BUILD) CHAIN_SIGNOFF_LAYOUT=$(SP_CHAIN_SIGNOFF_LAYOUT)
+  CHAIN_BUILD=$(SP_CHAIN_BUILD) CHAIN_SIGNOFF_LAYOUT=$(SP_CHAIN_SIGNOFF_LAYOUT) \
+  GRADE_CHECK_CHAIN=$(SP_CHAIN) GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
 
 SP_TARGETS := $(addprefix sp-,sources root tests checks views handoff holes $(GRADE_STAGES))
 
@@ -68,6 +70,7 @@ sp-signoff:
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route $(SP_GRADE)
 	-signoff run signoff/$(SP_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(SP_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(SP_GRADE)
+	$(MAKE) --no-print-directory sp-spares mo-map
 	@failed=""; \
 	signoff run signoff/$(SP_CHAIN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SP_CHAIN) \
 	  || failed="$$failed $(SP_CHAIN)"; \
@@ -82,3 +85,12 @@ sp-signoff:
 .PHONY: sp-finish
 sp-finish:
 	@$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(SP_GRADE)
+
+# Spare report of both levels: every register within 150 um of a cluster, and
+# the spares near the top's counters and registers
+.PHONY: sp-spares
+sp-spares:
+	@$(MAKE) --no-print-directory spare-report SPARE_LEVEL=gdr_chain SPARE_DEF=$(SP_CHAIN_BUILD)/final.def \
+	  SPARE_NEAR= SPARE_OUT=build/$(SP_TOP)/reports/spares_gdr_chain.txt
+	@$(MAKE) --no-print-directory spare-report SPARE_LEVEL=gdr_top SPARE_DEF=build/$(SP_TOP)/final.def \
+	  SPARE_OUT=build/$(SP_TOP)/reports/spares_gdr_top.txt

@@ -17,8 +17,8 @@ CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 TIE = re.compile(r"__conb_\d+$")
 DIODE = re.compile(r"__diode_\d+$")
 SPARE = re.compile(r"^spare_(\d+)_([a-z][a-z0-9]*)_(\d+)$")
-# A spare gate that a few clusters share, and the leaf buffers that the tree hangs below it
-SPARE_CLOCK = re.compile(r"^spare_clock_\d+(_leaf\d+)?$")
+# A spare gate that a few clusters share, its enable buffer, and the leaves and padding below it
+SPARE_CLOCK = re.compile(r"^spare_clock_\d+(_\w+)?$")
 FREE_COUNTED = {"flop", "clock gate", "logic"}
 SWAPPED = {"E", "W", "FE", "FW"}
 COMPONENT_KEYWORDS = {"PLACED", "FIXED", "COVER", "UNPLACED", "SOURCE", "REGION", "WEIGHT", "HALO",

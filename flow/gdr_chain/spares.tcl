@@ -9,3 +9,8 @@ set spare_cover_radius 135.0
 set spare_unit_pattern ""
 set spare_unit_min 0
 set spare_control {{} 0 0}
+
+# Spare gates
+# Up to four clusters within 300 um share a gate. One gate for the whole
+# partition drew less power, but its flops' clock pins reached 155 ps of slew
+# at tt in shift and their scan inputs missed hold (run sp-6).

@@ -31,6 +31,8 @@ set named {}
 foreach iterm [clock_sinks [[$block findBTerm clk] getNet]] {
   if {[[$iterm getMTerm] getName] ni $clock_pin_names} continue
   set pin [sta_pin $iterm]
+  # A spare flop behind a shut spare gate has no clock in function
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
   set late [get_property $pin arrival_max_rise]
   if {[is_partition_pin $iterm]} {
     set slew [get_property $pin slew_max_rise]

@@ -170,7 +170,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {$plain} {
-    gate_leaves $inst $clock_leaf_size $clock_leaf_span $clock_gate_cell $clock_leaf_buffer
+    set span $clock_leaf_span
+    if {[info exists spare_leaf_span] && [string match spare_clock_* [$inst getName]]} {
+      set span $spare_leaf_span
+    }
+    gate_leaves $inst $clock_leaf_size $span $clock_gate_cell $clock_leaf_buffer
   }
 }
 
@@ -336,9 +340,26 @@ dict for {inst cells} $nested {
   balance "branches of [$inst getName]," $cells
 }
 
+# A spare gate's branch, whose leaves span further, follows the leaf's other
+# gates and never sets their target: it set them 0.3 ns late, and the fitter
+# ports' input registers then missed hold by 0.28 ns (run sp-5).
 dict for {tap info} $tap_nets {
   if {[lindex $info 0] ni {gate nested}} continue
-  balance "gates of leaf [lindex $info 1]," [lmap iterm [clock_sinks $tap 0] { $iterm getInst }]
+  set gates [lmap iterm [clock_sinks $tap 0] { $iterm getInst }]
+  set spare_gates [lsearch -all -inline -glob [lmap inst $gates { $inst getName }] spare_clock_*]
+  if {![llength $spare_gates]} {
+    balance "gates of leaf [lindex $info 1]," $gates
+    continue
+  }
+  set others [lmap inst $gates { expr {[string match spare_clock_* [$inst getName]] ? [continue] : $inst} }]
+  set spares [lmap name $spare_gates { $block findInst $name }]
+  if {[llength $others]} {
+    balance "gates of leaf [lindex $info 1]," $others
+    routed_estimate
+    balance "spare gates of leaf [lindex $info 1]," $spares [tcl::mathfunc::max {*}[lmap inst $others { cell_arrival $inst }]]
+  } else {
+    balance "spare gates of leaf [lindex $info 1]," $spares
+  }
 }
 
 # Bring every tap to one arrival. The partition taps count their own tree, so they

@@ -14,3 +14,12 @@ set spare_cover_radius 140.0
 set spare_unit_pattern {^u_counters\.g_sector\\\[\d\\\]|^u_sector\d\.u_[a-z]+|^u_[a-z_]+}
 set spare_unit_min 16
 set spare_control {{u_registers.* u_counters.*} 4 40.0}
+
+# Spare gates and their leaves
+# Up to four clusters within 300 um share a gate, and the leaves behind a spare
+# gate span up to 300 um, since they switch only once an ECO opens the gate.
+# Eight clusters within 600 um left the gate driving six leaves across the
+# band, at 0.96 ns of slew (run sp-5).
+set spare_gate_span 300.0
+set spare_gate_clusters 4
+set spare_leaf_span 300.0

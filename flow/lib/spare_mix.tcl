@@ -26,5 +26,6 @@ set spare_region_min 2000.0
 
 # Spare gates: up to four clusters within 300 um share one
 set spare_gate_master sky130_fd_sc_hd__sdlclkp_1
+set spare_enable_master sky130_fd_sc_hd__buf_2
 set spare_gate_span 300.0
 set spare_gate_clusters 4

@@ -272,30 +272,39 @@ proc add_spare_cluster {index anchor clock_net scan_net} {
 # the spare flops untimed in every mode (run sp-1). A gate for each cluster
 # drew 2.7 uW each on the free-running clock (run sp-2), so a few clusters
 # share one.
+# The enable comes through a buffer of its own, so that an ECO that opens the
+# gate moves the enable off that buffer's short net and leaves scan_en's
+# branch, which may run on met4, as it is.
 proc add_spare_gate {index flops clock_net scan_net} {
-  global spare_gate_master
+  global spare_gate_master spare_enable_master
   set block [ord::get_db_block]
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster $spare_gate_master] spare_clock_$index]
+  set enable [odb::dbInst_create $block [[ord::get_db] findMaster $spare_enable_master] spare_clock_${index}_enable]
   set gated [odb::dbNet_create $block spare_clock_${index}_gated]
   $gated setSigType CLOCK
+  set test [odb::dbNet_create $block spare_clock_${index}_test]
+  spare_connect $enable A $scan_net
+  spare_connect $enable X $test
   spare_connect $gate CLK $clock_net
-  spare_connect $gate GATE $scan_net
+  spare_connect $gate GATE $test
   spare_connect $gate SCE $scan_net
   spare_connect $gate GCLK $gated
   foreach flop $flops {
     spare_connect $flop CLK $gated
   }
   lassign [centroid $flops] x y
-  $gate setLocation [spare_dbu $x] [spare_dbu $y]
-  $gate setPlacementStatus PLACED
   set group [[lindex $flops 0] getGroup]
   set region [[lindex $flops 0] getRegion]
-  if {$group ne "NULL"} {
-    $group addInst $gate
-  } elseif {$region ne "NULL"} {
-    $region addInst $gate
+  foreach inst [list $gate $enable] {
+    $inst setLocation [spare_dbu $x] [spare_dbu $y]
+    $inst setPlacementStatus PLACED
+    if {$group ne "NULL"} {
+      $group addInst $inst
+    } elseif {$region ne "NULL"} {
+      $region addInst $inst
+    }
   }
-  return $gate
+  return [list $gate $enable]
 }
 
 # Groups of clusters for the gates: each cluster joins the nearest group that
@@ -438,7 +447,7 @@ proc add_spares {clock_net scan_net} {
   foreach group [spare_gate_groups $clusters] {
     set flops [concat {*}[lmap cluster $group { dict get $cluster flop }]]
     set group_scan [[[lindex $flops 0] findITerm SCE] getNet]
-    lappend spares [add_spare_gate $index $flops $clock_net $group_scan]
+    lappend spares {*}[add_spare_gate $index $flops $clock_net $group_scan]
     incr index
   }
 
@@ -462,7 +471,7 @@ proc add_spares {clock_net scan_net} {
   foreach inst $spares {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $units}]
-    if {[regexp {^spare_(\d+_flop_|clock_)} [$inst getName]]} continue
+    if {[regexp {^spare_(\d+_flop_\d+|clock_\d+)$} [$inst getName]]} continue
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
