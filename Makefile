@@ -16,10 +16,16 @@ include flow/checks.mk
 include flow/npc.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/spares.mk
+include flow/metal_eco.mk
+include flow/picture.mk
 include eco/eco.mk
 include flow/gdr_top/saturate.mk
 include grades/grades.mk
 include grades/lp.mk
+include grades/sp.mk
+include eco/status/status.mk
+include grades/mo.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/clock.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)

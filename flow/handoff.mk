@@ -25,6 +25,10 @@ HANDOFF_PREPARE_gdr_top_100 := grade-root
 HANDOFF_ROOT_gdr_top_100_lp = $(CURDIR)/$(GRADE_ROOT)
 HANDOFF_VIEWS_TARGET_gdr_top_100_lp := grade-views
 HANDOFF_PREPARE_gdr_top_100_lp := grade-root
+# Release 1.6 (make mo-handoff), on release 1.5's partition
+HANDOFF_ROOT_gdr_top_100_mo = $(CURDIR)/$(MO_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_100_mo := mo-views
+HANDOFF_PREPARE_gdr_top_100_mo := mo-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 # The partition that is handed off, from its own build folder (gdr_chain_sp for release 1.5's
 # layout). Its constraints session opens build/gdr_chain under its root, so another folder

@@ -8,10 +8,14 @@ METAL_ECO_PATCHED ?= $(METAL_ECO_BUILD)/patched.def
 METAL_ECO_NETS ?= $(METAL_ECO_BUILD)/changed_nets.txt
 METAL_ECO_OUT ?= $(METAL_ECO_BUILD)/final.def
 METAL_ECO_ALLOWED ?= li1 mcon met1 via met2 via2 met3
+# The routed DEF before the change: a changed net that only gains pins and runs
+# outside the allowed layers keeps its wiring and gets a branch to its new pins
+METAL_ECO_BASE ?=
 # Settings of the top's scripts, such as FLOW_ROOT for a grade's folders
 METAL_ECO_FLOW_ENV ?=
 METAL_ECO_SCRATCH := $(METAL_ECO_BUILD)/scratch.def
 METAL_ECO_ROUTED := $(METAL_ECO_BUILD)/routed_scratch.def
+METAL_ECO_ROUTE_NETS := $(METAL_ECO_BUILD)/route_nets.txt
 METAL_ECO_LOGS := $(METAL_ECO_BUILD)/logs
 METAL_ECO_REPORTS := $(METAL_ECO_BUILD)/reports
 
@@ -27,7 +31,8 @@ $(METAL_ECO_SCRATCH): $(METAL_ECO_PATCHED) $(METAL_ECO_NETS) scripts/eco_hold_ne
 	@echo "== metal eco: hold"
 	@start=$$(date +%s); \
 	python3 scripts/eco_hold_nets.py --def $(METAL_ECO_PATCHED) --nets $(METAL_ECO_NETS) --tech-lef $(TECH_LEF) \
-	  --allowed-layers "$(METAL_ECO_ALLOWED)" --out $@ | tee $(METAL_ECO_LOGS)/hold.log || exit 1; \
+	  --allowed-layers "$(METAL_ECO_ALLOWED)" $(if $(METAL_ECO_BASE),--base $(METAL_ECO_BASE)) \
+	  --route-nets $(METAL_ECO_ROUTE_NETS) --out $@ | tee $(METAL_ECO_LOGS)/hold.log || exit 1; \
 	echo "metal eco hold took $$(( $$(date +%s) - start )) s" | tee -a $(METAL_ECO_LOGS)/runtimes.txt
 
 # Route the changed nets in the scratch DEF
@@ -35,7 +40,7 @@ $(METAL_ECO_ROUTED): $(METAL_ECO_SCRATCH) $(METAL_ECO_NETS) $(TOP_FLOW)/eco_rout
 	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_REPORTS)
 	@echo "== metal eco: route"
 	@start=$$(date +%s); \
-	$(METAL_ECO_FLOW_ENV) METAL_ECO_SCRATCH=$(METAL_ECO_SCRATCH) METAL_ECO_NETS=$(METAL_ECO_NETS) \
+	$(METAL_ECO_FLOW_ENV) METAL_ECO_SCRATCH=$(METAL_ECO_SCRATCH) METAL_ECO_NETS=$(METAL_ECO_ROUTE_NETS) \
 	METAL_ECO_ROUTED=$@ METAL_ECO_REPORTS=$(METAL_ECO_REPORTS) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -log $(METAL_ECO_LOGS)/route.log $(TOP_FLOW)/eco_route.tcl > /dev/null; status=$$?; \
 	grep "^eco_route" $(METAL_ECO_LOGS)/route.log; \

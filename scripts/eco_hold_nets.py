@@ -40,9 +40,38 @@ def even_rects(rect):
     raise ParseError(f"rectangle {rect} is one unit square")
 
 
-def special_statement(net, rects, vias):
+def component_places(text):
+    """Each placed component's origin, by name."""
+    places = {}
+    for entry in Section(text, "COMPONENTS").entries:
+        tokens = entry["tokens"]
+        for index, token in enumerate(tokens[:-4]):
+            if token in ("PLACED", "FIXED") and tokens[index + 1] == "(":
+                places[entry["name"]] = (int(tokens[index + 2]), int(tokens[index + 3]))
+    return places
+
+
+def branch_split(net, base_connections, places):
+    """A net that only gains pins: its old pins but one, which keep its wiring, and a
+    branch from that pin, the old pin nearest the new ones, to the new pins."""
+    new = [pin for pin in net.connections if pin not in base_connections]
+    old = [pin for pin in net.connections if pin in base_connections]
+    points = [places[instance] for instance, _ in new if instance in places]
+    if not new or not old or not points:
+        raise ParseError(f"net {net.name}: no branch can be split off")
+    x = sum(point[0] for point in points) / len(points)
+    y = sum(point[1] for point in points) / len(points)
+    anchor = min((pin for pin in old if pin[0] in places),
+                 key=lambda pin: abs(places[pin[0]][0] - x) + abs(places[pin[0]][1] - y))
+    return [pin for pin in old if pin != anchor], [anchor] + new
+
+
+def special_statement(net, rects, vias, connections=None):
     """The net as a special net with exactly the given shapes."""
     lines = net.header()
+    if connections is not None:
+        lines = [lines[0]] + [f"      ( {instance} {pin} )" for instance, pin in connections] + \
+            [line for line in lines[1:] if not line.strip().startswith("(")]
     lines = [line for line in lines if not line.strip().startswith("+ NONDEFAULTRULE")]
     for layer, x0, y0, x1, y1 in (piece for rect in rects for piece in even_rects(rect)):
         lines.append(f"      + ROUTED + RECT {layer} ( {x0} {y0} ) ( {x1} {y1} )")
@@ -60,6 +89,9 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--allowed-layers", default=ALLOWED_LAYERS,
                         help="layers, cuts included, that a changed net's old wiring may use")
+    parser.add_argument("--base", help="the routed DEF before the change, whose nets that only gain pins keep "
+                        "their wiring and get a branch to the new pins where it runs outside the allowed layers")
+    parser.add_argument("--route-nets", help="the nets that the router lays, branches included")
     parser.add_argument("--out", required=True, help="scratch DEF")
     args = parser.parse_args()
 
@@ -79,11 +111,27 @@ def main():
         raise ParseError("a changed net is a special net")
     allowed = set(args.allowed_layers.split())
 
-    # Check the changed nets' old wiring
+    # Check the changed nets' old wiring. A net whose old wiring runs outside the
+    # allowed layers and that only gains pins keeps that wiring, held, and the
+    # router lays a branch from its nearest old pin to the new ones.
     failures = []
+    branches = {}
+    base_nets = {}
+    places = {}
+    if args.base:
+        base_text = pathlib.Path(args.base).read_text()
+        base_nets = {net.name: net for net in read_nets(base_text)[1]}
+        places = component_places(text)
     for name in changed:
         outside = sorted(geometry.layers(by_name[name]) - allowed)
-        if outside:
+        if not outside:
+            continue
+        base = base_nets.get(name)
+        if base is not None and set(base.connections) <= set(by_name[name].connections):
+            branches[name] = branch_split(by_name[name], set(base.connections), places)
+            print(f"eco_hold_nets: net {name} keeps its wiring on {' '.join(outside)} and gets a branch to "
+                  f"{len(branches[name][1]) - 1} new pins from {' '.join(branches[name][1][0])}")
+        else:
             failures.append(f"FAIL net {name}: old wiring on {' '.join(outside)}, outside {args.allowed_layers}")
     for line in failures:
         print(line)
@@ -99,6 +147,12 @@ def main():
     rect_count = 0
     via_count = 0
     for net in nets:
+        if net.name in branches:
+            rects, vias = geometry.shapes(net)
+            held.append(special_statement(net, rects, vias, branches[net.name][0]))
+            rect_count += len(rects)
+            via_count += len(vias)
+            continue
         if net.name in changed:
             continue
         if net.wiring:
@@ -110,7 +164,14 @@ def main():
             raise ParseError(f"net {net.name} has {len(net.connections)} pins and no wiring, and is not listed")
         else:
             kept.append(net.text)
-    changed_text = ["\n".join(by_name[name].header()) + " ;\n" for name in changed]
+    changed_text = ["\n".join(by_name[name].header()) + " ;\n" for name in changed if name not in branches]
+    for name, (_, pins) in branches.items():
+        lines = [f"    - {name}__branch"] + [f"      ( {instance} {pin} )" for instance, pin in pins] + \
+            ["      + USE SIGNAL"]
+        changed_text.append("\n".join(lines) + " ;\n")
+    route_nets = [name for name in changed if name not in branches] + [f"{name}__branch" for name in branches]
+    if args.route_nets:
+        pathlib.Path(args.route_nets).write_text("\n".join(route_nets) + "\n")
     print(f"eco_hold_nets: {len(held)} nets held as special nets with {rect_count} rectangles and {via_count} vias")
     print(f"eco_hold_nets: {len(changed)} changed nets without wiring, {len(kept)} nets of one pin left as they are")
 
@@ -118,7 +179,7 @@ def main():
     special_body = text[special_section.body_start:special_section.body_end] + "".join(held)
     special_count = special_section.count + len(held)
     nets_body = "".join(kept + changed_text)
-    nets_count = len(kept) + len(changed)
+    nets_count = len(kept) + len(changed_text)
     replacements = sorted([
         (special_section.span, f"SPECIALNETS {special_count} ;\n{special_body}END SPECIALNETS"),
         (nets_section.span, f"NETS {nets_count} ;\n{nets_body}END NETS"),

@@ -79,13 +79,31 @@ def main():
             continue
         if net.wiring and net.name not in routed_special:
             problems.append(f"held net {net.name} is not a special net of the routed DEF")
+    branched = {name for name in changed if f"{name}__branch" in routed_by_name}
     for net in routed_nets:
-        if net.wiring and net.name not in changed:
+        if net.wiring and net.name not in changed and \
+                not (net.name.endswith("__branch") and net.name[:-len("__branch")] in branched):
             problems.append(f"the router wired net {net.name}, which is not listed")
 
     # Take each changed net's new wiring
     new_text = {}
+    new_wiring = {}
     for name in changed:
+        if name in branched:
+            # A net that kept its wiring takes its branch's wiring beside it
+            old, branch = patched_by_name[name], routed_by_name[f"{name}__branch"]
+            if name not in routed_special:
+                problems.append(f"changed net {name} kept no wiring beside its branch")
+                continue
+            if not branch.wiring:
+                problems.append(f"the branch of net {name} has no wiring in the routed DEF")
+                continue
+            outside = sorted(geometry.layers(branch) - allowed)
+            if outside:
+                problems.append(f"the branch of net {name} is routed on {' '.join(outside)}")
+            new_text[name] = "\n".join(old.header() + wiring_text(old) + wiring_text(branch)) + " ;\n"
+            new_wiring[name] = old.wiring + branch.wiring
+            continue
         if name not in patched_by_name or name not in routed_by_name:
             problems.append(f"changed net {name} is missing from the patched or the routed DEF")
             continue
@@ -100,6 +118,7 @@ def main():
         if outside:
             problems.append(f"changed net {name} is routed on {' '.join(outside)}")
         new_text[name] = "\n".join(old.header() + wiring_text(new)) + " ;\n"
+        new_wiring[name] = new.wiring
 
     if problems:
         for line in problems[:50]:
@@ -131,8 +150,7 @@ def main():
         if before.name != after.name:
             problems.append(f"net order changed at {before.name}")
         elif before.name in changed:
-            if sorted(after.connections) != sorted(before.connections) or \
-                    after.wiring != routed_by_name[after.name].wiring:
+            if sorted(after.connections) != sorted(before.connections) or after.wiring != new_wiring[after.name]:
                 problems.append(f"changed net {after.name} did not take its new wiring")
         elif before.text != after.text:
             problems.append(f"net {before.name} changed")
@@ -145,7 +163,7 @@ def main():
         return 1
 
     pathlib.Path(args.out).write_text(spliced)
-    paths = sum(len(paths) for name in changed for _, paths in routed_by_name[name].wiring)
+    paths = sum(len(paths) for name in changed for _, paths in new_wiring[name])
     print(f"eco_splice: {len(changed)} changed nets took {paths} paths, every other statement as it was")
     print(f"eco_splice: wrote {args.out}")
     return 0

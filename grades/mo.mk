@@ -1,0 +1,110 @@
+# Release 1.6: a metal-only change on release 1.5's routed top
+
+# The change's RTL and bench are eco/status's patches on release 1.4's sources
+# (eco/status/status.mk). Its layout starts from release 1.5's routed top: the
+# top's metal ECO stage maps the change onto the spare cells and reconnects
+# them, and the changed nets are routed on met1 to met3 with every other net
+# held (flow/metal_eco.mk). Synthesis of the patched RTL gives the netlist that
+# sign-off's equivalence compares the layout with.
+MO_ROOT := $(MO_BUILD)/root
+MO_TOP_BUILD := build/$(MO_TOP)
+MO_START := build/$(SP_TOP)
+MO_ECO_DIR := $(MO_TOP_BUILD)/eco
+MO_FLOW_ENV := FLOW_ROOT=$(CURDIR)/$(MO_ROOT) TOP_SETTINGS=$(CURDIR)/$(SP_TOP_SETTINGS) CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+MO_LAYOUT := $(MO_GRADE) GRADE_FLOW_ENV="TOP_SETTINGS=$(CURDIR)/$(SP_TOP_SETTINGS)" \
+  TOP_KEEP_MODULES=gdr_output_stage CHAIN_BUILD=$(SP_CHAIN_BUILD)
+MO_METAL := METAL_ECO_BUILD=$(MO_ECO_DIR) METAL_ECO_OUT=$(MO_TOP_BUILD)/final.def METAL_ECO_BASE=$(MO_START)/final.def \
+  METAL_ECO_FLOW_ENV="$(MO_FLOW_ENV)"
+MO_MAP := $(MO_START)/eco_map
+MO_LEFS = $(filter-out $(TOP_CHAIN_VIEWS)/gdr_chain.lef,$(TOP_GDS_LEFS)) $(SP_CHAIN_BUILD)/views/gdr_chain.lef
+
+.PHONY: mo-root mo-synth mo-map mo-eco mo-gds mo-masks mo-picture mo-signoff
+
+# The folder that the top's scripts run on: release 1.6's top with release 1.5's partition
+mo-root:
+	@mkdir -p $(MO_ROOT)/build $(MO_TOP_BUILD)/logs
+	@ln -sfn $(CURDIR)/constraints $(MO_ROOT)/constraints
+	@ln -sfn $(CURDIR)/doc $(MO_ROOT)/doc
+	@ln -sfn $(CURDIR)/$(SP_CHAIN_BUILD) $(MO_ROOT)/build/gdr_chain
+	@ln -sfn $(CURDIR)/$(MO_TOP_BUILD) $(MO_ROOT)/build/gdr_top
+
+# The patched RTL synthesized
+mo-synth: mo-sources mo-root
+	@$(MAKE) --no-print-directory grade-synth $(MO_LAYOUT)
+
+# Map the change onto release 1.5's spares, and fail where a cell of it would
+# lie over 150 um from a source or load
+mo-map: mo-root
+	@mkdir -p $(MO_MAP)
+	@echo "== $(MO_TOP) map onto $(SP_TOP)'s spares"
+	@$(MO_FLOW_ENV) ECO_MAP_ONLY=1 ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_MAP) \
+	  $(PNR) -log $(MO_MAP)/map.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
+	  || { grep -E "^metal eco|Error" $(MO_MAP)/map.log | tail -n 20; echo "$(MO_TOP) map failed"; exit 1; }
+	@grep "^metal eco:" $(MO_MAP)/map.log
+
+# Reconnect the spares, then route the changed nets with every other net held
+mo-eco: mo-root
+	@mkdir -p $(MO_ECO_DIR)
+	@echo "== $(MO_TOP) metal eco"
+	@$(MO_FLOW_ENV) ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_ECO_DIR) \
+	  $(PNR) -log $(MO_ECO_DIR)/metal_eco.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
+	  || { grep -E "^metal eco|Error" $(MO_ECO_DIR)/metal_eco.log | tail -n 20; echo "$(MO_TOP) metal eco failed"; exit 1; }
+	@grep "^metal eco:" $(MO_ECO_DIR)/metal_eco.log
+	@$(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL)
+	@$(MO_FLOW_ENV) $(PNR) -log $(MO_TOP_BUILD)/logs/eco_database.log $(TOP_FLOW)/eco_database.tcl > /dev/null \
+	  || { tail -n 20 $(MO_TOP_BUILD)/logs/eco_database.log; exit 1; }
+	@grep "^eco_database" $(MO_TOP_BUILD)/logs/eco_database.log
+
+# GDS of the changed top
+mo-gds: mo-root
+	@echo "== $(MO_TOP) gds"
+	@klayout -zz -r scripts/stream_gds.py -rd def=$(MO_TOP_BUILD)/final.def -rd lyt=$(LAYER_MAP_LYT) \
+	  -rd lefs="$(MO_LEFS)" -rd cell_gds="$(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(TOP_SRAM_GDS) $(SP_CHAIN_BUILD)/final.gds" \
+	  -rd out=$(MO_TOP_BUILD)/final.gds > $(MO_TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(MO_TOP_BUILD)/logs/gds.log; rm -f $(MO_TOP_BUILD)/final.gds; exit 1; }
+	@grep "^stream_gds" $(MO_TOP_BUILD)/logs/gds.log
+
+# The layers on which release 1.6's GDS differs from release 1.5's
+mo-masks:
+	@$(MAKE) --no-print-directory mask-layers MASK_BEFORE=$(MO_START)/final.gds MASK_AFTER=$(MO_TOP_BUILD)/final.gds \
+	  MASK_ALLOWED=li1,mcon,met1,via,met2,via2,met3 MASK_OUT=$(MO_TOP_BUILD)/reports/mask_layers.txt
+
+# Pictures of the changed top, with the spare clusters in yellow and the cells
+# that the change took in red
+MO_PICTURES := $(MO_TOP_BUILD)/pictures
+
+mo-picture:
+	@mkdir -p $(MO_PICTURES) doc/images
+	@PICTURE_LEFS="$(MO_LEFS)" PICTURE_DEF=$(MO_TOP_BUILD)/final.def PICTURE_DIE=1 \
+	  PICTURE_PNGS="$(MO_PICTURES)/final.png 2000 $(MO_PICTURES)/small.png 480" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl \
+	  > $(MO_TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(MO_TOP_BUILD)/logs/picture.log; exit 1; }
+	@for size in final:7 small:3; do \
+	  IFS=: read -r name pixels <<< "$$size"; \
+	  python3 scripts/mark_picture.py --picture $(MO_PICTURES)/$$name.png --def $(MO_TOP_BUILD)/final.def \
+	    --lef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --size $$pixels \
+	    --mark 'spare_*' yellow --mark @$(MO_ECO_DIR)/eco_cells.txt red --out $(MO_PICTURES)/$${name}_marked.png \
+	    || exit 1; \
+	done
+	klayout -zz -r scripts/png_palette.py -rd source=$(MO_PICTURES)/small_marked.png -rd target=doc/images/$(MO_TOP).png
+	@test $$(stat -c %s doc/images/$(MO_TOP).png) -lt 300000 || { echo "doc/images/$(MO_TOP).png is over 300 kB"; exit 1; }
+
+mo-signoff:
+	@test -f $(MO_START)/final.odb || { echo "no $(MO_START)/final.odb: build release 1.5 first (make sp-signoff)"; exit 1; }
+	$(MAKE) --no-print-directory mo-synth mo-eco mo-gds
+	@failed=""; \
+	signoff run signoff/$(MO_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(MO_TOP) \
+	  || failed="$$failed $(MO_TOP)"; \
+	$(MAKE) --no-print-directory mo-masks || failed="$$failed mo-masks"; \
+	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
+	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \
+	echo "release 1.6 sign-off passed"
+
+# The top's views, one session for each corner, and the hand-off of release 1.6
+.PHONY: mo-views mo-handoff
+mo-views: mo-root
+	@$(MAKE) --no-print-directory grade-views $(MO_LAYOUT)
+
+mo-handoff:
+	@$(MAKE) --no-print-directory grade-handoff $(MO_LAYOUT) GRADE_CHECK_CHAIN=$(SP_CHAIN) \
+	  GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
