@@ -64,6 +64,7 @@ eco-check: $(METAL_ECO_OUT) $(TOP_FLOW)/eco_check.tcl $(PNR_HOOKS)
 	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_REPORTS)
 	@echo "== metal eco: check"
 	@$(METAL_ECO_FLOW_ENV) METAL_ECO_CHECK_DEF=$(METAL_ECO_OUT) METAL_ECO_CHECK_REPORT=$(METAL_ECO_REPORTS)/check.rpt \
+	METAL_ECO_NETS=$(METAL_ECO_NETS) \
 	METAL_ECO_CHECK_BASE=$(METAL_ECO_CHECK_BASE) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -log $(METAL_ECO_LOGS)/check.log $(TOP_FLOW)/eco_check.tcl > /dev/null; status=$$?; \
 	grep "^eco_check" $(METAL_ECO_LOGS)/check.log; exit $$status

@@ -111,7 +111,7 @@ def main():
         if sorted(old.connections) != sorted(new.connections) or old.attributes != new.attributes:
             problems.append(f"changed net {name}: its pins or attributes differ after routing")
             continue
-        if not new.wiring:
+        if not new.wiring and len(new.connections) > 1:
             problems.append(f"changed net {name} has no wiring in the routed DEF")
             continue
         outside = sorted(geometry.layers(new) - allowed)

@@ -342,7 +342,7 @@ dict for {inst cells} $nested {
 
 # A spare gate's branch, whose leaves span further, follows the leaf's other
 # gates and never sets their target: it set them 0.3 ns late, and the fitter
-# ports' input registers then missed hold by 0.28 ns (run sp-5).
+# ports' input registers then missed hold by 0.28 ns (runs sp-3 and sp-6).
 dict for {tap info} $tap_nets {
   if {[lindex $info 0] ni {gate nested}} continue
   set gates [lmap iterm [clock_sinks $tap 0] { $iterm getInst }]

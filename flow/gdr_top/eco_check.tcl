@@ -21,7 +21,20 @@ read_def $::env(METAL_ECO_CHECK_DEF)
 
 # Count what is there, routing nothing
 set violations [count_violations $::env(METAL_ECO_CHECK_REPORT)]
-set antennas [check_antennas]
+# Antennas of the changed nets alone, where they are listed: every other net's
+# wiring is the base's, whose own check stands
+if {[info exists ::env(METAL_ECO_NETS)] && $::env(METAL_ECO_NETS) ne ""} {
+  set in [open $::env(METAL_ECO_NETS)]
+  set names [lsearch -all -inline -not [split [string trim [read $in]] "\n"] {}]
+  close $in
+  set antennas 0
+  foreach name $names {
+    incr antennas [check_antennas -net $name]
+  }
+  puts "eco_check: antennas of [llength $names] changed nets checked"
+} else {
+  set antennas [check_antennas]
+}
 set faults [wiring_faults]
 puts "eco_check: $violations violations, $antennas antenna violations, $faults wiring faults"
 

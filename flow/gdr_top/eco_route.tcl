@@ -71,24 +71,35 @@ set violations [detailed_route_num_drvs]
 # and cells alone, which the routed top had before the change
 set changed_violations 0
 set held_violations 0
+set split_violations 0
 set in [open $drc_report]
 foreach line [split [read $in] "\n"] {
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
   set own 0
+  set names {}
   foreach source [split [string trim $sources]] {
+    if {[string match net:* $source]} {
+      lappend names [string range $source 4 end]
+    }
     if {[string match net:* $source] && [string range $source 4 end] in $changed} {
       set own 1
     }
   }
-  if {$own} {
+  # A net that keeps its wiring and its branch meet at the branch's old pin,
+  # where the scratch DEF has them as two nets; in the spliced DEF they are one
+  set stems [lsort -unique [lmap name $names { regsub {__branch$} $name {} }]]
+  if {[llength $stems] == 1 && [$block findNet "[lindex $stems 0]__branch"] ne "NULL"} {
+    incr split_violations
+  } elseif {$own} {
     incr changed_violations
   } else {
     incr held_violations
   }
 }
 close $in
-if {$changed_violations + $held_violations != $violations} {
-  error "eco_route: $drc_report lists [expr {$changed_violations + $held_violations}] violations, the router $violations"
+set listed [expr {$changed_violations + $held_violations + $split_violations}]
+if {$listed != $violations} {
+  error "eco_route: $drc_report lists $listed violations, the router $violations"
 }
 
 # Check the changed nets and the held shapes
@@ -96,6 +107,9 @@ set unrouted {}
 set antennas 0
 set report [open [file join $::env(METAL_ECO_REPORTS) eco_route_antenna.rpt] w]
 foreach net $nets {
+  # A net left with its driver alone (a spare gate's enable buffer once the
+  # gate is opened) loses its wiring and gets none
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
     lappend unrouted [$net getName]
     continue
@@ -108,7 +122,7 @@ close $report
 set faults [wiring_faults]
 set held_after [held_shapes $block]
 puts "eco_route: router DRC count $violations, $changed_violations on the changed nets,\
-  $held_violations among held shapes and cells alone"
+  $held_violations among held shapes and cells alone, $split_violations where a kept net meets its branch"
 puts "eco_route: antenna violations on the changed nets $antennas"
 puts "eco_route: wiring faults $faults"
 puts "eco_route: held shapes before $held_before, after $held_after"

@@ -83,7 +83,9 @@ proc free_spare {inst kind} {
 }
 
 set free [dict create]
+set avoid [expr {[info exists eco_avoid] ? $eco_avoid : {}}]
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $avoid} continue
   if {[regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind] && [free_spare $inst $kind]} {
     dict lappend free $kind $inst
   }

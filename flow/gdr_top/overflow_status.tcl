@@ -16,6 +16,11 @@ proc overflow_status_sources {} {
   }
 }
 
+# Spares that the change leaves free
+# The router could not reach spare_3_nor2_0's two inputs with two new nets
+# under the wires held above it, and left them touching on met1 (run mo-2).
+set eco_avoid {spare_3_nor2_0}
+
 # The cells of the change: name, kind, and pin-to-net pairs. A net is a source
 # above, a new net of the change, or "high" for the cluster's own tie.
 # Status, per sector: the register follows the overflow counter's load enable
