@@ -96,6 +96,7 @@ mo-signoff:
 	signoff run signoff/$(MO_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(MO_TOP) \
 	  || failed="$$failed $(MO_TOP)"; \
 	$(MAKE) --no-print-directory mo-masks || failed="$$failed mo-masks"; \
+	$(MAKE) --no-print-directory mo-checks || failed="$$failed mo-checks"; \
 	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
 	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \
 	echo "release 1.6 sign-off passed"
@@ -108,3 +109,10 @@ mo-views: mo-root
 mo-handoff:
 	@$(MAKE) --no-print-directory grade-handoff $(MO_LAYOUT) GRADE_CHECK_CHAIN=$(SP_CHAIN) \
 	  GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
+
+# The project's checks on release 1.6's top and release 1.5's partition
+.PHONY: mo-checks
+mo-checks: mo-root
+	@$(MAKE) --no-print-directory grade-checks $(MO_LAYOUT) GRADE_CHECKS=build/checks_100_mo GRADE_DOC_SUFFIX=_100_mo \
+	  GRADE_DOC_TITLE=", release 1.6" GRADE_CHECK_CHAIN=$(SP_CHAIN) GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) \
+	  CHECK_CHAIN_PARASITICS=$(SP_CHAIN)

@@ -23,3 +23,11 @@ set spare_control {{u_registers.* u_counters.*} 4 40.0}
 set spare_gate_span 300.0
 set spare_gate_clusters 4
 set spare_leaf_span 300.0
+
+# Regions
+# The sector inputs' regions hold their registers and port buffers tight above
+# the fitter pins. A cluster inside one left no room beside a port buffer for
+# the antenna repair's diode, and fit0_data[27] broke the rule (432 against
+# 400, run sp-7). A cluster joins only a region of 20,000 um2 or more, and
+# otherwise stands beside it.
+set spare_region_min 20000.0
