@@ -8,6 +8,8 @@ import sys
 from def_wiring import Geometry, ParseError, Section, Technology, read_nets
 
 ALLOWED_LAYERS = "li1 mcon met1 via met2 via2 met3"
+# Output pins of the kit's cells
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 
 
 def read_net_list(path):
@@ -53,7 +55,8 @@ def component_places(text):
 
 def branch_split(net, base_connections, places):
     """A net that only gains pins: its old pins but one, which keep its wiring, and a
-    branch from that pin, the old pin nearest the new ones, to the new pins."""
+    branch from that pin, the driver or else the old pin nearest the new ones, to the
+    new pins."""
     new = [pin for pin in net.connections if pin not in base_connections]
     old = [pin for pin in net.connections if pin in base_connections]
     points = [places[instance] for instance, _ in new if instance in places]
@@ -61,7 +64,10 @@ def branch_split(net, base_connections, places):
         raise ParseError(f"net {net.name}: no branch can be split off")
     x = sum(point[0] for point in points) / len(points)
     y = sum(point[1] for point in points) / len(points)
-    anchor = min((pin for pin in old if pin[0] in places),
+    # The driver's pin first: an input pin's access points can all lie under the
+    # net's own held wiring, which left the router none (run mo-4)
+    drivers = [pin for pin in old if pin[1] in OUTPUT_PINS and pin[0] in places]
+    anchor = min(drivers or [pin for pin in old if pin[0] in places],
                  key=lambda pin: abs(places[pin[0]][0] - x) + abs(places[pin[0]][1] - y))
     return [pin for pin in old if pin != anchor], [anchor] + new
 

@@ -35,6 +35,7 @@ SOURCE_LATENCY = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+clock source latency$")
 DRIVER = re.compile(rf"^\s*(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)$")
 LOAD = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)$")
 NET = re.compile(r"^\s+(\S+) \(net\)$")
+SPARE_FLOP = re.compile(r"^(u_chain\d+/)?spare_\d+_flop_\d+/CLK$")
 
 
 def read_arrivals(path):
@@ -385,8 +386,13 @@ def main():
 
     for (mode, corner), rows in sessions.items():
         groups = {name: [] for name in GROUPS}
+        shut = 0
         for row in rows:
             clocks = set(row["clocks"].split(","))
+            # A spare flop behind a spare gate that the mode holds shut has no clock there
+            if row["clocks"] == "-" and SPARE_FLOP.match(row["pin"]):
+                shut += 1
+                continue
             if not clocks <= CORE_CLOCKS:
                 failures.append(f"{mode} {corner}: {row['pin']} is clocked by '{row['clocks']}'")
                 continue
@@ -399,6 +405,8 @@ def main():
         say()
         say(f"{mode} at {corner}: insertion {insertion:.3f} ns (at most {MAX_INSERTION_NS}), "
             f"skew {skew:.3f} ns over {len(arrivals)} sinks (at most {MAX_SKEW_NS})")
+        if shut:
+            say(f"{shut} spare flops behind shut spare gates have no clock in {mode} and are left out")
         rows_out = []
         for name, times in groups.items():
             if not times:
