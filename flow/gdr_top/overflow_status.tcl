@@ -23,6 +23,10 @@ set eco_avoid {spare_3_nor2_0}
 
 # The cells of the change: name, kind, and pin-to-net pairs. A net is a source
 # above, a new net of the change, or "high" for the cluster's own tie.
+# A weak spare gate drove up to 150 um into a flop's data pin and the four
+# selects at 1.09 ns of slew, and the read address missed setup by 0.29 ns
+# (run mo-5), so a buffer drives each status flop's data and a strong one the
+# selects.
 # Status, per sector: the register follows the overflow counter's load enable
 # and clears with the counter's clear, so it is 1 exactly when the count is not
 # zero. Read: the read data register takes the status at address 0x0C, where
@@ -33,7 +37,8 @@ proc overflow_status_cells {} {
     eco_cell status_$sector flop [list D status_next_$sector RESET_B reset_$sector Q status_$sector]
     eco_cell status_hold_$sector nor2 [list A status_$sector B load_$sector Y status_kept_$sector]
     eco_cell status_clear_$sector aoi21 [list A1 clear_$sector A2 clear_seen_n B1 status_kept_$sector \
-      Y status_next_$sector]
+      Y status_clear_$sector]
+    eco_cell status_drive_$sector buf2 [list A status_clear_$sector X status_next_$sector]
     eco_cell read_select_$sector mux2 [list A0 read_$sector A1 status_$sector S status_read X read_new_$sector]
     eco_move "u_registers.s_axi_rdata\[$sector\]\$_DFF*" D read_new_$sector
   }
@@ -46,5 +51,6 @@ proc overflow_status_cells {} {
   eco_cell address_zero nand2 {A address_low_zero B address_middle_zero Y address_zero_n}
   eco_cell address_match nor2 {A address_zero_n B address_word_n Y address_match}
   eco_cell address_clear nand2 {A address_match B address_high_zero Y status_read_n}
-  eco_cell address_select inv {A status_read_n Y status_read}
+  eco_cell address_select inv {A status_read_n Y status_read_weak}
+  eco_cell address_drive buf6 {A status_read_weak X status_read}
 }

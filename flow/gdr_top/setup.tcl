@@ -256,5 +256,67 @@ proc route_in_detail {drc_report antenna_report} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
       -top_routing_layer $max_routing_layer -verbose 1
   }
+  if {[info exists ::antenna_region_diodes] && [check_antennas]} {
+    region_diodes $antenna_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+      -top_routing_layer $max_routing_layer -verbose 1
+  }
   check_antennas -report_file $antenna_report
+}
+
+# Put a diode beside each gate of a net that still breaks the rule, in the
+# gate's region. The repair's own diodes join no region, so next to a sector
+# input's port buffer, inside its region, they found no site, and the net kept
+# its violation through every round (fit3_data[36], run sp-8).
+proc region_diodes {report} {
+  global diode_cell
+  check_antennas -report_file $report
+  set in [open $report]
+  set net_name ""
+  set nets {}
+  foreach line [split [read $in] "\n"] {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> net_name]} continue
+    if {[string match *VIOLATED* $line] && $net_name ne "" && $net_name ni $nets} {
+      lappend nets $net_name
+    }
+  }
+  close $in
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set diodes {}
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set gate [$iterm getInst]
+      set diode [odb::dbInst_create $block $master "region_diode_[llength $diodes]"]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation {*}[$gate getLocation]
+      $diode setPlacementStatus PLACED
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $diode
+      } elseif {[$gate getRegion] ne "NULL"} {
+        [$gate getRegion] addInst $diode
+      }
+      lappend diodes $diode
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  puts "route: [llength $diodes] diodes beside the gates of [llength $nets] nets that still broke the antenna rule"
 }

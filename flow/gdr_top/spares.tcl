@@ -31,3 +31,8 @@ set spare_leaf_span 300.0
 # 400, run sp-7). A cluster joins only a region of 20,000 um2 or more, and
 # otherwise stands beside it.
 set spare_region_min 20000.0
+
+# Antenna repair
+# A net that keeps a violation through the diode round gets a diode beside
+# each gate, in the gate's region.
+set antenna_region_diodes 1
