@@ -129,8 +129,8 @@ foreach cell $cells {
   }
 }
 
-# Map each cell onto the free spare of its kind whose farthest source or load
-# is nearest, flops first, then the cells in the order given
+# Map each cell onto a free spare of its kind near its sources and loads, flops
+# first, then the cells in the order given
 set assigned [dict create]
 set report {}
 set order [concat [lsearch -all -inline -index 1 $cells flop] [lsearch -all -inline -not -index 1 $cells flop]]
@@ -147,13 +147,18 @@ foreach pass {1 2 3} {
     if {$pass > 1} {
       dict lappend free $kind [dict get $assigned $name]
     }
+    # Within the limit the shortest wires win, by the sum of the squared
+    # distances to the cell's sources and loads; past it, the nearest farthest one
     set best ""
     foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
       set here [inst_centre $inst]
-      set far [tcl::mathfunc::max {*}[lmap point $points { point_distance $here $point }]]
-      if {$best eq "" || $far < $best_far} {
+      set distances [lmap point $points { point_distance $here $point }]
+      set far [tcl::mathfunc::max {*}$distances]
+      set cost [expr {$far <= $spare_limit ? [tcl::mathop::+ {*}[lmap d $distances { expr {$d * $d} }]] : 1e9 + $far}]
+      if {$best eq "" || $cost < $best_cost} {
         set best $inst
         set best_far $far
+        set best_cost $cost
       }
     }
     if {$best eq ""} {

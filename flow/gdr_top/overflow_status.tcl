@@ -25,8 +25,8 @@ set eco_avoid {spare_3_nor2_0}
 # above, a new net of the change, or "high" for the cluster's own tie.
 # A weak spare gate drove up to 150 um into a flop's data pin and the four
 # selects at 1.09 ns of slew, and the read address missed setup by 0.29 ns
-# (run mo-5), so a buffer drives each status flop's data and a strong one the
-# selects.
+# (run mo-5), so buffers drive each status flop's hold term and data, and
+# strong ones the status on its way to the register file and the selects.
 # Status, per sector: the register follows the overflow counter's load enable
 # and clears with the counter's clear, so it is 1 exactly when the count is not
 # zero. Read: the read data register takes the status at address 0x0C, where
@@ -35,11 +35,13 @@ proc overflow_status_cells {} {
   eco_cell clear_seen_n inv {A clear_seen Y clear_seen_n}
   for {set sector 0} {$sector < 4} {incr sector} {
     eco_cell status_$sector flop [list D status_next_$sector RESET_B reset_$sector Q status_$sector]
-    eco_cell status_hold_$sector nor2 [list A status_$sector B load_$sector Y status_kept_$sector]
+    eco_cell status_hold_$sector nor2 [list A status_$sector B load_$sector Y status_hold_$sector]
+    eco_cell status_hold_drive_$sector buf2 [list A status_hold_$sector X status_kept_$sector]
     eco_cell status_clear_$sector aoi21 [list A1 clear_$sector A2 clear_seen_n B1 status_kept_$sector \
       Y status_clear_$sector]
     eco_cell status_drive_$sector buf2 [list A status_clear_$sector X status_next_$sector]
-    eco_cell read_select_$sector mux2 [list A0 read_$sector A1 status_$sector S status_read X read_new_$sector]
+    eco_cell status_out_$sector buf6 [list A status_$sector X status_far_$sector]
+    eco_cell read_select_$sector mux2 [list A0 read_$sector A1 status_far_$sector S status_read X read_new_$sector]
     eco_move "u_registers.s_axi_rdata\[$sector\]\$_DFF*" D read_new_$sector
   }
 
