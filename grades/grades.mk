@@ -39,7 +39,7 @@ GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory -o $(TOP_CHAIN_DONE) -o $
 
 GRADE_STAGES := synth floorplan pdn scan place cts route eco gds final-picture picture check-floorplan
 
-.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-signoff grade-mask-outputs grade-holes grade-handoff \
+.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-signoff grade-mask-outputs grade-mask-move grade-holes grade-handoff \
         $(addprefix grade-,$(GRADE_STAGES))
 
 # Patched sources and design files
@@ -86,6 +86,14 @@ grade-mask-outputs: grade-root
 	@$(GRADE_ENV) $(PNR) -log $(GRADE_TOP_BUILD)/logs/mask_outputs.log $(TOP_FLOW)/mask_outputs.tcl > /dev/null \
 	  || { tail -n 40 $(GRADE_TOP_BUILD)/logs/mask_outputs.log; echo "$(GRADE_TOP) mask outputs failed"; exit 1; }
 	@grep "^mask_outputs:" $(GRADE_TOP_BUILD)/logs/mask_outputs.log
+
+# The ECO round's hold delay on the register reset's output mask moved to the
+# mask gates' register-side inputs, off s_axi_aresetn's bound
+grade-mask-move: grade-root
+	@echo "== $(GRADE_TOP) mask move"
+	@$(GRADE_ENV) $(PNR) -log $(GRADE_TOP_BUILD)/logs/mask_move.log $(TOP_FLOW)/mask_move.tcl > /dev/null \
+	  || { tail -n 40 $(GRADE_TOP_BUILD)/logs/mask_move.log; echo "$(GRADE_TOP) mask move failed"; exit 1; }
+	@grep "^mask_move:" $(GRADE_TOP_BUILD)/logs/mask_move.log
 
 # Small holes in the routing, found in the GDS and filled with their net's
 # metal in the database; the GDS is then written again

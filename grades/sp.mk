@@ -46,7 +46,7 @@ SP_GRADE := GRADE_BUILD=$(SP_BUILD) GRADE_TOP=$(SP_TOP) GRADE_PATCHES="$(LP_PATC
   TOP_KEEP_MODULES=gdr_output_stage \
   GRADE_COPY_START="// The search mask holds the sectors after the last one served." \
   GRADE_OWN_TESTS="$(GRADE_OWN_TESTS) lp-formal-input lp-formal-input-bad lp-formal-replay lp-formal-replay-bad" \
-  GRADE_FINISH="grade-eco grade-gds grade-holes" GRADE_CHAIN_SIGNOFF=$(SP_CHAIN) \
+  GRADE_FINISH="grade-eco grade-mask-move grade-gds grade-holes" GRADE_CHAIN_SIGNOFF=$(SP_CHAIN) \
   CHAIN_BUILD=$(SP_CHAIN_BUILD) CHAIN_SIGNOFF_LAYOUT=$(SP_CHAIN_SIGNOFF_LAYOUT) \
   GRADE_CHECK_CHAIN=$(SP_CHAIN) GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
 
@@ -69,7 +69,7 @@ sp-signoff:
 	$(MAKE) --no-print-directory sp-partition
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route $(SP_GRADE)
 	-signoff run signoff/$(SP_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(SP_TOP)_layout
-	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(SP_GRADE)
+	$(MAKE) --no-print-directory grade-eco grade-mask-move grade-gds grade-holes $(SP_GRADE)
 	$(MAKE) --no-print-directory sp-spares mo-map
 	@failed=""; \
 	signoff run signoff/$(SP_CHAIN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SP_CHAIN) \
@@ -84,7 +84,7 @@ sp-signoff:
 # The top's ECO round, GDS and holes on its timing run's parasitics
 .PHONY: sp-finish
 sp-finish:
-	@$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(SP_GRADE)
+	@$(MAKE) --no-print-directory grade-eco grade-mask-move grade-gds grade-holes $(SP_GRADE)
 
 # Spare report of both levels: every register within 150 um of a cluster, and
 # the spares near the top's counters and registers
@@ -94,3 +94,4 @@ sp-spares:
 	  SPARE_NEAR= SPARE_OUT=build/$(SP_TOP)/reports/spares_gdr_chain.txt
 	@$(MAKE) --no-print-directory spare-report SPARE_LEVEL=gdr_top SPARE_DEF=build/$(SP_TOP)/final.def \
 	  SPARE_OUT=build/$(SP_TOP)/reports/spares_gdr_top.txt
+

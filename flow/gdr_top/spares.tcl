@@ -36,3 +36,4 @@ set spare_region_min 20000.0
 # A net that keeps a violation through the diode round gets a diode beside
 # each gate, in the gate's region.
 set antenna_region_diodes 1
+
