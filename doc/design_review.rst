@@ -9,7 +9,9 @@ the first review, S1 to S5 from the second, and A1 and A2 from the reviews of
 the two architecture changes made since (the event number on the output, and
 the order of the scan segments). G1 to G5 come from the review of the 100
 MHz grade's changes, made from the requirements, the specification and the
-grade's patches, and G6 and G7 from the review of release 1.3.
+grade's patches, and G6 and G7 from the review of release 1.3. G8 to G10
+come from the review of release 1.4, and E1 to E5 from the review of the plan
+for spare cells and a metal-only change (releases 1.5 and 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +224,74 @@ grade's patches, and G6 and G7 from the review of release 1.3.
        off release 1.4 in a second; there release 1.3's own sign-off fails on
        its frozen table alone, for lack of release 1.2's top.
      - Run ``rc-6``
+   * - G8
+     - The area record of release 1.4 says that 4,395 scan flops take 56% of
+       the top's cells, but not where, so a next area attempt does not know
+       its lever.
+     - Minor
+     - The cell counts give the top's flops and area by unit: FIFOs 34.1%,
+       replays 20.9%, merger and output stage 12.1%, sector inputs 10.9%,
+       event buffers 9.4%, counters 7.1%, registers 2.9%.
+     - ``make cell-kinds`` and ``make test-cell-units``; run ``rc-6``'s
+       builds
+   * - G9
+     - The partitions draw 31.7 of the block's 52.07 mW, and no breakdown of
+       the partition exists.
+     - Minor
+     - ``make power-kinds-chain`` splits the partition's power by kind and by
+       register group: the passing track 6.17 mW, the kept track 0.90 mW,
+       the 240 ungated stage flags 2.08 mW of 7.93 mW.
+     - ``make power-kinds-chain`` and its test; run ``rc-6``'s builds
+   * - G10
+     - Release 1.4's flat skew (0.42 ns) and insertion (4.70 ns) at ss are
+       over the plan's targets of 0.4 and 4.5 ns.
+     - Minor
+     - Asked again of release 1.5; see its run record for the figures and
+       their cause.
+     - Flat clock report of release 1.5
+   * - E1
+     - The metal-only change's new nets can break the antenna rule, and a
+       new diode would change the base, while frozen met4 and via3 leave no
+       jumper above a met3 run.
+     - Serious
+     - Each cluster holds three unconnected antenna diodes for the change's
+       nets. The change's router mends a violation with a jumper on met1 to
+       met3, and the ECO stage fails on one that is left; release 1.6 had
+       none, so no spare diode was connected, and the stage has no step that
+       connects one.
+     - The ECO stage's antenna check of the 75 changed nets; sign-off's
+       antenna check of release 1.6
+   * - E2
+     - Some 70 to 120 free-running spare flops would draw 0.4 to 0.7 mW, and
+       release 1.4 keeps 0.16 mW inside its power target.
+     - Serious
+     - The spare flops sit behind spare gates, shut in function and open in
+       test, which a few clusters share, since each gate's clock pin draws
+       2.7 uW. An ECO opens a gate in metal.
+     - Sign-off's power of release 1.5
+   * - E3
+     - The partition's stage boxes and the top's regions keep other cells
+       out, so legalization would move clusters off the logic that they
+       serve.
+     - Serious
+     - A cluster joins its anchor register's region or stage box, and is
+       legalized alone; the distance to the nearest cluster is measured on
+       the routed layout.
+     - ``make sp-spares`` on release 1.5's routed levels
+   * - E4
+     - A change needs spares near its logic: at the register file one or two
+       clusters would not take four flops and about 25 gates.
+     - Serious
+     - The counters and registers get a cluster each, one for each sector's
+       counters and four more around them, and release 1.6's change is mapped
+       onto the placed spares before release 1.5 is signed off.
+     - ``make sp-spares`` (eight flops and forty gates within 150 um) and
+       ``make mo-map``
+   * - E5
+     - The bench is locked, and a COUNTER_CLEAR read that returns a status
+       fails it.
+     - Serious
+     - The bench change is a patch in ``eco/status`` applied to a copy for
+       release 1.6; the locked bench stays, and releases 1.2 to 1.5 run it.
+     - ``make mo-tests`` (``mo-bench``, ``mo-bench-bad``) and release 1.6's
+       sign-off

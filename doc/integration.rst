@@ -449,7 +449,8 @@ and its cell counts are in *Gustine-DR cell counts, 100 MHz grade*. The
 capture mask table above holds for the grade too: the flops that load SRAM
 read data are the same.
 
-Release 1.4 is the current release of the 100 MHz grade. It drops into
+Release 1.4 was the current release of the 100 MHz grade before releases 1.5
+and 1.6. It drops into
 release 1.3's place (outline, pins, layers and pin order, checked by its
 sign-off configuration against release 1.3's routed top), with the same
 partition, constraints, budgets and behaviour at the ports, and draws less
@@ -460,3 +461,19 @@ lp-handoff`` packages it into ``build/handoff/`` with the top from
 release 1.4*, and its cell counts are in *Gustine-DR cell counts, release
 1.4*. For the power grid, plan 52.1 mW of standard cells on the workload at
 10 ns and 18.6 mW idle, with the SRAMs' 84.5 mW (an estimate) apart.
+
+Release 1.6 is the current release of the 100 MHz grade. It drops into
+release 1.4's place with the same outline, pins, pin order, constraints and
+budgets, and the same behaviour at the ports but for the value that a
+COUNTER_CLEAR read returns (*Gustine-DR interface*, section Registers). Its
+partition is release 1.5's, which is the released partition laid out again
+with spare cells and the same pins. Release 1.5's layout holds spare cells at
+both levels for a later metal-only change: every register lies within 150 um
+of a cluster, and the counters and registers have 18 free spare flops and 90
+free gates within that distance after release 1.6 took 4 flops and 34 cells
+(*Gustine-DR specification*, section Release 1.5). Release 1.6 changed only
+li1, mcon, met1, via, met2, via2 and met3 against release 1.5. ``make
+sp-signoff`` builds release 1.5 after ``make lp-signoff``, ``make mo-signoff``
+builds release 1.6 on it, and ``make mo-handoff`` packages release 1.6 with
+release 1.5's partition into ``build/handoff/``. Its flat clock report is
+*Gustine-DR clock report, release 1.6*.

@@ -620,3 +620,48 @@ Sign-off's mutants on release 1.4's top (run ``rc-6``) are 29 of 30 and 19 of
 20, with 28 of 30 by the locked bench alone; the survivors are 11 and 91, as
 in release 1.3. The scan simulation passes through all eight chains with the
 new gates (their test enable on ``scan_en``).
+
+Releases 1.5 and 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 has release 1.4's sources, so its function checks are release
+1.4's. Release 1.6's sources are release 1.4's with the patches in
+``eco/status``, written by ``make mo-sources`` to ``build/grade100_mo/src``.
+``make mo-tests`` runs ten targets:
+
+=====================================  ==============================================================
+Command                                What it does
+=====================================  ==============================================================
+``make mo-model``                      The reference model's tests, six of them on the status
+``make mo-model-bad``                  The status tests on release 1.4's model, which must fail
+``make mo-bench``                      The locked bench's copy with the bench patch, every run in both
+                                       simulators
+``make mo-bench-unit``                 The counters alone: every increment size, a clear against an
+                                       increment, saturation (the counter forced near all ones), a
+                                       core reset and random cycles against a model
+``make mo-bench-status``               The top's status bench (``gdr_status_tb``): a read, a clear and
+                                       a core reset at each edge around an increment, in every
+                                       sector; the register decode and the held responses
+``make mo-bench-bad``,                 The benches on release 1.5's RTL (the status reads 0) and on
+``make mo-bench-status-bad``           seven broken register files, each of which must fail on its
+                                       own message
+``make mo-formal``                     A k-induction proof that each status bit equals "OVERFLOW_COUNT
+                                       K is not zero" in every reachable state
+``make mo-formal-bad``                 The proof with a status that a clear does not clear, which must
+                                       fail
+``make mo-bench-diff``                 The bench patch's difference against the locked bench, 13
+                                       lines, to ``build/grade100_mo/bench_diff.txt``
+=====================================  ==============================================================
+
+The bench patch changes the expected value of a COUNTER_CLEAR read and adds
+one read where the counts are not zero, since the locked bench reads
+COUNTER_CLEAR only while every count is 0, where release 1.5's RTL would
+pass. Release 1.6's sign-off draws its mutants from the changed units alone
+(``gdr_counters`` and ``gdr_registers``; every other module is kept): 28 of
+30 and 19 of 20 in the function run of the configuration. Mutant 5 (bit 31
+of the saturating sum) needs over 2^31 increments and is caught by the unit
+bench only. Mutant 23 holds the overflow counter's gate open, which reloads
+the same count and changes no output. Mutant 95 drops the reset from the
+read gate's enable, which changes ``s_axi_rdata`` and ``s_axi_rresp`` only
+while ``s_axi_rvalid`` is low before the first read, where the interface
+defines no value.

@@ -25,6 +25,7 @@ KINDS = (
     ("hold buffers", "buffers named holdN by hold repair, and delay cells off the clock network"),
     ("repair buffers", "other buffers and inverters that synthesis did not make, port buffers included"),
     ("tie cells", "tie cells that synthesis did not make, one per load"),
+    ("spare cells", "spare clusters, their gates, leaves and padding, free or taken by a change, by name"),
     ("tap cells", "well taps"),
     ("antenna diodes", "antenna diodes"),
     ("macros", "SRAMs"),
@@ -237,6 +238,9 @@ def unit_rows(counts, total):
 UNIT_HEADINGS = ["Unit", "Flops", "Flop um2", "Cells", "Cell um2", "Share %"]
 
 
+SPARE_NAME = re.compile(r"^spare_")
+
+
 def kind_of(row, synthesized):
     """The kind of one instance, or None where it fits no kind."""
     name = row["instance"].replace("\\", "")
@@ -245,6 +249,8 @@ def kind_of(row, synthesized):
         return "decap" if "decap" in row["master"] else "fill"
     if row["class"] == "CORE_WELLTAP":
         return "tap cells"
+    if SPARE_NAME.match(name.rsplit("/", 1)[-1]):
+        return "spare cells"
     if row["class"] == "CORE_ANTENNACELL":
         return "antenna diodes"
     if function == "macro":
