@@ -1,6 +1,96 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 changes the function of one register read in metal only, on
+release 1.5's routed top: bit K of a COUNTER_CLEAR read is 1 exactly while
+OVERFLOW_COUNT K is not zero (*Gustine-DR specification*, section Release
+1.6). Its RTL, model and bench changes are the patches in ``eco/status``; the
+locked bench stays as it is. The top's metal ECO stage maps the change (four
+status flops and 34 gates and buffers) onto free spare cells of eight
+clusters, each within 139.4 um of its sources and loads, reconnects them,
+opens two spare gates, and routes the 75 changed nets on met1 to met3 with
+every other net held. Cells, places, fill and the partition are release
+1.5's, and the GDS differs from release 1.5's on li1, mcon, met1, via, met2,
+via2 and met3 alone. Its sign-off configuration is
+``signoff/gdr_top_100_mo.toml``, with base layers, ports, pins, pin order,
+outline and the met4, via3, met5 and via4 layers frozen against release
+1.5's routed top.
+
+========================  =======  ==================================================
+Run                       Commit   Result
+========================  =======  ==================================================
+``mo-7``                  aee5f22  ``make mo-synth mo-eco mo-gds`` on run ``sp-9``'s
+                                   top, then ``signoff run --record``:
+                                   gdr_top_100_mo passes 30 of 31 checks and fails
+                                   ``electrical`` (slew 1.048 ns against 0.75 on
+                                   one net of the change); final DEF 9ca2c99e;
+                                   ``make mo-masks``, ``make mo-checks`` and ``make
+                                   mo-tests`` pass
+========================  =======  ==================================================
+
+Release 1.6 is not signed off. Its top passes the frozen table (base layers,
+ports, pins, pin order, outline and the met4, via3, met5 and via4 layers),
+equivalence with the patched RTL's synthesis, antenna, DRC, LVS, timing in
+every mode and corner, and the bench with the patch, and fails sign-off's
+slew limit on the sector 3 hold term (``signoff/pending``). ``signoff run
+--release`` was not run on it, since an item is open.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 laid out again at both levels with spare cells, so
+that a later change of function can be made in metal only (*Gustine-DR
+specification*, section Release 1.5). Its RTL, function, pins, pin order and
+outline are release 1.4's. The partition carries 15 clusters (1.06% of its
+cell area) and the top 39 (2.82%, with the spare gates, their leaves and
+padding), and every register lies within 150 um of a cluster. Its sign-off
+configurations are ``signoff/gdr_chain_100_sp.toml``, frozen against the
+released partition, and ``signoff/gdr_top_100_sp.toml``, frozen against
+release 1.4's routed top, for ports, pins, pin order and outline.
+
+========================  =======  ==================================================
+Run                       Commit   Result
+========================  =======  ==================================================
+``sp-7``, partition       60315ff  ``make sp-partition`` in a working checkout, then
+                                   ``signoff run --record``: gdr_chain_100_sp
+                                   SIGNOFF PASS, 29 checks; final DEF b711cc8a;
+                                   7.9606 mW against the released 7.931
+``sp-9``, top             aee5f22  ``make sp-route sp-finish`` on that partition in
+                                   a third working checkout, then ``signoff run
+                                   --record``: gdr_top_100_sp SIGNOFF PASS, 31
+                                   checks; final DEF 4d3f2f2d; ``make sp-spares``,
+                                   ``make mo-map`` and ``make sp-checks`` pass
+``release-chain-100-sp-1`` aee5f22 ``signoff run --release``: gdr_chain_100_sp
+                                   SIGNOFF PASS, 30 checks
+========================  =======  ==================================================
+
+The block's standard-cell power on the workload is 52.35 mW (top 20.506, four
+partitions of 7.9606), 9.79% below release 1.3's 58.03 mW: the target of 10%
+(52.23 mW) is missed by 0.12 mW. The spare cells themselves draw 0.100 mW
+(0.057 at the top, 0.011 in each partition, mostly the spare gates' clock
+pins, leakage included), and the band buffers that drive the partitions'
+spare gates 0.015 mW more in each partition. Three arrangements of the spare
+gates were tried (one for each cluster, one for four clusters, one for the
+whole partition); the last failed the clock slew and hold of the spare flops.
+The flat clock's insertion at ss is 5.10 ns and its skew 0.46 ns (limits
+6.0 and 0.7 ns), over the plan's targets of 4.5 and 0.4 ns and over release
+1.4's figures. Their cause: the tree stage pads every tap to the slowest
+gated branch, here a builder's leaf tree of 1.2 ns on met4 behind an event
+buffer's gate of sector 3 (*Gustine-DR clock report, release 1.5*), and
+every branch then carries 1.5 to 1.7 ns of padding on top of the
+partitions' own 1.6 to 1.8 ns. No attempt on the tree was made in this
+release. Both are open. The top's cell area is 224,737 um2 with spares and 218,408 um2
+without (release 1.4: 215,296).
+
+Releases 1.2 to 1.4 stay as they are. The flow's changes take effect only
+under release 1.5's settings: run ``rc-7`` rebuilt their five layouts in a
+fresh clone at commit aee5f22, stage by stage with the timing runs that the
+ECO rounds read but without the full sign-offs, and every final DEF is byte
+for byte that of run ``rc-6``.
+
 Release 1.4
 -----------
 

@@ -101,3 +101,20 @@ ci-9,2026-12-26,78e91b2,both,,,,,,,,"CI from a fresh clone with an empty HOME, b
 release-top-100-lp-1,2026-12-26,e3c472d,gdr_top_100_lp,eco,0.454,0.000,0.062,0,0,215296,"signoff run --release on checkout B's build of rc-6: SIGNOFF PASS, 32 checks with the record and the frozen table"
 lp-handoff-1,2026-12-26,e3c472d,both,,,,,,,,"make lp-handoff on checkout B's build of rc-6: 32 files, check-views PASS against gdr_chain_100 and gdr_top_100_lp"
 ci-10,2026-12-26,262b75c,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing commit of release 1.4: 18 passed, 0 failed, 1412 s"
+sp-1,2026-12-26,203f403-,gdr_chain,place,,,,,,,"spare gates' enable tied low: sign-off's early run fails constrained, 20 chain links after the spare flops timed in no mode, since its timer takes the gate's clock as a constant in shift too"
+sp-2,2026-12-26,203f403-,gdr_chain,eco,1.596,0.000,0.058,0,0,208023,"a spare gate for each cluster: every check but the record passes; power 8.013 mW against 7.931, the 15 gates 0.041 mW and the band buffers 0.039 mW more"
+sp-3,2026-12-26,203f403,gdr_top_100_sp,eco,0.076,0.000,0.061,0,0,222182,"gates shared by four clusters (partition 7.961 mW, passes but the record); top passes 29, fails levels and lvs for the unrecorded partition; top cells 20.87 mW after the ECO round's hold delay cells at the fitter ports (fitter inputs 0.28 ns short of hold before it); the change's NOR2 152.5 um from its sources; scan_en's branch on met4 under a spare gate's enable"
+sp-5,2026-12-26,60315ff-,gdr_top_100_sp,route,,,,0,,,"eight clusters within 600 um to a gate: six leaves behind one gate at 0.96 ns of slew"
+sp-6,2026-12-26,60315ff-,gdr_chain_100_sp,eco,,,-0.025,0,0,,"one spare gate for the whole partition: 155 ps of clock-pin slew at tt in shift and a spare flop's scan input 25 ps short of hold; the top's fitter inputs 0.28 ns short of hold before the ECO round"
+sp-7,2026-12-26,60315ff,gdr_chain_100_sp,eco,1.607,0.000,0.076,0,0,207458,"partition of release 1.5: SIGNOFF PASS, 29 checks, recorded; 15 clusters, 1.06% of cells, worst register 133.4 um from a cluster; 7.9606 mW; the top on it fails antenna on fit0_data[27] (432 against 400), a cluster in the sector input's region beside the port buffer"
+sp-8,2026-12-26,b91b812,gdr_top_100_sp,eco,,,,0,0,,"clusters out of small regions: antenna still fails on fit3_data[36] (535 against 400), the repair's diodes finding no site in the region; mapping 147.1 um"
+sp-9,2026-12-26,aee5f22,gdr_top_100_sp,eco,0.029,0.000,0.025,0,0,224737,"release 1.5's top: diodes beside gates in their region, the mask outputs' hold delay moved off s_axi_aresetn's bound (it missed by 0.79 ns first); SIGNOFF PASS, 31 checks, recorded; top cells 20.506 mW, block 52.35 mW (-9.79% against 1.3); 39 clusters, 2.82%, worst register 138.3 um; change mapped within 139.4 um"
+release-chain-100-sp-1,2026-12-26,aee5f22,gdr_chain_100_sp,eco,1.607,0.000,0.076,0,0,207458,"signoff run --release on release 1.5's partition: SIGNOFF PASS, 30 checks with the record"
+mo-1,2026-12-26,3f86478,gdr_top_100_mo,eco,,,,,,,"on run sp-3's top: a spare gate's enable on scan_en's branch, which ran on met4, so the change would reroute a frozen mask; the hold step refuses it"
+mo-2,2026-12-26,3f86478,gdr_top_100_mo,route,,,,0,1,,"the router leaves one spare NOR2's two new inputs touching on met1 under the held wires; that spare is left free"
+mo-3,2026-12-26,1c226d5-,gdr_top_100_mo,route,,,,0,0,,"routed clean on run sp-7's base: 66 changed nets, no violation or antenna on them; sign-off passes frozen (9 items), equiv and rtl, and fails the base's antenna violation"
+mo-4,2026-12-26,b91b812,gdr_top_100_mo,route,,,,0,,,"a kept net's branch started at a clock gate's enable pin, whose access points lay under the net's own wiring: the router stops (DRT-0073); branches now start at the driver"
+mo-5,2026-12-26,bf50f82,gdr_top_100_mo,eco,-0.286,-0.286,,0,0,,"on run sp-8's base: weak spare gates drive up to 150 um at 1.09 ns of slew, and the read address misses setup by 0.29 ns into s_axi_rdata[2]"
+mo-6,2026-12-26,1c226d5,gdr_top_100_mo,eco,,,,0,0,,"buffers on the change's long nets and a mapping for short wires: timing and electrical pass on run sp-8's base"
+rc-7,2026-12-26,aee5f22,both,eco,,,,,,,"fresh clone, releases 1.2 to 1.4's layouts stage by stage with their timing runs, no full sign-off: final DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, byte for byte those of rc-6"
+ci-11,2026-12-26,bf50f82,both,,,,,,,,"CI from a fresh clone with an empty HOME: 21 passed, 0 failed, 1770 s (beside the layout runs)"

@@ -29,6 +29,21 @@ gdr_chain_100,setup_slack_ns,1.5987
 gdr_chain_100,synth_cells,11689
 gdr_chain_100,timed_endpoints,33524
 gdr_chain_100,wire_length_um,516367
+gdr_chain_100_sp,bench_chain_depth,40
+gdr_chain_100_sp,bench_event_cycles,174.6
+gdr_chain_100_sp,bench_first_kept_latency,48
+gdr_chain_100_sp,cell_area_um2,207458
+gdr_chain_100_sp,core_area_um2,424645
+gdr_chain_100_sp,die_area_um2,441401
+gdr_chain_100_sp,excepted_endpoints,0
+gdr_chain_100_sp,exceptions,4
+gdr_chain_100_sp,hold_slack_ns,0.075548
+gdr_chain_100_sp,period_ns,10
+gdr_chain_100_sp,power_mw,7.96062
+gdr_chain_100_sp,setup_slack_ns,1.60677
+gdr_chain_100_sp,synth_cells,11689
+gdr_chain_100_sp,timed_endpoints,33524
+gdr_chain_100_sp,wire_length_um,522648
 gdr_top,bench_chain_depth,40
 gdr_top,bench_event_cycles,174.6
 gdr_top,bench_first_kept_latency,48
@@ -80,6 +95,40 @@ gdr_top_100_lp,setup_slack_ns,0.453597
 gdr_top_100_lp,synth_cells,9627
 gdr_top_100_lp,timed_endpoints,29983
 gdr_top_100_lp,wire_length_um,1.49211e+06
+gdr_top_100_mo,bench_chain_depth,40
+gdr_top_100_mo,bench_event_cycles,174.6
+gdr_top_100_mo,bench_first_kept_latency,48
+gdr_top_100_mo,cell_area_um2,224737
+gdr_top_100_mo,core_area_um2,5.2265e+06
+gdr_top_100_mo,die_area_um2,5.41033e+06
+gdr_top_100_mo,excepted_endpoints,44
+gdr_top_100_mo,exceptions,16
+gdr_top_100_mo,first_kept_latency_over_depth,8
+gdr_top_100_mo,hold_slack_ns,0.025968
+gdr_top_100_mo,max_delays_ns,138
+gdr_top_100_mo,period_ns,10
+gdr_top_100_mo,power_mw,136.98
+gdr_top_100_mo,setup_slack_ns,0.022633
+gdr_top_100_mo,synth_cells,9649
+gdr_top_100_mo,timed_endpoints,30035
+gdr_top_100_mo,wire_length_um,1.5066e+06
+gdr_top_100_sp,bench_chain_depth,40
+gdr_top_100_sp,bench_event_cycles,174.6
+gdr_top_100_sp,bench_first_kept_latency,48
+gdr_top_100_sp,cell_area_um2,224737
+gdr_top_100_sp,core_area_um2,5.2265e+06
+gdr_top_100_sp,die_area_um2,5.41033e+06
+gdr_top_100_sp,excepted_endpoints,44
+gdr_top_100_sp,exceptions,16
+gdr_top_100_sp,first_kept_latency_over_depth,8
+gdr_top_100_sp,hold_slack_ns,0.025017
+gdr_top_100_sp,max_delays_ns,138
+gdr_top_100_sp,period_ns,10
+gdr_top_100_sp,power_mw,136.882
+gdr_top_100_sp,setup_slack_ns,0.028797
+gdr_top_100_sp,synth_cells,9646
+gdr_top_100_sp,timed_endpoints,29983
+gdr_top_100_sp,wire_length_um,1.50334e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48

@@ -1,0 +1,215 @@
+Releases 1.5 and 1.6: spare cells and a metal-only change
+==========================================================
+
+Release 1.5 lays the 100 MHz grade out again at both levels with spare cells,
+with release 1.4's RTL, pins, pin order and outline. Release 1.6 then changes
+the function of one register read in metal only on release 1.5's routed top:
+bit K of a COUNTER_CLEAR read is 1 while OVERFLOW_COUNT K is not zero. The
+runs below were made in two working checkouts of the repository (``sp-1`` to
+``sp-8``, ``mo-1`` to ``mo-6``) and a third for the final pair (``sp-9`` and
+``mo-7``); none of them was a clean checkout.
+
+Spare plan
+----------
+
+The mix, its reasons and its placement rules are in *Gustine-DR
+specification*, section Release 1.5. The partition has one plan for all four
+instances, so each instance carries its own spares.
+
+=================  ==========  =================  ========================
+Level              Clusters    Spare cells        Area, share of cells
+=================  ==========  =================  ========================
+gdr_chain          15          267 (4 gates)      2,200 um2, 1.06%
+gdr_top            39          745 (14 gates)     6,329 um2, 2.82% (5,174
+                                                  um2, 2.37%, without the
+                                                  gates, their leaves and
+                                                  padding)
+=================  ==========  =================  ========================
+
+Worst register to its nearest cluster on the routed layouts (``make
+sp-spares``, run ``sp-9``): 133.4 um in the partition
+(``g_stage[0].u_stage.slot_word[24]``) and 138.3 um at the top
+(``u_sector3.u_fifo.fill[1]``), none over 150 um. Within 150 um of the
+counters' and registers' centroid lie 9 clusters with 18 free flops and 90
+free gates, against 8 and 40 needed.
+
+What the runs decided
+---------------------
+
+``sp-1``: the spare gate's enable tied low, as planned, and its test enable on
+``scan_en``. Sign-off's early run failed ``constrained``: 20 chain links after
+the spare flops were timed in no mode. Its timer takes a clock gate whose
+enable is a constant 0 as a constant clock, whatever the test enable, so the
+spare flops launched nothing even in shift::
+
+    fail endpoints/shift: 20 endpoints are unconstrained: g_stage[0].u_stage.slot_word[34]$_DFF_P_/SCD, ...
+    register  spare_15_flop_1/CLK  tied=1 clocked=0      (timer's register table, shift at ss)
+
+The enable now comes from ``scan_en`` too, through a buffer of the spare
+gate's own. The gate is shut in function and open in test exactly as with a
+tied enable, and a change opens it by moving the enable to a high tie. The
+buffer keeps ``scan_en``'s branch out of the change: in ``sp-3`` the enable
+sat on that branch, which ran on met4, and opening the gate would have
+rerouted it. The flow's layout checks pass over the clock and scan pins that
+a shut spare gate leaves untimed in a mode, and fail on every other item.
+
+``sp-2``: a gate for each cluster. The partition passed every check but the
+record, at 8.013 mW against 7.931: its 15 gates drew 0.041 mW and the band
+buffers that drive them 0.039 mW more, four times over for the block. Up to
+four clusters within 300 um now share a gate (``sp-3``: 7.961 mW). One gate
+for the whole partition (``sp-6``) left its flops' clock pins at 155 ps of
+slew at tt in shift and a scan input 25 ps short of hold; eight clusters
+within 600 um at the top (``sp-5``) left a gate driving six leaves at 0.96 ns
+of slew. Both were taken back.
+
+``sp-3``: the change's NOR2 for sector 2 lay 152.5 um from its sources on the
+placed spares (``make mo-map``), so each sector's counters got a cluster of
+their own. The same run's fitter input registers missed hold by 0.28 ns before
+the ECO round, whose delay cells then cost 0.49 mW; ``sp-7`` did not repeat it
+with the same settings.
+
+``sp-7`` and ``sp-8``: a fitter port's net kept an antenna violation through
+every repair round (fit0_data[27] at 432, then fit3_data[36] at 535, against
+400). A cluster inside a sector input's region left no site beside the port
+buffer, and then the repair's own diodes, which join no region, found none
+there either. Clusters now stay out of regions under 20,000 um2, and a net
+that still breaks the rule after the diode round gets a diode beside each
+gate, in the gate's region (``sp-9``: none left).
+
+``mo-2`` to ``mo-6``, the change's routing: the router could not reach one
+NOR2's two inputs under the wires held above it and left them touching on
+met1, so the change leaves that spare free. A net that only gains pins and
+ran on met4 keeps its wiring and gets a branch; starting the branch at a
+clock gate's enable pin left the router no access point under the net's own
+wiring (``mo-4``), so it starts at the driver. Weak spare gates driving up to
+150 um gave 1.09 ns of slew and a 0.29 ns setup miss from the read address
+(``mo-5``), so spare buffers drive the status flops' data, the status on its
+way to the register file and the selects, and the mapping minimizes the
+squared distances within the 150 um limit.
+
+Results
+-------
+
+====================================  ====================  ====================  ====================
+Figure                                Release 1.4 (rc-6)    Release 1.5 (sp-9)    Release 1.6 (mo-7)
+====================================  ====================  ====================  ====================
+Partition setup, hold (10 ns)         +1.599, +0.070 ns     +1.607, +0.076 ns     release 1.5's
+Top setup, hold                       +0.454, +0.062 ns     +0.029, +0.025 ns     +0.023, +0.026 ns
+Flat setup, hold, func                +0.438, +0.062 ns     +0.117, +0.025 ns     +0.117, +0.026 ns
+Flat setup, hold, shift and capture   +2.538, +0.062 ns     +2.345, +0.061 ns     +2.345, +0.061 ns
+Clock insertion, skew at ss           4.70, 0.42 ns         5.10, 0.46 ns         5.10, 0.46 ns
+Hold buffers, IR drop                 0.79%, 0.061%         1.03%, 0.061%         1.03%, 0.061%
+Block cell power, workload            52.07 mW              52.35 mW              52.45 mW
+Top cell area                         215,296 um2           224,737 um2           the same cells
+Sign-off                              PASS                  PASS (partition 29    FAIL: electrical
+                                                            and 30 with
+                                                            --release, top 31)    (30 of 31 pass)
+====================================  ====================  ====================  ====================
+
+Worst paths of release 1.5 (sign-off's reports, setup at ss, hold at ff):
+the partition's setup runs from a stage's passing word into its kept gate's
+enable (``g_stage[28]``, +1.607 ns) and its hold from the ``stall`` port to
+``stall_q`` (+0.076 ns); the top's setup is s_axi_aresetn's bound to
+``s_axi_rvalid`` (+0.029 ns, after the mask stage moved its hold delay) and
+its hold the register reset's pending flag to ``s_axi_arready`` (+0.025 ns).
+Release 1.6's worst paths are release 1.5's: s_axi_aresetn's bound to
+``s_axi_rvalid`` (+0.023 ns) and the pending flag to ``s_axi_arready`` (+0.026
+ns); the change's own paths, from the read address through the decode and
+the selects, and from the counters' clear and load enable to the status
+flops, keep more. Its one failing check is the slew limit on the sector 3
+hold term: ``spare_2_nor2_0`` drives 118 um to ``spare_23_buf2_0`` at 1.048
+ns against 0.75 ns. Three further mappings were tried on this base (a
+buffer of either strength, buffers drawn beside their drivers, one
+inverter for each sector); each left a cell over 150 um from its sources.
+
+Release 1.6's change
+--------------------
+
+Four status flops, 25 gates and 9 buffers on spares of eight clusters (the
+map below is ``build/gdr_top_100_mo/eco/spare_map.txt``, written by the ECO
+stage; distance to the farthest source or load):
+
+====================  ======  ====================  =========
+Cell of the change    Kind    Spare                 Distance
+====================  ======  ====================  =========
+clear_seen_n          inv     spare_25_inv_0        77.2 um
+status_0              flop    spare_3_flop_1        64.9 um
+status_hold_0         nor2    spare_3_nor2_1        32.6 um
+status_hold_drive_0   buf2    spare_3_buf2_0        57.6 um
+status_clear_0        aoi21   spare_25_aoi21_0      73.2 um
+status_drive_0        buf2    spare_25_buf2_0       64.9 um
+status_out_0          buf6    spare_3_buf6_0        63.5 um
+read_select_0         mux2    spare_25_mux2_0       63.5 um
+status_1              flop    spare_25_flop_1       54.2 um
+status_hold_1         nor2    spare_25_nor2_0       47.7 um
+status_hold_drive_1   buf2    spare_2_buf2_0        47.7 um
+status_clear_1        aoi21   spare_2_aoi21_0       108.8 um
+status_drive_1        buf2    spare_22_buf2_0       96.8 um
+status_out_1          buf6    spare_25_buf6_0       67.1 um
+read_select_1         mux2    spare_24_mux2_0       94.3 um
+status_2              flop    spare_25_flop_0       91.9 um
+status_hold_2         nor2    spare_25_nor2_1       104.8 um
+status_hold_drive_2   buf2    spare_24_buf2_0       53.7 um
+status_clear_2        aoi21   spare_24_aoi21_0      79.3 um
+status_drive_2        buf2    spare_5_buf2_0        91.9 um
+status_out_2          buf6    spare_2_buf6_0        35.9 um
+read_select_2         mux2    spare_2_mux2_0        97.4 um
+status_3              flop    spare_3_flop_0        74.8 um
+status_hold_3         nor2    spare_2_nor2_0        139.4 um
+status_hold_drive_3   buf2    spare_23_buf2_0       117.6 um
+status_clear_3        aoi21   spare_0_aoi21_0       122.5 um
+status_drive_3        buf2    spare_0_buf2_0        74.8 um
+status_out_3          buf6    spare_22_buf6_0       88.0 um
+read_select_3         mux2    spare_22_mux2_0       97.4 um
+address_low           nor2    spare_5_nor2_1        46.7 um
+address_middle        nor2    spare_24_nor2_1       30.6 um
+address_high          nor2    spare_5_nor2_0        75.0 um
+address_word          nand2   spare_5_nand2_0       34.2 um
+address_zero          nand2   spare_5_nand2_1       29.7 um
+address_match         nor2    spare_24_nor2_0       34.2 um
+address_clear         nand2   spare_24_nand2_0      27.8 um
+address_select        inv     spare_24_inv_1        22.3 um
+address_drive         buf6    spare_24_buf6_0       86.5 um
+====================  ======  ====================  =========
+
+The change touched 75 nets: 52 new ones, the spares' tie nets, the old read
+value of the four read data bits (which lost the flop's data pin and gained
+the select), the sources that gained a pin, and the two spare gates'
+enables. Three sources that ran on met4 (the overflow counters' load enables
+of sectors 1 to 3) kept their wiring and got a branch from their driver.
+The GDS differs from release 1.5's on these layers alone (``make mo-masks``):
+
+==========  =======  ===========
+Layer       GDS      Verdict
+==========  =======  ===========
+li1         67/20    allowed
+mcon        67/44    allowed
+met1        68/20    allowed
+via         68/44    allowed
+met2        69/20    allowed
+via2        69/44    allowed
+met3        70/20    allowed
+==========  =======  ===========
+
+Not run or not met
+------------------
+
+* No clean checkout ran ``make signoff``, ``make grade-signoff``, ``make
+  lp-signoff``, ``make sp-signoff`` and ``make mo-signoff`` in a row. The
+  runs above were made stage by stage in working checkouts at the commits
+  named. Releases 1.2 to 1.4's layouts were rebuilt in a fresh clone (run
+  ``rc-7``, commit aee5f22), stage by stage with the timing runs that their
+  ECO rounds read but without the full sign-offs: all five final DEFs are
+  byte for byte those of run ``rc-6`` (b3aa59f4, eb5ea528, 3bb2479d,
+  383259bf, 5ddbee7f).
+* Release 1.6's sign-off fails ``electrical`` on one net of the change (see
+  above); it is in ``signoff/pending``, so ``signoff run --release`` was not
+  run on release 1.6.
+* The power target of release 1.5 is missed by 0.12 mW, and the plan's clock
+  targets by 0.6 and 0.06 ns (``signoff/pending``).
+* The spare diodes were not needed, and the ECO stage has no step that
+  connects one.
+* The ECO stage's mapping is a greedy choice with a local improvement; it
+  is not an optimum, and on run ``sp-8``'s base it kept every cell within
+  the limit where on ``sp-9``'s it left the weak drive above.
+

@@ -2,8 +2,9 @@
 
 Gustine-DR is the duplicate track removal block of a Level-1 track trigger
 ASIC, in sky130 (sky130hd cells), in two grades with the same outline and
-pins: release 1.2 at 75 MHz, and release 1.4 at 100 MHz, which is release
-1.3 with its power recovered. Four fitters stream 64-bit track words into
+pins: release 1.2 at 75 MHz, and release 1.6 at 100 MHz, a metal-only change
+on release 1.5, which is release 1.4 laid out again with spare cells. Four
+fitters stream 64-bit track words into
 it, one sector each. The top buffers each sector's
 events in two 256x32 SRAMs and replays them into that sector's copy of the
 chain partition, a systolic chain of 40 stages that keeps one track per stage
@@ -13,42 +14,46 @@ valid/ready stream with a sector tag and an event number. An AXI4-Lite slave
 on a divided, forwarded register clock holds the threshold, the sector
 enables and the event and overflow counters, which stop at all ones.
 
-<img src="doc/images/gdr_top_100_lp.png" width="420" alt="Routed top level of release 1.4: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, the output stage in the south-east corner">
+<img src="doc/images/gdr_top_100_mo.png" width="420" alt="Routed top level of release 1.6: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow and the cells of the metal-only change in red beside the registers">
 
-*The routed top of release 1.4, run `rc-6` (commit 78e91b2), drawn by
-`make lp-final-picture`.*
+*The routed top of release 1.6, run `mo-7`, drawn by `make mo-picture`:
+spare clusters in yellow, the cells that the metal-only change took in red.*
 
 ## Targets and results
 
 Setup at ss 1.60 V 100 C, hold at ff 1.95 V -40 C, 0.4 ns and 50 ps
 uncertainty, extracted parasitics and 5% OCV. A cell gives the flat figure
 first, then the partition's and the top's. Release 1.2's figures are from run
-`rc-4` (commit 1fb1f00), which runs `rc-5` and `rc-6` repeated byte for byte,
-and release 1.4's from run `rc-6` (`make lp-signoff` at commit 78e91b2).
+`rc-4` (commit 1fb1f00), which runs `rc-5`, `rc-6` and `rc-7` repeated byte
+for byte, and release 1.6's from runs `sp-7` (partition), `sp-9` (release
+1.5's top) and `mo-7` (release 1.6's top), made in working checkouts.
 Power is sign-off's on the workload run at tt, the top's cells and four
 partitions, the SRAMs apart. Paths through the SRAMs and the SRAMs' power are
 estimates, because the SRAM has a typical view only.
 
-| Target | Limit | 1.2, 75 MHz | 1.4, 100 MHz |
+| Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz |
 |---|---|---|---|
-| Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.438 ns (+1.599, +0.454) |
-| Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.062 ns (+0.070, +0.062) |
-| Setup, shift and capture, 25 MHz | >= 0 | +2.808 ns (+21.472, +3.116) | +2.538 ns |
-| Hold, shift and capture | >= 0 | +0.018 ns (+0.070, +0.024) | +0.062 ns |
-| Clock insertion | <= 6.0 ns (target 4.5) | 4.36 ns at ss, 1.60 ns at ff | 4.70 ns at ss, 1.71 ns at ff |
-| Clock skew | <= 0.7 ns (target 0.4) | 0.38 ns at ss, 0.19 ns at ff | 0.42 ns at ss, 0.18 ns at ff |
-| Hold buffers | < 8% of cell area | 0.53% | 0.79% |
+| Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.023) |
+| Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) |
+| Setup, shift and capture, 25 MHz | >= 0 | +2.808 ns (+21.472, +3.116) | +2.345 ns |
+| Hold, shift and capture | >= 0 | +0.018 ns (+0.070, +0.024) | +0.061 ns |
+| Clock insertion | <= 6.0 ns (target 4.5) | 4.36 ns at ss, 1.60 ns at ff | 5.10 ns at ss, 1.85 ns at ff: target open |
+| Clock skew | <= 0.7 ns (target 0.4) | 0.38 ns at ss, 0.19 ns at ff | 0.46 ns at ss, 0.18 ns at ff: target open |
+| Hold buffers | < 8% of cell area | 0.53% | 1.03% |
 | Static IR drop | 3% (1%, 2%) | 0.046% (0.009%, 0.039%) | 0.061% (0.013%, 0.049%) |
-| Standard-cell power, workload | 1.4: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 52.07 mW, -10.3% (4 x 7.931, 20.35) |
-| Standard-cell power, idle | 1.4: measured | not measured | 18.58 mW (1.3: 23.47) |
-| SRAM power, workload (estimate) | 1.4: no rise | 63.2 mW | 84.5 mW (1.3: 84.5) |
-| Top's cell area | 1.4: 10% below 1.3's 213,734 um2 | 210,969 um2 | 215,296 um2, +0.7%: open |
-| Outline | 1:3 at 50%, about 1.5:1 | 383.64 x 1150.56 um at 50.0%, 2849.70 x 1898.56 um (1.50) | the same, frozen against 1.3 |
+| Standard-cell power, workload | 1.4 and 1.5: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 1.5: 52.35 mW, -9.79%: open; 1.6: 52.45 mW (4 x 7.961, 20.60) |
+| SRAM power, workload (estimate) | 1.4: no rise | 63.2 mW | 84.5 mW |
+| Top's cell area | 1.4: 10% below 1.3's 213,734 um2 | 210,969 um2 | 224,737 um2 with spares, 218,408 without: open |
+| Spare cells | about 1% and 2% of the cell area | none | 15 clusters, 2,200 um2 (1.06%) a partition; 39 clusters, 6,329 um2 (2.82%; 2.37% without the spare gates' leaves) at the top |
+| Register to its nearest cluster | <= 150 um | none | 133.4 um (partition), 138.3 um (top) |
+| Spares near the counters and registers | 8 flops and 40 gates within 150 um | none | 18 flops and 90 gates in 1.5; 1.6's change took 4 flops and 34 cells within 139.4 um |
+| Masks changed by 1.6 | met3 and below | - | li1, mcon, met1, via, met2, via2, met3 |
+| Outline | 1:3 at 50%, about 1.5:1 | 383.64 x 1150.56 um at 50.0%, 2849.70 x 1898.56 um (1.50) | the same, frozen against 1.4 and 1.5 |
 | Routing layers | met1-met4, met1-met5 | met1-met4, met1-met5 | met1-met4, met1-met5 |
 | Latency, last word to first kept | <= D + 10 | 48 cycles = D + 8 | 48 cycles = D + 8 |
 | Event period, slowest sector | <= 225 | 174.6 | 174.6 |
-| Cells synthesized, placed | estimate 16,000, 10,000 | 55,850 (11,689 and 9,094 synthesized, 12,683 and 17,039 placed) | 56,383 (11,689 and 9,627; 12,683 and 16,742) |
-| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top |
+| Cells synthesized, placed | estimate 16,000, 10,000 | 55,850 (11,689 and 9,094 synthesized, 12,683 and 17,039 placed) | 56,405 (11,689 and 9,649 synthesized) |
+| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | 1.5: PASS, partition and top; 1.6: partition PASS, top fails electrical on one net: open |
 
 Release 1.2 runs the core clock at 75 MHz and the register clock at 37.5 MHz,
 with 5 mW for each SRAM in the IR estimate. The 100 MHz grade takes 100 MHz
@@ -59,41 +64,54 @@ figures are from the flat clock reports ([1.2](doc/clock_report.rst),
 
 ## Current release
 
-Release 1.4 of the 100 MHz grade is signed off, and misses its target on
-the top's cell area. It is release 1.3 with two RTL patches in `grades/100_lp` (the sector input's
-word register and three counts behind clock gates) and the layout settings of
-`flow/gdr_top/low_power.tcl`: input registers beside their pins, smaller
-clock trees padded behind the gates and to the partitions' arrival, nets
-buffered again on the final places, decaps. The standard-cell power of the
-block on the workload falls from 58.03 to 52.07 mW (-10.3%) and idle from
-23.47 to 18.58 mW (-21%); the top's cell area does not fall, and is open.
-Run `rc-6` gave SIGNOFF PASS for every configuration, and releases 1.2 and
-1.3 kept their final DEFs byte for byte: `make signoff` and then `make
-grade-signoff` in one clean checkout, since release 1.3's frozen table reads
-release 1.2's routed top, and `make grade-signoff` (for release 1.3's
-layout) and `make lp-signoff` in a second. The run record
-is [runs/lp_power.rst](runs/lp_power.rst).
+Release 1.6 is the current release of the 100 MHz grade: release 1.5 with
+one register read changed in metal only. A COUNTER_CLEAR read returns in bit
+K a 1 while OVERFLOW_COUNT K is not zero (patches in `eco/status`). The
+top's metal ECO stage (`flow/gdr_top/metal_eco.tcl`) maps the change, four
+status flops and 34 gates and buffers, onto free spare cells of eight
+clusters within 139.4 um of their sources and loads, reconnects them, opens
+two spare gates, and routes the 75 changed nets on met1 to met3 with every
+other net held. The GDS differs from release 1.5's on li1, mcon, met1, via,
+met2, via2 and met3 alone. Release 1.5 is release 1.4 laid out again at both
+levels with spare cells: 15 clusters in the partition (1.06% of its cells)
+and 39 at the top (2.82% with the spare gates' leaves), every register
+within 150 um of one. The run record is
+[runs/spares_eco.rst](runs/spares_eco.rst).
 
-Closed in release 1.4: the power target; the flow's hold repair on the
-register reset's mask (the swap stage is gone); the reset registers placed
-beside their partitions' pins; the merger's region holding the whole output
-stage; npc.2 padding derived from the kit's cells; the merger's stale
-comment; the clean run's checkouts named for each release.
+Release 1.5 is signed off: SIGNOFF PASS for gdr_chain_100_sp (29 checks in
+run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`), and
+its flat checks pass. Release 1.6 is not signed off: its top passes 30 of 31
+sign-off checks (frozen base layers and met4 to via4, equivalence with the
+patched RTL's synthesis, antenna, DRC and LVS among them) and fails
+`electrical` on one net of the change, listed in `signoff/pending`. Both
+releases were built stage by stage in working checkouts, not by one clean
+run; run `rc-7` rebuilt releases 1.2 to 1.4's layouts in a fresh clone, each
+final DEF byte for byte that of run `rc-6`.
 
-Open, none of which fails a sign-off check:
+Closed in releases 1.5 and 1.6: spare cells at both levels, every register
+within 150 um of a cluster; release 1.6's change mapped onto them before
+release 1.5 was signed off; a metal-only change that leaves the base layers
+and met4 to via4 as they were; the top's flops and area by unit and the
+partition's power by kind and register group in the records.
 
-- The top's cell area is 0.7% above release 1.3's, not 10% below it (best attempt 1.0% below); see the run record.
-- Release 1.4's flat skew at ss is 0.42 ns, over the 0.4 ns target (the limit is 0.7 ns), and its insertion 4.70 ns, over the 4.5 ns target (the limit is 6.0 ns).
+Open:
+
+- Release 1.6 fails sign-off's slew limit on one net of the change: the sector 3 hold term's NOR2_1 drives 118 um to its buffer at 1.05 ns against 0.75 (`signoff/pending`).
+- Release 1.5's standard-cell power on the workload is 52.35 mW, 9.79% below release 1.3's instead of 10% (`signoff/pending`).
+- The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release 1.5, over the plan's 4.5 and 0.4 ns targets (limits 6.0 and 0.7 ns met; `signoff/pending`).
+- The top's cell area is 1.4% above release 1.4's without spares, not 10% below release 1.3's.
+- The spare gates' enable is on `scan_en` through a buffer, not tied low: sign-off's timer takes a gate whose enable is tied low as a constant clock in shift too (run `sp-1`); the gate is shut in function and open in test as planned.
+- The ECO stage connects no spare diode (none was needed) and its mapping is greedy.
 - Under backpressure the 100 MHz grade's order between sectors at the pins can differ from release 1.2's.
 - Routing holes below the least area are filled after the router.
-- Mutants 11 and 91 (the grade's top) and 98 (partition) survive the sign-off benches.
+- Mutants 11 and 91 (the grade's top), 98 (partition) and 5, 23 and 95 (release 1.6's changed units) survive the sign-off benches.
 - Capture at the core rate is not timed; unknown SRAM read data in capture must be masked.
 - The register reset's crossing rests on simulation only.
 - DRC density is checked over the whole die only.
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
-- CI takes about 24 minutes with release 1.4's tests and function checks, over its 20-minute aim.
-- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench.
+- CI takes about 30 minutes with releases 1.4 and 1.6's tests and function checks, over its 20-minute aim.
+- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status bench repeats the top's port list too.
 
 ## Documents
 
@@ -102,7 +120,7 @@ Open, none of which fails a sign-off check:
 - [Integration guide](doc/integration.rst)
 - [gdr_chain layout](doc/gdr_chain_layout.rst) and [gdr_top layout](doc/gdr_top_layout.rst)
 - [Release notes](doc/release_notes.rst)
-- Flat clock reports of [release 1.2](doc/clock_report.rst), [release 1.3](doc/clock_report_100.rst) and [release 1.4](doc/clock_report_100_lp.rst), and cell counts of [release 1.2](doc/cell_counts.rst), [release 1.3](doc/cell_counts_100.rst) and [release 1.4](doc/cell_counts_100_lp.rst)
+- Flat clock reports of [release 1.2](doc/clock_report.rst), [release 1.3](doc/clock_report_100.rst), [release 1.4](doc/clock_report_100_lp.rst), [release 1.5](doc/clock_report_100_sp.rst) and [release 1.6](doc/clock_report_100_mo.rst), and cell counts of [release 1.2](doc/cell_counts.rst), [release 1.3](doc/cell_counts_100.rst), [release 1.4](doc/cell_counts_100_lp.rst), [release 1.5](doc/cell_counts_100_sp.rst) and [release 1.6](doc/cell_counts_100_mo.rst)
 - [Pin order](doc/pin_order.csv), generated by `scripts/pin_order.py`
 - [Runs](runs/), [the ECO's patches and tests](eco/), [the grade's patches and tests](grades/) and [tools](tools/README.rst)
 
@@ -120,7 +138,7 @@ CI runs the test command through `.ci/run`:
 
 It runs the tests, the partition's flow through placement with its checks,
 the top's synthesis, the early sign-off of both levels, and the tests and
-sign-off function checks of the ECO and of releases 1.3 and 1.4.
+sign-off function checks of the ECO and of releases 1.3, 1.4 and 1.6.
 
 | Target | Builds or runs |
 |---|---|
@@ -139,6 +157,10 @@ sign-off function checks of the ECO and of releases 1.3 and 1.4.
 | `make power-kinds-chain` | The partition's sign-off power by cell kind and register group (`POWER_ROOT` names another build) |
 | `make lp-tests` | Release 1.4's tests |
 | `make lp-handoff` | Release 1.4's views in `build/handoff/`, checked |
+| `make sp-signoff` | Release 1.5 with spare cells on release 1.4's build, signed off, with the spare report and release 1.6's mapping |
+| `make mo-tests` | Release 1.6's model, benches and proof |
+| `make mo-signoff` | Release 1.6's metal-only change on release 1.5's build, signed off, with the mask layers and checks |
+| `make mo-handoff` | Release 1.6's views in `build/handoff/`, checked |
 | `make handoff` | Views in `build/handoff/`, checked by `make check-views` |
 | `make -f tb/bench.mk bench bench-verilator` | The eleven testbench runs |
 
