@@ -544,9 +544,9 @@ diode_2            3       Antenna repair of the change's nets, since a new
                            diode would change the base layers
 =================  ======  ===================================================
 
-The spare flops have D tied low and their reset tied inactive. Up to eight
-clusters within 600 um at the top, and all clusters of the partition, share a
-spare clock gate (sdlclkp) whose enable comes through a buffer of its own
+The spare flops have D tied low and their reset tied inactive. Up to four
+clusters within 300 um share a spare clock gate (sdlclkp), at both levels,
+whose enable comes through a buffer of its own
 from ``scan_en``, with its test enable on ``scan_en`` too. The flops therefore
 shift in test and draw no clock power in function, and a change opens the
 gate by moving its enable from the buffer's short net to a cluster's high
@@ -563,11 +563,19 @@ FIFO, the merger, each sector's counters and the registers), four more
 around the counters and registers, where control changes land, and more on
 the farthest register until every register lies within 140 um at the top
 and 135 um in the partition. A cluster joins its anchor's region or stage
-box, unless the region is too small for it (a partition's reset register).
+box, unless the region is under 20,000 um2 (at the top, the sector inputs'
+and the partitions' reset registers' regions), and then stands beside it.
 The routed layout must hold every register within 150 um of a cluster, and
 eight free spare flops and forty free gates within 150 um of the counters
 and registers (``make sp-spares``). Release 1.6's change is mapped onto the
 placed spares before release 1.5 is signed off (``make mo-map``).
+
+Two more layout steps run under release 1.5's settings. A net that keeps an
+antenna violation through the repair's diode round gets a diode beside each
+gate, in the gate's region. After the ECO round, the hold delay that the
+round put between the register reset's mask gates and the AXI ready and
+valid outputs is moved in front of the mask gates' inputs whose cone does not
+reach ``s_axi_aresetn``, so that s_axi_aresetn's bound does not carry it.
 
 Release 1.6
 ~~~~~~~~~~~
