@@ -58,9 +58,9 @@ estimates, because the SRAM has a typical view only.
 Release 1.2 runs the core clock at 75 MHz and the register clock at 37.5 MHz,
 with 5 mW for each SRAM in the IR estimate. The 100 MHz grade takes 100 MHz
 (10.0 ns), 50 MHz (20.0 ns) and 6.7 mW, and keeps every other target; release
-1.3's figures are in the [release notes](doc/release_notes.rst). Clock
+1.3, 1.4 and 1.5's figures are in the [release notes](doc/release_notes.rst). Clock
 figures are from the flat clock reports ([1.2](doc/clock_report.rst),
-[1.4](doc/clock_report_100_lp.rst)), to every flop and SRAM clock pin.
+[1.6](doc/clock_report_100_mo.rst)), to every flop and SRAM clock pin.
 
 ## Current release
 
