@@ -118,3 +118,4 @@ mo-5,2026-12-26,bf50f82,gdr_top_100_mo,eco,-0.286,-0.286,,0,0,,"on run sp-8's ba
 mo-6,2026-12-26,1c226d5,gdr_top_100_mo,eco,,,,0,0,,"buffers on the change's long nets and a mapping for short wires: timing and electrical pass on run sp-8's base"
 rc-7,2026-12-26,aee5f22,both,eco,,,,,,,"fresh clone, releases 1.2 to 1.4's layouts stage by stage with their timing runs, no full sign-off: final DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, byte for byte those of rc-6"
 ci-11,2026-12-26,bf50f82,both,,,,,,,,"CI from a fresh clone with an empty HOME: 21 passed, 0 failed, 1770 s (beside the layout runs)"
+ci-12,2026-12-26,aee5f22,both,,,,,,,,"CI from a fresh clone with an empty HOME at the code of releases 1.5 and 1.6: 21 passed, 0 failed, 1902 s (beside the layout runs)"

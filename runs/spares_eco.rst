@@ -122,6 +122,84 @@ ns against 0.75 ns. Three further mappings were tried on this base (a
 buffer of either strength, buffers drawn beside their drivers, one
 inverter for each sector); each left a cell over 150 um from its sources.
 
+Partition power by kind and register group
+-------------------------------------------
+
+``make power-kinds-chain`` on release 1.5's partition (run ``sp-7``), as it
+wrote the tables:
+
+By kind
+~~~~~~~
+
+Sign-off's power of each standard cell of the partition at tt_025C_1v80, with the partition's
+activity in the block's workload, added up by cell kind. Sign-off gives 7.961 mW for the same
+cells, and the block counts 4 times that.
+
+==============  ======  ========  ========  =======
+Kind            Cells   Area um2  Power mW  Share %
+==============  ======  ========  ========  =======
+clock tree      203     4,905     2.148     27.0
+  root          1       25        0.083     1.0
+  tree          202     4,880     2.065     25.9
+clock padding   0       0         0.000     0.0
+clock gates     81      1,824     0.341     4.3
+registers       5,431   143,981   4.455     56.0
+logic           6,219   50,462    0.881     11.1
+repair buffers  600     3,113     0.016     0.2
+hold buffers    69      684       0.096     1.2
+port buffers    75      289       0.012     0.2
+tie and other   5,473   6,848     0.000     0.0
+spare cells     267     2,200     0.011     0.1
+total           18,418  214,306   7.961     100.0
+==============  ======  ========  ========  =======
+
+By register group
+~~~~~~~~~~~~~~~~~
+
+Registers belong to a group by name. Clock gates, clock buffers and padding belong to the group
+whose registers they clock. A clock buffer that clocks more than one group is shared by the
+register clock pins that it drives, and the rest of its power, on clock pins of other clock
+cells, stays with the clock tree. Logic belongs to the group that most of its loads lead to, and
+buffers to the first driver behind them that is not a buffer. The other column holds logic,
+buffers and tie cells.
+
+=============  =========  ============  ============  ========  ========  ========  =======
+Group          Registers  Register um2  Registers mW  Clock mW  Other mW  Total mW  Share %
+=============  =========  ============  ============  ========  ========  ========  =======
+passing words  2,560      67,312        3.070         0.913     0.718     4.701     59.1
+passing flags  160        5,005         0.779         0.453     0.243     1.475     18.5
+kept words     2,560      67,271        0.163         0.129     0.001     0.294     3.7
+kept flags     80         2,502         0.379         0.227     0.003     0.608     7.6
+chain inputs   4          115           0.017         0.011     0.008     0.037     0.5
+chain output   67         1,775         0.047         0.019     0.020     0.086     1.1
+spare flops    0          0             0.000         0.000     0.011     0.011     0.1
+clock tree     0          0             0.000         0.736     0.000     0.736     9.2
+rest           0          0             0.000         0.000     0.013     0.013     0.2
+total          5,431      143,981       4.455         2.489     1.017     7.961     100.0
+=============  =========  ============  ============  ========  ========  ========  =======
+
+=============  ===========================================================
+Group          Registers
+=============  ===========================================================
+passing words  ``slot_word``
+passing flags  ``slot_track``, ``slot_end``, ``slot_train``, ``slot_last``
+kept words     ``kept_word``
+kept flags     ``kept_valid``, ``drain``
+chain inputs   ``stall_q``, ``threshold_q``
+chain output   ``kept_data``, ``kept_valid``, ``kept_last``, ``overflow``
+spare flops    ``spare_N_flop_I``
+=============  ===========================================================
+
+The 2,720 registers of the passing track (passing words and passing flags) and the cells given
+to them take 6.176 mW (77.6%). The 2,640 registers of the kept track (kept words and kept flags)
+and the cells given to them take 0.903 mW (11.3%). The 240 registers of the stage flags (passing
+flags and kept flags) and the cells given to them take 2.083 mW (26.2%).
+
+The passing track (words and flags) draws 6.18 of the partition's 7.96 mW;
+the kept track 0.90 mW. The spare cells draw 0.011 mW, the spare gates' clock
+pins nearly all of it, and the band buffers that drive those pins 0.015 mW
+more, inside the clock tree's figure.
+
 Release 1.6's change
 --------------------
 

@@ -13,7 +13,7 @@ from cell_kinds import COPIES, LEVELS, PLACED, kind_of, read_synthesis
 from flat_clocks import git_commit, paragraph, plain, table
 
 KINDS = ("clock tree", "clock padding", "clock gates", "registers", "logic", "repair buffers", "hold buffers",
-         "port buffers", "tie and other")
+         "port buffers", "tie and other", "spare cells")
 CLOCK_ROLES = ("root", "trunk", "tap", "tree", "branch")
 APART = ("SRAMs", "partitions", "fill")
 BUFFERING = ("buffer", "inverter", "delay")
