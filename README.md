@@ -111,7 +111,7 @@ Open:
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
 - CI takes about 30 minutes with releases 1.4 and 1.6's tests and function checks, over its 20-minute aim.
-- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status bench repeats the top's port list too.
+- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status and unit benches repeat the top's port list and the benches' AXI tasks too, `scripts/mask_layers.py` and `scripts/spare_report.py` share their report and verdict code, and `scripts/eco_compare.py` and `scripts/eco_held_check.py` their verdict and error handling.
 
 ## Documents
 
