@@ -29,6 +29,9 @@ Run                       Commit   Result
                                    one net of the change); final DEF 9ca2c99e;
                                    ``make mo-masks``, ``make mo-checks`` and ``make
                                    mo-tests`` pass
+``mo-handoff-1``          aee5f22  ``make mo-handoff``: views packaged with release
+                                   1.5's partition; ``check-views`` fails only on
+                                   release 1.6's sign-off verdict
 ========================  =======  ==================================================
 
 Release 1.6 is not signed off. Its top passes the frozen table (base layers,
@@ -65,6 +68,9 @@ Run                       Commit   Result
                                    ``make mo-map`` and ``make sp-checks`` pass
 ``release-chain-100-sp-1`` aee5f22 ``signoff run --release``: gdr_chain_100_sp
                                    SIGNOFF PASS, 30 checks
+``release-top-100-sp-1``  aee5f22  ``signoff run --release``: gdr_top_100_sp SIGNOFF
+                                   PASS, 32 checks, record and frozen table
+                                   included
 ========================  =======  ==================================================
 
 The block's standard-cell power on the workload is 52.35 mW (top 20.506, four

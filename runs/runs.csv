@@ -119,3 +119,6 @@ mo-6,2026-12-26,1c226d5,gdr_top_100_mo,eco,,,,0,0,,"buffers on the change's long
 rc-7,2026-12-26,aee5f22,both,eco,,,,,,,"fresh clone, releases 1.2 to 1.4's layouts stage by stage with their timing runs, no full sign-off: final DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, byte for byte those of rc-6"
 ci-11,2026-12-26,bf50f82,both,,,,,,,,"CI from a fresh clone with an empty HOME: 21 passed, 0 failed, 1770 s (beside the layout runs)"
 ci-12,2026-12-26,aee5f22,both,,,,,,,,"CI from a fresh clone with an empty HOME at the code of releases 1.5 and 1.6: 21 passed, 0 failed, 1902 s (beside the layout runs)"
+release-top-100-sp-1,2026-12-26,aee5f22,gdr_top_100_sp,eco,0.029,0.000,0.025,0,0,224737,"signoff run --release on release 1.5's top: SIGNOFF PASS, 32 checks with the record and the frozen table"
+mo-7,2026-12-26,aee5f22,gdr_top_100_mo,eco,0.023,0.000,0.026,0,0,224737,"release 1.6 on run sp-9's top: 4 flops and 34 cells on 8 clusters within 139.4 um, 75 nets, masks li1 to met3 alone; 30 of 31 checks pass, electrical fails on one net (slew 1.048 ns against 0.75); flat checks pass"
+mo-handoff-1,2026-12-26,aee5f22,both,,,,,,,,"make mo-handoff: views of release 1.6 with release 1.5's partition packaged; check-views fails on the sign-off verdict of release 1.6 alone"

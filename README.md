@@ -79,7 +79,8 @@ within 150 um of one. The run record is
 [runs/spares_eco.rst](runs/spares_eco.rst).
 
 Release 1.5 is signed off: SIGNOFF PASS for gdr_chain_100_sp (29 checks in
-run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`), and
+run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`, 32
+with `--release`), and
 its flat checks pass. Release 1.6 is not signed off: its top passes 30 of 31
 sign-off checks (frozen base layers and met4 to via4, equivalence with the
 patched RTL's synthesis, antenna, DRC and LVS among them) and fails
