@@ -4,6 +4,19 @@ GRADE_FORMAL_BUILD := $(GRADE_BUILD)/formal
 GRADE_ARBITER := $(GRADE_DIR)/arbiter_miter.sv
 GRADE_ARBITER_BROKEN := $(GRADE_FORMAL_BUILD)/broken/arbiter_miter.sv
 GRADE_ARBITER_CASE := merger_fixed_priority
+# The proofs' configuration names release 1.3's folders; each grade runs a copy
+# with its own sources, its own broken copy and the miter by full path
+GRADE_ARBITER_SBY := $(GRADE_FORMAL_BUILD)/arbiter.sby
+define grade_arbiter_sby
+	mkdir -p $(GRADE_FORMAL_BUILD); \
+	sed -e 's#^\.\./\.\./build/grade100/src/#$(CURDIR)/$(GRADE_SRC)/#' \
+	  -e 's#^copies: arbiter_miter\.sv$$#copies: $(CURDIR)/$(GRADE_ARBITER)#' \
+	  -e 's#^broken: \.\./\.\./build/grade100/formal/#broken: $(CURDIR)/$(GRADE_FORMAL_BUILD)/#' \
+	  $(GRADE_DIR)/arbiter.sby > $(GRADE_ARBITER_SBY); \
+	if grep -n '\.\./\.\./build\|^copies: arbiter' $(GRADE_ARBITER_SBY); then \
+	  echo "FAIL $(GRADE_ARBITER_SBY): a path above is not this grade's"; exit 1; \
+	fi
+endef
 
 .PHONY: grade-formal grade-formal-bad grade-formal-counters
 
@@ -41,7 +54,8 @@ grade-formal: grade-sources
 	@$(call GRADE_RELEASED_COPY,$(GRADE_ARBITER),$(GRADE_FORMAL_BUILD)/copies)
 	@$(call GRADE_GRADE_COPY,$(GRADE_ARBITER),$(GRADE_FORMAL_BUILD)/copies)
 	@echo "== grade formal: equal arbitration and round-robin order"
-	@(cd $(GRADE_DIR) && sby -f -j 2 --prefix $(CURDIR)/$(GRADE_FORMAL_BUILD)/arbiter arbiter.sby equal order) \
+	@$(call grade_arbiter_sby)
+	@(cd $(GRADE_DIR) && sby -f -j 2 --prefix $(CURDIR)/$(GRADE_FORMAL_BUILD)/arbiter $(CURDIR)/$(GRADE_ARBITER_SBY) equal order) \
 	  > $(GRADE_FORMAL_BUILD)/arbiter.log 2>&1; status=$$?; \
 	grep 'DONE' $(GRADE_FORMAL_BUILD)/arbiter.log; \
 	if [ $$status -eq 0 ] && grep -q 'arbiter_equal\] DONE (PASS, rc=0)' $(GRADE_FORMAL_BUILD)/arbiter.log \
@@ -65,7 +79,8 @@ grade-formal-bad: grade-sources
 	  echo "ok   $(GRADE_ARBITER_CASE): $$(tail -n 1 $(GRADE_FORMAL_BUILD)/broken/copies.log)"; \
 	else cat $(GRADE_FORMAL_BUILD)/broken/copies.log; \
 	  echo "FAIL $(GRADE_ARBITER_CASE): the copy check failed, but not on the difference"; exit 1; fi
-	@(cd $(GRADE_DIR) && sby -f -j 2 --prefix $(CURDIR)/$(GRADE_FORMAL_BUILD)/arbiter arbiter.sby equal_broken order_broken) \
+	@$(call grade_arbiter_sby)
+	@(cd $(GRADE_DIR) && sby -f -j 2 --prefix $(CURDIR)/$(GRADE_FORMAL_BUILD)/arbiter $(CURDIR)/$(GRADE_ARBITER_SBY) equal_broken order_broken) \
 	  > $(GRADE_FORMAL_BUILD)/broken.log 2>&1; \
 	grep 'DONE\|failed assertion .* step' $(GRADE_FORMAL_BUILD)/broken.log; \
 	equal=$$(grep 'arbiter_equal_broken\] summary: *failed assertion' $(GRADE_FORMAL_BUILD)/broken.log); \
