@@ -19,7 +19,7 @@ METAL_ECO_ROUTE_NETS := $(METAL_ECO_BUILD)/route_nets.txt
 METAL_ECO_LOGS := $(METAL_ECO_BUILD)/logs
 METAL_ECO_REPORTS := $(METAL_ECO_BUILD)/reports
 
-.PHONY: eco-hold eco-route-scratch eco-splice eco-check test-metal-eco test-metal-eco-bad
+.PHONY: eco-hold eco-route-scratch eco-splice eco-check test-metal-eco test-metal-eco-bad test-eco-map
 
 eco-hold: $(METAL_ECO_SCRATCH)
 eco-route-scratch: $(METAL_ECO_ROUTED)
@@ -167,3 +167,33 @@ test-metal-eco-bad:
 	$(call metal_eco_bad,router_check_moved_cell,$(METAL_ECO_BAD_CHECK),FAIL the violations differ)
 	$(call metal_eco_bad,gds_moved_met4,$(METAL_ECO_BAD_GDS),^FAIL gds_compare: frozen layers differ: met4)
 	@echo "6 bad cases stopped"
+
+# The mapping script on a small change: the search passes, and the check stops
+# a mapping with a cell too far from its nets, a weak cell driving too much
+# wire, or a cell on a spare of another kind or on a spare taken twice
+ECO_MAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_MAP_TEST := build/metal_eco/map_test
+ECO_MAP_CASE := tests/cases/eco_map_small.json
+
+define eco_map_bad
+	@if $(ECO_MAP_PYTHON) scripts/eco_map.py $(ECO_MAP_CASE) --assignment tests/cases/eco_map_$(1).txt \
+	  --out $(ECO_MAP_TEST)/$(1).txt --report $(ECO_MAP_TEST)/$(1).rpt > $(ECO_MAP_TEST)/$(1).log 2>&1; then \
+	  echo "FAIL eco_map_$(1): the mapping passed"; exit 1; \
+	elif grep -Eq "$(2)" $(ECO_MAP_TEST)/$(1).log; then \
+	  echo "ok   eco_map_$(1): $$(grep -Em1 "$(2)" $(ECO_MAP_TEST)/$(1).log)"; \
+	else \
+	  echo "FAIL eco_map_$(1): failed, but not on '$(2)' (see $(ECO_MAP_TEST)/$(1).log)"; exit 1; \
+	fi
+endef
+
+test-eco-map: scripts/eco_map.py $(ECO_MAP_CASE)
+	@rm -rf $(ECO_MAP_TEST)
+	@mkdir -p $(ECO_MAP_TEST)
+	@$(ECO_MAP_PYTHON) scripts/eco_map.py $(ECO_MAP_CASE) --out $(ECO_MAP_TEST)/search.txt \
+	  --report $(ECO_MAP_TEST)/search.rpt > $(ECO_MAP_TEST)/search.log 2>&1 \
+	  || { cat $(ECO_MAP_TEST)/search.log; echo "FAIL eco_map_search: no mapping within the limits"; exit 1; }
+	@echo "ok   eco_map_search: $$(grep '^eco map: [0-9]' $(ECO_MAP_TEST)/search.log)"
+	$(call eco_map_bad,far,FAULT combine on spare_3_nor2_0 lies 390.0 um)
+	$(call eco_map_bad,weak_drive,FAULT combine on spare_1_nor2_0 drives 70.0 um of wire)
+	$(call eco_map_bad,kind,FAULT spare_1_inv_0 takes drive and invert)
+	@echo "eco map test passed"

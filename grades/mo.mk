@@ -10,7 +10,8 @@ MO_ROOT := $(MO_BUILD)/root
 MO_TOP_BUILD := build/$(MO_TOP)
 MO_START := build/$(SP_TOP)
 MO_ECO_DIR := $(MO_TOP_BUILD)/eco
-MO_FLOW_ENV := FLOW_ROOT=$(CURDIR)/$(MO_ROOT) TOP_SETTINGS=$(CURDIR)/$(SP_TOP_SETTINGS) CORE_PERIOD_NS=$(GRADE_PERIOD_NS)
+MO_FLOW_ENV := FLOW_ROOT=$(CURDIR)/$(MO_ROOT) TOP_SETTINGS=$(CURDIR)/$(SP_TOP_SETTINGS) CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
+  ECO_PYTHON=$(or $(PYTHON_EXE),python3)
 MO_LAYOUT := $(MO_GRADE) GRADE_FLOW_ENV="TOP_SETTINGS=$(CURDIR)/$(SP_TOP_SETTINGS)" \
   TOP_KEEP_MODULES=gdr_output_stage CHAIN_BUILD=$(SP_CHAIN_BUILD)
 MO_METAL := METAL_ECO_BUILD=$(MO_ECO_DIR) METAL_ECO_OUT=$(MO_TOP_BUILD)/final.def METAL_ECO_BASE=$(MO_START)/final.def \
@@ -18,7 +19,7 @@ MO_METAL := METAL_ECO_BUILD=$(MO_ECO_DIR) METAL_ECO_OUT=$(MO_TOP_BUILD)/final.de
 MO_MAP := $(MO_START)/eco_map
 MO_LEFS = $(filter-out $(TOP_CHAIN_VIEWS)/gdr_chain.lef,$(TOP_GDS_LEFS)) $(SP_CHAIN_BUILD)/views/gdr_chain.lef
 
-.PHONY: mo-root mo-synth mo-map mo-eco mo-gds mo-masks mo-picture mo-signoff
+.PHONY: mo-root mo-synth mo-map mo-map-bad mo-eco mo-gds mo-masks mo-picture mo-signoff
 
 # The folder that the top's scripts run on: release 1.6's top with release 1.5's partition
 mo-root:
@@ -33,14 +34,29 @@ mo-synth: mo-sources mo-root
 	@$(MAKE) --no-print-directory grade-synth $(MO_LAYOUT)
 
 # Map the change onto release 1.5's spares, and fail where a cell of it would
-# lie over 150 um from a source or load
+# lie over 150 um from a source or load or drive more wire than its kind may
 mo-map: mo-root
 	@mkdir -p $(MO_MAP)
 	@echo "== $(MO_TOP) map onto $(SP_TOP)'s spares"
 	@$(MO_FLOW_ENV) ECO_MAP_ONLY=1 ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_MAP) \
 	  $(PNR) -log $(MO_MAP)/map.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
-	  || { grep -E "^metal eco|Error" $(MO_MAP)/map.log | tail -n 20; echo "$(MO_TOP) map failed"; exit 1; }
-	@grep "^metal eco:" $(MO_MAP)/map.log
+	  || { grep -E "^metal eco|^eco map|Error" $(MO_MAP)/map.log | tail -n 20; echo "$(MO_TOP) map failed"; exit 1; }
+	@grep -E "^metal eco:|^eco map: [0-9p]" $(MO_MAP)/map.log
+
+# The same check on run mo-7's mapping (with the clear term's buffer beside
+# its inverter) must stop on the NOR2 that drove 157 um of wire at 1.047 ns
+MO_MAP_BAD := $(MO_START)/eco_map_bad
+mo-map-bad: mo-root tests/cases/eco_map_run_mo7.txt
+	@mkdir -p $(MO_MAP_BAD)
+	@if $(MO_FLOW_ENV) ECO_MAP_ONLY=1 ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_MAP_BAD) \
+	  ECO_ASSIGNMENT=$(CURDIR)/tests/cases/eco_map_run_mo7.txt \
+	  $(PNR) -log $(MO_MAP_BAD)/map.log $(TOP_FLOW)/metal_eco.tcl > /dev/null; then \
+	  echo "FAIL mo_map_bad: run mo-7's mapping passed"; exit 1; \
+	elif grep -q "FAULT status_hold_3 on spare_2_nor2_0 drives" $(MO_MAP_BAD)/map.log; then \
+	  echo "ok   mo_map_bad: $$(grep -m1 'FAULT status_hold_3' $(MO_MAP_BAD)/map.log)"; \
+	else \
+	  echo "FAIL mo_map_bad: failed, but not on the NOR2's wire (see $(MO_MAP_BAD)/map.log)"; exit 1; \
+	fi
 
 # Reconnect the spares, then route the changed nets with every other net held
 mo-eco: mo-root
@@ -48,8 +64,8 @@ mo-eco: mo-root
 	@echo "== $(MO_TOP) metal eco"
 	@$(MO_FLOW_ENV) ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_ECO_DIR) \
 	  $(PNR) -log $(MO_ECO_DIR)/metal_eco.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
-	  || { grep -E "^metal eco|Error" $(MO_ECO_DIR)/metal_eco.log | tail -n 20; echo "$(MO_TOP) metal eco failed"; exit 1; }
-	@grep "^metal eco:" $(MO_ECO_DIR)/metal_eco.log
+	  || { grep -E "^metal eco|^eco map|Error" $(MO_ECO_DIR)/metal_eco.log | tail -n 20; echo "$(MO_TOP) metal eco failed"; exit 1; }
+	@grep -E "^metal eco:|^eco map: [0-9p]" $(MO_ECO_DIR)/metal_eco.log
 	@$(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL)
 	@$(MO_FLOW_ENV) $(PNR) -log $(MO_TOP_BUILD)/logs/eco_database.log $(TOP_FLOW)/eco_database.tcl > /dev/null \
 	  || { tail -n 20 $(MO_TOP_BUILD)/logs/eco_database.log; exit 1; }
@@ -96,6 +112,7 @@ mo-signoff:
 	signoff run signoff/$(MO_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(MO_TOP) \
 	  || failed="$$failed $(MO_TOP)"; \
 	$(MAKE) --no-print-directory mo-masks || failed="$$failed mo-masks"; \
+	$(MAKE) --no-print-directory mo-map-bad || failed="$$failed mo-map-bad"; \
 	$(MAKE) --no-print-directory mo-checks || failed="$$failed mo-checks"; \
 	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
 	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \

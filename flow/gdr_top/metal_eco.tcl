@@ -11,6 +11,14 @@ set start_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : [stage_path f
 set out_dir [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : [file join $build_dir eco]}]
 file mkdir $out_dir
 set spare_limit [expr {[info exists ::env(ECO_SPARE_LIMIT)] ? $::env(ECO_SPARE_LIMIT) : 150.0}]
+# Wire that a spare of each kind may drive: um, Manhattan from its place to
+# each load's, summed. At ss the weakest (NOR2, NAND2 and the AND-OR-invert,
+# with two transistors in series) reach 0.75 ns of slew at about 110 um of
+# routed wire, and the inverter, the select and the flop's output at about
+# 220 um (run mo-7, whose NOR2 drove 157 um at 1.047 ns and AND-OR-invert 138
+# um at 0.879 ns); routes run a third longer than the distance between the
+# cells. The limits leave a quarter of the slew limit or more.
+set eco_drive_limit {nor2 50 nand2 50 aoi21 50 inv 100 mux2 100 flop 100 buf2 300 buf6 600}
 
 read_libraries 1
 read_db $start_db
@@ -94,9 +102,21 @@ dict for {kind insts} $free {
   puts "metal eco: [llength $insts] free spare $kind cells"
 }
 
-# Places of the change's pins on a net, other than the cell's own: the driver of
-# a net of the base, and the cells of the change and moved pins on the net
-proc net_points {name self} {
+# The mapping: the change's cells, the places of the base's nets that they use
+# and the free spares go to the mapping script, which searches a mapping (or,
+# with ECO_ASSIGNMENT, checks a given one) and fails where a cell lies over the
+# limit from a source or load or drives more wire than its kind may.
+proc json_string {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+proc json_point {point} {
+  format {[%.3f, %.3f]} {*}$point
+}
+
+# Fixed places of a net: the driver of a net of the base, and the cells whose
+# pin the change moves onto a net of its own
+proc fixed_points {name} {
   set points {}
   if {[dict exists $::sources $name]} {
     foreach iterm [[dict get $::sources $name] getITerms] {
@@ -104,11 +124,6 @@ proc net_points {name self} {
       if {$found && [$iterm isOutputSignal]} {
         lappend points [list [spare_um $x] [spare_um $y]]
       }
-    }
-  }
-  foreach {cell pin} [expr {[dict exists $::users $name] ? [dict get $::users $name] : {}}] {
-    if {$cell ne $self && [dict exists $::assigned $cell]} {
-      lappend points [inst_centre [dict get $::assigned $cell]]
     }
   }
   foreach move $::moves {
@@ -120,129 +135,67 @@ proc net_points {name self} {
   return $points
 }
 
-# Which cells of the change use each net
-set users [dict create]
+set output_pins {Y X Q}
+set cell_lines {}
+set nets {}
 foreach cell $cells {
   lassign $cell name kind pins
+  set pin_lines {}
   foreach {pin net} $pins {
-    dict lappend users $net $name $pin
+    lappend pin_lines "\[[json_string $pin], [json_string $net], [json_string [expr {$pin in $output_pins ? {out} : {in}}]]\]"
+    dict set nets $net 1
+  }
+  lappend cell_lines "    {\"name\": [json_string $name], \"kind\": [json_string $kind], \"pins\": \[[join $pin_lines {, }]\]}"
+}
+set fixed_lines {}
+foreach net [dict keys $nets] {
+  set points [fixed_points $net]
+  if {[llength $points]} {
+    lappend fixed_lines "    [json_string $net]: \[[join [lmap point $points { json_point $point }] {, }]\]"
   }
 }
-
-# Map each cell onto a free spare of its kind near its sources and loads, flops
-# first, then the cells in the order given
-set assigned [dict create]
-set report {}
-set order [concat [lsearch -all -inline -index 1 $cells flop] [lsearch -all -inline -not -index 1 $cells flop]]
-foreach pass {1 2 3} {
-  foreach cell $order {
-    lassign $cell name kind pins
-    set points {}
-    foreach {pin net} $pins {
-      lappend points {*}[net_points $net $name]
-    }
-    if {![llength $points]} {
-      error "metal eco: $name has no placed source or load"
-    }
-    if {$pass > 1} {
-      dict lappend free $kind [dict get $assigned $name]
-    }
-    # Within the limit the shortest wires win, by the sum of the squared
-    # distances to the cell's sources and loads; past it, the nearest farthest one
-    set best ""
-    foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
-      set here [inst_centre $inst]
-      set distances [lmap point $points { point_distance $here $point }]
-      set far [tcl::mathfunc::max {*}$distances]
-      set cost [expr {$far <= $spare_limit ? [tcl::mathop::+ {*}[lmap d $distances { expr {$d * $d} }]] : 1e9 + $far}]
-      if {$best eq "" || $cost < $best_cost} {
-        set best $inst
-        set best_far $far
-        set best_cost $cost
-      }
-    }
-    if {$best eq ""} {
-      error "metal eco: no free spare $kind for $name"
-    }
-    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
-    dict set assigned $name $best
-    dict set distance $name $best_far
+set spare_lines {}
+dict for {kind insts} $free {
+  foreach inst $insts {
+    lassign [inst_centre $inst] x y
+    lappend spare_lines [format {    {"name": %s, "kind": %s, "x": %.3f, "y": %.3f}} \
+      [json_string [$inst getName]] [json_string $kind] $x $y]
   }
 }
-
-# Farthest source or load of a cell on a spare, with the others where they are
-proc cell_far {cell inst} {
-  lassign $cell name kind pins
-  set points {}
-  foreach {pin net} $pins {
-    lappend points {*}[net_points $net $name]
-  }
-  set here [inst_centre $inst]
-  tcl::mathfunc::max {*}[lmap point $points { point_distance $here $point }]
-}
-
-proc neighbours {cell} {
-  set names [list [lindex $cell 0]]
-  foreach {pin net} [lindex $cell 2] {
-    foreach {user user_pin} [dict get $::users $net] {
-      lappend names $user
-    }
-  }
-  lmap name [lsort -unique $names] { lsearch -inline -index 0 $::cells $name }
-}
-
-# While the worst cell is over the limit, move it or a cell that shares a net
-# with it onto another free spare, where that lowers the worst distance among them
-for {set round 0} {$round < 100} {incr round} {
-  set worst [lindex [lsort -real -decreasing -stride 2 -index 1 [dict get $distance]] 0]
-  if {[dict get $distance $worst] <= $spare_limit} break
-  set group [neighbours [lsearch -inline -index 0 $cells $worst]]
-  set best_value [tcl::mathfunc::max {*}[lmap cell $group { cell_far $cell [dict get $assigned [lindex $cell 0]] }]]
-  set best_move {}
-  foreach cell $group {
-    lassign $cell name kind pins
-    set current [dict get $assigned $name]
-    foreach inst [dict get $free $kind] {
-      dict set assigned $name $inst
-      set value [tcl::mathfunc::max {*}[lmap other $group { cell_far $other [dict get $assigned [lindex $other 0]] }]]
-      if {$value < $best_value - 0.1} {
-        set best_value $value
-        set best_move [list $name $kind $inst]
-      }
-    }
-    dict set assigned $name $current
-  }
-  if {![llength $best_move]} break
-  lassign $best_move name kind inst
-  dict lappend free $kind [dict get $assigned $name]
-  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
-  dict set assigned $name $inst
-  foreach cell $cells {
-    dict set distance [lindex $cell 0] [cell_far $cell [dict get $assigned [lindex $cell 0]]]
-  }
-}
-
-# Report the mapping, and fail where a cell lies too far from its nets
-set over 0
-set lines {}
-foreach cell $cells {
-  lassign $cell name kind pins
-  set far [dict get $distance $name]
-  lappend lines [format "%-20s %-6s %-22s %7.1f um" $name $kind [[dict get $assigned $name] getName] $far]
-  if {$far > $spare_limit} {
-    incr over
-  }
-}
-set out [open [file join $out_dir spare_map.txt] w]
-puts $out [join $lines \n]
+set drive_lines [lmap {kind um} $eco_drive_limit { format {%s: %.1f} [json_string $kind] $um }]
+set problem [file join $out_dir spare_problem.json]
+set out [open $problem w]
+puts $out "{\n  \"limit\": $spare_limit,\n  \"drive\": {[join $drive_lines {, }]},"
+puts $out "  \"cells\": \[\n[join $cell_lines ",\n"]\n  \],"
+puts $out "  \"fixed\": {\n[join $fixed_lines ",\n"]\n  },"
+puts $out "  \"spares\": \[\n[join $spare_lines ",\n"]\n  \]\n}"
 close $out
-puts [join $lines \n]
-set worst [tcl::mathfunc::max {*}[dict values $distance]]
-puts [format "metal eco: %d cells on spares of %d clusters, farthest source or load %.1f um (limit %.0f um)" \
-  [llength $cells] [llength [lsort -unique [lmap inst [dict values $assigned] { regsub {_[a-z0-9]+_\d+$} [$inst getName] {} }]]] \
-  $worst $spare_limit]
-if {$over} {
-  error "metal eco: $over cells lie over $spare_limit um from a source or load"
+
+set python [expr {[info exists ::env(ECO_PYTHON)] ? $::env(ECO_PYTHON) : "python3"}]
+set mapping [file join $out_dir spare_assignment.txt]
+set command [list $python [file join $flow_dir .. .. scripts eco_map.py] $problem --out $mapping \
+  --report [file join $out_dir spare_map.txt]]
+if {[info exists ::env(ECO_ASSIGNMENT)] && $::env(ECO_ASSIGNMENT) ne ""} {
+  lappend command --assignment $::env(ECO_ASSIGNMENT)
+}
+set status [catch {exec {*}$command 2>@1} result]
+puts $result
+if {$status} {
+  error "metal eco: the mapping failed"
+}
+set assigned [dict create]
+set in [open $mapping r]
+foreach line [split [string trim [read $in]] \n] {
+  lassign $line name spare
+  set inst [$block findInst $spare]
+  if {$inst eq "NULL"} {
+    error "metal eco: the mapping names $spare, which is no instance"
+  }
+  dict set assigned $name $inst
+}
+close $in
+if {[dict size $assigned] != [llength $cells]} {
+  error "metal eco: the mapping holds [dict size $assigned] of [llength $cells] cells"
 }
 if {$map_only} {
   puts "metal eco: mapped only"

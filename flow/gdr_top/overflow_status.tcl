@@ -26,13 +26,16 @@ set eco_avoid {spare_3_nor2_0}
 # A weak spare gate drove up to 150 um into a flop's data pin and the four
 # selects at 1.09 ns of slew, and the read address missed setup by 0.29 ns
 # (run mo-5), so buffers drive each status flop's hold term and data, and
-# strong ones the status on its way to the register file and the selects.
+# strong ones the status on its way to the register file, the selects and the
+# clear term that all four sectors read (its inverter drove 217 um at 0.72 ns
+# in run mo-7).
 # Status, per sector: the register follows the overflow counter's load enable
 # and clears with the counter's clear, so it is 1 exactly when the count is not
 # zero. Read: the read data register takes the status at address 0x0C, where
 # the read value is otherwise 0.
 proc overflow_status_cells {} {
-  eco_cell clear_seen_n inv {A clear_seen Y clear_seen_n}
+  eco_cell clear_seen_n inv {A clear_seen Y clear_seen_weak}
+  eco_cell clear_seen_drive buf6 {A clear_seen_weak X clear_seen_n}
   for {set sector 0} {$sector < 4} {incr sector} {
     eco_cell status_$sector flop [list D status_next_$sector RESET_B reset_$sector Q status_$sector]
     eco_cell status_hold_$sector nor2 [list A status_$sector B load_$sector Y status_hold_$sector]
