@@ -168,7 +168,8 @@ test-metal-eco-bad:
 	$(call metal_eco_bad,gds_moved_met4,$(METAL_ECO_BAD_GDS),^FAIL gds_compare: frozen layers differ: met4)
 	@echo "6 bad cases stopped"
 
-# The mapping script on a small change: the search passes, and the check stops
+# The mapping script on a small change: the search passes and puts both flops
+# behind one gate, and the check stops
 # a mapping with a cell too far from its nets, a weak cell driving too much
 # wire, or a cell on a spare of another kind or on a spare taken twice
 ECO_MAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -193,6 +194,9 @@ test-eco-map: scripts/eco_map.py $(ECO_MAP_CASE)
 	  --report $(ECO_MAP_TEST)/search.rpt > $(ECO_MAP_TEST)/search.log 2>&1 \
 	  || { cat $(ECO_MAP_TEST)/search.log; echo "FAIL eco_map_search: no mapping within the limits"; exit 1; }
 	@echo "ok   eco_map_search: $$(grep '^eco map: [0-9]' $(ECO_MAP_TEST)/search.log)"
+	@grep -q '^eco map: groups opened: 1 (gate_0)$$' $(ECO_MAP_TEST)/search.log \
+	  || { cat $(ECO_MAP_TEST)/search.log; echo "FAIL eco_map_groups: both flops fit behind gate_0, but the search opened more"; exit 1; }
+	@echo "ok   eco_map_groups: $$(grep '^eco map: groups' $(ECO_MAP_TEST)/search.log)"
 	$(call eco_map_bad,far,FAULT combine on spare_3_nor2_0 lies 390.0 um)
 	$(call eco_map_bad,weak_drive,FAULT combine on spare_1_nor2_0 drives 70.0 um of wire)
 	$(call eco_map_bad,kind,FAULT spare_1_inv_0 takes drive and invert)

@@ -41,7 +41,7 @@ mo-map: mo-root
 	@$(MO_FLOW_ENV) ECO_MAP_ONLY=1 ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_MAP) \
 	  $(PNR) -log $(MO_MAP)/map.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
 	  || { grep -E "^metal eco|^eco map|Error" $(MO_MAP)/map.log | tail -n 20; echo "$(MO_TOP) map failed"; exit 1; }
-	@grep -E "^metal eco:|^eco map: [0-9p]" $(MO_MAP)/map.log
+	@grep -E "^metal eco:|^eco map: [0-9pg]" $(MO_MAP)/map.log
 
 # The same check on run mo-7's mapping (with the clear term's buffer beside
 # its inverter) must stop on the NOR2 that drove 157 um of wire at 1.047 ns
@@ -65,7 +65,7 @@ mo-eco: mo-root
 	@$(MO_FLOW_ENV) ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_ECO_DIR) \
 	  $(PNR) -log $(MO_ECO_DIR)/metal_eco.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
 	  || { grep -E "^metal eco|^eco map|Error" $(MO_ECO_DIR)/metal_eco.log | tail -n 20; echo "$(MO_TOP) metal eco failed"; exit 1; }
-	@grep -E "^metal eco:|^eco map: [0-9p]" $(MO_ECO_DIR)/metal_eco.log
+	@grep -E "^metal eco:|^eco map: [0-9pg]" $(MO_ECO_DIR)/metal_eco.log
 	@$(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL)
 	@$(MO_FLOW_ENV) $(PNR) -log $(MO_TOP_BUILD)/logs/eco_database.log $(TOP_FLOW)/eco_database.tcl > /dev/null \
 	  || { tail -n 20 $(MO_TOP_BUILD)/logs/eco_database.log; exit 1; }

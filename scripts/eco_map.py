@@ -10,7 +10,9 @@ routed base:
   cells    [{name, kind, pins: [[pin, net, "in"|"out"]]}]
   fixed    {net: [[x, y], ...]}: the driver of a net of the base, and the cells
            whose pin the change moves onto the net
-  spares   [{name, kind, x, y}]: the free spare cells
+  spares   [{name, kind, x, y, group}]: the free spare cells; cells of one
+           group share a cost that is paid once however many are used (a
+           spare gate that clocks every flop behind it once it is opened)
 
 Without --assignment the mapping is searched: a greedy start, then annealing
 with a fixed seed, so that a run repeats exactly. With --assignment a given
@@ -26,11 +28,12 @@ import random
 import sys
 
 # Penalties, largest first: a cell over the distance limit, a net over its
-# driver's wire, then the sum of squared distances that keeps wires short and
-# the square of each net's share of its driver's wire, which keeps a weak
-# driver's net the shortest
+# driver's wire, each group opened, then the sum of squared distances that
+# keeps wires short and the square of each net's share of its driver's wire,
+# which keeps a weak driver's net the shortest
 OVER_LIMIT = 1e6
 OVER_DRIVE = 1e4
+OPEN_GROUP = 1e3
 SQUARED = 1e-2
 DRIVE_SHARE = 1e2
 
@@ -121,6 +124,14 @@ class Problem:
     def cell(self, name):
         return self.cells[self.names.index(name)]
 
+    def groups(self, assign):
+        """Groups that a mapping opens"""
+        return sorted({self.spares[s]["group"] for s in assign.values()
+                       if s in self.spares and "group" in self.spares[s]})
+
+    def group_cost(self, assign):
+        return OPEN_GROUP * len(self.groups(assign))
+
 
 def search(problem, seed, restarts, steps):
     """Greedy start, then annealing over moves to a free spare and swaps"""
@@ -168,7 +179,8 @@ def search(problem, seed, restarts, steps):
             placed[name] = problem.position(pick)
         where = {n: problem.position(s) for n, s in assign.items()}
         costs = {n: problem.cost_of(n, where) for n in problem.names}
-        total = sum(costs.values())
+        group_cost = problem.group_cost(assign)
+        total = sum(costs.values()) + group_cost
         temperature = max(total / len(problem.names), 1.0)
         cooling = (1e-3 / temperature) ** (1.0 / steps) if temperature > 1e-3 else 1.0
         run_best = (total, dict(assign))
@@ -198,9 +210,11 @@ def search(problem, seed, restarts, steps):
                 assign[other] = old
                 where[other] = problem.position(old)
             after = {n: problem.cost_of(n, where) for n in touched}
-            delta = sum(after.values()) - before
+            new_group_cost = problem.group_cost(assign) if other is None else group_cost
+            delta = sum(after.values()) - before + new_group_cost - group_cost
             if delta <= 0 or rng.random() < math.exp(-delta / temperature):
                 costs.update(after)
+                group_cost = new_group_cost
                 total += delta
                 if not other:
                     used.discard(old)
@@ -284,7 +298,8 @@ def main():
     header = (f"{'cell':<20} {'kind':<6} {'spare':<22} farthest source or load, wire driven "
               f"(limits {problem.limit:.0f} um and by kind)")
     with open(args.report, "w") as handle:
-        handle.write("\n".join([header] + lines + [f"FAULT {f}" for f in faults]) + "\n")
+        opened = [f"groups opened: {' '.join(problem.groups(assign))}"] if lines and problem.groups(assign) else []
+        handle.write("\n".join([header] + lines + opened + [f"FAULT {f}" for f in faults]) + "\n")
     with open(args.out, "w") as handle:
         handle.write("".join(f"{name} {assign[name]}\n" for name in problem.names if name in assign))
     for line in lines:
@@ -295,6 +310,9 @@ def main():
         clusters = {s.rsplit("_", 2)[0] for s in assign.values()}
         print(f"eco map: {len(assign)} cells on spares of {len(clusters)} clusters, farthest source or load "
               f"{worst_far:.1f} um (limit {problem.limit:.0f} um)")
+        groups = problem.groups(assign)
+        if groups:
+            print(f"eco map: groups opened: {len(groups)} ({' '.join(groups)})")
     for fault in faults:
         print(f"eco map: FAULT {fault}")
     if faults:

@@ -102,6 +102,25 @@ dict for {kind insts} $free {
   puts "metal eco: [llength $insts] free spare $kind cells"
 }
 
+# The spare gate in front of a flop, through the leaf buffers and any padding
+proc flop_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "metal eco: no spare gate in front of [$flop getName]"
+}
+
 # The mapping: the change's cells, the places of the base's nets that they use
 # and the free spares go to the mapping script, which searches a mapping (or,
 # with ECO_ASSIGNMENT, checks a given one) and fails where a cell lies over the
@@ -154,12 +173,15 @@ foreach net [dict keys $nets] {
     lappend fixed_lines "    [json_string $net]: \[[join [lmap point $points { json_point $point }] {, }]\]"
   }
 }
+# A spare flop's group is its spare gate: each gate that the change opens
+# clocks every flop behind it, so the mapping opens as few as it can
 set spare_lines {}
 dict for {kind insts} $free {
   foreach inst $insts {
     lassign [inst_centre $inst] x y
-    lappend spare_lines [format {    {"name": %s, "kind": %s, "x": %.3f, "y": %.3f}} \
-      [json_string [$inst getName]] [json_string $kind] $x $y]
+    set group [expr {$kind eq "flop" ? [format {, "group": %s} [json_string [[flop_gate $inst] getName]]] : ""}]
+    lappend spare_lines [format {    {"name": %s, "kind": %s, "x": %.3f, "y": %.3f%s}} \
+      [json_string [$inst getName]] [json_string $kind] $x $y $group]
   }
 }
 set drive_lines [lmap {kind um} $eco_drive_limit { format {%s: %.1f} [json_string $kind] $um }]
@@ -221,25 +243,6 @@ proc mark_changed {net} {
   if {$net ne "NULL"} {
     dict set ::changed [$net getName] 1
   }
-}
-
-# The spare gate in front of a flop, through the leaf buffers and any padding
-proc flop_gate {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} break
-    if {[string match *sdlclkp* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  error "metal eco: no spare gate in front of [$flop getName]"
 }
 
 # The high tie of the cluster nearest a cell
