@@ -58,6 +58,26 @@ mo-map-bad: mo-root tests/cases/eco_map_run_mo7.txt
 	  echo "FAIL mo_map_bad: failed, but not on the NOR2's wire (see $(MO_MAP_BAD)/map.log)"; exit 1; \
 	fi
 
+# Slew of each net that the change touched, at ss with sign-off's parasitics of
+# release 1.6 and release 1.5, after both sign-offs (a report; sign-off judges)
+MO_SLEWS := $(MO_TOP_BUILD)/reports/eco_slews.txt
+MO_SLEW_ENV = $(MO_FLOW_ENV) ECO_SLEW_NETS=$(CURDIR)/$(MO_ECO_DIR)/changed_nets.txt \
+  ECO_SLEW_DB=$(CURDIR)/$(MO_TOP_BUILD)/final.odb ECO_SLEW_SPEF=$(CURDIR)/build/signoff/$(MO_TOP)/parasitics/ss_100C_1v60.spef \
+  ECO_SLEW_BASE_DB=$(CURDIR)/$(MO_START)/final.odb \
+  ECO_SLEW_BASE_SPEF=$(CURDIR)/build/signoff/$(SP_TOP)/parasitics/ss_100C_1v60.spef \
+  ECO_SLEW_BASE_OUT=$(CURDIR)/$(MO_TOP_BUILD)/reports/eco_slews_base.tsv
+.PHONY: mo-slews
+mo-slews: mo-root
+	@mkdir -p $(MO_TOP_BUILD)/reports
+	@$(MO_SLEW_ENV) ECO_SLEW_PASS=base ECO_SLEW_OUT=$(CURDIR)/$(MO_TOP_BUILD)/reports/eco_slews_base.tsv \
+	  $(PNR) -log $(MO_TOP_BUILD)/logs/eco_slews_base.log $(TOP_FLOW)/eco_slews.tcl > /dev/null \
+	  || { tail -n 5 $(MO_TOP_BUILD)/logs/eco_slews_base.log; echo "mo-slews failed on release 1.5"; exit 1; }
+	@$(MO_SLEW_ENV) ECO_SLEW_OUT=$(CURDIR)/$(MO_SLEWS) \
+	  $(PNR) -log $(MO_TOP_BUILD)/logs/eco_slews.log $(TOP_FLOW)/eco_slews.tcl > /dev/null \
+	  || { tail -n 5 $(MO_TOP_BUILD)/logs/eco_slews.log; echo "mo-slews failed on release 1.6"; exit 1; }
+	@grep '^eco_slews:' $(MO_TOP_BUILD)/logs/eco_slews.log
+	@head -n 12 $(MO_SLEWS)
+
 # Reconnect the spares, then route the changed nets with every other net held
 mo-eco: mo-root
 	@mkdir -p $(MO_ECO_DIR)
