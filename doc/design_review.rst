@@ -11,7 +11,8 @@ the order of the scan segments). G1 to G5 come from the review of the 100
 MHz grade's changes, made from the requirements, the specification and the
 grade's patches, and G6 and G7 from the review of release 1.3. G8 to G10
 come from the review of release 1.4, and E1 to E5 from the review of the plan
-for spare cells and a metal-only change (releases 1.5 and 1.6).
+for spare cells and a metal-only change (releases 1.5 and 1.6); E6 comes
+from release 1.6's first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,17 @@ for spare cells and a metal-only change (releases 1.5 and 1.6).
        release 1.6; the locked bench stays, and releases 1.2 to 1.5 run it.
      - ``make mo-tests`` (``mo-bench``, ``mo-bench-bad``) and release 1.6's
        sign-off
+   * - E6
+     - Spare gates are the smallest of their kind, and a mapping that only
+       keeps cells within 150 um of their nets lets a NOR2 or an
+       AND-OR-invert drive a long route: run ``mo-7`` failed the slew limit
+       on two nets (1.047 and 0.879 ns against 0.75).
+     - Serious
+     - The mapping also limits the wire that each kind of spare drives (50
+       um for NOR2, NAND2 and AND-OR-invert, 100 um for the inverter, select
+       and flop), the clear term that all sectors read gets a buffer, and
+       the mapping opens as few spare gates as it can. The branches that the
+       change adds to nets of the base are not limited; the slowest is 0.07
+       ns inside the slew limit.
+     - ``make mo-map``, ``make mo-map-bad``, ``make test-eco-map``, ``make
+       mo-slews`` and release 1.6's sign-off (run ``mo-9``)

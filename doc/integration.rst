@@ -470,7 +470,7 @@ partition is release 1.5's, which is the released partition laid out again
 with spare cells and the same pins. Release 1.5's layout holds spare cells at
 both levels for a later metal-only change: every register lies within 150 um
 of a cluster, and the counters and registers have 18 free spare flops and 90
-free gates within that distance after release 1.6 took 4 flops and 34 cells
+free gates within that distance after release 1.6 took 4 flops and 35 cells
 (*Gustine-DR specification*, section Release 1.5). Release 1.6 changed only
 li1, mcon, met1, via, met2, via2 and met3 against release 1.5. ``make
 sp-signoff`` builds release 1.5 after ``make lp-signoff``, ``make mo-signoff``

@@ -9,15 +9,15 @@ release 1.5's routed top: bit K of a COUNTER_CLEAR read is 1 exactly while
 OVERFLOW_COUNT K is not zero (*Gustine-DR specification*, section Release
 1.6). Its RTL, model and bench changes are the patches in ``eco/status``; the
 locked bench stays as it is. The top's metal ECO stage maps the change (four
-status flops and 34 gates and buffers) onto free spare cells of eight
-clusters, each within 139.4 um of its sources and loads, reconnects them,
-opens two spare gates, and routes the 75 changed nets on met1 to met3 with
-every other net held. Cells, places, fill and the partition are release
-1.5's, and the GDS differs from release 1.5's on li1, mcon, met1, via, met2,
-via2 and met3 alone. Its sign-off configuration is
-``signoff/gdr_top_100_mo.toml``, with base layers, ports, pins, pin order,
-outline and the met4, via3, met5 and via4 layers frozen against release
-1.5's routed top.
+status flops and 35 gates and buffers) onto free spare cells of eight
+clusters, each within 139.4 um of its sources and loads and each weak cell
+within the wire that its kind may drive, reconnects them, opens one spare
+gate, and routes the 75 changed nets on met1 to met3 with every other net
+held. Cells, places, fill and the partition are release 1.5's, and the GDS
+differs from release 1.5's on li1, mcon, met1, via, met2, via2 and met3
+alone. Its sign-off configuration is ``signoff/gdr_top_100_mo.toml``, with
+base layers, ports, pins, pin order, outline and the met4, via3, met5 and
+via4 layers frozen against release 1.5's routed top.
 
 ========================  =======  ==================================================
 Run                       Commit   Result
@@ -25,21 +25,35 @@ Run                       Commit   Result
 ``mo-7``                  aee5f22  ``make mo-synth mo-eco mo-gds`` on run ``sp-9``'s
                                    top, then ``signoff run --record``:
                                    gdr_top_100_mo passes 30 of 31 checks and fails
-                                   ``electrical`` (slew 1.048 ns against 0.75 on
-                                   one net of the change); final DEF 9ca2c99e;
-                                   ``make mo-masks``, ``make mo-checks`` and ``make
+                                   ``electrical`` (slew 1.048 and 0.879 ns against
+                                   0.75 on two nets of the change); final DEF
+                                   9ca2c99e
+``rc-7b``                 2d6ca71  ``make mo-signoff`` in a fresh clone: final DEF
+                                   9ca2c99e, as ``mo-7``
+``mo-9``                  bf75a2c  ``make mo-signoff`` on run ``sp-9``'s top, with
+                                   the mapping under wire limits by cell kind:
+                                   gdr_top_100_mo SIGNOFF PASS, 32 checks; final
+                                   DEF 13bf1281; ``make mo-masks``, ``make
+                                   mo-map-bad``, ``make mo-checks`` and ``make
                                    mo-tests`` pass
-``mo-handoff-1``          aee5f22  ``make mo-handoff``: views packaged with release
-                                   1.5's partition; ``check-views`` fails only on
-                                   release 1.6's sign-off verdict
+``record-mo-9``           bf75a2c  ``signoff run --record`` on run ``mo-9``'s layout:
+                                   SIGNOFF PASS, 31 checks, the record's figures
+                                   written
 ========================  =======  ==================================================
 
-Release 1.6 is not signed off. Its top passes the frozen table (base layers,
+Release 1.6 is signed off. Its top passes the frozen table (base layers,
 ports, pins, pin order, outline and the met4, via3, met5 and via4 layers),
 equivalence with the patched RTL's synthesis, antenna, DRC, LVS, timing in
-every mode and corner, and the bench with the patch, and fails sign-off's
-slew limit on the sector 3 hold term (``signoff/pending``). ``signoff run
---release`` was not run on it, since an item is open.
+every mode and corner (setup +0.027 ns at ss, hold +0.026 ns at ff), the
+slew, capacitance and fanout limits, and the bench with the patch. The flat
+timing passes in func, shift and capture at ss and ff (func +0.117 / +0.026
+ns, shift and capture +2.345 / +0.061 ns). The block's standard-cell power on
+the workload is 52.38 mW (top 20.542 and four partitions of 7.9606), 0.03 mW
+over release 1.5's. The slowest edges that the change left are on nets of
+the base that gained a branch: an address port's input buffer (clkbuf_1) at
+0.680 ns of slew at ss against the limit of 0.75 ns, from 0.376 ns in
+release 1.5, and a read data bit's NAND4 at 0.638 ns (``make mo-slews``,
+run ``mo-9``); the change's own nets stay at 0.315 ns or less.
 
 Release 1.5
 -----------

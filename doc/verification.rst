@@ -665,3 +665,16 @@ the same count and changes no output. Mutant 95 drops the reset from the
 read gate's enable, which changes ``s_axi_rdata`` and ``s_axi_rresp`` only
 while ``s_axi_rvalid`` is low before the first read, where the interface
 defines no value.
+
+The layout of the change has checks of its own besides sign-off's. ``make
+mo-map`` maps the change onto release 1.5's placed spares and fails where a
+cell lies over 150 um from a source or load or drives more wire than its
+kind may; ``make mo-map-bad`` runs the same check on run ``mo-7``'s mapping
+and must stop on the NOR2 that drove 157 um, and ``make test-eco-map`` (in
+CI) runs the mapping script on a small case: the search must pass and put
+two flops behind one spare gate, and a cell too far, a weak cell driving too
+much wire and a spare taken twice must each fail. The ECO stage's own check
+passes the changed nets' antennas and wiring, and ``make mo-masks`` lists
+the layers on which release 1.6's GDS differs from release 1.5's. ``make
+mo-slews`` reports the slew of every changed net at ss on both releases; it
+is a report, and sign-off's electrical check judges.

@@ -120,5 +120,9 @@ rc-7,2026-12-26,aee5f22,both,eco,,,,,,,"fresh clone, releases 1.2 to 1.4's layou
 ci-11,2026-12-26,bf50f82,both,,,,,,,,"CI from a fresh clone with an empty HOME: 21 passed, 0 failed, 1770 s (beside the layout runs)"
 ci-12,2026-12-26,aee5f22,both,,,,,,,,"CI from a fresh clone with an empty HOME at the code of releases 1.5 and 1.6: 21 passed, 0 failed, 1902 s (beside the layout runs)"
 release-top-100-sp-1,2026-12-26,aee5f22,gdr_top_100_sp,eco,0.029,0.000,0.025,0,0,224737,"signoff run --release on release 1.5's top: SIGNOFF PASS, 32 checks with the record and the frozen table"
-mo-7,2026-12-26,aee5f22,gdr_top_100_mo,eco,0.023,0.000,0.026,0,0,224737,"release 1.6 on run sp-9's top: 4 flops and 34 cells on 8 clusters within 139.4 um, 75 nets, masks li1 to met3 alone; 30 of 31 checks pass, electrical fails on one net (slew 1.048 ns against 0.75); flat checks pass"
+mo-7,2026-12-26,aee5f22,gdr_top_100_mo,eco,0.023,0.000,0.026,0,0,224737,"release 1.6 on run sp-9's top: 4 flops and 34 cells on 8 clusters within 139.4 um, 75 nets, masks li1 to met3 alone; 30 of 31 checks pass, electrical fails on two nets of the change (slew 1.048 and 0.879 ns against 0.75); flat checks pass"
 mo-handoff-1,2026-12-26,aee5f22,both,,,,,,,,"make mo-handoff: views of release 1.6 with release 1.5's partition packaged; check-views fails on the sign-off verdict of release 1.6 alone"
+rc-7b,2026-12-26,2d6ca71,both,eco,,,,,,,"same fresh clone, make sp-signoff then make mo-signoff: final DEFs b711cc8a, 4d3f2f2d and 9ca2c99e, byte for byte those of sp-7, sp-9 and mo-7; the three sign-offs fail record (no rows at that commit) and levels, and release 1.6's also electrical as in mo-7; sp-tests fail grade-formal-bad on a proof file of release 1.3's folder (fixed in 5af8b4f); checks, masks and mo-tests pass"
+mo-8,2026-12-26,f0ce443,gdr_top_100_mo,eco,0.026,0.000,0.027,0,0,224737,"mapping under wire limits by cell kind, with a buffer after the clear term's inverter: 39 cells on 8 clusters within 139.4 um, 78 nets, three spare gates opened; every electrical item passes and the check fails only on the pending row; masks, checks and mo-tests pass"
+mo-9,2026-12-26,bf75a2c,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"mapping that also opens as few spare gates as it can: one gate, 39 cells on 8 clusters within 139.4 um, 75 nets; SIGNOFF PASS, 32 checks; final DEF 13bf1281; worst slew of a changed net 0.680 ns at ss (an address port's input buffer); make mo-signoff passes (masks li1 to met3, mo-map-bad, checks, mo-tests)"
+record-mo-9,2026-12-26,bf75a2c,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"signoff run --record on run mo-9's layout: SIGNOFF PASS, 31 checks, 17 figures written to runs/signoff.csv"

@@ -104,14 +104,14 @@ gdr_top_100_mo,die_area_um2,5.41033e+06
 gdr_top_100_mo,excepted_endpoints,44
 gdr_top_100_mo,exceptions,16
 gdr_top_100_mo,first_kept_latency_over_depth,8
-gdr_top_100_mo,hold_slack_ns,0.025968
+gdr_top_100_mo,hold_slack_ns,0.025504
 gdr_top_100_mo,max_delays_ns,138
 gdr_top_100_mo,period_ns,10
-gdr_top_100_mo,power_mw,136.98
-gdr_top_100_mo,setup_slack_ns,0.022633
+gdr_top_100_mo,power_mw,136.918
+gdr_top_100_mo,setup_slack_ns,0.027191
 gdr_top_100_mo,synth_cells,9649
-gdr_top_100_mo,timed_endpoints,30035
-gdr_top_100_mo,wire_length_um,1.5066e+06
+gdr_top_100_mo,timed_endpoints,30023
+gdr_top_100_mo,wire_length_um,1.50674e+06
 gdr_top_100_sp,bench_chain_depth,40
 gdr_top_100_sp,bench_event_cycles,174.6
 gdr_top_100_sp,bench_first_kept_latency,48

@@ -6,8 +6,9 @@ with release 1.4's RTL, pins, pin order and outline. Release 1.6 then changes
 the function of one register read in metal only on release 1.5's routed top:
 bit K of a COUNTER_CLEAR read is 1 while OVERFLOW_COUNT K is not zero. The
 runs below were made in two working checkouts of the repository (``sp-1`` to
-``sp-8``, ``mo-1`` to ``mo-6``) and a third for the final pair (``sp-9`` and
-``mo-7``); none of them was a clean checkout.
+``sp-8``, ``mo-1`` to ``mo-6``) and a third for the final runs (``sp-9`` and
+``mo-7`` to ``mo-9``); none of them was a clean checkout. Run ``rc-7b``
+rebuilt ``sp-7``, ``sp-9`` and ``mo-7`` byte for byte in a fresh clone.
 
 Spare plan
 ----------
@@ -87,23 +88,41 @@ wiring (``mo-4``), so it starts at the driver. Weak spare gates driving up to
 way to the register file and the selects, and the mapping minimizes the
 squared distances within the 150 um limit.
 
+``mo-7`` to ``mo-9``, the mapping: ``mo-7`` kept every cell within 150 um
+but failed sign-off's slew limit on two nets of the change, a NOR2 driving
+157 um of wire (1.047 ns) and an AND-OR-invert 138 um (0.879 ns). The
+mapping is now searched by ``scripts/eco_map.py`` under a second limit, the
+wire that each kind of spare may drive (summed Manhattan distance to its
+loads: 50 um for NOR2, NAND2 and AND-OR-invert, 100 um for the inverter,
+select and flop, 300 and 600 um for the buffers), set from ``mo-7``'s slews
+with a quarter of the slew limit or more left; the clear term that all four
+sectors read (an inverter driving 217 um at 0.72 ns in ``mo-7``) gets a
+buffer of its own. ``mo-8`` passed every electrical item, but its flops sat
+behind three spare gates, each of which clocks every spare flop behind it
+once opened (24 more timed endpoints, 0.1 mW more on the workload), so the
+mapping pays for each gate that it opens: in ``mo-9`` all four status flops
+sit behind one. ``make mo-map-bad`` runs the check on ``mo-7``'s mapping and
+stops on the NOR2's wire. A soft limit on the branches that the change adds
+to nets of the base was tried on the map alone and not kept: it shortened
+the address bits' branches but lengthened a counter clear's to 138 um.
+
 Results
 -------
 
 ====================================  ====================  ====================  ====================
-Figure                                Release 1.4 (rc-6)    Release 1.5 (sp-9)    Release 1.6 (mo-7)
+Figure                                Release 1.4 (rc-6)    Release 1.5 (sp-9)    Release 1.6 (mo-9)
 ====================================  ====================  ====================  ====================
 Partition setup, hold (10 ns)         +1.599, +0.070 ns     +1.607, +0.076 ns     release 1.5's
-Top setup, hold                       +0.454, +0.062 ns     +0.029, +0.025 ns     +0.023, +0.026 ns
+Top setup, hold                       +0.454, +0.062 ns     +0.029, +0.025 ns     +0.027, +0.026 ns
 Flat setup, hold, func                +0.438, +0.062 ns     +0.117, +0.025 ns     +0.117, +0.026 ns
 Flat setup, hold, shift and capture   +2.538, +0.062 ns     +2.345, +0.061 ns     +2.345, +0.061 ns
 Clock insertion, skew at ss           4.70, 0.42 ns         5.10, 0.46 ns         5.10, 0.46 ns
 Hold buffers, IR drop                 0.79%, 0.061%         1.03%, 0.061%         1.03%, 0.061%
-Block cell power, workload            52.07 mW              52.35 mW              52.45 mW
+Block cell power, workload            52.07 mW              52.35 mW              52.38 mW
 Top cell area                         215,296 um2           224,737 um2           the same cells
-Sign-off                              PASS                  PASS (partition 29    FAIL: electrical
+Sign-off                              PASS                  PASS (partition 29    PASS (32)
                                                             and 30 with
-                                                            --release, top 31)    (30 of 31 pass)
+                                                            --release, top 31)
 ====================================  ====================  ====================  ====================
 
 Worst paths of release 1.5 (sign-off's reports, setup at ss, hold at ff):
@@ -113,14 +132,35 @@ enable (``g_stage[28]``, +1.607 ns) and its hold from the ``stall`` port to
 ``s_axi_rvalid`` (+0.029 ns, after the mask stage moved its hold delay) and
 its hold the register reset's pending flag to ``s_axi_arready`` (+0.025 ns).
 Release 1.6's worst paths are release 1.5's: s_axi_aresetn's bound to
-``s_axi_rvalid`` (+0.023 ns) and the pending flag to ``s_axi_arready`` (+0.026
+``s_axi_rvalid`` (+0.027 ns) and the pending flag to ``s_axi_arready`` (+0.026
 ns); the change's own paths, from the read address through the decode and
 the selects, and from the counters' clear and load enable to the status
-flops, keep more. Its one failing check is the slew limit on the sector 3
-hold term: ``spare_2_nor2_0`` drives 118 um to ``spare_23_buf2_0`` at 1.048
-ns against 0.75 ns. Three further mappings were tried on this base (a
-buffer of either strength, buffers drawn beside their drivers, one
-inverter for each sector); each left a cell over 150 um from its sources.
+flops, keep more. In ``mo-7`` its one failing check was the slew limit on two
+nets of the change; three further mappings had been tried on this base with
+the distance limit alone (a buffer of either strength, buffers drawn beside
+their drivers, one inverter for each sector), and each left a cell over 150
+um from its sources. The mapping under wire limits (``mo-8``, ``mo-9``)
+passes.
+
+The slowest edges after the change, at ss with sign-off's parasitics
+(``make mo-slews``, run ``mo-9``; the driver's slew on release 1.6 and on
+release 1.5):
+
+==============================  ==========  ========  ============
+Net                             Driver      Slew      Release 1.5
+==============================  ==========  ========  ============
+``net271`` (s_axi_araddr[4])    clkbuf_1    0.680 ns  0.376 ns
+``_02461_`` (read data bit 0)   nand4_1     0.638 ns  0.162 ns
+``counter_clear[3]``            sdfrtp_1    0.566 ns  0.248 ns
+``net272`` (s_axi_araddr[5])    clkbuf_1    0.546 ns  0.227 ns
+``_02468_`` (read data bit 1)   nand4_1     0.484 ns  0.177 ns
+``eco_address_low_zero``        nor2_1      0.315 ns  new
+==============================  ==========  ========  ============
+
+The change's own nets stay at 0.315 ns or less; the slowest are nets of the
+base whose small driver gained a branch, the worst 0.07 ns inside the limit
+of 0.75 ns. The mapping's wire limits cover the change's own cells and not
+the branches on nets of the base.
 
 Partition power by kind and register group
 -------------------------------------------
@@ -203,58 +243,62 @@ more, inside the clock tree's figure.
 Release 1.6's change
 --------------------
 
-Four status flops, 25 gates and 9 buffers on spares of eight clusters (the
-map below is ``build/gdr_top_100_mo/eco/spare_map.txt``, written by the ECO
-stage; distance to the farthest source or load):
+Four status flops, 21 gates and 14 buffers on spares of eight clusters,
+behind one spare gate (``spare_clock_0``), in run ``mo-9``. The map below is
+``build/gdr_top_100_mo/eco/spare_map.txt``, written by the ECO stage: the
+distance to the farthest source or load, and the wire that the cell drives
+(um, Manhattan to each load, summed) against its kind's limit.
 
-====================  ======  ====================  =========
-Cell of the change    Kind    Spare                 Distance
-====================  ======  ====================  =========
-clear_seen_n          inv     spare_25_inv_0        77.2 um
-status_0              flop    spare_3_flop_1        64.9 um
-status_hold_0         nor2    spare_3_nor2_1        32.6 um
-status_hold_drive_0   buf2    spare_3_buf2_0        57.6 um
-status_clear_0        aoi21   spare_25_aoi21_0      73.2 um
-status_drive_0        buf2    spare_25_buf2_0       64.9 um
-status_out_0          buf6    spare_3_buf6_0        63.5 um
-read_select_0         mux2    spare_25_mux2_0       63.5 um
-status_1              flop    spare_25_flop_1       54.2 um
-status_hold_1         nor2    spare_25_nor2_0       47.7 um
-status_hold_drive_1   buf2    spare_2_buf2_0        47.7 um
-status_clear_1        aoi21   spare_2_aoi21_0       108.8 um
-status_drive_1        buf2    spare_22_buf2_0       96.8 um
-status_out_1          buf6    spare_25_buf6_0       67.1 um
-read_select_1         mux2    spare_24_mux2_0       94.3 um
-status_2              flop    spare_25_flop_0       91.9 um
-status_hold_2         nor2    spare_25_nor2_1       104.8 um
-status_hold_drive_2   buf2    spare_24_buf2_0       53.7 um
-status_clear_2        aoi21   spare_24_aoi21_0      79.3 um
-status_drive_2        buf2    spare_5_buf2_0        91.9 um
-status_out_2          buf6    spare_2_buf6_0        35.9 um
-read_select_2         mux2    spare_2_mux2_0        97.4 um
-status_3              flop    spare_3_flop_0        74.8 um
-status_hold_3         nor2    spare_2_nor2_0        139.4 um
-status_hold_drive_3   buf2    spare_23_buf2_0       117.6 um
-status_clear_3        aoi21   spare_0_aoi21_0       122.5 um
-status_drive_3        buf2    spare_0_buf2_0        74.8 um
-status_out_3          buf6    spare_22_buf6_0       88.0 um
-read_select_3         mux2    spare_22_mux2_0       97.4 um
-address_low           nor2    spare_5_nor2_1        46.7 um
-address_middle        nor2    spare_24_nor2_1       30.6 um
-address_high          nor2    spare_5_nor2_0        75.0 um
-address_word          nand2   spare_5_nand2_0       34.2 um
-address_zero          nand2   spare_5_nand2_1       29.7 um
-address_match         nor2    spare_24_nor2_0       34.2 um
-address_clear         nand2   spare_24_nand2_0      27.8 um
-address_select        inv     spare_24_inv_1        22.3 um
-address_drive         buf6    spare_24_buf6_0       86.5 um
-====================  ======  ====================  =========
+====================  ======  ====================  =========  =============
+Cell of the change    Kind    Spare                 Farthest   Wire, limit
+====================  ======  ====================  =========  =============
+clear_seen_n          inv     spare_24_inv_0        39.5 um    16.0 of 100
+clear_seen_drive      buf6    spare_24_buf6_0       57.3 um    216.4 of 600
+status_0              flop    spare_3_flop_0        111.6 um   62.0 of 100
+status_hold_0         nor2    spare_3_nor2_1        35.4 um    14.9 of 50
+status_hold_drive_0   buf2    spare_3_buf2_0        111.1 um   142.5 of 300
+status_clear_0        aoi21   spare_24_aoi21_0      111.1 um   10.9 of 50
+status_drive_0        buf2    spare_24_buf2_0       111.6 um   146.3 of 300
+status_out_0          buf6    spare_22_buf6_0       43.2 um    60.2 of 600
+read_select_0         mux2    spare_0_mux2_0        72.7 um    82.2 of 100
+status_1              flop    spare_0_flop_0        87.6 um    17.0 of 100
+status_hold_1         nor2    spare_0_nor2_1        99.0 um    15.4 of 50
+status_hold_drive_1   buf2    spare_0_buf2_0        98.1 um    103.4 of 300
+status_clear_1        aoi21   spare_5_aoi21_0       98.1 um    15.1 of 50
+status_drive_1        buf2    spare_5_buf2_0        87.6 um    87.6 of 300
+status_out_1          buf6    spare_0_buf6_0        45.0 um    50.1 of 600
+read_select_1         mux2    spare_23_mux2_0       71.4 um    63.6 of 100
+status_2              flop    spare_3_flop_1        64.9 um    52.2 of 100
+status_hold_2         nor2    spare_22_nor2_0       108.8 um   26.8 of 50
+status_hold_drive_2   buf2    spare_22_buf2_0       58.4 um    81.8 of 300
+status_clear_2        aoi21   spare_25_aoi21_0      96.7 um    9.1 of 50
+status_drive_2        buf2    spare_25_buf2_0       64.9 um    70.1 of 300
+status_out_2          buf6    spare_3_buf6_0        63.5 um    71.2 of 600
+read_select_2         mux2    spare_25_mux2_0       81.6 um    33.4 of 100
+status_3              flop    spare_2_flop_1        117.0 um   63.3 of 100
+status_hold_3         nor2    spare_2_nor2_0        139.4 um   20.9 of 50
+status_hold_drive_3   buf2    spare_2_buf2_0        122.5 um   126.5 of 300
+status_clear_3        aoi21   spare_23_aoi21_0      122.5 um   9.5 of 50
+status_drive_3        buf2    spare_23_buf2_0       117.0 um   120.4 of 300
+status_out_3          buf6    spare_25_buf6_0       49.5 um    69.9 of 600
+read_select_3         mux2    spare_22_mux2_0       68.5 um    29.1 of 100
+address_low           nor2    spare_24_nor2_1       69.7 um    33.0 of 50
+address_middle        nor2    spare_24_nor2_0       57.1 um    4.1 of 50
+address_high          nor2    spare_5_nor2_1        46.0 um    26.2 of 50
+address_word          nand2   spare_5_nand2_1       28.6 um    1.4 of 50
+address_zero          nand2   spare_24_nand2_0      28.1 um    39.3 of 50
+address_match         nor2    spare_5_nor2_0        27.8 um    7.8 of 50
+address_clear         nand2   spare_5_nand2_0       23.6 um    20.0 of 50
+address_select        inv     spare_24_inv_1        61.5 um    86.8 of 100
+address_drive         buf6    spare_23_buf6_0       81.6 um    241.5 of 600
+====================  ======  ====================  =========  =============
 
-The change touched 75 nets: 52 new ones, the spares' tie nets, the old read
-value of the four read data bits (which lost the flop's data pin and gained
-the select), the sources that gained a pin, and the two spare gates'
-enables. Three sources that ran on met4 (the overflow counters' load enables
-of sectors 1 to 3) kept their wiring and got a branch from their driver.
+The change touched 75 nets: 35 new ones, the 11 tie nets of the clusters
+used, the four spare flops' outputs, the opened gate's enable, and 24 nets of
+the base: the old read value of the four read data bits (which lost the
+flop's data pin and gained the select), and the sources that gained a pin.
+Two sources that ran on met4 (overflow counters' load enables) kept their
+wiring and got a branch from their driver.
 The GDS differs from release 1.5's on these layers alone (``make mo-masks``):
 
 ==========  =======  ===========
@@ -280,14 +324,15 @@ Not run or not met
   ECO rounds read but without the full sign-offs: all five final DEFs are
   byte for byte those of run ``rc-6`` (b3aa59f4, eb5ea528, 3bb2479d,
   383259bf, 5ddbee7f).
-* Release 1.6's sign-off fails ``electrical`` on one net of the change (see
-  above); it is in ``signoff/pending``, so ``signoff run --release`` was not
-  run on release 1.6.
+* Run ``mo-7``'s sign-off failed ``electrical`` on two nets of the change;
+  run ``mo-9`` passes (see above).
 * The power target of release 1.5 is missed by 0.12 mW, and the plan's clock
   targets by 0.6 and 0.06 ns (``signoff/pending``).
 * The spare diodes were not needed, and the ECO stage has no step that
   connects one.
-* The ECO stage's mapping is a greedy choice with a local improvement; it
-  is not an optimum, and on run ``sp-8``'s base it kept every cell within
-  the limit where on ``sp-9``'s it left the weak drive above.
+* The ECO stage's mapping is a search with a fixed seed (a greedy start and
+  annealing) under the distance and wire limits; it is not shown to be an
+  optimum. Its wire limits cover the change's own cells, not the branches
+  that the change adds to nets of the base, whose slowest edge is 0.07 ns
+  inside the slew limit.
 

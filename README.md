@@ -16,7 +16,7 @@ enables and the event and overflow counters, which stop at all ones.
 
 <img src="doc/images/gdr_top_100_mo.png" width="420" alt="Routed top level of release 1.6: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow and the cells of the metal-only change in red beside the registers">
 
-*The routed top of release 1.6, run `mo-7`, drawn by `make mo-picture`:
+*The routed top of release 1.6, run `mo-9`, drawn by `make mo-picture`:
 spare clusters in yellow, the cells that the metal-only change took in red.*
 
 ## Targets and results
@@ -26,14 +26,14 @@ uncertainty, extracted parasitics and 5% OCV. A cell gives the flat figure
 first, then the partition's and the top's. Release 1.2's figures are from run
 `rc-4` (commit 1fb1f00), which runs `rc-5`, `rc-6` and `rc-7` repeated byte
 for byte, and release 1.6's from runs `sp-7` (partition), `sp-9` (release
-1.5's top) and `mo-7` (release 1.6's top), made in working checkouts.
+1.5's top) and `mo-9` (release 1.6's top), made in working checkouts.
 Power is sign-off's on the workload run at tt, the top's cells and four
 partitions, the SRAMs apart. Paths through the SRAMs and the SRAMs' power are
 estimates, because the SRAM has a typical view only.
 
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz |
 |---|---|---|---|
-| Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.023) |
+| Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.027) |
 | Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) |
 | Setup, shift and capture, 25 MHz | >= 0 | +2.808 ns (+21.472, +3.116) | +2.345 ns |
 | Hold, shift and capture | >= 0 | +0.018 ns (+0.070, +0.024) | +0.061 ns |
@@ -41,19 +41,19 @@ estimates, because the SRAM has a typical view only.
 | Clock skew | <= 0.7 ns (target 0.4) | 0.38 ns at ss, 0.19 ns at ff | 0.46 ns at ss, 0.18 ns at ff: target open |
 | Hold buffers | < 8% of cell area | 0.53% | 1.03% |
 | Static IR drop | 3% (1%, 2%) | 0.046% (0.009%, 0.039%) | 0.061% (0.013%, 0.049%) |
-| Standard-cell power, workload | 1.4 and 1.5: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 1.5: 52.35 mW, -9.79%: open; 1.6: 52.45 mW (4 x 7.961, 20.60) |
+| Standard-cell power, workload | 1.4 and 1.5: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 1.5: 52.35 mW, -9.79%: open; 1.6: 52.38 mW (4 x 7.961, 20.54) |
 | SRAM power, workload (estimate) | 1.4: no rise | 63.2 mW | 84.5 mW |
 | Top's cell area | 1.4: 10% below 1.3's 213,734 um2 | 210,969 um2 | 224,737 um2 with spares, 218,408 without: open |
 | Spare cells | about 1% and 2% of the cell area | none | 15 clusters, 2,200 um2 (1.06%) a partition; 39 clusters, 6,329 um2 (2.82%; 2.37% without the spare gates' leaves) at the top |
 | Register to its nearest cluster | <= 150 um | none | 133.4 um (partition), 138.3 um (top) |
-| Spares near the counters and registers | 8 flops and 40 gates within 150 um | none | 18 flops and 90 gates in 1.5; 1.6's change took 4 flops and 34 cells within 139.4 um |
+| Spares near the counters and registers | 8 flops and 40 gates within 150 um | none | 18 flops and 90 gates in 1.5; 1.6's change took 4 flops and 35 cells within 139.4 um |
 | Masks changed by 1.6 | met3 and below | - | li1, mcon, met1, via, met2, via2, met3 |
 | Outline | 1:3 at 50%, about 1.5:1 | 383.64 x 1150.56 um at 50.0%, 2849.70 x 1898.56 um (1.50) | the same, frozen against 1.4 and 1.5 |
 | Routing layers | met1-met4, met1-met5 | met1-met4, met1-met5 | met1-met4, met1-met5 |
 | Latency, last word to first kept | <= D + 10 | 48 cycles = D + 8 | 48 cycles = D + 8 |
 | Event period, slowest sector | <= 225 | 174.6 | 174.6 |
 | Cells synthesized, placed | estimate 16,000, 10,000 | 55,850 (11,689 and 9,094 synthesized, 12,683 and 17,039 placed) | 56,405 (11,689 and 9,649 synthesized) |
-| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | 1.5: PASS, partition and top; 1.6: partition PASS, top fails electrical on one net: open |
+| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | 1.5: PASS, partition and top; 1.6: PASS |
 
 Release 1.2 runs the core clock at 75 MHz and the register clock at 37.5 MHz,
 with 5 mW for each SRAM in the IR estimate. The 100 MHz grade takes 100 MHz
@@ -68,10 +68,11 @@ Release 1.6 is the current release of the 100 MHz grade: release 1.5 with
 one register read changed in metal only. A COUNTER_CLEAR read returns in bit
 K a 1 while OVERFLOW_COUNT K is not zero (patches in `eco/status`). The
 top's metal ECO stage (`flow/gdr_top/metal_eco.tcl`) maps the change, four
-status flops and 34 gates and buffers, onto free spare cells of eight
-clusters within 139.4 um of their sources and loads, reconnects them, opens
-two spare gates, and routes the 75 changed nets on met1 to met3 with every
-other net held. The GDS differs from release 1.5's on li1, mcon, met1, via,
+status flops and 35 gates and buffers, onto free spare cells of eight
+clusters within 139.4 um of their sources and loads, with each weak cell
+within the wire that its kind may drive, reconnects them, opens one spare
+gate, and routes the 75 changed nets on met1 to met3 with every other net
+held. The GDS differs from release 1.5's on li1, mcon, met1, via,
 met2, via2 and met3 alone. Release 1.5 is release 1.4 laid out again at both
 levels with spare cells: 15 clusters in the partition (1.06% of its cells)
 and 39 at the top (2.82% with the spare gates' leaves), every register
@@ -81,28 +82,30 @@ within 150 um of one. The run record is
 Release 1.5 is signed off: SIGNOFF PASS for gdr_chain_100_sp (29 checks in
 run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`, 32
 with `--release`), and
-its flat checks pass. Release 1.6 is not signed off: its top passes 30 of 31
-sign-off checks (frozen base layers and met4 to via4, equivalence with the
-patched RTL's synthesis, antenna, DRC and LVS among them) and fails
-`electrical` on one net of the change, listed in `signoff/pending`. Both
-releases were built stage by stage in working checkouts, not by one clean
-run; run `rc-7` rebuilt releases 1.2 to 1.4's layouts in a fresh clone, each
-final DEF byte for byte that of run `rc-6`.
+its flat checks pass. Release 1.6 is signed off: SIGNOFF PASS for
+gdr_top_100_mo (32 checks in run `mo-9`: frozen base layers and met4 to
+via4, equivalence with the patched RTL's synthesis, antenna, DRC, LVS and
+slew among them), and its flat checks pass. Both releases were built in
+working checkouts, not by one clean run; run `rc-7` rebuilt releases 1.2 to
+1.4's layouts in a fresh clone, each final DEF byte for byte that of run
+`rc-6`, and run `rc-7b` rebuilt runs `sp-7`, `sp-9` and `mo-7` byte for byte
+in the same clone.
 
 Closed in releases 1.5 and 1.6: spare cells at both levels, every register
 within 150 um of a cluster; release 1.6's change mapped onto them before
 release 1.5 was signed off; a metal-only change that leaves the base layers
-and met4 to via4 as they were; the top's flops and area by unit and the
+and met4 to via4 as they were and passes sign-off's slew limit with the
+mapping's wire limits; the top's flops and area by unit and the
 partition's power by kind and register group in the records.
 
 Open:
 
-- Release 1.6 fails sign-off's slew limit on one net of the change: the sector 3 hold term's NOR2_1 drives 118 um to its buffer at 1.05 ns against 0.75 (`signoff/pending`).
+- Release 1.6's slowest edges are on nets of the base that gained a branch: an address port's input buffer at 0.680 ns of slew at ss against 0.75 ns (0.376 ns before the change; `make mo-slews`, run `mo-9`). The mapping's wire limits cover the change's own cells only.
 - Release 1.5's standard-cell power on the workload is 52.35 mW, 9.79% below release 1.3's instead of 10% (`signoff/pending`).
 - The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release 1.5, over the plan's 4.5 and 0.4 ns targets (limits 6.0 and 0.7 ns met; `signoff/pending`).
 - The top's cell area is 1.4% above release 1.4's without spares, not 10% below release 1.3's.
 - The spare gates' enable is on `scan_en` through a buffer, not tied low: sign-off's timer takes a gate whose enable is tied low as a constant clock in shift too (run `sp-1`); the gate is shut in function and open in test as planned.
-- The ECO stage connects no spare diode (none was needed) and its mapping is greedy.
+- The ECO stage connects no spare diode (none was needed), and its mapping (a seeded search) is not shown to be an optimum.
 - Under backpressure the 100 MHz grade's order between sectors at the pins can differ from release 1.2's.
 - Routing holes below the least area are filled after the router.
 - Mutants 11 and 91 (the grade's top), 98 (partition) and 5, 23 and 95 (release 1.6's changed units) survive the sign-off benches.
@@ -112,7 +115,7 @@ Open:
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
 - CI takes about 30 minutes with releases 1.4 and 1.6's tests and function checks, over its 20-minute aim.
-- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status and unit benches repeat the top's port list and the benches' AXI tasks too, `scripts/mask_layers.py` and `scripts/spare_report.py` share their report and verdict code, and `scripts/eco_compare.py` and `scripts/eco_held_check.py` their verdict and error handling.
+- `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status and unit benches repeat the top's port list and the benches' AXI tasks too, `scripts/mask_layers.py` and `scripts/spare_report.py` share their report and verdict code, `scripts/eco_compare.py` and `scripts/eco_held_check.py` their verdict and error handling, and `test-eco-map` repeats the metal ECO tests' recipe that expects a check to stop.
 
 ## Documents
 
