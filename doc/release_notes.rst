@@ -39,6 +39,12 @@ Run                       Commit   Result
 ``record-mo-9``           bf75a2c  ``signoff run --record`` on run ``mo-9``'s layout:
                                    SIGNOFF PASS, 31 checks, the record's figures
                                    written
+``release-top-100-mo-1``  426fad6  ``signoff run --release``: gdr_top_100_mo SIGNOFF
+                                   PASS, 32 checks, record and frozen table
+                                   included
+``mo-handoff-2``          426fad6  ``make mo-handoff``: views of release 1.6 with
+                                   release 1.5's partition packaged;
+                                   ``check-views`` passes
 ========================  =======  ==================================================
 
 Release 1.6 is signed off. Its top passes the frozen table (base layers,

@@ -126,3 +126,6 @@ rc-7b,2026-12-26,2d6ca71,both,eco,,,,,,,"same fresh clone, make sp-signoff then 
 mo-8,2026-12-26,f0ce443,gdr_top_100_mo,eco,0.026,0.000,0.027,0,0,224737,"mapping under wire limits by cell kind, with a buffer after the clear term's inverter: 39 cells on 8 clusters within 139.4 um, 78 nets, three spare gates opened; every electrical item passes and the check fails only on the pending row; masks, checks and mo-tests pass"
 mo-9,2026-12-26,bf75a2c,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"mapping that also opens as few spare gates as it can: one gate, 39 cells on 8 clusters within 139.4 um, 75 nets; SIGNOFF PASS, 32 checks; final DEF 13bf1281; worst slew of a changed net 0.680 ns at ss (an address port's input buffer); make mo-signoff passes (masks li1 to met3, mo-map-bad, checks, mo-tests)"
 record-mo-9,2026-12-26,bf75a2c,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"signoff run --record on run mo-9's layout: SIGNOFF PASS, 31 checks, 17 figures written to runs/signoff.csv"
+ci-13,2026-12-26,bf75a2c,both,,,,,,,,"CI from a fresh clone with an empty HOME with the mapping's test: 22 passed, 0 failed, 1799 s (beside the layout runs)"
+release-top-100-mo-1,2026-12-26,426fad6,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"signoff run --release on run mo-9's layout: SIGNOFF PASS, 32 checks with the record and the frozen table"
+mo-handoff-2,2026-12-26,426fad6,both,,,,,,,,"make mo-handoff on run mo-9's layout: views of release 1.6 with release 1.5's partition packaged; check-views passes"
