@@ -52,10 +52,13 @@ def main():
             os.utime(full, (now, now))
             changed += 1
 
+    # Written under a name of this process's own and renamed, so that makes
+    # running side by side never read a file half written
     os.makedirs(os.path.dirname(record_path), exist_ok=True)
-    with open(record_path + ".new", "w") as record_file:
+    temporary = f"{record_path}.{os.getpid()}.new"
+    with open(temporary, "w") as record_file:
         json.dump(record, record_file, indent=0, sort_keys=True)
-    os.replace(record_path + ".new", record_path)
+    os.replace(temporary, record_path)
     print(f"content_dates: {changed} source files changed since the last build")
 
 
