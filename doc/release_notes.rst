@@ -39,6 +39,11 @@ Run                       Commit   Result
 ``record-mo-9``           bf75a2c  ``signoff run --record`` on run ``mo-9``'s layout:
                                    SIGNOFF PASS, 31 checks, the record's figures
                                    written
+``rc-7c``                 13c17a2  In the fresh clone of ``rc-7b``: ``make
+                                   mo-signoff`` (final DEF 13bf1281, as ``mo-9``),
+                                   then sign-off of all three configurations:
+                                   gdr_chain_100_sp PASS (30), gdr_top_100_sp
+                                   PASS (32), gdr_top_100_mo PASS (32)
 ``release-top-100-mo-1``  426fad6  ``signoff run --release``: gdr_top_100_mo SIGNOFF
                                    PASS, 32 checks, record and frozen table
                                    included

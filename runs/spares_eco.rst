@@ -7,8 +7,9 @@ the function of one register read in metal only on release 1.5's routed top:
 bit K of a COUNTER_CLEAR read is 1 while OVERFLOW_COUNT K is not zero. The
 runs below were made in two working checkouts of the repository (``sp-1`` to
 ``sp-8``, ``mo-1`` to ``mo-6``) and a third for the final runs (``sp-9`` and
-``mo-7`` to ``mo-9``); none of them was a clean checkout. Run ``rc-7b``
-rebuilt ``sp-7``, ``sp-9`` and ``mo-7`` byte for byte in a fresh clone.
+``mo-7`` to ``mo-9``); none of them was a clean checkout. Runs ``rc-7b``
+and ``rc-7c`` rebuilt ``sp-7``, ``sp-9``, ``mo-7`` and ``mo-9`` byte for byte
+in a fresh clone and signed releases 1.5 and 1.6 off there.
 
 Spare plan
 ----------
@@ -323,7 +324,13 @@ Not run or not met
   ``rc-7``, commit aee5f22), stage by stage with the timing runs that their
   ECO rounds read but without the full sign-offs: all five final DEFs are
   byte for byte those of run ``rc-6`` (b3aa59f4, eb5ea528, 3bb2479d,
-  383259bf, 5ddbee7f).
+  383259bf, 5ddbee7f). In the same clone, ``make sp-signoff`` and ``make
+  mo-signoff`` rebuilt ``sp-7``, ``sp-9`` and ``mo-7`` byte for byte (run
+  ``rc-7b``, commit 2d6ca71), and ``make mo-signoff`` at commit 13c17a2
+  rebuilt ``mo-9`` byte for byte; sign-off in that clone then passes
+  gdr_chain_100_sp (30 checks), gdr_top_100_sp (32) and gdr_top_100_mo (32)
+  (run ``rc-7c``). Releases 1.5 and 1.6's clock reports and cell counts
+  from the clone differ from the committed ones in their first line alone.
 * Run ``mo-7``'s sign-off failed ``electrical`` on two nets of the change;
   run ``mo-9`` passes (see above).
 * The power target of release 1.5 is missed by 0.12 mW, and the plan's clock

@@ -88,8 +88,10 @@ via4, equivalence with the patched RTL's synthesis, antenna, DRC, LVS and
 slew among them), and its flat checks pass. Both releases were built in
 working checkouts, not by one clean run; run `rc-7` rebuilt releases 1.2 to
 1.4's layouts in a fresh clone, each final DEF byte for byte that of run
-`rc-6`, and run `rc-7b` rebuilt runs `sp-7`, `sp-9` and `mo-7` byte for byte
-in the same clone.
+`rc-6`; in the same clone run `rc-7b` rebuilt runs `sp-7`, `sp-9` and `mo-7`
+byte for byte, and run `rc-7c` rebuilt run `mo-9` byte for byte and signed
+off the partition and both tops of releases 1.5 and 1.6 there (SIGNOFF PASS,
+30, 32 and 32 checks).
 
 Closed in releases 1.5 and 1.6: spare cells at both levels, every register
 within 150 um of a cluster; release 1.6's change mapped onto them before
