@@ -81,11 +81,11 @@ within 150 um of one. The run record is
 
 Release 1.5 is signed off: SIGNOFF PASS for gdr_chain_100_sp (29 checks in
 run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`, 32
-with `--release`), and
-its flat checks pass. Release 1.6 is signed off: SIGNOFF PASS for
-gdr_top_100_mo (32 checks in run `mo-9` and with `--release`: frozen base layers and met4 to
-via4, equivalence with the patched RTL's synthesis, antenna, DRC, LVS and
-slew among them), and its flat checks pass. Both releases were built in
+with `--release`), and its flat checks pass. Release 1.6 is signed off:
+SIGNOFF PASS for gdr_top_100_mo (32 checks in run `mo-9` and with
+`--release`: frozen base layers and met4 to via4, equivalence with the
+patched RTL's synthesis, antenna, DRC, LVS and slew among them), and its
+flat checks pass. Both releases were built in
 working checkouts, not by one clean run; run `rc-7` rebuilt releases 1.2 to
 1.4's layouts in a fresh clone, each final DEF byte for byte that of run
 `rc-6`; in the same clone run `rc-7b` rebuilt runs `sp-7`, `sp-9` and `mo-7`
