@@ -116,7 +116,7 @@ Open:
 - DRC density is checked over the whole die only.
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
-- CI takes about 19 minutes with four steps at a time (1,126 s in run `ci-14`, beside two sign-off runs), just inside its 20-minute aim; on fewer cores it takes longer.
+- CI takes about 15 minutes with four steps at a time (861 s in run `ci-15`, 1,126 s in run `ci-14` beside two sign-off runs), inside its 20-minute aim on this 15-core machine; on fewer cores it takes longer.
 - `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status and unit benches repeat the top's port list and the benches' AXI tasks too, `scripts/mask_layers.py` and `scripts/spare_report.py` share their report and verdict code, `scripts/eco_compare.py` and `scripts/eco_held_check.py` their verdict and error handling, and `test-eco-map` repeats the metal ECO tests' recipe that expects a check to stop.
 
 ## Documents
