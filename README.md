@@ -98,7 +98,10 @@ within 150 um of a cluster; release 1.6's change mapped onto them before
 release 1.5 was signed off; a metal-only change that leaves the base layers
 and met4 to via4 as they were and passes sign-off's slew limit with the
 mapping's wire limits; the top's flops and area by unit and the
-partition's power by kind and register group in the records.
+partition's power by kind and register group in the records. CI runs four
+steps at a time and takes about 15 minutes (861 s in run `ci-15`; 1,126 s
+in run `ci-14` beside two sign-off runs), inside its 20-minute aim on this
+15-core machine; on fewer cores it takes longer.
 
 Open:
 
@@ -116,7 +119,6 @@ Open:
 - DRC density is checked over the whole die only.
 - The router reports spacing markers at partition pins (DRC passes).
 - Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
-- CI takes about 15 minutes with four steps at a time (861 s in run `ci-15`, 1,126 s in run `ci-14` beside two sign-off runs), inside its 20-minute aim on this 15-core machine; on fewer cores it takes longer.
 - `duplicates` lists the proofs', idle bench's and grade benches' port lists and unit instances repeated from the RTL and the scan bench; release 1.6's status and unit benches repeat the top's port list and the benches' AXI tasks too, `scripts/mask_layers.py` and `scripts/spare_report.py` share their report and verdict code, `scripts/eco_compare.py` and `scripts/eco_held_check.py` their verdict and error handling, and `test-eco-map` repeats the metal ECO tests' recipe that expects a check to stop.
 
 ## Documents
