@@ -257,11 +257,12 @@ from release 1.6's first sign-off.
      - Serious
      - Each cluster holds three unconnected antenna diodes for the change's
        nets. The change's router mends a violation with a jumper on met1 to
-       met3, and the ECO stage fails on one that is left; release 1.6 had
-       none, so no spare diode was connected, and the stage has no step that
-       connects one.
-     - The ECO stage's antenna check of the 75 changed nets; sign-off's
-       antenna check of release 1.6
+       met3; a net that the check still finds over the rule gets the nearest
+       free spare diode in a second round, and the stage fails on one that is
+       left. Release 1.6 had none, so no spare diode was connected.
+     - The ECO stage's antenna check of the 75 changed nets; ``make
+       mo-diode-test`` (the round on a forced net); sign-off's antenna check
+       of release 1.6
    * - E2
      - Some 70 to 120 free-running spare flops would draw 0.4 to 0.7 mW, and
        release 1.4 keeps 0.16 mW inside its power target.

@@ -674,7 +674,12 @@ and must stop on the NOR2 that drove 157 um, and ``make test-eco-map`` (in
 CI) runs the mapping script on a small case: the search must pass and put
 two flops behind one spare gate, and a cell too far, a weak cell driving too
 much wire and a spare taken twice must each fail. The ECO stage's own check
-passes the changed nets' antennas and wiring, and ``make mo-masks`` lists
-the layers on which release 1.6's GDS differs from release 1.5's. ``make
+passes the changed nets' antennas and wiring; where a changed net still
+breaks the antenna rule, the stage runs a diode round, and ``make
+mo-diode-test`` forces one net through it: the net takes the nearest free
+spare diode and routes clean, the pin check fails on the net without its
+diode, and the stage stops where no free diode lies within 1 um of a gate.
+``make mo-masks`` lists the layers on which release 1.6's GDS differs from
+release 1.5's. ``make
 mo-slews`` reports the slew of every changed net at ss on both releases; it
 is a report, and sign-off's electrical check judges.

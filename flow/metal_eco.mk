@@ -57,14 +57,15 @@ $(METAL_ECO_OUT): $(METAL_ECO_ROUTED) $(METAL_ECO_PATCHED) $(METAL_ECO_NETS) scr
 	echo "metal eco splice took $$(( $$(date +%s) - start )) s" | tee -a $(METAL_ECO_LOGS)/runtimes.txt
 
 # Check the routed DEF: no antenna violation, no wiring fault, and where a report
-# of the base is given, exactly its violations
+# of the base is given, exactly its violations. The changed nets that break the
+# antenna rule are listed in reports/antenna_nets.txt.
 METAL_ECO_CHECK_BASE ?=
 
 eco-check: $(METAL_ECO_OUT) $(TOP_FLOW)/eco_check.tcl $(PNR_HOOKS)
 	@mkdir -p $(METAL_ECO_LOGS) $(METAL_ECO_REPORTS)
 	@echo "== metal eco: check"
 	@$(METAL_ECO_FLOW_ENV) METAL_ECO_CHECK_DEF=$(METAL_ECO_OUT) METAL_ECO_CHECK_REPORT=$(METAL_ECO_REPORTS)/check.rpt \
-	METAL_ECO_NETS=$(METAL_ECO_NETS) \
+	METAL_ECO_NETS=$(METAL_ECO_NETS) METAL_ECO_ANTENNA_NETS=$(METAL_ECO_REPORTS)/antenna_nets.txt \
 	METAL_ECO_CHECK_BASE=$(METAL_ECO_CHECK_BASE) PNR_HOOKS=$(PNR_HOOKS) \
 	  $(PNR) -log $(METAL_ECO_LOGS)/check.log $(TOP_FLOW)/eco_check.tcl > /dev/null; status=$$?; \
 	grep "^eco_check" $(METAL_ECO_LOGS)/check.log; exit $$status

@@ -19,7 +19,7 @@ MO_METAL := METAL_ECO_BUILD=$(MO_ECO_DIR) METAL_ECO_OUT=$(MO_TOP_BUILD)/final.de
 MO_MAP := $(MO_START)/eco_map
 MO_LEFS = $(filter-out $(TOP_CHAIN_VIEWS)/gdr_chain.lef,$(TOP_GDS_LEFS)) $(SP_CHAIN_BUILD)/views/gdr_chain.lef
 
-.PHONY: mo-root mo-synth mo-map mo-map-bad mo-eco mo-gds mo-masks mo-picture mo-signoff
+.PHONY: mo-root mo-synth mo-map mo-map-bad mo-diode-test mo-eco mo-gds mo-masks mo-picture mo-signoff
 
 # The folder that the top's scripts run on: release 1.6's top with release 1.5's partition
 mo-root:
@@ -58,6 +58,40 @@ mo-map-bad: mo-root tests/cases/eco_map_run_mo7.txt
 	  echo "FAIL mo_map_bad: failed, but not on the NOR2's wire (see $(MO_MAP_BAD)/map.log)"; exit 1; \
 	fi
 
+# The diode round on a forced list: the stage puts a spare diode on a net of
+# the change, the net is routed with its diode and the check passes; with no
+# free diode within 1 um of a gate the stage must stop.
+MO_DIODE_TEST := $(MO_START)/eco_diode_test
+MO_DIODE_NETS := tests/cases/eco_diode_nets.txt
+MO_DIODE_STAGE = $(MO_FLOW_ENV) ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_DIODE_TEST) \
+  ECO_DIODE_NETS=$(CURDIR)/$(MO_DIODE_NETS) $(PNR) $(TOP_FLOW)/metal_eco.tcl
+.PHONY: mo-diode-test
+mo-diode-test: mo-root $(MO_DIODE_NETS)
+	@test -f $(MO_ECO_DIR)/patched.def || { echo "no $(MO_ECO_DIR)/patched.def: run make mo-eco first"; exit 1; }
+	@rm -rf $(MO_DIODE_TEST)
+	@mkdir -p $(MO_DIODE_TEST)/logs
+	@cp $(MO_ECO_DIR)/patched.def $(MO_DIODE_TEST)/patched_before.def
+	@$(MO_DIODE_STAGE) -log $(MO_DIODE_TEST)/logs/metal_eco.log > /dev/null \
+	  || { grep -E "^metal eco|Error" $(MO_DIODE_TEST)/logs/metal_eco.log | tail -n 20; echo "FAIL mo_diode: the stage failed"; exit 1; }
+	@grep "^metal eco: diode round" $(MO_DIODE_TEST)/logs/metal_eco.log
+	@$(MAKE) --no-print-directory eco-splice eco-check METAL_ECO_BUILD=$(MO_DIODE_TEST) \
+	  METAL_ECO_OUT=$(MO_DIODE_TEST)/final.def METAL_ECO_BASE=$(MO_START)/final.def METAL_ECO_FLOW_ENV="$(MO_FLOW_ENV)" \
+	  || { echo "FAIL mo_diode: the net with its diode was not routed clean"; exit 1; }
+	@python3 scripts/def_pins.py --def $(MO_DIODE_TEST)/final.def --nets $(MO_DIODE_NETS) --master sky130_fd_sc_hd__diode_2 \
+	  || { echo "FAIL mo_diode: a listed net holds no spare diode in the routed DEF"; exit 1; }
+	@if python3 scripts/def_pins.py --def $(MO_DIODE_TEST)/patched_before.def --nets $(MO_DIODE_NETS) \
+	  --master sky130_fd_sc_hd__diode_2 > $(MO_DIODE_TEST)/logs/no_diode.log 2>&1; then \
+	  echo "FAIL mo_diode_none: the pin check passed on the change without its diode round"; exit 1; \
+	elif grep -q "holds no pin of a sky130_fd_sc_hd__diode_2" $(MO_DIODE_TEST)/logs/no_diode.log; then \
+	  echo "ok   mo_diode_none: $$(grep -m1 'holds no pin' $(MO_DIODE_TEST)/logs/no_diode.log)"; \
+	else echo "FAIL mo_diode_none: failed, but not on the missing diode"; exit 1; fi
+	@if ECO_DIODE_LIMIT=1 $(MO_DIODE_STAGE) -log $(MO_DIODE_TEST)/logs/far.log > /dev/null 2>&1; then \
+	  echo "FAIL mo_diode_far: the stage passed with no diode within 1 um"; exit 1; \
+	elif grep -q "no free spare diode within 1 um" $(MO_DIODE_TEST)/logs/far.log; then \
+	  echo "ok   mo_diode_far: $$(grep -m1 'no free spare diode' $(MO_DIODE_TEST)/logs/far.log)"; \
+	else echo "FAIL mo_diode_far: stopped, but not on the diode's distance"; exit 1; fi
+	@echo "mo diode test passed"
+
 # Slew of each net that the change touched, at ss with sign-off's parasitics of
 # release 1.6 and release 1.5, after both sign-offs (a report; sign-off judges)
 MO_SLEWS := $(MO_TOP_BUILD)/reports/eco_slews.txt
@@ -78,7 +112,9 @@ mo-slews: mo-root
 	@grep '^eco_slews:' $(MO_TOP_BUILD)/logs/eco_slews.log
 	@head -n 12 $(MO_SLEWS)
 
-# Reconnect the spares, then route the changed nets with every other net held
+# Reconnect the spares, then route the changed nets with every other net held.
+# Where a changed net still breaks the antenna rule, the stage runs again with
+# the nearest free spare diode on each such net, and the route and check follow.
 mo-eco: mo-root
 	@mkdir -p $(MO_ECO_DIR)
 	@echo "== $(MO_TOP) metal eco"
@@ -86,7 +122,17 @@ mo-eco: mo-root
 	  $(PNR) -log $(MO_ECO_DIR)/metal_eco.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
 	  || { grep -E "^metal eco|^eco map|Error" $(MO_ECO_DIR)/metal_eco.log | tail -n 20; echo "$(MO_TOP) metal eco failed"; exit 1; }
 	@grep -E "^metal eco:|^eco map: [0-9pg]" $(MO_ECO_DIR)/metal_eco.log
-	@$(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL)
+	@rm -f $(MO_ECO_DIR)/reports/antenna_nets.txt
+	@$(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL) || { \
+	  test -s $(MO_ECO_DIR)/reports/antenna_nets.txt || exit 1; \
+	  cp $(MO_ECO_DIR)/reports/antenna_nets.txt $(MO_ECO_DIR)/diode_nets.txt; \
+	  echo "== $(MO_TOP) metal eco: spare diodes on $$(wc -l < $(MO_ECO_DIR)/diode_nets.txt) nets"; \
+	  $(MO_FLOW_ENV) ECO_DB=$(CURDIR)/$(MO_START)/final.odb ECO_OUT=$(CURDIR)/$(MO_ECO_DIR) \
+	    ECO_DIODE_NETS=$(CURDIR)/$(MO_ECO_DIR)/diode_nets.txt \
+	    $(PNR) -log $(MO_ECO_DIR)/metal_eco_diodes.log $(TOP_FLOW)/metal_eco.tcl > /dev/null \
+	    || { grep -E "^metal eco|Error" $(MO_ECO_DIR)/metal_eco_diodes.log | tail -n 20; exit 1; }; \
+	  grep "^metal eco: diode round" $(MO_ECO_DIR)/metal_eco_diodes.log; \
+	  $(MAKE) --no-print-directory eco-splice eco-check $(MO_METAL); }
 	@$(MO_FLOW_ENV) $(PNR) -log $(MO_TOP_BUILD)/logs/eco_database.log $(TOP_FLOW)/eco_database.tcl > /dev/null \
 	  || { tail -n 20 $(MO_TOP_BUILD)/logs/eco_database.log; exit 1; }
 	@grep "^eco_database" $(MO_TOP_BUILD)/logs/eco_database.log
@@ -133,6 +179,7 @@ mo-signoff:
 	  || failed="$$failed $(MO_TOP)"; \
 	$(MAKE) --no-print-directory mo-masks || failed="$$failed mo-masks"; \
 	$(MAKE) --no-print-directory mo-map-bad || failed="$$failed mo-map-bad"; \
+	$(MAKE) --no-print-directory mo-diode-test || failed="$$failed mo-diode-test"; \
 	$(MAKE) --no-print-directory mo-checks || failed="$$failed mo-checks"; \
 	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
 	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \

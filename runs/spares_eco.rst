@@ -335,8 +335,13 @@ Not run or not met
   run ``mo-9`` passes (see above).
 * The power target of release 1.5 is missed by 0.12 mW, and the plan's clock
   targets by 0.6 and 0.06 ns (``signoff/pending``).
-* The spare diodes were not needed, and the ECO stage has no step that
-  connects one.
+* The spare diodes were not needed. The ECO stage's diode round (the
+  nearest free spare diode on each changed net that the check still finds
+  over the antenna rule, then route and check again) was added after run
+  ``mo-9``; it leaves run ``mo-9``'s DEF as it was (13bf1281), and ``make
+  mo-diode-test`` runs it on a forced net (``eco_status_read`` took
+  ``spare_22_diode_0``, 8.1 um from a gate, and routed clean), not on a real
+  violation.
 * The ECO stage's mapping is a search with a fixed seed (a greedy start and
   annealing) under the distance and wire limits; it is not shown to be an
   optimum. Its wire limits cover the change's own cells, not the branches

@@ -28,10 +28,23 @@ if {[info exists ::env(METAL_ECO_NETS)] && $::env(METAL_ECO_NETS) ne ""} {
   set names [lsearch -all -inline -not [split [string trim [read $in]] "\n"] {}]
   close $in
   set antennas 0
+  set antenna_nets {}
   foreach name $names {
-    incr antennas [check_antennas -net $name]
+    set count [check_antennas -net $name]
+    incr antennas $count
+    if {$count > 0} {
+      lappend antenna_nets $name
+    }
   }
   puts "eco_check: antennas of [llength $names] changed nets checked"
+  # The changed nets that break the antenna rule, for the change's diode round
+  if {[info exists ::env(METAL_ECO_ANTENNA_NETS)] && $::env(METAL_ECO_ANTENNA_NETS) ne ""} {
+    set out [open $::env(METAL_ECO_ANTENNA_NETS) w]
+    foreach name $antenna_nets {
+      puts $out $name
+    }
+    close $out
+  }
 } else {
   set antennas [check_antennas]
 }

@@ -322,10 +322,61 @@ foreach move $moves {
   mark_changed $net
 }
 
+# Diode round: where the routed change still broke the antenna rule, each net
+# listed in ECO_DIODE_NETS gets the free spare diode nearest to its gate pins,
+# since a new diode would change the base. A net with no free diode within
+# ECO_DIODE_LIMIT um of a gate stops the stage.
+set diodes {}
+if {[info exists ::env(ECO_DIODE_NETS)] && $::env(ECO_DIODE_NETS) ne ""} {
+  set diode_limit [expr {[info exists ::env(ECO_DIODE_LIMIT)] ? $::env(ECO_DIODE_LIMIT) : 50.0}]
+  set in [open $::env(ECO_DIODE_NETS)]
+  set diode_nets [lsearch -all -inline -not -regexp [split [string trim [read $in]] "\n"] {^(#.*)?$}]
+  close $in
+  set free_diodes {}
+  foreach inst [expr {[dict exists $free diode] ? [dict get $free diode] : {}}] {
+    if {[[$inst findITerm DIODE] getNet] eq "NULL"} {
+      lappend free_diodes $inst
+    }
+  }
+  foreach name $diode_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "metal eco: diode round: no net $name"
+    }
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gates [inst_centre [$iterm getInst]]
+      }
+    }
+    if {![llength $gates]} {
+      error "metal eco: diode round: net $name reaches no gate"
+    }
+    set best ""
+    foreach inst $free_diodes {
+      set here [inst_centre $inst]
+      set far [tcl::mathfunc::min {*}[lmap gate $gates { point_distance $here $gate }]]
+      if {$best eq "" || $far < $best_far} {
+        set best $inst
+        set best_far $far
+      }
+    }
+    if {$best eq "" || $best_far > $diode_limit} {
+      error [format "metal eco: diode round: no free spare diode within %.0f um of a gate of %s" $diode_limit $name]
+    }
+    set free_diodes [lsearch -all -inline -not -exact $free_diodes $best]
+    $best setDoNotTouch 0
+    [$best findITerm DIODE] connect $net
+    mark_changed $net
+    lappend diodes [$best getName]
+    puts [format "metal eco: diode round: %s on %s, %.1f um from a gate" [$best getName] $name $best_far]
+  }
+}
+
 # The changed nets keep their old wiring here. The routing stage holds every
 # other net and lays these again.
 set out [open [file join $out_dir eco_cells.txt] w]
-puts $out [join [concat [lmap inst [dict values $assigned] { $inst getName }] [dict keys $opened]] \n]
+puts $out [join [concat [lmap inst [dict values $assigned] { $inst getName }] [dict keys $opened] $diodes] \n]
 close $out
 set out [open [file join $out_dir changed_nets.txt] w]
 puts $out [join [lsort [dict keys $changed]] \n]

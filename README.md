@@ -110,7 +110,7 @@ Open:
 - The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release 1.5, over the plan's 4.5 and 0.4 ns targets (limits 6.0 and 0.7 ns met; `signoff/pending`).
 - The top's cell area is 1.4% above release 1.4's without spares, not 10% below release 1.3's.
 - The spare gates' enable is on `scan_en` through a buffer, not tied low: sign-off's timer takes a gate whose enable is tied low as a constant clock in shift too (run `sp-1`); the gate is shut in function and open in test as planned.
-- The ECO stage connects no spare diode (none was needed), and its mapping (a seeded search) is not shown to be an optimum.
+- The ECO stage's diode round (the nearest free spare diode on each changed net that still breaks the antenna rule, then route and check again) was not needed in release 1.6; it is tested on a forced net (`make mo-diode-test`), not on a real violation. The mapping (a seeded search) is not shown to be an optimum.
 - Under backpressure the 100 MHz grade's order between sectors at the pins can differ from release 1.2's.
 - Routing holes below the least area are filled after the router.
 - Mutants 11 and 91 (the grade's top), 98 (partition) and 5, 23 and 95 (release 1.6's changed units) survive the sign-off benches.
