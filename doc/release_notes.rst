@@ -44,6 +44,10 @@ Run                       Commit   Result
                                    then sign-off of all three configurations:
                                    gdr_chain_100_sp PASS (30), gdr_top_100_sp
                                    PASS (32), gdr_top_100_mo PASS (32)
+``mo-10``                 2f9ce6e  ``make mo-signoff`` with the diode round: final
+                                   DEF 13bf1281, as ``mo-9`` (no net needed a
+                                   diode); SIGNOFF PASS, 32 checks; ``make
+                                   mo-diode-test`` passes
 ``release-top-100-mo-1``  426fad6  ``signoff run --release``: gdr_top_100_mo SIGNOFF
                                    PASS, 32 checks, record and frozen table
                                    included

@@ -132,3 +132,5 @@ mo-handoff-2,2026-12-26,426fad6,both,,,,,,,,"make mo-handoff on run mo-9's layou
 ci-14,2026-12-26,3b29f22,both,,,,,,,,"CI from a fresh clone with an empty HOME, with the steps four at a time after the steps whose folders they share (the side-by-side runner and content dates written atomically, committed next): 22 passed, 0 failed, 1126 s beside two sign-off runs"
 rc-7c,2026-12-26,13c17a2,both,eco,0.027,0.000,0.026,0,0,224737,"same fresh clone: make mo-signoff rebuilt release 1.6 on the clone's release 1.5, final DEF 13bf1281, byte for byte mo-9 (its sign-off failed levels alone, on the partition report of commit 2d6ca71); masks, mo-map-bad, checks and mo-tests pass; then sign-off again in the clone: gdr_chain_100_sp SIGNOFF PASS 30, gdr_top_100_sp SIGNOFF PASS 32, gdr_top_100_mo SIGNOFF PASS 32"
 ci-15,2026-12-26,59193bf,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing's code, four steps at a time: 22 passed, 0 failed, 861 s"
+mo-10,2026-12-26,2f9ce6e,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"make mo-signoff at the landing's code, with the diode round: final DEF 13bf1281 as mo-9 (no net needed a diode); SIGNOFF PASS, 32 checks; masks, mo-map-bad, mo-diode-test, checks and mo-tests pass"
+ci-16,2026-12-26,2f9ce6e,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing's code: 22 passed, 0 failed, 979 s beside run mo-10"
