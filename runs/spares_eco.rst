@@ -314,6 +314,29 @@ via2        69/44    allowed
 met3        70/20    allowed
 ==========  =======  ===========
 
+Fresh-clone runs
+----------------
+
+``rc-7b`` (commit 2d6ca71, the clone of run ``rc-7``): ``make sp-signoff``
+and ``make mo-signoff`` wrote final DEFs b711cc8a, 4d3f2f2d and 9ca2c99e,
+byte for byte those of ``sp-7``, ``sp-9`` and ``mo-7``. The three sign-offs
+failed ``record`` (that commit held no rows for them) and ``levels``, which
+follows the partition's verdict; release 1.6's also failed ``electrical``,
+as in ``mo-7``. ``sp-tests`` failed one target of 17::
+
+    grade-formal-bad: arbiter.sby names broken: ../../build/grade100/formal/broken/arbiter_miter.sv,
+    which only release 1.3's tests write
+
+The arbitration proofs' configuration named release 1.3's folders, so a
+checkout that had not run release 1.3's tests in that folder could not run
+release 1.4's and 1.5's copies. Each grade now writes a copy with its own
+folders, which fails where another grade's path is left (commit 5af8b4f).
+
+``rc-7c`` (commit 13c17a2, same clone): ``make mo-signoff`` wrote DEF
+13bf1281, byte for byte ``mo-9``; its sign-off failed ``levels`` alone, on
+the partition report left by ``rc-7b``. Sign-off run again there passes
+gdr_chain_100_sp (30 checks), gdr_top_100_sp (32) and gdr_top_100_mo (32).
+
 Not run or not met
 ------------------
 

@@ -16,7 +16,7 @@ enables and the event and overflow counters, which stop at all ones.
 
 <img src="doc/images/gdr_top_100_mo.png" width="420" alt="Routed top level of release 1.6: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow and the cells of the metal-only change in red beside the registers">
 
-*The routed top of release 1.6, run `mo-9`, drawn by `make mo-picture`:
+*The routed top of release 1.6, run `mo-9` (commit bf75a2c), drawn by `make mo-picture`:
 spare clusters in yellow, the cells that the metal-only change took in red.*
 
 ## Targets and results
@@ -26,7 +26,9 @@ uncertainty, extracted parasitics and 5% OCV. A cell gives the flat figure
 first, then the partition's and the top's. Release 1.2's figures are from run
 `rc-4` (commit 1fb1f00), which runs `rc-5`, `rc-6` and `rc-7` repeated byte
 for byte, and release 1.6's from runs `sp-7` (partition), `sp-9` (release
-1.5's top) and `mo-9` (release 1.6's top), made in working checkouts.
+1.5's top) and `mo-9` (release 1.6's top) at commits 60315ff, aee5f22 and
+bf75a2c, made in working checkouts and rebuilt byte for byte in a fresh
+clone (runs `rc-7b` at 2d6ca71 and `rc-7c` at 13c17a2).
 Power is sign-off's on the workload run at tt, the top's cells and four
 partitions, the SRAMs apart. Paths through the SRAMs and the SRAMs' power are
 estimates, because the SRAM has a typical view only.
@@ -80,13 +82,13 @@ within 150 um of one. The run record is
 [runs/spares_eco.rst](runs/spares_eco.rst).
 
 Release 1.5 is signed off: SIGNOFF PASS for gdr_chain_100_sp (29 checks in
-run `sp-7`, 30 with `--release`) and gdr_top_100_sp (31 in run `sp-9`, 32
-with `--release`), and its flat checks pass. Release 1.6 is signed off:
-SIGNOFF PASS for gdr_top_100_mo (32 checks in run `mo-9` and with
-`--release`: frozen base layers and met4 to via4, equivalence with the
-patched RTL's synthesis, antenna, DRC, LVS and slew among them), and its
-flat checks pass. Both releases were built in
-working checkouts, not by one clean run; run `rc-7` rebuilt releases 1.2 to
+run `sp-7` at 60315ff, 30 with `--release` at aee5f22) and gdr_top_100_sp
+(31 in run `sp-9` at aee5f22, 32 with `--release` at aee5f22), and its flat
+checks pass. Release 1.6 is signed off: SIGNOFF PASS for gdr_top_100_mo (32
+checks in run `mo-9` at bf75a2c and with `--release` at 426fad6: frozen base
+layers and met4 to via4, equivalence with the patched RTL's synthesis,
+antenna, DRC, LVS and slew among them), and its flat checks pass. Both
+releases were built in working checkouts, not by one clean run; run `rc-7` rebuilt releases 1.2 to
 1.4's layouts in a fresh clone, each final DEF byte for byte that of run
 `rc-6`; in the same clone run `rc-7b` rebuilt runs `sp-7`, `sp-9` and `mo-7`
 byte for byte, and run `rc-7c` rebuilt run `mo-9` byte for byte and signed
@@ -99,16 +101,18 @@ release 1.5 was signed off; a metal-only change that leaves the base layers
 and met4 to via4 as they were and passes sign-off's slew limit with the
 mapping's wire limits; the top's flops and area by unit and the
 partition's power by kind and register group in the records. CI runs four
-steps at a time and takes about 15 minutes (861 s in run `ci-15`; 1,126 s
-in run `ci-14` beside two sign-off runs), inside its 20-minute aim on this
-15-core machine; on fewer cores it takes longer.
+steps at a time and takes about 15 minutes (861 s in run `ci-15` at
+59193bf; 1,126 s in run `ci-14` at 3b29f22 with the runner of 20a48e1,
+beside two sign-off runs), inside its 20-minute aim on this 15-core machine;
+on fewer cores it takes longer.
 
 Open:
 
-- Release 1.6's slowest edges are on nets of the base that gained a branch: an address port's input buffer at 0.680 ns of slew at ss against 0.75 ns (0.376 ns before the change; `make mo-slews`, run `mo-9`). The mapping's wire limits cover the change's own cells only.
-- Release 1.5's standard-cell power on the workload is 52.35 mW, 9.79% below release 1.3's instead of 10% (`signoff/pending`).
-- The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release 1.5, over the plan's 4.5 and 0.4 ns targets (limits 6.0 and 0.7 ns met; `signoff/pending`).
-- The top's cell area is 1.4% above release 1.4's without spares, not 10% below release 1.3's.
+- Release 1.6's slowest edges are on nets of the base that gained a branch: an address port's input buffer at 0.680 ns of slew at ss against 0.75 ns (0.376 ns before the change; `make mo-slews`, run `mo-9`, commit 13c17a2's report on bf75a2c's layout). The mapping's wire limits cover the change's own cells only.
+- Release 1.5's standard-cell power on the workload is 52.35 mW, 9.79% below release 1.3's instead of 10% (run `sp-9` at aee5f22; `signoff/pending`).
+- The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release 1.5, over the plan's 4.5 and 0.4 ns targets (limits 6.0 and 0.7 ns met; run `sp-9` at aee5f22; `signoff/pending`).
+- The top's cell area is 1.4% above release 1.4's without spares (218,408 um2; 224,737 with spares, run `sp-9` at aee5f22), not 10% below release 1.3's.
+- No single clean checkout ran `make signoff` through `make mo-signoff` for all five releases in a row; the fresh-clone runs `rc-7`, `rc-7b` and `rc-7c` rebuilt and signed them off in parts.
 - The spare gates' enable is on `scan_en` through a buffer, not tied low: sign-off's timer takes a gate whose enable is tied low as a constant clock in shift too (run `sp-1`); the gate is shut in function and open in test as planned.
 - The ECO stage's diode round (the nearest free spare diode on each changed net that still breaks the antenna rule, then route and check again) was not needed in release 1.6; it is tested on a forced net (`make mo-diode-test`), not on a real violation. The mapping (a seeded search) is not shown to be an optimum.
 - Under backpressure the 100 MHz grade's order between sectors at the pins can differ from release 1.2's.
