@@ -29,6 +29,7 @@ Run       Commit   Result
 ``ci-15`` 59193bf  four at a time, alone: 22 passed, 861 s
 ``ci-16`` 2f9ce6e  four at a time, beside ``make mo-signoff``: 22
                    passed, 979 s
+``ci-17`` 0c9ef45  four at a time, with CI=true: 22 passed, 958 s
 ========  =======  ==================================================
 
 Each was a fresh clone with an empty HOME, through ``.ci/run``. The critical

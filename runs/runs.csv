@@ -134,3 +134,4 @@ rc-7c,2026-12-26,13c17a2,both,eco,0.027,0.000,0.026,0,0,224737,"same fresh clone
 ci-15,2026-12-26,59193bf,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing's code, four steps at a time: 22 passed, 0 failed, 861 s"
 mo-10,2026-12-26,2f9ce6e,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"make mo-signoff at the landing's code, with the diode round: final DEF 13bf1281 as mo-9 (no net needed a diode); SIGNOFF PASS, 32 checks; masks, mo-map-bad, mo-diode-test, checks and mo-tests pass"
 ci-16,2026-12-26,2f9ce6e,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing's code: 22 passed, 0 failed, 979 s beside run mo-10"
+ci-17,2026-12-26,0c9ef45,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code (later commits change docs and records only): 22 passed, 0 failed, 958 s"
