@@ -12,7 +12,8 @@ import time
 
 CHAINS = 8
 PARTITION_CHAINS = 2
-SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# The event buffer's SRAM; a derivative names its own in SRAM_NAME
+SRAM = os.environ.get("SRAM_NAME") or "sky130_sram_1kbyte_1rw1r_32x256_8"
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 SCAN_FLOP = re.compile(r"__sdf\w+_\d+$")

@@ -20,7 +20,11 @@ set ::cell_lefs [list \
   [file join $::cell_dir lef sky130_fd_sc_hd.lef] \
   [file join $::cell_dir lef sky130_ef_sc_hd.lef]]
 
+# The event buffer's SRAM; a derivative names its own in SRAM_NAME
 set ::sram_name sky130_sram_1kbyte_1rw1r_32x256_8
+if {[info exists ::env(SRAM_NAME)] && $::env(SRAM_NAME) ne ""} {
+  set ::sram_name $::env(SRAM_NAME)
+}
 set ::sram_lef [file join $::sram_dir lef $::sram_name.lef]
 set ::sram_pin_gate_area 0.06
 
