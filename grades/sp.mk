@@ -12,7 +12,7 @@ SP_CHAIN_ROOT := $(SP_BUILD)/chain_root
 SP_CHAIN_SIGNOFF_LAYOUT := build/signoff_chain_sp_layout
 SP_CHAIN_SETTINGS := flow/gdr_chain/spares.tcl
 SP_TOP_SETTINGS := flow/gdr_top/spares.tcl
-SP_SPARE_FILES := flow/lib/spares.tcl flow/lib/spare_mix.tcl
+SP_SPARE_FILES := flow/lib/spares.tcl flow/lib/spare_mix.tcl flow/gdr_top/spare_plan.tcl
 
 # The partition's stages, run by the partition's own rules on its folder
 SP_CHAIN_MAKE = FLOW_ROOT=$(CURDIR)/$(SP_CHAIN_ROOT) CHAIN_SETTINGS=$(CURDIR)/$(SP_CHAIN_SETTINGS) \
