@@ -26,6 +26,7 @@ include grades/lp.mk
 include grades/sp.mk
 include eco/status/status.mk
 include grades/mo.mk
+include flow/releases.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/clock.tcl
 CHAIN_SETUP := $(CHAIN_FLOW)/setup.tcl $(FLOW_LIB)

@@ -24,8 +24,8 @@ LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 CHECK_ROOT ?= build
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
-        checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-hold-buffers test-ir-sum \
-        test-scan-sim test-scan-mask test-scan-capture checks-tests signoff
+        checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
+        test-ir-sum test-scan-sim test-scan-mask test-scan-capture checks-tests signoff signoff-layout signoff-judge
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -69,24 +69,21 @@ cell-sessions:
 	$(call cell_session,gdr_chain,$(CELL_RUNS)/gdr_chain)
 	$(call cell_session,gdr_top,$(CELL_RUNS)/gdr_top)
 
-# Generated documents name the run and the commit, + marking uncommitted changes
-# other than the run's own records. Each is written only when its check passes.
+# Generated documents name the run and its commit. A run in runs/runs.csv takes
+# the record's commit. Any other run takes HEAD, and its checks fail where tracked
+# files other than these documents and runs/signoff.csv have changed. Each
+# document is written only when its check passes.
 RUN ?= local
-GENERATED_RECORDS := doc/clock_report.rst doc/cell_counts.rst doc/clock_report_100.rst doc/cell_counts_100.rst \
-  runs/signoff.csv
-COMMIT = $(shell git rev-parse --short HEAD)$(shell test -z "$$(git status --porcelain -- . $(addprefix ':!',$(GENERATED_RECORDS)))" || echo +)
 
 flat-clocks: flat-sessions cell-sessions
 	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
 	  --report $(CHECKS_BUILD)/clock_report.txt --excerpt $(CHECKS_BUILD)/clock_report.rst \
-	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)" \
-	  --title "Gustine-DR clock report$(CHECK_DOC_TITLE)"
+	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --title "Gustine-DR clock report$(CHECK_DOC_TITLE)"
 
 cell-kinds: cell-sessions
 	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
 	  --synth gdr_top=$(CHECK_TOP_SYNTH) --report $(CHECKS_BUILD)/cell_kinds.txt \
-	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --commit "$(COMMIT)" \
-	  --title "Gustine-DR cell counts$(CHECK_DOC_TITLE)"
+	  --doc doc/cell_counts$(CHECK_DOC_SUFFIX).rst --run $(RUN) --title "Gustine-DR cell counts$(CHECK_DOC_TITLE)"
 
 hold-buffers:
 	python3 scripts/check_hold_buffers.py --chain-build $(CHECK_CHAIN_BUILD) --def gdr_top=build/$(CHECK_TOP)/final.def \
@@ -154,6 +151,41 @@ test-cell-units: cell-sessions tests/cases/unknown_unit.sed
 	  --synth gdr_top=$(CHECK_TOP_SYNTH) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
 	  --report $(CHECKS_TESTS)/unknown_unit.txt,^FAIL gdr_top: u_debug\.clear_seen.* no row claims)
 
+# The cell counts named in a clone of HEAD: a run that the record lacks takes HEAD
+# on a clean tree and stops once a tracked file changes, a recorded run takes the
+# record's commit on any tree, and a run recorded at two commits or at a tree with
+# changes (lp-11, at fc1d947+) stops
+RUN_TEST := $(CHECKS_TESTS)/run_commit
+RUN_TEST_CLONE := $(RUN_TEST)/clone
+RUN_TEST_RECORDED := rc-4
+RUN_TEST_RECORD = $$(awk -F, '$$1 == "$(RUN_TEST_RECORDED)" {print $$3}' runs/runs.csv)
+RUN_TEST_KINDS = cd $(RUN_TEST_CLONE) && python3 $(CURDIR)/scripts/cell_kinds.py --cells $(abspath $(CELL_RUNS)) \
+  --synth gdr_top=$(abspath $(CHECK_TOP_SYNTH)) --synth gdr_chain=$(abspath $(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v)
+
+# Name a run in the clone and check the document's first line: $(call run_test_named,NAME,RUN,COMMIT)
+define run_test_named
+	@( $(RUN_TEST_KINDS) --run $(2) --report $(CURDIR)/$(RUN_TEST)/$(1).txt --doc $(CURDIR)/$(RUN_TEST)/$(1).rst ) \
+	  > $(RUN_TEST)/$(1).log 2>&1 || { tail -n 5 $(RUN_TEST)/$(1).log; echo "FAIL $(1): the cell counts stopped"; exit 1; }
+	@expected="from run $(2) at commit $(3)."; \
+	if head -n 1 $(RUN_TEST)/$(1).rst | grep -qF " $$expected"; then echo "ok   $(1): $$expected"; \
+	else echo "FAIL $(1): '$$(head -n 1 $(RUN_TEST)/$(1).rst)' does not end '$$expected'"; exit 1; fi
+endef
+
+test-run-commit: cell-sessions
+	@rm -rf $(RUN_TEST); mkdir -p $(RUN_TEST)
+	@git clone --quiet . $(RUN_TEST_CLONE)
+	$(call run_test_named,clean_tree,checks-test,$$(git -C $(RUN_TEST_CLONE) rev-parse --short HEAD))
+	@echo "changed after the commit" >> $(RUN_TEST_CLONE)/README.md
+	$(call expect_failure,changed_tree,( $(RUN_TEST_KINDS) --run checks-test --report $(CURDIR)/$(RUN_TEST)/changed_tree.txt \
+	  --doc $(CURDIR)/$(RUN_TEST)/changed_tree.rst ),^FAIL run checks-test: .*the working tree has changes)
+	@test ! -e $(RUN_TEST)/changed_tree.rst || { echo "FAIL changed_tree: the document was written"; exit 1; }
+	$(call run_test_named,recorded_run,$(RUN_TEST_RECORDED),$(RUN_TEST_RECORD))
+	$(call expect_failure,record_without_commit,( $(RUN_TEST_KINDS) --run lp-11 \
+	  --report $(CURDIR)/$(RUN_TEST)/record_without_commit.txt ),^FAIL run lp-11: .* names no commit)
+	@echo '$(RUN_TEST_RECORDED),,0000000,both,,,,,,,,"another commit"' >> $(RUN_TEST_CLONE)/runs/runs.csv
+	$(call expect_failure,record_two_commits,( $(RUN_TEST_KINDS) --run $(RUN_TEST_RECORDED) \
+	  --report $(CURDIR)/$(RUN_TEST)/record_two_commits.txt ),^FAIL run $(RUN_TEST_RECORDED): .* at commits 0000000)
+
 HOLD_TEST_DEF := $(CHECKS_TESTS)/delay_cells.def
 
 test-hold-buffers: tests/cases/hold_buffers_delay_cells.sed
@@ -210,8 +242,8 @@ test-scan-capture: flat-inputs tests/cases/scan_capture_skipped.sed tests/cases/
 	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(STUCK_ENABLE_NETLIST) \
 	  --work $(CHECKS_TESTS)/scan_enable_stuck,^FAIL [0-9]+ scan flops stay in shift in capture)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-hold-buffers test-ir-sum \
-                test-scan-sim test-scan-mask test-scan-capture
+TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
+                test-ir-sum test-scan-sim test-scan-mask test-scan-capture
 
 checks-tests:
 	@passed=0; failed=0; \
@@ -234,7 +266,8 @@ SIGNOFF_TOP_TARGETS := top-synth top-place top-cts top-route
 SIGNOFF_TOP_FINISH := top-eco top-gds
 SIGNOFF_SATURATE_TARGETS := eco-sources saturate
 
-signoff:
+# Layout of both levels and the ECO, each timing run giving the next ECO round its parasitics
+signoff-layout:
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_TARGETS)
 	-signoff run signoff/gdr_chain.toml -j $(THREADS) --only timing --out $(CHAIN_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_CHAIN_FINISH)
@@ -242,6 +275,9 @@ signoff:
 	-signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINISH)
 	$(MAKE) --no-print-directory $(SIGNOFF_SATURATE_TARGETS)
+
+# Sign-off of the three configurations, the ECO's tests and the checks
+signoff-judge:
 	@failed=""; \
 	signoff run signoff/gdr_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
 	signoff run signoff/gdr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
@@ -251,3 +287,7 @@ signoff:
 	$(MAKE) --no-print-directory checks CHECK_TOP=gdr_top_saturate || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
+
+signoff:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory signoff-judge

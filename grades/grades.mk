@@ -39,7 +39,7 @@ GRADE_MAKE = $(GRADE_ENV) $(MAKE) --no-print-directory -o $(TOP_CHAIN_DONE) -o $
 
 GRADE_STAGES := synth floorplan pdn scan place cts route eco gds final-picture picture check-floorplan
 
-.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-signoff grade-mask-outputs grade-mask-move grade-holes grade-handoff \
+.PHONY: grade-sources grade-root grade-tests grade-checks grade-views grade-partition grade-layout grade-judge grade-signoff grade-mask-outputs grade-mask-move grade-holes grade-handoff \
         $(addprefix grade-,$(GRADE_STAGES))
 
 # Patched sources and design files
@@ -147,10 +147,14 @@ GRADE_FINISH := grade-eco grade-mask-outputs grade-gds grade-holes
 # of the grade on the same partition leaves it out
 GRADE_CHAIN_SIGNOFF := gdr_chain_$(GRADE)
 
-grade-signoff: grade-partition
+# The top's layout, with a timing run for its ECO round's parasitics
+grade-layout: grade-partition
 	$(MAKE) --no-print-directory grade-synth grade-place grade-cts grade-route
 	-signoff run signoff/$(GRADE_TOP).toml -j $(THREADS) --only timing --out $(GRADE_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(GRADE_FINISH)
+
+# Sign-off of the partition where the grade signs it off and of the top, the tests and the checks
+grade-judge:
 	@failed=""; \
 	if [ -n "$(GRADE_CHAIN_SIGNOFF)" ]; then \
 	  signoff run signoff/$(GRADE_CHAIN_SIGNOFF).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(GRADE_CHAIN_SIGNOFF) \
@@ -162,3 +166,7 @@ grade-signoff: grade-partition
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "grade $(GRADE) sign-off failed:$$failed"; exit 1; fi; \
 	echo "grade $(GRADE) sign-off passed"
+
+grade-signoff:
+	$(MAKE) --no-print-directory grade-layout
+	$(MAKE) --no-print-directory grade-judge

@@ -30,11 +30,18 @@ $(LP_TARGETS): lp-%:
 # Sign-off freezes ports, pins, pin order and outline against release 1.3's
 # routed top, so that top is built first (make grade-signoff). The power by
 # cell kind and the idle power follow sign-off.
-.PHONY: lp-signoff
-lp-signoff:
+.PHONY: lp-layout lp-judge lp-signoff
+lp-layout:
 	@test -f build/gdr_top_100/final.def \
 	  || { echo "no build/gdr_top_100/final.def: build release 1.3 first (make grade-signoff)"; exit 1; }
-	@$(MAKE) --no-print-directory grade-signoff $(LP_GRADE)
+	@$(MAKE) --no-print-directory grade-layout $(LP_GRADE)
+
+lp-judge:
+	@$(MAKE) --no-print-directory grade-judge $(LP_GRADE)
 	@$(MAKE) --no-print-directory power-kinds idle-power
+
+lp-signoff:
+	@$(MAKE) --no-print-directory lp-layout
+	@$(MAKE) --no-print-directory lp-judge
 
 include grades/lp_formal.mk

@@ -19,7 +19,7 @@ MO_METAL := METAL_ECO_BUILD=$(MO_ECO_DIR) METAL_ECO_OUT=$(MO_TOP_BUILD)/final.de
 MO_MAP := $(MO_START)/eco_map
 MO_LEFS = $(filter-out $(TOP_CHAIN_VIEWS)/gdr_chain.lef,$(TOP_GDS_LEFS)) $(SP_CHAIN_BUILD)/views/gdr_chain.lef
 
-.PHONY: mo-root mo-synth mo-map mo-map-bad mo-diode-test mo-eco mo-gds mo-masks mo-picture mo-signoff
+.PHONY: mo-root mo-synth mo-map mo-map-bad mo-diode-test mo-eco mo-gds mo-masks mo-picture mo-layout mo-judge mo-signoff
 
 # The folder that the top's scripts run on: release 1.6's top with release 1.5's partition
 mo-root:
@@ -171,9 +171,12 @@ mo-picture:
 	klayout -zz -r scripts/png_palette.py -rd source=$(MO_PICTURES)/small_marked.png -rd target=doc/images/$(MO_TOP).png
 	@test $$(stat -c %s doc/images/$(MO_TOP).png) -lt 300000 || { echo "doc/images/$(MO_TOP).png is over 300 kB"; exit 1; }
 
-mo-signoff:
+# The change on release 1.5's top, then its sign-off, masks, tests and checks
+mo-layout:
 	@test -f $(MO_START)/final.odb || { echo "no $(MO_START)/final.odb: build release 1.5 first (make sp-signoff)"; exit 1; }
 	$(MAKE) --no-print-directory mo-synth mo-eco mo-gds
+
+mo-judge:
 	@failed=""; \
 	signoff run signoff/$(MO_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(MO_TOP) \
 	  || failed="$$failed $(MO_TOP)"; \
@@ -184,6 +187,10 @@ mo-signoff:
 	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
 	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \
 	echo "release 1.6 sign-off passed"
+
+mo-signoff:
+	$(MAKE) --no-print-directory mo-layout
+	$(MAKE) --no-print-directory mo-judge
 
 # The top's views, one session for each corner, and the hand-off of release 1.6
 .PHONY: mo-views mo-handoff

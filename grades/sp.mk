@@ -52,17 +52,17 @@ SP_GRADE := GRADE_BUILD=$(SP_BUILD) GRADE_TOP=$(SP_TOP) GRADE_PATCHES="$(LP_PATC
 
 SP_TARGETS := $(addprefix sp-,sources root tests checks views handoff holes $(GRADE_STAGES))
 
-.PHONY: $(SP_TARGETS) sp-signoff
+.PHONY: $(SP_TARGETS) sp-layout sp-judge sp-signoff
 
 $(SP_TARGETS): sp-%:
 	@$(MAKE) --no-print-directory grade-$* $(SP_GRADE)
 
 # Sign-off freezes the partition against the released partition and the top
 # against release 1.4's routed top, so both are built first (make signoff,
-# make grade-signoff and make lp-signoff). The spare report, the mapping of
-# release 1.6's change onto the spares, the power by cell kind and the idle
-# power follow sign-off.
-sp-signoff:
+# make grade-signoff and make lp-signoff). The layout ends with the spare report
+# and the mapping of release 1.6's change onto the spares, so that release 1.6's
+# layout starts only on spares that hold the change.
+sp-layout:
 	@for file in build/gdr_chain/final.def build/gdr_top_100_lp/final.def; do \
 	  test -f $$file || { echo "no $$file: build releases 1.2 and 1.4 first (make lp-signoff)"; exit 1; }; \
 	done
@@ -71,6 +71,8 @@ sp-signoff:
 	-signoff run signoff/$(SP_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(SP_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-mask-move grade-gds grade-holes $(SP_GRADE)
 	$(MAKE) --no-print-directory sp-spares mo-map
+
+sp-judge:
 	@failed=""; \
 	signoff run signoff/$(SP_CHAIN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(SP_CHAIN) \
 	  || failed="$$failed $(SP_CHAIN)"; \
@@ -80,6 +82,10 @@ sp-signoff:
 	$(MAKE) --no-print-directory sp-checks || failed="$$failed sp-checks"; \
 	if [ -n "$$failed" ]; then echo "release 1.5 sign-off failed:$$failed"; exit 1; fi; \
 	echo "release 1.5 sign-off passed"
+
+sp-signoff:
+	$(MAKE) --no-print-directory sp-layout
+	$(MAKE) --no-print-directory sp-judge
 
 # The top's ECO round, GDS and holes on its timing run's parasitics
 .PHONY: sp-finish

@@ -10,7 +10,7 @@ import sys
 import textwrap
 
 from check_hold_buffers import DELAY_MASTER, HOLD_NAME
-from flat_clocks import git_commit, paragraph, table
+from flat_clocks import name_run, paragraph, table
 
 LEVELS = ("gdr_chain", "gdr_top")
 COPIES = {"gdr_chain": 4, "gdr_top": 1}
@@ -315,15 +315,15 @@ def main():
                         help="a level's synthesized netlist; default build/LEVEL/synth.v")
     parser.add_argument("--report", default="build/checks/cell_kinds.txt")
     parser.add_argument("--doc", help="document to write when the check passes (doc/cell_counts.rst)")
-    parser.add_argument("--run", default="local", help="name of the run, for the document's first line")
+    parser.add_argument("--run", default="local",
+                        help="name of the run: its commit is the run record's, or HEAD of a tree without changes")
     parser.add_argument("--title", default="Gustine-DR cell counts", help="the document's title")
-    parser.add_argument("--commit", help="commit of the run; by default HEAD, with + for uncommitted changes")
     args = parser.parse_args()
-    commit = args.commit or git_commit()
     netlists = dict(item.split("=", 1) for item in args.synth or [])
 
     lines = []
     failures = []
+    commit = name_run(args.run, failures)
     results = {}
 
     def say(text=""):
@@ -344,7 +344,7 @@ def main():
         results[level] = (database, netlist, counts, len(synthesized), kept, ports, flops)
         print(f"cell kinds: {level} from {database}, {sum(entry[0] for entry in counts.values())} instances")
 
-    say(f"Placed cells by kind, run {args.run} at commit {commit}")
+    say(f"Placed cells by kind, run {args.run} at commit {commit or 'unknown'}")
     for level, (database, netlist, counts, synthesized, kept, ports, flops) in results.items():
         say()
         say(f"{level} ({database}; synthesis {netlist})")

@@ -13,7 +13,8 @@ import textwrap
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 PARTITIONS = ("u_chain0", "u_chain1", "u_chain2", "u_chain3")
-SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# The event buffer's SRAM; a derivative names its own in SRAM_NAME
+SRAM = os.environ.get("SRAM_NAME") or "sky130_sram_1kbyte_1rw1r_32x256_8"
 GROUPS = ("top flops", "reg_clk flops", "SRAM clk0", "SRAM clk1") + tuple(f"{name} flops" for name in PARTITIONS)
 ENDS = ("latest", "earliest")
 CORE_CLOCKS = {"core_clk", "reg_clk"}
@@ -308,13 +309,60 @@ def cell_lines(path):
     return lines
 
 
-def git_commit():
+RUN_RECORD = os.path.join("runs", "runs.csv")
+# Files that a run writes itself, which do not count as changes to the tree it ran on
+RUN_OUTPUTS = ("doc/clock_report*.rst", "doc/cell_counts*.rst", "runs/signoff.csv")
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise ValueError(f"git {arguments[0]} failed: {result.stderr.strip() or result.returncode}")
+    return result.stdout
+
+
+def run_commit(run):
+    """The commit that names a run: the run record's, or else HEAD of a tree without changes."""
     try:
-        head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True)
-        dirty = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True, check=True)
-    except (OSError, subprocess.CalledProcessError):
-        return "unknown"
-    return head.stdout.strip() + ("+" if dirty.stdout.strip() else "")
+        with open(RUN_RECORD, newline="") as stream:
+            commits = sorted({row["commit"] for row in csv.DictReader(stream) if row["run"] == run})
+    except (OSError, KeyError) as error:
+        raise ValueError(f"{RUN_RECORD} can't be read: {error}") from None
+    if len(commits) > 1:
+        raise ValueError(f"{RUN_RECORD} has rows of run {run} at commits {', '.join(commits)}")
+    if commits:
+        if not re.fullmatch(r"[0-9a-f]{7,40}", commits[0]):
+            raise ValueError(f"{RUN_RECORD} has run {run} at {commits[0]}, which names no commit")
+        return commits[0]
+
+    # A run that is not recorded yet is named by HEAD, so it must run on HEAD as committed
+    head = git("rev-parse", "--short", "HEAD").strip()
+    changed = tree_changes()
+    if changed:
+        raise ValueError(f"not in {RUN_RECORD}, and the working tree has changes to {changes_text(changed)}; "
+                         "commit them, or name a recorded run")
+    return head
+
+
+def tree_changes():
+    """Tracked files that differ from HEAD, other than those that a run writes itself."""
+    outputs = [f":(exclude,glob){pattern}" for pattern in RUN_OUTPUTS]
+    status = git("status", "--porcelain", "--untracked-files=no", "--", ".", *outputs)
+    return [line[3:] for line in status.splitlines()]
+
+
+def changes_text(changed):
+    names = ", ".join(changed[:3]) + (", ..." if len(changed) > 3 else "")
+    return f"{len(changed)} tracked file{'' if len(changed) == 1 else 's'} ({names})"
+
+
+def name_run(run, failures):
+    """The run's commit, or None with a failure where no commit can name it."""
+    try:
+        return run_commit(run)
+    except ValueError as error:
+        failures.append(f"run {run}: {error}")
+        return None
 
 
 def main():
@@ -325,13 +373,13 @@ def main():
     parser.add_argument("--report", default="build/checks/clock_report.txt")
     parser.add_argument("--excerpt", default="build/checks/clock_report.rst")
     parser.add_argument("--doc", help="document to write when the check passes (doc/clock_report.rst)")
-    parser.add_argument("--run", default="local", help="name of the run, for the document's first line")
+    parser.add_argument("--run", default="local",
+                        help="name of the run: its commit is the run record's, or HEAD of a tree without changes")
     parser.add_argument("--title", default="Gustine-DR clock report", help="the document's title")
-    parser.add_argument("--commit", help="commit of the run; by default HEAD, with + for uncommitted changes")
     args = parser.parse_args()
-    commit = args.commit or git_commit()
 
     failures = []
+    commit = name_run(args.run, failures)
     lines = []
     results = {}
     breakdowns = {}
@@ -382,7 +430,7 @@ def main():
             failures.append(f"cells {level}: {error}")
 
     say(f"Flat clock arrival from the clk port, late rising edge, in ns ({stages})")
-    say(f"Run {args.run} at commit {commit}")
+    say(f"Run {args.run} at commit {commit or 'unknown'}")
 
     for (mode, corner), rows in sessions.items():
         groups = {name: [] for name in GROUPS}
@@ -499,7 +547,7 @@ def main():
     os.makedirs(os.path.dirname(args.report), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    text = document(results, breakdowns, changes, stages, failures, args.run, commit, args.title)
+    text = document(results, breakdowns, changes, stages, failures, args.run, commit or "unknown", args.title)
     write(args.excerpt, text)
     if args.doc and not failures:
         write(args.doc, text)

@@ -12,12 +12,13 @@ import subprocess
 import sys
 import time
 
-from flat_clocks import git_commit, paragraph, plain, table
+from flat_clocks import name_run, paragraph, plain, table
 from power_kinds import fold
 from scan_sim import Graph, expand, read_netlist
 
 PARTITIONS = ("u_chain0", "u_chain1", "u_chain2", "u_chain3")
-SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# The event buffer's SRAM; a derivative names its own in SRAM_NAME
+SRAM = os.environ.get("SRAM_NAME") or "sky130_sram_1kbyte_1rw1r_32x256_8"
 REGISTER = re.compile(r"__(s?e?df\w*|dl[xr]\w*)_\d+$")
 MIN_COVERAGE = 0.95
 LISTED = 30
@@ -290,7 +291,8 @@ def report(args):
         print(text)
         lines.append(text)
 
-    say(f"Idle power, run {args.run} at commit {git_commit()}")
+    commit = name_run(args.run, failures)
+    say(f"Idle power, run {args.run} at commit {commit or 'unknown'}")
     runs, groups = {}, {}
     for label, folder in (("idle", args.idle), ("workload", args.workload)):
         if folder is None:

@@ -6,7 +6,7 @@ import os
 import sys
 
 from cell_kinds import CLOCK_TREE, COPIES, PLACED, REST, attribute, read_nets, read_synthesis
-from flat_clocks import git_commit, paragraph, plain, table
+from flat_clocks import name_run, paragraph, plain, table
 from power_kinds import CLOCK_ROLES, KINDS, SIGNOFF_TOLERANCE, mw, power_kind, read_signoff, read_table, um2
 
 # Register groups of the partition by register name, the first match claiming the register
@@ -151,7 +151,8 @@ def main():
         failures.append(f"{LEVEL}: the groups add up to {mw(grouped)} mW, the kinds to {mw(cell_power)} mW")
 
     # Power by kind
-    say(f"Partition power by kind and register group, run {args.run} at commit {git_commit()}, "
+    commit = name_run(args.run, failures)
+    say(f"Partition power by kind and register group, run {args.run} at commit {commit or 'unknown'}, "
         f"sign-off's workload activity")
     say(f"{LEVEL}: {database}, sign-off {args.signoff}")
     say()

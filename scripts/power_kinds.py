@@ -10,7 +10,7 @@ import re
 import sys
 
 from cell_kinds import COPIES, LEVELS, PLACED, kind_of, read_synthesis
-from flat_clocks import git_commit, paragraph, plain, table
+from flat_clocks import name_run, paragraph, plain, table
 
 KINDS = ("clock tree", "clock padding", "clock gates", "registers", "logic", "repair buffers", "hold buffers",
          "port buffers", "tie and other", "spare cells")
@@ -296,7 +296,8 @@ def main():
         causes, groups, branches = {}, {}, {}
 
     # Power by kind
-    say(f"Standard-cell power by kind, run {args.run} at commit {git_commit()}, sign-off's workload activity")
+    commit = name_run(args.run, failures)
+    say(f"Standard-cell power by kind, run {args.run} at commit {commit or 'unknown'}, sign-off's workload activity")
     for level in levels.values():
         say(f"{level.name}: {level.database}, sign-off {level.signoff}")
     say()

@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from steps import Step, check_order, run_steps
+
 # Each step is a name, a shell command run from the repository root, and the
 # steps that must pass first: those whose folders it reads or writes. The
 # grade's fill bench copies the saturating ECO's sources where they are there,
@@ -56,65 +58,13 @@ LOGS = os.path.join("build", "ci", "logs")
 
 
 def main():
-    names = [name for name, _, _ in STEPS]
-    for name, _, needs in STEPS:
-        for need in needs:
-            if need not in names or names.index(need) >= names.index(name):
-                raise SystemExit(f"[ci] step {name} needs {need}, which is not an earlier step")
-    os.makedirs(LOGS, exist_ok=True)
+    steps = [Step(name, command, needs) for name, command, needs in STEPS]
+    check_order(steps, "ci")
     # Record every source's content date once, before makes run side by side,
     # so that none of them finds a source that it takes for new
     subprocess.run([sys.executable, "scripts/content_dates.py"], check=True)
-    waiting = list(STEPS)
-    running = {}
-    passed, failed = [], []
     start_all = time.time()
-    while waiting or running:
-        # Steps whose needs failed do not run
-        for step in list(waiting):
-            name, command, needs = step
-            missed = [need for need in needs if need in failed]
-            if missed:
-                waiting.remove(step)
-                failed.append(name)
-                print(f"[ci] {name}: FAILED, not run because {', '.join(missed)} failed", flush=True)
-        # Start the steps whose needs passed, in the order given
-        for step in list(waiting):
-            if len(running) >= WORKERS:
-                break
-            name, command, needs = step
-            if all(need in passed for need in needs):
-                waiting.remove(step)
-                log_path = os.path.join(LOGS, f"{name}.log")
-                log = open(log_path, "w")
-                print(f"[ci] {name}: {command}", flush=True)
-                process = subprocess.Popen(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
-                running[name] = (process, log, log_path, time.time())
-        # Collect the steps that ended
-        for name in list(running):
-            process, log, log_path, start = running[name]
-            if process.poll() is None:
-                continue
-            log.close()
-            del running[name]
-            seconds = time.time() - start
-            if process.returncode == 0:
-                passed.append(name)
-                print(f"[ci] {name}: passed in {seconds:.0f} s", flush=True)
-            else:
-                failed.append(name)
-                with open(log_path) as handle:
-                    sys.stdout.write(handle.read())
-                print(f"[ci] {name}: FAILED (exit {process.returncode}) in {seconds:.0f} s, log {log_path}",
-                      flush=True)
-        if running and not any(running[name][0].poll() is not None for name in running):
-            time.sleep(1)
-        elif waiting and not running and not any(all(n in passed for n in s[2]) for s in waiting):
-            # Nothing runs and nothing can start: a need that never ran
-            for name, _, _ in waiting:
-                failed.append(name)
-                print(f"[ci] {name}: FAILED, its needs never passed", flush=True)
-            waiting = []
+    passed, failed, _ = run_steps(steps, {"steps": WORKERS}, LOGS, "ci")
     if failed:
         print("[ci] failed steps: " + ", ".join(failed))
     print(f"{len(passed)} passed, {len(failed)} failed, {time.time() - start_all:.0f} s with {WORKERS} at once")
