@@ -389,3 +389,32 @@ functional use, with these differences:
 
 Test patterns hold ``rst_n`` and ``s_axi_aresetn`` at 1 through shift and
 capture. The capture constraints time the design so, at up to 25 MHz.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.2 at 75 MHz with each sector's event buffer doubled,
+for a receiver that can hold ``out_ready`` low for up to 500 cycles, at most
+once in 10,000 cycles. Its ports, pins, registers, register reads and
+timing are those of release 1.2, and every rule of this document holds with
+the sizes below.
+
+===========================================  =======================  =======================
+Item                                         Releases 1.2 to 1.6      Release 1.7
+===========================================  =======================  =======================
+Event buffer of a sector                     256 entries              512 entries
+Full 128-track events the buffer holds       2                        4
+Queue of buffered events                     4 entries                8 entries
+Admission at an event's first word           128 of 256 entries free  128 of 512 entries free
+Stall without a lost track at the workload   Not specified            500 cycles, at most once
+                                                                      in 10,000 cycles
+===========================================  =======================  =======================
+
+At the workload every sector starts a 128-track event that keeps 16 tracks
+in each 225-cycle slot. Holding ``out_ready`` low still never loses a kept
+track. A track is lost only when a new event finds the buffer or the queue
+too full and is dropped whole, or in the other cases of sections
+`Admission`_ and `Duplicate removal`_. A stall within the limit above
+therefore adds nothing to any OVERFLOW_COUNT. If you hold ``out_ready`` low
+longer or more often, the buffer can fill, and each event that then arrives
+is dropped and counted as in release 1.2.

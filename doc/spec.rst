@@ -629,3 +629,98 @@ Read of COUNTER_CLEAR and a clear                     A read accepted at the com
                                                       earlier returns the bit from before the clear, and a
                                                       later read returns the bit after it
 ====================================================  ========================================================
+
+Release 1.7
+-----------
+
+Release 1.7 is a derivative of release 1.2 at 75 MHz for a chip whose
+serializer can hold ``out_ready`` low for up to 500 cycles, at most once in
+10,000 cycles. It doubles each sector's event buffer and keeps everything
+else of release 1.2: the write and read rules of the buffer, the replay, the
+chain, the FIFOs, the merger, every port, pin, register and register read
+(CHAIN_DEPTH reads 40), and the saturating counters. The RTL is release
+1.2's with the patches in ``derivatives/deep``.
+
+Event buffer
+~~~~~~~~~~~~
+
+Each sector's buffer is two ``sky130_sram_2kbyte_1rw1r_32x512_8``
+(683.1 x 416.54 um), bits 31:0 in ``u_low`` and bits 63:32 in ``u_high`` of
+the event RAM wrapper, with shared address and control. The pair holds 512
+entries of 64 bits, which is four full events of 128 tracks. The macro has
+the ports of the 32x256 macro with a ninth address bit, and it also gives its
+read data after the falling edge. The kit gives it a typical Liberty view
+only.
+
+Buffer addresses and the end-address entries are nine bits. The write
+pointer, the replay's issue pointer and the free count are ten bits, so that
+a full buffer and an empty one differ.
+
+===========================  ================================================
+Unit                         Change in release 1.7
+===========================  ================================================
+Package                      ``BUFFER_ADDR_WIDTH`` is 9 and
+                             ``END_QUEUE_ENTRIES`` is 8
+Event RAM                    Two 32x512 macros, nine-bit write and read
+                             addresses
+Event buffer                 Free count starting at 512, ten-bit write
+                             pointer, nine-bit end-address entries, eight
+                             queue entries
+Replay                       Ten-bit issue pointer, nine-bit read address
+                             and end-address compare
+Sector                       The wider nets between these units
+===========================  ================================================
+
+The event number, the word count of an event and the replay's four-entry tag
+queue do not depend on the buffer and keep their widths.
+
+End-address queue
+~~~~~~~~~~~~~~~~~
+
+The queue of buffered events has 8 entries, against 4 in release 1.2. Four
+full events must fit, and 8 entries keep release 1.2's two queue entries per
+full event. In both releases the queue then holds as many events of 64
+tracks as the buffer holds words, so events of 64 tracks still fill the
+buffer before the queue is full, and only shorter events can find the queue
+full first.
+
+Admission
+~~~~~~~~~
+
+The rule is release 1.2's. An event is admitted at its first word only when
+the sector is enabled, at least 128 of the 512 entries are free and the
+queue has a free entry. Otherwise every word of it is dropped and counted as
+overflow. Since an admitted event takes at most 128 entries, it always fits.
+
+Lost tracks
+~~~~~~~~~~~
+
+A stalled output loses no kept track. It fills the drain FIFO, then holds the
+chain, and the buffer takes the events that arrive after that, two full
+events in release 1.2 and four in release 1.7. A track is lost, and counted
+in OVERFLOW_COUNT, only in these cases:
+
+=================================================  ===========================  ===========================
+Case                                               Releases 1.2 to 1.6          Release 1.7
+=================================================  ===========================  ===========================
+Event refused for buffer space at its first word   Under 128 of 256 free        Under 128 of 512 free
+Event refused for the queue at its first word      4 events queued              8 events queued
+Event of a disabled sector or in a register reset  Every word                   Every word
+Words after the 128th of an event                  Every word                   Every word
+Words after a core reset, to the next end-of-event Every word                   Every word
+Tracks that pass every stage of the chain          Every track                  Every track
+=================================================  ===========================  ===========================
+
+A core reset clears the buffered events together with the counters, as in
+release 1.2, so their tracks are not counted. A register reset leaves the
+buffer as it is.
+
+Stall tolerance
+~~~~~~~~~~~~~~~
+
+At the workload every sector starts a 128-track event with 16 kept tracks in
+each 225-cycle slot, and ``out_ready`` is high except in stalls. The stall
+testbench holds ``out_ready`` low for 500 cycles at least 10,000 cycles
+apart, at phases across the slot, and checks that no track is lost. It also
+searches for the longest single stall that loses nothing at the worst phase.
+The single-stall figure is given in the release notes.
