@@ -10,7 +10,7 @@ import sys
 LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__e?df\w+$")
 SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e?df\w+)$")
-BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER = re.compile(r"^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate\w*|dlymetal\w*)_\d+$")
 INVERTER = re.compile(r"^sky130_fd_sc_hd__(inv|clkinv)_\d+$")
 SUPPLY_USES = {"POWER", "GROUND"}
 
@@ -238,7 +238,8 @@ def chain_scan_chains(context):
 
 # Top rules
 
-SRAM_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
+# The event buffer's SRAM; a derivative names its own in SRAM_NAME
+SRAM_MASTER = os.environ.get("SRAM_NAME") or "sky130_sram_1kbyte_1rw1r_32x256_8"
 PARTITION_MASTER = "gdr_chain"
 UNROTATED = {"N", "S", "FN", "FS"}
 LATCH = re.compile(r"^sky130_fd_sc_hd__dl\w+$")
@@ -364,6 +365,22 @@ def top_pin_order(context):
     listed = sum(len(entries) for entries in order.values())
     return not faults, f"{listed} pins on their edges in the order of {context.pin_order}" + (
         f"; faults: {', '.join(faults[:5])}" if faults else "")
+
+
+@rule("gdr_top", "pins inside the die by the margin")
+def top_pin_margin(context):
+    margin = float(context.settings.get("south_pin_margin", context.settings["die_margin"]))
+    x0, y0, x1, y1 = context.placed.die
+    outside = []
+    for name, pin in context.signal_pins.items():
+        if pin["location"] is None:
+            continue
+        x, y = pin["location"]
+        along, low, high = (x, x0, x1) if abs(y - y0) <= 1.0 or abs(y - y1) <= 1.0 else (y, y0, y1)
+        if along < low + margin or along > high - margin:
+            outside.append(f"{name} at {along:.2f}")
+    return not outside, f"{len(context.signal_pins)} signal pins at least {margin:.1f} um from the die's corners" + (
+        f"; outside: {', '.join(outside[:5])}" if outside else "")
 
 
 @rule("gdr_top", "clock pin at the band")
@@ -529,6 +546,8 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/LEVEL/place.def)")
     parser.add_argument("--floorplan", help="floorplan DEF (default build/LEVEL/floorplan.def)")
     parser.add_argument("--settings", help="flow settings (default flow/LEVEL/setup.tcl)")
+    parser.add_argument("--more-settings", help="a release's settings, read after the flow's")
+    parser.add_argument("--chain-lef", default="build/gdr_chain/views/gdr_chain.lef", help="the partition's LEF")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -542,14 +561,20 @@ def main():
         if not pathlib.Path(path).is_file():
             print(f"FAIL missing input {path}")
             return 1
-    context = Context(Def(placed_path), Def(floorplan_path), read_settings(settings_path),
+    settings = read_settings(settings_path)
+    if arguments.more_settings:
+        if not pathlib.Path(arguments.more_settings).is_file():
+            print(f"FAIL missing input {arguments.more_settings}")
+            return 1
+        settings.update(read_settings(arguments.more_settings))
+    context = Context(Def(placed_path), Def(floorplan_path), settings,
                       read_cell_sizes([kit / "sky130_fd_sc_hd.lef", kit / "sky130_ef_sc_hd.lef"]))
 
     if level == "gdr_top":
         context.pin_order = "doc/pin_order.csv"
         context.macro_sizes = read_macro_sizes([
             kit.parent.parent / "sky130_sram_macros/lef" / f"{SRAM_MASTER}.lef",
-            pathlib.Path("build/gdr_chain/views/gdr_chain.lef")])
+            pathlib.Path(arguments.chain_lef)])
 
     passed = failed = 0
     for name, check in RULES[level]:

@@ -83,6 +83,8 @@ foreach iterm [$clock_net getITerms] {
   set leaf [expr {min($clock_leaves - 1, max(0, int(($x / double($dbu) - $core_x0) / $leaf_width)))}]
   if {[is_partition_pin $iterm]} {
     set kind chain
+  } elseif {[info exists clock_sram_taps] && [is_sram_pin $iterm]} {
+    set kind sram
   } elseif {[string match $clock_gate_cells [[[$iterm getInst] getMaster] getName]]} {
     set kind gate
     foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
@@ -106,10 +108,13 @@ lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set root_net [odb::dbNet_create $block clock_trunk_root_out]
 $root_net setSigType CLOCK
 place_clock_buffer clock_trunk_root $clock_trunk_buffer [expr {$core_x0 + 5}] $trunk_y $clock_net $root_net
+
 set stretch [expr {($core_x1 - $core_x0) / $clock_trunk_drivers}]
 set drivers {}
+# Each driver sits at the middle of its stretch, or where the settings put it
+set driver_at [expr {[info exists clock_trunk_driver_at] ? $clock_trunk_driver_at : 0.5}]
 for {set index 0} {$index < $clock_trunk_drivers} {incr index} {
-  set x [expr {$core_x0 + ($index + 0.5) * $stretch}]
+  set x [expr {$core_x0 + ($index + $driver_at) * $stretch}]
   set net [odb::dbNet_create $block clock_trunk_${index}_out]
   $net setSigType CLOCK
   place_clock_buffer clock_trunk_$index $clock_trunk_buffer $x $trunk_y $root_net $net
@@ -142,6 +147,43 @@ for {set leaf 0} {$leaf < $clock_leaves} {incr leaf} {
     dict set tap_nets $tap [list $kind $leaf $buffer]
     puts "cts: leaf $leaf, [llength $pins] $kind pins"
     incr row
+  }
+  # Where the settings ask for it, each SRAM clock pin has a tap of its own just
+  # outside the SRAM's edge at the pin, off the trunk driver of its stretch.
+  if {[dict exists $taps [list $leaf sram]]} {
+    foreach iterm [dict get $taps [list $leaf sram]] {
+      set inst [$iterm getInst]
+      set name [plain_name [$inst getName]]_[[$iterm getMTerm] getName]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set pin_x [expr {$pin_x / double($dbu)}]
+      set pin_y [expr {$pin_y / double($dbu)}]
+      set box [$inst getBBox]
+      set sides [dict create \
+        west [expr {$pin_x - [$box xMin] / double($dbu)}] east [expr {[$box xMax] / double($dbu) - $pin_x}] \
+        south [expr {$pin_y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $pin_y}]]
+      set side [lindex [lsort -real -stride 2 -index 1 $sides] 0]
+      set offset $clock_sram_tap_offset
+      set x [expr {$pin_x + ($side eq "west" ? -$offset : $side eq "east" ? $offset : 0)}]
+      set y [expr {$pin_y + ($side eq "south" ? -$offset : $side eq "north" ? $offset : 0)}]
+      set parent [trunk_driver $x]
+
+      # Repeat the feed up or down the corridor where the pin lies far from the trunk
+      set feeds [expr {max(0, int(ceil(abs($y - $trunk_y) / $clock_sram_tap_reach)) - 1)}]
+      for {set feed 1} {$feed <= $feeds} {incr feed} {
+        set feed_y [expr {$trunk_y + ($y - $trunk_y) * $feed / ($feeds + 1.0)}]
+        set net [odb::dbNet_create $block clock_tap_${name}_feed${feed}_out]
+        $net setSigType CLOCK
+        place_clock_buffer clock_tap_${name}_feed$feed $clock_trunk_buffer $x $feed_y $parent $net
+        set parent $net
+      }
+      set tap [odb::dbNet_create $block clock_tap_${name}_out]
+      $tap setSigType CLOCK
+      set buffer [place_clock_buffer clock_tap_$name $clock_sram_tap_buffer $x $y $parent $tap]
+      $iterm connect $tap
+      dict set tap_nets $tap [list sram $leaf $buffer]
+      puts [format "cts: %s/%s tapped on its %s edge, %d repeaters from the trunk" [$inst getName] \
+        [[$iterm getMTerm] getName] $side $feeds]
+    }
   }
   if {![dict exists $taps [list $leaf chain]]} continue
   foreach iterm [dict get $taps [list $leaf chain]] {
@@ -188,9 +230,11 @@ foreach inst $clock_cells {
 # Build the trees below the register taps
 # The builder leaves nets behind gates alone unless they are listed, which keeps the
 # gates' own leaves above.
+# Where the settings ask for it, the gate taps get trees down to their gates too.
+set tree_kinds [expr {[info exists clock_gate_tap_trees] ? {register gate nested} : {register}}]
 set tree_nets {}
 dict for {tap info} $tap_nets {
-  if {[lindex $info 0] eq "register"} {
+  if {[lindex $info 0] in $tree_kinds} {
     lappend tree_nets [$tap getName]
   }
 }
@@ -327,9 +371,10 @@ proc balance {label cells {target ""}} {
       dict set padded $inst [list $cell $count $arrival]
     }
     set arrival_list [dict values $arrivals]
-    puts [format "cts: %s round %d, target %.3f ns, from %.3f to %.3f ns, %d cells delayed, steps %s" $label \
-      $round $target [tcl::mathfunc::min {*}$arrival_list] [tcl::mathfunc::max {*}$arrival_list] \
-      [dict size $padded] [join [lmap {cell delay} $step { format "%.3f" $delay }] /]]
+    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0]
+    puts [format "cts: %s round %d, target %.3f ns, from %.3f to %.3f ns, %d cells delayed, steps %s, latest %s" \
+      $label $round $target [tcl::mathfunc::min {*}$arrival_list] [tcl::mathfunc::max {*}$arrival_list] \
+      [dict size $padded] [join [lmap {cell delay} $step { format "%.3f" $delay }] /] [$latest getName]]
     if {![dict size $padded]} break
     detailed_placement
   }
@@ -425,7 +470,14 @@ add_test_modes {} capture
 set_dont_touch [lmap inst $clock_cells { $inst getName }]
 detailed_placement
 repair_limits
-estimate_parasitics -placement
+
+# Where the settings ask for it, repair on the trial global route that the
+# balance above read, rather than on placement estimates
+if {[info exists repair_on_global_route]} {
+  routed_estimate
+} else {
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $setup_margin
 
 # Where the settings ask for it, leave hold on the register reset's output

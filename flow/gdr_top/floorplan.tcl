@@ -182,15 +182,52 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# Where the settings ask for it, only the output register and its clock gate
+# stay in the corner, at its top below the band, and the arbitration goes to
+# the band's east end, where the FIFOs' heads arrive.
+if {[info exists merger_arbitration_size]} {
+  set output_cells {}
+  set arbitration_cells {}
+  foreach inst $merger_cells {
+    set output 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+        set output 1
+      }
+    }
+    if {$output || [string match *sdlclkp* [[$inst getMaster] getName]]} {
+      lappend output_cells $inst
+    } else {
+      lappend arbitration_cells $inst
+    }
+  }
+  lassign $merger_arbitration_size arbitration_width arbitration_height
+  set arbitration [odb::dbRegion_create [ord::get_db_block] merger_arbitration]
+  $arbitration setRegionType INCLUSIVE
+  odb::dbBox_create $arbitration [to_dbu [expr {$core_x1 - $arbitration_width}]] [to_dbu $band_y0] \
+    [to_dbu $core_x1] [to_dbu [expr {$band_y0 + $arbitration_height}]]
+  foreach inst $arbitration_cells {
+    $arbitration addInst $inst
+  }
+  puts [format "floorplan: %d merger arbitration cells at the band's east end, %.0f x %.0f um" \
+    [llength $arbitration_cells] $arbitration_width $arbitration_height]
+  set merger_cells $output_cells
+}
+
+set merger_y0 $core_y0
 set merger_y1 [expr {$output_stage ? $core_y0 + $output_stage_height : $band_y0}]
+if {[info exists merger_arbitration_size]} {
+  set merger_y0 [expr {$band_y0 - $merger_output_height}]
+}
 set merger [odb::dbRegion_create [ord::get_db_block] merger]
 $merger setRegionType INCLUSIVE
-odb::dbBox_create $merger [to_dbu $merger_x0] [to_dbu $core_y0] [to_dbu $core_x1] [to_dbu $merger_y1]
+odb::dbBox_create $merger [to_dbu $merger_x0] [to_dbu $merger_y0] [to_dbu $core_x1] [to_dbu $merger_y1]
 foreach inst $merger_cells {
   $merger addInst $inst
 }
 puts [format "floorplan: %d merger registers in x %.2f to %.2f, y %.2f to %.2f" \
-  [llength $merger_cells] $merger_x0 $core_x1 $core_y0 $merger_y1]
+  [llength $merger_cells] $merger_x0 $core_x1 $merger_y0 $merger_y1]
 
 # Pins from the pin order file. South pins group under the logic that they
 # feed, west pins sit in the band beside the registers, clk at its middle.
@@ -216,9 +253,18 @@ while {[gets $order line] >= 0} {
 }
 close $order
 
+# Where the settings give a margin, the end groups start that far inside the
+# die and run under the outer SRAMs over the south strip, since the ends of the
+# SRAM row leave too little room to centre them. Half a track more keeps the
+# snapped pins inside the margin.
 foreach group {0 1 2 3 4} {
   set names [dict get $groups $group]
   set x [expr {[lindex $fit_centres $group] - ([llength $names] - 1) * $south_pin_pitch / 2}]
+  if {[info exists south_pin_margin] && $group == 0} {
+    set x [expr {$south_pin_margin + 0.23}]
+  } elseif {[info exists south_pin_margin] && $group == 4} {
+    set x [expr {$die_width - $south_pin_margin - 0.23 - ([llength $names] - 1) * $south_pin_pitch}]
+  }
   foreach name $names {
     set x [expr {round(($x - 0.23) / 0.46) * 0.46 + 0.23}]
     place_pin -pin_name $name -layer met2 -location [list $x 0] -force_to_die_boundary

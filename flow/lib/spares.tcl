@@ -398,10 +398,81 @@ proc spare_link_ok {inst} {
   expr {[register_domain $driver] eq "core"}
 }
 
+# The next scan flop that a net reaches through buffers, inverters and lockup latches
+proc next_scan_flop {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_register $inst]} {
+        return $inst
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(buf|clkbuf|bufbuf|bufinv|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $master] ||
+          ([regexp {__dl\w+_\d+$} $master] && [[$iterm getMTerm] getName] eq "D")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The top's chain segments, each traced from its partition's scan output:
+# the chain of each flop and the number of flops in each segment
+proc top_chain_segments {} {
+  set chain_of [dict create]
+  set lengths [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {(\d+)$} [$inst getName] -> partition]} continue
+    foreach half {0 1} {
+      set chain [expr {2 * $partition + $half}]
+      set pin [$inst findITerm "scan_out\[$half\]"]
+      if {$pin eq "NULL"} continue
+      set count 0
+      set net [$pin getNet]
+      while {$net ne "NULL" && [set flop [next_scan_flop $net]] ne "" && ![dict exists $chain_of $flop]} {
+        dict set chain_of $flop $chain
+        incr count
+        set net [[$flop findITerm Q] getNet]
+      }
+      dict set lengths $chain $count
+    }
+  }
+  list $chain_of $lengths
+}
+
 # Put a cluster's flops into the scan chain in front of the nearest flop that can
-# take them: previous -> spare flops -> that flop
-proc stitch_spare_flops {flops candidates} {
+# take them: previous -> spare flops -> that flop. Where the settings give a
+# reach and the chains are known, the link is the one within the reach whose
+# chain is shortest, so that the chains stay equal in length.
+proc stitch_spare_flops {flops candidates {chains {}}} {
   set link [nearest_register [centroid $flops] $candidates]
+  if {[llength $chains] && [info exists ::spare_link_reach]} {
+    lassign $chains chain_of lengths
+    set point [centroid $flops]
+    set best_length ""
+    foreach inst $candidates {
+      if {![dict exists $chain_of $inst] || [point_distance $point [inst_centre $inst]] > $::spare_link_reach} continue
+      set length [dict get $lengths [dict get $chain_of $inst]]
+      if {$best_length eq "" || $length < $best_length} {
+        set link $inst
+        set best_length $length
+      }
+    }
+    if {[dict exists $chain_of $link]} {
+      dict incr lengths [dict get $chain_of $link] [llength $flops]
+      uplevel 1 [list set chains [list $chain_of $lengths]]
+    }
+  }
   set previous [[$link findITerm SCD] getNet]
   foreach flop $flops {
     spare_connect $flop SCD $previous
@@ -428,12 +499,18 @@ proc add_spares {clock_net scan_net} {
     error "spares: no scan flop can take the spare flops"
   }
 
+  set chains {}
+  if {[info exists ::spare_link_reach]} {
+    set chains [top_chain_segments]
+    puts "spares: top chain segments of [dict values [lindex $chains 1]] flops before the spares"
+  }
+
   set index 0
   set spares {}
   set clusters {}
   foreach anchor $anchors {
     set cells [add_spare_cluster $index $anchor $clock_net $scan_net]
-    set link [stitch_spare_flops [dict get $cells flop] $candidates]
+    set link [stitch_spare_flops [dict get $cells flop] $candidates $chains]
     set candidates [lsearch -all -inline -not -exact $candidates $link]
     foreach {kind insts} $cells {
       lappend spares {*}$insts
@@ -479,6 +556,9 @@ proc add_spares {clock_net scan_net} {
     if {[regexp {^spare_\d+_(low|high)$} [$net getName]]} {
       $net setDoNotTouch 1
     }
+  }
+  if {[llength $chains]} {
+    puts "spares: top chain segments of [dict values [lindex $chains 1]] flops with the spares"
   }
   puts [format "spares: %d clusters, %d gates, %d cells, %.0f um2, every register within %.0f um before legalization" \
     [llength $anchors] $index [llength $spares] $area $::spare_cover_radius]
