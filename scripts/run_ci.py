@@ -21,8 +21,10 @@ from steps import Step, check_order, run_steps
 # (build/grade100) are release 1.4's proofs' copy of release 1.3, and release
 # 1.4's sources are release 1.6's start. So the ECO's and the grades' tests run
 # one after the other, and each function check follows its own tests. Release
-# 1.7's tests read the ECO's copy of release 1.2, and its top is synthesized on
-# release 1.5's partition, whose layout reads release 1.4's sources.
+# 1.7's tests read the ECO's copy of release 1.2 (the single-stall search,
+# deep-stall-figures, runs with the release's sign-off, not here), and its top
+# is synthesized on release 1.5's partition, whose layout reads release 1.4's
+# sources.
 STEPS = [
     ("model", "python3 -m pytest -q tests/test_model.py", []),
     ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants "
@@ -53,10 +55,11 @@ STEPS = [
      "--out build/ci/signoff_mo_function", ["mo-tests"]),
     ("picture-marks", "make test-mark-picture", []),
     ("releases-runner", "make test-releases test-releases-bad", []),
-    ("deep-tests", "make deep-tests", ["eco-tests"]),
+    ("deep-tests", "make deep-function-tests deep-bench-stall deep-bench-stall-released deep-bench-limits "
+     "deep-bench-limits-bad", ["eco-tests"]),
     ("signoff-deep-function", "signoff run signoff/gdr_top_deep.toml --only lock,design,bench,coverage,mutants "
      "--out build/ci/signoff_deep_function", ["deep-tests"]),
-    ("sp-partition", "make sp-partition", ["mo-tests"]),
+    ("sp-partition", "make sp-partition", ["lp-tests"]),
     ("deep-chain-early", "signoff run signoff/gdr_chain_deep.toml --early build/gdr_chain_sp/synth.v "
      "--out build/ci/signoff_deep_chain_early", ["sp-partition", "deep-tests"]),
     ("deep-synth", "make deep-synth", ["sp-partition", "deep-tests"]),

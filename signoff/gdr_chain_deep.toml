@@ -10,9 +10,11 @@ synth = "build/gdr_chain_sp/synth.v"
 def = "build/gdr_chain_sp/final.def"
 gds = "build/gdr_chain_sp/final.gds"
 
-# Release 1.7 takes release 1.5's partition unchanged.
+# Release 1.7 takes release 1.5's partition unchanged: the layout that this
+# configuration reads is held to the copy of release 1.5's partition that
+# make deep-layout takes when it starts.
 [frozen]
-start = "build/gdr_chain_sp/final.def"
+start = "build/deep/released_partition.def"
 keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 1.7 reuses release 1.5's partition as it was laid out"
 

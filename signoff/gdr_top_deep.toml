@@ -59,6 +59,11 @@ sdc = ["constraints/gdr_top_capture.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/gdr_top_deep/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
+# Release 1.2's routed top, which the frozen table reads, holds the smaller SRAM.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
 [[macro]]
 name = "gdr_chain"
 lef = "build/gdr_chain_sp/views/gdr_chain.lef"

@@ -41,18 +41,24 @@ $(DEEP_TARGETS): deep-%:
 deep-route-check: deep-place
 	@echo "== $(DEEP_TOP) global route of the placed top"
 	@mkdir -p $(DEEP_TOP_BUILD)/reports
-	@$(DEEP_ENV) $(PNR) -log $(DEEP_TOP_BUILD)/logs/route_check.log flow/gdr_top/route_check.tcl > /dev/null \
+	@$(DEEP_ENV) FLOW_SCRIPTS=$(CURDIR)/scripts $(PNR) -log $(DEEP_TOP_BUILD)/logs/route_check.log \
+	  flow/gdr_top/route_check.tcl > /dev/null \
 	  || { tail -n 30 $(DEEP_TOP_BUILD)/logs/route_check.log; echo "$(DEEP_TOP) global route check failed"; exit 1; }
-	@grep -E "^route_check:|^worst slack|^Total|GRT-0096" $(DEEP_TOP_BUILD)/logs/route_check.log
+	@grep -E "^route_check:|^worst slack|^Total|GRT-9011" $(DEEP_TOP_BUILD)/logs/route_check.log
+	@cat $(DEEP_TOP_BUILD)/reports/route_check_map.txt
 
 # The layout to its final GDS: the top's stages, a timing run for the ECO
 # round's parasitics, whose verdict does not stop make, then the ECO round,
 # GDS and holes. Release 1.5's partition and release 1.2's routed top must be
-# built first (make sp-signoff and make signoff).
+# built first (make sp-signoff and make signoff). A copy of release 1.5's
+# partition is taken first, against which the partition's sign-off holds the
+# layout that it reads.
 deep-layout:
 	@for file in $(SP_CHAIN_BUILD)/final.def $(SP_CHAIN_BUILD)/views/views.done build/gdr_top/final.def; do \
 	  test -f $$file || { echo "no $$file: build releases 1.2 and 1.5 first (make signoff, make sp-signoff)"; exit 1; }; \
 	done
+	@mkdir -p $(DEEP_BUILD)
+	@cp $(SP_CHAIN_BUILD)/final.def $(DEEP_BUILD)/released_partition.def
 	$(MAKE) --no-print-directory deep-synth deep-place deep-route-check deep-cts deep-route
 	-signoff run signoff/$(DEEP_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(DEEP_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(DEEP_GRADE)

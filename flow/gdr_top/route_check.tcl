@@ -13,7 +13,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [report_path route_check_congestion.rpt] -allow_congestion -verbose
+global_route -congestion_report_file [report_path route_check_congestion.rpt] -allow_congestion -verbose \
+  -guide_file [report_path route_check.guide]
 
 # Timing on the global routes, before the clock tree
 estimate_parasitics -global_routing
@@ -33,3 +34,10 @@ if {[file exists [report_path route_check_congestion.rpt]]} {
   close $in
 }
 puts "route_check: $count congested gcell edges in [report_path route_check_congestion.rpt]"
+
+# Map the routes' demand over the die from the guides
+write_def [report_path route_check.def]
+set adjustments [join [lmap {layer fraction} $layer_adjustments { string cat $layer = $fraction }] ,]
+exec python3 [file join $::env(FLOW_SCRIPTS) congestion_map.py] --def [report_path route_check.def] \
+  --guides [report_path route_check.guide] --adjustments $adjustments --report [report_path route_check_map.txt]
+puts "route_check: demand map in [report_path route_check_map.txt]"
