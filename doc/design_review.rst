@@ -12,7 +12,8 @@ MHz grade's changes, made from the requirements, the specification and the
 grade's patches, and G6 and G7 from the review of release 1.3. G8 to G10
 come from the review of release 1.4, and E1 to E5 from the review of the plan
 for spare cells and a metal-only change (releases 1.5 and 1.6); E6 comes
-from release 1.6's first sign-off.
+from release 1.6's first sign-off. D1 to D4 come from the review of the plan
+for the deep-buffer derivative (release 1.7), whose runs are not made yet.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +312,50 @@ from release 1.6's first sign-off.
        ns inside the slew limit.
      - ``make mo-map``, ``make mo-map-bad``, ``make test-eco-map``, ``make
        mo-slews`` and release 1.6's sign-off (run ``mo-9``)
+   * - D1
+     - A second stall soon after the first. After a stall near the
+       single-stall figure (about 770 cycles at the worst phase in release
+       1.2) the buffers hold about three events more than in steady state and
+       drain only by the slot's 225 cycles less the event period (174.6
+       cycles in release 1.2), about 50 cycles a slot. A second stall of a
+       few hundred cycles before they have drained loses tracks, though each
+       stall is under the figure.
+     - Serious
+     - The requirement is a pair: stalls of up to 500 cycles at random
+       phases, at least 10,000 cycles apart, lose nothing. The stall bench
+       runs it on release 1.2, which is expected to fail, and on release 1.7,
+       and reports the single-stall figure and the recovery time. Not
+       adopted: drain FIFOs of 20 entries (about 3,000 flops more).
+     - ``make deep-bench-stall``, ``make deep-bench-stall-released`` and
+       ``make deep-stall-figures`` (runs TBD)
+   * - D2
+     - A top of 1.7 to 1 from the larger macros in a fixed row height
+       breaks the top's 1.5 to 1 target, which the requirements do not
+       relax and the floorplan check holds within 2%.
+     - Serious
+     - About 3,260 x 2,170 um in release 1.2's arrangement, with a locked
+       die-area goal of at most 7,200,000 um2.
+     - ``make deep-check-floorplan``; sign-off's die-area goal (runs TBD)
+   * - D3
+     - With the height fixed, the taller macro row takes about 21 um from
+       the band, which passed global route in release 1.2 only with tuned
+       layer adjustments, while sector 2's data and the buses from the FIFOs
+       to the merger grow by about 400 um.
+     - Serious
+     - The added height (about 270 um) goes to the band, and the floorplan is
+       judged at global route first, with its overflow recorded.
+     - Global-route overflow of the top (run TBD)
+   * - D4
+     - The south row of four 683 um macros leaves about 150 um at each end
+       (355 um in release 1.2). Release 1.2's pin rule would put the last
+       output pins about 9 um outside the die, and the merger's region
+       narrows from 325 to 122 um, so release 1.2's worst top setup path (a
+       FIFO's fill count to the output register) grows by about 400 um.
+     - Serious
+     - A pin rule of release 1.7's own keeps a stated margin inside the die,
+       the pin groups run under the outer macros over the south strip, and a
+       check fails on a pin outside the margin. Only the output register
+       stays in the south-east corner, and the arbitration moves to the
+       band's east end.
+     - ``make deep-pin-check`` and its bad case; the worst top setup path
+       (run TBD)

@@ -1,21 +1,60 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 is a 75 MHz derivative of release 1.2 with a deeper event
+buffer, for a chip whose serializer holds ``out_ready`` low for up to 500
+cycles, at most once in 10,000 cycles (*Gustine-DR specification*, section
+Release 1.7). Each sector's event buffer is a pair of the kit's
+sky130_sram_2kbyte_1rw1r_32x512_8, which holds 512 entries (four events of
+128 tracks), and its queue of end addresses holds eight. The partition is
+release 1.5's, with its spare cells, signed off at 75 MHz. The top is new,
+about 3,260 x 2,170 um (1.5 to 1) in release 1.2's arrangement, with a die
+area of at most 7,200,000 um2, and carries spare cells of its own.
+
+Stalls of up to 500 cycles at random phases, at least 10,000 cycles apart,
+must lose no track. The stall bench runs this case on releases 1.2 and 1.7
+and reports for each the longest single stall that loses nothing and the
+time that the buffers take to drain after it.
+
+Its sign-off configurations are ``signoff/gdr_chain_deep.toml`` and
+``signoff/gdr_top_deep.toml``. ``make deep-tests`` runs its tests,
+``make deep-signoff`` builds its top on release 1.5's partition and signs it
+off, and ``make deep-handoff`` packages its views. ``make releases`` builds
+and signs off every release in a row.
+
+========================  =======  ==================================================
+Run                       Commit   Result
+========================  =======  ==================================================
+TBD                       TBD      ``make deep-tests``: TBD
+TBD                       TBD      ``make deep-bench-stall`` and ``make
+                                   deep-bench-stall-released``: TBD
+TBD                       TBD      ``make deep-signoff``: TBD
+TBD                       TBD      ``make deep-handoff``: TBD
+TBD                       TBD      ``make releases``: TBD
+========================  =======  ==================================================
+
+Releases 1.2 to 1.6 stay as they are and keep building as before, with
+``make signoff`` to ``make mo-signoff``.
+
 Release 1.6
 -----------
 
-Release 1.6 changes the function of one register read in metal only, on
-release 1.5's routed top: bit K of a COUNTER_CLEAR read is 1 exactly while
-OVERFLOW_COUNT K is not zero (*Gustine-DR specification*, section Release
-1.6). Its RTL, model and bench changes are the patches in ``eco/status``; the
-locked bench stays as it is. The top's metal ECO stage maps the change (four
-status flops and 35 gates and buffers) onto free spare cells of eight
-clusters, each within 139.4 um of its sources and loads and each weak cell
-within the wire that its kind may drive, reconnects them, opens one spare
-gate, and routes the 75 changed nets on met1 to met3 with every other net
-held. Cells, places, fill and the partition are release 1.5's, and the GDS
-differs from release 1.5's on li1, mcon, met1, via, met2, via2 and met3
-alone. Its sign-off configuration is ``signoff/gdr_top_100_mo.toml``, with
+Release 1.6 is the current release of the 100 MHz grade. It changes the
+function of one register read in metal only, on release 1.5's routed top:
+bit K of a COUNTER_CLEAR read is 1 exactly while OVERFLOW_COUNT K is not zero
+(*Gustine-DR specification*, section Release 1.6). Its RTL, model and bench
+changes are the patches in ``eco/status``; the locked bench stays as it is.
+The top's metal ECO stage maps the change (four status flops and 35 gates
+and buffers) onto free spare cells of eight clusters, each within 139.4 um of
+its sources and loads and each weak cell within the wire that its kind may
+drive, reconnects them, opens one spare gate, and routes the 75 changed nets
+on met1 to met3 with every other net held (``flow/gdr_top/metal_eco.tcl``,
+run record *Releases 1.5 and 1.6: spare cells and a metal-only change*).
+Cells, places, fill and the partition are release 1.5's, and the GDS differs
+from release 1.5's on li1, mcon, met1, via, met2, via2 and met3 alone. Its sign-off configuration is ``signoff/gdr_top_100_mo.toml``, with
 base layers, ports, pins, pin order, outline and the met4, via3, met5 and
 via4 layers frozen against release 1.5's routed top.
 
@@ -70,6 +109,70 @@ the base that gained a branch: an address port's input buffer (clkbuf_1) at
 release 1.5, and a read data bit's NAND4 at 0.638 ns (``make mo-slews``,
 run ``mo-9``); the change's own nets stay at 0.315 ns or less.
 
+Closed in releases 1.5 and 1.6:
+
+* spare cells at both levels, with every register within 150 um of a cluster
+* release 1.6's change mapped onto the spares before release 1.5 was signed
+  off
+* a metal-only change that leaves the base layers and met4 to via4 as they
+  were and passes sign-off's slew limit under the mapping's wire limits
+* the top's flops and area by unit, and the partition's power by kind and
+  register group, in the records
+* CI four steps at a time, each after the steps whose folders it shares
+  (``scripts/run_ci.py``, ``CI_WORKERS`` sets how many), in about 15 minutes
+  on 15 cores: 861 s in run ``ci-15`` at 59193bf, and 1,126 s in run
+  ``ci-14`` at 3b29f22 with the runner of 20a48e1, beside two sign-off runs.
+  It takes longer on fewer cores.
+
+Open at release 1.6:
+
+* The slowest edges of release 1.6 are on nets of the base that gained a
+  branch. An address port's input buffer has 0.680 ns of slew at ss against
+  0.75 ns (0.376 ns before the change; ``make mo-slews``, commit 13c17a2's
+  report on run ``mo-9``'s layout). The mapping's wire limits cover the
+  change's own cells only.
+* Release 1.5's standard-cell power on the workload is 52.35 mW, 9.79% below
+  release 1.3's instead of 10% (run ``sp-9`` at aee5f22, ``signoff/pending``).
+* The flat clock's insertion and skew at ss are 5.10 and 0.46 ns in release
+  1.5, over the plan's targets of 4.5 and 0.4 ns, with the limits of 6.0 and
+  0.7 ns met (run ``sp-9`` at aee5f22, ``signoff/pending``).
+* The top's cell area is 218,408 um2 without spares, 1.4% above release
+  1.4's and not 10% below release 1.3's, and 224,737 um2 with them (run
+  ``sp-9`` at aee5f22).
+* No single clean checkout has built and signed off releases 1.2 to 1.6 in a
+  row. The fresh-clone runs ``rc-7``, ``rc-7b`` and ``rc-7c`` rebuilt and
+  signed them off in parts.
+* The spare gates' enable comes from ``scan_en`` through a buffer instead of a
+  low tie, because sign-off's timer takes a gate whose enable is tied low as
+  a constant clock in shift too (run ``sp-1``). The gate is shut in function
+  and open in test as planned.
+* The ECO stage's diode round (the nearest free spare diode on each changed
+  net that still breaks the antenna rule, then route and check again) was
+  not needed in release 1.6. It is tested on a forced net
+  (``make mo-diode-test``, run ``mo-10``), not on a real violation. The
+  mapping is a seeded search and is not shown to be an optimum.
+* Under backpressure the order between sectors at the pins of the 100 MHz
+  grade can differ from release 1.2's (release 1.3 above).
+* Routing holes below the least area are filled after the router
+  (``make grade-holes``).
+* Mutants 11 and 91 (the grade's top), 98 (partition) and 5, 23 and 95
+  (release 1.6's changed units) survive the sign-off benches
+  (*Gustine-DR verification*).
+* Capture at the core rate is not timed, and the unknown SRAM read data in
+  capture must be masked.
+* The register reset's crossing rests on simulation only.
+* DRC density is checked over the whole die only.
+* The router reports spacing markers at partition pins, and DRC passes.
+* Shift setup of release 1.2 at ss is 2 ps below release 1.0's.
+* ``duplicates`` lists the port lists and unit instances that the proofs,
+  the idle bench and the grade benches repeat from the RTL and the scan
+  bench. Release 1.6's status and unit benches also repeat the top's port
+  list and the benches' AXI tasks, ``scripts/mask_layers.py`` and
+  ``scripts/spare_report.py`` share their report and verdict code,
+  ``scripts/eco_compare.py`` and ``scripts/eco_held_check.py`` their verdict
+  and error handling, and ``test-eco-map`` repeats the metal ECO tests'
+  recipe that expects a check to stop.
+
 Release 1.5
 -----------
 
@@ -83,24 +186,24 @@ configurations are ``signoff/gdr_chain_100_sp.toml``, frozen against the
 released partition, and ``signoff/gdr_top_100_sp.toml``, frozen against
 release 1.4's routed top, for ports, pins, pin order and outline.
 
-========================  =======  ==================================================
-Run                       Commit   Result
-========================  =======  ==================================================
-``sp-7``, partition       60315ff  ``make sp-partition`` in a working checkout, then
-                                   ``signoff run --record``: gdr_chain_100_sp
-                                   SIGNOFF PASS, 29 checks; final DEF b711cc8a;
-                                   7.9606 mW against the released 7.931
-``sp-9``, top             aee5f22  ``make sp-route sp-finish`` on that partition in
-                                   a third working checkout, then ``signoff run
-                                   --record``: gdr_top_100_sp SIGNOFF PASS, 31
-                                   checks; final DEF 4d3f2f2d; ``make sp-spares``,
-                                   ``make mo-map`` and ``make sp-checks`` pass
-``release-chain-100-sp-1`` aee5f22 ``signoff run --release``: gdr_chain_100_sp
-                                   SIGNOFF PASS, 30 checks
-``release-top-100-sp-1``  aee5f22  ``signoff run --release``: gdr_top_100_sp SIGNOFF
-                                   PASS, 32 checks, record and frozen table
-                                   included
-========================  =======  ==================================================
+==========================  =======  ==================================================
+Run                         Commit   Result
+==========================  =======  ==================================================
+``sp-7``, partition         60315ff  ``make sp-partition`` in a working checkout, then
+                                     ``signoff run --record``: gdr_chain_100_sp
+                                     SIGNOFF PASS, 29 checks; final DEF b711cc8a;
+                                     7.9606 mW against the released 7.931
+``sp-9``, top               aee5f22  ``make sp-route sp-finish`` on that partition in
+                                     a third working checkout, then ``signoff run
+                                     --record``: gdr_top_100_sp SIGNOFF PASS, 31
+                                     checks; final DEF 4d3f2f2d; ``make sp-spares``,
+                                     ``make mo-map`` and ``make sp-checks`` pass
+``release-chain-100-sp-1``  aee5f22  ``signoff run --release``: gdr_chain_100_sp
+                                     SIGNOFF PASS, 30 checks
+``release-top-100-sp-1``    aee5f22  ``signoff run --release``: gdr_top_100_sp SIGNOFF
+                                     PASS, 32 checks, record and frozen table
+                                     included
+==========================  =======  ==================================================
 
 The block's standard-cell power on the workload is 52.35 mW (top 20.506, four
 partitions of 7.9606), 9.79% below release 1.3's 58.03 mW: the target of 10%
@@ -144,6 +247,8 @@ signs off at 10 ns as built (run record *Release 1.4: power and area of the
 configuration is ``signoff/gdr_top_100_lp.toml``, with a frozen table against
 release 1.3's routed top for ports, pins, pin order and outline. The top's
 cell area (215,296 um2) did not fall by the 10% asked and is open.
+``make power-kinds-chain`` splits the partition's sign-off power by cell kind
+and register group, and ``POWER_ROOT`` names another build to split.
 
 Releases 1.2 and 1.3 stay as they are and still build with ``make signoff``
 and ``make grade-signoff``; the flow's changes take effect only under release
@@ -236,7 +341,9 @@ counters as an ECO on the released top*).
 
 The RTL, model and testbench changes are patches in ``eco/saturate/``.
 ``make eco-sources`` applies them to a copy under ``build/``, and
-``make saturate`` builds the ECO's netlist and GDS. The ECO has its own sign-off
+``make saturate`` builds the ECO's netlist and GDS in
+``build/gdr_top_saturate/``, and ``make checks CHECK_TOP=gdr_top_saturate``
+runs the flat checks on it. The ECO has its own sign-off
 configuration, ``signoff/gdr_top_saturate.toml``, which freezes ports, pins,
 pin order, outline, clock tree and placement against release 1.1's routed top
 and proves the netlist against the resynthesized patched RTL.
