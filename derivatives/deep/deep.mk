@@ -151,3 +151,25 @@ deep-handoff:
 	@$(MAKE) --no-print-directory grade-handoff $(DEEP_GRADE)
 	@$(DEEP_ENV) $(MAKE) --no-print-directory check-views $(DEEP_GRADE) HANDOFF_TOP=$(DEEP_TOP) \
 	  HANDOFF_CHAIN_SIGNOFF=$(DEEP_CHAIN) HANDOFF_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD))
+
+# The routed top's picture, with the spare clusters marked
+DEEP_PICTURES := $(DEEP_TOP_BUILD)/pictures
+DEEP_LEFS := $(TECH_LEF) $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef $(KIT_DIR)/sky130_sram_macros/lef/$(DEEP_SRAM).lef \
+  $(SP_CHAIN_BUILD)/views/gdr_chain.lef
+
+.PHONY: deep-picture
+deep-picture:
+	@mkdir -p $(DEEP_PICTURES) doc/images
+	@PICTURE_LEFS="$(DEEP_LEFS)" PICTURE_DEF=$(DEEP_TOP_BUILD)/final.def PICTURE_DIE=1 \
+	  PICTURE_PNGS="$(DEEP_PICTURES)/final.png 2000 $(DEEP_PICTURES)/small.png 480" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit scripts/routed_picture.tcl \
+	  > $(DEEP_TOP_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(DEEP_TOP_BUILD)/logs/picture.log; exit 1; }
+	@for size in final:7 small:3; do \
+	  IFS=: read -r name pixels <<< "$$size"; \
+	  python3 scripts/mark_picture.py --picture $(DEEP_PICTURES)/$$name.png --def $(DEEP_TOP_BUILD)/final.def \
+	    --lef $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --size $$pixels \
+	    --mark 'spare_*' yellow --out $(DEEP_PICTURES)/$${name}_marked.png || exit 1; \
+	done
+	klayout -zz -r scripts/png_palette.py -rd source=$(DEEP_PICTURES)/small_marked.png -rd target=doc/images/$(DEEP_TOP).png
+	@test $$(stat -c %s doc/images/$(DEEP_TOP).png) -lt 300000 || { echo "doc/images/$(DEEP_TOP).png is over 300 kB"; exit 1; }
