@@ -112,8 +112,10 @@ OVERFLOW_COUNT K. The words after the 128th of an admitted event are dropped
 and counted, and the event's end-of-event still closes it. An empty event
 takes no buffer space and produces no output.
 
-An event's buffer entries are freed as its words enter the chain, and its
-queue entry when its end-of-event does.
+An event's buffer entries are freed as the replay reads its words, which it
+does up to three words ahead of a chain that ``stall`` holds, and its queue
+entry when its end-of-event enters the chain. A new event that meets exactly
+128 free entries in this count is admitted.
 
 Duplicate removal
 ~~~~~~~~~~~~~~~~~

@@ -10,13 +10,14 @@ synth = "build/gdr_chain_sp/synth.v"
 def = "build/gdr_chain_sp/final.def"
 gds = "build/gdr_chain_sp/final.gds"
 
-# Release 1.7 takes release 1.5's partition unchanged: the layout that this
-# configuration reads is held to the copy of release 1.5's partition that
-# make deep-layout takes when it starts.
+# Release 1.7 takes release 1.5's partition unchanged: [files] are the files
+# that release 1.5's configuration signs off. Sign-off refuses a frozen start
+# equal to the final layout, so the table holds it, as release 1.5's own does,
+# to the released partition's ports, pins, pin order and outline.
 [frozen]
-start = "build/deep/released_partition.def"
-keep = ["netlist", "base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.7 reuses release 1.5's partition as it was laid out"
+start = "build/gdr_chain/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7's partition is release 1.5's, which drops into the released partition's place"
 
 [[mode]]
 name = "func"

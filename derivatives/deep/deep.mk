@@ -50,15 +50,12 @@ deep-route-check: deep-place
 # The layout to its final GDS: the top's stages, a timing run for the ECO
 # round's parasitics, whose verdict does not stop make, then the ECO round,
 # GDS and holes. Release 1.5's partition and release 1.2's routed top must be
-# built first (make sp-signoff and make signoff). A copy of release 1.5's
-# partition is taken first, against which the partition's sign-off holds the
-# layout that it reads.
+# built first (make sp-signoff and make signoff).
 deep-layout:
-	@for file in $(SP_CHAIN_BUILD)/final.def $(SP_CHAIN_BUILD)/views/views.done build/gdr_top/final.def; do \
+	@for file in $(SP_CHAIN_BUILD)/final.def $(SP_CHAIN_BUILD)/views/views.done build/gdr_top/final.def \
+	  build/gdr_chain/final.def; do \
 	  test -f $$file || { echo "no $$file: build releases 1.2 and 1.5 first (make signoff, make sp-signoff)"; exit 1; }; \
 	done
-	@mkdir -p $(DEEP_BUILD)
-	@cp $(SP_CHAIN_BUILD)/final.def $(DEEP_BUILD)/released_partition.def
 	$(MAKE) --no-print-directory deep-synth deep-place deep-route-check deep-cts deep-route
 	-signoff run signoff/$(DEEP_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(DEEP_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(DEEP_GRADE)

@@ -64,12 +64,24 @@ set repair_on_global_route 1
 source [file join [file dirname [info script]] .. lib npc_cells.tcl]
 set npc_padded_cells [lsort -unique [concat $::tie_cell $::npc_edge_cells]]
 
+# ECO round
+# The round's new cells keep a site from every neighbour while they are
+# placed. A hold buffer put beside a spare cluster's tie cell broke its npc
+# padding, and the round stopped (run deep-10).
+set eco_pad_new_cells 1
+
 # Antenna repair
 # A last round repairs with diodes alone, as from release 1.4 on.
 set antenna_diode_round 1
 
 # Spare cells, their gates and regions, by release 1.5's plan
 source [file join [file dirname [info script]] spare_plan.tcl]
+
+# Two more clusters sit among the read data registers at the west edge, where a
+# changed register read lands. With release 1.5's plan alone only two MUX2
+# lay near them, and release 1.6's change, mapped as a dry run, left one read
+# select driving 109 um against its 100 um (run deep-9).
+set spare_read_anchors {u_registers.s_axi_rdata* 2}
 
 # Each cluster's spare flops join the shortest top chain segment among the
 # links within 400 um, so that the eight chains stay within 2% of each other

@@ -68,8 +68,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Where the settings ask for it, every new cell keeps a site from its
+# neighbours while it is placed, since the legalizer does not keep a placed
+# cell's padding free for the new ones beside it.
+if {[info exists eco_pad_new_cells]} {
+  set_placement_padding -global -left 1 -right 1
+}
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
+if {[info exists eco_pad_new_cells]} {
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

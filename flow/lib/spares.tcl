@@ -131,6 +131,25 @@ proc spare_anchors {registers} {
     }
   }
 
+  # Seed clusters among the registers of the read path, where the settings name
+  # them, spread over them from south to north
+  if {[info exists ::spare_read_anchors]} {
+    lassign $::spare_read_anchors pattern count
+    set read {}
+    foreach inst $registers {
+      if {[string match $pattern [$inst getName]]} {
+        lappend read [list [lindex [inst_centre $inst] 1] $inst]
+      }
+    }
+    if {![llength $read]} {
+      error "spares: no register matches the read path's $pattern"
+    }
+    set read [lsort -real -index 0 $read]
+    for {set i 0} {$i < $count} {incr i} {
+      lappend anchors [lindex $read [expr {int(($i + 0.5) * [llength $read] / $count)}] 1]
+    }
+  }
+
   # Cover the rest
   set points [lmap inst $anchors { inst_centre $inst }]
   set places [lmap inst $registers { inst_centre $inst }]
