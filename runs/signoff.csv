@@ -44,6 +44,21 @@ gdr_chain_100_sp,setup_slack_ns,1.60677
 gdr_chain_100_sp,synth_cells,11689
 gdr_chain_100_sp,timed_endpoints,33524
 gdr_chain_100_sp,wire_length_um,522648
+gdr_chain_deep,bench_chain_depth,40
+gdr_chain_deep,bench_event_cycles,174.6
+gdr_chain_deep,bench_first_kept_latency,48
+gdr_chain_deep,cell_area_um2,207458
+gdr_chain_deep,core_area_um2,424645
+gdr_chain_deep,die_area_um2,441401
+gdr_chain_deep,excepted_endpoints,0
+gdr_chain_deep,exceptions,4
+gdr_chain_deep,hold_slack_ns,0.075548
+gdr_chain_deep,period_ns,13.333
+gdr_chain_deep,power_mw,5.97063
+gdr_chain_deep,setup_slack_ns,4.93977
+gdr_chain_deep,synth_cells,11689
+gdr_chain_deep,timed_endpoints,33524
+gdr_chain_deep,wire_length_um,522648
 gdr_top,bench_chain_depth,40
 gdr_top,bench_event_cycles,174.6
 gdr_top,bench_first_kept_latency,48

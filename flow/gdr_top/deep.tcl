@@ -65,9 +65,10 @@ source [file join [file dirname [info script]] .. lib npc_cells.tcl]
 set npc_padded_cells [lsort -unique [concat $::tie_cell $::npc_edge_cells]]
 
 # ECO round
-# The round's new cells keep a site from every neighbour while they are
-# placed. A hold buffer put beside a spare cluster's tie cell broke its npc
-# padding, and the round stopped (run deep-10).
+# The site on each side of a fixed padded cell (a spare cluster's tie cell) is
+# blocked while the round places its cells. A resized hold buffer was placed
+# against such a tie cell, broke its npc padding, and the round stopped (run
+# deep-10).
 set eco_pad_new_cells 1
 
 # Antenna repair

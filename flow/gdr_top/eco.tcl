@@ -58,27 +58,60 @@ if {$hold_slack < 0} {
 
 # Legalize only new and resized cells
 # The others are locked for the moment, so that their wires stay valid.
+# Where the settings ask for it, the site on each side of every fixed cell
+# that placement pads is blocked while the cells are placed, since the
+# legalizer keeps a fixed cell's padding free only for cells that are padded
+# themselves, and a cell already in such a site is placed again.
 set block [ord::get_db_block]
+set pad_blockages {}
+set pad_sites [dict create]
+if {[info exists eco_pad_new_cells]} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED} || [[$inst getMaster] getName] ni $npc_padded_cells} continue
+    set box [$inst getBBox]
+    foreach {x0 x1} [list [expr {[$box xMin] - $site}] [$box xMin] [$box xMax] [expr {[$box xMax] + $site}]] {
+      lappend pad_blockages [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+      dict lappend pad_sites [$box yMin] [list $x0 $x1]
+    }
+  }
+  puts "eco: [llength $pad_blockages] sites blocked beside fixed padded cells"
+}
+proc in_pad_site {inst} {
+  global pad_sites
+  set box [$inst getBBox]
+  if {![dict exists $pad_sites [$box yMin]]} {
+    return 0
+  }
+  foreach range [dict get $pad_sites [$box yMin]] {
+    lassign $range x0 x1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+      return 1
+    }
+  }
+  return 0
+}
 set locked {}
+set replaced 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
       && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict size $pad_sites] && [in_pad_site $inst]} {
+      incr replaced
+      continue
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-# Where the settings ask for it, every new cell keeps a site from its
-# neighbours while it is placed, since the legalizer does not keep a placed
-# cell's padding free for the new ones beside it.
-if {[info exists eco_pad_new_cells]} {
-  set_placement_padding -global -left 1 -right 1
+if {[dict size $pad_sites]} {
+  puts "eco: $replaced cells in a blocked site placed again"
 }
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 detailed_placement
-if {[info exists eco_pad_new_cells]} {
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+foreach blockage $pad_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
