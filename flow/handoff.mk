@@ -29,6 +29,10 @@ HANDOFF_PREPARE_gdr_top_100_lp := grade-root
 HANDOFF_ROOT_gdr_top_100_mo = $(CURDIR)/$(MO_ROOT)
 HANDOFF_VIEWS_TARGET_gdr_top_100_mo := mo-views
 HANDOFF_PREPARE_gdr_top_100_mo := mo-root
+# Release 1.7 (make deep-handoff), on release 1.5's partition
+HANDOFF_ROOT_gdr_top_deep = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_deep := grade-views
+HANDOFF_PREPARE_gdr_top_deep := grade-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 # The partition that is handed off, from its own build folder (gdr_chain_sp for release 1.5's
 # layout). Its constraints session opens build/gdr_chain under its root, so another folder

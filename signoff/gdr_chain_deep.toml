@@ -34,6 +34,10 @@ sdc = ["constraints/gdr_chain_capture.sdc"]
 # Port budgets of release 1.2, revised once from release 1.2's flat timing (the
 # first version gave half the period to each side of the boundary). The named
 # ports come before "*", since the first entry that matches a port binds it.
+# Release 1.7's flat timing (run deep-9) leaves them as they are: the partition
+# pins see the clock about 1.6 ns before the top's registers, as in release
+# 1.2, and the paths across the boundary have at least 4.85 ns of setup at ss
+# and 0.23 ns of hold at ff.
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]

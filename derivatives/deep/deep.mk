@@ -29,7 +29,7 @@ DEEP_GRADE := GRADE_BUILD=$(DEEP_BUILD) GRADE_TOP=$(DEEP_TOP) GRADE_PATCHES="$(D
 DEEP_ENV := FLOW_ROOT=$(CURDIR)/$(DEEP_BUILD)/root TOP_SETTINGS=$(CURDIR)/$(DEEP_TOP_SETTINGS) SRAM_NAME=$(DEEP_SRAM) \
   CORE_PERIOD_NS=$(DEEP_PERIOD_NS)
 
-DEEP_TARGETS := $(addprefix deep-,sources root checks views holes $(filter-out check-floorplan,$(GRADE_STAGES)))
+DEEP_TARGETS := $(addprefix deep-,sources root checks views holes $(filter-out check-floorplan picture,$(GRADE_STAGES)))
 
 .PHONY: $(DEEP_TARGETS) deep-layout deep-judge deep-signoff deep-spares deep-map deep-route-check
 
@@ -136,18 +136,11 @@ deep-pin-check-bad:
 	  echo "FAIL pin_outside_margin: failed, but not on the pin margin"; exit 1; \
 	fi
 
-# The hand-off's sessions for release 1.7 run on the derivative's folder
-HANDOFF_ROOT_gdr_top_deep = $(CURDIR)/$(GRADE_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_deep := grade-views
-HANDOFF_PREPARE_gdr_top_deep := grade-root
-
 # The views of both levels, packaged and checked against the layout and the
 # routed timing, as make handoff does release 1.2's
 .PHONY: deep-handoff
 deep-handoff:
 	@$(MAKE) --no-print-directory grade-handoff $(DEEP_GRADE)
-	@$(DEEP_ENV) $(MAKE) --no-print-directory check-views $(DEEP_GRADE) HANDOFF_TOP=$(DEEP_TOP) \
-	  HANDOFF_CHAIN_SIGNOFF=$(DEEP_CHAIN) HANDOFF_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD))
 
 # The routed top's picture, with the spare clusters marked
 DEEP_PICTURES := $(DEEP_TOP_BUILD)/pictures
