@@ -327,7 +327,9 @@ for the deep-buffer derivative (release 1.7), whose runs are not made yet.
        and reports the single-stall figure and the recovery time. Not
        adopted: drain FIFOs of 20 entries (about 3,000 flops more).
      - ``make deep-bench-stall``, ``make deep-bench-stall-released`` and
-       ``make deep-stall-figures`` (runs TBD)
+       ``make deep-stall-figures``: no loss at release 1.7, a loss at
+       release 1.2, single stalls of 785 and 335 cycles (run
+       ``deep-stall-1``; runs ``rc-8``)
    * - D2
      - A top of 1.7 to 1 from the larger macros in a fixed row height
        breaks the top's 1.5 to 1 target, which the requirements do not
@@ -335,7 +337,8 @@ for the deep-buffer derivative (release 1.7), whose runs are not made yet.
      - Serious
      - About 3,260 x 2,170 um in release 1.2's arrangement, with a locked
        die-area goal of at most 7,200,000 um2.
-     - ``make deep-check-floorplan``; sign-off's die-area goal (runs TBD)
+     - ``make deep-check-floorplan`` (aspect 1.502); sign-off's die-area
+       goal, 7,059,224 um2 (runs ``deep-11``, ``rc-8``)
    * - D3
      - With the height fixed, the taller macro row takes about 21 um from
        the band, which passed global route in release 1.2 only with tuned
@@ -344,7 +347,9 @@ for the deep-buffer derivative (release 1.7), whose runs are not made yet.
      - Serious
      - The added height (about 270 um) goes to the band, and the floorplan is
        judged at global route first, with its overflow recorded.
-     - Global-route overflow of the top (run TBD)
+     - ``make deep-route-check``: no overflow, band 487 um (runs ``deep-3``
+       to ``deep-11``; run record *Release 1.7: the deep-buffer
+       derivative*)
    * - D4
      - The south row of four 683 um macros leaves about 150 um at each end
        (355 um in release 1.2). Release 1.2's pin rule would put the last
@@ -357,5 +362,7 @@ for the deep-buffer derivative (release 1.7), whose runs are not made yet.
        check fails on a pin outside the margin. Only the output register
        stays in the south-east corner, and the arbitration moves to the
        band's east end.
-     - ``make deep-pin-check`` and its bad case; the worst top setup path
-       (run TBD)
+     - ``make deep-check-floorplan`` and ``make deep-pin-check-bad``; the
+       fill count to output register path missed by 0.12 ns at global route
+       with the register in the strip (run ``deep-2``) and passes with it at
+       the corner's top (runs ``deep-3``, ``rc-8``)

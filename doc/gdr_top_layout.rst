@@ -260,3 +260,117 @@ Wire length                        1,484,985 um
 Router violations                  0
 DRC, LVS                           pass
 =================================  ================================================
+
+Release 1.7: the deep-buffer top
+--------------------------------
+
+Release 1.7 (``make deep-signoff``) lays the top out again around the larger
+SRAM, ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um), with
+``flow/gdr_top/deep.tcl`` on top of the settings above and release 1.5's
+partition. The floorplan script takes every size from the views, so the
+arrangement is release 1.2's and only the sizes follow the larger SRAM.
+
+Outline
+~~~~~~~
+
+The width is two SRAM columns, each an SRAM with a 60 um corridor on both
+sides, the four partitions and their three channels: 2 x (60 + 683.1 + 60) +
+4 x 383.64 + 3 x 24.84 = 3,215.86 um of core on the site grid, and 20.24 um of
+margin on each side, 3,256.34 um in all. The height follows from the 1.5 to 1
+aspect: 783 rows of 2.72 um, a core of 2,129.76 um and a die of 2,167.84 um
+(1.502 to 1, 7,059,224 um2 against the goal of at most 7,200,000 um2).
+
+===========================  ==============================  ===============
+Region                       From the core's bottom edge     Height
+===========================  ==============================  ===============
+South strip                  0                               75.82 um
+South SRAM row               75.82 um                        416.54 um
+Band                         492.36 um                       486.84 um
+Partitions                   979.20 um to the core's top     1,150.56 um
+===========================  ==============================  ===============
+
+The strip is 70 um, raised to put the row's top edges 0.8 um above a
+multiple of 6.9 um. The band takes what the aspect leaves, 487 um against
+release 1.2's 240 um, so the added height goes where release 1.2 had no
+routing margin. The south row of four SRAMs with three 60 um channels spans
+2,912.4 um and leaves 151.7 um of core at each end.
+
+Corridors
+~~~~~~~~~
+
+The larger SRAM puts ``clk0`` and seven write address bits, ``csb0`` and
+``web0`` on its west edge, the write data, mask and four address bits on its
+south edge, five read address bits and ``csb1`` on its east edge, and the read
+data, ``clk1`` and two read address bits on its north edge. Each SRAM uses 84
+signal pins. In a column (MX or R180) the write data faces north and the read
+data south, so the gap between the stacked pair carries 70 wires (the upper
+SRAM's read data and the lower's write data) and the corridor at the core's
+top 36. All of them, and the 28 pins on the pair's sides, reach the band
+through the two side corridors: 134 wires, or 67 a corridor when they split
+evenly. At the usable vertical tracks of met2 (0.46 um pitch, 30% held back)
+and met4 (0.92 um, 10%), 2.5 tracks a um, that needs 27 um of each 60 um
+corridor, which leaves room for the met4 supply straps and the clock taps'
+repeaters. In the south row the mirrored SRAM of each pair faces both read
+address edges (12 wires) into the channel between them, the write address
+edges into the outer channels (8 wires each), the write data into the strip
+and the read data into the band, as in release 1.2.
+
+Pins
+~~~~
+
+The fitter 0 group (66 pins) and the output group (77 pins) are 182 and 210 um
+long at 2.76 um, more than the 151.7 um at the row's ends, so release 1.2's
+rule, which centres them there, would put the last output pins 9 um outside
+the die. With ``south_pin_margin`` set, the two end groups start 50 um inside
+the die's corners and run under the outer SRAMs over the south strip; the
+middle groups keep release 1.2's places. ``make deep-check-floorplan`` holds
+every signal pin at least that margin from the die's corners, and ``make
+deep-pin-check-bad`` moves ``out_ready`` to 20 um from the east edge and must
+fail.
+
+Merger
+~~~~~~
+
+The corner beside the row is 121.7 um wide. Only the output register and its
+clock gate stay in it, in a region at its top, 120 um below the band, and the
+arbitration's registers sit at the band's east end (``merger_output_height``,
+``merger_arbitration_size``). With the output register in the strip under the
+output pins, the path from sector 0's FIFO fill count to the output register
+was 4 ns of wire and missed by 0.12 ns at global route (run ``deep-2``); at
+the corner's top it has +0.59 ns there with ideal clocks (run ``deep-3``).
+
+Clock tree
+~~~~~~~~~~
+
+Each SRAM clock pin has a tap of its own, 6 um outside the SRAM's edge at the
+pin, fed through repeaters every 400 um along its corridor from the trunk,
+since ``clk0`` of a column SRAM lies up to 1,300 um from the band. Four trunk
+drivers, each a tenth of the way into its stretch, and twelve leaves cover the
+3,216 um band. Timing repair at the tree stage reads the trial global route
+that the balance reads. The flat figures are in the clock report of release
+1.7 and the run record *Release 1.7: the deep-buffer derivative*.
+
+Spares
+~~~~~~
+
+Release 1.5's spare plan applies (``flow/gdr_top/spare_plan.tcl``), with two
+more clusters among the read data registers at the west edge, and each
+cluster's flops join the shortest top chain segment within 400 um, so that the
+eight chains stay within 2% of each other.
+
+Results
+~~~~~~~
+
+Run ``rc-8`` (commit d87ed4f, a fresh clone) signed release 1.7's top off:
+SIGNOFF PASS with 31 checks, setup +0.157 ns at ss and hold +0.061 ns at ff,
+no overflow at global route, no router violation, DRC and LVS clean, and a
+static drop of 0.057%. Flat timing across both levels passes in every mode
+(func +0.107 / +0.061 ns), and the flat clock has 5.151 ns of insertion and
+0.388 ns of skew at ss. The figures and the runs that led to them are in the
+run record *Release 1.7: the deep-buffer derivative*.
+
+.. figure:: images/gdr_top_deep.png
+   :width: 480
+
+   The routed top of release 1.7, run ``deep-11`` (final DEF 22b7cf44, as run
+   ``rc-8``), drawn by ``make deep-picture``, spare clusters in yellow.

@@ -28,13 +28,41 @@ and signs off every release in a row.
 ========================  =======  ==================================================
 Run                       Commit   Result
 ========================  =======  ==================================================
-TBD                       TBD      ``make deep-tests``: TBD
-TBD                       TBD      ``make deep-bench-stall`` and ``make
-                                   deep-bench-stall-released``: TBD
-TBD                       TBD      ``make deep-signoff``: TBD
-TBD                       TBD      ``make deep-handoff``: TBD
-TBD                       TBD      ``make releases``: TBD
+``deep-stall-1``          f77d942  ``make deep-stall-figures``: the longest single
+                                   stall without loss is 785 cycles in release 1.7
+                                   and 335 in release 1.2 (phases 207 to 210), one
+                                   cycle more loses an event counted in
+                                   OVERFLOW_COUNT, and the buffers return to their
+                                   steady fill in 4,987 and 2,075 cycles
+``deep-11``               823c0ce+ ``make deep-layout`` with the final settings:
+                                   final DEF 22b7cf44; gdr_top_deep SIGNOFF PASS,
+                                   31 checks (with ``chain-deep-1``'s partition,
+                                   PASS, 29); ``make deep-checks`` and ``make
+                                   deep-map`` pass
+``rc-8``                  d87ed4f  ``make releases SIGNOFF_FLAGS=--record`` from a
+                                   fresh clone: final DEF 22b7cf44, as
+                                   ``deep-11``; gdr_chain_deep SIGNOFF PASS (29),
+                                   gdr_top_deep SIGNOFF PASS (31), recorded;
+                                   ``make deep-judge`` passes (tests, checks,
+                                   spares, the dry run of release 1.6's change)
 ========================  =======  ==================================================
+
+Release 1.7 is signed off. Flat timing passes in func, shift and capture at
+ss and ff (func +0.107 / +0.061 ns, shift and capture +2.113 / +0.061 ns);
+the top has +0.157 ns of setup at ss and +0.061 ns of hold at ff, the
+partition +4.940 and +0.076 ns. The flat clock has 5.151 ns of insertion and
+0.388 ns of skew at ss (1.887 and 0.187 ns at ff); the skew meets the plan's
+0.4 ns, the insertion misses its 4.5 ns and stays open in ``signoff/pending``
+with its cause (run record *Release 1.7: the deep-buffer derivative*). Hold
+buffers are 2.57% of the cell area, the static drop 0.066% (0.009% in the
+partition, 0.057% at the top, with 7.2 mW for each SRAM). On the workload the
+block's standard cells draw 48.18 mW (the top 24.29 mW and four partitions of
+5.971 mW), 11% more than release 1.2's 43.25 mW, and the SRAMs 91.0 mW
+against 63.2 mW (an estimate from the SRAMs' typical view). The top carries
+56 spare clusters, 8,940 um2 or 3.43% of its cell area, more than release
+1.5's 2.82% on a die 1.46 times larger, with every register within 141.8 um
+of a cluster; release 1.6's change maps onto them as a dry run, 39 cells on
+10 clusters within 112.8 um.
 
 Releases 1.2 to 1.6 stay as they are and keep building as before, with
 ``make signoff`` to ``make mo-signoff``.

@@ -683,3 +683,51 @@ diode, and the stage stops where no free diode lies within 1 um of a gate.
 release 1.5's. ``make
 mo-slews`` reports the slew of every changed net at ss on both releases; it
 is a report, and sign-off's electrical check judges.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7's sources are release 1.2's with the patches in
+``derivatives/deep``, written by ``make deep-sources`` to ``build/deep/src``.
+``make deep-tests`` runs twelve targets:
+
+=====================================  ==============================================================
+Command                                What it does
+=====================================  ==============================================================
+``make deep-model``                    The reference model's tests, seven of them on the depths
+``make deep-model-bad``                The depth tests on release 1.2's model and on the patched model
+                                       set back to 256 entries and four queue entries, which must fail
+``make deep-bench``                    The locked bench's copy with the bench patch, every run in both
+                                       simulators (workload 174.6 cycles, latency 48 = D + 8)
+``make deep-bench-bad``                The bench copy on a buffer that admits as if it held 256
+                                       entries, which must fail
+``make deep-bench-diff``               The bench patch's difference against the locked bench
+``make deep-unit``,                    The event buffer with its SRAMs alone: admission at 128 and 127
+``make deep-unit-bad``                 free entries, a full queue of eight, all 512 entries, wrapping;
+                                       release 1.2's buffer, a four-entry queue and the smaller SRAM
+                                       must each fail
+``make deep-bench-stall``              The stall bench: 500-cycle stalls at least 10,000 cycles apart
+                                       in each eighth of the slot, three seeds in both simulators; no
+                                       track lost, every kept track in order with its tag
+``make deep-bench-stall-released``     The stall bench on release 1.2, which must lose a track
+``make deep-stall-figures``            The longest single stall that loses nothing at the worst phase
+                                       tried, for both releases, one cycle more, and the recovery
+``make deep-bench-limits``,            Each reset alone in mid-traffic with four events buffered and an
+``make deep-bench-limits-bad``         access in the first cycle after it, a full end-address queue,
+                                       events that meet exactly 128 and 127 free entries; the bench at
+                                       release 1.7's depths must fail on release 1.2
+=====================================  ==============================================================
+
+The bench patch changes only what follows from the depth: the SRAM's model,
+the count at which admission is certain, the long events' counts and the
+number of events admitted in the buffer-full run. The stall and limit benches
+share a harness (``gdr_stall_harness.svh``) that repeats the locked bench's
+scoreboard and AXI tasks, since those are module code that a package cannot
+export, and reads each sector's free count through one hierarchical name.
+Release 1.7's sign-off draws its mutants from the sector and its units, the
+counters and the register file (the others are kept, since a kept copy of a
+module with array ports can't take the mutated top's netlist): 29 of 30 and
+20 of 20 are caught. The survivor, bit 31 of an overflow count's saturating
+sum, needs over 2^31 increments and is the mutant that release 1.6's unit
+bench catches. The scan simulation passes through all eight chains of the
+derivative's top, with its spare flops.

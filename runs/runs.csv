@@ -135,3 +135,19 @@ ci-15,2026-12-26,59193bf,both,,,,,,,,"CI from a fresh clone with an empty HOME a
 mo-10,2026-12-26,2f9ce6e,gdr_top_100_mo,eco,0.027,0.000,0.026,0,0,224737,"make mo-signoff at the landing's code, with the diode round: final DEF 13bf1281 as mo-9 (no net needed a diode); SIGNOFF PASS, 32 checks; masks, mo-map-bad, mo-diode-test, checks and mo-tests pass"
 ci-16,2026-12-26,2f9ce6e,both,,,,,,,,"CI from a fresh clone with an empty HOME at the landing's code: 22 passed, 0 failed, 979 s beside run mo-10"
 ci-17,2026-12-26,0c9ef45,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code (later commits change docs and records only): 22 passed, 0 failed, 958 s"
+deep-1,2026-12-27,572208a+,gdr_top_deep,route,0.757,0.000,,0,,,"release 1.7's floorplan with a stand-in RTL (the larger SRAM, eight address bits): die 3256.34 x 2167.84 um, band 487 um; global route of the placed top no overflow, +0.757 ns with ideal clocks; tree 5.30 ns and 0.43 ns at ss after the trim; builder trees below the gate taps 5.85 ns at the tree stage (not kept); four trunk drivers and twelve leaves 5.18 ns (kept)"
+deep-2,2026-12-27,572208a+,gdr_top_deep,place,-0.119,,,1,,,"release 1.7's RTL: global route overflow 1 on met1 at the merger region's corner (2981, 90); the fill count to output register path misses by 0.119 ns with ideal clocks, 4 ns of it wire to the strip under the output pins"
+deep-3,2026-12-27,572208a+,gdr_top_deep,place,0.588,,,0,,,"output register at the top of the south-east corner, arbitration at the band's east end: no overflow, +0.588 ns with ideal clocks"
+deep-4,2026-12-27,572208a+,gdr_top_deep,route,,,-0.040,0,,,"first timing run on the routed top: slew over 0.75 ns at 25 clock pins, worst the east column's clk0 taps fed straight from the trunk (0.99 ns); hold -0.040 ns at fit1_data[0]"
+deep-5,2026-12-27,83f942c+,gdr_top_deep,route,2.048,0.000,0.029,0,,,"SRAM taps fed through repeaters, spare flops on the shortest chain within 400 um (chains within 1.34%; 300 um gave 2.00%, 600 um -0.637 ns at global route): timing passes, slew 0.80 ns at the eastern trunk drivers' inputs"
+deep-6,2026-12-27,8abe54c+,gdr_top_deep,eco,0.130,,-0.303,0,,,"a buffer at the core's middle in front of the trunk drivers: slew passes, every arrival 0.5 ns later, AXI output hold -0.303 ns after the ECO round; not kept"
+deep-7,2026-12-27,8abe54c+,gdr_top_deep,route,,,,0,,,"the root's net at twice the width and spacing: slew 1.03 ns at the eastern trunk drivers; not kept"
+deep-8,2026-12-27,8abe54c+,gdr_top_deep,route,-0.063,,0.047,0,,,"trunk drivers a tenth into their stretches: slew passes; fit1_eoe misses setup by 0.063 ns behind seven delay cells from the tree stage's hold repair on placement estimates"
+deep-9,2026-12-27,8abe54c+,gdr_top_deep,eco,0.206,0.000,0.061,0,0,261137,"repair at the tree stage on the trial global route: sign-off passes timing, layout and function checks, fails frozen (no view of release 1.2's SRAM), LVS and levels (partition not yet passed) and record; flat 0.164/0.051 ns, clock 5.117/0.407 ns at ss, hold buffers 2.65%; dry run of release 1.6's change fails by 9 um on a read select"
+deep-9c,2026-12-27,ab8464e+,gdr_top_deep,route,0.849,,0.120,0,,,"third clock attempt, only register, partition and SRAM taps set the taps' target: about 4.9 ns and 0.6 ns at ss on the top's own report; not kept"
+deep-stall-1,2026-12-27,f77d942,both,,,,,,,,"make deep-stall-figures: single stall 335 cycles (release 1.2) and 785 cycles (release 1.7) at phases 207 to 210, recovery 2,075 and 4,987 cycles, event period 193.0 cycles in step; both simulators agree"
+chain-deep-1,2026-12-27,f77d942+,gdr_chain_deep,eco,4.940,0.000,0.076,0,0,207458,"release 1.5's partition at 75 MHz, frozen against the released partition: SIGNOFF PASS, 29 checks, recorded"
+deep-10,2026-12-27,f77d942+,gdr_top_deep,eco,,,,0,,,"two spare clusters among the read data registers: the ECO round stops on a padding fault, a hold buffer against a fixed spare tie cell"
+deep-11,2026-12-27,823c0ce+,gdr_top_deep,eco,,,,0,,,"the ECO round blocks the sites beside fixed padded cells: one cell placed again, round passes; dry run of release 1.6's change passes (39 cells on 10 clusters within 112.8 um); 56 clusters, 3.43% of the top's cell area, worst register 141.8 um"
+ci-18,2026-12-27,59c57d3,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME, with release 1.7's steps: 29 passed, 0 failed, 1371 s beside two sign-off runs"
+ci-19,2026-12-27,f6a79e6,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code (later commits change docs and records only): 29 passed, 0 failed, 1275 s beside run rc-8's judges"
