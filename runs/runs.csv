@@ -151,3 +151,5 @@ deep-10,2026-12-27,f77d942+,gdr_top_deep,eco,,,,0,,,"two spare clusters among th
 deep-11,2026-12-27,823c0ce+,gdr_top_deep,eco,,,,0,,,"the ECO round blocks the sites beside fixed padded cells: one cell placed again, round passes; dry run of release 1.6's change passes (39 cells on 10 clusters within 112.8 um); 56 clusters, 3.43% of the top's cell area, worst register 141.8 um"
 ci-18,2026-12-27,59c57d3,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME, with release 1.7's steps: 29 passed, 0 failed, 1371 s beside two sign-off runs"
 ci-19,2026-12-27,f6a79e6,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code (later commits change docs and records only): 29 passed, 0 failed, 1275 s beside run rc-8's judges"
+rc-8,2026-12-27,d87ed4f,both,eco,0.107,0.000,0.061,0,0,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-8 RELEASE_JOBS=3: every release in a row in 9,204 s; all 11 configurations SIGNOFF PASS (recorded), every release's tests and checks pass; DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, b711cc8a, 4d3f2f2d, 13bf1281 as rc-7 to rc-7c, and 22b7cf44 for release 1.7 as deep-11; figures in this row are release 1.7's flat func setup and hold"
+deep-handoff-1,2026-12-27,f6a79e6,both,,,,,,,,"make deep-handoff on rc-8's build of release 1.7: 32 files packaged, check-views passes"

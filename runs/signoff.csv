@@ -144,6 +144,23 @@ gdr_top_100_sp,setup_slack_ns,0.028797
 gdr_top_100_sp,synth_cells,9646
 gdr_top_100_sp,timed_endpoints,29983
 gdr_top_100_sp,wire_length_um,1.50334e+06
+gdr_top_deep,bench_chain_depth,40
+gdr_top_deep,bench_event_cycles,174.6
+gdr_top_deep,bench_first_kept_latency,48
+gdr_top_deep,cell_area_um2,260919
+gdr_top_deep,core_area_um2,6.84901e+06
+gdr_top_deep,die_area_um2,7.05922e+06
+gdr_top_deep,excepted_endpoints,44
+gdr_top_deep,exceptions,16
+gdr_top_deep,first_kept_latency_over_depth,8
+gdr_top_deep,hold_slack_ns,0.061028
+gdr_top_deep,max_delays_ns,147.999
+gdr_top_deep,period_ns,13.333
+gdr_top_deep,power_mw,139.214
+gdr_top_deep,setup_slack_ns,0.156687
+gdr_top_deep,synth_cells,9983
+gdr_top_deep,timed_endpoints,31329
+gdr_top_deep,wire_length_um,1.83946e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48
@@ -156,7 +173,7 @@ gdr_top_saturate,first_kept_latency_over_depth,8
 gdr_top_saturate,hold_slack_ns,0.024248
 gdr_top_saturate,max_delays_ns,147.999
 gdr_top_saturate,period_ns,13.333
-gdr_top_saturate,power_mw,106.471
+gdr_top_saturate,power_mw,114.401
 gdr_top_saturate,setup_slack_ns,0.814046
 gdr_top_saturate,synth_cells,9105
 gdr_top_saturate,timed_endpoints,29313

@@ -26,8 +26,9 @@ Setup is at ss 1.60 V 100 C and hold at ff 1.95 V -40 C, with 0.4 ns and
 figure first, then the partition's and the top's. Power is sign-off's on the
 workload at tt, the top's cells and four partitions, the SRAMs apart. Paths
 through the SRAMs and the SRAMs' power are estimates (typical view only).
-Release 1.6's runs were made in working checkouts and rebuilt in a fresh clone
-(`rc-7b`, `rc-7c`); run `rc-8` rebuilt every release in a row.
+Run `rc-8` built and signed off every release in a row from a fresh clone:
+all eleven configurations SIGNOFF PASS, releases 1.2 to 1.6 byte for byte as
+before ([release notes](doc/release_notes.rst)).
 
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz | 1.7, 75 MHz |
 |---|---|---|---|---|
