@@ -123,7 +123,7 @@ Open at release 1.7:
 - ``duplicates`` lists the event buffer's unit bench against the other unit
   benches, the stall harness against the locked bench, ``deep-picture``
   against ``mo-picture``, release 1.7's settings against release 1.4's, and
-  a file-reading helper of ``scripts/run_releases.py`` against three other
+  a file-reading function of ``scripts/run_releases.py`` against three other
   scripts.
 
 Releases 1.2 to 1.6 stay as they are and keep building as before, with
