@@ -372,5 +372,6 @@ run record *Release 1.7: the deep-buffer derivative*.
 .. figure:: images/gdr_top_deep.png
    :width: 480
 
-   The routed top of release 1.7, run ``deep-11`` (final DEF 22b7cf44, as run
-   ``rc-8``), drawn by ``make deep-picture``, spare clusters in yellow.
+   The routed top of release 1.7, run ``deep-11`` (823c0ce with the ECO fix of
+   d87ed4f; final DEF 22b7cf44, which run ``rc-8`` rebuilt at d87ed4f), drawn
+   by ``make deep-picture``, spare clusters in yellow.

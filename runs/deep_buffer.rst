@@ -170,13 +170,21 @@ had put seven delay cells (5.7 ns at ss) on ``fit1_eoe``, which missed setup by
 0.06 ns. The repair at the tree stage now reads the trial global route, as the
 balance does (``deep-9``).
 
+``deep-function-1`` to ``deep-function-3`` (function checks of the top's
+configuration): with every unchanged module kept, the mutated top's netlist
+could not drive the kept copies of ``gdr_counters`` and ``gdr_registers``,
+whose ports are arrays, and the mutants could not run (``the bench does not
+build``, twice). Those two are now drawn from too; the third run caught 29 of
+30 and 20 of 20.
+
 ``deep-9``: every timing, layout and function check of sign-off passed; the
 top failed on the partition's verdict (levels, and LVS, which reads it), on
 the frozen table, which could not read release 1.2's top with the smaller SRAM
 until its view was listed, and on the record, which had no row. The partition
 first failed its own frozen table, which refuses a start equal to the final
-layout; it is now held to the released partition as release 1.5's is, and
-signs off (29 checks). The dry run of release 1.6's change on the spares
+layout (runs ``chain-deep-0``, twice, the second with a copy of the layout
+as its start, which it refused as well); it is now held to the released
+partition as release 1.5's is, and signs off (29 checks, ``chain-deep-1``). The dry run of release 1.6's change on the spares
 failed: one read select drove 109 um against its MUX2's 100 um, since only two
 MUX2 lay near the read data registers at the west edge. Two clusters now sit
 among those registers.

@@ -153,3 +153,7 @@ ci-18,2026-12-27,59c57d3,both,,,,,,,,"CI from a fresh clone with CI=true and an 
 ci-19,2026-12-27,f6a79e6,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code (later commits change docs and records only): 29 passed, 0 failed, 1275 s beside run rc-8's judges"
 rc-8,2026-12-27,d87ed4f,both,eco,0.107,0.000,0.061,0,0,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-8 RELEASE_JOBS=3: every release in a row in 9,204 s; all 11 configurations SIGNOFF PASS (recorded), every release's tests and checks pass; DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, b711cc8a, 4d3f2f2d, 13bf1281 as rc-7 to rc-7c, and 22b7cf44 for release 1.7 as deep-11; figures in this row are release 1.7's flat func setup and hold"
 deep-handoff-1,2026-12-27,f6a79e6,both,,,,,,,,"make deep-handoff on rc-8's build of release 1.7: 32 files packaged, check-views passes"
+deep-function-1,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"signoff --only lock,design,bench,coverage,mutants with the unchanged modules kept: bench and coverage pass; mutants cannot run, the mutated top's netlist cannot drive the kept gdr_counters' array outputs"
+deep-function-2,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"the same without gdr_counters kept: mutants cannot run, gdr_registers' array inputs"
+deep-function-3,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"mutants drawn from the sector's units, the counters and the register file: 29 of 30 and 20 of 20 caught; survivor 20 (bit 31 of a saturating sum)"
+chain-deep-0,2026-12-27,8abe54c+,gdr_chain_deep,eco,4.940,0.000,0.076,0,0,207458,"release 1.5's partition at 75 MHz frozen against its own final DEF, then against a copy of it: frozen fails both times (the start is the final layout itself) and record has no row; every other check passes"

@@ -16,8 +16,9 @@ that can hold `out_ready` low for up to 500 cycles.
 
 <img src="doc/images/gdr_top_deep.png" width="420" alt="Routed top level of release 1.7: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow">
 
-*The routed top of release 1.7, run `deep-11` (commit d87ed4f), drawn by
-`make deep-picture`: spare clusters in yellow.*
+*The routed top of release 1.7, run `deep-11` (823c0ce with the ECO fix of
+d87ed4f), whose final DEF run `rc-8` rebuilt at d87ed4f, drawn by `make
+deep-picture`: spare clusters in yellow.*
 
 ## Targets and results
 
@@ -63,7 +64,7 @@ Releases 1.2 and 1.7 run the core clock at 75 MHz and the register clock at
 1.7's larger SRAM. The figures of releases 1.3 to 1.5 are in the
 [release notes](doc/release_notes.rst). Clock figures are from the flat clock
 reports, to every flop and SRAM clock pin. The stall rows are the stall
-bench's (run `deep-stall-1`).
+bench's (run `deep-stall-1` at f77d942, repeated in `rc-8`).
 
 ## Building and testing
 
@@ -86,7 +87,14 @@ tests and function checks of every release, four steps at a time
 
 The tools' README lists every step's target.
 
-## Open
+## Closed and open
+
+Closed with release 1.7: four events of buffering, no track lost under
+500-cycle stalls 10,000 cycles apart, a 1.5-to-1 top within its area goal and
+without overflow, the pin margin, spares that take release 1.6's change, one
+clean run of every release (`rc-8`), and documents naming their run's commit.
+
+Open:
 
 - Release 1.7's clock insertion is 5.15 ns at ss against the plan's 4.5 ns (limit 6.0 met): one FIFO flop 840 um from its gate sets the taps' padding (run `rc-8`, `signoff/pending`).
 - Release 1.6's slowest edge, on a base net that gained a branch, has 0.680 ns of slew against 0.75 ns (run `mo-9`).
