@@ -119,7 +119,7 @@ Open at release 1.7:
 - On the same final DEF the flat clock report of run ``deep-11`` read 5.133 and
   0.382 ns, and run ``rc-8``'s 5.151 and 0.388 ns; the cause was not looked for.
 - CI took 1,275 s in run ``ci-19`` beside run ``rc-8``'s judges, over its
-  20-minute aim.
+  20-minute aim, and 1,075 s alone in run ``ci-20``.
 - ``duplicates`` lists the event buffer's unit bench against the other unit
   benches, the stall harness against the locked bench, ``deep-picture``
   against ``mo-picture``, release 1.7's settings against release 1.4's, and

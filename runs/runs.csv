@@ -157,3 +157,4 @@ deep-function-1,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"signoff --only lock,des
 deep-function-2,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"the same without gdr_counters kept: mutants cannot run, gdr_registers' array inputs"
 deep-function-3,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"mutants drawn from the sector's units, the counters and the register file: 29 of 30 and 20 of 20 caught; survivor 20 (bit 31 of a saturating sum)"
 chain-deep-0,2026-12-27,8abe54c+,gdr_chain_deep,eco,4.940,0.000,0.076,0,0,207458,"release 1.5's partition at 75 MHz frozen against its own final DEF, then against a copy of it: frozen fails both times (the start is the final layout itself) and record has no row; every other check passes"
+ci-20,2026-12-27,c051487,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code and records: 29 passed, 0 failed, 1075 s alone"
