@@ -24,7 +24,8 @@ from steps import Step, check_order, run_steps
 # 1.7's tests read the ECO's copy of release 1.2 (the single-stall search,
 # deep-stall-figures, runs with the release's sign-off, not here), and its top
 # is synthesized on release 1.5's partition, whose layout reads release 1.4's
-# sources.
+# sources. Release 1.8, the derivative laid out again, has release 1.7's
+# sources, so its early sign-off stands in for release 1.7's.
 STEPS = [
     ("model", "python3 -m pytest -q tests/test_model.py", []),
     ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants "
@@ -62,9 +63,9 @@ STEPS = [
     ("sp-partition", "make sp-partition", ["lp-tests"]),
     ("deep-chain-early", "signoff run signoff/gdr_chain_deep.toml --early build/gdr_chain_sp/synth.v "
      "--out build/ci/signoff_deep_chain_early", ["sp-partition", "deep-tests"]),
-    ("deep-synth", "make deep-synth", ["sp-partition", "deep-tests"]),
-    ("deep-early", "signoff run signoff/gdr_top_deep.toml --early build/gdr_top_deep/synth.v "
-     "--out build/ci/signoff_deep_early", ["deep-synth"]),
+    ("deep-r2-synth", "make deep-r2-synth", ["sp-partition", "deep-tests"]),
+    ("deep-r2-early", "signoff run signoff/gdr_top_deep_r2.toml --early build/gdr_top_deep_r2/synth.v "
+     "--out build/ci/signoff_deep_r2_early", ["deep-r2-synth"]),
 ]
 
 # Steps running at once

@@ -163,3 +163,4 @@ deep-picture:
 	done
 	klayout -zz -r scripts/png_palette.py -rd source=$(DEEP_PICTURES)/small_marked.png -rd target=doc/images/$(DEEP_TOP).png
 	@test $$(stat -c %s doc/images/$(DEEP_TOP).png) -lt 300000 || { echo "doc/images/$(DEEP_TOP).png is over 300 kB"; exit 1; }
+include $(DEEP_DIR)/deep_r2.mk

@@ -289,6 +289,7 @@ detailed_placement
 set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc
+note_port_reference func
 open_spare_gates
 estimate_parasitics -placement
 
@@ -446,27 +447,44 @@ detailed_placement
 # Capture is loaded after the forwarded clock's padding below. With it loaded
 # there, the padding took one buffer more, which cost shift 0.3 ns of setup at
 # its port (run rc-3).
-add_test_modes {} shift
+# Where the settings ask for it, capture is read before shift. The SDC's
+# reference register is chosen among the registers that any loaded scene
+# clocks, and with shift loaded first the capture budgets once counted from a
+# spare flop, which capture does not clock (release 1.7's tree stage).
+set test_modes [expr {[info exists test_modes_capture_first] ? {capture shift} : {shift}}]
+add_test_modes {} $test_modes
 estimate_parasitics -placement
 
 # Delay the forwarded clock until its port meets hold in shift with the margin
 # In shift the port is timed as data against the mean register arrival, which
 # hold repair cannot mend on a clock net. The AXI outputs' hold against it in
 # functional mode is left to the repair below.
+# The port's hold slack in shift, in shift's own scenes where capture is loaded
+proc shift_hold_slack {port} {
+  global test_modes
+  if {"capture" ni $test_modes} {
+    return [get_property $port slack_min]
+  }
+  set ends [find_timing_paths -to $port -path_delay min -scenes [mode_scenes shift]]
+  expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}
+}
+
 set_mode shift
 foreach inst $forwarded {
   set port [get_ports -of_objects [sta::db_to_sta_net [[$inst findITerm X] getNet]]]
   unset_dont_touch [$inst getName]
-  for {set count 0} {$count < 10 && [get_property $port slack_min] < $hold_margin} {incr count} {
+  for {set count 0} {$count < 10 && [shift_hold_slack $port] < $hold_margin} {incr count} {
     pad_cell $inst $clock_trim_cell 1
     estimate_parasitics -placement
   }
   set_dont_touch [$inst getName]
   puts [format "cts: %d buffers in front of %s, shift hold %.3f ns at the port" $count [$inst getName] \
-    [get_property $port slack_min]]
+    [shift_hold_slack $port]]
 }
 set_mode func
-add_test_modes {} capture
+if {"capture" ni $test_modes} {
+  add_test_modes {} capture
+}
 set_dont_touch [lmap inst $clock_cells { $inst getName }]
 detailed_placement
 repair_limits
@@ -494,6 +512,14 @@ if {[info exists mask_outputs_hold_at_eco]} {
   set mask_ports [reset_mask_ports]
   set_false_path -hold -to $mask_ports
   puts "cts: hold on [join [lmap port $mask_ports { get_full_name $port }]] left to the ECO round"
+}
+# Where the settings ask for it, fail on a port budget that counts from no
+# clocked register, and write the hold slack that repair is about to see
+if {[info exists check_port_references]} {
+  check_port_references
+}
+if {[info exists hold_view_report] || [info exists ::env(HOLD_VIEW)]} {
+  write_hold_view [expr {[info exists ::env(HOLD_VIEW)] ? $::env(HOLD_VIEW) : [report_path cts_hold_view.tsv]}]
 }
 repair_timing -hold -hold_margin $hold_margin
 if {[llength $mask_ports]} {

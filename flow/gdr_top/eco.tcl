@@ -7,6 +7,7 @@ open_top_stage final
 set ::clock_tree_built 1
 set_mode func
 read_constraints $func_sdc
+note_port_reference func
 
 # Time every mode on sign-off's parasitics
 set spef_files {}
@@ -14,7 +15,16 @@ foreach corner $::corners {
   dict set spef_files $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
   read_spef -corner $corner [dict get $spef_files $corner]
 }
-add_test_modes $spef_files
+# Where the settings ask for it, capture goes first and every mode's port
+# budgets must count from a register that its clock reaches, as in the tree stage
+if {[info exists test_modes_capture_first]} {
+  add_test_modes $spef_files {capture shift}
+} else {
+  add_test_modes $spef_files
+}
+if {[info exists check_port_references]} {
+  check_port_references
+}
 
 # Count what sign-off would fail
 set setup_slack [sta::worst_slack -max]

@@ -96,6 +96,18 @@ if {[info exists spare_mix]} {
   check_placement -verbose
 }
 
+# Where the settings ask for it, stitch the chains again on the final places,
+# spares included. The timing-driven placement saw the first stitch's links
+# and pulled registers along them.
+if {[info exists scan_link_cap]} {
+  source [file join $flow_dir restitch.tcl]
+  restitch_scan_chains $scan_chains $scan_link_cap
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -case_ports
+  detailed_placement
+  check_placement -verbose
+}
+
 save_stage place 1
 
 # timing at the slow corner

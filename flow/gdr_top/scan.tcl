@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir .. lib scan.tcl]
+source [file join $flow_dir restitch.tcl]
 
 open_top_stage pdn
 read_constraints $func_sdc
@@ -220,6 +221,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $partition_net rename "scan_u_chain[expr {$chain / 2}]_out[expr {$chain % 2}]"
   }
   puts "scan: chain $chain has $length($chain) top flops after u_chain[expr {$chain / 2}]/scan_out\[[expr {$chain % 2}]\]"
+}
+
+# Where the settings ask for it, deal the chains again by place, as the place
+# stage does on the final places, so that placement sees no long link
+if {[info exists scan_link_cap]} {
+  restitch_scan_chains $scan_chains 1e9
 }
 global_connect
 

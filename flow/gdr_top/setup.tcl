@@ -106,6 +106,9 @@ set func_sdc [file join $root constraints gdr_top_func.sdc]
 set shift_sdc [file join $root constraints gdr_top_shift.sdc]
 set test_sdc [dict create shift $shift_sdc capture [file join $root constraints gdr_top_capture.sdc]]
 
+# port budgets after the tree
+source [file join $flow_dir ports.tcl]
+
 # partition views from its routed database
 set chain_views [file join $root build gdr_chain views]
 set chain_lef [file join $chain_views gdr_chain.lef]
@@ -128,6 +131,7 @@ proc add_test_modes {{spef_files {}} {modes {shift capture}}} {
     set sdc [dict get $test_sdc $mode]
     set_mode $mode
     read_constraints $sdc
+    note_port_reference $mode
     foreach corner $::corners {
       set libraries [list [cell_liberty $corner] [sram_liberty] [dict get $chain_libs $corner]]
       if {[dict exists $spef_files $corner]} {

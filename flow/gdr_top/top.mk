@@ -19,7 +19,8 @@ TOP_RTL := rtl/gdr_pkg.sv rtl/gdr_clock_gate.sv rtl/gdr_sync.sv rtl/gdr_event_ra
 TOP_CHAIN_VIEWS := $(CHAIN_BUILD)/views
 TOP_CHAIN_DONE := $(TOP_CHAIN_VIEWS)/views.done
 TOP_CHAIN_SLOW_LIB := $(TOP_CHAIN_VIEWS)/gdr_chain_ss_100C_1v60.lib
-TOP_SETUP := $(TOP_FLOW)/setup.tcl flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/clock.tcl
+TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/ports.tcl $(TOP_FLOW)/restitch.tcl flow/lib/setup.tcl flow/lib/stage.tcl \
+  flow/lib/clock.tcl
 # Modules whose cells keep their instance path through synthesis
 TOP_KEEP_MODULES := none
 

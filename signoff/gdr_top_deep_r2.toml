@@ -1,0 +1,119 @@
+# Top level sign-off, release 1.8
+# The deep-buffer derivative laid out again: release 1.7's sources (make
+# deep-r2-sources), laid out by the top's stages with release 1.8's settings
+# on release 1.5's partition (make deep-r2-signoff).
+include = "signoff/gdr_top_deep.limits.toml"
+design = "build/deep_r2/design.json"
+
+[files]
+synth = "build/gdr_top_deep_r2/synth.v"
+def = "build/gdr_top_deep_r2/final.def"
+gds = "build/gdr_top_deep_r2/final.gds"
+
+# Release 1.8 keeps release 1.7's ports, pins, pin order and outline.
+[frozen]
+start = "build/gdr_top_deep/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.8 drops into release 1.7's place in the chip: same ports, pins, pin order and outline"
+
+# Release 1.8 has release 1.7's function and sources, so the mutants are drawn
+# from the units that release 1.7 changed, as its configuration draws them.
+# A kept module keeps the modules inside it.
+
+[[mutants.keep]]
+module = "gdr_clock_gate"
+reason = "unchanged from release 1.2, whose sign-off judged its mutants; releases 1.7 and 1.8 change the sector input, event buffer, SRAM wrapper and replay only"
+
+[[mutants.keep]]
+module = "gdr_chain"
+reason = "unchanged from release 1.2, whose sign-off judged its mutants; releases 1.7 and 1.8 change the sector input, event buffer, SRAM wrapper and replay only"
+
+[[mutants.keep]]
+module = "gdr_drain_fifo"
+reason = "unchanged from release 1.2, whose sign-off judged its mutants; releases 1.7 and 1.8 change the sector input, event buffer, SRAM wrapper and replay only"
+
+[[mutants.keep]]
+module = "gdr_merger"
+reason = "unchanged from release 1.2, whose sign-off judged its mutants; releases 1.7 and 1.8 change the sector input, event buffer, SRAM wrapper and replay only"
+
+[[mutants.keep]]
+module = "gdr_clock_reset"
+reason = "unchanged from release 1.2, whose sign-off judged its mutants; releases 1.7 and 1.8 change the sector input, event buffer, SRAM wrapper and replay only"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gdr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gdr_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/gdr_top_capture.sdc"]
+
+# The layout reads a copy of the kit's LEF with a gate area on every input pin,
+# since the kit's own states no antenna values.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/gdr_top_deep_r2/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "gdr_chain"
+lef = "build/gdr_chain_sp/views/gdr_chain.lef"
+gds = "build/gdr_chain_sp/final.gds"
+lib = { slow = "build/gdr_chain_sp/views/gdr_chain_ss_100C_1v60.lib", typical = "build/gdr_chain_sp/views/gdr_chain_tt_025C_1v80.lib", fast = "build/gdr_chain_sp/views/gdr_chain_ff_n40C_1v95.lib" }
+
+# Asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, synchronized on core_clk for assertion and release"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# The register reset sets the pending flag at once through its asynchronous set.
+# A two-flop chain on reg_clk turns the flag into the register domain's reset, a
+# two-flop synchronizer brings it into the core domain, and the raw reset only
+# masks the AXI ready and valid outputs through gates. No single scheme covers
+# all three, so the entry is taken on this reason and tested in the bench.
+[[crossing]]
+scheme = "other"
+from = ["s_axi_aresetn"]
+modes = ["func"]
+reason = "register reset: pending flag with an asynchronous set, two-flop chain on reg_clk to the register reset, two-flop synchronizer u_pending_sync into core_clk, and a combinational mask on the AXI ready and valid outputs; tested by the bench's resets test"
+
+# The SRAMs' address and mask pins state a 0.04 ns slew limit, which no cell
+# in the kit meets. They are held to the SDC's 0.75 ns instead.
+[[timing.macro_pin]]
+name = ["u_sector*.u_ram.u_low/addr0*", "u_sector*.u_ram.u_low/addr1*", "u_sector*.u_ram.u_low/wmask0*",
+        "u_sector*.u_ram.u_high/addr0*", "u_sector*.u_ram.u_high/addr1*", "u_sector*.u_ram.u_high/wmask0*"]
+reason = "the typical Liberty view of the SRAM states 0.04 ns on its address and mask pins, which no sky130hd cell can drive; the SDC holds them to 0.75 ns"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch after the register-clock run of scan chain 0, because in shift the gated register clock and the core clock reach their flops at different times"
+
+# Register data beyond byte 0's low nibble
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]", "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable register is held in bits 3:0 of byte 0 (Gustine-DR interface, section Registers), so the other data bits and strobes are ignored on writes"
+
+# Responses are OKAY (0) or SLVERR (2) only
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only (Gustine-DR interface, section Registers), whose low response bit is 0 in both"
+
+# The kit's density rules, over the whole die
+[decks]
+density = true
