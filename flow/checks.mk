@@ -24,8 +24,9 @@ LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 CHECK_ROOT ?= build
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
-        checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
-        test-ir-sum test-scan-sim test-scan-mask test-scan-capture checks-tests signoff signoff-layout signoff-judge
+        gate-distance checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit \
+        test-hold-buffers test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture checks-tests \
+        signoff signoff-layout signoff-judge
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -97,8 +98,20 @@ scan-sim: flat-inputs
 	SIM_GATES="$(SIM_GATES)" python3 scripts/scan_sim.py --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v \
 	  --top-netlist $(FLAT_INPUTS)/gdr_top/netlist.v --work $(CHECKS_BUILD)/scan 2>&1 | tee $(CHECKS_BUILD)/scan_sim.txt
 
+# Each gated register's distance from its clock gate, against the limit of its level
+# derived in the layout notes of the top, section "Release 1.8"
+GATE_DISTANCE_LIMIT_TOP ?= 350
+GATE_DISTANCE_LIMIT_CHAIN ?= 320
+GATE_DISTANCE_LIMITS = --limit gdr_top=$(GATE_DISTANCE_LIMIT_TOP) --limit gdr_chain=$(GATE_DISTANCE_LIMIT_CHAIN)
+
+gate-distance: cell-sessions
+	python3 scripts/check_gate_distance.py --cells $(CELL_RUNS) $(GATE_DISTANCE_LIMITS) \
+	  --report $(CHECKS_BUILD)/gate_distance.txt
+
 # Every check, each run even when one before it fails
-CHECK_TARGETS := flat-timing flat-clocks cell-kinds hold-buffers ir-sum scan-sim
+# A later release adds checks of its own in CHECK_MORE_TARGETS (gate-distance from release 1.8).
+CHECK_MORE_TARGETS ?=
+CHECK_TARGETS := flat-timing flat-clocks cell-kinds hold-buffers ir-sum scan-sim $(CHECK_MORE_TARGETS)
 
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS) || { echo "checks: FAIL, see each check's verdict above"; exit 1; }
@@ -195,6 +208,22 @@ test-hold-buffers: tests/cases/hold_buffers_delay_cells.sed
 	$(call expect_failure,delay_cells,python3 scripts/check_hold_buffers.py --def gdr_chain=$(HOLD_TEST_DEF) \
 	  --report $(CHECKS_TESTS)/delay_cells.txt,^FAIL hold-buffer share)
 
+# The top's cell session with one FIFO entry's flop moved 1,000 um east, then with a line cut short
+GATE_TEST_CELLS := $(CHECKS_TESTS)/gate_distance
+GATE_TEST_REGISTER := u_sector1.u_fifo.g_entry[0].stored[0]$$_DFF_P_
+
+test-gate-distance: cell-sessions tests/cases/moved_register.py
+	@rm -rf $(GATE_TEST_CELLS); mkdir -p $(GATE_TEST_CELLS)/gdr_top
+	@cp -r $(CELL_RUNS)/gdr_chain $(GATE_TEST_CELLS)/
+	@cp $(CELL_RUNS)/gdr_top/source.txt $(CELL_RUNS)/gdr_top/nets.tsv $(GATE_TEST_CELLS)/gdr_top/
+	@python3 tests/cases/moved_register.py $(CELL_RUNS)/gdr_top/instances.tsv $(GATE_TEST_CELLS)/gdr_top/instances.tsv \
+	  '$(GATE_TEST_REGISTER)' 1000
+	$(call expect_failure,moved_register,python3 scripts/check_gate_distance.py --cells $(GATE_TEST_CELLS) \
+	  $(GATE_DISTANCE_LIMITS) --report $(CHECKS_TESTS)/moved_register.txt,^FAIL gdr_top: 1 register of u_sector1\.u_fifo\.g_entry\[0\]\.u_gate\.u_cell over)
+	@sed '2s/\t[^\t]*$$//' $(CELL_RUNS)/gdr_top/instances.tsv > $(GATE_TEST_CELLS)/gdr_top/instances.tsv
+	$(call expect_failure,cut_cell_line,python3 scripts/check_gate_distance.py --cells $(GATE_TEST_CELLS) \
+	  $(GATE_DISTANCE_LIMITS) --report $(CHECKS_TESTS)/cut_cell_line.txt,^FAIL gdr_top: .*line 2: unparsed line)
+
 test-ir-sum: tests/cases/ir_sum_chain.json tests/cases/ir_sum_top.json
 	$(call expect_failure,ir_over_limit,python3 scripts/check_ir_sum.py --report-json gdr_chain=tests/cases/ir_sum_chain.json \
 	  --report-json gdr_top=tests/cases/ir_sum_top.json --report $(CHECKS_TESTS)/ir_over_limit.txt,^FAIL rail VPWR)
@@ -243,7 +272,7 @@ test-scan-capture: flat-inputs tests/cases/scan_capture_skipped.sed tests/cases/
 	  --work $(CHECKS_TESTS)/scan_enable_stuck,^FAIL [0-9]+ scan flops stay in shift in capture)
 
 TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
-                test-ir-sum test-scan-sim test-scan-mask test-scan-capture
+                test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture
 
 checks-tests:
 	@passed=0; failed=0; \
