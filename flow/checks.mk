@@ -23,10 +23,10 @@ LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 # The folder that holds both levels' builds, for the cell counts of another checkout's run
 CHECK_ROOT ?= build
 
-.PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers ir-sum scan-sim \
-        gate-distance checks test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit \
-        test-hold-buffers test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture checks-tests \
-        signoff signoff-layout signoff-judge
+.PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers hold-account \
+        hold-account-doc ir-sum scan-sim gate-distance checks test-flat-timing test-flat-clocks test-cell-kinds \
+        test-cell-units test-run-commit test-hold-buffers test-hold-account test-gate-distance test-ir-sum test-scan-sim \
+        test-scan-mask test-scan-capture checks-tests signoff signoff-layout signoff-judge
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -89,6 +89,47 @@ cell-kinds: cell-sessions
 hold-buffers:
 	python3 scripts/check_hold_buffers.py --chain-build $(CHECK_CHAIN_BUILD) --def gdr_top=build/$(CHECK_TOP)/final.def \
 	  --report $(CHECKS_BUILD)/hold_buffers.txt
+
+# Hold buffers of one release's top by the endpoint group they serve: its routed
+# top, sign-off, cell session and synthesized netlist, the partition's timing
+# views, the hold view that the tree stage wrote before hold repair, and the SRAM
+# (empty for release 1.2's). HOLD_RUN names the run that wrote the hold view, and
+# HOLD_BUILD_RUN the run that built and signed off the top.
+HOLD_RELEASE ?= 1.2
+HOLD_BUILD ?= $(CHECK_ROOT)/gdr_top
+HOLD_SIGNOFF ?= $(CHECK_ROOT)/signoff/gdr_top
+HOLD_CELLS ?= $(CELL_RUNS)
+HOLD_SYNTH ?= $(HOLD_BUILD)/synth.v
+HOLD_CHAIN_VIEWS ?= $(CHECK_ROOT)/gdr_chain/views
+HOLD_VIEW ?= build/views/hold_view_$(HOLD_RELEASE).tsv
+HOLD_SRAM ?=
+HOLD_OUT ?= build/hold_account/$(HOLD_RELEASE)
+HOLD_RUN ?= $(RUN)
+HOLD_BUILD_RUN ?=
+
+HOLD_ACCOUNT = PNR="$(PNR)" python3 scripts/hold_account.py account --release $(HOLD_RELEASE) \
+  --synth $(HOLD_SYNTH) --database $(HOLD_BUILD)/final.odb --signoff $(HOLD_SIGNOFF) \
+  --chain-views $(HOLD_CHAIN_VIEWS) --view $(HOLD_VIEW) --sram-name "$(HOLD_SRAM)"
+
+hold-account:
+	$(HOLD_ACCOUNT) --cells $(HOLD_CELLS) --work $(HOLD_OUT) --report $(HOLD_OUT)/hold_account.txt \
+	  --section $(HOLD_OUT)/section.rst --run $(HOLD_RUN) $(if $(HOLD_BUILD_RUN),--build-run $(HOLD_BUILD_RUN))
+
+# Each release of the document with its settings. Runs hold-view-1.2 and
+# hold-view-1.7 ran the tree stage again on run rc-8's builds.
+HOLD_RELEASES := 1.2 1.7
+HOLD_SETTINGS_1.2 = HOLD_BUILD=$(CHECK_ROOT)/gdr_top HOLD_SIGNOFF=$(CHECK_ROOT)/signoff/gdr_top \
+  HOLD_CELLS=$(CELL_RUNS) HOLD_CHAIN_VIEWS=$(CHECK_ROOT)/gdr_chain/views HOLD_SRAM= \
+  HOLD_RUN=hold-view-1.2 HOLD_BUILD_RUN=rc-8
+HOLD_SETTINGS_1.7 = HOLD_BUILD=$(CHECK_ROOT)/$(DEEP_TOP) HOLD_SIGNOFF=$(CHECK_ROOT)/signoff/$(DEEP_TOP) \
+  HOLD_CELLS=$(DEEP_CHECKS)/cells HOLD_CHAIN_VIEWS=$(CHECK_ROOT)/$(notdir $(SP_CHAIN_BUILD))/views \
+  HOLD_SRAM=$(DEEP_SRAM) HOLD_RUN=hold-view-1.7 HOLD_BUILD_RUN=rc-8
+
+hold-account-doc:
+	@$(foreach release,$(HOLD_RELEASES),$(MAKE) --no-print-directory hold-account HOLD_RELEASE=$(release) \
+	  $(HOLD_SETTINGS_$(release)) &&) true
+	python3 scripts/hold_account.py document --doc doc/hold_account.rst \
+	  $(foreach release,$(HOLD_RELEASES),--section build/hold_account/$(release)/section.rst)
 
 ir-sum:
 	python3 scripts/check_ir_sum.py --top $(CHECK_TOP) --chain $(CHECK_CHAIN) --chain-build $(CHECK_CHAIN_BUILD) \
@@ -223,6 +264,23 @@ test-gate-distance: cell-sessions tests/cases/moved_register.py
 	@sed '2s/\t[^\t]*$$//' $(CELL_RUNS)/gdr_top/instances.tsv > $(GATE_TEST_CELLS)/gdr_top/instances.tsv
 	$(call expect_failure,cut_cell_line,python3 scripts/check_gate_distance.py --cells $(GATE_TEST_CELLS) \
 	  $(GATE_DISTANCE_LIMITS) --report $(CHECKS_TESTS)/cut_cell_line.txt,^FAIL gdr_top: .*line 2: unparsed line)
+
+# The account of one release on a session output with the first buffer's row
+# removed, and on a cell session with a hold buffer that the database lacks
+HOLD_TEST := $(CHECKS_TESTS)/hold_account
+
+test-hold-account: hold-account
+	@rm -rf $(HOLD_TEST); mkdir -p $(HOLD_TEST)/missing_row $(HOLD_TEST)/phantom/cells/gdr_top
+	@cp -r $(HOLD_OUT)/*_ff_n40C_1v95 $(HOLD_OUT)/*_ss_100C_1v60 $(HOLD_TEST)/missing_row/
+	@sed 2d $(HOLD_OUT)/func_ff_n40C_1v95/paths.tsv > $(HOLD_TEST)/missing_row/func_ff_n40C_1v95/paths.tsv
+	$(call expect_failure,hold_missing_row,$(HOLD_ACCOUNT) --cells $(HOLD_CELLS) --sessions read \
+	  --work $(HOLD_TEST)/missing_row --report $(HOLD_TEST)/missing_row.txt,^FAIL func ff_n40C_1v95: .*no row for 1 hold buffer)
+	@awk -F'\t' -v OFS='\t' '{ print } !copied && $$1 ~ /^hold[0-9]+$$/ { $$1 = "hold99999999"; print; copied = 1 }' \
+	  $(HOLD_CELLS)/gdr_top/instances.tsv > $(HOLD_TEST)/phantom/cells/gdr_top/instances.tsv
+	@if cmp -s $(HOLD_CELLS)/gdr_top/instances.tsv $(HOLD_TEST)/phantom/cells/gdr_top/instances.tsv; then \
+	  echo "FAIL hold_phantom: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,hold_phantom,$(HOLD_ACCOUNT) --cells $(HOLD_TEST)/phantom/cells \
+	  --work $(HOLD_TEST)/phantom --report $(HOLD_TEST)/phantom.txt,^FAIL func ff_n40C_1v95: the session stopped: .*no instance hold99999999)
 
 test-ir-sum: tests/cases/ir_sum_chain.json tests/cases/ir_sum_top.json
 	$(call expect_failure,ir_over_limit,python3 scripts/check_ir_sum.py --report-json gdr_chain=tests/cases/ir_sum_chain.json \

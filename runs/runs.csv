@@ -158,3 +158,5 @@ deep-function-2,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"the same without gdr_co
 deep-function-3,2026-12-27,8abe54c+,gdr_top_deep,,,,,,,,"mutants drawn from the sector's units, the counters and the register file: 29 of 30 and 20 of 20 caught; survivor 20 (bit 31 of a saturating sum)"
 chain-deep-0,2026-12-27,8abe54c+,gdr_chain_deep,eco,4.940,0.000,0.076,0,0,207458,"release 1.5's partition at 75 MHz frozen against its own final DEF, then against a copy of it: frozen fails both times (the start is the final layout itself) and record has no row; every other check passes"
 ci-20,2026-12-27,c051487,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code and records: 29 passed, 0 failed, 1075 s alone"
+hold-view-1.2,2026-12-27,3cd1e2b,gdr_top,cts,,,-0.149,,,,"release 1.2's tree stage run again on rc-8's build (d87ed4f) with HOLD_VIEW set, so that it writes the hold slack that repair sees (build/views/hold_view_1.2.tsv): its hold report equals rc-8's (sha256 47fbfab8), 342 hold buffers at the stage; the figure is the worst hold slack in the view, fit2_data[21] in shift at ff"
+hold-view-1.7,2026-12-27,3cd1e2b,gdr_top_deep,cts,,,-1.915,,,,"release 1.7's tree stage run again on rc-8's build (d87ed4f) with HOLD_VIEW set (build/views/hold_view_1.7.tsv): its hold report equals rc-8's (sha256 5ab76789), 2,371 hold buffers at the stage; capture counts its port budgets from spare_15_flop_0/CLK, which capture does not clock; the figure is the worst hold slack in the view, fit2_data[31] in capture at ff"

@@ -181,6 +181,9 @@ def check(args):
     failures = []
     for item in args.limit or []:
         level, _, value = item.partition("=")
+        if level not in LEVELS:
+            failures.append(f"limit '{item}' names no level of {', '.join(LEVELS)}")
+            continue
         try:
             limits[level] = float(value)
         except ValueError:

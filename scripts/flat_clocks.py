@@ -311,7 +311,7 @@ def cell_lines(path):
 
 RUN_RECORD = os.path.join("runs", "runs.csv")
 # Files that a run writes itself, which do not count as changes to the tree it ran on
-RUN_OUTPUTS = ("doc/clock_report*.rst", "doc/cell_counts*.rst", "runs/signoff.csv")
+RUN_OUTPUTS = ("doc/clock_report*.rst", "doc/cell_counts*.rst", "doc/hold_account.rst", "runs/signoff.csv")
 
 
 def git(*arguments):
