@@ -33,7 +33,7 @@ test-releases-bad:
 	@rm -rf $(RELEASES_TEST)/failed_layout $(RELEASES_TEST)/failed_verdict; mkdir -p $(RELEASES_TEST)
 	@if $(call releases_stand_in,failed_layout,--fail lp-layout); then \
 	  echo "FAIL failed_layout: the run passed with a failed layout"; exit 1; fi
-	@for step in lp-judge sp-layout sp-judge mo-layout mo-judge deep-layout deep-judge; do \
+	@for step in lp-judge sp-layout sp-judge mo-layout mo-judge deep-layout deep-judge deep-r2-layout deep-r2-judge; do \
 	  grep -q "^\[releases\] $$step: FAILED, not run because" $(RELEASES_TEST)/failed_layout.log \
 	    && test ! -e $(RELEASES_TEST)/failed_layout/logs/$$step.log \
 	    || { echo "FAIL failed_layout: $$step ran, or its skip went unreported"; exit 1; }; \

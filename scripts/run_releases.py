@@ -23,7 +23,8 @@ from steps import Step, check_order, run_steps
 # top of release 1.4 and release 1.4's power read the partition's sign-off of
 # release 1.3, the grades' fill bench writes one folder for releases 1.3 to 1.5,
 # and release 1.6's levels check and flat timing read the partition's sign-off
-# of release 1.5.
+# of release 1.5. Release 1.8 lays out again on release 1.7's sources and
+# frozen against its routed top, and signs off on its partition's sign-off.
 RELEASES = [
     ("1.2", "signoff", [], [], ["gdr_chain", "gdr_top", "gdr_top_saturate"]),
     ("1.3", "grade", ["signoff"], [], ["gdr_chain_100", "gdr_top_100"]),
@@ -31,6 +32,7 @@ RELEASES = [
     ("1.5", "sp", ["signoff", "lp"], ["lp"], ["gdr_chain_100_sp", "gdr_top_100_sp"]),
     ("1.6", "mo", ["sp"], ["sp"], ["gdr_top_100_mo"]),
     ("1.7", "deep", ["signoff", "sp"], [], ["gdr_chain_deep", "gdr_top_deep"]),
+    ("1.8", "deep-r2", ["deep"], ["deep"], ["gdr_top_deep_r2"]),
 ]
 
 OUT = os.path.join("build", "releases")

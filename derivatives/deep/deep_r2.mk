@@ -50,15 +50,16 @@ deep-r2-layout:
 	-signoff run signoff/$(DEEP_R2_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(DEEP_R2_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(DEEP_R2_GRADE)
 
-# The top's sign-off, the derivative's tests, the project's checks with the
-# gated-register distance, the hold account and the spare report with the dry
-# run of release 1.6's mapping. The partition is release 1.7's, signed off as
-# gdr_chain_deep.
+# The top's sign-off, the project's checks with the gated-register distance,
+# the port-reference check's bad cases, and the spare report with the dry run
+# of release 1.6's mapping. The partition is release 1.7's, signed off as
+# gdr_chain_deep, and the function's tests are release 1.7's (make deep-tests),
+# since the sources are the same.
 deep-r2-judge:
 	@failed=""; \
 	signoff run signoff/$(DEEP_R2_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DEEP_R2_TOP) \
 	  || failed="$$failed $(DEEP_R2_TOP)"; \
-	$(MAKE) --no-print-directory deep-tests || failed="$$failed deep-tests"; \
+	$(MAKE) --no-print-directory deep-r2-port-reference-bad || failed="$$failed deep-r2-port-reference-bad"; \
 	$(MAKE) --no-print-directory deep-r2-checks || failed="$$failed deep-r2-checks"; \
 	$(MAKE) --no-print-directory deep-r2-spares deep-r2-map || failed="$$failed deep-r2-spares"; \
 	if [ -n "$$failed" ]; then echo "release 1.8 sign-off failed:$$failed"; exit 1; fi; \
