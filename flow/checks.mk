@@ -24,9 +24,10 @@ LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 CHECK_ROOT ?= build
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers hold-account \
-        hold-account-doc ir-sum scan-sim gate-distance checks test-flat-timing test-flat-clocks test-cell-kinds \
-        test-cell-units test-run-commit test-hold-buffers test-hold-account test-gate-distance test-ir-sum test-scan-sim \
-        test-scan-mask test-scan-capture checks-tests signoff signoff-layout signoff-judge
+        hold-account-doc ir-sum scan-sim gate-distance checks cited-reports test-flat-timing test-flat-clocks \
+        test-flat-sources test-cell-kinds test-cell-units test-run-commit test-hold-buffers test-hold-account \
+        test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture test-cited-reports checks-tests \
+        signoff signoff-layout signoff-judge
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -76,10 +77,16 @@ cell-sessions:
 # document is written only when its check passes.
 RUN ?= local
 
+# The clock report judges insertion and skew on sign-off's extraction of both levels.
+# TRIAL=1 marks a working run, whose report on its own extraction passes on the
+# limits alone and is written under build/ only.
+TRIAL ?=
+
 flat-clocks: flat-sessions cell-sessions
 	python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
 	  --report $(CHECKS_BUILD)/clock_report.txt --excerpt $(CHECKS_BUILD)/clock_report.rst \
-	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --title "Gustine-DR clock report$(CHECK_DOC_TITLE)"
+	  --doc doc/clock_report$(CHECK_DOC_SUFFIX).rst --run $(RUN) --title "Gustine-DR clock report$(CHECK_DOC_TITLE)" \
+	  $(if $(TRIAL),--trial)
 
 cell-kinds: cell-sessions
 	python3 scripts/cell_kinds.py --cells $(CELL_RUNS) --synth gdr_chain=$(CHECK_ROOT)/$(CHECK_CHAIN_BUILD)/synth.v \
@@ -149,6 +156,10 @@ gate-distance: cell-sessions
 	python3 scripts/check_gate_distance.py --cells $(CELL_RUNS) $(GATE_DISTANCE_LIMITS) \
 	  --report $(CHECKS_BUILD)/gate_distance.txt
 
+# Every clock report under doc/ must state sign-off's extraction for both levels
+cited-reports:
+	python3 scripts/check_cited_reports.py
+
 # Every check, each run even when one before it fails
 # A later release adds checks of its own in CHECK_MORE_TARGETS (gate-distance from release 1.8).
 CHECK_MORE_TARGETS ?=
@@ -181,6 +192,30 @@ test-flat-clocks: flat-inputs cell-sessions tests/cases/flat_late_clock.sdc
 	$(call expect_failure,late_clock,python3 scripts/flat_clocks.py --runs $(CHECKS_TESTS)/late_clock \
 	  --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) --report $(CHECKS_TESTS)/late_clock.txt \
 	  --excerpt $(CHECKS_TESTS)/late_clock.rst,^FAIL func ss_100C_1v60: insertion)
+
+# Flat inputs with the top's SPEF changed after its record, and with the top on own extraction,
+# judged and then as a trial, which must leave its document unwritten
+SOURCE_TEST := $(CHECKS_TESTS)/sources
+SOURCE_TEST_CLOCKS = python3 scripts/flat_clocks.py --runs $(FLAT_RUNS) --cells $(CELL_RUNS) --run $(RUN) \
+  --inputs $(SOURCE_TEST)/$(1) --report $(SOURCE_TEST)/$(1).txt --excerpt $(SOURCE_TEST)/$(1).rst
+
+test-flat-sources: flat-sessions cell-sessions
+	@rm -rf $(SOURCE_TEST); mkdir -p $(SOURCE_TEST)
+	@cp -r $(FLAT_INPUTS) $(SOURCE_TEST)/changed_spef
+	@echo "*D_NET added 0.0" >> $(SOURCE_TEST)/changed_spef/gdr_top/ss_100C_1v60.spef
+	$(call expect_failure,changed_spef,$(call SOURCE_TEST_CLOCKS,changed_spef),^FAIL parasitics of gdr_top: .* is not the SPEF)
+	@cp -r $(FLAT_INPUTS) $(SOURCE_TEST)/own_top
+	@sed -i '/^  "gdr_top": {/,/^  }/ s/"source": "[^"]*"/"source": "own"/' $(SOURCE_TEST)/own_top/sources.json
+	@grep -q '"source": "own"' $(SOURCE_TEST)/own_top/sources.json \
+	  || { echo "FAIL own_top: the edit changed nothing"; exit 1; }
+	$(call expect_failure,own_top,$(call SOURCE_TEST_CLOCKS,own_top),^FAIL func ss_100C_1v60: .* not judged: own extraction of .*gdr_top)
+	@log=$(CHECKS_TESTS)/own_top_trial.log; \
+	$(call SOURCE_TEST_CLOCKS,own_top) --trial --doc $(SOURCE_TEST)/own_top_doc.rst > $$log 2>&1; \
+	if grep -q "^FAIL .*not judged" $$log; then echo "FAIL own_top_trial: the trial was judged"; exit 1; \
+	elif test -e $(SOURCE_TEST)/own_top_doc.rst; then echo "FAIL own_top_trial: the trial wrote its document"; exit 1; \
+	elif ! grep -q "^Insertion and skew on own extraction of .*gdr_top are reported" $$log; then \
+	  echo "FAIL own_top_trial: the trial did not state its own extraction"; exit 1; \
+	else echo "ok   own_top_trial: $$(grep -m1 'left as it was' $$log)"; fi
 
 test-cell-kinds: tests/cases/stray_flop.tcl
 	$(call cell_session,gdr_chain,$(CHECKS_TESTS)/stray_flop/gdr_chain,tests/cases/stray_flop.tcl)
@@ -329,8 +364,26 @@ test-scan-capture: flat-inputs tests/cases/scan_capture_skipped.sed tests/cases/
 	  --chain-netlist $(FLAT_INPUTS)/gdr_chain/netlist.v --top-netlist $(STUCK_ENABLE_NETLIST) \
 	  --work $(CHECKS_TESTS)/scan_enable_stuck,^FAIL [0-9]+ scan flops stay in shift in capture)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
-                test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture
+# A clock report header on sign-off's extraction, and copies edited from it: $(call cited_case,NAME,EXPECTED)
+CITED_GOOD := tests/cases/clock_report_signoff.rst
+
+define cited_case
+	@sed -f tests/cases/$(1).sed $(CITED_GOOD) > $(CHECKS_TESTS)/clock_report_$(1).rst
+	@if cmp -s $(CITED_GOOD) $(CHECKS_TESTS)/clock_report_$(1).rst; then echo "FAIL $(1): the edit changed nothing"; exit 1; fi
+	$(call expect_failure,$(1),python3 scripts/check_cited_reports.py --doc $(CHECKS_TESTS)/clock_report_$(1).rst,$(2))
+endef
+
+test-cited-reports: $(CITED_GOOD) tests/cases/own_extraction.sed tests/cases/no_parasitics_source.sed
+	@mkdir -p $(CHECKS_TESTS)
+	@python3 scripts/check_cited_reports.py --doc $(CITED_GOOD) > $(CHECKS_TESTS)/cited_signoff.log 2>&1 \
+	  || { cat $(CHECKS_TESTS)/cited_signoff.log; echo "FAIL cited_signoff: the check failed on a good input"; exit 1; }
+	@echo "ok   cited_signoff: $$(tail -n 1 $(CHECKS_TESTS)/cited_signoff.log)"
+	$(call cited_case,own_extraction,^FAIL .*gdr_top rests on own extraction)
+	$(call cited_case,no_parasitics_source,^FAIL .*states no parasitics source)
+
+TEST_TARGETS := test-flat-timing test-flat-clocks test-flat-sources test-cell-kinds test-cell-units test-run-commit \
+                test-hold-buffers test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture \
+                test-cited-reports
 
 checks-tests:
 	@passed=0; failed=0; \

@@ -10,6 +10,8 @@ import subprocess
 import sys
 import textwrap
 
+from flat_inputs import LEVELS, sha256, statement
+
 MODES = ("func", "shift", "capture")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 PARTITIONS = ("u_chain0", "u_chain1", "u_chain2", "u_chain3")
@@ -20,6 +22,8 @@ ENDS = ("latest", "earliest")
 CORE_CLOCKS = {"core_clk", "reg_clk"}
 MAX_INSERTION_NS = 6.0
 MAX_SKEW_NS = 0.7
+# The sentence that introduces each level's parasitics in the documents
+SOURCE_INTRO = "The timing reads each level's parasitics from this source:"
 
 # Clock roles from the cell sessions, and the stage each one is reported as
 STAGES = {"root": "root", "trunk": "trunk", "padding": "padding", "tap": "tap", "tree": "leaf tree",
@@ -309,6 +313,17 @@ def cell_lines(path):
     return lines
 
 
+def parasitics_source(inputs, level, entry):
+    """The statement of a level's parasitics, once the SPEFs in the inputs are the ones recorded."""
+    for corner, digest in entry["spef_sha256"].items():
+        path = os.path.join(inputs, level, corner + ".spef")
+        if sha256(path) != digest:
+            raise ValueError(f"{path} is not the SPEF that the flat inputs recorded ({digest[:12]})")
+    if set(entry["spef_sha256"]) != set(CORNERS):
+        raise ValueError(f"the flat inputs record SPEFs at {', '.join(sorted(entry['spef_sha256']))}")
+    return statement(entry)
+
+
 RUN_RECORD = os.path.join("runs", "runs.csv")
 # Files that a run writes itself, which do not count as changes to the tree it ran on
 RUN_OUTPUTS = ("doc/clock_report*.rst", "doc/cell_counts*.rst", "doc/hold_account.rst", "runs/signoff.csv")
@@ -376,6 +391,8 @@ def main():
     parser.add_argument("--run", default="local",
                         help="name of the run: its commit is the run record's, or HEAD of a tree without changes")
     parser.add_argument("--title", default="Gustine-DR clock report", help="the document's title")
+    parser.add_argument("--trial", action="store_true",
+                        help="a working run: own extraction is reported without failing, and --doc is not written")
     args = parser.parse_args()
 
     failures = []
@@ -415,6 +432,16 @@ def main():
         sources = {}
         stages = "unknown"
 
+    # State where each level's parasitics came from
+    parasitics = {}
+    for level in LEVELS:
+        try:
+            parasitics[level] = parasitics_source(args.inputs, level, sources[level])
+        except (OSError, ValueError, KeyError) as error:
+            failures.append(f"parasitics of {level}: {error}")
+            parasitics[level] = "unknown"
+    own = [level for level in LEVELS if sources.get(level, {}).get("source") == "own"]
+
     # Read the clock cells of the databases that the flat inputs came from
     levels = {}
     for level in ("gdr_top", "gdr_chain"):
@@ -430,7 +457,11 @@ def main():
             failures.append(f"cells {level}: {error}")
 
     say(f"Flat clock arrival from the clk port, late rising edge, in ns ({stages})")
-    say(f"Run {args.run} at commit {commit or 'unknown'}")
+    say(f"Run {args.run} at commit {commit or 'unknown'}" + (", a trial" if args.trial else ""))
+    for level in LEVELS:
+        say(f"Parasitics of {level}: {parasitics[level]}")
+    if own and args.trial:
+        say(f"Insertion and skew on own extraction of {' and '.join(own)} are reported, not judged, in a trial")
 
     for (mode, corner), rows in sessions.items():
         groups = {name: [] for name in GROUPS}
@@ -521,6 +552,16 @@ def main():
                 for line in cell_lines(path):
                     say(line)
 
+    # The plan's targets are judged on sign-off's extraction only
+    if own and not args.trial:
+        judged = [(corner, insertion, skew) for (mode, corner), (_, insertion, skew) in results.items()
+                  if mode == "func"]
+        for corner, insertion, skew in judged:
+            failures.append(f"func {corner}: insertion {insertion:.3f} ns and skew {skew:.3f} ns not judged: "
+                            f"own extraction of {' and '.join(own)}")
+        if not judged:
+            failures.append(f"insertion and skew not judged: own extraction of {' and '.join(own)}")
+
     # Compare every sink's arrival in capture with functional mode
     changes = {}
     for corner in CORNERS:
@@ -542,14 +583,22 @@ def main():
     say("the wire into each of its cells. Wire is the routed length of the nets that its cells drive.")
     for failure in failures:
         say(f"FAIL {failure}")
-    say("flat clocks: " + ("FAIL" if failures else "PASS"))
+    if failures:
+        say("flat clocks: FAIL")
+    elif own:
+        say("flat clocks: PASS (a trial, not judged on own extraction)")
+    else:
+        say("flat clocks: PASS" + (" (a trial)" if args.trial else ""))
 
     os.makedirs(os.path.dirname(args.report), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    text = document(results, breakdowns, changes, stages, failures, args.run, commit or "unknown", args.title)
+    text = document(results, breakdowns, changes, stages, failures, args.run, commit or "unknown", args.title,
+                    parasitics, own, args.trial)
     write(args.excerpt, text)
-    if args.doc and not failures:
+    if args.doc and args.trial:
+        print(f"flat clocks: {args.doc} left as it was, because this is a trial run")
+    elif args.doc and not failures:
         write(args.doc, text)
     elif args.doc:
         print(f"flat clocks: {args.doc} left as it was, because the check failed")
@@ -584,16 +633,34 @@ def paragraph(text):
     return textwrap.wrap(text, width=96) + [""]
 
 
-def document(results, breakdowns, changes, stages, failures, run, commit, title):
-    text = [f".. Generated by scripts/flat_clocks.py (make flat-clocks) from run {run} at commit {commit}.", "",
-            title, "=" * len(title), ""]
+def source_items(parasitics):
+    """The document's list of each level's parasitics, one item a level."""
+    lines = []
+    for level, text in parasitics.items():
+        lines += textwrap.wrap(f"* ``{level}``: {text}.", width=96, subsequent_indent="  ", break_on_hyphens=False,
+                               break_long_words=False)
+    return lines + [""]
+
+
+def document(results, breakdowns, changes, stages, failures, run, commit, title, parasitics, own, trial):
+    trial_note = ", a trial" if trial else ""
+    text = [f".. Generated by scripts/flat_clocks.py (make flat-clocks) from run {run} at commit {commit}{trial_note}.",
+            "", title, "=" * len(title), ""]
     text += paragraph("The core clock enters at ``clk`` and reaches every flop and SRAM clock pin through the "
                       "top's trunk and each partition's own tree. The figures below are flat arrival times of the "
                       f"late rising edge, measured from ``clk`` in functional mode ({stages}).")
-    verdict = "This run meets both limits at every corner." if not failures else \
-        "This run fails the check, for the reasons listed at the end."
+    text += [SOURCE_INTRO, ""] + source_items(parasitics)
+    if failures:
+        verdict = "This run fails the check, for the reasons listed at the end."
+    elif own:
+        verdict = (f"This trial run meets both limits at every corner. Its figures rest on the report's own "
+                   f"extraction of {' and '.join(own)}, so they are not judged against the plan's targets.")
+    elif trial:
+        verdict = "This trial run meets both limits at every corner."
+    else:
+        verdict = "This run meets both limits at every corner."
     text += paragraph(f"Insertion must be at most {MAX_INSERTION_NS} ns and the skew over all sinks at most "
-                      f"{MAX_SKEW_NS} ns. {verdict}")
+                      f"{MAX_SKEW_NS} ns, on sign-off's extraction of both levels. {verdict}")
     summary = [[corner, f"{results[mode, corner][1]:.3f}", f"{results[mode, corner][2]:.3f}"]
                for mode, corner in results if mode == "func"]
     if summary:

@@ -4,7 +4,7 @@ set level $::env(FLAT_LEVEL)
 set database $::env(FLAT_DB)
 set out_dir $::env(FLAT_OUT)
 set routed [expr {$::env(FLAT_STAGE) eq "routed"}]
-set spef_rules {ss_100C_1v60 max ff_n40C_1v95 min}
+set spef_rules $::env(FLAT_RULES)
 file mkdir $out_dir
 
 # Read the database, which holds its own LEF

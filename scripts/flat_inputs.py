@@ -13,6 +13,8 @@ import sys
 
 LEVELS = ("gdr_chain", "gdr_top")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
+# The kit's extraction rules of each corner, for the parasitics extracted here
+CORNER_RULES = {"ss_100C_1v60": "max", "ff_n40C_1v95": "min"}
 
 
 def sha256(path):
@@ -42,6 +44,21 @@ def signoff_runs(name, def_path, def_sha):
     return [folder for _, folder in sorted(found, reverse=True)]
 
 
+def rules_file(corner):
+    return f"rules.openrcx.sky130A.{CORNER_RULES[corner]}.calibre"
+
+
+def statement(entry):
+    """The parasitics' source of one level, as the reports state it."""
+    def_sha = entry["def_sha256"][:12]
+    if entry["source"] == "sign-off":
+        spefs = " and ".join(f"{entry['spef_sha256'][corner][:12]} at {corner}" for corner in CORNERS)
+        return f"sign-off extraction of {entry['folder']}, SPEF sha256 {spefs}, for the DEF with sha256 {def_sha}"
+    rules = " and ".join(f"{rules_file(corner)} at {corner}" for corner in CORNERS)
+    estimate = "placement estimate, " if entry["stage"] == "placed" else ""
+    return f"own extraction ({estimate}rules {rules}) of {entry['database']}, for the DEF with sha256 {def_sha}"
+
+
 def copy(source, target):
     if os.path.lexists(target):
         os.remove(target)
@@ -66,9 +83,12 @@ def prepare(level, build, signoff_name, out_dir, pnr):
     if runs:
         folder = runs[0]
         copy(os.path.join(folder, "layout", "final.v"), os.path.join(level_dir, "netlist.v"))
+        entry.update(source="sign-off", folder=folder, spef_sha256={})
         for corner in CORNERS:
-            copy(os.path.join(folder, "parasitics", corner + ".spef"), os.path.join(level_dir, corner + ".spef"))
-        entry["parasitics"] = f"sign-off's extraction in {folder}"
+            target = os.path.join(level_dir, corner + ".spef")
+            copy(os.path.join(folder, "parasitics", corner + ".spef"), target)
+            entry["spef_sha256"][corner] = sha256(target)
+        entry["parasitics"] = statement(entry)
         print(f"flat_inputs: {level} {stage}, parasitics and netlist from {folder}")
         return entry
 
@@ -77,15 +97,19 @@ def prepare(level, build, signoff_name, out_dir, pnr):
         if os.path.lexists(os.path.join(level_dir, name)):
             os.remove(os.path.join(level_dir, name))
     log = os.path.join(level_dir, "extract.log")
-    environment = dict(os.environ, FLAT_LEVEL=level, FLAT_DB=database, FLAT_OUT=level_dir, FLAT_STAGE=stage)
+    environment = dict(os.environ, FLAT_LEVEL=level, FLAT_DB=database, FLAT_OUT=level_dir, FLAT_STAGE=stage,
+                       FLAT_RULES=" ".join(f"{corner} {CORNER_RULES[corner]}" for corner in CORNERS))
     print(f"flat_inputs: {level} {stage}, writing the netlist and parasitics from {database}")
     command = shlex.split(pnr) + ["-log", log, "scripts/flat_extract.tcl"]
     if subprocess.run(command, env=environment, stdout=subprocess.DEVNULL).returncode != 0:
         sys.exit(f"flat_inputs: FAIL {level}: extraction stopped, see {log}")
-    if stage == "routed":
-        entry["parasitics"] = "extracted here with the kit's calibre rules (max for ss, min for ff)"
-    else:
-        entry["parasitics"] = "estimated from the placement with the kit's calibre rules (max for ss, min for ff)"
+    entry.update(source="own", rules={corner: rules_file(corner) for corner in CORNERS}, spef_sha256={})
+    for corner in CORNERS:
+        target = os.path.join(level_dir, corner + ".spef")
+        if not os.path.isfile(target):
+            sys.exit(f"flat_inputs: FAIL {level}: the extraction wrote no {corner}.spef, see {log}")
+        entry["spef_sha256"][corner] = sha256(target)
+    entry["parasitics"] = statement(entry)
     return entry
 
 

@@ -85,6 +85,14 @@ tests and function checks of every release, four steps at a time
 - `make deep-tests`, `deep-signoff` and `deep-handoff` run release 1.7's tests, build and sign off its top on release 1.5's partition, and package its views.
 - `make handoff`, `grade-handoff`, `lp-handoff` and `mo-handoff` package views in `build/handoff/` and check them.
 
+The flat clock report judges insertion and skew on sign-off's parasitics of
+both levels, and each report states the source of every level's parasitics.
+Where a level has no sign-off run on its DEF, the report extracts the level
+itself, and its figures are then not judged. On a working checkout you can run
+`make flat-clocks TRIAL=1`, which reports them under `build/` and leaves the
+clock report in `doc/` as it is. `make cited-reports` fails unless every clock
+report under `doc/` states sign-off's extraction for both levels.
+
 The tools' README lists every step's target.
 
 ## Closed and open
