@@ -375,3 +375,100 @@ run record *Release 1.7: the deep-buffer derivative*.
    The routed top of release 1.7, run ``deep-11`` (823c0ce with the ECO fix of
    d87ed4f; final DEF 22b7cf44, which run ``rc-8`` rebuilt at d87ed4f), drawn
    by ``make deep-picture``, spare clusters in yellow.
+
+Release 1.8: the deep-buffer top laid out again
+-----------------------------------------------
+
+Release 1.8 (``make deep-r2-signoff``) is release 1.7's function, sources,
+partition, outline, pins, trunk and spare plan, laid out again with
+``flow/gdr_top/deep_r2.tcl`` on top of release 1.7's settings. It drops into
+release 1.7's place in the chip.
+
+Port budgets at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC counts every core-clock port budget from the register nearest the
+mean clock arrival, which its helper picks among the registers that any
+loaded scene clocks. In release 1.7's tree stage, shift was loaded first, and
+capture's budgets then counted from a spare flop that only shift clocks
+(``spare_15_flop_0``). Capture's ports were timed from the ideal clock edge,
+and hold repair padded each fitter input by about the whole insertion at ff.
+The tree stage and the ECO round now read capture's constraints before
+shift's, and ``check_port_references`` stops the stage where a mode's budgets
+count from no register or from one that the mode's clock does not reach
+(``make deep-r2-port-reference-bad`` shows both failures). The tree stage
+writes the hold slack that its repair sees into ``reports/cts_hold_view.tsv``,
+which the hold account reads.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are dealt again on the first placement and stitched again on the
+final placement, after the spares: the flops after each chain's start (the
+partition's scan output, or chain 0's register-clock run and lockup latch) go
+from west to east into eight slices of equal length, each chain takes the
+slice that suits its start and port best, and each slice is ordered nearest
+next and then shortened by reversing segments. Synchronizer pairs and each
+spare cluster's flops stay together. The placement thus sees no tail link of
+a nearest-next order, which pulled a FIFO register 840 um from its gate in
+release 1.7. The cap on a link between two flops, 1,000 um, is the one link
+that a chain can't avoid: from the band up a stacked SRAM column to the read
+data registers at its top, two SRAMs of 416.54 um and the 60 um corridor
+between them (893 um), with 100 um for the offset along the band.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The plan's targets at ss are 4.5 ns of insertion and 0.4 ns of skew. The
+partition path sets the floor, since the partition's own tree is frozen. The
+table gives release 1.7's stage delays at ss (run ``rc-8``) and the budget that
+release 1.8 is laid out to. Every sink group is padded up to the partitions'
+arrival, so the padding column is what each group may take.
+
+=======================  ===============  ==================================  ==========
+Sink group               Stage            Release 1.7 (latest path, ns)       Budget (ns)
+=======================  ===============  ==================================  ==========
+Partitions               root             0.649                               0.65
+                         trunk            0.877                               0.88
+                         padding          1.539                               0.35
+                         tap              0.221                               0.22
+                         partition tree   1.805                               1.81
+                         total            5.092                               3.91
+Top flops, gated         root, trunk      1.654                               1.65
+                         padding          2.127                               0.80
+                         tap              0.243                               0.24
+                         leaf tree        0.702                               0.70
+                         gate             0.425                               0.43
+                         total            5.151                               3.82
+Register clock flops     root, trunk      1.474                               1.50
+                         padding          2.037                               0.40
+                         tap              0.258                               0.26
+                         register branch  0.984                               1.00
+                         leaf tree        0.295                               0.30
+                         total            5.048                               3.46
+SRAM clk0                root, trunk      2.757 (feed repeaters included)     2.76
+                         padding          1.837                               0.80
+                         tap, leaf        0.446                               0.45
+                         total            5.040                               4.01
+=======================  ===============  ==================================  ==========
+
+The budget puts every group within 0.45 ns of 3.91 ns, so a trim to the
+partitions' arrival leaves the insertion near 4.0 ns and the skew under the
+0.4 ns target. A gated branch that comes out later than the partitions sets
+the padding of every other group, as release 1.7's FIFO branch did (5.345 ns
+at the tree stage).
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+``make deep-r2-checks`` holds each gated register within a distance of its
+gate (``check_gate_distance.py``, Manhattan between cell centres). A register
+lies within one leaf span (100 um) of its leaf buffer, and the gate sits in
+the middle of its leaves, within another span of each, so an ordinary gate
+reaches its registers within 200 um. At ss, ``sdlclkp_4`` drives about 3.3
+kOhm, and the clock wire on met3 and met4 has 0.19 fF a um with the max
+rules, so each um of wire on the gate's output adds about 0.62 ps, and the
+balance tolerance of 0.08 ns allows about 128 um more. That gives 330 um,
+raised to 350 um at the top because the spare gates' leaves span 300 um. In
+the partition a stage gate sits in the middle of its stage box, half the
+partition's 384 um width from its edge, so its limit is 192 + 128 = 320 um.
