@@ -124,13 +124,21 @@ hold-account:
 
 # Each release of the document with its settings. Runs hold-view-1.2 and
 # hold-view-1.7 ran the tree stage again on run rc-8's builds.
-HOLD_RELEASES := 1.2 1.7
+HOLD_RELEASES := 1.2 1.7 1.8
 HOLD_SETTINGS_1.2 = HOLD_BUILD=$(CHECK_ROOT)/gdr_top HOLD_SIGNOFF=$(CHECK_ROOT)/signoff/gdr_top \
   HOLD_CELLS=$(CELL_RUNS) HOLD_CHAIN_VIEWS=$(CHECK_ROOT)/gdr_chain/views HOLD_SRAM= \
   HOLD_RUN=hold-view-1.2 HOLD_BUILD_RUN=rc-8
 HOLD_SETTINGS_1.7 = HOLD_BUILD=$(CHECK_ROOT)/$(DEEP_TOP) HOLD_SIGNOFF=$(CHECK_ROOT)/signoff/$(DEEP_TOP) \
   HOLD_CELLS=$(DEEP_CHECKS)/cells HOLD_CHAIN_VIEWS=$(CHECK_ROOT)/$(notdir $(SP_CHAIN_BUILD))/views \
   HOLD_SRAM=$(DEEP_SRAM) HOLD_RUN=hold-view-1.7 HOLD_BUILD_RUN=rc-8
+# Release 1.8's tree stage writes its hold view itself. HOLD_ROOT_1.8 is the build
+# folder of the run that laid it out and signed it off, and HOLD_RUN_1.8 that run.
+HOLD_ROOT_1.8 ?= build
+HOLD_RUN_1.8 ?= $(RUN)
+HOLD_SETTINGS_1.8 = HOLD_BUILD=$(HOLD_ROOT_1.8)/$(DEEP_R2_TOP) HOLD_SIGNOFF=$(HOLD_ROOT_1.8)/signoff/$(DEEP_R2_TOP) \
+  HOLD_CELLS=$(HOLD_ROOT_1.8)/$(notdir $(DEEP_R2_CHECKS))/cells \
+  HOLD_CHAIN_VIEWS=$(HOLD_ROOT_1.8)/$(notdir $(SP_CHAIN_BUILD))/views HOLD_SRAM=$(DEEP_SRAM) \
+  HOLD_VIEW=$(HOLD_ROOT_1.8)/$(DEEP_R2_TOP)/reports/cts_hold_view.tsv HOLD_RUN=$(HOLD_RUN_1.8) HOLD_BUILD_RUN=
 
 hold-account-doc:
 	@$(foreach release,$(HOLD_RELEASES),$(MAKE) --no-print-directory hold-account HOLD_RELEASE=$(release) \

@@ -50,8 +50,9 @@ deep-r2-layout:
 	-signoff run signoff/$(DEEP_R2_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(DEEP_R2_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(DEEP_R2_GRADE)
 
-# The top's sign-off, the project's checks with the gated-register distance,
-# the port-reference check's bad cases, and the spare report with the dry run
+# The top's sign-off, the port-reference check's bad cases, the project's
+# checks with the gated-register distance, the hold account on the checks'
+# cell sessions, and the spare report with the dry run
 # of release 1.6's mapping. The partition is release 1.7's, signed off as
 # gdr_chain_deep, and the function's tests are release 1.7's (make deep-tests),
 # since the sources are the same.
@@ -61,6 +62,7 @@ deep-r2-judge:
 	  || failed="$$failed $(DEEP_R2_TOP)"; \
 	$(MAKE) --no-print-directory deep-r2-port-reference-bad || failed="$$failed deep-r2-port-reference-bad"; \
 	$(MAKE) --no-print-directory deep-r2-checks || failed="$$failed deep-r2-checks"; \
+	$(MAKE) --no-print-directory deep-r2-hold-account || failed="$$failed deep-r2-hold-account"; \
 	$(MAKE) --no-print-directory deep-r2-spares deep-r2-map || failed="$$failed deep-r2-spares"; \
 	if [ -n "$$failed" ]; then echo "release 1.8 sign-off failed:$$failed"; exit 1; fi; \
 	echo "release 1.8 sign-off passed"
@@ -115,3 +117,9 @@ deep-r2-port-reference-bad:
 	    echo "FAIL port_reference_$$name: failed, but not on the reference"; tail -n 5 $(DEEP_R2_TOP_BUILD)/tests/reference_$$name.log; exit 1; \
 	  fi; \
 	done
+
+# The top's hold buffers by the endpoint group that they serve, on this
+# build's layout, sign-off and cell sessions
+.PHONY: deep-r2-hold-account
+deep-r2-hold-account:
+	@$(MAKE) --no-print-directory hold-account HOLD_RELEASE=1.8 $(HOLD_SETTINGS_1.8)
