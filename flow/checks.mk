@@ -25,9 +25,9 @@ CHECK_ROOT ?= build
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers hold-account \
         hold-account-doc ir-sum scan-sim gate-distance checks cited-reports test-flat-timing test-flat-clocks \
-        test-flat-sources test-cell-kinds test-cell-units test-run-commit test-hold-buffers test-hold-account \
-        test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture test-cited-reports checks-tests \
-        signoff signoff-layout signoff-judge
+        test-flat-sources test-clock-slew test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
+        test-hold-account test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture \
+        test-cited-reports checks-tests signoff signoff-layout signoff-judge
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -225,6 +225,28 @@ test-flat-sources: flat-sessions cell-sessions
 	  echo "FAIL own_top_trial: the trial did not state its own extraction"; exit 1; \
 	else echo "ok   own_top_trial: $$(grep -m1 'left as it was' $$log)"; fi
 
+# Copies of the flat sessions with one clock-gate pin's slew raised to 0.9 ns, then
+# with one session's slews cut short on a line, emptied and removed
+SLEW_TEST := $(CHECKS_TESTS)/clock_slew
+SLEW_TEST_SESSION := func_ss_100C_1v60
+SLEW_TEST_FILE := $(SLEW_TEST)/$(SLEW_TEST_SESSION)/clock_slews.tsv
+SLEW_TEST_CLOCKS = python3 scripts/flat_clocks.py --runs $(SLEW_TEST) --inputs $(FLAT_INPUTS) --cells $(CELL_RUNS) \
+  --report $(CHECKS_TESTS)/$(1).txt --excerpt $(CHECKS_TESTS)/$(1).rst
+
+test-clock-slew: flat-sessions cell-sessions tests/cases/clock_slew_over_limit.sed
+	@rm -rf $(SLEW_TEST); mkdir -p $(SLEW_TEST)
+	@cp -r $(FLAT_RUNS)/. $(SLEW_TEST)/
+	@sed -f tests/cases/clock_slew_over_limit.sed $(FLAT_RUNS)/$(SLEW_TEST_SESSION)/clock_slews.tsv > $(SLEW_TEST_FILE)
+	@if cmp -s $(FLAT_RUNS)/$(SLEW_TEST_SESSION)/clock_slews.tsv $(SLEW_TEST_FILE); then \
+	  echo "FAIL clock_slew_over_limit: the edit changed nothing"; exit 1; fi
+	$(call expect_failure,clock_slew_over_limit,$(call SLEW_TEST_CLOCKS,clock_slew_over_limit),^FAIL func ss_100C_1v60: clock-path slew 0\.900 ns at .* \(1 pin over\))
+	@sed '2s/\t[^\t]*$$//' $(FLAT_RUNS)/$(SLEW_TEST_SESSION)/clock_slews.tsv > $(SLEW_TEST_FILE)
+	$(call expect_failure,clock_slew_cut_line,$(call SLEW_TEST_CLOCKS,clock_slew_cut_line),^FAIL func ss_100C_1v60: .*line 2: unparsed line)
+	@: > $(SLEW_TEST_FILE)
+	$(call expect_failure,clock_slew_empty,$(call SLEW_TEST_CLOCKS,clock_slew_empty),^FAIL func ss_100C_1v60: .*clock_slews\.tsv is empty)
+	@rm $(SLEW_TEST_FILE)
+	$(call expect_failure,clock_slew_missing,$(call SLEW_TEST_CLOCKS,clock_slew_missing),^FAIL func ss_100C_1v60: clock slews can't be read)
+
 test-cell-kinds: tests/cases/stray_flop.tcl
 	$(call cell_session,gdr_chain,$(CHECKS_TESTS)/stray_flop/gdr_chain,tests/cases/stray_flop.tcl)
 	$(call cell_session,gdr_top,$(CHECKS_TESTS)/stray_flop/gdr_top)
@@ -389,9 +411,9 @@ test-cited-reports: $(CITED_GOOD) tests/cases/own_extraction.sed tests/cases/no_
 	$(call cited_case,own_extraction,^FAIL .*gdr_top rests on own extraction)
 	$(call cited_case,no_parasitics_source,^FAIL .*states no parasitics source)
 
-TEST_TARGETS := test-flat-timing test-flat-clocks test-flat-sources test-cell-kinds test-cell-units test-run-commit \
-                test-hold-buffers test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture \
-                test-cited-reports
+TEST_TARGETS := test-flat-timing test-flat-clocks test-flat-sources test-clock-slew test-cell-kinds test-cell-units \
+                test-run-commit test-hold-buffers test-gate-distance test-ir-sum test-scan-sim test-scan-mask \
+                test-scan-capture test-cited-reports
 
 checks-tests:
 	@passed=0; failed=0; \

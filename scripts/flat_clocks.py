@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import math
 import os
 import re
 import subprocess
@@ -22,6 +23,8 @@ ENDS = ("latest", "earliest")
 CORE_CLOCKS = {"core_clk", "reg_clk"}
 MAX_INSERTION_NS = 6.0
 MAX_SKEW_NS = 0.7
+# The design's max transition in the top's constraints, which sets no other limit on the clock pins
+MAX_CLOCK_SLEW_NS = 0.75
 # The sentence that introduces each level's parasitics in the documents
 SOURCE_INTRO = "The timing reads each level's parasitics from this source:"
 
@@ -41,6 +44,12 @@ DRIVER = re.compile(rf"^\s*(\d+)\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\
 LOAD = re.compile(rf"^\s+{NUMBER}\s+{NUMBER}\s+{NUMBER} ([\^v]) (\S+) \((\S+)\)$")
 NET = re.compile(r"^\s+(\S+) \(net\)$")
 SPARE_FLOP = re.compile(r"^(u_chain\d+/)?spare_\d+_flop_\d+/CLK$")
+# Pins behind a spare clock gate: its output, its leaf buffers and its flops
+SPARE_CLOCK_PIN = re.compile(r"^(u_chain\d+/)?spare_(\d+_flop_\d+/CLK|clock_\d+/GCLK|clock_\d+_\w+/[AX])$")
+
+# Columns of a session's clock_slews.tsv, and the kinds of pin on the clock network
+SLEW_COLUMNS = ["pin", "cell", "kind", "clocks", "edge", "slew_ns"]
+SLEW_KINDS = ("port", "buffer", "inverter", "delay", "gate", "flop", "latch", "macro", "other")
 
 
 def read_arrivals(path):
@@ -51,6 +60,79 @@ def read_arrivals(path):
     for row in rows:
         if None in row.values() or len(row) != 5:
             raise ValueError(f"{path}: unparsed line for {row.get('pin')}")
+    return rows
+
+
+def read_slews(path):
+    """[(pin, slew)] of a session's clock network, the slew None where the pin carries no clock."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    if not lines:
+        raise ValueError(f"{path} is empty")
+    if lines[0].split("\t") != SLEW_COLUMNS:
+        raise ValueError(f"{path}: line 1: unparsed heading")
+    pins = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(SLEW_COLUMNS) or fields[2] not in SLEW_KINDS:
+            raise ValueError(f"{path}: line {number}: unparsed line")
+        pin, _, _, clocks, edge, slew = fields
+        if (clocks, edge, slew) == ("-", "-", "-"):
+            pins.append((pin, None))
+            continue
+        try:
+            value = float(slew)
+        except ValueError:
+            value = math.nan
+        if clocks == "-" or edge not in ("rise", "fall") or not math.isfinite(value) or value < 0:
+            raise ValueError(f"{path}: line {number}: unparsed line")
+        pins.append((pin, value))
+    if not pins:
+        raise ValueError(f"{path}: no clock-network pins")
+    return pins
+
+
+def judge_slews(path, sinks, where, failures):
+    """(pins, worst pin, its slew, pins left out) of one session, with a failure for each fault."""
+    try:
+        pins = read_slews(path)
+    except OSError as error:
+        failures.append(f"{where}: clock slews can't be read: {error.strerror} ({path})")
+        return None
+    except ValueError as error:
+        failures.append(f"{where}: {error}")
+        return None
+
+    # Every sink of the session must be on the walked network
+    walked = {pin for pin, _ in pins}
+    missed = [pin for pin in sinks if pin not in walked]
+    if missed:
+        failures.append(f"{where}: {len(missed)} clock sinks are not on the walked clock network, first {missed[0]}")
+    unclocked = [pin for pin, slew in pins if slew is None]
+    strays = [pin for pin in unclocked if not SPARE_CLOCK_PIN.match(pin)]
+    if strays:
+        failures.append(f"{where}: {len(strays)} clock-network pins carry no clock, first {strays[0]}")
+    clocked = [(slew, pin) for pin, slew in pins if slew is not None]
+    if not clocked:
+        failures.append(f"{where}: no clock-network pin carries a clock in {path}")
+        return None
+    slew, pin = max(clocked)
+    over = sum(value > MAX_CLOCK_SLEW_NS for value, _ in clocked)
+    if over:
+        failures.append(f"{where}: clock-path slew {slew:.3f} ns at {pin} over {MAX_CLOCK_SLEW_NS} ns "
+                        f"({over} pin{'' if over == 1 else 's'} over)")
+    return len(clocked), pin, slew, len(unclocked)
+
+
+def slew_rows(slews, mark=""):
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) in slews:
+                pins, pin, slew, _ = slews[mode, corner]
+                rows.append([mode, corner, pins, f"{mark}{pin}{mark}", f"{slew:.3f}", MAX_CLOCK_SLEW_NS])
+            else:
+                rows.append([mode, corner, "-", "-", "-", MAX_CLOCK_SLEW_NS])
     return rows
 
 
@@ -577,6 +659,23 @@ def main():
         say()
         say(f"capture against func at {corner}: largest change {after[pin] - before[pin]:+.3f} ns at {pin}")
 
+    # Judge the slew at every pin of each session's clock network
+    slews = {}
+    say()
+    say(f"Clock-path slew, the worse of rise and fall at each clock-network pin, against {MAX_CLOCK_SLEW_NS} ns")
+    for mode in MODES:
+        for corner in CORNERS:
+            sinks = [row["pin"] for row in sessions.get((mode, corner), [])]
+            path = os.path.join(args.runs, f"{mode}_{corner}", "clock_slews.tsv")
+            result = judge_slews(path, sinks, f"{mode} {corner}", failures)
+            if result is None:
+                continue
+            slews[mode, corner] = result
+            if result[3]:
+                say(f"{result[3]} pins behind spare gates have no clock in {mode} at {corner} and are left out")
+    for line in table(slew_rows(slews), ["Mode", "Corner", "Pins", "Worst pin", "Slew (ns)", "Limit (ns)"]):
+        say(line)
+
     say()
     say("Skew counts every flop and macro clock pin of the core tree, the gated reg_clk branch included.")
     say("A stage's delay runs from the end of the stage before it to its own last output, so it holds")
@@ -593,7 +692,7 @@ def main():
     os.makedirs(os.path.dirname(args.report), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    text = document(results, breakdowns, changes, stages, failures, args.run, commit or "unknown", args.title,
+    text = document(results, breakdowns, changes, slews, stages, failures, args.run, commit or "unknown", args.title,
                     parasitics, own, args.trial)
     write(args.excerpt, text)
     if args.doc and args.trial:
@@ -642,7 +741,7 @@ def source_items(parasitics):
     return lines + [""]
 
 
-def document(results, breakdowns, changes, stages, failures, run, commit, title, parasitics, own, trial):
+def document(results, breakdowns, changes, slews, stages, failures, run, commit, title, parasitics, own, trial):
     trial_note = ", a trial" if trial else ""
     text = [f".. Generated by scripts/flat_clocks.py (make flat-clocks) from run {run} at commit {commit}{trial_note}.",
             "", title, "=" * len(title), ""]
@@ -689,6 +788,22 @@ def document(results, breakdowns, changes, stages, failures, run, commit, title,
                          f"{min(after):.3f} to {max(after):.3f}"])
         text += table(rows, ["Corner", "Largest change (ns)", "At sink", "reg_clk flops, func (ns)",
                              "reg_clk flops, capture (ns)"]) + [""]
+
+    text += ["Clock-path slew", "---------------", ""]
+    over = [key for key, (_, _, slew, _) in slews.items() if slew > MAX_CLOCK_SLEW_NS]
+    if len(slews) < len(MODES) * len(CORNERS):
+        verdict = "Sessions without a figure could not be judged, and fail the check."
+    elif over:
+        verdict = f"{len(over)} of the {len(slews)} sessions have a pin over it."
+    else:
+        verdict = "Every pin is within it in every mode and at every corner."
+    text += paragraph("Each session walks the clock network from ``clk`` through every buffer, inverter, delay cell "
+                      "and clock gate of both levels, the partitions' own trees included, to every flop, latch and "
+                      "SRAM clock pin. Pins behind a spare clock gate that the mode holds shut carry no clock and are "
+                      "not counted. The table gives, for each mode and corner, the number of pins that carry a clock "
+                      "and the pin with the worst slew, the worse of rise and fall. The limit is the "
+                      f"{MAX_CLOCK_SLEW_NS} ns max transition that the constraints set on the whole design. {verdict}")
+    text += table(slew_rows(slews, "``"), ["Mode", "Corner", "Pins", "Worst pin", "Slew (ns)", "Limit (ns)"]) + [""]
 
     if breakdowns:
         text += ["Where the insertion goes", "------------------------", ""]

@@ -102,6 +102,88 @@ dict for {name pin} $sinks {
 }
 close $arrivals
 
+# Cell kinds on the clock network
+proc clock_cell_kind {ref} {
+  if {$ref eq $::sram_name} {
+    return macro
+  }
+  if {![regexp {^sky130_fd_sc_hd__(.*)_\d+$} $ref -> stem]} {
+    return other
+  }
+  switch -regexp -- $stem {
+    {^(sdlclkp|dlclkp)$} { return gate }
+    {^(clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)$} { return delay }
+    {^(buf|clkbuf|bufbuf)$} { return buffer }
+    {^(inv|clkinv|clkinvlp|bufinv)$} { return inverter }
+    {^s?e?df} { return flop }
+    {^dl[xr]} { return latch }
+    default { return other }
+  }
+}
+
+# Walk the clock network from clk
+# Buffers, inverters and delay cells pass the clock on from A, clock gates from CLK.
+# A partition's clock pin is hierarchical, so the walk goes on from the net of the
+# same name inside the copy. Nets inside a copy are not asked for ports, which warns.
+set clock_port [get_ports clk]
+set network [list $clock_port port]
+set walked [dict create]
+set queue [list [list [get_nets -of_objects $clock_port] 0]]
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net inside
+  if {!$inside} {
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        lappend network $port port
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    if {[get_property $pin is_hierarchical]} {
+      lappend queue [list [get_nets $name] 1]
+      continue
+    }
+    if {[dict exists $walked $name]} {
+      error "flat_timing: the clock network reaches $name twice"
+    }
+    dict set walked $name 1
+    set cell [get_property $pin instance]
+    set kind [clock_cell_kind [get_property $cell ref_name]]
+    lappend network $pin $kind
+    set through [expr {$kind in {buffer inverter delay} ? "A" : ($kind eq "gate" ? "CLK" : "")}]
+    if {[get_property $pin lib_pin_name] ne $through} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    lappend network $output $kind
+    set next [get_nets -quiet -of_objects $output]
+    if {[llength $next]} {
+      lappend queue [list $next $inside]
+    }
+  }
+}
+
+# Write the worst slew of each clock-network pin
+# A pin behind a spare gate that the mode holds shut carries no clock and is written without a slew.
+set slews [open [file join $out_dir clock_slews.tsv] w]
+puts $slews "pin\tcell\tkind\tclocks\tedge\tslew_ns"
+foreach {object kind} $network {
+  set cell [expr {$kind eq "port" ? "-" : [get_property [get_property $object instance] ref_name]}]
+  set clocks [lsort [lmap clock [get_property $object clocks] {get_name $clock}]]
+  if {[llength $clocks]} {
+    set rise [get_property $object slew_max_rise]
+    set fall [get_property $object slew_max_fall]
+    set worst [expr {$fall > $rise ? [list fall $fall] : [list rise $rise]}]
+  } else {
+    set clocks {-}
+    set worst {- -}
+  }
+  puts $slews [join [list [get_full_name $object] $cell $kind [join $clocks ,] {*}$worst] "\t"]
+}
+close $slews
+puts "flat_timing: [expr {[llength $network] / 2}] pins on the clock network"
+
 # Write the worst hold slack between every pair of the tree's branches: the
 # top's flops on the core and on the register clock, the SRAMs and each
 # partition, from the launching branch to the capturing one

@@ -87,6 +87,9 @@ tests and function checks of every release, four steps at a time
 
 The flat clock report judges insertion and skew on sign-off's parasitics of
 both levels, and each report states the source of every level's parasitics.
+It also walks the clock network of every mode and corner from `clk` to each
+flop, latch and SRAM clock pin of both levels, and fails where any pin's slew
+is over the design's 0.75 ns max transition.
 Where a level has no sign-off run on its DEF, the report extracts the level
 itself, and its figures are then not judged. On a working checkout you can run
 `make flat-clocks TRIAL=1`, which reports them under `build/` and leaves the
