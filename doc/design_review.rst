@@ -13,7 +13,9 @@ grade's patches, and G6 and G7 from the review of release 1.3. G8 to G10
 come from the review of release 1.4, and E1 to E5 from the review of the plan
 for spare cells and a metal-only change (releases 1.5 and 1.6); E6 comes
 from release 1.6's first sign-off. D1 to D4 come from the review of the plan
-for the deep-buffer derivative (release 1.7), whose runs are not made yet.
+for the deep-buffer derivative (release 1.7). K1 to K4 come from a review of
+release 1.7 as built, and L1 to L5 from the review of the plan for the
+derivative's second layout (release 1.8), which numbered them S1 to S5.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +368,95 @@ for the deep-buffer derivative (release 1.7), whose runs are not made yet.
        fill count to output register path missed by 0.12 ns at global route
        with the register in the strip (run ``deep-2``) and passes with it at
        the corner's top (runs ``deep-3``, ``rc-8``)
+   * - K1
+     - Release 1.7's top carries 2,412 hold buffers (23,076 um2) against
+       release 1.2's 366 (2,539 um2) with the same flat clock spread at ff,
+       and its record does not say why.
+     - Serious
+     - The hold account gives every hold buffer its endpoint group: 1,811
+       sit on fitter inputs with +1.586 ns of sign-off hold at ff. In the
+       tree stage, capture's port budgets counted from a spare flop that
+       capture does not clock, so the ports were timed from the ideal edge.
+       Release 1.8 reads capture first and fails on such a reference.
+     - *Gustine-DR hold buffers by endpoint group* (runs ``hold-view-1.2``,
+       ``hold-view-1.7``); ``make deep-r2-port-reference-bad``; release
+       1.8's account (run ``deep-r2-1``)
+   * - K2
+     - Release 1.7's record names the clock's cause, a FIFO register 840 um
+       from its gate's other registers, and leaves it in place.
+     - Serious
+     - Release 1.8 stitches the chains again on the final placement, and a
+       check holds each gated register within 350 um of its gate at the
+       top (320 um in the partition); release 1.7's register is 928 um
+       from its gate.
+     - ``make deep-r2-checks`` (gate distance), ``make test-gate-distance``;
+       the farthest-register table (runs ``rc-8``, ``deep-r2-1``)
+   * - K3
+     - The flat clock report gave 5.133 and 0.382 ns in run ``deep-11`` and
+       5.151 and 0.388 ns in run ``rc-8`` on the same final DEF.
+     - Moderate
+     - Run ``deep-11``'s top had no sign-off run on that DEF, so the report
+       extracted the top itself, with the layout tool's extractor, which
+       gives a trunk net 0.319 pF against sign-off's 0.334 pF. Each report
+       now names its parasitics source, and the clock targets are judged on
+       sign-off's extraction only.
+     - ``make test-flat-sources``, ``make cited-reports`` and ``make
+       test-cited-reports``; both figures reproduced on run ``rc-8``'s
+       build
+   * - K4
+     - ``gdr_chain_deep``'s identity with release 1.5's partition rests on
+       both configurations reading the same paths.
+     - Moderate
+     - The release notes give the partition's DEF, GDS and netlist
+       checksums as each configuration read them in one clean run.
+     - Release notes, section Release 1.8 (the clean run)
+   * - L1
+     - An account by sign-off's slack alone can't show the cause, since the
+       padding is inserted at the tree stage, which times the ports before
+       the balance and adds the test modes later; the plan's 0.2 ns of need
+       left out the repair's 0.12 ns margin, and its groups left out the
+       output stream, ``out_ready`` and the scan links.
+     - Serious
+     - The account gives each group the hold slack and reference pin that
+       the tree stage's repair saw, beside sign-off's slack and the delay in
+       hold cells, with the output stream, ``out_ready`` and the scan links
+       as groups; the flow fails where a port delay counts from no clocked
+       register after the tree.
+     - *Gustine-DR hold buffers by endpoint group*; ``make
+       deep-r2-port-reference-bad``
+   * - L2
+     - The plan named the trunk as a cause of the insertion, but the trunk
+       drivers' arrivals differ by at most 0.18 ns while padding adds 1.5
+       to 2.1 ns to every sink, and equal branches would lengthen a root
+       net that already failed slew.
+     - Serious
+     - The trunk stays. The insertion budget is written by sink group and
+       stage, with the partition path (3.55 ns at ss) as the floor.
+     - Layout notes of the top, section Release 1.8; the flat clock report
+       of release 1.8
+   * - L3
+     - The plan's scan remedy, stitching on a placement, was already the
+       flow, and its nearest-next tail made the 840 um link.
+     - Serious
+     - The chains are dealt and ordered again on the first and the final
+       placement, with a cap of 1,000 um on a link between flops, equal
+       lengths and the spares' and lockup latch's links; the scan simulation
+       runs through all eight chains.
+     - ``make deep-r2-checks`` (scan simulation, gate distance) and ``make
+       deep-r2-check-floorplan`` (chains)
+   * - L4
+     - A 240,000 um2 ceiling with 6,500 um2 of hold buffers leaves 1,872
+       um2 for clock padding, against 6,215 in release 1.7 and 8,598 in
+       release 1.2.
+     - Serious
+     - The ceiling is derived from the account: 231,628 + 6,500 + 6,215,
+       at most 245,000 um2 with spares.
+     - Cell counts of release 1.8 (run ``deep-r2-1``)
+   * - L5
+     - A repeat test in one checkout would agree with itself and miss the
+       likely cause of the two clock figures, a different parasitics source.
+     - Serious
+     - The report names its parasitics source, the targets are judged on
+       sign-off's extraction, and a test fails where a cited report was made
+       from another source.
+     - ``make test-cited-reports``, ``make cited-reports``
