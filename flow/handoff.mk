@@ -33,6 +33,10 @@ HANDOFF_PREPARE_gdr_top_100_mo := mo-root
 HANDOFF_ROOT_gdr_top_deep = $(CURDIR)/$(GRADE_ROOT)
 HANDOFF_VIEWS_TARGET_gdr_top_deep := grade-views
 HANDOFF_PREPARE_gdr_top_deep := grade-root
+# Release 1.8 (make deep-r2-handoff), the same on its own folders
+HANDOFF_ROOT_gdr_top_deep_r2 = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_deep_r2 := grade-views
+HANDOFF_PREPARE_gdr_top_deep_r2 := grade-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 # The partition that is handed off, from its own build folder (gdr_chain_sp for release 1.5's
 # layout). Its constraints session opens build/gdr_chain under its root, so another folder
