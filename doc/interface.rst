@@ -420,3 +420,12 @@ too full and is dropped whole, or in the other cases of sections
 therefore adds nothing to any OVERFLOW_COUNT. If you hold ``out_ready`` low
 longer or more often, the buffer can fill, and each event that then arrives
 is dropped and counted as in release 1.2.
+
+Release 1.8
+-----------
+
+Release 1.8 has release 1.7's ports, pins, pin order, outline, registers and
+behaviour, so it drops into release 1.7's place. Its timing views differ,
+since its clock reaches the registers earlier: the mean register arrival at
+ss is 3.79 ns against 4.95 ns in release 1.7, and the port budgets count from
+it as before.

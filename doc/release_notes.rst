@@ -61,27 +61,27 @@ Its sign-off configurations are ``signoff/gdr_chain_deep.toml`` and
 off, and ``make deep-handoff`` packages its views. ``make releases`` builds
 and signs off every release in a row.
 
-========================  =======  ==================================================
-Run                       Commit   Result
-========================  =======  ==================================================
-``deep-stall-1``          f77d942  ``make deep-stall-figures``: the longest single
-                                   stall without loss is 785 cycles in release 1.7
-                                   and 335 in release 1.2 (phases 207 to 210), one
-                                   cycle more loses an event counted in
-                                   OVERFLOW_COUNT, and the buffers return to their
-                                   steady fill in 4,987 and 2,075 cycles
-``deep-11``               823c0ce+ ``make deep-layout`` with the final settings:
-                                   final DEF 22b7cf44; gdr_top_deep SIGNOFF PASS,
-                                   31 checks (with ``chain-deep-1``'s partition,
-                                   PASS, 29); ``make deep-checks`` and ``make
-                                   deep-map`` pass
-``rc-8``                  d87ed4f  ``make releases SIGNOFF_FLAGS=--record`` from a
-                                   fresh clone: final DEF 22b7cf44, as
-                                   ``deep-11``; gdr_chain_deep SIGNOFF PASS (29),
-                                   gdr_top_deep SIGNOFF PASS (31), recorded;
-                                   ``make deep-judge`` passes (tests, checks,
-                                   spares, the dry run of release 1.6's change)
-========================  =======  ==================================================
+========================  ========  ==================================================
+Run                       Commit    Result
+========================  ========  ==================================================
+``deep-stall-1``          f77d942   ``make deep-stall-figures``: the longest single
+                                    stall without loss is 785 cycles in release 1.7
+                                    and 335 in release 1.2 (phases 207 to 210), one
+                                    cycle more loses an event counted in
+                                    OVERFLOW_COUNT, and the buffers return to their
+                                    steady fill in 4,987 and 2,075 cycles
+``deep-11``               823c0ce+  ``make deep-layout`` with the final settings:
+                                    final DEF 22b7cf44; gdr_top_deep SIGNOFF PASS,
+                                    31 checks (with ``chain-deep-1``'s partition,
+                                    PASS, 29); ``make deep-checks`` and ``make
+                                    deep-map`` pass
+``rc-8``                  d87ed4f   ``make releases SIGNOFF_FLAGS=--record`` from a
+                                    fresh clone: final DEF 22b7cf44, as
+                                    ``deep-11``; gdr_chain_deep SIGNOFF PASS (29),
+                                    gdr_top_deep SIGNOFF PASS (31), recorded;
+                                    ``make deep-judge`` passes (tests, checks,
+                                    spares, the dry run of release 1.6's change)
+========================  ========  ==================================================
 
 Release 1.7 is signed off. Flat timing passes in func, shift and capture at
 ss and ff (func +0.107 / +0.061 ns, shift and capture +2.113 / +0.061 ns);

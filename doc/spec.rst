@@ -707,7 +707,7 @@ Event refused for buffer space at its first word   Under 128 of 256 free        
 Event refused for the queue at its first word      4 events queued              8 events queued
 Event of a disabled sector or in a register reset  Every word                   Every word
 Words after the 128th of an event                  Every word                   Every word
-Words after a core reset, to the next end-of-event Every word                   Every word
+Words from a core reset to the next end-of-event   Every word                   Every word
 Tracks that pass every stage of the chain          Every track                  Every track
 =================================================  ===========================  ===========================
 
@@ -729,3 +729,13 @@ steady fill, since a backlog drains by the slot's 225 cycles less the 193
 cycles in which the four sectors, in step, complete an event. A stall of 500
 cycles therefore leaves the buffers drained well before the next one, 10,000
 cycles later.
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 laid out again. Its function, RTL, ports, pins,
+pin order, outline, registers and partition are release 1.7's, and every
+rule of section Release 1.7 holds for it. Only the top's layout differs: its
+port budgets are timed at the clock tree stage as sign-off times them, its
+scan chains are stitched again on the final placement, and its clock tree
+reaches every sink in 4.155 ns at ss instead of 5.151 ns.

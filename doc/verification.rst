@@ -731,3 +731,31 @@ module with array ports can't take the mutated top's netlist): 29 of 30 and
 sum, needs over 2^31 increments and is the mutant that release 1.6's unit
 bench catches. The scan simulation passes through all eight chains of the
 derivative's top, with its spare flops.
+
+Release 1.8
+~~~~~~~~~~~
+
+Release 1.8's sources are release 1.7's, written again by ``make
+deep-r2-sources`` to ``build/deep_r2/src``, so release 1.7's tests stand for
+its function, and its sign-off runs the bench, coverage and mutants on them
+again (the same 29 of 30 and 20 of 20). Its layout adds these checks:
+
+=====================================  ==============================================================
+Command                                What it does
+=====================================  ==============================================================
+``make deep-r2-port-reference-bad``    The tree stage's check of each mode's port reference, on a
+                                       capture read as if before the tree and on a capture that counts
+                                       from a spare flop; both must fail
+``make deep-r2-checks``                The project's checks with the distance from each gated register
+                                       to its gate (350 um at the top, 320 um in the partition)
+``make deep-r2-hold-account``          Every hold buffer of the top by the endpoint group that it
+                                       serves, failing on one that it can't place
+``make test-gate-distance``,           Each of these checks on a bad input: a register moved 1,000 um,
+``make test-hold-account``,            a session row removed and a hold buffer that the database
+``make test-clock-slew``,              lacks, a clock pin at 0.9 ns, a clock report on its own
+``make test-flat-sources``,            extraction or with a SPEF changed after its record, and clock
+``make test-cited-reports``            reports in ``doc/`` that state another source or none
+=====================================  ==============================================================
+
+The scan simulation passes through all eight chains of release 1.8's top,
+which are stitched again on the final placement with the spare flops.

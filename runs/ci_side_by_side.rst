@@ -20,17 +20,17 @@ its own tests. Every make records the sources' content dates under
 renamed, and the runner records it once before the steps, so that makes side
 by side never read half a record or take a source for new.
 
-========  =======  ==================================================
-Run       Commit   Result
-========  =======  ==================================================
-``ci-13`` bf75a2c  one step at a time: 22 passed, 1,799 s
-``ci-14`` 3b29f22  four at a time (the runner of 20a48e1), beside two
-                   sign-off runs: 22 passed, 1,126 s
-``ci-15`` 59193bf  four at a time, alone: 22 passed, 861 s
-``ci-16`` 2f9ce6e  four at a time, beside ``make mo-signoff``: 22
-                   passed, 979 s
-``ci-17`` 0c9ef45  four at a time, with CI=true: 22 passed, 958 s
-========  =======  ==================================================
+=========  =======  ==================================================
+Run        Commit   Result
+=========  =======  ==================================================
+``ci-13``  bf75a2c  one step at a time: 22 passed, 1,799 s
+``ci-14``  3b29f22  four at a time (the runner of 20a48e1), beside two
+                    sign-off runs: 22 passed, 1,126 s
+``ci-15``  59193bf  four at a time, alone: 22 passed, 861 s
+``ci-16``  2f9ce6e  four at a time, beside ``make mo-signoff``: 22
+                    passed, 979 s
+``ci-17``  0c9ef45  four at a time, with CI=true: 22 passed, 958 s
+=========  =======  ==================================================
 
 Each was a fresh clone with an empty HOME, through ``.ci/run``. The critical
 path is the ECO's tests, the grade's, release 1.4's and release 1.6's tests

@@ -26,7 +26,7 @@ Longest single stall with no loss          335 cycles   785 cycles
 Worst phase of the slot                    207 to 210   207 to 210
 One cycle longer                           one event    one event
                                            lost,        lost,
-                                           OVERFLOW_    OVERFLOW_
+                                           OVERFLOW\_   OVERFLOW\_
                                            COUNT +128   COUNT +128
 Recovery to the steady fill after it       2,075        4,987
                                            cycles       cycles
@@ -65,26 +65,26 @@ The derivation of the outline and corridors is in *gdr_top layout*, section
 Release 1.7. ``make deep-route-check`` routes the placed top globally with the
 flow's layer adjustments before the clock tree.
 
-==========  ===============================  =========  ========  =============
-Run         Change                           Overflow   Setup at  Decision
+==========  ===============================  =========  =========  =============
+Run         Change                           Overflow   Setup at   Decision
                                                         global
                                                         route
-==========  ===============================  =========  ========  =============
-``deep-1``  The floorplan script with the    0          +0.757 ns Outline and
-            larger SRAM, a stand-in RTL                           macro places
-            (the new SRAM, eight address                          kept
+==========  ===============================  =========  =========  =============
+``deep-1``  The floorplan script with the    0          +0.757 ns  Outline and
+            larger SRAM, a stand-in RTL                            macro places
+            (the new SRAM, eight address                           kept
             bits)
-``deep-2``  Release 1.7's RTL, the merger    1 (met1,   -0.119 ns Merger moved
+``deep-2``  Release 1.7's RTL, the merger    1 (met1,   -0.119 ns  Merger moved
             region in the strip under the    2981, 90)
             output pins
-``deep-3``  Output register at the corner's  0          +0.588 ns Kept
+``deep-3``  Output register at the corner's  0          +0.588 ns  Kept
             top, arbitration at the band's
             east end
-``deep-5``  Spares' flops on the shortest    0          +0.177 ns Kept (300 um:
-            chain within 400 um                                   2.00%; 600
-                                                                  um: -0.637
-                                                                  ns)
-==========  ===============================  =========  ========  =============
+``deep-5``  Spares' flops on the shortest    0          +0.177 ns  Kept (300 um:
+            chain within 400 um                                    2.00%; 600
+                                                                   um: -0.637
+                                                                   ns)
+==========  ===============================  =========  =========  =============
 
 The final floorplan's global route (run ``deep-11``) uses 6.9% of met1, 14.8%
 of met2, 14.6% of met3, 5.2% of met4 and 0.5% of met5 with no overflow; the
@@ -111,30 +111,30 @@ The plan's targets are 4.5 ns of insertion and 0.4 ns of skew at ss, within
 the limits of 6.0 and 0.7 ns; release 1.5 missed them because a gated leaf
 tree set every tap's padding.
 
-==========  ==========================================  ==========  ========
-Run         Tree                                        Insertion   Skew,
-                                                        at ss       flat
-==========  ==========================================  ==========  ========
-``deep-1``  Release 1.2's tree: two trunk drivers,      5.30 ns     0.43 ns
-            eight leaves
-``deep-1``  The builder's trees from the gate taps to   5.85 ns at  -
-            their gates (first attempt)                 the tree
-                                                        stage
-``deep-1``  Four trunk drivers and twelve leaves        5.18 ns at  -
-            (second attempt, kept)                      the tree
-                                                        stage
-``deep-9``  Taps at the SRAM clock pins, repair on the  5.117 ns    0.407 ns
-            trial global route, drivers a tenth into
-            their stretches
-``deep-9c`` Only register, partition and SRAM taps set  about 4.9   about
-            the taps' target on ``deep-9``'s placement  ns (top     0.6 ns
-            (third attempt, not kept)                   only)
-``rc-8``    The same tree on the final placement (two   5.151 ns    0.388 ns
-            spare clusters more); the checks of
-            ``deep-11`` read 5.133 and 0.382 ns on
-            the same DEF, and the cause of the
-            difference was not looked for
-==========  ==========================================  ==========  ========
+===========  ==========================================  ==========  ========
+Run          Tree                                        Insertion   Skew,
+                                                         at ss       flat
+===========  ==========================================  ==========  ========
+``deep-1``   Release 1.2's tree: two trunk drivers,      5.30 ns     0.43 ns
+             eight leaves
+``deep-1``   The builder's trees from the gate taps to   5.85 ns at  -
+             their gates (first attempt)                 the tree
+                                                         stage
+``deep-1``   Four trunk drivers and twelve leaves        5.18 ns at  -
+             (second attempt, kept)                      the tree
+                                                         stage
+``deep-9``   Taps at the SRAM clock pins, repair on the  5.117 ns    0.407 ns
+             trial global route, drivers a tenth into
+             their stretches
+``deep-9c``  Only register, partition and SRAM taps set  about 4.9   about
+             the taps' target on ``deep-9``'s placement  ns (top     0.6 ns
+             (third attempt, not kept)                   only)
+``rc-8``     The same tree on the final placement (two   5.151 ns    0.388 ns
+             spare clusters more); the checks of
+             ``deep-11`` read 5.133 and 0.382 ns on
+             the same DEF, and the cause of the
+             difference was not looked for
+===========  ==========================================  ==========  ========
 
 The insertion at ss is about 1.6 ns of root and trunk across the 3,216 um
 band, 0.25 ns of tap, 0.4 to 1.3 ns of gate and leaf trees, and 1.1 to 2.8 ns
@@ -210,23 +210,23 @@ targets, the project's checks, the spare report and the dry run of release
 ``deep-handoff-1`` at f6a79e6 on ``rc-8``'s build) packages 32 files, and
 ``check-views`` passes.
 
-========================  ===========================================  =========
-Level, mode and check     Worst path                                   Slack
-========================  ===========================================  =========
-Top, func setup at ss     ``fit0_data[16]`` to                         +0.157 ns
+========================  ============================================  =========
+Level, mode and check     Worst path                                    Slack
+========================  ============================================  =========
+Top, func setup at ss     ``fit0_data[16]`` to                          +0.157 ns
                           ``u_sector0.u_input.word_data[16]``
-Top, func hold at ff      ``u_sector1.u_input.word_data[33]`` to the   +0.061 ns
+Top, func hold at ff      ``u_sector1.u_input.word_data[33]`` to the    +0.061 ns
                           SRAM ``u_sector1.u_ram.u_high``
-Top, shift setup at ss    ``clk`` to ``reg_clk_out``                   +2.490 ns
-Partition, func setup     ``g_stage[28].u_stage.slot_word[11]`` to its +4.940 ns
+Top, shift setup at ss    ``clk`` to ``reg_clk_out``                    +2.490 ns
+Partition, func setup     ``g_stage[28].u_stage.slot_word[11]`` to its  +4.940 ns
 at ss                     stage's kept-track clock gate
-Partition, func hold      ``stall`` to ``stall_q``                     +0.076 ns
+Partition, func hold      ``stall`` to ``stall_q``                      +0.076 ns
 at ff
-Flat, func at ss and ff   setup and hold                               +0.107,
-                                                                       +0.061 ns
-Flat, shift and capture   setup and hold                               +2.113,
-                                                                       +0.061 ns
-========================  ===========================================  =========
+Flat, func at ss and ff   setup and hold                                +0.107,
+                                                                        +0.061 ns
+Flat, shift and capture   setup and hold                                +2.113,
+                                                                        +0.061 ns
+========================  ============================================  =========
 
 The fitter inputs carry the hold delay that the minimum input delay of 0 ns
 against the mean clock arrival asks for at ff, and their setup at ss is the
