@@ -845,7 +845,8 @@ def document(results, breakdowns, changes, slews, stages, failures, run, commit,
             if cell["stage"] == "partition tree":
                 continue
             place = "" if cell["place"] is None else f"({cell['place'][0]:.0f}, {cell['place'][1]:.0f})"
-            rows.append([cell["stage"], cell["instance"].strip("-"), cell["master"].strip("-"), place,
+            instance = cell["instance"].strip("-")
+            rows.append([cell["stage"], f"``{instance}``" if instance else "", cell["master"].strip("-"), place,
                          f"{cell['delay']:.3f}", layers_text(cell["wire"])])
         if inside:
             wire = {}
