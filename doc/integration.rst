@@ -477,3 +477,24 @@ sp-signoff`` builds release 1.5 after ``make lp-signoff``, ``make mo-signoff``
 builds release 1.6 on it, and ``make mo-handoff`` packages release 1.6 with
 release 1.5's partition into ``build/handoff/``. Its flat clock report is
 *Gustine-DR clock report, release 1.6*.
+
+The deep-buffer derivative
+--------------------------
+
+Release 1.7 is release 1.2 with each sector's event buffer doubled, on a
+larger top of 3,256.34 x 2,167.84 um with release 1.2's ports and pin order
+(*Gustine-DR interface*, section Release 1.7). Release 1.8 is the same
+function laid out again, with release 1.7's ports, pins, pin order and
+outline, so it drops into release 1.7's place. Both use release 1.5's
+partition, signed off at 75 MHz as ``gdr_chain_deep``, and 7.2 mW for each
+SRAM in the IR estimate.
+
+``make deep-r2-signoff`` builds and signs off release 1.8's top after
+release 1.7 (``make deep-signoff``), and ``make deep-r2-handoff`` packages
+its views with the partition's into ``build/handoff/`` and checks them as
+``make handoff`` does release 1.2's. Release 1.8's clock reaches every sink
+in 4.155 ns at ss and 1.529 ns at ff (0.322 and 0.181 ns of skew), about 1.0
+ns earlier at ss than release 1.7's, so its timing views and the mean
+register arrival that the port budgets count from differ from release 1.7's.
+Its flat clock report is *Gustine-DR clock report, release 1.8*, and its hold
+buffers by endpoint group are in *Gustine-DR hold buffers by endpoint group*.

@@ -37,6 +37,65 @@ each), release 1.6's tests (10), and release 1.7's tests (12), and the checks
 on all six tops; release 1.7's spare report and the dry run of release 1.6's
 change on its spares passed too.
 
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 laid out again: the same function, sources,
+partition, outline, pins and pin order, so that it drops into release 1.7's
+place in the chip (*Gustine-DR specification*, section Release 1.8). Release
+1.7's top spent area and clock delay that its function did not need. At the
+tree stage, capture's port budgets counted from a spare flop that capture
+does not clock, so hold repair padded the fitter and AXI inputs by about the
+whole insertion at ff; and a FIFO register pulled 928 um from its gate by a
+scan link set the padding of the whole clock tree. Release 1.8's flow reads
+capture first and fails on a port budget without a clocked reference, stitches
+the scan chains again on the final placement, and checks each gated
+register's distance from its gate. The flat clock report names its
+parasitics source and judges the clock on sign-off's extraction only.
+
+Its sign-off configuration is ``signoff/gdr_top_deep_r2.toml``, frozen
+against release 1.7's routed top (ports, pins, pin order, outline), with
+release 1.7's ``gdr_chain_deep`` as its partition. ``make deep-r2-signoff``
+builds and signs it off after release 1.7, and ``make deep-r2-handoff``
+packages its views.
+
+===============================  ==================  ==================  ==========================
+Figure                           Target              Release 1.7         Release 1.8
+===============================  ==================  ==================  ==========================
+Top's hold buffers               at most 6,500 um2   23,075.9 um2        2,971.6 um2
+Fitter inputs' setup at ss       at least +0.5 ns    +0.156 ns           +4.848 ns
+Top's cell area with spares      at most 245,000     260,919 um2         243,245 um2
+                                 um2
+Clock insertion at ss            4.5 ns (limit 6.0)  5.151 ns            4.155 ns
+Clock skew at ss                 0.4 ns (limit 0.7)  0.388 ns            0.322 ns
+Hold buffers, flat               under 8%            2.57%               0.58%
+Flat setup / hold, func          at least 0          +0.107 / +0.061 ns  +1.130 / +0.053 ns
+Flat setup / hold, shift and     at least 0          +2.113 / +0.061 ns  +2.442 / +0.053 ns
+capture
+Worst clock-path slew, ss / ff   at most 0.75 ns     0.684 / 0.319 ns    0.646 / 0.301 ns
+Farthest gated register, top     at most 350 um      928.3 um            285.0 um
+Static drop, summed              at most 3%          0.066%              0.066%
+Standard cells, workload         reported            48.18 mW            45.29 mW (top 21.41)
+SRAMs, workload (estimate)       reported            91.0 mW             99.0 mW
+===============================  ==================  ==================  ==========================
+
+The figures are run ``deep-r2-1``'s (run record *Release 1.8: the
+deep-buffer derivative laid out again*), which run ``rc-9`` repeated from a
+fresh clone.
+
+Open at release 1.8:
+
+- The insertion meets the plan's 4.5 ns but not the layout notes' budget of
+  3.9 ns: the FIFO gates' branch, whose 65 flops spread over up to 258 um,
+  still sets the taps' target 0.6 to 0.8 ns behind the other gates.
+- The SRAMs' estimated power on the workload rose from 91.0 to 99.0 mW with
+  the new layout; the cause was not looked for.
+- The top's spares take 3.66% of its cell area, above the plan's about 2%.
+- ``duplicates`` lists release 1.8's make file against release 1.7's, the
+  clock-network walk against the cell sessions' classification, the chain
+  walk against the spares' chain walk, and parts of the hold account against
+  other scripts.
+
 Release 1.7
 -----------
 
@@ -117,7 +176,9 @@ Open at release 1.7:
 - Mutant 20 (bit 31 of an overflow count's saturating sum) survives the
   derivative's benches; it needs over 2^31 increments.
 - On the same final DEF the flat clock report of run ``deep-11`` read 5.133 and
-  0.382 ns, and run ``rc-8``'s 5.151 and 0.388 ns; the cause was not looked for.
+  0.382 ns, and run ``rc-8``'s 5.151 and 0.388 ns. The cause, found for release
+  1.8, is the parasitics source: run ``deep-11``'s top had no sign-off run on
+  that DEF, so the report extracted the top itself.
 - CI took 1,275 s in run ``ci-19`` beside run ``rc-8``'s judges, over its
   20-minute aim, and 1,075 s alone in run ``ci-20``.
 - ``duplicates`` lists the event buffer's unit bench against the other unit
