@@ -421,42 +421,52 @@ Insertion budget
 
 The plan's targets at ss are 4.5 ns of insertion and 0.4 ns of skew. The
 partition path sets the floor, since the partition's own tree is frozen. The
-table gives release 1.7's stage delays at ss (run ``rc-8``) and the budget that
-release 1.8 is laid out to. Every sink group is padded up to the partitions'
-arrival, so the padding column is what each group may take.
+table gives release 1.7's stage delays at ss (run ``rc-8``), the budget that
+release 1.8 was laid out to, written before its run, and release 1.8's stage
+delays from its flat clock report on sign-off's extraction (run ``deep-r2-1``,
+repeated by ``rc-9``). Each row follows its group's latest path, so release
+1.8's top flops show an input register of sector 3 in the south strip, whose
+leaf tree runs down the SRAM column, where release 1.7's latest was a gated
+FIFO register. Every sink group is padded up to the partitions' arrival.
 
-=======================  ===============  ==================================  ==========
-Sink group               Stage            Release 1.7 (latest path, ns)       Budget (ns)
-=======================  ===============  ==================================  ==========
-Partitions               root             0.649                               0.65
-                         trunk            0.877                               0.88
-                         padding          1.539                               0.35
-                         tap              0.221                               0.22
-                         partition tree   1.805                               1.81
-                         total            5.092                               3.91
-Top flops, gated         root, trunk      1.654                               1.65
-                         padding          2.127                               0.80
-                         tap              0.243                               0.24
-                         leaf tree        0.702                               0.70
-                         gate             0.425                               0.43
-                         total            5.151                               3.82
-Register clock flops     root, trunk      1.474                               1.50
-                         padding          2.037                               0.40
-                         tap              0.258                               0.26
-                         register branch  0.984                               1.00
-                         leaf tree        0.295                               0.30
-                         total            5.048                               3.46
-SRAM clk0                root, trunk      2.757 (feed repeaters included)     2.76
-                         padding          1.837                               0.80
-                         tap, leaf        0.446                               0.45
-                         total            5.040                               4.01
-=======================  ===============  ==================================  ==========
+=======================  ===============  ================  ===========  ================
+Sink group, latest path  Stage            Release 1.7 (ns)  Budget (ns)  Release 1.8 (ns)
+=======================  ===============  ================  ===========  ================
+Partitions               root             0.649             0.65         0.627
+                         trunk            0.877             0.88         0.969
+                         padding          1.539             0.35         0.508
+                         tap              0.221             0.22         0.227
+                         partition tree   1.805             1.81         1.806
+                         total            5.092             3.91         4.138
+Top flops                root, trunk      1.654             1.65         1.547
+                         padding          2.127             0.80         0.243
+                         tap              0.243             0.24         0.465
+                         leaf tree        0.702             0.70         1.900
+                         gate             0.425             0.43         none
+                         total            5.151             3.82         4.155
+Register clock flops     root, trunk      1.474             1.50         1.405
+                         padding          2.037             0.40         1.308
+                         tap              0.258             0.26         0.262
+                         register branch  0.984             1.00         0.873
+                         leaf tree        0.295             0.30         0.227
+                         total            5.048             3.46         4.075
+SRAM clk0                root, trunk      2.757             2.76         2.099
+                         padding          1.837             0.80         1.578
+                         tap, leaf        0.446             0.45         0.428
+                         total            5.040             4.01         4.105
+=======================  ===============  ================  ===========  ================
 
 The budget puts every group within 0.45 ns of 3.91 ns, so a trim to the
-partitions' arrival leaves the insertion near 4.0 ns and the skew under the
-0.4 ns target. A gated branch that comes out later than the partitions sets
-the padding of every other group, as release 1.7's FIFO branch did (5.345 ns
-at the tree stage).
+partitions' arrival would leave the insertion near 4.0 ns and the skew under
+the 0.4 ns target. A gated branch that comes out later than the partitions
+sets the padding of every other group, as release 1.7's FIFO branch did
+(5.345 ns at the tree stage). In release 1.8 the FIFO gates' branches still
+came out 0.6 to 0.8 ns behind the other gates at the tree stage (4.48 ns
+against 3.6 to 3.7 ns), since an entry's 65 flops spread over up to 258 um,
+and set the taps' target at 4.398 ns. The partitions then arrive at 4.138 ns
+rather than 3.91 ns, every group is padded to them, and the insertion is
+4.155 ns with 0.322 ns of skew: the plan's targets are met, the budget's
+3.9 ns is not.
 
 Gated registers
 ~~~~~~~~~~~~~~~
@@ -472,3 +482,21 @@ balance tolerance of 0.08 ns allows about 128 um more. That gives 330 um,
 raised to 350 um at the top because the spare gates' leaves span 300 um. In
 the partition a stage gate sits in the middle of its stage box, half the
 partition's 384 um width from its edge, so its limit is 192 + 128 = 320 um.
+
+Results
+~~~~~~~
+
+Run ``deep-r2-1`` laid release 1.8's top out and signed it off, and run
+``rc-9`` repeated it from a fresh clone. The placed top has no overflow at
+global route; the tree stage inserted 471 hold buffers (2,371 in release
+1.7), and the ECO round found nothing to mend. The top's cells take 243,245
+um2 with spares, its hold buffers 2,972 um2, and the flat clock has 4.155 ns
+of insertion and 0.322 ns of skew at ss. The figures and the runs that led to
+them are in the run record *Release 1.8: the deep-buffer derivative laid out
+again*.
+
+.. figure:: images/gdr_top_deep_r2.png
+   :width: 480
+
+   The routed top of release 1.8, run ``deep-r2-1`` (final DEF 4f0aee0a),
+   drawn by ``make deep-r2-picture``, spare clusters in yellow.
