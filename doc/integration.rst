@@ -460,7 +460,8 @@ lp-handoff`` packages it into ``build/handoff/`` with the top from
 ``build/gdr_top_100_lp``. Its flat clock report is *Gustine-DR clock report,
 release 1.4*, and its cell counts are in *Gustine-DR cell counts, release
 1.4*. For the power grid, plan 52.1 mW of standard cells on the workload at
-10 ns and 18.6 mW idle, with the SRAMs' 84.5 mW (an estimate) apart.
+10 ns and 18.6 mW idle, with the SRAMs' 30.9 mW (an estimate, sign-off's
+report by instance) apart.
 
 Release 1.6 is the current release of the 100 MHz grade. It drops into
 release 1.4's place with the same outline, pins, pin order, constraints and

@@ -76,7 +76,7 @@ Worst clock-path slew, ss / ff   at most 0.75 ns     0.684 / 0.319 ns    0.646 /
 Farthest gated register, top     at most 350 um      928.3 um            285.0 um
 Static drop, summed              at most 3%          0.066%              0.066%
 Standard cells, workload         reported            48.18 mW            45.29 mW (top 21.41)
-SRAMs, workload (estimate)       reported            91.0 mW             99.0 mW
+SRAMs, workload (estimate)       reported            33.4 mW             33.4 mW
 ===============================  ==================  ==================  ==========================
 
 The figures are run ``deep-r2-1``'s (run record *Release 1.8: the
@@ -88,8 +88,15 @@ Open at release 1.8:
 - The insertion meets the plan's 4.5 ns but not the layout notes' budget of
   3.9 ns: the FIFO gates' branch, whose 65 flops spread over up to 258 um,
   still sets the taps' target 0.6 to 0.8 ns behind the other gates.
-- The SRAMs' estimated power on the workload rose from 91.0 to 99.0 mW with
-  the new layout; the cause was not looked for.
+- The SRAM power of earlier notes was sign-off's macro power less four times
+  the partition's own power, which leaves in the power that the top's reading
+  of the partitions' timing views gives them (81.5 mW in release 1.7 and 89.4
+  mW in release 1.8). Sign-off's report by instance gives the eight SRAMs 23.2
+  mW in release 1.2, 30.9 mW in releases 1.3 to 1.6 and 33.4 mW in releases
+  1.7 and 1.8 (runs ``rc-8`` and ``deep-r2-1``); the table above and the
+  README give these. On that measure release 1.4's SRAMs draw 30.943 mW
+  against release 1.3's 30.937 mW, 6 uW more, where release 1.4's notes
+  report no rise.
 - The top's spares take 3.66% of its cell area, above the plan's about 2%.
 - ``duplicates`` lists release 1.8's make file against release 1.7's, the
   clock-network walk against the cell sessions' classification, the chain
@@ -152,8 +159,10 @@ with its cause (run record *Release 1.7: the deep-buffer derivative*). Hold
 buffers are 2.57% of the cell area, the static drop 0.066% (0.009% in the
 partition, 0.057% at the top, with 7.2 mW for each SRAM). On the workload the
 block's standard cells draw 48.18 mW (the top 24.29 mW and four partitions of
-5.971 mW), 11% more than release 1.2's 43.25 mW, and the SRAMs 91.0 mW
-against 63.2 mW (an estimate from the SRAMs' typical view). The top carries
+5.971 mW), 11% more than release 1.2's 43.25 mW, and the SRAMs 33.4 mW
+against 23.2 mW by sign-off's report of each instance (an estimate from the
+SRAMs' typical view; section Release 1.8 gives the figures that these notes
+used to give). The top carries
 56 spare clusters, 8,940 um2 or 3.43% of its cell area, more than release
 1.5's 2.82% on a die 1.46 times larger, with every register within 141.8 um
 of a cluster; release 1.6's change maps onto them as a dry run, 39 cells on

@@ -159,7 +159,7 @@ Spares at the top                    56 clusters, 3.43%  55 clusters, 3.66%
 Release 1.6's change, dry run        39 cells, 112.8 um  39 cells, 147.4 um
 Static drop, summed                  0.066%              0.066%
 Top's standard cells, workload       24.29 mW            21.41 mW
-SRAMs, workload (estimate)           91.0 mW             99.0 mW
+SRAMs, workload (estimate)           33.4 mW             33.4 mW
 ===================================  ==================  ======================
 
 The worst flat setup path runs from ``out_ready`` to sector 3's FIFO fill
@@ -175,8 +175,16 @@ What failed or stays open
 Run ``deep-r2-1``'s sign-off failed only ``record``, since the configuration
 had no recorded row; every other check of gdr_top_deep_r2 passed (31), and
 run ``rc-9`` recorded it. The first layout attempts (section Scan chains and
-gated registers) stopped in the place stage and were not kept. The SRAMs'
-estimated power rose from 91.0 to 99.0 mW on the same workload; its cause
-was not looked for, and the figure rests on the typical view only. The
-spares take 3.66% of the top's cell area, above the plan's about 2%, as in
-release 1.7.
+gated registers) stopped in the place stage and were not kept. The spares
+take 3.66% of the top's cell area, above the plan's about 2%, as in release
+1.7.
+
+Sign-off's macro power rose from 114.92 to 122.88 mW, which first read as the
+SRAMs' power rising from 91.0 to 99.0 mW, the way earlier notes took it (macro
+power less four times the partition's own 5.971 mW). Sign-off's report by
+instance (``power/instances.tsv``) gives the eight SRAMs 33.437 and 33.433 mW
+in the two releases; the rest of the macro power is what the top's reading of
+the partitions' timing views gives them (81.5 and 89.4 mW), which the
+partition's own sign-off replaces with 4 x 5.971 mW. The SRAM figures of
+releases 1.2 to 1.7 in earlier notes carried the same error; the release
+notes give them again by instance (23.2, 30.9 and 33.4 mW).

@@ -42,7 +42,7 @@ Run `rc-9` built and signed off every release in a row from a fresh clone
 | Hold buffers | < 8% of cell area; 1.8: <= 6,500 um2 at the top | 0.53%; 2,539 um2 | 1.03%; 6,476 um2 | 0.58%; 2,972 um2 |
 | Static IR drop | 3% (1%, 2%) | 0.046% (0.009%, 0.039%) | 0.061% (0.013%, 0.049%) | 0.066% (0.009%, 0.057%) |
 | Standard-cell power, workload | 1.5: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 52.38 mW (4 x 7.961, 20.54); 1.5: -9.79%, open | 45.29 mW (4 x 5.971, 21.41) |
-| SRAM power, workload (estimate) | | 63.2 mW | 84.5 mW | 99.0 mW |
+| SRAM power, workload (estimate) | | 23.2 mW | 30.9 mW | 33.4 mW |
 | Top's cell area | 1.8: <= 245,000 um2 with spares | 210,969 um2 | 224,737 um2 with spares: 1.5's target open | 243,245 um2 with spares |
 | Spare cells | about 1% and 2% of the cell area | none | 2,200 um2 (1.06%) a partition; 6,329 um2 (2.82%) at the top | 1.5's partition; 8,911 um2 (3.66%) at the top |
 | Register to its nearest cluster | <= 150 um | none | 133.4 um, 138.3 um | 133.4 um, 138.4 um |
