@@ -324,6 +324,18 @@ What is not checked
   and none that differed from the prediction. The sign-off runs use seed 1. ``make test-scan-capture`` passes
   only when the simulation fails on a bench that shifts through the capture
   cycle and on a top whose second partition has ``scan_en`` tied high.
+* Release 1.8's port-reference check at the tree stage and in the ECO round
+  tests the reference that each mode's SDC chose, at every loaded scene, and
+  not each port delay apart; every core-clock port of a mode counts from that
+  one register. The forwarded clock's AXI budgets count from its port, as
+  sign-off times them, and have no reference register to test.
+* The hold account's own sessions time some port paths up to 0.41 ns below
+  sign-off's figure in shift and capture (AXI outputs and ``out_valid``),
+  since sign-off's helper can choose another reference register; the account
+  lists them and takes its own figure. Register paths agree within 10 ps.
+* The gated-register limits (350 and 320 um) rest on a hand estimate of 0.62
+  ps a um on a gate's output, from Liberty and the extraction rules, not on a
+  timing run.
 
 Results
 -------
