@@ -163,3 +163,4 @@ hold-view-1.7,2026-12-27,3cd1e2b,gdr_top_deep,cts,,,-1.915,,,,"release 1.7's tre
 deep-r2-0,2026-12-27,3cd1e2b+,gdr_top_deep_r2,place,,,,,,,"release 1.8's place stage while the restitch was written, not kept: the chain walk stopped at a placer's inverter pair; with each chain's own members the longest link was 2,032 um; pieces of a Hilbert order gave 1,639 um; restitching before the spares left the chains at 584 to 602 flops (3%)"
 deep-r2-1,2026-12-27,1cb40b0+,gdr_top_deep_r2,eco,1.181,0.000,0.039,0,0,243245,"make deep-r2-layout (layout at 1cb40b0, documents uncommitted) and make deep-r2-judge at 4757499: final DEF 4f0aee0a; every check of gdr_top_deep_r2 passes but record (no recorded row yet); 471 hold buffers at the tree stage, 486 (2,971.6 um2) final; flat +1.130/+0.053 ns, clock 4.155/0.322 ns at ss on sign-off's extraction; chains 591 to 594 flops, longest link 919.9 um; farthest gated register 285.0 um; the ECO round found nothing to mend"
 ci-21,2026-12-27,e424198,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at release 1.8's code (later commits change documents and records only): 29 passed, 0 failed, 1375 s beside run rc-9's layouts and judges (load about 30 on 15 cores)"
+ci-22,2026-12-27,7d82e3e,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME (release 1.8's code, documents and records as at this commit): 29 passed, 0 failed, 1175 s beside two of run rc-9's judges"
