@@ -4,14 +4,17 @@ Release notes
 Every release from one clean run
 --------------------------------
 
-Run ``rc-8`` built and signed off every release in a row from a fresh clone at
-commit d87ed4f, with ``make releases SIGNOFF_FLAGS=--record RUN=rc-8
+Run ``rc-9`` built and signed off every release in a row from a fresh clone at
+commit 575f51e, with ``make releases SIGNOFF_FLAGS=--record RUN=rc-9
 RELEASE_JOBS=3``: the layouts one after another, each release's sign-offs,
-tests and checks beside the later layouts, in 9,204 s. Every step passed, and
-every configuration is SIGNOFF PASS. The final DEFs of releases 1.2 to 1.6 are
-byte for byte those of runs ``rc-7``, ``rc-7b`` and ``rc-7c``, and release 1.7's
-that of run ``deep-11``. Every generated clock report and cell count was
-written again by the run, with the same figures as before.
+tests and checks beside the later layouts, in 9,431 s. Every step passed, and
+every configuration is SIGNOFF PASS. The final DEFs of releases 1.2 to 1.7 are
+byte for byte those of run ``rc-8``, and release 1.8's that of run
+``deep-r2-1``. Every generated clock report and cell count was written again
+by the run, with the same figures as before and each level's parasitics source
+stated; the clock reports' latest-path tables were then written again from the
+run's sessions by the generator of e424198, which writes instance names as
+literals.
 
 =======  ================  ================================  ========  ============
 Release  Configuration     Final DEF                         sha256    Verdict
@@ -27,15 +30,29 @@ Release  Configuration     Final DEF                         sha256    Verdict
 1.6      gdr_top_100_mo    build/gdr_top_100_mo/final.def    13bf1281  SIGNOFF PASS
 1.7      gdr_chain_deep    build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS
 1.7      gdr_top_deep      build/gdr_top_deep/final.def      22b7cf44  SIGNOFF PASS
+1.8      gdr_top_deep_r2   build/gdr_top_deep_r2/final.def   4f0aee0a  SIGNOFF PASS
 =======  ================  ================================  ========  ============
 
 The full checksums are in the run's ``build/releases/summary.csv``, as
 ``scripts/run_releases.py`` writes it. Each release's own tests and the
 project's checks passed beside its sign-off: release 1.2's ECO tests (6
 targets), the grade's tests for releases 1.3 (13 targets), 1.4 and 1.5 (17
-each), release 1.6's tests (10), and release 1.7's tests (12), and the checks
-on all six tops; release 1.7's spare report and the dry run of release 1.6's
-change on its spares passed too.
+each), release 1.6's tests (10), release 1.7's tests (12), the checks on all
+seven tops, and release 1.8's port-reference cases, gate-distance check and
+hold account; releases 1.7's and 1.8's spare reports and the dry runs of
+release 1.6's change on their spares passed too.
+
+Release 1.7's partition is release 1.5's. Both sign-off runs of ``rc-9``, of
+``gdr_chain_100_sp`` and of ``gdr_chain_deep``, read the same files:
+
+=============================  ================================================================
+File                           sha256, as both sign-off runs read it
+=============================  ================================================================
+build/gdr_chain_sp/final.def   b711cc8a096ce80b83538a98f63a46751b2ec0e521cb2c6b3504974db73472de
+build/gdr_chain_sp/final.gds   863e37f90cf5ed0c76bdb839d7d78967d3d25a448c13dd2d528aaa80a12ccbfa
+build/gdr_chain_sp/synth.v     64c9931b6021a035e25a73d3c3dcc8335dd1ba5df2c5420e1ffd93431602c0c5
+gdr_chain.sv (patched source)  b8567f3287dda08d2d91302a2bbde2c2b5338be7cd76c913c2f87fc34869b38f
+=============================  ================================================================
 
 Release 1.8
 -----------

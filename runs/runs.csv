@@ -164,3 +164,4 @@ deep-r2-0,2026-12-27,3cd1e2b+,gdr_top_deep_r2,place,,,,,,,"release 1.8's place s
 deep-r2-1,2026-12-27,1cb40b0+,gdr_top_deep_r2,eco,1.181,0.000,0.039,0,0,243245,"make deep-r2-layout (layout at 1cb40b0, documents uncommitted) and make deep-r2-judge at 4757499: final DEF 4f0aee0a; every check of gdr_top_deep_r2 passes but record (no recorded row yet); 471 hold buffers at the tree stage, 486 (2,971.6 um2) final; flat +1.130/+0.053 ns, clock 4.155/0.322 ns at ss on sign-off's extraction; chains 591 to 594 flops, longest link 919.9 um; farthest gated register 285.0 um; the ECO round found nothing to mend"
 ci-21,2026-12-27,e424198,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at release 1.8's code (later commits change documents and records only): 29 passed, 0 failed, 1375 s beside run rc-9's layouts and judges (load about 30 on 15 cores)"
 ci-22,2026-12-27,7d82e3e,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME (release 1.8's code, documents and records as at this commit): 29 passed, 0 failed, 1175 s beside two of run rc-9's judges"
+rc-9,2026-12-27,575f51e,both,eco,1.130,0.000,0.053,0,0,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-9 RELEASE_JOBS=3 THREADS=4: every release in a row, release 1.8 included, in 9,431 s; all 12 configurations SIGNOFF PASS (recorded), every release's tests and checks pass; DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, b711cc8a, 4d3f2f2d, 13bf1281, 22b7cf44 as rc-8, and 4f0aee0a for release 1.8 as deep-r2-1; the figures are release 1.8's flat func setup and hold"

@@ -161,6 +161,23 @@ gdr_top_deep,setup_slack_ns,0.156687
 gdr_top_deep,synth_cells,9983
 gdr_top_deep,timed_endpoints,31329
 gdr_top_deep,wire_length_um,1.83946e+06
+gdr_top_deep_r2,bench_chain_depth,40
+gdr_top_deep_r2,bench_event_cycles,174.6
+gdr_top_deep_r2,bench_first_kept_latency,48
+gdr_top_deep_r2,cell_area_um2,243245
+gdr_top_deep_r2,core_area_um2,6.84901e+06
+gdr_top_deep_r2,die_area_um2,7.05922e+06
+gdr_top_deep_r2,excepted_endpoints,44
+gdr_top_deep_r2,exceptions,16
+gdr_top_deep_r2,first_kept_latency_over_depth,8
+gdr_top_deep_r2,hold_slack_ns,0.038841
+gdr_top_deep_r2,max_delays_ns,147.999
+gdr_top_deep_r2,period_ns,13.333
+gdr_top_deep_r2,power_mw,144.288
+gdr_top_deep_r2,setup_slack_ns,1.18061
+gdr_top_deep_r2,synth_cells,9983
+gdr_top_deep_r2,timed_endpoints,31333
+gdr_top_deep_r2,wire_length_um,1.76762e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48
