@@ -100,6 +100,35 @@ The figures are run ``deep-r2-1``'s (run record *Release 1.8: the
 deep-buffer derivative laid out again*), which run ``rc-9`` repeated from a
 fresh clone.
 
+==========================  ========  ==================================================
+Run                         Commit    Result
+==========================  ========  ==================================================
+``deep-r2-1``               1cb40b0+  ``make deep-r2-layout`` and ``make deep-r2-judge``:
+                                      final DEF 4f0aee0a; every check of
+                                      gdr_top_deep_r2 passes but ``record``, which had
+                                      no row yet
+``rc-9``                    575f51e   ``make releases SIGNOFF_FLAGS=--record`` from a
+                                      fresh clone: final DEF 4f0aee0a, as
+                                      ``deep-r2-1``; gdr_top_deep_r2 SIGNOFF PASS (31),
+                                      recorded; ``make deep-r2-judge`` passes
+``chain-deep-release-1``    575f51e   ``signoff run --release`` of gdr_chain_deep on
+                                      ``rc-9``'s build: SIGNOFF PASS, 30 checks
+``deep-r2-release-2``       575f51e   ``signoff run --release`` of gdr_top_deep_r2 on
+                                      ``rc-9``'s build: SIGNOFF PASS, 32 checks
+``deep-r2-handoff-1``       5524004   ``make deep-r2-handoff`` on ``rc-9``'s build: 32
+                                      files and their manifest, ``check-views`` passes
+==========================  ========  ==================================================
+
+Release 1.8 is signed off: ``signoff run --release`` passes on both of its
+configurations. The top's power figure depends on which of the partition's
+sign-off runs sits beside the output folder. Run ``deep-r2-release-1`` wrote
+to ``build/signoff_release``, next to the partition's own release run there,
+and read 136.33 mW against the recorded 144.29 mW, so ``record`` failed
+there, while cells and SRAMs drew 54.845 mW by instance in both runs; the
+partitions' share was 81.48 against 89.44 mW on the same files. Run
+``deep-r2-release-2`` wrote to ``build/signoff``, where the levels check
+looks for the partition, and passed.
+
 Open at release 1.8:
 
 - The insertion meets the plan's 4.5 ns but not the layout notes' budget of
@@ -115,6 +144,12 @@ Open at release 1.8:
   against release 1.3's 30.937 mW, 6 uW more, where release 1.4's notes
   report no rise.
 - The top's spares take 3.66% of its cell area, above the plan's about 2%.
+- The top's sign-off power takes the partitions' share from the partition
+  run beside its output folder, and two passing runs of the partition on the
+  same files gave 81.48 and 89.44 mW for the four copies (runs
+  ``deep-r2-release-1`` and ``deep-r2-release-2``); the cause inside the
+  command was not looked for. Run sign-off into ``build/signoff``, as ``make``
+  does.
 - ``duplicates`` lists release 1.8's make file against release 1.7's, the
   clock-network walk against the cell sessions' classification, the chain
   walk against the spares' chain walk, and parts of the hold account against

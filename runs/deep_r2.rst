@@ -182,6 +182,30 @@ is the same ``out_ready`` path (+1.181 ns) and its worst hold
 ``fit1_data[28]`` in capture (+0.039 ns). The partition is release 1.7's,
 +4.940 and +0.076 ns.
 
+Every release in a row
+----------------------
+
+Run ``rc-9`` (fresh clone at 575f51e, ``make releases SIGNOFF_FLAGS=--record
+RUN=rc-9 RELEASE_JOBS=3``) built and signed off releases 1.2 to 1.8 in 9,431
+s. All twelve configurations are SIGNOFF PASS, the DEFs of releases 1.2 to
+1.7 are rc-8's byte for byte (release 1.7's 22b7cf44), and release 1.8's is
+4f0aee0a, as ``deep-r2-1``. ``signoff run --release`` then passed on
+gdr_chain_deep (30 checks) and on gdr_top_deep_r2 (32 checks, run
+``deep-r2-release-2``), and ``make deep-r2-handoff`` packaged 32 files with
+``check-views`` passing (run ``deep-r2-handoff-1``). CI passed its 29 steps
+in 1,375 s beside the run's layouts (``ci-21``) and in 1,175 s beside two of
+its judges (``ci-22``).
+
+A first pair of ``--release`` runs of the top (``deep-r2-release-1``) wrote
+to ``build/signoff_release``, beside the partition's own release run, and
+failed ``record`` on power: 136.33 mW against the recorded 144.29 mW. The
+cells and SRAMs drew 54.845 mW by instance in both; the partitions' share
+came out 81.48 mW there and 89.44 mW beside ``build/signoff/gdr_chain_deep``,
+although both partition runs pass on the same files and report 5.971 mW. A
+plain ``--only power`` run beside the release folder also read 136.33 mW, so
+the figure follows the partition run that the command finds, not the mode.
+The release run into ``build/signoff`` passed.
+
 What failed or stays open
 -------------------------
 

@@ -165,3 +165,7 @@ deep-r2-1,2026-12-27,1cb40b0+,gdr_top_deep_r2,eco,1.181,0.000,0.039,0,0,243245,"
 ci-21,2026-12-27,e424198,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at release 1.8's code (later commits change documents and records only): 29 passed, 0 failed, 1375 s beside run rc-9's layouts and judges (load about 30 on 15 cores)"
 ci-22,2026-12-27,7d82e3e,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME (release 1.8's code, documents and records as at this commit): 29 passed, 0 failed, 1175 s beside two of run rc-9's judges"
 rc-9,2026-12-27,575f51e,both,eco,1.130,0.000,0.053,0,0,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-9 RELEASE_JOBS=3 THREADS=4: every release in a row, release 1.8 included, in 9,431 s; all 12 configurations SIGNOFF PASS (recorded), every release's tests and checks pass; DEFs b3aa59f4, eb5ea528, 3bb2479d, 383259bf, 5ddbee7f, b711cc8a, 4d3f2f2d, 13bf1281, 22b7cf44 as rc-8, and 4f0aee0a for release 1.8 as deep-r2-1; the figures are release 1.8's flat func setup and hold"
+deep-r2-release-1,2026-12-27,575f51e,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,243245,"signoff run --release on rc-9's build with --out build/signoff_release, beside the partition's own --release run there, twice (the second alone): 31 checks pass, record fails on power_mw, 136.33 against the recorded 144.29; cells and SRAMs draw 54.845 mW by instance in both, and the partitions' share is 81.48 against 89.44 mW, taken from the partition run beside the output folder (a plain --only power run there also gives 136.33)"
+chain-deep-release-1,2026-12-27,575f51e,gdr_chain_deep,,4.940,0.000,0.076,0,0,207458,"signoff run --release on rc-9's build: SIGNOFF PASS, 30 checks"
+deep-r2-release-2,2026-12-27,575f51e,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,243245,"signoff run --release on rc-9's build with --out build/signoff/gdr_top_deep_r2, beside the partition's run of rc-9 where the levels check looks: SIGNOFF PASS, 32 checks, power_mw 144.29 as recorded"
+deep-r2-handoff-1,2026-12-27,5524004,both,,,,,,,,"make deep-r2-handoff on rc-9's build: 32 files packaged with their manifest, check-views passes"

@@ -52,7 +52,7 @@ Run `rc-9` built and signed off every release in a row from a fresh clone
 | Latency, last word to first kept | <= D + 10 | 48 cycles = D + 8 | 48 cycles | 48 cycles |
 | Event period, slowest sector | <= 225 | 174.6 | 174.6 | 174.6 |
 | Stalls of 500 cycles, 10,000 apart | no track lost | tracks lost | - | none lost (1.7's function) |
-| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top | PASS, partition and top |
+| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top | PASS, partition and top, both with `--release` |
 
 Releases 1.2, 1.7 and 1.8 run the core clock at 75 MHz and the grade at 100
 MHz. The IR estimate takes 5 mW for each SRAM in release 1.2, 6.7 mW in the
