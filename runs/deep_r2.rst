@@ -182,6 +182,12 @@ is the same ``out_ready`` path (+1.181 ns) and its worst hold
 ``fit1_data[28]`` in capture (+0.039 ns). The partition is release 1.7's,
 +4.940 and +0.076 ns.
 
+.. figure:: ../doc/images/gdr_top_deep_r2.png
+   :width: 480
+
+   Release 1.8's routed top, final DEF 4f0aee0a (runs ``deep-r2-1`` and
+   ``rc-9``), drawn by ``make deep-r2-picture``, spare clusters in yellow.
+
 Every release in a row
 ----------------------
 
