@@ -199,8 +199,8 @@ s. All twelve configurations are SIGNOFF PASS, the DEFs of releases 1.2 to
 gdr_chain_deep (30 checks) and on gdr_top_deep_r2 (32 checks, run
 ``deep-r2-release-2``), and ``make deep-r2-handoff`` packaged 32 files with
 ``check-views`` passing (run ``deep-r2-handoff-1``). CI passed its 29 steps
-in 1,375 s beside the run's layouts (``ci-21``) and in 1,175 s beside two of
-its judges (``ci-22``).
+in 1,375 s beside the run's layouts (``ci-21``), in 1,175 s beside two of its
+judges (``ci-22``) and in 1,029 s alone (``ci-23``).
 
 A first pair of ``--release`` runs of the top (``deep-r2-release-1``) wrote
 to ``build/signoff_release``, beside the partition's own release run, and

@@ -169,3 +169,4 @@ deep-r2-release-1,2026-12-27,575f51e,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,2432
 chain-deep-release-1,2026-12-27,575f51e,gdr_chain_deep,,4.940,0.000,0.076,0,0,207458,"signoff run --release on rc-9's build: SIGNOFF PASS, 30 checks"
 deep-r2-release-2,2026-12-27,575f51e,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,243245,"signoff run --release on rc-9's build with --out build/signoff/gdr_top_deep_r2, beside the partition's run of rc-9 where the levels check looks: SIGNOFF PASS, 32 checks, power_mw 144.29 as recorded"
 deep-r2-handoff-1,2026-12-27,5524004,both,,,,,,,,"make deep-r2-handoff on rc-9's build: 32 files packaged with their manifest, check-views passes"
+ci-23,2026-12-27,baaaa44,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code and records, alone on the machine: 29 passed, 0 failed, 1029 s"
