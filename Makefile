@@ -59,7 +59,8 @@ $(CHAIN_BUILD)/synth.v: $(CHAIN_RTL) $(CHAIN_SDC_FUNC) tools/synth.tcl tools/too
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(CHAIN_SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_KEEP_MODULES="$(CHAIN_KEEP_MODULES)" \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(CHAIN_BUILD)/synth_stages SYNTH_REPORT=$(CHAIN_REPORTS)/synth.rpt \
-	THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(CHAIN_LOGS)/synth.log | tail -n 5; \
+	THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(CHAIN_LOGS)/synth.log | tail -n 5 \
+	  || { echo "gdr_chain synthesis failed"; exit 1; }; \
 	echo "gdr_chain synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(CHAIN_LOGS)/runtimes.txt
 
 # Layout stages, each from the database of the one before

@@ -53,7 +53,8 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_CHAIN_DONE) tools/synth.tcl to
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_TYPICAL_LIB) $(TOP_CHAIN_SLOW_LIB)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_REPORT=$(TOP_REPORTS)/synth.rpt \
-	SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(TOP_LOGS)/synth.log | tail -n 5; \
+	SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" THREADS=$(THREADS) $(SYNTH) 2>&1 | tee $(TOP_LOGS)/synth.log | tail -n 5 \
+	  || { echo "gdr_top synthesis failed"; exit 1; }; \
 	echo "gdr_top synthesis took $$(( $$(date +%s) - start )) s" | tee -a $(TOP_LOGS)/runtimes.txt
 
 # layout stages, each from the database of the one before
