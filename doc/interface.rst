@@ -110,12 +110,14 @@ admits it when all of these hold at that cycle:
 Otherwise every word of the event is dropped and counted in
 OVERFLOW_COUNT K. The words after the 128th of an admitted event are dropped
 and counted, and the event's end-of-event still closes it. An empty event
-takes no buffer space and produces no output.
+takes no buffer space, no queue entry and no chain time, and produces no
+output.
 
 An event's buffer entries are freed as the replay reads its words, which it
-does up to three words ahead of a chain that ``stall`` holds, and its queue
-entry when its end-of-event enters the chain. A new event that meets exactly
-128 free entries in this count is admitted.
+does three words ahead of a chain that ``stall`` holds, once that many of the
+event's words are written. Its queue entry is freed when its end-of-event
+enters the chain. A new event that meets exactly 128 free entries in this
+count is admitted.
 
 Duplicate removal
 ~~~~~~~~~~~~~~~~~
@@ -157,10 +159,12 @@ word at a time from the sector FIFOs in round-robin order: after it takes a
 word of sector K, sector K + 1 (modulo 4) is served first if it has one. The
 kept tracks of one sector's event leave in stage order and the events of one
 sector leave in arrival order, but the words of different sectors
-interleave, and you must regroup them by ``out_sector``. When a sector's FIFO
-fills, its chain stops until the receiver takes words, so holding
-``out_ready`` low never loses a kept track. It can make the event buffer
-fill, and events that arrive then are dropped by the admission rule.
+interleave, and you must regroup them by ``out_sector``. A sector's chain
+stops when the FIFO's fill, with the words still in flight, could exceed
+eight, and the replay holds an event's end-of-event while four earlier events
+of the sector wait for the merger to take their last kept track. Holding
+``out_ready`` low therefore never loses a kept track. It can make the event
+buffer fill, and events that arrive then are dropped by the admission rule.
 
 In the 100 MHz grade (release 1.3) the merger loads a two-entry output stage
 beside the pins, and ``out_ready`` moves only that stage. The rules above
@@ -188,11 +192,11 @@ with ``out_valid`` high after edge D + 8 (48 at D = 40). When the end-of-event
 comes alone, count from the edge that samples it. The first kept track is
 then on the pins after edge D + 7 if the end-of-event follows the last word
 by one cycle, and after edge D + 6 if it comes later, because the last word
-has already entered the chain. An event occupies its chain
-for 128 + D + 2 cycles at most, plus the cycles in which its FIFO stops it,
-and the next event of the sector enters the chain D + 1 cycles after the end
-of the previous one. With all four sectors carrying 128-track events that keep
-16 tracks each, every sector completes an event at least every 225 cycles.
+has already entered the chain. The next event's first word enters the chain
+exactly D + 1 cycles after the previous end-of-event, so a 128-word event
+occupies its chain for 128 + 1 + D = 169 cycles plus stalls. With all four
+sectors carrying 128-track events that keep 16 tracks each, every sector
+completes an event at least every 225 cycles.
 
 Registers
 ---------
@@ -234,8 +238,8 @@ Register rules:
   an address that is not listed returns SLVERR and changes nothing. The
   address is decoded in full, so an offset that is not a multiple of four
   is not listed. A read that returns SLVERR returns 0 as data.
-* Bits of THRESHOLD above bit 2 and of SECTOR_ENABLE above bit 3 are ignored
-  on writes and read as 0.
+* Bits of THRESHOLD above bit 2, and of SECTOR_ENABLE and COUNTER_CLEAR
+  above bit 3, are ignored on writes and read as 0.
 * EVENT_COUNT and OVERFLOW_COUNT are reset by the core reset only. THRESHOLD
   and SECTOR_ENABLE are reset by the register reset only.
 * EVENT_COUNT and OVERFLOW_COUNT stop at 0xFFFF_FFFF. An increment that
@@ -296,8 +300,11 @@ Core reset
 
 ``rst_n`` is sampled by a two-flop synchronizer on ``core_clk``, so it takes
 effect two to three core cycles after it falls and ends two to three cycles
-after it rises. It must stay low for at least **4 core cycles** with
-``clk`` running. While it is in effect:
+after it rises. Counting the first ``clk`` edge after ``rst_n`` rises as edge
+1, a fitter word or end-of-event sampled at edge 2 or earlier is ignored, and
+one sampled at edge 3 or later is taken (edge 4 if ``rst_n`` rises within the
+synchronizer's setup window of edge 1). It must stay low for at least
+**4 core cycles** with ``clk`` running. While it is in effect:
 
 * fitter words are ignored and are not counted,
 * the chains, buffers, FIFOs, merger and counters are cleared, and
@@ -352,8 +359,9 @@ flag and the register domain's reset are clear. The outcome depends on the
 =================================================  ==============================================
 First word sampled at                              Outcome
 =================================================  ==============================================
-The first ``clk`` edge after ``s_axi_aresetn``     Admitted by the usual rules, with the old
-falls                                              SECTOR_ENABLE
+The first ``clk`` edge after ``s_axi_aresetn``     Admitted by the usual rules, with
+falls                                              SECTOR_ENABLE as it stands before the reset, a
+                                                   write that commits at that edge included
 The second edge after the fall, up to the edge     Dropped
 before the one that ends the reset
 The ``reg_clk`` edge that ends the reset, and      Admitted by the usual rules, with the reset
@@ -385,9 +393,10 @@ functional use, with these differences:
   outputs and closes admission as in functional use, but THRESHOLD,
   SECTOR_ENABLE and the AXI4-Lite slave keep their state. With
   ``s_axi_aresetn`` low for at least two core cycles, the flag clears at the
-  first ``clk`` edge after it rises, a transfer started as it rises is
-  accepted at the second edge, and a first word sampled at the third edge or
-  later is admitted.
+  first ``clk`` edge after it rises, and a transfer started as it rises is
+  accepted at the second edge. A first word sampled from the second edge
+  after the fall to the second edge after the rise is dropped, and one
+  sampled before or after that window is admitted by the usual rules.
 
 Test patterns hold ``rst_n`` and ``s_axi_aresetn`` at 1 through shift and
 capture. The capture constraints time the design so, at up to 25 MHz.

@@ -75,9 +75,9 @@ that leaves the last stage found no free stage and raises ``overflow``.
 
 **Drain FIFO and merger.** Each sector has an eight-entry
 first-word-fall-through FIFO, written straight from the partition's output
-register. It raises ``stall`` to its partition while its fill, plus the
-words still in flight, could exceed eight. The merger serves non-empty FIFOs
-one word at a time in round-robin order into the output register.
+register. It raises ``stall`` to its partition by the rule given in
+*Gustine-DR interface*, section Output stream. The merger serves non-empty
+FIFOs one word at a time in round-robin order into the output register.
 
 **Registers and counters.** The AXI4-Lite slave runs on ``reg_clk``. The
 counters count in the core domain and are read directly, because ``reg_clk``
@@ -143,13 +143,14 @@ Edge     Where the data is
 8 + D    Output register, ``out_valid`` at the pins
 =======  =============================================================
 
-The latency is D + 8 cycles against the limit of D + 10. An event occupies
-its chain for 128 + 1 + D + 1 cycles plus stalls, which is 170 cycles at
-D = 40. With all four sectors in step and 16 kept tracks each, the merger
-needs 64 cycles and each chain stalls for about 45, so an event takes about
-215 cycles of the 225-cycle slot in that worst alignment. The workload run of
-the testbench measures the figure at every landing (174.6 cycles in run
-``rc-4``).
+The latency is D + 8 cycles against the limit of D + 10. The next event's
+first word enters the chain exactly D + 1 cycles after the previous
+end-of-event, so a 128-word event occupies its chain for 128 + 1 + D = 169
+cycles plus stalls. With all four sectors in step and 16 kept tracks each,
+the merger needs 64 cycles and each chain stalls for about 45, so an event
+takes about 214 cycles of the 225-cycle slot in that worst alignment. The
+workload run of the testbench measures the figure at every landing (174.6
+cycles in run ``rc-4``).
 
 Memories
 --------
