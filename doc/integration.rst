@@ -49,17 +49,23 @@ File                                Use
 ``sdc/<level>_<mode>.sdc``          Constraints of each level in modes ``func``, ``shift`` and
                                     ``capture``, written out from the final layout
 ``sdc/source/``                     The same constraints as the project keeps them, with
-                                    ``gdr_top_common.sdc``, which every top mode sources
+                                    ``gdr_top_common.sdc``, which every top mode sources, and
+                                    ``clear_arcs.sdc``, which mode ``func`` reads after its own
 ``pin_order.csv``                   Edge and position of every pin bit
 ``MANIFEST``                        Size and sha256 of every file, and the commit that packaged them
 ==================================  ===============================================================
 
 For static timing at the chip level, read ``gdr_top_<corner>.lib`` as the block's
-cell. The delay arcs of the models (clock to output, clock tree and combinational
-arcs) carry no on-chip variation, so apply your own derates to them. Their setup
-and hold arcs already hold the block's 5% derates. For a flat timing run, read
-both netlists, the block's SPEF, and the partition's SPEF once for each of the four
-instances. For gate-level simulation, use both netlists with the kit's cell models
+cell. The models hold no input driver, so your own driver counts once. The delay
+arcs of the models (clock to output, clock tree and combinational arcs) carry no
+on-chip variation, so apply your own derates to them. Their setup and hold arcs
+already hold the block's 5% derates. ``rst_n`` and ``s_axi_aresetn`` get a setup
+arc against ``clk`` in the model, while the block's constraints bound them by
+``set_max_delay`` from the pin. For a flat timing run, read both netlists, the
+block's SPEF, and the partition's SPEF once for each of the four instances, and in
+mode ``func`` read ``clear_arcs.sdc`` after the mode's constraints, so that the
+register reset's paths through its flops' clear and preset pins are timed. For
+gate-level simulation, use both netlists with the kit's cell models
 and the SRAM's model.
 
 The constraints in ``sdc/source/`` find their budgets' reference point through a

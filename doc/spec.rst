@@ -208,6 +208,19 @@ register value ever changes at the moment the reset input falls. The
 minimum lengths and what each reset does alone are given in *Gustine-DR
 interface*, section "Resets".
 
+The register reset clears THRESHOLD, SECTOR_ENABLE and the counter clear
+through their flops' clear and preset pins, and core flops take the new
+values at the next core edge. The timer leaves clear and preset arcs out
+unless told, so the functional constraints' part ``clear_arcs.sdc`` turns
+them on for the flops that the register reset and ``s_axi_aresetn`` reach,
+and these paths get setup and hold like any other. SECTOR_ENABLE's preset
+has no setup check into the core domain, because the register reset that
+sets it forces ``config_ready`` low from the same edge, and the sector input
+ignores SECTOR_ENABLE while ``config_ready`` is low (a formal proof, ``make
+formal-sector-enable``). The core reset's clear arcs stay out of timing. Its assertion crosses the die through a reset tree
+sized for recovery at the next edge, and the values that it clears reach
+some registers several nanoseconds after that edge.
+
 Clock gates and scan
 --------------------
 

@@ -27,7 +27,7 @@ CHECK_ROOT ?= build
         hold-account-doc ir-sum scan-sim gate-distance checks cited-reports test-flat-timing test-flat-clocks \
         test-flat-sources test-clock-slew test-cell-kinds test-cell-units test-run-commit test-hold-buffers \
         test-hold-account test-gate-distance test-ir-sum test-scan-sim test-scan-mask test-scan-capture \
-        test-cited-reports checks-tests signoff signoff-layout signoff-judge
+        test-cited-reports checks-tests signoff signoff-layout signoff-judge formal-sector-enable
 
 # One flat session: $(call flat_session,MODE,CORNER,OUT,EXTRA_SDC)
 define flat_session
@@ -190,10 +190,31 @@ define expect_failure
 	fi
 endef
 
-test-flat-timing: flat-inputs tests/cases/flat_negative_slack.sdc
+# The proof behind the register reset's false path through SECTOR_ENABLE, on the released
+# sector input and on release 1.4's: both must prove, and a copy whose enables may differ
+# while config_ready is high must fail
+SECTOR_ENABLE_FORMAL := build/formal/sector_enable
+
+formal-sector-enable: tests/cases/sector_enable.sby tests/cases/sector_enable_miter.sv
+	@$(MAKE) --no-print-directory lp-sources
+	@echo "== formal: SECTOR_ENABLE while config_ready is low"
+	@mkdir -p $(SECTOR_ENABLE_FORMAL)
+	@(cd tests/cases && sby -f -j 3 --prefix $(CURDIR)/$(SECTOR_ENABLE_FORMAL)/run sector_enable.sby \
+	  masked word_gate any_cycle) > $(SECTOR_ENABLE_FORMAL)/sby.log 2>&1; \
+	grep 'DONE' $(SECTOR_ENABLE_FORMAL)/sby.log; \
+	if grep -q 'run_masked\] DONE (PASS' $(SECTOR_ENABLE_FORMAL)/sby.log \
+	  && grep -q 'run_word_gate\] DONE (PASS' $(SECTOR_ENABLE_FORMAL)/sby.log \
+	  && grep -q 'run_any_cycle\] DONE (FAIL' $(SECTOR_ENABLE_FORMAL)/sby.log; then \
+	  echo "formal-sector-enable: PASS"; \
+	else echo "formal-sector-enable: FAIL"; exit 1; fi
+
+test-flat-timing: flat-inputs tests/cases/flat_negative_slack.sdc tests/cases/flat_untimed_clear_arcs.sdc
 	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/negative_slack/func_ss_100C_1v60,tests/cases/flat_negative_slack.sdc)
 	$(call expect_failure,negative_slack,python3 scripts/flat_timing.py --runs $(CHECKS_TESTS)/negative_slack \
 	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/negative_slack.txt,^FAIL func ss_100C_1v60: setup slack)
+	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/untimed_clear_arcs/func_ss_100C_1v60,tests/cases/flat_untimed_clear_arcs.sdc)
+	$(call expect_failure,untimed_clear_arcs,python3 scripts/flat_timing.py --runs $(CHECKS_TESTS)/untimed_clear_arcs \
+	  --inputs $(FLAT_INPUTS) --report $(CHECKS_TESTS)/untimed_clear_arcs.txt,^FAIL func ss_100C_1v60: no setup path from the register reset)
 
 test-flat-clocks: flat-inputs cell-sessions tests/cases/flat_late_clock.sdc
 	$(call flat_session,func,ss_100C_1v60,$(CHECKS_TESTS)/late_clock/func_ss_100C_1v60,tests/cases/flat_late_clock.sdc)

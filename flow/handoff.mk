@@ -78,7 +78,7 @@ HANDOFF_FILES = $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_CHAIN_DIR)/final.gds \
   $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).spef \
     $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).lib $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).spef) \
-  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) doc/pin_order.csv
+  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc doc/pin_order.csv
 
 handoff-package:
 	$(if $(HANDOFF_PREPARE_$(HANDOFF_TOP)),@$(MAKE) --no-print-directory $(HANDOFF_PREPARE_$(HANDOFF_TOP)))
@@ -94,7 +94,7 @@ handoff-package:
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top.v $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.spef $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
-	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) $(HANDOFF)/sdc/source/
+	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
 	$(if $(HANDOFF_CHAIN_OWN_ROOT),@mkdir -p $(HANDOFF_CHAIN_ROOT)/build)
 	$(if $(HANDOFF_CHAIN_OWN_ROOT),@ln -sfn $(CURDIR)/constraints $(HANDOFF_CHAIN_ROOT)/constraints)

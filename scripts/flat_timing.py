@@ -83,6 +83,27 @@ def main():
                 if figures[f"{check}_wns"] < 0:
                     failures.append(f"{mode} {corner}: {check} slack {figures[check + '_wns']:.3f} ns")
 
+    # The register reset's paths through the clear and preset arcs
+    say()
+    say("Worst paths from the register reset through the flops' clear and preset arcs")
+    for corner in CORNERS:
+        for check in ("setup", "hold"):
+            name = os.path.join(args.runs, f"func_{corner}", f"register_reset_{check}.rpt")
+            try:
+                found = worst_path(name)
+            except (OSError, ValueError) as error:
+                failures.append(f"func {corner}: {error}")
+                continue
+            if found is None:
+                failures.append(f"func {corner}: no {check} path from the register reset through a clear or "
+                                f"preset arc is timed")
+                say(f"  func    {corner:13} {check:5} no timed path")
+                continue
+            slack, start, end = found
+            say(f"  func    {corner:13} {check:5} {slack:8.3f}  {start} -> {end}")
+            if slack < 0:
+                failures.append(f"func {corner}: register reset {check} slack {slack:.3f} ns")
+
     # Worst path across each partition boundary
     say()
     say("Worst paths across the partition boundary")

@@ -38,6 +38,9 @@ report_parasitic_annotation > [file join $out_dir annotation.rpt]
 # The port budgets then count from the mean register arrival, partitions' flops included.
 set ::clock_tree_built 1
 read_sdc [file join constraints gdr_top_$mode.sdc]
+if {$mode eq "func"} {
+  read_sdc [file join constraints clear_arcs.sdc]
+}
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   read_sdc $::env(FLAT_EXTRA_SDC)
   puts "flat_timing: read $::env(FLAT_EXTRA_SDC) as well"
@@ -61,6 +64,32 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
   -digits 3 > [file join $out_dir setup_paths.rpt]
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > [file join $out_dir hold_paths.rpt]
+
+# Worst paths from the register reset through the flops' clear and preset arcs
+# A path that starts at the reset flop and passes another register's output can
+# only have come through that register's asynchronous pin.
+if {$mode eq "func"} {
+  set reset_flops {}
+  foreach cell [all_registers -cells] {
+    if {[string match *u_clock_reset*reg_reset_active* [get_full_name $cell]]} {
+      lappend reset_flops $cell
+    }
+  }
+  if {[llength $reset_flops] != 1} {
+    error "flat_timing: expected one register reset flop, found [llength $reset_flops]"
+  }
+  set reset_flop [lindex $reset_flops 0]
+  set others {}
+  foreach pin [all_registers -output_pins] {
+    if {[get_property $pin instance] ne $reset_flop} {
+      lappend others $pin
+    }
+  }
+  foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -from $reset_flop -through $others -format full_clock_expanded \
+      -digits 3 > [file join $out_dir register_reset_$check.rpt]
+  }
+}
 
 # Worst paths across each partition's boundary, in and out
 foreach partition $partitions {

@@ -51,6 +51,7 @@ STEPS = [
     ("signoff-lp-function", "signoff run signoff/gdr_top_100_lp.toml --only lock,design,bench,coverage,mutants "
      "--out build/ci/signoff_lp_function", ["lp-tests"]),
     ("mo-tests", "make mo-tests", ["lp-tests"]),
+    ("sector-enable-proof", "make formal-sector-enable", ["lp-tests"]),
     ("eco-map", "make test-eco-map", []),
     ("signoff-mo-function", "signoff run signoff/gdr_top_100_mo.toml --only lock,design,bench,coverage,mutants "
      "--out build/ci/signoff_mo_function", ["mo-tests"]),

@@ -9,7 +9,7 @@ gds = "build/gdr_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gdr_top_func.sdc"]
+sdc = ["constraints/gdr_top_func.sdc", "constraints/clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"

@@ -24,7 +24,7 @@ plusargs = ["+seed=1", "+seed=2"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gdr_top_func.sdc"]
+sdc = ["constraints/gdr_top_func.sdc", "constraints/clear_arcs.sdc"]
 vars = { CORE_PERIOD_NS = "10.0" }
 
 [[mode]]

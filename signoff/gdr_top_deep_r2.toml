@@ -42,7 +42,7 @@ reason = "unchanged from release 1.2, whose sign-off judged its mutants; release
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gdr_top_func.sdc"]
+sdc = ["constraints/gdr_top_func.sdc", "constraints/clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"

@@ -37,7 +37,7 @@ max = 700
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gdr_top_func.sdc"]
+sdc = ["constraints/gdr_top_func.sdc", "constraints/clear_arcs.sdc"]
 
 [[mode]]
 name = "shift"
