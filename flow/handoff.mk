@@ -123,15 +123,19 @@ handoff-package:
 # The views against the layout and the routed timing
 check-views:
 	PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
-	  --chain-build $(HANDOFF_CHAIN_BUILD) --chain-signoff $(HANDOFF_CHAIN_SIGNOFF) --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
+	  --top-root $(HANDOFF_ROOT) --chain-build $(HANDOFF_CHAIN_BUILD) --chain-signoff $(HANDOFF_CHAIN_SIGNOFF) \
+	  --work $(HANDOFF_WORK)/check_views --report $(HANDOFF_WORK)/check_views.txt
 
 # Each bad view must stop the check, for the reason given
 VIEWS_TESTS := $(HANDOFF_WORK)/tests
 VIEWS_BAD_CASES := \
   moved_pin:tests/cases/moved_pin.sed:lef/gdr_chain.lef:--chain-lef=:^FAIL.gdr_chain.LEF.pin.in_data.0. \
-  fast_from_slow:tests/cases/fast_from_slow.sed:lib/gdr_chain_ss_100C_1v60.lib:--chain-lib=ff_n40C_1v95=:^FAIL.gdr_chain.*not.faster
+  fast_from_slow:tests/cases/fast_from_slow.sed:lib/gdr_chain_ss_100C_1v60.lib:--chain-lib=ff_n40C_1v95=:^FAIL.gdr_chain.*not.faster \
+  top_fast_from_slow:tests/cases/top_fast_from_slow.sed:lib/gdr_top_ss_100C_1v60.lib:--top-lib=ff_n40C_1v95=:^FAIL.gdr_top.*not.faster \
+  top_common_driver:tests/cases/top_common_driver.sed:sdc/source/gdr_top_common.sdc:--top-common-sdc=:^FAIL.gdr_top:.*without.its.set_driving_cell
 
-test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed
+test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed tests/cases/top_fast_from_slow.sed \
+  tests/cases/top_common_driver.sed
 	@mkdir -p $(VIEWS_TESTS)
 	@passed=0; failed=0; \
 	for case in $(VIEWS_BAD_CASES); do \
@@ -141,7 +145,7 @@ test-check-views: tests/cases/moved_pin.sed tests/cases/fast_from_slow.sed
 	  sed -f $$edit $(HANDOFF)/$$file > $$bad; \
 	  if cmp -s $(HANDOFF)/$$file $$bad; then echo "FAIL $$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
 	  if PNR="$(PNR)" $(VIEWS_PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top $(HANDOFF_TOP) \
-	      --chain-build $(HANDOFF_CHAIN_BUILD) --work $(VIEWS_TESTS)/$$name \
+	      --top-root $(HANDOFF_ROOT) --chain-build $(HANDOFF_CHAIN_BUILD) --work $(VIEWS_TESTS)/$$name \
 	      --report $(VIEWS_TESTS)/$$name.txt "$$option$$bad" > $$log 2>&1; then \
 	    echo "FAIL $$name: the check passed on a bad input"; failed=$$((failed + 1)); \
 	  elif grep -Eq "$$expected" $$log; then \

@@ -17,6 +17,10 @@ ALL_CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
 CLOCK = "clk"
 TOP_CLOCKS = ("clk", "reg_clk_out")
+# Asynchronous inputs that the constraints bound by set_max_delay from the pin. The
+# view gives them a setup arc against the clock tree instead, so the two are printed
+# side by side and not compared.
+TOP_BOUND_INPUTS = ("rst_n", "s_axi_aresetn")
 
 # sky130's GDS numbers: metal layer, and the datatypes of pin shapes and labels
 GDS_LAYERS = {"li1": 67, "met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
@@ -619,28 +623,29 @@ def table_point(kind, pin, edge, point):
     return values
 
 
-def run_session(corner, point, files, work, pnr):
-    """The router's timing of the partition at the point; {(kind, pin, edge): ns or None}."""
+def run_session(level, corner, point, files, work, pnr):
+    """The router's timing of a level at the point; {(kind, pin, edge): ns or None}."""
     os.makedirs(work, exist_ok=True)
-    point_file = os.path.join(work, f"point_{corner}.txt")
+    point_file = os.path.join(work, f"point_{level}_{corner}.txt")
     with open(point_file, "w") as stream:
         stream.write(f"clock_slew {point['clock_slew']}\n")
         stream.write(f"data_slew {point['data_slew']}\n")
         for (pin, edge), (_, load) in sorted(point["loads"].items()):
             stream.write(f"load {edge} {pin} {load:.7f}\n")
-    out = os.path.join(work, f"timing_{corner}.txt")
-    log = os.path.join(work, f"timing_{corner}.log")
+    out = os.path.join(work, f"timing_{level}_{corner}.txt")
+    log = os.path.join(work, f"timing_{level}_{corner}.log")
     if os.path.exists(out):
         os.remove(out)
-    environment = dict(os.environ, VIEW_CORNER=corner, VIEW_DB=files["db"], VIEW_SDC=files["sdc"][corner],
-                       VIEW_SPEF=files["spef"][corner], VIEW_POINT=point_file, VIEW_OUT=out)
+    environment = dict(os.environ, VIEW_LEVEL=level, VIEW_CORNER=corner, VIEW_DB=files["db"],
+                       VIEW_SDC=files["sdc"][corner], VIEW_SPEF=files["spef"][corner], VIEW_POINT=point_file,
+                       VIEW_OUT=out, FLOW_ROOT=files["root"])
     command = shlex.split(pnr) + ["-log", log, "scripts/view_timing.tcl"]
     try:
         result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, timeout=900)
     except subprocess.TimeoutExpired:
-        raise ViewError(f"the timing session at {corner} timed out, see {log}")
+        raise ViewError(f"the timing session of {level} at {corner} timed out, see {log}")
     if result.returncode != 0 or not os.path.isfile(out):
-        raise ViewError(f"the timing session at {corner} stopped, see {log}")
+        raise ViewError(f"the timing session of {level} at {corner} stopped, see {log}")
 
     timing, period = {}, None
 
@@ -687,7 +692,7 @@ def describe(kind, pin, edge):
     return f"{pin} {names[kind]} {edge}"
 
 
-def compare_timing(level, corner, view, timing, point, fail, say):
+def compare_timing(level, corner, view, timing, point, fail, say, bound=()):
     say(f"{level} {corner}: compared at clock slew {point['clock_slew']} ns, data slew {point['data_slew']} ns, "
         f"output loads {min(total for total, _ in point['loads'].values()):.4f} to "
         f"{max(total for total, _ in point['loads'].values()):.4f} pF")
@@ -697,6 +702,12 @@ def compare_timing(level, corner, view, timing, point, fail, say):
         table = view.arcs.get(key)
         measured = timing.get(key)
         if table is None and measured is None:
+            continue
+        if pin in bound:
+            expected = "none" if table is None else f"{table.at(table_point(kind, pin, edge, point)):.4f} ns"
+            found = "untimed" if measured is None else f"{measured:.4f} ns under its bound"
+            say(f"{level} {corner}: {describe(*key)} is {expected} in the view and {found} in the layout, "
+                f"not compared")
             continue
         if table is None:
             fail(f"{level} {corner}: {describe(*key)} is timed in the layout ({measured:.4f} ns) but has no arc")
@@ -754,6 +765,9 @@ def compare_corners(level, slow, fast, point, fail, say):
 
 def check_sdc(level, view_sdc, shipped_sdc, fail):
     """The view's constraints must be the shipped ones without the port drivers."""
+    if not os.path.isfile(view_sdc):
+        fail(f"{level}: no {view_sdc}")
+        return
     def lines(path, drop_drivers):
         with open(path) as stream:
             kept = [line.rstrip() for line in stream if line.strip()]
@@ -834,6 +848,10 @@ def main():
                         help="the partition's sign-off name: gdr_chain, or a grade's (gdr_chain_100)")
     parser.add_argument("--top", default="gdr_top",
                         help="build folder and sign-off name of the top: gdr_top, or an ECO's (gdr_top_saturate)")
+    parser.add_argument("--top-lib", action="append", metavar="CORNER=FILE", help="default: the hand-off's")
+    parser.add_argument("--top-common-sdc", help="default: the copy beside the top's view constraints")
+    parser.add_argument("--top-root", default=".",
+                        help="the folder whose build/gdr_top is the top's build, as its views' sessions ran")
     parser.add_argument("--work", default="build/handoff_work/check_views")
     parser.add_argument("--report", default="build/handoff_work/check_views.txt")
     parser.add_argument("--pnr", default=os.environ.get("PNR", ""), help="the router's command line")
@@ -853,7 +871,9 @@ def main():
         say(f"FAIL {text}")
 
     handoff = args.handoff
+    top_views = os.path.join("build", args.top, "views")
     libs = corner_files(args.chain_lib, "chain-lib")
+    top_libs = corner_files(args.top_lib, "top-lib")
     chain = {
         "lef": args.chain_lef or os.path.join(handoff, "lef", "gdr_chain.lef"),
         "gds": os.path.join(handoff, "gds", "gdr_chain.gds"),
@@ -864,19 +884,29 @@ def main():
         "sdc": {corner: os.path.join(args.chain_views, f"gdr_chain_func_{corner}.sdc") for corner in CORNERS},
         "shipped_sdc": os.path.join(handoff, "sdc", "source", "gdr_chain_func.sdc"),
         "db": args.chain_db,
+        "root": os.getcwd(),
     }
     top = {
         "lef": os.path.join(handoff, "lef", "gdr_top.lef"),
         "gds": os.path.join(handoff, "gds", "gdr_top.gds"),
         "netlist": os.path.join(handoff, "netlist", "gdr_top.v"),
-        "lib": {corner: os.path.join(handoff, "lib", f"gdr_top_{corner}.lib") for corner in CORNERS},
+        "lib": {corner: top_libs.get(corner, os.path.join(handoff, "lib", f"gdr_top_{corner}.lib"))
+                for corner in CORNERS},
         "pin_order": os.path.join(handoff, "pin_order.csv"),
+        "spef": {corner: os.path.join(handoff, "spef", f"gdr_top_{corner}.spef") for corner in CORNERS},
+        "sdc": {corner: os.path.join(top_views, f"gdr_top_func_{corner}.sdc") for corner in CORNERS},
+        "shipped_sdc": os.path.join(handoff, "sdc", "source", "gdr_top_func.sdc"),
+        "common_sdc": args.top_common_sdc or os.path.join(top_views, "gdr_top_common.sdc"),
+        "shipped_common_sdc": os.path.join(handoff, "sdc", "source", "gdr_top_common.sdc"),
+        "db": os.path.join("build", args.top, "final.odb"),
+        "root": os.path.abspath(args.top_root),
     }
 
     # Every input must be there
     needed = [chain["lef"], chain["gds"], chain["netlist"], chain["db"], chain["shipped_sdc"]]
     needed += list(chain["lib"].values()) + list(chain["spef"].values()) + list(chain["sdc"].values())
-    needed += [top["lef"], top["gds"], top["netlist"], top["pin_order"]] + list(top["lib"].values())
+    needed += [top["lef"], top["gds"], top["netlist"], top["pin_order"], top["db"], top["shipped_sdc"]]
+    needed += [top["shipped_common_sdc"]] + list(top["lib"].values()) + list(top["spef"].values())
     missing = [path for path in needed if not os.path.isfile(path)]
     for path in missing:
         fail(f"no {path}")
@@ -912,7 +942,7 @@ def main():
         try:
             point = comparison_point(view)
             say(f"== gdr_chain timing session, {corner}")
-            timing = run_session(corner, point, chain, args.work, args.pnr)
+            timing = run_session("gdr_chain", corner, point, chain, args.work, args.pnr)
             compare_timing("gdr_chain", corner, view, timing, point, fail, say)
         except (ViewError, OSError, ValueError) as error:
             fail(f"gdr_chain {corner} timing: {error}")
@@ -934,14 +964,36 @@ def main():
         check_pin_order(pins, top["pin_order"], fail, say)
     except (ViewError, OSError) as error:
         fail(f"gdr_top abstract: {error}")
+    # Top: Liberty against the LEF and the routed timing
+    # The mode's view constraints source the common part from their own folder, so
+    # both copies must be the shipped files without the port drivers.
+    check_sdc("gdr_top", top["common_sdc"], top["shipped_common_sdc"], fail)
+    views = {}
     for corner in CORNERS:
-        say(f"== gdr_top Liberty pins, {corner}")
+        say(f"== gdr_top Liberty, {corner}")
         try:
-            view = LibertyView(top["lib"][corner])
+            views[corner] = LibertyView(top["lib"][corner])
         except (ViewError, OSError, ValueError) as error:
             fail(f"gdr_top {corner} Liberty {top['lib'][corner]}: {error}")
             continue
+        view = views[corner]
         check_liberty_pins("gdr_top", corner, view, signals, TOP_CLOCKS, fail, say)
+        check_sdc("gdr_top", top["sdc"][corner], top["shipped_sdc"], fail)
+        try:
+            point = comparison_point(view)
+            say(f"== gdr_top timing session, {corner}")
+            timing = run_session("gdr_top", corner, point, top, args.work, args.pnr)
+            compare_timing("gdr_top", corner, view, timing, point, fail, say, TOP_BOUND_INPUTS)
+        except (ViewError, OSError, ValueError) as error:
+            fail(f"gdr_top {corner} timing: {error}")
+
+    if len(views) == len(CORNERS):
+        say(f"== gdr_top Liberty, {FAST} against {SLOW}")
+        try:
+            point = comparison_point(views[SLOW])
+            compare_corners("gdr_top", views[SLOW], views[FAST], point, fail, say)
+        except (ViewError, ValueError, KeyError) as error:
+            fail(f"gdr_top corners: {error}")
 
     finish(args.report, lines, failures)
 

@@ -1,14 +1,24 @@
-# Partition timing at the points of its Liberty view
+# Timing of a level at the points of its Liberty view
 
-source flow/gdr_chain/setup.tcl
+set level $::env(VIEW_LEVEL)
+if {$level ni {gdr_chain gdr_top}} {
+  error "VIEW_LEVEL must be gdr_chain or gdr_top"
+}
+source flow/$level/setup.tcl
 
 # Load the one corner of the view
+# The top reads the SRAM's view and the partition's, as the session that wrote its view did.
 set corner $::env(VIEW_CORNER)
 if {$corner ni $::corners} {
   error "VIEW_CORNER must be one of $::corners"
 }
 set ::corners [list $corner]
-read_libraries
+if {$level eq "gdr_top"} {
+  read_libraries 1
+  read_liberty -corner $corner [dict get $chain_libs $corner]
+} else {
+  read_libraries
+}
 read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
@@ -33,18 +43,29 @@ if {$clock_slew eq "" || $data_slew eq ""} {
   error "$::env(VIEW_POINT) gives no clock_slew or data_slew"
 }
 
-set clocks [all_clocks]
-if {[llength $clocks] != 1} {
-  error "expected one clock, found [llength $clocks]"
+# The clock of the clk port
+# The top's generated clocks follow it, and a forwarded clock's output port is no data output.
+set clock {}
+foreach candidate [all_clocks] {
+  if {![get_property $candidate is_generated]} {
+    lappend clock $candidate
+  }
 }
-set clock [lindex $clocks 0]
+if {[llength $clock] != 1} {
+  error "expected one clock from a port, found [llength $clock]"
+}
 set clock_ports [get_ports [get_full_name [get_property $clock sources]]]
 set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
+set outputs {}
+foreach port [all_outputs] {
+  if {![llength [get_property $port clocks]]} {
+    lappend outputs $port
+  }
+}
 
 # Time every port from the clock edge itself
 # A view's arcs hold no uncertainty, and each port is timed against the clock at its own pin.
-set_clock_uncertainty 0 $clock
+set_clock_uncertainty 0 [all_clocks]
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock $outputs
 set_input_transition $clock_slew $clock_ports
@@ -74,8 +95,8 @@ foreach port $inputs {
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-# Clock tree, earliest and latest register
-with_output_to_variable latency {report_clock_latency -clock [get_name $clock] -digits 6}
+# Clock tree, earliest and latest register, inside the partitions too
+with_output_to_variable latency {report_clock_latency -clock [get_name $clock] -include_internal_latency -digits 6}
 set edge ""
 foreach line [split $latency "\n"] {
   if {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} continue
@@ -86,13 +107,14 @@ foreach line [split $latency "\n"] {
 }
 
 # Clock to output slack, each edge at its own load
+# An output that the view gives no arc keeps the constraints' load, and is timed
+# to show whether it should have one.
 foreach edge {rise fall} {
   foreach port $outputs {
     set name [get_full_name $port]
-    if {![dict exists $loads $edge $name]} {
-      error "$::env(VIEW_POINT) gives no $edge load for $name"
+    if {[dict exists $loads $edge $name]} {
+      set_load [dict get $loads $edge $name] $port
     }
-    set_load [dict get $loads $edge $name] $port
   }
   foreach port $outputs {
     puts $out "output [get_full_name $port] $edge [slack $port slack_max_$edge] [slack $port slack_min_$edge]"

@@ -13,18 +13,21 @@ open_top_stage final
 set ::clock_tree_built 1
 
 # Read the constraints without the port drivers
-# write_timing_model counts an input's driving cell into every arc from that port.
+# write_timing_model counts an input's driving cell into every arc from that port. The
+# mode's file sources the common part from its own folder, so both are copied, filtered.
 set views_dir [file join $::build_dir views]
 file mkdir $views_dir
-set in [open $func_sdc]
-set lines [lsearch -all -inline -not -regexp [split [read $in] "\n"] {^\s*set_driving_cell\s}]
-close $in
-# The mode's file sources the common part from its own folder, so copy that beside it.
-file copy -force [file join $root constraints gdr_top_common.sdc] $views_dir
+proc copy_without_drivers {source target} {
+  set in [open $source]
+  set lines [lsearch -all -inline -not -regexp [split [read $in] "\n"] {^\s*set_driving_cell\s}]
+  close $in
+  set out [open $target w]
+  puts $out [join $lines "\n"]
+  close $out
+}
+copy_without_drivers [file join $root constraints gdr_top_common.sdc] [file join $views_dir gdr_top_common.sdc]
 set view_sdc [file join $views_dir gdr_top_func_$corner.sdc]
-set out [open $view_sdc w]
-puts $out [join $lines "\n"]
-close $out
+copy_without_drivers $func_sdc $view_sdc
 read_constraints $view_sdc
 
 # Extract the routed wires with the corner's rules
