@@ -45,6 +45,9 @@ lef = "build/gdr_top_100_lp/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = "gdr_chain"
 lef = "build/gdr_chain/views/gdr_chain.lef"
 gds = "build/gdr_chain/final.gds"
+# Two sign-off configurations judge this partition layout at different clocks,
+# so the run whose power and verdict the top takes is named.
+report = "build/signoff/gdr_chain_100/report.json"
 lib = { slow = "build/gdr_chain/views/gdr_chain_ss_100C_1v60.lib", typical = "build/gdr_chain/views/gdr_chain_tt_025C_1v80.lib", fast = "build/gdr_chain/views/gdr_chain_ff_n40C_1v95.lib" }
 
 # Asynchronous resets
