@@ -1,15 +1,14 @@
 # Asynchronous clear and preset arcs, functional mode
 
-# Time the clear and preset arcs of the flops that the register reset and
-# s_axi_aresetn drive, which the timer leaves out unless told. The register
-# reset clears THRESHOLD and SECTOR_ENABLE at a reg_clk edge while the core
-# domain runs, and core flops take the cleared values at the next core edge, so
-# these paths need setup and hold like any other. test_mode holds both resets
-# inactive, so the test modes have no such paths.
+# Time the clear and preset arcs of the flops that the register reset drives,
+# which the timer leaves out unless told. The register reset clears THRESHOLD
+# and SECTOR_ENABLE at a reg_clk edge while the core domain runs, and core flops
+# take the cleared values at the next core edge, so these paths need setup and
+# hold like any other. test_mode holds the reset inactive, so the test modes
+# have no such paths.
 set ::sta_preset_clear_arcs_enabled 1
 
-# Find the flops whose asynchronous pin the register reset flop or the
-# s_axi_aresetn port reaches through logic
+# Find the flops whose asynchronous pin the register reset flop reaches through logic
 set register_reset_flop {}
 set register_names [dict create]
 foreach cell [all_registers -cells] {
@@ -22,7 +21,7 @@ foreach cell [all_registers -cells] {
 if {[llength $register_reset_flop] != 1} {
   error "clear_arcs.sdc: expected one register reset flop, found [llength $register_reset_flop]"
 }
-set queue [list [get_nets s_axi_aresetn]]
+set queue {}
 foreach pin [get_pins -of_objects $register_reset_flop -filter "direction == output"] {
   lappend queue [get_nets -of_objects $pin]
 }
@@ -72,9 +71,12 @@ if {[llength $sector_enable_flops] != 4} {
 set sector_enable_outputs [get_pins -of_objects $sector_enable_flops -filter "direction == output"]
 set_false_path -setup -from $register_reset_flop -through $sector_enable_outputs -to [get_clocks core_clk]
 
-# Leave the core reset's clear and preset arcs out, as the timer's default has
-# them. Its assertion reaches the far registers through a reset tree sized for
-# recovery, several nanoseconds after the next core edge, and is not timed.
+# Leave every other clear and preset arc out, as the timer's default has them.
+# The core reset's assertion reaches the far registers through a reset tree
+# sized for recovery, several nanoseconds after the next core edge, and is not
+# timed. s_axi_aresetn sets the pending flag asynchronously. The flag feeds two
+# synchronizers, and every AXI output that it masks is already masked by the
+# port itself, on paths that the port's bound times.
 set core_reset_clear {}
 set core_reset_preset {}
 foreach cell [all_registers -cells] {

@@ -212,8 +212,8 @@ The register reset clears THRESHOLD, SECTOR_ENABLE and the counter clear
 through their flops' clear and preset pins, and core flops take the new
 values at the next core edge. The timer leaves clear and preset arcs out
 unless told, so the functional constraints' part ``clear_arcs.sdc`` turns
-them on for the flops that the register reset and ``s_axi_aresetn`` reach,
-and these paths get setup and hold like any other. SECTOR_ENABLE's preset
+them on for the flops that the register reset reaches, and these paths get
+setup and hold like any other. SECTOR_ENABLE's preset
 has no setup check into the core domain, because the register reset that
 sets it forces ``config_ready`` low from the same edge, and the sector input
 ignores SECTOR_ENABLE while ``config_ready`` is low (a formal proof, ``make
