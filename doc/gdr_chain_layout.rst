@@ -171,8 +171,8 @@ File                                  Contents
 Each model is written in a session with only its corner loaded. With several corners
 loaded, every model would get the slow corner's clock-to-output, which hides hold
 misses at the top. The models are written from the functional constraints without the
-``set_driving_cell`` lines, because the model would otherwise count the driving cell
-into every arc from an input.
+``set_driving_cell`` lines, so that no model holds a driver and the top's own counts
+once.
 
 The abstract gives no antenna values of its own, so the top's antenna check could pass
 nets that break the rule in the GDS. ``scripts/lef_antenna.py`` adds to each input pin

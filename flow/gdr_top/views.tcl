@@ -13,8 +13,8 @@ open_top_stage final
 set ::clock_tree_built 1
 
 # Read the constraints without the port drivers
-# write_timing_model counts an input's driving cell into every arc from that port. The
-# mode's file sources the common part from its own folder, so both are copied, filtered.
+# A shipped model holds no driver, so that the chip's own counts once. The mode's file
+# sources the common part from its own folder, so both are copied, filtered.
 set views_dir [file join $::build_dir views]
 file mkdir $views_dir
 proc copy_without_drivers {source target} {
