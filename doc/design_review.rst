@@ -60,8 +60,11 @@ derivative's second layout (release 1.8), which numbered them S1 to S5.
        a sector's copy taken in that instant can be 0 or 7.
      - Serious
      - The register reset is synchronized on ``reg_clk`` for assertion and
-       release. Register values change only at ``reg_clk`` edges.
-     - Bench run ``test=resets``
+       release. Register values change only at ``reg_clk`` edges, through
+       the flops' clear and preset pins, and those paths into the core are
+       timed in functional mode at ss and ff.
+     - Bench run ``test=resets``; sign-off and flat timing with the clear
+       and preset arcs on (run ``rc-10``) and ``make formal-sector-enable``
    * - R5
      - At D = 40 the partition is taller than the first outline's north band
        and the row wider than the die.

@@ -380,14 +380,17 @@ How the views were checked
 --------------------------
 
 ``make check-views`` checks the files in ``build/handoff/`` and fails with a
-``FAIL`` line for each fault. It compares the partition's Liberty views with the
-routed partition timed in the router, at the same corner and on the packaged SPEF.
+``FAIL`` line for each fault. It compares each level's Liberty views with that
+level's routed layout timed in the router, at the same corner and on the
+packaged SPEF, and the constraints that each view was written from with the
+shipped ones, less the port drivers.
 
 ==============================  ===================================================================
-Check                           Result on the hand-off of ``rc-4`` (``chain-whole-6``, ECO's top)
+Check                           Result on release 1.2's hand-off (run ``rejudge-1``)
 ==============================  ===================================================================
-Sign-off runs                   ``chain-whole-6`` and ``saturate-whole-1`` SIGNOFF PASS, and every
-                                packaged layout and partition view is a file that they read
+Sign-off runs                   ``gdr_chain`` (run ``rc-10``) and ``gdr_top_saturate`` SIGNOFF PASS,
+                                and every packaged layout and partition view is a file that they
+                                read
 LEF size                        Equal to the GDS ``prBoundary`` at both levels
 LEF pins against the GDS        Every pin shape of the 146 partition pins and 463 top pins lies
                                 on a GDS pin shape of its layer, with its label inside
@@ -397,24 +400,36 @@ Pin order                       341 south and 120 west pins on their edges, in t
                                 ``pin_order.csv``
 Liberty pins                    Names, directions, bus widths, clock pins and supply pins equal
                                 the LEF's at ss and ff, at both levels
+View constraints                At both levels and both corners, the shipped constraints less
+                                their ``set_driving_cell`` lines, the top's common part included
 Partition timing                570 arcs at each corner, largest difference 3.2 ps at ss and
                                 1.7 ps at ff
+Top timing                      1,692 arcs at each corner, largest difference 11.4 ps at ss and
+                                2.8 ps at ff
 Partition ff against ss         570 of 570 arcs faster at ff
+Top ff against ss               1,696 of 1,696 arcs faster at ff
 ==============================  ===================================================================
+
+Releases 1.6 and 1.8 pass the same check (run ``rejudge-1``). On release
+1.8's top, 1,688 arcs agree within 10.9 ps at ss and 6.8 ps at ff.
 
 The timing comparison takes every input's setup and hold, every output's minimum
 and maximum clock to output, and the minimum and maximum clock tree path, each
-for a rising and a falling edge. The router session sets the clock and data slews and
-each output's load at index values of the tables (0.224 ns slew at ss and
-0.122 ns at ff), with no uncertainty, and derates only on the setup and hold
-paths. A value agrees within 10 ps or 2%, whichever is larger. A setup or hold
-value can grow at ff, so for the corner comparison the check adds the clock tree
-path to it and compares the data path's delay instead.
+for a rising and a falling edge. At the top the clock tree path runs into the
+partitions' registers, and ``reg_clk_out``, a forwarded clock, is no data
+output. ``rst_n`` and ``s_axi_aresetn`` are printed beside their bound and not
+compared (section Hand-off files). The router session sets the clock and data
+slews and each output's load at index values of the tables, with no
+uncertainty, and derates only on the setup and hold paths. A value agrees
+within 10 ps or 2%, whichever is larger. A setup or hold value can grow at ff,
+so for the corner comparison the check adds the clock tree path to it and
+compares the data path's delay instead.
 
-``make test-check-views`` feeds the check two bad views and expects it to fail on
-each: a partition LEF with ``in_data[0]`` moved 5 um into the block, and the ss
-view relabelled as the ff one, which stands for a view written in a session with
-several corners loaded.
+``make test-check-views`` feeds the check four bad inputs and expects it to fail
+on each: a partition LEF with ``in_data[0]`` moved 5 um into the block, the
+partition's and the top's ss views relabelled as the ff ones, which stands for
+a view written in a session with several corners loaded, and the top's common
+constraints copied beside its view constraints with the port driver kept.
 
 The 100 MHz grade
 -----------------

@@ -1,46 +1,68 @@
 Release notes
 =============
 
-Every release from one clean run
---------------------------------
+The current build of every release
+----------------------------------
 
 Run ``rc-9`` built and signed off every release in a row from a fresh clone at
 commit 575f51e, with ``make releases SIGNOFF_FLAGS=--record RUN=rc-9
-RELEASE_JOBS=3``: the layouts one after another, each release's sign-offs,
-tests and checks beside the later layouts, in 9,431 s. Every step passed, and
-every configuration is SIGNOFF PASS. The final DEFs of releases 1.2 to 1.7 are
-byte for byte those of run ``rc-8``, and release 1.8's that of run
-``deep-r2-1``. Every generated clock report and cell count was written again
-by the run, with the same figures as before and each level's parasitics source
-stated; the clock reports' latest-path tables were then written again from the
-run's sessions by the generator of e424198, which writes instance names as
-literals.
+RELEASE_JOBS=3``, in 9,431 s, and every step passed. Run ``rc-10`` built every
+release again from a fresh clone at 2cb584a to the same final DEFs, byte for
+byte, with the register reset's paths through the flops' clear and preset arcs
+timed. Its judges stopped on faults that did not touch the layouts (no
+pytest on the machine, release 1.4's top on the pending flag's preset, and a
+second sign-off of release 1.8 in the same folder, see the run record
+*Register reset through the clear and preset arcs*), and
+run ``rejudge-1`` then signed off every top again on rc-10's build at
+c17a530, with each release's checks and the hand-offs of releases 1.2, 1.6
+and 1.8. The partitions' sign-offs are rc-10's, whose constraints did not
+change.
 
-=======  ================  ================================  ========  ============
-Release  Configuration     Final DEF                         sha256    Verdict
-=======  ================  ================================  ========  ============
-1.2      gdr_chain         build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS
-1.2      gdr_top           build/gdr_top/final.def           eb5ea528  SIGNOFF PASS
-1.2      gdr_top_saturate  build/gdr_top_saturate/final.def  3bb2479d  SIGNOFF PASS
-1.3      gdr_chain_100     build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS
-1.3      gdr_top_100       build/gdr_top_100/final.def       383259bf  SIGNOFF PASS
-1.4      gdr_top_100_lp    build/gdr_top_100_lp/final.def    5ddbee7f  SIGNOFF PASS
-1.5      gdr_chain_100_sp  build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS
-1.5      gdr_top_100_sp    build/gdr_top_100_sp/final.def    4d3f2f2d  SIGNOFF PASS
-1.6      gdr_top_100_mo    build/gdr_top_100_mo/final.def    13bf1281  SIGNOFF PASS
-1.7      gdr_chain_deep    build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS
-1.7      gdr_top_deep      build/gdr_top_deep/final.def      22b7cf44  SIGNOFF PASS
-1.8      gdr_top_deep_r2   build/gdr_top_deep_r2/final.def   4f0aee0a  SIGNOFF PASS
-=======  ================  ================================  ========  ============
+=======  ================  ================================  ========  ============  ==================
+Release  Configuration     Final DEF                         sha256    Verdict       Run
+=======  ================  ================================  ========  ============  ==================
+1.2      gdr_chain         build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS  ``rc-10``
+1.2      gdr_top           build/gdr_top/final.def           eb5ea528  SIGNOFF PASS  ``rejudge-1``
+1.2      gdr_top_saturate  build/gdr_top_saturate/final.def  3bb2479d  SIGNOFF PASS  ``rejudge-1``
+1.3      gdr_chain_100     build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS  ``rc-10``
+1.3      gdr_top_100       build/gdr_top_100/final.def       383259bf  SIGNOFF PASS  ``rejudge-1``
+1.4      gdr_top_100_lp    build/gdr_top_100_lp/final.def    5ddbee7f  SIGNOFF PASS  ``rejudge-1``
+1.5      gdr_chain_100_sp  build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS  ``rc-10``
+1.5      gdr_top_100_sp    build/gdr_top_100_sp/final.def    4d3f2f2d  SIGNOFF PASS  ``rejudge-1``
+1.6      gdr_top_100_mo    build/gdr_top_100_mo/final.def    13bf1281  SIGNOFF PASS  ``rejudge-1``
+1.7      gdr_chain_deep    build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS  ``rc-10``
+1.7      gdr_top_deep      build/gdr_top_deep/final.def      22b7cf44  SIGNOFF PASS  ``rejudge-1``
+1.8      gdr_top_deep_r2   build/gdr_top_deep_r2/final.def   4f0aee0a  SIGNOFF PASS  ``rejudge-1``
+=======  ================  ================================  ========  ============  ==================
 
-The full checksums are in the run's ``build/releases/summary.csv``, as
-``scripts/run_releases.py`` writes it. Each release's own tests and the
-project's checks passed beside its sign-off: release 1.2's ECO tests (6
-targets), the grade's tests for releases 1.3 (13 targets), 1.4 and 1.5 (17
-each), release 1.6's tests (10), release 1.7's tests (12), the checks on all
-seven tops, and release 1.8's port-reference cases, gate-distance check and
-hold account; releases 1.7's and 1.8's spare reports and the dry runs of
-release 1.6's change on their spares passed too.
+Each release's own tests and the project's checks passed: release 1.2's ECO
+tests and the grade's tests of release 1.3 after pytest was installed,
+releases 1.4's and 1.7's in ``rc-10``, releases 1.5's, 1.6's and 1.8's in
+``rejudge-1``, and the checks on all seven tops in ``rejudge-1``. The
+hand-offs of releases 1.2, 1.6 and 1.8 hold 33 files each, and
+``check-views`` passes on each.
+
+Every top now names the partition sign-off run that it takes its power from.
+Two configurations judge each partition layout, at 75 and at 100 MHz, and in
+run ``rc-9`` release 1.2's ECO top and release 1.8 had counted the 100 MHz
+run: their recorded power was 114.401 and 144.288 mW, and is 106.471 and
+136.328 mW. Release 1.8's release run into another folder, which read
+136.33 mW and failed the record, had the right figure.
+
+The register reset's worst paths through the clear and preset arcs, in flat
+timing with sign-off's parasitics, func mode:
+
+=======  ==================  ==================  ===================================
+Release  Setup at ss         Hold at ff          Flat func, setup at ss, hold at ff
+=======  ==================  ==================  ===================================
+1.2      +5.485 ns           +0.745 ns           +0.813 ns, +0.057 ns
+1.3      +2.277 ns           +0.857 ns           +0.434 ns, +0.067 ns
+1.4      +1.428 ns           +0.693 ns           +0.438 ns, +0.062 ns
+1.5      +2.468 ns           +0.668 ns           +0.117 ns, +0.025 ns
+1.6      +2.147 ns           +0.659 ns           +0.117 ns, +0.026 ns
+1.7      +6.516 ns           +0.520 ns           +0.107 ns, +0.061 ns
+1.8      +5.462 ns           +0.854 ns           +1.130 ns, +0.053 ns
+=======  ==================  ==================  ===================================
 
 Release 1.7's partition is release 1.5's. Both sign-off runs of ``rc-9``, of
 ``gdr_chain_100_sp`` and of ``gdr_chain_deep``, read the same files:
@@ -119,15 +141,12 @@ Run                         Commit    Result
                                       files and their manifest, ``check-views`` passes
 ==========================  ========  ==================================================
 
-Release 1.8 is signed off: ``signoff run --release`` passes on both of its
-configurations. The top's power figure depends on which of the partition's
-sign-off runs sits beside the output folder. Run ``deep-r2-release-1`` wrote
-to ``build/signoff_release``, next to the partition's own release run there,
-and read 136.33 mW against the recorded 144.29 mW, so ``record`` failed
-there, while cells and SRAMs drew 54.845 mW by instance in both runs; the
-partitions' share was 81.48 against 89.44 mW on the same files. Run
-``deep-r2-release-2`` wrote to ``build/signoff``, where the levels check
-looks for the partition, and passed.
+Release 1.8 is signed off (run ``rejudge-1``, and ``signoff run --release``
+on both configurations in run ``rc-9``). The top's sign-off power is 136.328
+mW with each partition counted at gdr_chain_deep's 5.971 mW. Run ``rc-9``
+recorded 144.288 mW, which counted the 100 MHz run of the same partition
+layout, and a release run into another folder that read 136.33 mW failed the
+record for that reason (runs ``deep-r2-release-1`` and ``deep-r2-release-2``).
 
 Open at release 1.8:
 
@@ -144,12 +163,6 @@ Open at release 1.8:
   against release 1.3's 30.937 mW, 6 uW more, where release 1.4's notes
   report no rise.
 - The top's spares take 3.66% of its cell area, above the plan's about 2%.
-- The top's sign-off power takes the partitions' share from the partition
-  run beside its output folder, and two passing runs of the partition on the
-  same files gave 81.48 and 89.44 mW for the four copies (runs
-  ``deep-r2-release-1`` and ``deep-r2-release-2``); the cause inside the
-  command was not looked for. Run sign-off into ``build/signoff``, as ``make``
-  does.
 - ``duplicates`` lists release 1.8's make file against release 1.7's, the
   clock-network walk against the cell sessions' classification, the chain
   walk against the spares' chain walk, and parts of the hold account against

@@ -302,6 +302,13 @@ What is not checked
 * The register reset's crossing into ``core_clk``, which sign-off lists under
   scheme "other" and which rests on the ``resets`` and ``edges`` runs and the
   gate-level runs, with no formal proof.
+* The core reset's assertion through the flops' clear and preset arcs, which
+  the functional constraints leave untimed. Its values reach some registers
+  after the next core edge, so what those registers take at that edge is not
+  checked by timing, the RTL benches or the gate-level runs (which have no
+  cell delays). The register reset's paths through the same arcs are timed,
+  except for the setup of SECTOR_ENABLE's preset into the core, which rests on
+  the formal proof ``make formal-sector-enable``.
 * DRC density in windows and any minimum density: the kit's density deck,
   which sign-off now runs, bounds each metal from above over the whole die
   only.

@@ -259,4 +259,4 @@ Every release in a row
 Run ``rc-8`` also rebuilt releases 1.2 to 1.6 in the same fresh clone, and
 every final DEF is byte for byte that of runs ``rc-7``, ``rc-7b`` and
 ``rc-7c``; the checksums and verdicts are in the release notes, section
-Every release from one clean run.
+The current build of every release.

@@ -170,3 +170,13 @@ chain-deep-release-1,2026-12-27,575f51e,gdr_chain_deep,,4.940,0.000,0.076,0,0,20
 deep-r2-release-2,2026-12-27,575f51e,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,243245,"signoff run --release on rc-9's build with --out build/signoff/gdr_top_deep_r2, beside the partition's run of rc-9 where the levels check looks: SIGNOFF PASS, 32 checks, power_mw 144.29 as recorded"
 deep-r2-handoff-1,2026-12-27,5524004,both,,,,,,,,"make deep-r2-handoff on rc-9's build: 32 files packaged with their manifest, check-views passes"
 ci-23,2026-12-27,baaaa44,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code and records, alone on the machine: 29 passed, 0 failed, 1029 s"
+views-driver-1,2026-12-27,2cb584a,gdr_top,views,,,,,,,"the top's views of release 1.2's routed top (rc-10 build) written by the views script before and after it filtered the common constraints' port driver: the same Liberty byte for byte at ss and ff; the old script's copy of the common constraints keeps the driver, which the views check now fails on"
+reset-arcs-1,2026-12-27,c17a530,both,flat,-5.524,,,,,,"flat func at ss on release 1.2's final layout (rc-10 build, ECO top, sign-off parasitics) with every clear and preset arc on: the core reset's assertion misses at 2,059 endpoints (76 ports, 405 core reset flops, 1,578 others); the register reset's paths pass; the core reset's arcs stay untimed and are listed open"
+reset-arcs-2,2026-12-27,1b4ae04,both,flat,-1.084,-11.036,0.351,,,,"flat func at ss on release 1.3's final layout (rc-10 build, own extraction of the top) with the register reset's arcs on and no exception: SECTOR_ENABLE's preset into the admission logic misses, -11.036 ns in all; with the setup false path that make formal-sector-enable proves, the worst register reset path is +2.134 ns"
+rc-10,2026-12-27,2cb584a,both,,,,,,,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-10 RELEASE_JOBS=3 THREADS=4: every layout again, final DEFs those of rc-9 byte for byte; all four partitions SIGNOFF PASS; the judges of 1.2 and 1.3 failed eco-model (no pytest on the machine), release 1.4's top failed slack by 0.083 ns (s_axi_aresetn through the pending flag's preset to s_axi_arready), release 1.7's judge passed; stopped at the constraint change"
+rejudge-1,2026-12-27,c17a530,gdr_top_saturate,,0.814,0.000,0.024,0,0,210969,"every top signed off again on rc-10's build with the final constraints, each partition run named: release 1.2's ECO top SIGNOFF PASS, power 106.471 mW (rc-9 recorded 114.401, from the 100 MHz partition run); flat func +0.813 / +0.057 ns, register reset +5.485 / +0.745 ns; hand-off 33 files, check-views passes"
+rejudge-1,2026-12-27,c17a530,gdr_top_100_mo,,0.027,0.000,0.026,0,0,224737,"release 1.6: SIGNOFF PASS; flat func +0.117 / +0.026 ns, register reset +2.147 / +0.659 ns; mo-tests pass; hand-off 33 files, check-views passes"
+rejudge-1,2026-12-27,c17a530,gdr_top_deep_r2,,1.181,0.000,0.039,0,0,243245,"release 1.8: SIGNOFF PASS, power 136.328 mW (rc-9 recorded 144.288, from the 100 MHz partition run); flat func +1.130 / +0.053 ns, register reset +5.462 / +0.854 ns; hand-off 33 files, check-views passes"
+test-views-1,2026-12-27,c17a530,both,,,,,,,,"make test-check-views on release 1.2's hand-off of rejudge-1: 4 passed (moved partition pin, partition and top ss views relabelled as ff, top common constraints with the driver kept)"
+ci-24,2026-12-28,c17a530,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the constraint and flow repairs, beside the rejudge-1 sign-offs: 30 passed, 0 failed, 1517 s (the new step sector-enable-proof among them)"
+rejudge-1,2026-12-28,c17a530,tops,,,,,,,,"the other tops of the same run, SIGNOFF PASS with --record: gdr_top +1.321 / +0.024 ns, gdr_top_100 +0.518 / +0.065, gdr_top_100_lp +0.454 / +0.062, gdr_top_100_sp +0.029 / +0.025, gdr_top_deep +0.157 / +0.061; the checks of releases 1.3, 1.4, 1.5 and 1.7 pass, and the tests of 1.5 and 1.6"

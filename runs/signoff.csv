@@ -65,8 +65,8 @@ gdr_top,bench_first_kept_latency,48
 gdr_top,cell_area_um2,209019
 gdr_top,core_area_um2,5.2265e+06
 gdr_top,die_area_um2,5.41033e+06
-gdr_top,excepted_endpoints,44
-gdr_top,exceptions,16
+gdr_top,excepted_endpoints,372
+gdr_top,exceptions,19
 gdr_top,first_kept_latency_over_depth,8
 gdr_top,hold_slack_ns,0.023969
 gdr_top,max_delays_ns,147.999
@@ -82,8 +82,8 @@ gdr_top_100,bench_first_kept_latency,48
 gdr_top_100,cell_area_um2,213734
 gdr_top_100,core_area_um2,5.2265e+06
 gdr_top_100,die_area_um2,5.41033e+06
-gdr_top_100,excepted_endpoints,44
-gdr_top_100,exceptions,16
+gdr_top_100,excepted_endpoints,372
+gdr_top_100,exceptions,19
 gdr_top_100,first_kept_latency_over_depth,8
 gdr_top_100,hold_slack_ns,0.065477
 gdr_top_100,max_delays_ns,138
@@ -99,8 +99,8 @@ gdr_top_100_lp,bench_first_kept_latency,48
 gdr_top_100_lp,cell_area_um2,215296
 gdr_top_100_lp,core_area_um2,5.2265e+06
 gdr_top_100_lp,die_area_um2,5.41033e+06
-gdr_top_100_lp,excepted_endpoints,44
-gdr_top_100_lp,exceptions,16
+gdr_top_100_lp,excepted_endpoints,372
+gdr_top_100_lp,exceptions,19
 gdr_top_100_lp,first_kept_latency_over_depth,8
 gdr_top_100_lp,hold_slack_ns,0.061879
 gdr_top_100_lp,max_delays_ns,138
@@ -116,8 +116,8 @@ gdr_top_100_mo,bench_first_kept_latency,48
 gdr_top_100_mo,cell_area_um2,224737
 gdr_top_100_mo,core_area_um2,5.2265e+06
 gdr_top_100_mo,die_area_um2,5.41033e+06
-gdr_top_100_mo,excepted_endpoints,44
-gdr_top_100_mo,exceptions,16
+gdr_top_100_mo,excepted_endpoints,372
+gdr_top_100_mo,exceptions,19
 gdr_top_100_mo,first_kept_latency_over_depth,8
 gdr_top_100_mo,hold_slack_ns,0.025504
 gdr_top_100_mo,max_delays_ns,138
@@ -133,8 +133,8 @@ gdr_top_100_sp,bench_first_kept_latency,48
 gdr_top_100_sp,cell_area_um2,224737
 gdr_top_100_sp,core_area_um2,5.2265e+06
 gdr_top_100_sp,die_area_um2,5.41033e+06
-gdr_top_100_sp,excepted_endpoints,44
-gdr_top_100_sp,exceptions,16
+gdr_top_100_sp,excepted_endpoints,372
+gdr_top_100_sp,exceptions,19
 gdr_top_100_sp,first_kept_latency_over_depth,8
 gdr_top_100_sp,hold_slack_ns,0.025017
 gdr_top_100_sp,max_delays_ns,138
@@ -150,8 +150,8 @@ gdr_top_deep,bench_first_kept_latency,48
 gdr_top_deep,cell_area_um2,260919
 gdr_top_deep,core_area_um2,6.84901e+06
 gdr_top_deep,die_area_um2,7.05922e+06
-gdr_top_deep,excepted_endpoints,44
-gdr_top_deep,exceptions,16
+gdr_top_deep,excepted_endpoints,568
+gdr_top_deep,exceptions,19
 gdr_top_deep,first_kept_latency_over_depth,8
 gdr_top_deep,hold_slack_ns,0.061028
 gdr_top_deep,max_delays_ns,147.999
@@ -167,13 +167,13 @@ gdr_top_deep_r2,bench_first_kept_latency,48
 gdr_top_deep_r2,cell_area_um2,243245
 gdr_top_deep_r2,core_area_um2,6.84901e+06
 gdr_top_deep_r2,die_area_um2,7.05922e+06
-gdr_top_deep_r2,excepted_endpoints,44
-gdr_top_deep_r2,exceptions,16
+gdr_top_deep_r2,excepted_endpoints,568
+gdr_top_deep_r2,exceptions,19
 gdr_top_deep_r2,first_kept_latency_over_depth,8
 gdr_top_deep_r2,hold_slack_ns,0.038841
 gdr_top_deep_r2,max_delays_ns,147.999
 gdr_top_deep_r2,period_ns,13.333
-gdr_top_deep_r2,power_mw,144.288
+gdr_top_deep_r2,power_mw,136.328
 gdr_top_deep_r2,setup_slack_ns,1.18061
 gdr_top_deep_r2,synth_cells,9983
 gdr_top_deep_r2,timed_endpoints,31333
@@ -184,13 +184,13 @@ gdr_top_saturate,bench_first_kept_latency,48
 gdr_top_saturate,cell_area_um2,210969
 gdr_top_saturate,core_area_um2,5.2265e+06
 gdr_top_saturate,die_area_um2,5.41033e+06
-gdr_top_saturate,excepted_endpoints,44
-gdr_top_saturate,exceptions,16
+gdr_top_saturate,excepted_endpoints,372
+gdr_top_saturate,exceptions,19
 gdr_top_saturate,first_kept_latency_over_depth,8
 gdr_top_saturate,hold_slack_ns,0.024248
 gdr_top_saturate,max_delays_ns,147.999
 gdr_top_saturate,period_ns,13.333
-gdr_top_saturate,power_mw,114.401
+gdr_top_saturate,power_mw,106.471
 gdr_top_saturate,setup_slack_ns,0.814046
 gdr_top_saturate,synth_cells,9105
 gdr_top_saturate,timed_endpoints,29313

@@ -27,14 +27,19 @@ Setup is at ss 1.60 V 100 C and hold at ff 1.95 V -40 C, with 0.4 ns and
 figure first, then the partition's and the top's. Power is sign-off's on the
 workload at tt, the top's cells and four partitions, the SRAMs apart. Paths
 through the SRAMs and the SRAMs' power are estimates (typical view only).
-Run `rc-9` built and signed off every release in a row from a fresh clone
-([release notes](doc/release_notes.rst), with release 1.7's figures).
+Run `rc-9` built and signed off every release in a row from a fresh clone,
+and run `rc-10` built every release again to the same final DEFs, after which
+run `rejudge-1` signed off every top again with the register reset's paths
+through the clear and preset arcs timed ([release notes](doc/release_notes.rst),
+with release 1.7's figures).
 
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz | 1.8, 75 MHz |
 |---|---|---|---|---|
 | Runs | | `rc-4` (1fb1f00) | `sp-7`, `sp-9`, `mo-9` (60315ff, aee5f22, bf75a2c) | `deep-r2-1`, `rc-9` (575f51e) |
+| Runs of the register reset rows and the verdict | | `rc-10`, `rejudge-1` (c17a530) | `rc-10`, `rejudge-1` | `rc-10`, `rejudge-1` |
 | Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.027) | +1.130 ns (+4.940, +1.181) |
 | Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) | +0.053 ns (+0.076, +0.039) |
+| Register reset through the clear and preset arcs, flat, func | >= 0 | +5.485 ns at ss, +0.745 ns hold at ff | +2.147 ns, +0.659 ns | +5.462 ns, +0.854 ns |
 | Setup, shift and capture, 25 MHz | >= 0 | +2.808 ns (+21.472, +3.116) | +2.345 ns | +2.442 ns (+21.429, +2.726) |
 | Hold, shift and capture | >= 0 | +0.018 ns (+0.070, +0.024) | +0.061 ns | +0.053 ns (+0.076, +0.039) |
 | Clock insertion | <= 6.0 ns (target 4.5) | 4.36 ns at ss, 1.60 ns at ff | 5.10 ns at ss, 1.85 ns at ff: target open | 4.16 ns at ss, 1.53 ns at ff |
@@ -52,7 +57,7 @@ Run `rc-9` built and signed off every release in a row from a fresh clone
 | Latency, last word to first kept | <= D + 10 | 48 cycles = D + 8 | 48 cycles | 48 cycles |
 | Event period, slowest sector | <= 225 | 174.6 | 174.6 | 174.6 |
 | Stalls of 500 cycles, 10,000 apart | no track lost | tracks lost | - | none lost (1.7's function) |
-| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top | PASS, partition and top, both with `--release` |
+| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top | PASS, partition and top |
 
 Releases 1.2, 1.7 and 1.8 run the core clock at 75 MHz and the grade at 100
 MHz. The IR estimate takes 5 mW for each SRAM in release 1.2, 6.7 mW in the
@@ -90,7 +95,12 @@ extraction. The tools' README lists every step's target.
 Closed with release 1.8: the top's hold padding (2,972 um2 against 23,076),
 the clock's 4.5 ns and 0.4 ns targets, the top's area within 245,000 um2, the
 cause of release 1.7's two clock figures, and one clean run of every release
-(`rc-9`).
+(`rc-9`). Closed in `rejudge-1`: the register reset's paths through the
+flops' clear and preset arcs are timed at every release, the top's views are
+written without the port driver and checked against the routed top, a failed
+synthesis stops make, and each top takes its power from its own partition's
+sign-off run (release 1.2's ECO top and release 1.8 had recorded the 100 MHz
+partition run's).
 
 Open:
 
@@ -98,6 +108,7 @@ Open:
 - Release 1.6's slowest edge, on a base net that gained a branch, has 0.680 ns of slew against 0.75 ns (run `mo-9`).
 - Release 1.5's power is 9.79% below release 1.3's instead of 10%, and its clock misses the plan's targets (`signoff/pending`); the top's area of releases 1.5 and 1.6 is not 10% below release 1.3's.
 - The derivative's spares take 3.66% of the top's cell area, above about 2%.
+- The core reset's assertion through the clear arcs is not timed. With every arc on, release 1.2 misses by up to 5.52 ns at ss at 2,059 endpoints (run `reset-arcs-1`).
 
 Other open items are in the release notes and in *Gustine-DR verification*,
 section What is not checked.
