@@ -832,6 +832,36 @@ def corner_files(values, name):
     return found
 
 
+def check_liberty_views(level, files, signals, clocks, bound, work, pnr, fail, say):
+    """Each corner's Liberty against the LEF's pins, the view constraints and the routed timing."""
+    views = {}
+    for corner in CORNERS:
+        say(f"== {level} Liberty, {corner}")
+        try:
+            views[corner] = LibertyView(files["lib"][corner])
+        except (ViewError, OSError, ValueError) as error:
+            fail(f"{level} {corner} Liberty {files['lib'][corner]}: {error}")
+            continue
+        view = views[corner]
+        check_liberty_pins(level, corner, view, signals, clocks, fail, say)
+        check_sdc(level, files["sdc"][corner], files["shipped_sdc"], fail)
+        try:
+            point = comparison_point(view)
+            say(f"== {level} timing session, {corner}")
+            timing = run_session(level, corner, point, files, work, pnr)
+            compare_timing(level, corner, view, timing, point, fail, say, bound)
+        except (ViewError, OSError, ValueError) as error:
+            fail(f"{level} {corner} timing: {error}")
+
+    if len(views) == len(CORNERS):
+        say(f"== {level} Liberty, {FAST} against {SLOW}")
+        try:
+            point = comparison_point(views[SLOW])
+            compare_corners(level, views[SLOW], views[FAST], point, fail, say)
+        except (ViewError, ValueError, KeyError) as error:
+            fail(f"{level} corners: {error}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff", help="the hand-off folder to check")
@@ -928,32 +958,7 @@ def main():
         fail(f"gdr_chain abstract: {error}")
 
     # Partition: Liberty against the LEF and the routed timing
-    views = {}
-    for corner in CORNERS:
-        say(f"== gdr_chain Liberty, {corner}")
-        try:
-            views[corner] = LibertyView(chain["lib"][corner])
-        except (ViewError, OSError, ValueError) as error:
-            fail(f"gdr_chain {corner} Liberty {chain['lib'][corner]}: {error}")
-            continue
-        view = views[corner]
-        check_liberty_pins("gdr_chain", corner, view, signals, (CLOCK,), fail, say)
-        check_sdc("gdr_chain", chain["sdc"][corner], chain["shipped_sdc"], fail)
-        try:
-            point = comparison_point(view)
-            say(f"== gdr_chain timing session, {corner}")
-            timing = run_session("gdr_chain", corner, point, chain, args.work, args.pnr)
-            compare_timing("gdr_chain", corner, view, timing, point, fail, say)
-        except (ViewError, OSError, ValueError) as error:
-            fail(f"gdr_chain {corner} timing: {error}")
-
-    if len(views) == len(CORNERS):
-        say(f"== gdr_chain Liberty, {FAST} against {SLOW}")
-        try:
-            point = comparison_point(views[SLOW])
-            compare_corners("gdr_chain", views[SLOW], views[FAST], point, fail, say)
-        except (ViewError, ValueError, KeyError) as error:
-            fail(f"gdr_chain corners: {error}")
+    check_liberty_views("gdr_chain", chain, signals, (CLOCK,), (), args.work, args.pnr, fail, say)
 
     # Top: LEF against GDS and netlist, and the Liberty's pins
     signals = {}
@@ -964,36 +969,12 @@ def main():
         check_pin_order(pins, top["pin_order"], fail, say)
     except (ViewError, OSError) as error:
         fail(f"gdr_top abstract: {error}")
+
     # Top: Liberty against the LEF and the routed timing
     # The mode's view constraints source the common part from their own folder, so
     # both copies must be the shipped files without the port drivers.
     check_sdc("gdr_top", top["common_sdc"], top["shipped_common_sdc"], fail)
-    views = {}
-    for corner in CORNERS:
-        say(f"== gdr_top Liberty, {corner}")
-        try:
-            views[corner] = LibertyView(top["lib"][corner])
-        except (ViewError, OSError, ValueError) as error:
-            fail(f"gdr_top {corner} Liberty {top['lib'][corner]}: {error}")
-            continue
-        view = views[corner]
-        check_liberty_pins("gdr_top", corner, view, signals, TOP_CLOCKS, fail, say)
-        check_sdc("gdr_top", top["sdc"][corner], top["shipped_sdc"], fail)
-        try:
-            point = comparison_point(view)
-            say(f"== gdr_top timing session, {corner}")
-            timing = run_session("gdr_top", corner, point, top, args.work, args.pnr)
-            compare_timing("gdr_top", corner, view, timing, point, fail, say, TOP_BOUND_INPUTS)
-        except (ViewError, OSError, ValueError) as error:
-            fail(f"gdr_top {corner} timing: {error}")
-
-    if len(views) == len(CORNERS):
-        say(f"== gdr_top Liberty, {FAST} against {SLOW}")
-        try:
-            point = comparison_point(views[SLOW])
-            compare_corners("gdr_top", views[SLOW], views[FAST], point, fail, say)
-        except (ViewError, ValueError, KeyError) as error:
-            fail(f"gdr_top corners: {error}")
+    check_liberty_views("gdr_top", top, signals, TOP_CLOCKS, TOP_BOUND_INPUTS, args.work, args.pnr, fail, say)
 
     finish(args.report, lines, failures)
 
