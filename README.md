@@ -36,7 +36,7 @@ with release 1.7's figures).
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz | 1.8, 75 MHz |
 |---|---|---|---|---|
 | Runs | | `rc-4` (1fb1f00) | `sp-7`, `sp-9`, `mo-9` (60315ff, aee5f22, bf75a2c) | `deep-r2-1`, `rc-9` (575f51e) |
-| Runs of the register reset rows and the verdict | | `rc-10`, `rejudge-1` (c17a530) | `rc-10`, `rejudge-1` | `rc-10`, `rejudge-1` |
+| Runs of the register reset row and the verdict, which gave the same timing rows | | `rc-10`, `rejudge-1` (c17a530) | `rc-10`, `rejudge-1` | `rc-10`, `rejudge-1` |
 | Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.027) | +1.130 ns (+4.940, +1.181) |
 | Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) | +0.053 ns (+0.076, +0.039) |
 | Register reset through the clear and preset arcs, flat, func | >= 0 | +5.485 ns at ss, +0.745 ns hold at ff | +2.147 ns, +0.659 ns | +5.462 ns, +0.854 ns |
