@@ -181,3 +181,4 @@ test-views-1,2026-12-27,c17a530,both,,,,,,,,"make test-check-views on release 1.
 ci-24,2026-12-28,c17a530,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the constraint and flow repairs, beside the rejudge-1 sign-offs: 30 passed, 0 failed, 1517 s (the new step sector-enable-proof among them)"
 rejudge-1,2026-12-28,c17a530,tops,,,,,,,,"the other tops of the same run, SIGNOFF PASS with --record: gdr_top +1.321 / +0.024 ns, gdr_top_100 +0.518 / +0.065, gdr_top_100_lp +0.454 / +0.062, gdr_top_100_sp +0.029 / +0.025, gdr_top_deep +0.157 / +0.061; the checks of releases 1.3, 1.4, 1.5 and 1.7 pass, and the tests of 1.5 and 1.6"
 ci-25,2026-12-28,89fa1dd,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME after the records of rejudge-1, alone on the machine: 30 passed, 0 failed, 1127 s"
+ci-26,2026-12-28,70235b0,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code: 30 passed, 0 failed, 1482 s"
