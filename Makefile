@@ -27,6 +27,8 @@ include grades/sp.mk
 include eco/status/status.mk
 include grades/mo.mk
 include derivatives/deep/deep.mk
+include flow/gdr_top/output_clear.mk
+include eco/output_clear/bench.mk
 include flow/releases.mk
 
 FLOW_LIB := flow/lib/setup.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/clock.tcl

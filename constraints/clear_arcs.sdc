@@ -73,10 +73,14 @@ set_false_path -setup -from $register_reset_flop -through $sector_enable_outputs
 
 # Leave every other clear and preset arc out, as the timer's default has them.
 # The core reset's assertion reaches the far registers through a reset tree
-# sized for recovery, several nanoseconds after the next core edge, and is not
-# timed. s_axi_aresetn sets the pending flag asynchronously. The flag feeds two
-# synchronizers, and every AXI output that it masks is already masked by the
-# port itself, on paths that the port's bound times.
+# sized for recovery, several nanoseconds after the next core edge. A register
+# that it clears is held cleared while the reset lasts, or holds data whose
+# valid flag, pointer or count it clears, and is loaded again before that data
+# is read. The registers behind the kept-track outputs and the register clock's
+# divide flop are the exceptions, whose arcs core_reset_arcs.sdc gives back on
+# the tops that read it. s_axi_aresetn sets the pending flag asynchronously. The
+# flag feeds two synchronizers, and every AXI output that it masks is already
+# masked by the port itself, on paths that the port's bound times.
 set core_reset_clear {}
 set core_reset_preset {}
 foreach cell [all_registers -cells] {

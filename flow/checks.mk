@@ -22,6 +22,8 @@ LEVEL_BUILD_gdr_chain = $(CHECK_CHAIN_BUILD)
 LEVEL_BUILD_gdr_top = $(CHECK_TOP)
 # The folder that holds both levels' builds, for the cell counts of another checkout's run
 CHECK_ROOT ?= build
+# 1 where the top's sign-off times the core reset's arcs into the kept-track outputs
+CHECK_CORE_RESET_ARCS ?=
 
 .PHONY: flat-inputs flat-sessions flat-timing flat-clocks cell-sessions cell-kinds hold-buffers hold-account \
         hold-account-doc ir-sum scan-sim gate-distance checks cited-reports test-flat-timing test-flat-clocks \
@@ -34,6 +36,7 @@ define flat_session
 	@rm -rf $(3); mkdir -p $(3)
 	@echo "== flat timing, $(1) at $(2)"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_OUT=$(3) $(if $(4),FLAT_EXTRA_SDC=$(4)) \
+	  FLAT_CORE_RESET_ARCS=$(CHECK_CORE_RESET_ARCS) \
 	  $(PNR) -log $(3)/session.log scripts/flat_timing.tcl > /dev/null \
 	  || { tail -n 20 $(3)/session.log; echo "flat timing session $(1) $(2) stopped"; }
 endef
@@ -466,16 +469,24 @@ signoff-layout:
 	-signoff run signoff/gdr_top.toml -j $(THREADS) --only timing --out $(TOP_SIGNOFF_LAYOUT)
 	$(MAKE) --no-print-directory $(SIGNOFF_TOP_FINISH)
 	$(MAKE) --no-print-directory $(SIGNOFF_SATURATE_TARGETS)
+	$(MAKE) --no-print-directory clear-layout
 
-# Sign-off of the three configurations, the ECO's tests and the checks
+# Sign-off of the four configurations, the ECOs' tests and the checks of the
+# final top, flat timing of the saturating-counter ECO's top with the core
+# reset's arcs timed, which must fail, and the output clear bench on the
+# merger of releases 1.2 and 1.6, which must fail on them before the ECO
 signoff-judge:
 	@failed=""; \
 	signoff run signoff/gdr_chain.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_chain || failed="$$failed gdr_chain"; \
 	signoff run signoff/gdr_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top || failed="$$failed gdr_top"; \
 	signoff run signoff/gdr_top_saturate.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top_saturate \
 	  || failed="$$failed gdr_top_saturate"; \
+	signoff run signoff/gdr_top_saturate_clear.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/gdr_top_saturate_clear \
+	  || failed="$$failed gdr_top_saturate_clear"; \
 	$(MAKE) --no-print-directory eco-tests || failed="$$failed eco-tests"; \
-	$(MAKE) --no-print-directory checks CHECK_TOP=gdr_top_saturate || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory clear-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory clear-before || failed="$$failed clear-before"; \
+	$(MAKE) --no-print-directory clear-bench clear-bench-bad || failed="$$failed clear-bench"; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi; \
 	echo "signoff passed"
 

@@ -5,38 +5,26 @@ HANDOFF_WORK := build/handoff_work
 TOP_VIEWS := $(TOP_BUILD)/views
 VIEWS_PYTHON := $(or $(PYTHON_EXE),python3)
 
-# The top that is handed off: the saturating-counter ECO's (release 1.2), or
-# with HANDOFF_TOP=gdr_top the released top that it starts from (release 1.1).
-# The ECO's sessions run on a folder whose build/gdr_top is the ECO's build.
-HANDOFF_TOP ?= gdr_top_saturate
+# The tops that are handed off, those of releases 1.2, 1.6 and 1.8 with their
+# kept-track outputs cleared at a clock edge: make handoff, mo-handoff and
+# deep-r2-handoff. An ECO's sessions run on a folder whose build/gdr_top is
+# the ECO's build.
+HANDOFF_KEPT := gdr_top_saturate_clear gdr_top_100_mo_clear gdr_top_deep_r2_clear
+HANDOFF_TOP ?= gdr_top_saturate_clear
 HANDOFF_TOP_BUILD := build/$(HANDOFF_TOP)
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP_BUILD)/views
-HANDOFF_ROOT_gdr_top := $(CURDIR)
-HANDOFF_ROOT_gdr_top_saturate = $(CURDIR)/$(SATURATE_ROOT)
 HANDOFF_ROOT = $(HANDOFF_ROOT_$(HANDOFF_TOP))
-HANDOFF_VIEWS_TARGET_gdr_top := top-views-handoff
-HANDOFF_VIEWS_TARGET_gdr_top_saturate := saturate-views
-HANDOFF_PREPARE_gdr_top_saturate := saturate-root
-# The 100 MHz grade's top (make grade-handoff), on the released partition
-HANDOFF_ROOT_gdr_top_100 = $(CURDIR)/$(GRADE_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_100 := grade-views
-HANDOFF_PREPARE_gdr_top_100 := grade-root
-# Release 1.4 of the grade (make lp-handoff), with the grade's variables set to its own
-HANDOFF_ROOT_gdr_top_100_lp = $(CURDIR)/$(GRADE_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_100_lp := grade-views
-HANDOFF_PREPARE_gdr_top_100_lp := grade-root
-# Release 1.6 (make mo-handoff), on release 1.5's partition
-HANDOFF_ROOT_gdr_top_100_mo = $(CURDIR)/$(MO_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_100_mo := mo-views
-HANDOFF_PREPARE_gdr_top_100_mo := mo-root
-# Release 1.7 (make deep-handoff), on release 1.5's partition
-HANDOFF_ROOT_gdr_top_deep = $(CURDIR)/$(GRADE_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_deep := grade-views
-HANDOFF_PREPARE_gdr_top_deep := grade-root
-# Release 1.8 (make deep-r2-handoff), the same on its own folders
-HANDOFF_ROOT_gdr_top_deep_r2 = $(CURDIR)/$(GRADE_ROOT)
-HANDOFF_VIEWS_TARGET_gdr_top_deep_r2 := grade-views
-HANDOFF_PREPARE_gdr_top_deep_r2 := grade-root
+HANDOFF_ROOT_gdr_top_saturate_clear = $(CURDIR)/$(CLEAR_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_saturate_clear := clear-views
+HANDOFF_PREPARE_gdr_top_saturate_clear := clear-root
+# Releases 1.6 and 1.8 on release 1.5's partition, each with the grade's
+# variables set to its own
+HANDOFF_ROOT_gdr_top_100_mo_clear = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_100_mo_clear := grade-views
+HANDOFF_PREPARE_gdr_top_100_mo_clear := grade-root
+HANDOFF_ROOT_gdr_top_deep_r2_clear = $(CURDIR)/$(GRADE_ROOT)
+HANDOFF_VIEWS_TARGET_gdr_top_deep_r2_clear := grade-views
+HANDOFF_PREPARE_gdr_top_deep_r2_clear := grade-root
 HANDOFF_CHAIN_SIGNOFF ?= gdr_chain
 # The partition that is handed off, from its own build folder (gdr_chain_sp for release 1.5's
 # layout). Its constraints session opens build/gdr_chain under its root, so another folder
@@ -78,9 +66,13 @@ HANDOFF_FILES = $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_CHAIN_DIR)/final.gds \
   $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_$(corner).spef \
     $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).lib $(HANDOFF_TOP_VIEWS)/gdr_top_$(corner).spef) \
-  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc doc/pin_order.csv
+  $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc \
+  constraints/core_reset_arcs.sdc doc/pin_order.csv
 
+# Stop on a top whose kept-track outputs clear asynchronously at a core reset
 handoff-package:
+	@case " $(HANDOFF_KEPT) " in *" $(HANDOFF_TOP) "*) ;; \
+	  *) echo "handoff: $(HANDOFF_TOP) is not handed off, only $(HANDOFF_KEPT)"; exit 1;; esac
 	$(if $(HANDOFF_PREPARE_$(HANDOFF_TOP)),@$(MAKE) --no-print-directory $(HANDOFF_PREPARE_$(HANDOFF_TOP)))
 	@for file in $(HANDOFF_FILES) $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_CHAIN_DIR)/final.odb; do \
 	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; \
@@ -94,7 +86,8 @@ handoff-package:
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.lib $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.lib $(HANDOFF)/lib/
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top.v $(HANDOFF_CHAIN_VIEWS)/gdr_chain.v $(HANDOFF)/netlist/
 	cp $(HANDOFF_TOP_VIEWS)/gdr_top_*.spef $(HANDOFF_CHAIN_VIEWS)/gdr_chain_*.spef $(HANDOFF)/spef/
-	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc $(HANDOFF)/sdc/source/
+	cp $(CHAIN_SDC_FUNC) $(CHAIN_SDC_SHIFT) $(CHAIN_SDC_CAPTURE) $(TOP_SDC) constraints/clear_arcs.sdc \
+	  constraints/core_reset_arcs.sdc $(HANDOFF)/sdc/source/
 	cp doc/pin_order.csv $(HANDOFF)/
 	$(if $(HANDOFF_CHAIN_OWN_ROOT),@mkdir -p $(HANDOFF_CHAIN_ROOT)/build)
 	$(if $(HANDOFF_CHAIN_OWN_ROOT),@ln -sfn $(CURDIR)/constraints $(HANDOFF_CHAIN_ROOT)/constraints)

@@ -113,7 +113,8 @@ grade-holes: grade-root
 	  $(MAKE) --no-print-directory grade-gds; \
 	fi
 
-# The grade's hand-off, packaged and checked as make handoff does release 1.2's
+# A grade's hand-off, packaged and checked as make handoff does release 1.2's:
+# releases 1.6 and 1.8 (make mo-handoff and deep-r2-handoff)
 grade-handoff:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory handoff HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHAIN_SIGNOFF=$(GRADE_CHECK_CHAIN) \
 	  HANDOFF_CHAIN_BUILD=$(GRADE_CHAIN_BUILD)

@@ -19,7 +19,7 @@ LP_GRADE := GRADE_BUILD=$(LP_BUILD) GRADE_TOP=$(LP_TOP) GRADE_PATCHES="$(LP_PATC
   GRADE_OWN_TESTS="$(GRADE_OWN_TESTS) lp-formal-input lp-formal-input-bad lp-formal-replay lp-formal-replay-bad" \
   GRADE_FINISH="grade-eco grade-gds grade-holes" GRADE_CHAIN_SIGNOFF=
 
-LP_TARGETS := $(addprefix lp-,sources root tests checks views partition handoff holes $(GRADE_STAGES))
+LP_TARGETS := $(addprefix lp-,sources root tests checks views partition holes $(GRADE_STAGES))
 
 .PHONY: $(LP_TARGETS)
 

@@ -174,16 +174,16 @@ mo-picture:
 # The change on release 1.5's top, then its sign-off, masks, tests and checks
 mo-layout:
 	@test -f $(MO_START)/final.odb || { echo "no $(MO_START)/final.odb: build release 1.5 first (make sp-signoff)"; exit 1; }
-	$(MAKE) --no-print-directory mo-synth mo-eco mo-gds
+	$(MAKE) --no-print-directory mo-synth mo-eco mo-gds mo-clear-layout
 
 mo-judge:
 	@failed=""; \
-	signoff run signoff/$(MO_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(MO_TOP) \
-	  || failed="$$failed $(MO_TOP)"; \
+	$(call clear_signoff_pair,$(MO_TOP),$(MO_CLEAR_TOP)); \
 	$(MAKE) --no-print-directory mo-masks || failed="$$failed mo-masks"; \
 	$(MAKE) --no-print-directory mo-map-bad || failed="$$failed mo-map-bad"; \
 	$(MAKE) --no-print-directory mo-diode-test || failed="$$failed mo-diode-test"; \
-	$(MAKE) --no-print-directory mo-checks || failed="$$failed mo-checks"; \
+	$(MAKE) --no-print-directory mo-clear-checks || failed="$$failed mo-clear-checks"; \
+	$(MAKE) --no-print-directory mo-clear-before || failed="$$failed mo-clear-before"; \
 	$(MAKE) --no-print-directory mo-tests || failed="$$failed mo-tests"; \
 	if [ -n "$$failed" ]; then echo "release 1.6 sign-off failed:$$failed"; exit 1; fi; \
 	echo "release 1.6 sign-off passed"
@@ -192,14 +192,14 @@ mo-signoff:
 	$(MAKE) --no-print-directory mo-layout
 	$(MAKE) --no-print-directory mo-judge
 
-# The top's views, one session for each corner, and the hand-off of release 1.6
+# The top's views, one session for each corner, and the hand-off of release 1.6, whose
+# top is the output clear ECO's
 .PHONY: mo-views mo-handoff
 mo-views: mo-root
 	@$(MAKE) --no-print-directory grade-views $(MO_LAYOUT)
 
 mo-handoff:
-	@$(MAKE) --no-print-directory grade-handoff $(MO_LAYOUT) GRADE_CHECK_CHAIN=$(SP_CHAIN) \
-	  GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
+	@$(MAKE) --no-print-directory mo-clear-handoff
 
 # The project's checks on release 1.6's top and release 1.5's partition
 .PHONY: mo-checks

@@ -50,7 +50,7 @@ SP_GRADE := GRADE_BUILD=$(SP_BUILD) GRADE_TOP=$(SP_TOP) GRADE_PATCHES="$(LP_PATC
   CHAIN_BUILD=$(SP_CHAIN_BUILD) CHAIN_SIGNOFF_LAYOUT=$(SP_CHAIN_SIGNOFF_LAYOUT) \
   GRADE_CHECK_CHAIN=$(SP_CHAIN) GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN)
 
-SP_TARGETS := $(addprefix sp-,sources root tests checks views handoff holes $(GRADE_STAGES))
+SP_TARGETS := $(addprefix sp-,sources root tests checks views holes $(GRADE_STAGES))
 
 .PHONY: $(SP_TARGETS) sp-layout sp-judge sp-signoff
 

@@ -22,6 +22,10 @@ def read_summary(path):
                 raise ValueError(f"{path}: unparsed line '{line.rstrip()}'")
             if words[0] in FIGURES:
                 figures[words[0]] = float(words[1])
+            elif words[0] == "core_reset_arcs":
+                if words[1] not in ("timed", "untimed"):
+                    raise ValueError(f"{path}: unparsed line '{line.rstrip()}'")
+                figures[words[0]] = words[1]
     missing = [name for name in FIGURES if name not in figures]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
@@ -103,6 +107,40 @@ def main():
             say(f"  func    {corner:13} {check:5} {slack:8.3f}  {start} -> {end}")
             if slack < 0:
                 failures.append(f"func {corner}: register reset {check} slack {slack:.3f} ns")
+
+    # The core reset's paths to the kept-track outputs, where the top times them
+    say()
+    say("Worst paths from the core reset to the kept-track outputs and to the D pins of their registers")
+    for corner in CORNERS:
+        run = os.path.join(args.runs, f"func_{corner}")
+        try:
+            timed = read_summary(os.path.join(run, "summary.txt")).get("core_reset_arcs")
+        except (OSError, ValueError) as error:
+            failures.append(f"func {corner}: {error}")
+            continue
+        if timed is None:
+            failures.append(f"func {corner}: the summary does not say whether the core reset's arcs were timed")
+            continue
+        if timed == "untimed":
+            say(f"  func    {corner:13} not checked: this top's configuration leaves the core reset's arcs out")
+            continue
+        for check in ("setup", "hold"):
+            for target, text in (("outputs", "to a kept-track output"), ("clear", "to a D pin")):
+                try:
+                    found = worst_path(os.path.join(run, f"core_reset_{target}_{check}.rpt"))
+                except (OSError, ValueError) as error:
+                    failures.append(f"func {corner}: {error}")
+                    continue
+                if found is None:
+                    say(f"  func    {corner:13} {check:5} no path {text}")
+                    if target == "clear":
+                        failures.append(f"func {corner}: no {check} path from the core reset {text} of a register "
+                                        f"behind the kept-track outputs is timed")
+                    continue
+                slack, start, end = found
+                say(f"  func    {corner:13} {check:5} {slack:8.3f}  {start} -> {end}")
+                if slack < 0:
+                    failures.append(f"func {corner}: core reset {text} {check} slack {slack:.3f} ns")
 
     # Worst path across each partition boundary
     say()

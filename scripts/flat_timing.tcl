@@ -41,6 +41,12 @@ read_sdc [file join constraints gdr_top_$mode.sdc]
 if {$mode eq "func"} {
   read_sdc [file join constraints clear_arcs.sdc]
 }
+# A top whose kept-track outputs clear at a clock edge times the core reset's
+# arcs into them, as its sign-off does
+set core_reset_arcs [expr {$mode eq "func" && [info exists ::env(FLAT_CORE_RESET_ARCS)] && $::env(FLAT_CORE_RESET_ARCS) eq "1"}]
+if {$core_reset_arcs} {
+  read_sdc [file join constraints core_reset_arcs.sdc]
+}
 if {[info exists ::env(FLAT_EXTRA_SDC)]} {
   read_sdc $::env(FLAT_EXTRA_SDC)
   puts "flat_timing: read $::env(FLAT_EXTRA_SDC) as well"
@@ -55,6 +61,7 @@ puts $summary "setup_wns [sta::worst_slack -max]"
 puts $summary "setup_tns [sta::total_negative_slack -max]"
 puts $summary "hold_wns [sta::worst_slack -min]"
 puts $summary "hold_tns [sta::total_negative_slack -min]"
+puts $summary "core_reset_arcs [expr {$core_reset_arcs ? "timed" : "untimed"}]"
 close $summary
 
 # Worst paths overall
@@ -88,6 +95,37 @@ if {$mode eq "func"} {
   foreach {check delay} {setup max hold min} {
     report_checks -path_delay $delay -from $reset_flop -through $others -format full_clock_expanded \
       -digits 3 > [file join $out_dir register_reset_$check.rpt]
+  }
+}
+
+# Worst paths from the core reset to the kept-track outputs, through any clear
+# arc, and to the D pins of the registers that drive them
+if {$core_reset_arcs} {
+  set core_reset_flops {}
+  foreach cell [all_registers -cells] {
+    if {[string match *u_core_reset_sync*q* [get_full_name $cell]]} {
+      lappend core_reset_flops $cell
+    }
+  }
+  if {[llength $core_reset_flops] != 1} {
+    error "flat_timing: expected one core reset synchronizer output flop, found [llength $core_reset_flops]"
+  }
+  set kept_outputs [get_ports {out_data* out_sector* out_event* out_last out_valid}]
+  set register_names [dict create]
+  foreach cell [all_registers -cells] {
+    dict set register_names [get_full_name $cell] 1
+  }
+  set output_data_pins {}
+  foreach cell [get_fanin -to $kept_outputs -only_cells] {
+    if {[dict exists $register_names [get_full_name $cell]]} {
+      lappend output_data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -from $core_reset_flops -to $kept_outputs -format full_clock_expanded \
+      -digits 3 > [file join $out_dir core_reset_outputs_$check.rpt]
+    report_checks -path_delay $delay -from $core_reset_flops -to $output_data_pins -format full_clock_expanded \
+      -digits 3 > [file join $out_dir core_reset_clear_$check.rpt]
   }
 }
 

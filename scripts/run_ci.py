@@ -25,7 +25,8 @@ from steps import Step, check_order, run_steps
 # deep-stall-figures, runs with the release's sign-off, not here), and its top
 # is synthesized on release 1.5's partition, whose layout reads release 1.4's
 # sources. Release 1.8, the derivative laid out again, has release 1.7's
-# sources, so its early sign-off stands in for release 1.7's.
+# sources, so its early sign-off stands in for release 1.7's. The output clear
+# ECO's sources of each release are made in folders of their own.
 STEPS = [
     ("model", "python3 -m pytest -q tests/test_model.py", []),
     ("signoff-top-function", "signoff run signoff/gdr_top.toml --only lock,design,bench,coverage,mutants "
@@ -67,6 +68,13 @@ STEPS = [
     ("deep-r2-synth", "make deep-r2-synth", ["sp-partition", "deep-tests"]),
     ("deep-r2-early", "signoff run signoff/gdr_top_deep_r2.toml --early build/gdr_top_deep_r2/synth.v "
      "--out build/ci/signoff_deep_r2_early", ["deep-r2-synth"]),
+    ("clear-bench", "make clear-bench clear-bench-bad", ["mo-tests"]),
+    ("signoff-clear-function", "make clear-sources && signoff run signoff/gdr_top_saturate_clear.toml "
+     "--only lock,design,bench,coverage,mutants --out build/ci/signoff_clear_function", []),
+    ("signoff-mo-clear-function", "make mo-clear-sources && signoff run signoff/gdr_top_100_mo_clear.toml "
+     "--only lock,design,bench,coverage,mutants --out build/ci/signoff_mo_clear_function", []),
+    ("signoff-deep-r2-clear-function", "make deep-r2-clear-sources && signoff run signoff/gdr_top_deep_r2_clear.toml "
+     "--only lock,design,bench,coverage,mutants --out build/ci/signoff_deep_r2_clear_function", []),
 ]
 
 # Steps running at once

@@ -26,13 +26,13 @@ from steps import Step, check_order, run_steps
 # of release 1.5. Release 1.8 lays out again on release 1.7's sources and
 # frozen against its routed top, and signs off on its partition's sign-off.
 RELEASES = [
-    ("1.2", "signoff", [], [], ["gdr_chain", "gdr_top", "gdr_top_saturate"]),
+    ("1.2", "signoff", [], [], ["gdr_chain", "gdr_top", "gdr_top_saturate", "gdr_top_saturate_clear"]),
     ("1.3", "grade", ["signoff"], [], ["gdr_chain_100", "gdr_top_100"]),
     ("1.4", "lp", ["grade"], ["grade"], ["gdr_top_100_lp"]),
     ("1.5", "sp", ["signoff", "lp"], ["lp"], ["gdr_chain_100_sp", "gdr_top_100_sp"]),
-    ("1.6", "mo", ["sp"], ["sp"], ["gdr_top_100_mo"]),
+    ("1.6", "mo", ["sp"], ["sp"], ["gdr_top_100_mo", "gdr_top_100_mo_clear"]),
     ("1.7", "deep", ["signoff", "sp"], [], ["gdr_chain_deep", "gdr_top_deep"]),
-    ("1.8", "deep-r2", ["deep"], ["deep"], ["gdr_top_deep_r2"]),
+    ("1.8", "deep-r2", ["deep"], ["deep"], ["gdr_top_deep_r2", "gdr_top_deep_r2_clear"]),
 ]
 
 OUT = os.path.join("build", "releases")

@@ -136,12 +136,6 @@ deep-pin-check-bad:
 	  echo "FAIL pin_outside_margin: failed, but not on the pin margin"; exit 1; \
 	fi
 
-# The views of both levels, packaged and checked against the layout and the
-# routed timing, as make handoff does release 1.2's
-.PHONY: deep-handoff
-deep-handoff:
-	@$(MAKE) --no-print-directory grade-handoff $(DEEP_GRADE)
-
 # The routed top's picture, with the spare clusters marked
 DEEP_PICTURES := $(DEEP_TOP_BUILD)/pictures
 DEEP_LEFS := $(TECH_LEF) $(KIT_DIR)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \

@@ -49,6 +49,7 @@ deep-r2-layout:
 	$(MAKE) --no-print-directory deep-r2-synth deep-r2-place deep-r2-route-check deep-r2-cts deep-r2-route
 	-signoff run signoff/$(DEEP_R2_TOP).toml -j $(THREADS) --only timing --out build/signoff_$(DEEP_R2_TOP)_layout
 	$(MAKE) --no-print-directory grade-eco grade-gds grade-holes $(DEEP_R2_GRADE)
+	$(MAKE) --no-print-directory deep-r2-clear-layout
 
 # The top's sign-off, the port-reference check's bad cases, the project's
 # checks with the gated-register distance, the hold account on the checks'
@@ -58,10 +59,11 @@ deep-r2-layout:
 # since the sources are the same.
 deep-r2-judge:
 	@failed=""; \
-	signoff run signoff/$(DEEP_R2_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(DEEP_R2_TOP) \
-	  || failed="$$failed $(DEEP_R2_TOP)"; \
+	$(call clear_signoff_pair,$(DEEP_R2_TOP),$(DEEP_R2_CLEAR_TOP)); \
 	$(MAKE) --no-print-directory deep-r2-port-reference-bad || failed="$$failed deep-r2-port-reference-bad"; \
 	$(MAKE) --no-print-directory deep-r2-checks || failed="$$failed deep-r2-checks"; \
+	$(MAKE) --no-print-directory deep-r2-clear-checks || failed="$$failed deep-r2-clear-checks"; \
+	$(MAKE) --no-print-directory deep-r2-clear-before || failed="$$failed deep-r2-clear-before"; \
 	$(MAKE) --no-print-directory deep-r2-hold-account || failed="$$failed deep-r2-hold-account"; \
 	$(MAKE) --no-print-directory deep-r2-spares deep-r2-map || failed="$$failed deep-r2-spares"; \
 	if [ -n "$$failed" ]; then echo "release 1.8 sign-off failed:$$failed"; exit 1; fi; \
@@ -95,7 +97,7 @@ deep-r2-check-floorplan:
 	  | tee $(DEEP_R2_TOP_BUILD)/reports/check_floorplan.txt
 
 deep-r2-handoff:
-	@$(MAKE) --no-print-directory grade-handoff $(DEEP_R2_GRADE)
+	@$(MAKE) --no-print-directory deep-r2-clear-handoff
 
 # The routed top's picture, with the spare clusters marked
 deep-r2-picture:

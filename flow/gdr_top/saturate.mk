@@ -23,7 +23,8 @@ $(SATURATE_BUILD)/synth.v: $(ECO_SRC)/applied.txt $(TOP_SDC) $(TOP_CHAIN_DONE) t
 # Gates added on the routed top, routed incrementally and filled
 saturate-layout: $(SATURATE_BUILD)/final.odb
 
-$(SATURATE_BUILD)/final.odb $(SATURATE_BUILD)/final.def &: $(TOP_BUILD)/final.odb $(TOP_FLOW)/saturate.tcl $(TOP_SETUP)
+$(SATURATE_BUILD)/final.odb $(SATURATE_BUILD)/final.def &: $(TOP_BUILD)/final.odb $(TOP_FLOW)/saturate.tcl $(TOP_FLOW)/eco_fill.tcl \
+    $(TOP_SETUP)
 	@mkdir -p $(SATURATE_LOGS)
 	@echo "== gdr_top saturate layout"
 	@start=$$(date +%s); \

@@ -177,88 +177,7 @@ proc move_sinks {from to name} {
   }
 }
 
-# Runs of fill cells on each row, where the new gates go
-# A gate takes the run nearest its anchor that is wide enough, and only the fill
-# cells under it are taken out. No start cell moves.
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set fill_masters [lmap name $::fill_cells { $db findMaster $name }]
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ni $fill_masters} continue
-  set box [$inst getBBox]
-  dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-dict for {y fills} $fill_rows {
-  dict set fill_rows $y [lsort -integer -index 0 $fills]
-}
-
-# Keep a site free beside the cells that the placement pads for npc.2
-set padded_masters [lmap name $npc_padded_cells { $db findMaster $name }]
-set padded_edges [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ni $padded_masters} continue
-  set box [$inst getBBox]
-  dict set padded_edges [$box yMin],[$box xMin] 1
-  dict set padded_edges [$box yMin],[$box xMax] 1
-}
-set freed 0
-set search_rows [expr {int(30.0 * $dbu)}]
-
-proc place_in_fill {inst x y} {
-  global fill_rows site_width search_rows freed padded_edges
-  set width [[$inst getMaster] getWidth]
-  set want [expr {$x - $width / 2}]
-  set best {}
-  dict for {row fills} $fill_rows {
-    if {abs($row - $y) > $search_rows} continue
-    set start -1
-    set end -1
-    foreach fill [concat $fills {{-1 -1 {}}}] {
-      lassign $fill x0 x1
-      if {$x0 == $end} {
-        set end $x1
-        continue
-      }
-      if {[dict exists $padded_edges $row,$start]} {
-        incr start $site_width
-      }
-      if {[dict exists $padded_edges $row,$end]} {
-        incr end -$site_width
-      }
-      if {$start >= 0 && $end - $start >= $width} {
-        set offset [expr {max(0, min($end - $start - $width, $want - $start))}]
-        set place [expr {$start + $offset / $site_width * $site_width}]
-        set cost [expr {abs($place - $want) + abs($row - $y)}]
-        if {$best eq {} || $cost < [lindex $best 0]} {
-          set best [list $cost $row $place]
-        }
-      }
-      set start $x0
-      set end $x1
-    }
-  }
-  if {$best eq {}} {
-    error "saturate: no free run of [expr {$width / $site_width}] sites near [$inst getName]"
-  }
-  lassign $best cost row place
-  set kept {}
-  set orient {}
-  foreach fill [dict get $fill_rows $row] {
-    lassign $fill x0 x1 cell
-    if {$x1 <= $place || $x0 >= $place + $width} {
-      lappend kept $fill
-      continue
-    }
-    set orient [$cell getOrient]
-    odb::dbInst_destroy $cell
-    incr freed
-  }
-  dict set fill_rows $row $kept
-  $inst setOrient $orient
-  $inst setLocation $place $row
-  $inst setPlacementStatus PLACED
-}
+source [file join [file dirname [info script]] eco_fill.tcl]
 
 # Build the change for each sector, for the router to take up incrementally
 # The event counter's increment is held off once the count is all ones. The
@@ -318,39 +237,8 @@ for {set sector 0} {$sector < $sectors} {incr sector} {
 }
 puts "saturate: [llength $added] gates added"
 
-# Check that the new gates sit legally on the rows
-set_placement_padding -masters $npc_padded_cells -left 1 -right 1
-check_placement
-global_connect
-
-# Check that no start cell moved or changed
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    puts "saturate: start cell $name moved or changed"
-    incr moved
-  }
-}
-if {$moved} {
-  error "saturate: $moved start cells moved or changed"
-}
-
-# Route the changed nets again
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "saturate: [dict size $touched] nets to route"
-global_route -end_incremental
-route_in_detail [file join $eco_dir route_drc.rpt] [file join $eco_dir antenna.rpt]
-
-# Fill the rows
-filler_placement -prefix ECO_FILLER_ $::fill_cells
-global_connect
-check_placement
+# Check, route and fill
+finish_eco saturate $before $touched $eco_dir
 
 # Time what the change touched, on placement estimates
 # Sign-off's extraction times the result in full after this stage.
