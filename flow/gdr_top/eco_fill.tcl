@@ -123,4 +123,27 @@ proc finish_eco {prefix before touched eco_dir} {
   filler_placement -prefix ECO_FILLER_ $::fill_cells
   global_connect
   check_placement
+
+  # Tie the new cells' supply pins that no rule reached. A database read from
+  # DEF, as release 1.6's top is, holds no global connection rules.
+  set power [$block findNet VPWR]
+  set ground [$block findNet VGND]
+  set tied 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} continue
+      switch -- [[$iterm getMTerm] getSigType] {
+        POWER {
+          $iterm connect $power
+          incr tied
+        }
+        GROUND {
+          $iterm connect $ground
+          incr tied
+        }
+      }
+    }
+  }
+  puts "$prefix: $tied supply pins tied that no rule reached"
 }
