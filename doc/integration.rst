@@ -10,23 +10,28 @@ given in *Gustine-DR interface* and the design in *Gustine-DR specification*.
 
 The block handed off is release 1.2: release 1.1's routed top with the
 saturating-counter ECO (see *Gustine-DR specification*, section Units, and the
-run record *Saturating counters as an ECO on the released top*). The ECO adds
-gates only, so pins, outline, clock tree and the place of every other cell are
+run record *Saturating counters as an ECO on the released top*) and then the
+output clear ECO, which clears the kept-track outputs at a clock edge when the
+core reset takes effect (*Gustine-DR interface*, section Core reset, and the
+run record *Kept-track outputs cleared at a clock edge*). Both ECOs add cells
+only, so pins, outline, clock tree and the place of every other cell are
 those of release 1.1.
 
 Figures that will change when the layout is rebuilt name the run they come from.
-The current ones come from run ``rc-4`` at commit 1fb1f00, built from a clean
-checkout: the whole sign-off runs ``chain-whole-6``, ``top-whole-6`` and
-``saturate-whole-1`` and the project's checks after them, on the ECO's top.
+Most come from run ``rc-4`` at commit 1fb1f00, built from a clean checkout:
+the whole sign-off runs ``chain-whole-6``, ``top-whole-6`` and
+``saturate-whole-1`` and the project's checks after them, on the
+saturating-counter ECO's top, before the output clear ECO added its 83 cells.
+The README gives the figures of the top as handed off.
 
 Hand-off files
 --------------
 
-``make handoff`` builds both levels and the ECO where their sources have changed,
+``make handoff`` builds both levels and the ECOs where their sources have changed,
 collects the files below into ``build/handoff/`` and checks them (see `How the
 views were checked`_). ``make handoff-package`` and ``make check-views`` do the
-last two steps alone on the layouts already built. With ``HANDOFF_TOP=gdr_top``
-they package release 1.1's top instead.
+last two steps alone on the layouts already built. Only releases 1.2, 1.6 and
+1.8 are handed off, each with the output clear ECO.
 
 ==================================  ===============================================================
 File                                Use
@@ -50,7 +55,8 @@ File                                Use
                                     ``capture``, written out from the final layout
 ``sdc/source/``                     The same constraints as the project keeps them, with
                                     ``gdr_top_common.sdc``, which every top mode sources, and
-                                    ``clear_arcs.sdc``, which mode ``func`` reads after its own
+                                    ``clear_arcs.sdc`` and ``core_reset_arcs.sdc``, which mode
+                                    ``func`` reads in that order after its own
 ``pin_order.csv``                   Edge and position of every pin bit
 ``MANIFEST``                        Size and sha256 of every file, and the commit that packaged them
 ==================================  ===============================================================
@@ -63,8 +69,10 @@ already hold the block's 5% derates. ``rst_n`` and ``s_axi_aresetn`` get a setup
 arc against ``clk`` in the model, while the block's constraints bound them by
 ``set_max_delay`` from the pin. For a flat timing run, read both netlists, the
 block's SPEF, and the partition's SPEF once for each of the four instances, and in
-mode ``func`` read ``clear_arcs.sdc`` after the mode's constraints, so that the
-register reset's paths through its flops' clear and preset pins are timed. For
+mode ``func`` read ``clear_arcs.sdc`` and then ``core_reset_arcs.sdc`` after the
+mode's constraints, so that the register reset's paths through its flops' clear
+and preset pins are timed, and so are the core reset's into the kept-track outputs
+and the register clock's divide flop. For
 gate-level simulation, use both netlists with the kit's cell models
 and the SRAM's model.
 
@@ -444,9 +452,9 @@ ports differs only in the order between sectors under backpressure
 (*Gustine-DR interface*, section Output stream).
 
 ``make grade-signoff`` builds the grade from its sources and signs both levels
-off, and ``make grade-handoff`` packages it into ``build/handoff/`` with the
-same files as above and checks it, with the top from ``build/gdr_top_100``.
-The constraints are the same files. They take the grade's period from the
+off. Release 1.3 is not handed off, since its kept-track outputs clear
+asynchronously at a core reset. The constraints are the same files as
+release 1.2's. They take the grade's period from the
 variable ``CORE_PERIOD_NS``, which you set to 10.0 when you read the source
 SDCs; the resolved SDCs in the package are already written at 10 ns.
 
@@ -476,9 +484,8 @@ release 1.3's place (outline, pins, layers and pin order, checked by its
 sign-off configuration against release 1.3's routed top), with the same
 partition, constraints, budgets and behaviour at the ports, and draws less
 power (*Gustine-DR specification*, section Release 1.4). ``make lp-signoff``
-builds it after ``make grade-signoff`` and signs it off, and ``make
-lp-handoff`` packages it into ``build/handoff/`` with the top from
-``build/gdr_top_100_lp``. Its flat clock report is *Gustine-DR clock report,
+builds it after ``make grade-signoff`` and signs it off. Like release 1.3 it
+is not handed off. Its flat clock report is *Gustine-DR clock report,
 release 1.4*, and its cell counts are in *Gustine-DR cell counts, release
 1.4*. For the power grid, plan 52.1 mW of standard cells on the workload at
 10 ns and 18.6 mW idle, with the SRAMs' 30.9 mW (an estimate, sign-off's
@@ -496,8 +503,9 @@ free gates within that distance after release 1.6 took 4 flops and 35 cells
 (*Gustine-DR specification*, section Release 1.5). Release 1.6 changed only
 li1, mcon, met1, via, met2, via2 and met3 against release 1.5. ``make
 sp-signoff`` builds release 1.5 after ``make lp-signoff``, ``make mo-signoff``
-builds release 1.6 on it, and ``make mo-handoff`` packages release 1.6 with
-release 1.5's partition into ``build/handoff/``. Its flat clock report is
+builds release 1.6 on it, with the output clear ECO on its top as its last
+step, and ``make mo-handoff`` packages release 1.6 with release 1.5's
+partition into ``build/handoff/``. Its flat clock report is
 *Gustine-DR clock report, release 1.6*.
 
 The deep-buffer derivative
@@ -512,9 +520,10 @@ partition, signed off at 75 MHz as ``gdr_chain_deep``, and 7.2 mW for each
 SRAM in the IR estimate.
 
 ``make deep-r2-signoff`` builds and signs off release 1.8's top after
-release 1.7 (``make deep-signoff``), and ``make deep-r2-handoff`` packages
-its views with the partition's into ``build/handoff/`` and checks them as
-``make handoff`` does release 1.2's. Release 1.8's clock reaches every sink
+release 1.7 (``make deep-signoff``), with the output clear ECO on its top as
+its last step, and ``make deep-r2-handoff`` packages its views with the
+partition's into ``build/handoff/`` and checks them as ``make handoff`` does
+release 1.2's. Release 1.7 is not handed off. Release 1.8's clock reaches every sink
 in 4.155 ns at ss and 1.529 ns at ff (0.322 and 0.181 ns of skew), about 1.0
 ns earlier at ss than release 1.7's, so its timing views and the mean
 register arrival that the port budgets count from differ from release 1.7's.

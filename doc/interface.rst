@@ -314,6 +314,18 @@ synchronizer's setup window of edge 1). It must stay low for at least
   THRESHOLD, SECTOR_ENABLE and the AXI4-Lite slave keep their state. A
   transfer in progress on the AXI4-Lite ports waits until the clock returns.
 
+The kept-track outputs change only after a ``clk`` edge, also when the core
+reset takes effect, so a receiver that keeps running samples them cleanly.
+Counting the first ``clk`` edge after ``rst_n`` falls as edge 1, the outputs
+keep the values that they took at edge 2 until edge 3, and ``out_valid``,
+``out_data``, ``out_sector``, ``out_event`` and ``out_last`` are 0 after edge
+3 (one edge later if ``rst_n`` falls within the synchronizer's setup window
+of edge 1). A word with ``out_valid`` high at edge 3 is a kept track like any
+other, and it is transferred if ``out_ready`` is high. This holds for
+releases 1.2, 1.6 and 1.8. Releases 1.3, 1.4, 1.5 and 1.7 clear these
+outputs asynchronously after edge 2, so at edge 3 a receiver can see them
+change.
+
 After the core reset ends, each sector drops every word up to and including
 the next end-of-event and counts the dropped words as overflow. That
 end-of-event is not counted as an event and does not advance the event

@@ -217,9 +217,30 @@ setup and hold like any other. SECTOR_ENABLE's preset
 has no setup check into the core domain, because the register reset that
 sets it forces ``config_ready`` low from the same edge, and the sector input
 ignores SECTOR_ENABLE while ``config_ready`` is low (a formal proof, ``make
-formal-sector-enable``). The core reset's clear arcs stay out of timing. Its assertion crosses the die through a reset tree
-sized for recovery at the next edge, and the values that it clears reach
-some registers several nanoseconds after that edge.
+formal-sector-enable``).
+
+The core reset's assertion crosses the die through a reset tree sized for
+recovery at the next edge, so the values that it clears reach some registers
+several nanoseconds after that edge. Most of its clear arcs stay out of
+timing, because every register that takes such a value at that edge is held
+cleared by the core reset itself, or holds data (a FIFO or skid entry, a
+pipeline word, an SRAM write) whose valid flag, pointer or count the reset
+clears and which is written again before it is read. A clock gate whose
+enable changes then clocks only such registers. The receiver of the
+kept-track stream keeps running through a core reset, so in releases 1.2, 1.6
+and 1.8 the registers behind the kept-track outputs have no asynchronous
+clear. They take 0 through their D pins at the first edge at which the
+synchronized reset is low, and their clock gates are open in reset. These are
+the output register and ``out_valid``, and in release 1.6 the output stage's
+two entries, read slot and ``out_valid``. The functional constraints' part
+``core_reset_arcs.sdc`` times the clear arcs of every
+register behind those outputs, of which none is left, and of the register
+clock's divide flop, whose clear must close the register clock gate before
+the next edge so that no register flop takes a value that the core reset is
+clearing. Flat timing reports the core reset's worst path to the outputs and
+to those D pins. Releases 1.3, 1.4, 1.5 and 1.7, which are not handed off,
+keep the asynchronous clear on their outputs, and their constraints leave it
+untimed.
 
 Clock gates and scan
 --------------------

@@ -302,13 +302,22 @@ What is not checked
 * The register reset's crossing into ``core_clk``, which sign-off lists under
   scheme "other" and which rests on the ``resets`` and ``edges`` runs and the
   gate-level runs, with no formal proof.
-* The core reset's assertion through the flops' clear and preset arcs, which
-  the functional constraints leave untimed. Its values reach some registers
-  after the next core edge, so what those registers take at that edge is not
-  checked by timing, the RTL benches or the gate-level runs (which have no
-  cell delays). The register reset's paths through the same arcs are timed,
-  except for the setup of SECTOR_ENABLE's preset into the core, which rests on
-  the formal proof ``make formal-sector-enable``.
+* The core reset's assertion through the clear and preset arcs of registers
+  other than those behind the kept-track outputs and the register clock's
+  divide flop, which the functional constraints leave untimed. Its values
+  reach some registers after the next core edge, and that these registers are
+  held cleared or hold data that is written again before it is read rests on
+  the reasoning in *Gustine-DR specification*, section Clocks and resets, not
+  on timing, a proof or the gate-level runs (which have no cell delays). The
+  register reset's paths through the same arcs are timed, except for the
+  setup of SECTOR_ENABLE's preset into the core, which rests on the formal
+  proof ``make formal-sector-enable``.
+* The kept-track outputs of releases 1.3, 1.4, 1.5 and 1.7, which are not
+  handed off: their asynchronous clear is left untimed, and their flat
+  timing reports the core reset's paths to the outputs as not checked.
+* The outputs' clear at the edge after the core reset takes effect, in the
+  RTL benches: the locked bench accepts either count of words in the two
+  cycles after a core reset, so it passes with the clear at either edge.
 * DRC density in windows and any minimum density: the kit's density deck,
   which sign-off now runs, bounds each metal from above over the whole die
   only.
@@ -778,3 +787,32 @@ Command                                What it does
 
 The scan simulation passes through all eight chains of release 1.8's top,
 which are stitched again on the final placement with the spare flops.
+
+The output clear ECO
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.2, 1.6 and 1.8 are handed off with the output clear ECO, whose
+sources are each release's with one patch of ``eco/output_clear``, written by
+``make clear-sources``, ``mo-clear-sources`` and ``deep-r2-clear-sources``.
+Sign-off runs the locked bench (with release 1.6's extra benches), coverage
+and mutants on each, drawing the mutants from the merger, the counters and
+the register file. These checks are added:
+
+=====================================  ==============================================================
+Command                                What it does
+=====================================  ==============================================================
+``make clear-bench``                   A unit bench of the merger from its ports, in release 1.2's
+                                       form and in release 1.6's with the output stage, seeds 1 to 3
+                                       in both simulators: random heads, ``out_ready`` and core
+                                       resets of 2 to 8 cycles. The outputs change only at a rising
+                                       edge, are 0 after the edge after the reset takes effect, hold
+                                       while stalled, and every word taken matches its sector's next
+                                       popped word. A seed fails if it never starts a reset with a
+                                       word stalled on the outputs
+``make clear-bench-bad``               The bench on both forms before the ECO, which must fail where
+                                       the outputs change between the edge at which the reset takes
+                                       effect and the next
+``make clear-before``,                 Flat timing of each top before the ECO with the core reset's
+``make mo-clear-before``,              arcs into the kept-track outputs timed, which must fail on a
+``make deep-r2-clear-before``          kept-track output's setup at ss
+=====================================  ==============================================================

@@ -81,7 +81,8 @@ tests and function checks of every release, four steps at a time
 - `make releases` builds and signs off every release in a row.
 - `make signoff` builds release 1.2 from a clean checkout.
 - `make grade-signoff`, `lp-signoff`, `sp-signoff`, `mo-signoff`, `deep-signoff` and `deep-r2-signoff` build releases 1.3 to 1.8, each on the build of the release before it; `make deep-tests` runs the derivative's tests.
-- `make handoff` and `grade-`, `lp-`, `mo-`, `deep-` and `deep-r2-handoff` package views in `build/handoff/` and check them.
+- `make signoff`, `mo-signoff` and `deep-r2-signoff` end with the output clear ECO on their tops, which clears the kept-track outputs at a clock edge (`clear-layout`, `mo-clear-layout`, `deep-r2-clear-layout`).
+- `make handoff`, `mo-handoff` and `deep-r2-handoff` package the views of releases 1.2, 1.6 and 1.8 in `build/handoff/` and check them. The other releases are not handed off, because their kept-track outputs clear asynchronously at a core reset.
 
 The flat clock report judges insertion and skew on sign-off's parasitics of
 both levels and names its source, and it fails where a clock-network pin's
