@@ -22,6 +22,9 @@ GRADE_DOC_TITLE := , $(GRADE) MHz grade
 # The partition that the checks and the hand-off read: its sign-off name and its build folder
 GRADE_CHECK_CHAIN := gdr_chain_$(GRADE)
 GRADE_CHAIN_BUILD := gdr_chain
+# The synthesized netlist that the top's layout was built from (an ECO's top
+# names the top that it starts from)
+GRADE_CHECK_SYNTH = $(GRADE_TOP_BUILD)/synth.v
 # Settings that a later release of the grade adds to the flow's own
 GRADE_FLOW_ENV :=
 include grades/formal.mk
@@ -78,7 +81,7 @@ grade-tests: grade-sources
 grade-checks:
 	@$(GRADE_ENV) $(MAKE) --no-print-directory checks CHECK_TOP=$(GRADE_TOP) CHECK_CHAIN=$(GRADE_CHECK_CHAIN) \
 	  CHECK_CHAIN_BUILD=$(GRADE_CHAIN_BUILD) CHECKS_BUILD=$(GRADE_CHECKS) CHECK_DOC_SUFFIX=$(GRADE_DOC_SUFFIX) \
-	  CHECK_TOP_SYNTH=$(GRADE_TOP_BUILD)/synth.v CHECK_DOC_TITLE="$(GRADE_DOC_TITLE)"
+	  CHECK_TOP_SYNTH=$(GRADE_CHECK_SYNTH) CHECK_DOC_TITLE="$(GRADE_DOC_TITLE)"
 
 # Smaller delay cells on the register reset's output mask, after the ECO round
 grade-mask-outputs: grade-root

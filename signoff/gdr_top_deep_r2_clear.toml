@@ -16,13 +16,15 @@ gds = "build/gdr_top_deep_r2_clear/final.gds"
 start = "build/gdr_top_deep_r2/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# The ECO's own targets: an AND gate on each of the 76 registers behind the
-# kept-track outputs and a tie cell for every few of them, no start cell moved
-# or removed, and the nets that the change touches with some room for
-# neighbours that the router moves.
+# The ECO's own targets, from run clear-layout-1: an AND gate on each of the
+# 76 registers behind the kept-track outputs, 7 tie cells, the antenna
+# repair's cells on the new nets, and room for 12 cells beyond the gates and
+# ties; no start cell moved or removed; the nets that the change touches
+# (each register's D net and gated net, the reset nets and the ties) with
+# some room for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 88
+max = 95
 
 [[goal]]
 figure = "cells_moved"
@@ -53,6 +55,15 @@ reason = "unchanged by the output clear ECO, which changes gdr_merger only; rele
 [[mutants.keep]]
 module = "gdr_clock_reset"
 reason = "unchanged by the output clear ECO, which changes gdr_merger only; release 1.8's sign-off judged its mutants"
+
+# A bench outside the locked bench, on the top's ports: the kept-track
+# outputs around core resets with a word held at the edge after the reset
+# takes effect, every register address, and AXI transfers held behind a
+# response (mutants 0 and 19 of the first draw survive the locked bench)
+[[extra_bench]]
+top = "gdr_reset_outputs_tb"
+files = ["eco/output_clear/gdr_reset_outputs_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 [[mode]]
 name = "func"

@@ -54,3 +54,44 @@ clear-bench-bad: eco-sources mo-sources
 	done; \
 	[ $$failed -eq 0 ] && echo "clear-bench-bad: failed as it must" \
 	  || { echo "clear-bench-bad: $$failed of 2 forms before the change went unseen"; exit 1; }
+
+# Top-level output clear bench on the three releases with the change, in four states
+CLEAR_TOP_BUILD := build/eco/output_clear_top_bench
+CLEAR_TOP_TB := eco/output_clear/gdr_reset_outputs_tb.sv
+CLEAR_TOP_NAME := gdr_reset_outputs_tb
+CLEAR_TOP_SEEDS := 1 2
+CLEAR_TOP_DEEP_BUILD := build/deep_r2_clear
+CLEAR_TOP_MO_BUILD := build/grade100_mo_clear
+CLEAR_TOP_MODELS := $(ECO_KIT_MODELS) \
+  $(dir $(firstword $(ECO_KIT_MODELS)))sky130_sram_2kbyte_1rw1r_32x512_8.v
+
+.PHONY: clear-bench-top
+
+# File list of the bench on a design file's RTL: $(call clear_top_files,DESIGN_JSON,LIST)
+define clear_top_files
+	@mkdir -p $(dir $(2))
+	@{ printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY=; \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1); \
+	  printf '%s\n' $(CLEAR_TOP_TB) $(addprefix -v ,$(CLEAR_TOP_MODELS)); } > $(2)
+endef
+
+clear-bench-top: clear-sources deep-r2-clear-sources mo-clear-sources
+	$(call clear_top_files,$(CLEAR_ECO_BUILD)/design.json,$(CLEAR_TOP_BUILD)/release_1.2/files.f)
+	$(call clear_top_files,$(CLEAR_TOP_DEEP_BUILD)/design.json,$(CLEAR_TOP_BUILD)/release_1.8/files.f)
+	$(call clear_top_files,$(CLEAR_TOP_MO_BUILD)/design.json,$(CLEAR_TOP_BUILD)/release_1.6/files.f)
+	@failed=0; runs=0; \
+	for run in release_1.2:$(ECO_PERIOD) release_1.8:+period_ns=$(DEEP_PERIOD_NS) release_1.6:$(MO_PERIOD); do \
+	  name=$${run%%:*}; period=$${run#*:}; folder=$(CLEAR_TOP_BUILD)/$$name; \
+	  for seed in $(CLEAR_TOP_SEEDS); do \
+	    runs=$$((runs + 1)); \
+	    echo "== top output clear bench $$name $$period, seed $$seed"; \
+	    start=$$(date +%s.%N); \
+	    $(SIM_BENCH) -f $$folder/files.f --top $(CLEAR_TOP_NAME) --seed $$seed +seed=$$seed $$period \
+	      > $$folder/seed$$seed.log 2> $$folder/seed$$seed.err; \
+	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	    grep '^\[' $$folder/seed$$seed.log | tail -n 2 || true; \
+	    ( $(call eco_judge,$$folder/seed$$seed.log,top output clear bench $$name seed $$seed) ) \
+	      || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "clear-bench-top: $$failed of $$runs runs failed"; [ $$failed -eq 0 ]

@@ -161,7 +161,7 @@ mo-clear-views:
 mo-clear-checks:
 	@$(MAKE) --no-print-directory grade-checks $(MO_CLEAR_GRADE) GRADE_CHECK_CHAIN=$(SP_CHAIN) \
 	  GRADE_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN) GRADE_DOC_SUFFIX=_100_mo \
-	  GRADE_DOC_TITLE=", release 1.6" CHECK_CORE_RESET_ARCS=1
+	  GRADE_DOC_TITLE=", release 1.6" GRADE_CHECK_SYNTH=$(MO_TOP_BUILD)/synth.v CHECK_CORE_RESET_ARCS=1
 
 mo-clear-before:
 	$(call clear_before,1.6,CORE_PERIOD_NS=$(GRADE_PERIOD_NS),CHECK_TOP=$(MO_TOP) CHECKS_BUILD=build/checks_before_100_mo CHECK_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(SP_CHAIN))
@@ -201,7 +201,8 @@ deep-r2-clear-views:
 	@$(MAKE) --no-print-directory grade-views $(DEEP_R2_CLEAR_GRADE)
 
 deep-r2-clear-checks:
-	@$(MAKE) --no-print-directory grade-checks $(DEEP_R2_CLEAR_GRADE) CHECK_CORE_RESET_ARCS=1
+	@$(MAKE) --no-print-directory grade-checks $(DEEP_R2_CLEAR_GRADE) GRADE_CHECK_SYNTH=$(DEEP_R2_TOP_BUILD)/synth.v \
+	  CHECK_CORE_RESET_ARCS=1
 
 deep-r2-clear-before:
 	$(call clear_before,1.8,SRAM_NAME=$(DEEP_SRAM) CORE_PERIOD_NS=$(DEEP_PERIOD_NS),CHECK_TOP=$(DEEP_R2_TOP) CHECKS_BUILD=build/checks_before_deep_r2 CHECK_CHAIN_BUILD=$(notdir $(SP_CHAIN_BUILD)) CHECK_CHAIN_PARASITICS=$(DEEP_CHAIN))
