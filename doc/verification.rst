@@ -816,3 +816,31 @@ Command                                What it does
 ``make mo-clear-before``,              arcs into the kept-track outputs timed, which must fail on a
 ``make deep-r2-clear-before``          kept-track output's setup at ss
 =====================================  ==============================================================
+
+Sign-off draws each ECO top's mutants from the merger (with release 1.6's
+output stage), the counters and the register file; keeping the counters or
+the register file out stops the mutant build, as in release 1.7. With the
+extra bench ``gdr_reset_outputs_tb``, which drives the top from its ports
+through core resets with a word held on the outputs, every register address
+and AXI transfers held behind a response, releases 1.2 and 1.8 catch 27 of 30
+and 18 of 20, and release 1.6 28 of 30 and 19 of 20 (run
+``clear-function-1``). The locked bench alone catches 25 of 30 in releases
+1.2 and 1.8, under the 85% that a release run binds on the locked bench. The
+survivors are these:
+
+* Bit 31 of an overflow sum stuck at 0 (10 in releases 1.2 and 1.8, 8 in
+  release 1.6) needs over 2^31 increments from the ports. Only the
+  saturation tests of ``make eco-tests``, which reach inside the counters,
+  come near all ones.
+* The merger's grant with a head's valid stuck at 0 (16). If it is the
+  first candidate's term, as the survival suggests, the grant already
+  starts at that sector and the mutant is equivalent. This was reasoned,
+  not proved.
+* The overflow counter's gate held open (29 by its test enable, 107 by its
+  enable): the counter loads its own value when nothing is added, so only
+  the clock power changes.
+* The read data register's gate left shut in reset (95, 97 in release 1.6):
+  the register clears through its asynchronous reset either way.
+* The cleared value of bit 65 (``out_sector[1]``) of the output stage's
+  second entry (28, release 1.6): after a reset the stage writes and reads
+  its first entry first, so the second entry is written before it is read.

@@ -182,3 +182,12 @@ ci-24,2026-12-28,c17a530,both,,,,,,,,"CI from a fresh clone with CI=true and an 
 rejudge-1,2026-12-28,c17a530,tops,,,,,,,,"the other tops of the same run, SIGNOFF PASS with --record: gdr_top +1.321 / +0.024 ns, gdr_top_100 +0.518 / +0.065, gdr_top_100_lp +0.454 / +0.062, gdr_top_100_sp +0.029 / +0.025, gdr_top_deep +0.157 / +0.061; the checks of releases 1.3, 1.4, 1.5 and 1.7 pass, and the tests of 1.5 and 1.6"
 ci-25,2026-12-28,89fa1dd,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME after the records of rejudge-1, alone on the machine: 30 passed, 0 failed, 1127 s"
 ci-26,2026-12-28,70235b0,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code: 30 passed, 0 failed, 1482 s"
+clear-explore-1,2026-12-28,75e78a1+,both,flat,,,,,,,"flat func on rc-10's builds of releases 1.2, 1.6 and 1.8 (sign-off parasitics), listing the registers behind the 76 kept-track outputs: 76 sdfrtp in releases 1.2 and 1.8, 152 in release 1.6, each cleared by a core reset tree net; their D pins meet setup by +1.319 ns (1.2) and +2.078 ns (1.8) at ss; release 1.6 was timed at 13.333 ns by mistake and its figures are not used"
+clear-before-1,2026-12-28,6ccc744,both,flat,-5.524,,,,,,"make clear-before, mo-clear-before and deep-r2-clear-before on rc-10's builds: flat timing with the core reset's arcs into the kept-track outputs timed fails as it must, at ss by -5.524 ns at out_data[47] (1.2), -4.957 ns at out_data[41] (1.6, 10 ns) and -4.584 ns at out_data[15] (1.8); at ff setup +2.216, +0.083 and +2.522 ns"
+clear-layout-1,2026-12-28,6ccc744,gdr_top,eco,,,,,,,"the output clear ECO stage on rc-10's routed tops: 76 flops gated with 7 ties (1.2, DEF aafb3172; 1.8, 9a084f3f), 152 with 18 ties (1.6); 166, 261 and 168 nets routed again, no start cell moved; the saturating-counter ECO rebuilt with the shared fill and routing code to its DEF 3bb2479d; told to expect 75 registers the stage stopped as it must"
+clear-signoff-1,2026-12-28,6ccc744,gdr_top,,,,,,,,"first sign-off of the three ECO tops: the crossings check stopped on core_reset_arcs.sdc (get_nets -of_objects on a port, STA-0100 in the sign-off installation's timer); runs stopped and the constraints find the port's net by name"
+clear-signoff-2,2026-12-28,6ccc744,gdr_top_saturate_clear,,0.814,0.000,0.022,0,0,211484,"releases 1.2 and 1.8: every check passes but mutants (25 of 30, 83%; survivors 0, 10, 16, 19, 29; control 17 of 20) and record (no row yet); release 1.6 failed grid (2,356 supply pins on no net: its database read from DEF holds no global connection rules) and ir, and was stopped; 86 cells added and 186 nets rerouted on release 1.2's top"
+clear-layout-2,2026-12-28,2ab6af0,gdr_top_100_mo_clear,eco,,,,,,,"release 1.6's ECO again with the new cells' supply pins tied where no rule reached them: 2,356 pins tied, DEF 74a6596f; on release 1.2's top none, the DEF unchanged (aafb3172)"
+clear-function-1,2026-12-28,25abb7b,gdr_top_saturate_clear,,,,,,,,"lock, design, bench, coverage and mutants of releases 1.2 and 1.8's ECO tops with the top-level extra bench: mutants 27 of 30 (survivors 10, 16, 29) and 18 of 20 (95, 107) in both; by the locked bench alone 83.3% and 85.0%"
+clear-checks-1,2026-12-28,25abb7b,both,flat,1.128,0.000,0.053,,,,"the checks of the ECO tops of releases 1.2 (at 7d8b8f6) and 1.8 on rc-10's builds: PASS; no path from the core reset to a kept-track output; to the D pins +3.543 ns (1.2) and +2.902 ns (1.8) at ss, hold +2.288 ns at ff in both; flat func +0.813 / +0.057 (1.2) and +1.128 / +0.053 ns (1.8), the same as before the ECO"
+clear-bench-1,2026-12-28,25abb7b,gdr_top,,,,,,,,"make clear-bench: 12 of 12 runs pass on the merger of releases 1.2 and 1.6 after the ECO; make clear-bench-bad fails as it must on both before it (outputs changed between edge N and edge N+1); make clear-bench-top passes 6 of 6 runs on the three ECO tops and fails on release 1.2's ECO top before it"
