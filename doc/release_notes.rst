@@ -76,6 +76,42 @@ build/gdr_chain_sp/synth.v     64c9931b6021a035e25a73d3c3dcc8335dd1ba5df2c5420e1
 gdr_chain.sv (patched source)  b8567f3287dda08d2d91302a2bbde2c2b5338be7cd76c913c2f87fc34869b38f
 =============================  ================================================================
 
+The output clear ECO (releases 1.2, 1.6 and 1.8)
+------------------------------------------------
+
+The receiver of the kept-track stream keeps running through a core reset of
+this block, but the core reset cleared ``out_valid`` and the output word
+through the flops' asynchronous clear, which reached the pins inside the
+receiver's setup window at the next edge. Releases 1.2, 1.6 and 1.8 now clear
+those registers at a clock edge instead (*Gustine-DR interface*, section Core
+reset), by an ECO on each release's routed top that puts an AND gate in front
+of each register's D pin and ties its clear off. Its patches are in
+``eco/output_clear``, its stage is ``flow/gdr_top/output_clear.tcl``, and its
+configurations are ``gdr_top_saturate_clear``, ``gdr_top_100_mo_clear`` and
+``gdr_top_deep_r2_clear``, each frozen against its release's routed top with
+the placement and the clock tree kept. ``make signoff``, ``mo-signoff`` and
+``deep-r2-signoff`` end with it, and ``make handoff``, ``mo-handoff`` and
+``deep-r2-handoff`` package the tops that it writes. Releases 1.3, 1.4, 1.5
+and 1.7 keep the asynchronous clear and are no longer handed off.
+
+The core reset's worst path to the kept-track outputs, flat, func mode, on
+sign-off's parasitics (runs ``clear-before-1`` and ``clear-checks-1``):
+
+=======  ======================  =====================  ============================
+Release  Before, setup at ss     After, to the outputs  After, to the D pins: setup
+                                                        at ss, hold at ff
+=======  ======================  =====================  ============================
+1.2      -5.524 ns               no path                +3.543 ns, +2.288 ns
+1.6      -4.957 ns               no path                +2.205 ns, +1.317 ns
+1.8      -4.584 ns               no path                +2.902 ns, +2.288 ns
+=======  ======================  =====================  ============================
+
+The ECO adds 86 cells to release 1.2's top (76 gates, 7 ties and the
+antenna repair's cells). Flat func slack at ss and ff stays +0.813 and
++0.057 ns in release 1.2, +0.116 and +0.026 ns in release 1.6 (+0.117 and
++0.026 before) and +1.128 and +0.053 ns in release 1.8 (+1.130 and +0.053
+before).
+
 Release 1.8
 -----------
 
