@@ -188,6 +188,7 @@ clear-layout-1,2026-12-28,6ccc744,gdr_top,eco,,,,,,,"the output clear ECO stage 
 clear-signoff-1,2026-12-28,6ccc744,gdr_top,,,,,,,,"first sign-off of the three ECO tops: the crossings check stopped on core_reset_arcs.sdc (get_nets -of_objects on a port, STA-0100 in the sign-off installation's timer); runs stopped and the constraints find the port's net by name"
 clear-signoff-2,2026-12-28,6ccc744,gdr_top_saturate_clear,,0.814,0.000,0.022,0,0,211484,"releases 1.2 and 1.8: every check passes but mutants (25 of 30, 83%; survivors 0, 10, 16, 19, 29; control 17 of 20) and record (no row yet); release 1.6 failed grid (2,356 supply pins on no net: its database read from DEF holds no global connection rules) and ir, and was stopped; 86 cells added and 186 nets rerouted on release 1.2's top"
 clear-layout-2,2026-12-28,2ab6af0,gdr_top_100_mo_clear,eco,,,,,,,"release 1.6's ECO again with the new cells' supply pins tied where no rule reached them: 2,356 pins tied, DEF 74a6596f; on release 1.2's top none, the DEF unchanged (aafb3172)"
+clear-signoff-3,2026-12-28,2ab6af0,gdr_top_100_mo_clear,,0.027,0.000,0.026,0,0,225759,"release 1.6's ECO top after the supply pins were tied, on rc-10's build: 31 checks pass, record fails (no row yet); mutants 28 of 30 and 19 of 20 before the extra bench existed"
 clear-function-1,2026-12-28,25abb7b,gdr_top_saturate_clear,,,,,,,,"lock, design, bench, coverage and mutants of releases 1.2 and 1.8's ECO tops with the top-level extra bench: mutants 27 of 30 (survivors 10, 16, 29) and 18 of 20 (95, 107) in both; by the locked bench alone 83.3% and 85.0%"
-clear-checks-1,2026-12-28,25abb7b,both,flat,1.128,0.000,0.053,,,,"the checks of the ECO tops of releases 1.2 (at 7d8b8f6) and 1.8 on rc-10's builds: PASS; no path from the core reset to a kept-track output; to the D pins +3.543 ns (1.2) and +2.902 ns (1.8) at ss, hold +2.288 ns at ff in both; flat func +0.813 / +0.057 (1.2) and +1.128 / +0.053 ns (1.8), the same as before the ECO"
+clear-checks-1,2026-12-28,25abb7b,both,flat,1.128,0.000,0.053,,,,"the checks of the ECO tops of releases 1.2 (at 7d8b8f6), 1.6 (at 186d4fc) and 1.8 on rc-10's builds: PASS; no path from the core reset to a kept-track output; to the D pins +3.543, +2.205 and +2.902 ns at ss, hold +2.288, +1.317 and +2.288 ns at ff; flat func +0.813 / +0.057, +0.116 / +0.026 and +1.128 / +0.053 ns, within 1 ps of the tops before the ECO"
 clear-bench-1,2026-12-28,25abb7b,gdr_top,,,,,,,,"make clear-bench: 12 of 12 runs pass on the merger of releases 1.2 and 1.6 after the ECO; make clear-bench-bad fails as it must on both before it (outputs changed between edge N and edge N+1); make clear-bench-top passes 6 of 6 runs on the three ECO tops and fails on release 1.2's ECO top before it"

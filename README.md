@@ -13,7 +13,9 @@ overflow counters, which stop at all ones. Release 1.2 runs at 75 MHz, and
 release 1.6 is the 100 MHz grade with the same outline and pins. Release 1.7
 is release 1.2 with twice the event buffer on a larger top, for a serializer
 that can hold `out_ready` low for up to 500 cycles, and release 1.8 is
-release 1.7 laid out again in the same place.
+release 1.7 laid out again in the same place. Releases 1.2, 1.6 and 1.8 are
+handed off with an ECO that clears the kept-track outputs at a clock edge when
+the core reset takes effect.
 
 <img src="doc/images/gdr_top_deep_r2.png" width="420" alt="Routed top level of release 1.8: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow">
 
@@ -40,6 +42,10 @@ with release 1.7's figures).
 | Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.027) | +1.130 ns (+4.940, +1.181) |
 | Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) | +0.053 ns (+0.076, +0.039) |
 | Register reset through the clear and preset arcs, flat, func | >= 0 | +5.485 ns at ss, +0.745 ns hold at ff | +2.147 ns, +0.659 ns | +5.462 ns, +0.854 ns |
+| Runs of the output clear rows below | | `clear-checks-1`, `clear-signoff-2`, `clear-function-1` (25abb7b) | the same | the same |
+| Core reset to the kept-track outputs, flat, func | >= 0 | no path; to their registers' D pins +3.543 ns at ss, +2.288 ns hold at ff (before the ECO -5.524 ns) | no path; +2.205 ns, +1.317 ns (-4.957 ns) | no path; +2.902 ns, +2.288 ns (-4.584 ns) |
+| Flat func setup and hold with the output clear ECO | >= 0 | +0.813 ns, +0.057 ns | +0.116 ns, +0.026 ns | +1.128 ns, +0.053 ns |
+| Top's cell area with the output clear ECO | 1.8: <= 245,000 um2 | 211,484 um2 | 225,759 um2 | 243,749 um2 |
 | Setup, shift and capture, 25 MHz | >= 0 | +2.808 ns (+21.472, +3.116) | +2.345 ns | +2.442 ns (+21.429, +2.726) |
 | Hold, shift and capture | >= 0 | +0.018 ns (+0.070, +0.024) | +0.061 ns | +0.053 ns (+0.076, +0.039) |
 | Clock insertion | <= 6.0 ns (target 4.5) | 4.36 ns at ss, 1.60 ns at ff | 5.10 ns at ss, 1.85 ns at ff: target open | 4.16 ns at ss, 1.53 ns at ff |
@@ -101,7 +107,10 @@ flops' clear and preset arcs are timed at every release, the top's views are
 written without the port driver and checked against the routed top, a failed
 synthesis stops make, and each top takes its power from its own partition's
 sign-off run (release 1.2's ECO top and release 1.8 had recorded the 100 MHz
-partition run's).
+partition run's). Closed with the output clear ECO: the kept-track outputs
+of releases 1.2, 1.6 and 1.8 change only after a clock edge when the core
+reset takes effect, and the core reset's paths into them are timed at sign-off
+and in flat timing, which fails on the tops before the ECO.
 
 Open:
 
@@ -109,7 +118,9 @@ Open:
 - Release 1.6's slowest edge, on a base net that gained a branch, has 0.680 ns of slew against 0.75 ns (run `mo-9`).
 - Release 1.5's power is 9.79% below release 1.3's instead of 10%, and its clock misses the plan's targets (`signoff/pending`); the top's area of releases 1.5 and 1.6 is not 10% below release 1.3's.
 - The derivative's spares take 3.66% of the top's cell area, above about 2%.
-- The core reset's assertion through the clear arcs is not timed. With every arc on, release 1.2 misses by up to 5.52 ns at ss at 2,059 endpoints (run `reset-arcs-1`).
+- The core reset's clear arcs are timed only into the kept-track outputs and the register clock's divide flop. That the other registers that they reach are held cleared or hold data written again before it is read is reasoned in the specification, not proved.
+- Releases 1.3, 1.4, 1.5 and 1.7 keep the asynchronous clear of the kept-track outputs and are not handed off.
+- The locked bench alone catches 25 of 30 mutants of releases 1.2 and 1.8's ECO tops (83%); with the ECO's top-level bench, 27 of 30.
 
 Other open items are in the release notes and in *Gustine-DR verification*,
 section What is not checked.
