@@ -192,3 +192,4 @@ clear-signoff-3,2026-12-28,2ab6af0,gdr_top_100_mo_clear,,0.027,0.000,0.026,0,0,2
 clear-function-1,2026-12-28,25abb7b,gdr_top_saturate_clear,,,,,,,,"lock, design, bench, coverage and mutants of releases 1.2 and 1.8's ECO tops with the top-level extra bench: mutants 27 of 30 (survivors 10, 16, 29) and 18 of 20 (95, 107) in both; by the locked bench alone 83.3% and 85.0%"
 clear-checks-1,2026-12-28,25abb7b,both,flat,1.128,0.000,0.053,,,,"the checks of the ECO tops of releases 1.2 (at 7d8b8f6), 1.6 (at 186d4fc) and 1.8 on rc-10's builds: PASS; no path from the core reset to a kept-track output; to the D pins +3.543, +2.205 and +2.902 ns at ss, hold +2.288, +1.317 and +2.288 ns at ff; flat func +0.813 / +0.057, +0.116 / +0.026 and +1.128 / +0.053 ns, within 1 ps of the tops before the ECO"
 clear-bench-1,2026-12-28,25abb7b,gdr_top,,,,,,,,"make clear-bench: 12 of 12 runs pass on the merger of releases 1.2 and 1.6 after the ECO; make clear-bench-bad fails as it must on both before it (outputs changed between edge N and edge N+1); make clear-bench-top passes 6 of 6 runs on the three ECO tops and fails on release 1.2's ECO top before it"
+ci-27,2026-12-28,25abb7b,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the output clear ECO's code, beside run rc-11's first layout: 34 passed, 0 failed, 1542 s (new steps clear-bench and the function runs of the three ECO tops)"
