@@ -261,6 +261,36 @@ Router violations                  0
 DRC, LVS                           pass
 =================================  ================================================
 
+Output clear ECO
+----------------
+
+The kept-track outputs of releases 1.2, 1.6 and 1.8 clear at a clock edge
+(run record *Kept-track outputs cleared at a clock edge*). The change is made
+by ``flow/gdr_top/output_clear.tcl`` on each release's final top, after the
+saturating-counter ECO in release 1.2 and after the metal-only change in
+release 1.6. It walks back from the 76 kept-track output ports through logic
+to the registers that drive them, and fails unless it finds the number that
+the make rule states (76, or 152 in release 1.6) and each has a clear and no
+preset. Each register's D pin gets an AND2 whose other input is the core reset
+net that drove the clear, and the clear goes to the HI output of a ``conb_1``
+shared by at most 12 flops within 40 um. The cells go into fill as the
+saturating-counter ECO's do, with the tie cells' npc.2 site kept free on both
+sides, and the changed nets are routed again incrementally. Release 1.6's top
+is a database read from DEF, which holds no global connection rules, so the
+stage ties the new cells' supply pins itself. Runs ``clear-layout-1``,
+``clear-signoff-2`` and ``clear-signoff-3`` on run ``rc-10``'s builds give:
+
+=================================  ============  ============  ============
+Figure                             Release 1.2   Release 1.6   Release 1.8
+=================================  ============  ============  ============
+Registers gated, tie cells         76, 7         152, 18       76, 7
+Cells added, moved (sign-off)      86, 0         171, 0        83, 0
+Nets rerouted (sign-off)           186           287           180
+Setup slack, func, ss (top)        +0.814 ns     +0.027 ns     +1.179 ns
+Hold slack, func, ff (top)         +0.022 ns     +0.026 ns     +0.039 ns
+Cell area                          211,484 um2   225,759 um2   243,749 um2
+=================================  ============  ============  ============
+
 Release 1.7: the deep-buffer top
 --------------------------------
 
