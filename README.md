@@ -17,10 +17,12 @@ release 1.7 laid out again in the same place. Releases 1.2, 1.6 and 1.8 are
 handed off with an ECO that clears the kept-track outputs at a clock edge when
 the core reset takes effect.
 
-<img src="doc/images/gdr_top_deep_r2.png" width="420" alt="Routed top level of release 1.8: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow">
+<img src="doc/images/gdr_top_deep_r2_clear.png" width="420" alt="Routed top level of release 1.8 with the output clear ECO: SRAM columns at the sides, the four partitions in the middle, the SRAM row at the bottom, spare clusters marked in yellow">
 
-*The routed top of release 1.8, run `rc-9` (575f51e, final DEF 4f0aee0a as
-run `deep-r2-1`), drawn by `make deep-r2-picture`: spare clusters in yellow.*
+*The routed top of release 1.8 with the output clear ECO, run `rc-11`
+(25abb7b, final DEF 9a084f3f), drawn by `make deep-picture
+DEEP_TOP=gdr_top_deep_r2_clear DEEP_TOP_BUILD=build/gdr_top_deep_r2_clear`:
+spare clusters in yellow.*
 
 ## Targets and results
 
