@@ -4,43 +4,40 @@ Release notes
 The current build of every release
 ----------------------------------
 
-Run ``rc-9`` built and signed off every release in a row from a fresh clone at
-commit 575f51e, with ``make releases SIGNOFF_FLAGS=--record RUN=rc-9
-RELEASE_JOBS=3``, in 9,431 s, and every step passed. Run ``rc-10`` built every
-release again from a fresh clone at 2cb584a to the same final DEFs, byte for
-byte, with the register reset's paths through the flops' clear and preset arcs
-timed. Its judges stopped on faults that did not touch the layouts (no
-pytest on the machine, release 1.4's top on the pending flag's preset, and a
-second sign-off of release 1.8 in the same folder, see the run record
-*Register reset through the clear and preset arcs*), and
-run ``rejudge-1`` then signed off every top again on rc-10's build at
-c17a530, with each release's checks and the hand-offs of releases 1.2, 1.6
-and 1.8. The partitions' sign-offs are rc-10's, whose constraints did not
-change.
+Run ``rc-11`` built and signed off every release in a row from a fresh clone
+at commit 25abb7b, with ``make releases SIGNOFF_FLAGS=--record RUN=rc-11
+RELEASE_JOBS=3 THREADS=4``, in 11,201 s, and every step passed: all 15
+configurations gave SIGNOFF PASS, and each release's tests and the project's
+checks passed. The output clear ECO's tops of releases 1.2, 1.6 and 1.8 are
+signed off beside the tops that they start from. Every final DEF before the
+ECO is that of runs ``rc-9`` and ``rc-10`` byte for byte, and the ECO's DEFs
+are those of runs ``clear-layout-1`` and ``clear-layout-2`` on rc-10's build.
 
-=======  ================  ================================  ========  ============  ==================
-Release  Configuration     Final DEF                         sha256    Verdict       Run
-=======  ================  ================================  ========  ============  ==================
-1.2      gdr_chain         build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS  ``rc-10``
-1.2      gdr_top           build/gdr_top/final.def           eb5ea528  SIGNOFF PASS  ``rejudge-1``
-1.2      gdr_top_saturate  build/gdr_top_saturate/final.def  3bb2479d  SIGNOFF PASS  ``rejudge-1``
-1.3      gdr_chain_100     build/gdr_chain/final.def         b3aa59f4  SIGNOFF PASS  ``rc-10``
-1.3      gdr_top_100       build/gdr_top_100/final.def       383259bf  SIGNOFF PASS  ``rejudge-1``
-1.4      gdr_top_100_lp    build/gdr_top_100_lp/final.def    5ddbee7f  SIGNOFF PASS  ``rejudge-1``
-1.5      gdr_chain_100_sp  build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS  ``rc-10``
-1.5      gdr_top_100_sp    build/gdr_top_100_sp/final.def    4d3f2f2d  SIGNOFF PASS  ``rejudge-1``
-1.6      gdr_top_100_mo    build/gdr_top_100_mo/final.def    13bf1281  SIGNOFF PASS  ``rejudge-1``
-1.7      gdr_chain_deep    build/gdr_chain_sp/final.def      b711cc8a  SIGNOFF PASS  ``rc-10``
-1.7      gdr_top_deep      build/gdr_top_deep/final.def      22b7cf44  SIGNOFF PASS  ``rejudge-1``
-1.8      gdr_top_deep_r2   build/gdr_top_deep_r2/final.def   4f0aee0a  SIGNOFF PASS  ``rejudge-1``
-=======  ================  ================================  ========  ============  ==================
+=======  ======================  ======================================  ========  ============  ========
+Release  Configuration           Final DEF                               sha256    Verdict       Run
+=======  ======================  ======================================  ========  ============  ========
+1.2      gdr_chain               build/gdr_chain/final.def               b3aa59f4  SIGNOFF PASS  ``rc-11``
+1.2      gdr_top                 build/gdr_top/final.def                 eb5ea528  SIGNOFF PASS  ``rc-11``
+1.2      gdr_top_saturate        build/gdr_top_saturate/final.def        3bb2479d  SIGNOFF PASS  ``rc-11``
+1.2      gdr_top_saturate_clear  build/gdr_top_saturate_clear/final.def  aafb3172  SIGNOFF PASS  ``rc-11``
+1.3      gdr_chain_100           build/gdr_chain/final.def               b3aa59f4  SIGNOFF PASS  ``rc-11``
+1.3      gdr_top_100             build/gdr_top_100/final.def             383259bf  SIGNOFF PASS  ``rc-11``
+1.4      gdr_top_100_lp          build/gdr_top_100_lp/final.def          5ddbee7f  SIGNOFF PASS  ``rc-11``
+1.5      gdr_chain_100_sp        build/gdr_chain_sp/final.def            b711cc8a  SIGNOFF PASS  ``rc-11``
+1.5      gdr_top_100_sp          build/gdr_top_100_sp/final.def          4d3f2f2d  SIGNOFF PASS  ``rc-11``
+1.6      gdr_top_100_mo          build/gdr_top_100_mo/final.def          13bf1281  SIGNOFF PASS  ``rc-11``
+1.6      gdr_top_100_mo_clear    build/gdr_top_100_mo_clear/final.def    74a6596f  SIGNOFF PASS  ``rc-11``
+1.7      gdr_chain_deep          build/gdr_chain_sp/final.def            b711cc8a  SIGNOFF PASS  ``rc-11``
+1.7      gdr_top_deep            build/gdr_top_deep/final.def            22b7cf44  SIGNOFF PASS  ``rc-11``
+1.8      gdr_top_deep_r2         build/gdr_top_deep_r2/final.def         4f0aee0a  SIGNOFF PASS  ``rc-11``
+1.8      gdr_top_deep_r2_clear   build/gdr_top_deep_r2_clear/final.def   9a084f3f  SIGNOFF PASS  ``rc-11``
+=======  ======================  ======================================  ========  ============  ========
 
-Each release's own tests and the project's checks passed: release 1.2's ECO
-tests and the grade's tests of release 1.3 after pytest was installed,
-releases 1.4's and 1.7's in ``rc-10``, releases 1.5's, 1.6's and 1.8's in
-``rejudge-1``, and the checks on all seven tops in ``rejudge-1``. The
-hand-offs of releases 1.2, 1.6 and 1.8 hold 33 files each, and
-``check-views`` passes on each.
+The hand-offs of releases 1.2, 1.6 and 1.8, made on rc-11's build after its
+judges, hold 34 files each (``core_reset_arcs.sdc`` is the new one), and
+``check-views`` passes on each; ``make test-check-views`` passes 4 of 4 on
+release 1.2's (runs ``handoff-12``, ``handoff-16``, ``handoff-18`` and
+``test-views-2``).
 
 Every top now names the partition sign-off run that it takes its power from.
 Two configurations judge each partition layout, at 75 and at 100 MHz, and in
@@ -50,7 +47,8 @@ run: their recorded power was 114.401 and 144.288 mW, and is 106.471 and
 136.33 mW and failed the record, had the right figure.
 
 The register reset's worst paths through the clear and preset arcs, in flat
-timing with sign-off's parasitics, func mode:
+timing with sign-off's parasitics, func mode, on each release's final top
+(run ``rc-11``, the same as ``rejudge-1`` before the ECO):
 
 =======  ==================  ==================  ===================================
 Release  Setup at ss         Hold at ff          Flat func, setup at ss, hold at ff
@@ -59,9 +57,9 @@ Release  Setup at ss         Hold at ff          Flat func, setup at ss, hold at
 1.3      +2.277 ns           +0.857 ns           +0.434 ns, +0.067 ns
 1.4      +1.428 ns           +0.693 ns           +0.438 ns, +0.062 ns
 1.5      +2.468 ns           +0.668 ns           +0.117 ns, +0.025 ns
-1.6      +2.147 ns           +0.659 ns           +0.117 ns, +0.026 ns
+1.6      +2.147 ns           +0.659 ns           +0.116 ns, +0.026 ns
 1.7      +6.516 ns           +0.520 ns           +0.107 ns, +0.061 ns
-1.8      +5.462 ns           +0.854 ns           +1.130 ns, +0.053 ns
+1.8      +5.462 ns           +0.854 ns           +1.128 ns, +0.053 ns
 =======  ==================  ==================  ===================================
 
 Release 1.7's partition is release 1.5's. Both sign-off runs of ``rc-9``, of

@@ -144,6 +144,16 @@ with ``--record``: runs ``clear-signoff-2`` (releases 1.2 and 1.8, but their
 mutants), ``clear-signoff-3`` (release 1.6) and ``clear-function-1`` (the
 mutants with the extra bench).
 
+The clean run
+-------------
+
+Run ``rc-11`` built and signed off every release in a row from a fresh clone
+at 25abb7b in 11,201 s, the ECO's three tops included, and all 15
+configurations gave SIGNOFF PASS. The ECO's DEFs are those above byte for
+byte (aafb3172, 74a6596f, 9a084f3f), every figure of the table above came
+out the same, each judge's before-check failed as it must, and the hand-offs
+of releases 1.2, 1.6 and 1.8 pass ``check-views`` with 34 files each.
+
 What stays open
 ---------------
 

@@ -193,3 +193,8 @@ clear-function-1,2026-12-28,25abb7b,gdr_top_saturate_clear,,,,,,,,"lock, design,
 clear-checks-1,2026-12-28,25abb7b,both,flat,1.128,0.000,0.053,,,,"the checks of the ECO tops of releases 1.2 (at 7d8b8f6), 1.6 (at 186d4fc) and 1.8 on rc-10's builds: PASS; no path from the core reset to a kept-track output; to the D pins +3.543, +2.205 and +2.902 ns at ss, hold +2.288, +1.317 and +2.288 ns at ff; flat func +0.813 / +0.057, +0.116 / +0.026 and +1.128 / +0.053 ns, within 1 ps of the tops before the ECO"
 clear-bench-1,2026-12-28,25abb7b,gdr_top,,,,,,,,"make clear-bench: 12 of 12 runs pass on the merger of releases 1.2 and 1.6 after the ECO; make clear-bench-bad fails as it must on both before it (outputs changed between edge N and edge N+1); make clear-bench-top passes 6 of 6 runs on the three ECO tops and fails on release 1.2's ECO top before it"
 ci-27,2026-12-28,25abb7b,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the output clear ECO's code, beside run rc-11's first layout: 34 passed, 0 failed, 1542 s (new steps clear-bench and the function runs of the three ECO tops)"
+rc-11,2026-12-28,25abb7b,both,eco,1.128,0.000,0.053,0,0,,"fresh clone, make releases SIGNOFF_FLAGS=--record RUN=rc-11 RELEASE_JOBS=3 THREADS=4: every release in a row, the output clear ECO's tops of releases 1.2, 1.6 and 1.8 included, in 11,201 s; 14 steps passed, all 15 configurations SIGNOFF PASS (recorded); final DEFs before the ECO those of rc-10, the ECO's aafb3172, 74a6596f and 9a084f3f as clear-layout-1 and -2; clear-before fails as it must on the three tops before the ECO (-5.524, -4.957, -4.584 ns), clear-bench and clear-bench-bad pass; the figures are release 1.8's flat func setup and hold with the ECO"
+handoff-12,2026-12-28,25abb7b,both,,,,,,,,"make handoff on rc-11's build after its judges: 34 files packaged with release 1.2's ECO top, check-views passes (gdr_chain and gdr_top_saturate_clear SIGNOFF PASS; 1,692 top arc values at ss, largest difference 11.4 ps)"
+test-views-2,2026-12-28,25abb7b,both,,,,,,,,"make test-check-views on handoff-12: 4 passed (moved partition pin, partition and top ss views relabelled as ff, top common constraints with the driver kept)"
+handoff-18,2026-12-28,25abb7b,both,,,,,,,,"make deep-r2-handoff on rc-11's build after its judges: 34 files packaged with release 1.8's ECO top, check-views passes (gdr_chain_deep and gdr_top_deep_r2_clear SIGNOFF PASS)"
+handoff-16,2026-12-28,25abb7b,both,,,,,,,,"make mo-handoff on rc-11's build after its judges: 34 files packaged with release 1.6's ECO top and release 1.5's partition, check-views passes (gdr_chain_100_sp and gdr_top_100_mo_clear SIGNOFF PASS)"

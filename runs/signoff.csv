@@ -127,6 +127,23 @@ gdr_top_100_mo,setup_slack_ns,0.027191
 gdr_top_100_mo,synth_cells,9649
 gdr_top_100_mo,timed_endpoints,30023
 gdr_top_100_mo,wire_length_um,1.50674e+06
+gdr_top_100_mo_clear,bench_chain_depth,40
+gdr_top_100_mo_clear,bench_event_cycles,174.6
+gdr_top_100_mo_clear,bench_first_kept_latency,48
+gdr_top_100_mo_clear,cell_area_um2,225759
+gdr_top_100_mo_clear,core_area_um2,5.2265e+06
+gdr_top_100_mo_clear,die_area_um2,5.41033e+06
+gdr_top_100_mo_clear,excepted_endpoints,372
+gdr_top_100_mo_clear,exceptions,19
+gdr_top_100_mo_clear,first_kept_latency_over_depth,8
+gdr_top_100_mo_clear,hold_slack_ns,0.025504
+gdr_top_100_mo_clear,max_delays_ns,138
+gdr_top_100_mo_clear,period_ns,10
+gdr_top_100_mo_clear,power_mw,136.948
+gdr_top_100_mo_clear,setup_slack_ns,0.027191
+gdr_top_100_mo_clear,synth_cells,9702
+gdr_top_100_mo_clear,timed_endpoints,29871
+gdr_top_100_mo_clear,wire_length_um,1.50918e+06
 gdr_top_100_sp,bench_chain_depth,40
 gdr_top_100_sp,bench_event_cycles,174.6
 gdr_top_100_sp,bench_first_kept_latency,48
@@ -178,6 +195,23 @@ gdr_top_deep_r2,setup_slack_ns,1.18061
 gdr_top_deep_r2,synth_cells,9983
 gdr_top_deep_r2,timed_endpoints,31333
 gdr_top_deep_r2,wire_length_um,1.76762e+06
+gdr_top_deep_r2_clear,bench_chain_depth,40
+gdr_top_deep_r2_clear,bench_event_cycles,174.6
+gdr_top_deep_r2_clear,bench_first_kept_latency,48
+gdr_top_deep_r2_clear,cell_area_um2,243749
+gdr_top_deep_r2_clear,core_area_um2,6.84901e+06
+gdr_top_deep_r2_clear,die_area_um2,7.05922e+06
+gdr_top_deep_r2_clear,excepted_endpoints,568
+gdr_top_deep_r2_clear,exceptions,19
+gdr_top_deep_r2_clear,first_kept_latency_over_depth,8
+gdr_top_deep_r2_clear,hold_slack_ns,0.03874
+gdr_top_deep_r2_clear,max_delays_ns,147.999
+gdr_top_deep_r2_clear,period_ns,13.333
+gdr_top_deep_r2_clear,power_mw,136.342
+gdr_top_deep_r2_clear,setup_slack_ns,1.17884
+gdr_top_deep_r2_clear,synth_cells,10016
+gdr_top_deep_r2_clear,timed_endpoints,31257
+gdr_top_deep_r2_clear,wire_length_um,1.76851e+06
 gdr_top_saturate,bench_chain_depth,40
 gdr_top_saturate,bench_event_cycles,174.6
 gdr_top_saturate,bench_first_kept_latency,48
@@ -195,3 +229,20 @@ gdr_top_saturate,setup_slack_ns,0.814046
 gdr_top_saturate,synth_cells,9105
 gdr_top_saturate,timed_endpoints,29313
 gdr_top_saturate,wire_length_um,1.48499e+06
+gdr_top_saturate_clear,bench_chain_depth,40
+gdr_top_saturate_clear,bench_event_cycles,174.6
+gdr_top_saturate_clear,bench_first_kept_latency,48
+gdr_top_saturate_clear,cell_area_um2,211484
+gdr_top_saturate_clear,core_area_um2,5.2265e+06
+gdr_top_saturate_clear,die_area_um2,5.41033e+06
+gdr_top_saturate_clear,excepted_endpoints,372
+gdr_top_saturate_clear,exceptions,19
+gdr_top_saturate_clear,first_kept_latency_over_depth,8
+gdr_top_saturate_clear,hold_slack_ns,0.02194
+gdr_top_saturate_clear,max_delays_ns,147.999
+gdr_top_saturate_clear,period_ns,13.333
+gdr_top_saturate_clear,power_mw,106.485
+gdr_top_saturate_clear,setup_slack_ns,0.814046
+gdr_top_saturate_clear,synth_cells,9237
+gdr_top_saturate_clear,timed_endpoints,29237
+gdr_top_saturate_clear,wire_length_um,1.48611e+06

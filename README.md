@@ -31,20 +31,20 @@ Setup is at ss 1.60 V 100 C and hold at ff 1.95 V -40 C, with 0.4 ns and
 figure first, then the partition's and the top's. Power is sign-off's on the
 workload at tt, the top's cells and four partitions, the SRAMs apart. Paths
 through the SRAMs and the SRAMs' power are estimates (typical view only).
-Run `rc-9` built and signed off every release in a row from a fresh clone,
-and run `rc-10` built every release again to the same final DEFs, after which
-run `rejudge-1` signed off every top again with the register reset's paths
-through the clear and preset arcs timed ([release notes](doc/release_notes.rst),
-with release 1.7's figures).
+Run `rc-11` built and signed off every release in a row from a fresh clone at
+25abb7b, the output clear ECO included, in 11,201 s, and all 15 configurations
+gave SIGNOFF PASS ([release notes](doc/release_notes.rst), with release 1.7's
+figures). Its final DEFs before the ECO are those of runs `rc-9` and `rc-10`
+byte for byte, so the rows whose runs are older still hold.
 
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz | 1.8, 75 MHz |
 |---|---|---|---|---|
 | Runs | | `rc-4` (1fb1f00) | `sp-7`, `sp-9`, `mo-9` (60315ff, aee5f22, bf75a2c) | `deep-r2-1`, `rc-9` (575f51e) |
-| Runs of the register reset row and the verdict, which gave the same timing rows | | `rc-10`, `rejudge-1` (c17a530) | `rc-10`, `rejudge-1` | `rc-10`, `rejudge-1` |
+| Runs of the register reset row, which gave the same timing rows | | `rc-10`, `rejudge-1` (c17a530), `rc-11` on the ECO's top | the same | the same |
 | Setup, func | >= 0 | +0.813 ns (+4.932, +0.814) | +0.117 ns (+1.607, +0.027) | +1.130 ns (+4.940, +1.181) |
 | Hold, func | >= 0 | +0.057 ns (+0.070, +0.025) | +0.026 ns (+0.076, +0.026) | +0.053 ns (+0.076, +0.039) |
 | Register reset through the clear and preset arcs, flat, func | >= 0 | +5.485 ns at ss, +0.745 ns hold at ff | +2.147 ns, +0.659 ns | +5.462 ns, +0.854 ns |
-| Runs of the output clear rows below | | `clear-checks-1`, `clear-signoff-2`, `clear-function-1` (25abb7b) | the same | the same |
+| Runs of the output clear rows below and the verdict | | `rc-11` (25abb7b), as `clear-checks-1` on rc-10's build | `rc-11` | `rc-11` |
 | Core reset to the kept-track outputs, flat, func | >= 0 | no path; to their registers' D pins +3.543 ns at ss, +2.288 ns hold at ff (before the ECO -5.524 ns) | no path; +2.205 ns, +1.317 ns (-4.957 ns) | no path; +2.902 ns, +2.288 ns (-4.584 ns) |
 | Flat func setup and hold with the output clear ECO | >= 0 | +0.813 ns, +0.057 ns | +0.116 ns, +0.026 ns | +1.128 ns, +0.053 ns |
 | Top's cell area with the output clear ECO | 1.8: <= 245,000 um2 | 211,484 um2 | 225,759 um2 | 243,749 um2 |
@@ -65,7 +65,7 @@ with release 1.7's figures).
 | Latency, last word to first kept | <= D + 10 | 48 cycles = D + 8 | 48 cycles | 48 cycles |
 | Event period, slowest sector | <= 225 | 174.6 | 174.6 | 174.6 |
 | Stalls of 500 cycles, 10,000 apart | no track lost | tracks lost | - | none lost (1.7's function) |
-| Sign-off verdict | SIGNOFF PASS | PASS, partition and both tops | PASS, partition and top | PASS, partition and top |
+| Sign-off verdict | SIGNOFF PASS | PASS, partition and three tops | PASS, partition and both tops | PASS, partition and both tops |
 
 Releases 1.2, 1.7 and 1.8 run the core clock at 75 MHz and the grade at 100
 MHz. The IR estimate takes 5 mW for each SRAM in release 1.2, 6.7 mW in the
@@ -109,10 +109,11 @@ flops' clear and preset arcs are timed at every release, the top's views are
 written without the port driver and checked against the routed top, a failed
 synthesis stops make, and each top takes its power from its own partition's
 sign-off run (release 1.2's ECO top and release 1.8 had recorded the 100 MHz
-partition run's). Closed with the output clear ECO: the kept-track outputs
-of releases 1.2, 1.6 and 1.8 change only after a clock edge when the core
-reset takes effect, and the core reset's paths into them are timed at sign-off
-and in flat timing, which fails on the tops before the ECO.
+partition run's). Closed with the output clear ECO (`rc-11`): the kept-track
+outputs of releases 1.2, 1.6 and 1.8 change only after a clock edge when the
+core reset takes effect, the core reset's paths into them are timed at
+sign-off and in flat timing, which fails on the tops before the ECO, and one
+clean run signs every release off with them.
 
 Open:
 
