@@ -35,7 +35,10 @@ Run `rc-11` built and signed off every release in a row from a fresh clone at
 25abb7b, the output clear ECO included, in 11,201 s, and all 15 configurations
 gave SIGNOFF PASS ([release notes](doc/release_notes.rst), with release 1.7's
 figures). Its final DEFs before the ECO are those of runs `rc-9` and `rc-10`
-byte for byte, so the rows whose runs are older still hold.
+byte for byte, so the rows whose runs are older still hold for the tops
+before the ECO. The output clear rows give the tops as they are handed off:
+the ECO adds gates and ties alone and keeps the clock tree and every placed
+cell.
 
 | Target | Limit | 1.2, 75 MHz | 1.6, 100 MHz | 1.8, 75 MHz |
 |---|---|---|---|---|
@@ -56,7 +59,7 @@ byte for byte, so the rows whose runs are older still hold.
 | Static IR drop | 3% (1%, 2%) | 0.046% (0.009%, 0.039%) | 0.061% (0.013%, 0.049%) | 0.066% (0.009%, 0.057%) |
 | Standard-cell power, workload | 1.5: 10% below 1.3's 58.03 mW | 43.25 mW (4 x 5.948, 19.46) | 52.38 mW (4 x 7.961, 20.54); 1.5: -9.79%, open | 45.29 mW (4 x 5.971, 21.41) |
 | SRAM power, workload (estimate) | | 23.2 mW | 30.9 mW | 33.4 mW |
-| Top's cell area | 1.8: <= 245,000 um2 with spares | 210,969 um2 | 224,737 um2 with spares: 1.5's target open | 243,245 um2 with spares |
+| Top's cell area before the output clear ECO | 1.8: <= 245,000 um2 with spares | 210,969 um2 | 224,737 um2 with spares: 1.5's target open | 243,245 um2 with spares |
 | Spare cells | about 1% and 2% of the cell area | none | 2,200 um2 (1.06%) a partition; 6,329 um2 (2.82%) at the top | 1.5's partition; 8,911 um2 (3.66%) at the top |
 | Register to its nearest cluster | <= 150 um | none | 133.4 um, 138.3 um | 133.4 um, 138.4 um |
 | Gated register to its gate | 1.8: <= 350 um at the top | 441.9 um | 763.5 um | 285.0 um |
