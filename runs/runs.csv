@@ -198,3 +198,4 @@ handoff-12,2026-12-28,25abb7b,both,,,,,,,,"make handoff on rc-11's build after i
 test-views-2,2026-12-28,25abb7b,both,,,,,,,,"make test-check-views on handoff-12: 4 passed (moved partition pin, partition and top ss views relabelled as ff, top common constraints with the driver kept)"
 handoff-18,2026-12-28,25abb7b,both,,,,,,,,"make deep-r2-handoff on rc-11's build after its judges: 34 files packaged with release 1.8's ECO top, check-views passes (gdr_chain_deep and gdr_top_deep_r2_clear SIGNOFF PASS)"
 handoff-16,2026-12-28,25abb7b,both,,,,,,,,"make mo-handoff on rc-11's build after its judges: 34 files packaged with release 1.6's ECO top and release 1.5's partition, check-views passes (gdr_chain_100_sp and gdr_top_100_mo_clear SIGNOFF PASS)"
+ci-28,2026-12-28,c0a2dbf,both,,,,,,,,"CI from a fresh clone with CI=true and an empty HOME at the landing's code and rc-11's records, alone on the machine: 34 passed, 0 failed, 1185 s"
