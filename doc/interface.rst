@@ -307,8 +307,9 @@ synchronizer's setup window of edge 1). It must stay low for at least
 **4 core cycles** with ``clk`` running. While it is in effect:
 
 * fitter words are ignored and are not counted,
-* the chains, buffers, FIFOs, merger and counters are cleared, and
-  ``out_valid`` is 0,
+* the chains, buffers, FIFOs, merger and counters are cleared, and the
+  kept-track outputs are 0 from the edge after the reset takes effect (see
+  below),
 * the event numbers return to 0,
 * the register clock stops after completing its current cycle, so
   THRESHOLD, SECTOR_ENABLE and the AXI4-Lite slave keep their state. A

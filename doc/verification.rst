@@ -204,7 +204,10 @@ Every run also checks, all the time:
 * each kept track, ``out_sector``, ``out_event`` and ``out_last`` against the
   model, with the events of each sector in order,
 * that every output holds while ``out_valid`` is high and ``out_ready`` low,
-* that ``out_valid`` is 0 while the core reset is in effect,
+* that ``out_valid`` is 0 from the edge after the core reset takes effect
+  until the reset ends, that is after every ``clk`` edge from edge 3 after
+  ``rst_n`` falls to edge 2 after it rises (edges counted as in *Gustine-DR
+  interface*, section Core reset),
 * that the AXI ready and valid outputs are 0 while ``s_axi_aresetn`` is low,
   the pending flag is set or the register domain is in reset,
 * that ``s_axi_bvalid`` rises at the commit edge of every write,
